@@ -1,0 +1,86 @@
+// Engine throughput counters, taken per input frame and read over the register bus
+module perf_monitor #(
+  parameter int NUM_ENGINES = 6
+) (
+  input  logic                   link_clk,
+  input  logic                   link_reset_n,
+  input  logic [NUM_ENGINES-1:0] engine_valid,
+  input  logic                   frame_event,
+
+  input  logic                   hclk,
+  input  logic                   hresetn,
+  input  logic                   bus_read,
+  input  logic [11:2]            bus_addr,
+  output logic [31:0]            rdata
+);
+
+  localparam logic [11:2] PERF_PIXELS = 10'h04C;
+  localparam logic [11:2] PERF_BUSY   = 10'h04D;
+
+  logic [31:0] pixel_count;
+  logic [31:0] busy_count;
+  logic [31:0] held_pixels;
+  logic [31:0] held_busy;
+  logic [3:0]  taken;
+  logic        frame_seen;
+  logic [31:0] perf_pixels;
+  logic [31:0] perf_busy;
+
+  always_comb begin
+    taken = '0;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      taken = taken + 4'(engine_valid[engine]);
+    end
+  end
+
+  // Link side counters
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      pixel_count <= '0;
+      busy_count  <= '0;
+      held_pixels <= '0;
+      held_busy   <= '0;
+    end else if (frame_event) begin
+      held_pixels <= pixel_count;
+      held_busy   <= busy_count;
+      pixel_count <= 32'(taken);
+      busy_count  <= 32'(engine_valid[0]);
+    end else begin
+      pixel_count <= pixel_count + 32'(taken);
+      busy_count  <= busy_count + 32'(engine_valid[0]);
+    end
+  end
+
+  pulse_sync u_frame_sync (
+    .src_clk    (link_clk),
+    .src_rst_n  (link_reset_n),
+    .pulse      (frame_event),
+    .dst_clk    (hclk),
+    .dst_rst_n  (hresetn),
+    .event_pulse(frame_seen)
+  );
+
+  // Register side copies; the held values stay put for a whole frame
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      perf_pixels <= '0;
+      perf_busy   <= '0;
+    end else if (frame_seen) begin
+      perf_pixels <= held_pixels;
+      perf_busy   <= held_busy;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      rdata <= '0;
+    end else if (bus_read && bus_addr == PERF_PIXELS) begin
+      rdata <= perf_pixels;
+    end else if (bus_read && bus_addr == PERF_BUSY) begin
+      rdata <= perf_busy;
+    end else begin
+      rdata <= '0;
+    end
+  end
+
+endmodule
