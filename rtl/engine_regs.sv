@@ -1,0 +1,130 @@
+// Colour matrix and offset registers, with their link-domain copies for the pixel engines
+module engine_regs (
+  input  logic                   hclk,
+  // config_load also samples hresetn as data, to hold the copies while the registers are in reset
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                   hresetn,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                   bus_read,
+  input  logic [11:2]            bus_addr,
+  input  logic                   bus_write,
+  input  logic [11:2]            bus_waddr,
+  // The upper data bits and the MODE field of OUT_CTRL are not ours
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]            bus_wdata,
+  input  logic [3:0]             held_out_ctrl,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]            rdata,
+
+  input  logic                   link_clk,
+  input  logic                   link_reset_n,
+  output logic [8:0][13:0]       matrix,
+  output logic [2:0][11:0]       in_offset,
+  output logic [2:0][11:0]       out_offset,
+  output logic [1:0]             depth
+);
+
+  localparam logic [11:2] OUT_CTRL_ADDR   = 10'h005;
+  localparam logic [11:2] MATRIX_ADDR     = 10'h008;
+  localparam logic [11:2] IN_OFFSET_ADDR  = 10'h011;
+  localparam logic [11:2] OUT_OFFSET_ADDR = 10'h014;
+  localparam logic [13:0] UNITY           = 14'h1000;
+
+  logic [8:0][13:0] held_matrix;
+  logic [2:0][11:0] held_in_offset;
+  logic [2:0][11:0] held_out_offset;
+  logic [8:0]       matrix_hit;
+  logic [2:0]       in_offset_hit;
+  logic [2:0]       out_offset_hit;
+  logic             copy_write;
+  logic [31:0]      read_word;
+  logic             load;
+
+  // Write decode
+  always_comb begin
+    for (int index = 0; index < 9; index++) begin
+      matrix_hit[index] = bus_waddr == MATRIX_ADDR + 10'(index);
+    end
+    for (int index = 0; index < 3; index++) begin
+      in_offset_hit[index] = bus_waddr == IN_OFFSET_ADDR + 10'(index);
+      out_offset_hit[index] = bus_waddr == OUT_OFFSET_ADDR + 10'(index);
+    end
+  end
+
+  // Held registers
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      for (int index = 0; index < 9; index++) begin
+        held_matrix[index] <= (index % 4 == 0) ? UNITY : '0;
+      end
+      held_in_offset <= '0;
+      held_out_offset <= '0;
+    end else if (bus_write) begin
+      for (int index = 0; index < 9; index++) begin
+        if (matrix_hit[index]) begin
+          held_matrix[index] <= bus_wdata[13:0];
+        end
+      end
+      for (int index = 0; index < 3; index++) begin
+        if (in_offset_hit[index]) begin
+          held_in_offset[index] <= bus_wdata[11:0];
+        end
+        if (out_offset_hit[index]) begin
+          held_out_offset[index] <= bus_wdata[11:0];
+        end
+      end
+    end
+  end
+
+  // Read back
+  always_comb begin
+    read_word = '0;
+    for (int index = 0; index < 9; index++) begin
+      if (bus_addr == MATRIX_ADDR + 10'(index)) begin
+        read_word[13:0] = held_matrix[index];
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      if (bus_addr == IN_OFFSET_ADDR + 10'(index)) begin
+        read_word[11:0] = held_in_offset[index];
+      end
+      if (bus_addr == OUT_OFFSET_ADDR + 10'(index)) begin
+        read_word[11:0] = held_out_offset[index];
+      end
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      rdata <= '0;
+    end else begin
+      rdata <= bus_read ? read_word : '0;
+    end
+  end
+
+  // Link copies
+  // OUT_CTRL belongs to the packer, but its DEPTH field is copied here too, so a write to it
+  // also starts our load.
+  assign copy_write = bus_write & ((|matrix_hit) | (|in_offset_hit) | (|out_offset_hit) | (bus_waddr == OUT_CTRL_ADDR));
+
+  config_load u_config_load (
+    .hclk     (hclk),
+    .hresetn  (hresetn),
+    .write    (copy_write),
+    .dst_clk  (link_clk),
+    .dst_rst_n(link_reset_n),
+    .load     (load)
+  );
+
+  // The copies need no reset because load is high in the first cycle after a link reset, before
+  // any pixel can reach an engine.
+  always_ff @(posedge link_clk) begin
+    if (load) begin
+      matrix <= held_matrix;
+      in_offset <= held_in_offset;
+      out_offset <= held_out_offset;
+      depth <= held_out_ctrl[3:2];
+    end
+  end
+
+endmodule
