@@ -1,0 +1,168 @@
+// Engine results to the twelve line-buffer write ports, with the write rows for the pixel side.
+// A first register stage beside the engines decodes each result's bank, and a second stage per
+// bank, at the mouth of its channel, takes the one engine that names it. The write row of each
+// half is the row of the slot written last in it, and crosses to pix_clk as a Gray count.
+module bank_write_steer #(
+  parameter int NUM_ENGINES = 6
+) (
+  input  logic                         link_clk,
+  // The assertions sample this reset as well
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                         link_reset_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                         split_mode,
+  input  logic [NUM_ENGINES-1:0]       engine_valid,
+  input  logic [NUM_ENGINES-1:0][29:0] engine_rgb,
+  input  logic [NUM_ENGINES-1:0][3:0]  engine_bank,
+  input  logic [NUM_ENGINES-1:0][8:0]  engine_row,
+
+  output logic [11:0]                  bank_write,
+  output logic [11:0][8:0]             bank_waddr,
+  output logic [11:0][31:0]            bank_wdata,
+
+  input  logic                         pix_clk,
+  input  logic                         pix_reset_n,
+  output logic [8:0]                   fill_row_left,
+  output logic [8:0]                   fill_row_right
+);
+
+  logic [NUM_ENGINES-1:0][11:0] request;
+  logic [NUM_ENGINES-1:0][29:0] result_rgb;
+  logic [NUM_ENGINES-1:0][8:0]  result_row;
+
+  logic [11:0][NUM_ENGINES-1:0] bank_request;
+  logic [11:0]                  bank_hit;
+  logic [11:0][8:0]             select_row;
+  logic [11:0][29:0]            select_rgb;
+  logic [NUM_ENGINES-1:0]       left_hit;
+  logic [NUM_ENGINES-1:0]       right_hit;
+  logic                         left_written;
+  logic                         right_written;
+  logic [8:0]                   last_row_left;
+  logic [8:0]                   last_row_right;
+  logic [8:0]                   write_row_left;
+  logic [8:0]                   write_row_right;
+
+  // Stage at the engines
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      request <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        for (int b = 0; b < 12; b++) begin
+          request[e][b] <= engine_valid[e] & (engine_bank[e] == 4'(b));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    result_rgb <= engine_rgb;
+    result_row <= engine_row;
+  end
+
+  // Bank select
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      select_row[b] = '0;
+      select_rgb[b] = '0;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        bank_request[b][e] = request[e][b];
+        select_row[b] = select_row[b] | ({9{request[e][b]}} & result_row[e]);
+        select_rgb[b] = select_rgb[b] | ({30{request[e][b]}} & result_rgb[e]);
+      end
+      bank_hit[b] = |bank_request[b];
+    end
+  end
+
+  // Stage at the channel mouths
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      bank_write <= '0;
+    end else begin
+      bank_write <= bank_hit;
+    end
+  end
+
+  // Address and data hold between writes, which keeps the long wires to the macros quiet
+  always_ff @(posedge link_clk) begin
+    for (int b = 0; b < 12; b++) begin
+      if (bank_hit[b]) begin
+        bank_waddr[b] <= select_row[b];
+        bank_wdata[b] <= {2'b00, select_rgb[b]};
+      end
+    end
+  end
+
+  // Last row written per half
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      left_hit[e] = split_mode ? (|request[e][5:0]) : (|request[e]);
+      right_hit[e] = split_mode ? (|request[e][11:6]) : (|request[e]);
+    end
+    left_written = |left_hit;
+    right_written = |right_hit;
+    last_row_left = '0;
+    last_row_right = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (left_hit[e]) begin
+        last_row_left = result_row[e];
+      end
+      if (right_hit[e]) begin
+        last_row_right = result_row[e];
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      write_row_left <= '0;
+      write_row_right <= '0;
+    end else begin
+      if (left_written) begin
+        write_row_left <= last_row_left;
+      end
+      if (right_written) begin
+        write_row_right <= last_row_right;
+      end
+    end
+  end
+
+  // Write rows to the pixel side
+  // The Gray count moves two edges after the write row, at the edge where the macro samples the
+  // write, and the macro writes on the falling edge after it. The pixel side needs at least two
+  // of its own edges to see the count and two more to present a read to the macro.
+  gray_sync #(
+    .WIDTH(9)
+  ) u_fill_left (
+    .src_clk  (link_clk),
+    .src_rst_n(link_reset_n),
+    .target   (write_row_left),
+    .dst_clk  (pix_clk),
+    .dst_rst_n(pix_reset_n),
+    .count    (fill_row_left)
+  );
+
+  gray_sync #(
+    .WIDTH(9)
+  ) u_fill_right (
+    .src_clk  (link_clk),
+    .src_rst_n(link_reset_n),
+    .target   (write_row_right),
+    .dst_clk  (pix_clk),
+    .dst_rst_n(pix_reset_n),
+    .count    (fill_row_right)
+  );
+
+  // Checks
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine_check
+    assert property (@(posedge link_clk) disable iff (!link_reset_n) !engine_valid[e] || engine_bank[e] < 4'd12)
+      else $error("bank_write_steer: engine %0d names bank %0d", e, engine_bank[e]);
+  end
+
+  for (genvar b = 0; b < 12; b++) begin : gen_bank_check
+    assert property (@(posedge link_clk) disable iff (!link_reset_n) (bank_request[b] & (bank_request[b] - 1'b1)) == '0)
+      else $error("bank_write_steer: two writes to bank %0d in one cycle", b);
+  end
+
+endmodule
