@@ -1,0 +1,178 @@
+Sweetflag-DPB integration notes
+===============================
+
+Sweetflag-DPB is delivered as one hard block with a core of about 2.85 x 1.98 mm. It sits between the
+DisplayPort receive PHY on its west edge and the V-by-One or LVDS transmit PHY on its east edge, with
+the AHB fabric to the north. Its ports and registers are defined in the Sweetflag-DPB interface
+specification, and its floorplan and budgets are derived in the Sweetflag-DPB implementation plan.
+These notes collect what the chip has to provide.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - clock
+     - frequency
+     - enters at
+     - from
+   * - ``link_clk``
+     - 108 MHz
+     - southwest corner
+     - the receive PHY, the HBR2 symbol clock divided by five, the same clock that ``dp_symbols``
+       is launched on
+   * - ``pix_clk``
+     - up to 80 MHz
+     - east edge
+     - the transmit PLL, whose frequency follows ``pll_freq_word``
+   * - ``hclk``
+     - 50 MHz
+     - north edge
+     - the fabric
+
+The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
+``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
+symbols are timed to it at the corner. Inside the block its insertion delay is at most 4.5 ns and its
+skew at most 0.6 ns, and the PHY's data window must allow for that insertion.
+
+``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
+so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
+with trimming on, changes slightly at each output line start.
+
+Resets
+------
+
+``link_rst_n`` and ``pix_rst_n`` are asserted asynchronously and can be released at any time. The block
+synchronizes the release, which takes two edges of the domain's clock, so the clock must run for the
+release to take effect. ``hresetn`` has no synchronizer inside the block. It must be released on an
+hclk edge, as AHB-Lite requires, and its release is timed like an AHB input (11 ns). A transfer in the
+first cycle after release is taken.
+
+A reset of one domain clears that domain only. The specification's section on resets says what the
+other domains see.
+
+Asynchronous inputs
+-------------------
+
+``vbo_lockn`` and ``vbo_htpdn`` come from the panel without a clock. Each passes a two-stage
+synchronizer on ``pix_clk``, so a change is seen two to three pixel cycles later and a pulse shorter
+than a pixel cycle may be missed. The reset assertions are the only other asynchronous inputs.
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the block's registers. The chip's timing adds the
+insertion delay of the block's clock tree to them. Minimum input and output delays are 0 ns. Inputs
+are timed as driven by a ``sky130_fd_sc_hd__buf_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 12 20 20
+
+   * - ports
+     - edge
+     - clock
+     - max delay outside
+     - load
+   * - ``dp_symbols[199:0]``
+     - west
+     - link_clk
+     - 3.3 ns in
+     -
+   * - ``tx_lane_words[319:0]``
+     - east
+     - pix_clk
+     - 5.0 ns out
+     - 10 fF
+   * - ``pll_freq_word[31:0]``
+     - east
+     - pix_clk
+     - 6.0 ns out
+     - 10 fF
+   * - ``vbo_lockn``, ``vbo_htpdn``
+     - east
+     - async
+     -
+     -
+   * - AHB-Lite inputs, ``hresetn``
+     - north
+     - hclk
+     - 11 ns in
+     -
+   * - AHB-Lite outputs, ``irq``
+     - north
+     - hclk
+     - 11 ns out
+     - 20 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - south
+     - shift
+     - 10 ns in and out at 40 ns
+     - 10 fF
+
+``link_clk`` and ``link_rst_n`` are at the southwest corner, ``pix_clk`` and ``pix_rst_n`` on the east
+edge and ``hclk`` on the north edge. Signal pins are on met2 and met3.
+
+Supplies and IR drop
+--------------------
+
+The block has one power and one ground net. Their pins are the ends of the met5 straps on the west and
+east edges, and the chip's core ring must join them on both edges, because the grid is fed from both
+ends. met5 inside the block carries power only.
+
+The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical
+corner with 5 mW per SRAM macro. That 3% is the block's share. The drop of the chip's ring and of its
+supply to the ring adds to it, so the chip budget must leave room for both. The block's power at the
+workload's activity is not measured yet.
+
+The SRAM model
+--------------
+
+The twelve macros have a Liberty view at the typical corner only. The block is timed with their delays
+derated by 10% at the slow and fast corners. Their address and mask pins carry a transition limit that
+no cell meets, and the block's timing sets that limit aside, with the reason recorded. Timing and power
+figures that involve a macro are therefore estimates, including those in the block's hand-off Liberty.
+The 5 mW per macro is assumed, not characterized.
+
+Scan
+----
+
+There are two modes. In functional mode ``scan_en`` and ``test_mode`` are tied low. In shift mode
+both are high and all three clocks run at 25 MHz (40 ns) from the tester. ``test_mode`` bypasses the
+link and pixel reset synchronizers, so the reset pins reach their flops directly, and opens the clock
+gates. ``scan_en`` is the gates' test enable and the flops' shift enable.
+
+The 32 chains each hold the flops of one clock domain, so they need no lockup latches. As the flow's
+scan settings stand, chains 0 to 23 are on ``link_clk``, 24 to 28 on ``pix_clk`` and 29 to 31 on
+``hclk``.
+
+Power-up
+--------
+
+1. Power up with ``link_rst_n``, ``pix_rst_n`` and ``hresetn`` low.
+2. Start ``hclk`` and release ``hresetn`` on an hclk edge. ``ID`` reads 0x44504231.
+3. Program the registers while the link and pixel domains are still in reset, in this order:
+   ``OUT_CTRL`` (it sets the pixels per cycle and the bank map), ``HACTIVE``, ``VACTIVE``,
+   ``PACKER_CTRL``, the matrix and offsets for YCbCr input, the output timing ``TX_HTOTAL`` to
+   ``TX_VSTART``, ``START_ROWS``, ``ALN_CYCLES``, ``STEER_CTRL`` with ``TRIM`` clear, then ``IRQ_EN``.
+   Clear ``STATUS`` by writing ones. Each domain copies the values when its reset ends.
+4. Start the transmit PLL at 80 MHz and release ``pix_rst_n``. The output line timing starts, and
+   in V-by-One mode the lane words stay zero until a panel is attached.
+5. Once the receive PHY has trained the link and delivers symbols on a running ``link_clk``, release
+   ``link_rst_n``. The receiver hunts for BS and sets ``LINK_STATE.ALIGNED``.
+6. Wait for ``MSA_NEW`` and check the MSA registers against the programmed format and size, since
+   the receiver does not configure itself from the MSA. The frequency word now holds the nominal rate.
+   Once the PLL has settled, set ``STEER_CTRL.TRIM``.
+7. For V-by-One, the panel pulls ``vbo_htpdn`` low and the lanes send the CDR pattern. When the
+   panel's CDR locks it pulls ``vbo_lockn`` low, the lanes send ``ALN_CYCLES`` alignment words, and
+   data follows (``LINK_STATE.TRAINING`` reads 3). A loss of lock returns to CDR training by itself
+   and sets ``LOCK_LOST``. In LVDS mode there is no training, and pixels follow from the first output
+   frame.
+
+The output timing must follow the input, and the line buffer holds only 1.6 lines at 3840 pixels.
+Set ``TX_HTOTAL`` to the input line length over the pixels per cycle, ``TX_VTOTAL`` no larger than
+the input's vertical total, and ``TX_VSTART`` to 0 at full width. The reset values, which are the CTA
+4K timing with its blanking ahead of the active lines, overrun the buffer. Later changes to the
+configuration are made with the stream stopped or at a frame boundary.

@@ -1,0 +1,788 @@
+Sweetflag-DPB implementation plan
+=================================
+
+Sweetflag-DPB is the digital core of a DisplayPort 1.4 to V-by-One HS and dual-link LVDS bridge. Four
+HBR2 lanes come in on the west edge at 108 MHz, their pixels are converted by a row of pixel engines
+and stored in a twelve-bank line buffer, and eight 40-bit lane words leave on the east edge at up to
+80 MHz. The design is built on sky130 (the sky130hd library) and signed off flat as one level whose top
+module is ``dpb_top``.
+
+What is seen at the ports and in the registers is defined in the Sweetflag-DPB interface
+specification, which wins wherever this plan seems to say otherwise. This plan explains how the units
+produce that behaviour and where the sizes and margins come from. Figures marked *estimate* rest on
+the SRAM's typical-only timing model or on numbers that no run has measured yet.
+
+
+Units and data flow
+-------------------
+
+A cycle of ``link_clk`` brings five 10-bit symbols on each lane. Each lane is decoded and descrambled
+separately, and the lanes are then deskewed on BS and SR. The parser strips fill and blanking and hands
+the packer the data bytes of the cycle, left-justified per lane, with their count. The packer cuts the
+byte strings into pixels, pairs the 4:2:2 chroma, and gives each pixel its bank and row in the line
+buffer. The pixels wait in a queue until an engine takes them. Each engine converts one pixel per cycle
+and its result is steered to the bank that the packer chose. On the pixel side the read scheduler runs
+the output line timing, reads up to eight pixels per ``pix_clk`` cycle, and the lane logic encodes
+them. The clock steering turns Mvid/Nvid and the line-buffer fill into the transmit PLL's frequency
+word.
+
+.. list-table:: Units, with first cell estimates for six engines
+   :header-rows: 1
+   :widths: 16 30 14 28 12
+
+   * - unit
+     - modules (instances)
+     - clock
+     - job
+     - cells
+   * - link receiver
+     - ``link_lane`` (``gen_lane[0..3].u_link_lane``), ``link_deskew`` (``u_deskew``),
+       ``link_parser`` (``u_parser``)
+     - link_clk
+     - 8b/10b decode, descrambling, deskew, transfer-unit parsing, MSA
+     - 12k
+   * - packer
+     - ``pixel_packer`` (``u_packer``)
+     - link_clk
+     - byte phase, pixel assembly, chroma pairing, bank and row of each pixel
+     - 7k
+   * - pixel queue
+     - ``pixel_queue`` (``u_queue``)
+     - link_clk
+     - 48 entries, up to 12 in and ``NUM_ENGINES`` out per cycle
+     - 12k
+   * - pixel engines
+     - ``pixel_engine`` (``gen_engine[e].u_engine``), ``engine_regs`` (``u_engine_regs``)
+     - link_clk, gated
+     - matrix, offsets, clamp and ordered dither, six cycles each
+     - 45k
+   * - write steering
+     - ``bank_write_steer`` (``u_steer``)
+     - link_clk
+     - engine results to twelve write ports, write rows to the pixel side
+     - 5k
+   * - line buffer
+     - ``line_buffer`` (``u_line_buffer``), ``sram_512x32`` (``gen_bank[0..11].u_bank``)
+     - both
+     - twelve two-port macros with their port registers
+     - macros
+   * - transmitter
+     - ``tx_read_sched`` (``u_read_sched``), ``tx_lane_map`` (``u_lane_map``), ``vbo_lane``
+       (``gen_vbo[0..7].u_vbo_lane``), ``lvds_map`` (``u_lvds_map``), ``vbo_training``
+       (``u_training``)
+     - pix_clk
+     - output timing, reads, lane mapping, scrambling, 8b/10b, training handshake
+     - 9k
+   * - clock steering
+     - ``clock_steer`` (``u_clock_steer``)
+     - pix_clk
+     - nominal frequency word and its trim by fill
+     - 2.5k
+   * - registers
+     - ``ahb_regs`` (``u_ahb_regs``), ``perf_monitor``
+     - hclk
+     - AHB-Lite slave, address map, STATUS and interrupt, throughput counters
+     - 3k
+
+The estimates add up to about 95,000 cells. ``NUM_ENGINES`` (2 to 7, planned at 6) is the sizing
+parameter of ``dpb_top``. It is set after the first synthesis to the value whose cell count comes
+nearest 90,000, and synthesis replaces the column above.
+
+The SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_512x32``, ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_1``), ``sync_bit``, ``reset_sync``, ``pulse_sync``, ``config_load`` and
+``gray_sync``. Each unit holds its registers in the hclk domain, inside its module, and keeps copies of
+them in the domain that uses them. The packer's registers therefore lie in the packer's placement
+region, which keeps the ECO inside it.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The interfaces between units are registered at the sender and carry a valid or a count with the data.
+Inside the link domain the pixels move as groups, one group per cycle, and a group never spans a line
+start. Two things cross to the pixel side besides the configuration: the write row of each half, as a
+Gray count, and the frame start, as a toggle with the start slots held beside it. The register bus
+reaches each unit that holds registers. In the address phase ``ahb_regs`` passes ``bus_read`` and
+``bus_addr``, and each unit registers its read word, or zero, so that the words can simply be ORed. In
+the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register.
+
+.. list-table:: Signals between units
+   :header-rows: 1
+   :widths: 22 22 42 14
+
+   * - from
+     - to
+     - signals
+     - clock
+   * - ``link_lane``
+     - ``link_deskew``
+     - ``data[39:0]``, ``is_control[4:0]``, ``code_error[4:0]`` per lane
+     - link
+   * - ``link_deskew``
+     - ``link_parser``
+     - ``lane_data[159:0]``, ``lane_control[19:0]``, ``aligned``, ``deskew_fail``
+     - link
+   * - ``link_parser``
+     - ``pixel_packer``
+     - ``data[159:0]`` (left-justified per lane), ``count[2:0]`` (0 to 5), ``line_start``,
+       ``line_end``, ``frame_start``
+     - link
+   * - ``link_parser``
+     - ``clock_steer``
+     - held ``msa_mvid[23:0]``, ``msa_nvid[23:0]``, ``msa_toggle``
+     - link to pix
+   * - ``pixel_packer``
+     - ``pixel_queue``
+     - ``pixel_valid[11:0]`` (thermometer), per pixel ``pixel_data`` (30 bits, c0 on top),
+       ``pixel_bank[3:0]``, ``pixel_row[8:0]``, ``pixel_first``, per cycle ``pixel_y[1:0]``
+     - link
+   * - ``pixel_packer``
+     - ``tx_read_sched``
+     - ``frame_toggle``, held ``frame_base_left[12:0]`` and ``frame_base_right[12:0]``
+       ({row, bank} of the frame's first slot in each half), held ``held_hactive``,
+       ``held_out_ctrl``
+     - link and hclk to pix
+   * - ``pixel_queue``
+     - ``pixel_engine``
+     - ``engine_valid`` (thermometer), per engine ``engine_data``, ``engine_bank``,
+       ``engine_row``, ``engine_x[1:0]``, ``engine_y[1:0]``
+     - link
+   * - ``engine_regs``
+     - ``pixel_engine``
+     - link copies of ``matrix``, ``in_offset``, ``out_offset``, ``depth``
+     - link
+   * - ``pixel_engine``
+     - ``bank_write_steer``
+     - ``out_valid``, ``out_rgb[29:0]``, ``out_bank``, ``out_row``
+     - link
+   * - ``bank_write_steer``
+     - ``line_buffer``
+     - ``bank_write[11:0]``, ``bank_waddr[b][8:0]``, ``bank_wdata[b][31:0]``
+     - link
+   * - ``bank_write_steer``
+     - ``tx_read_sched``
+     - ``fill_row_left[8:0]``, ``fill_row_right[8:0]`` (through ``gray_sync``)
+     - link to pix
+   * - ``tx_read_sched``
+     - ``line_buffer``
+     - ``bank_read[11:0]``, ``bank_raddr[b][8:0]``
+     - pix
+   * - ``line_buffer``, ``tx_read_sched``
+     - ``tx_lane_map``
+     - ``bank_rdata[b][31:0]``, per lane the bank to select and a blank flag, ``line_start``,
+       ``hs``, ``vs``, ``de``
+     - pix
+   * - ``tx_lane_map``
+     - ``vbo_lane``, ``lvds_map``
+     - per lane the pixel, ``de``, ``hs``, ``vs``, ``line_start``
+     - pix
+   * - ``vbo_training``
+     - ``vbo_lane``
+     - training ``state[1:0]``
+     - pix
+   * - ``tx_read_sched``
+     - ``clock_steer``
+     - ``line_start``, ``fill_rows`` (the smaller of the two halves)
+     - pix
+   * - units with registers
+     - ``ahb_regs``
+     - read word ``rdata[31:0]``, event pulses for STATUS (through ``pulse_sync``)
+     - hclk
+
+Pixel i of a packer cycle has x mod 4 equal to i mod 4, which is how the lane of each pixel survives
+the packing. The line-buffer wrapper has a read latency of three ``rclk`` edges. The engines take six
+cycles, and all of them the same, so one cycle's group reaches the write ports together.
+
+
+Rates and buffering
+-------------------
+
+The link clock is the HBR2 symbol rate over five, 540 MHz / 5 = 108 MHz. Each engine takes one pixel per
+link cycle, so ``NUM_ENGINES`` engines carry ``NUM_ENGINES`` x 108 Mpixel/s. The streams that size the
+design are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 22 20
+
+   * - stream
+     - pixel clock
+     - pixels per link cycle
+     - engines needed
+   * - 3840x2160 60 Hz, reduced blanking
+     - 533.25 MHz
+     - 533.25 / 108 = 4.94
+     - 5
+   * - 3840x2160 60 Hz, CTA timing
+     - 594 MHz
+     - 594 / 108 = 5.50
+     - 6
+   * - 1920x1200 60 Hz, reduced blanking
+     - 154 MHz
+     - 154 / 108 = 1.43
+     - 2
+
+Six engines give 648 Mpixel/s and carry both 4K timings at 24 bpp and 4:2:2. Two engines, at
+216 Mpixel/s, still carry 1920x1200. Note that the link itself limits 30 bpp. Four lanes deliver
+4 x 540 = 2160 Mbyte/s, which at 3.75 bytes per pixel is 576 Mpixel/s, so the CTA 4K timing cannot be
+sent at 30 bpp while reduced blanking can.
+
+DisplayPort sends pixel n on lane n mod 4, and all lanes carry the same number of data symbols in a
+cycle. The packer therefore runs one unpacker per lane under a shared byte phase, and all lanes
+complete the same number of pixels in a cycle. A full cycle of five bytes per lane completes 4 or 8
+pixels at 24 and 30 bpp, 8 or 12 at 4:2:2 8 bpc and 8 at 4:2:2 10 bpc. The packer output and the
+queue input are twelve wide for that reason.
+
+Queue depth
+~~~~~~~~~~~
+
+The link cannot be stalled, so the queue must hold what a transfer-unit burst brings faster than the
+engines take it. The worst case is 4:2:2 8 bpc, which brings the most pixels per data symbol. With the
+usual 64-symbol transfer unit, a stream of P Mpixel/s at b bits per pixel fills each lane's unit with
+
+.. code-block:: text
+
+   D = 64 * P * b / (4 * 8 * 540)  data symbols
+
+At 594 MHz and 16 bits this is 35.2 symbols, a burst of about seven cycles that brings 8 or 12 pixels
+each, some 70 pixels in all. The engines start on the cycle after the first pixels arrive and take six
+per cycle. The queue then peaks at about 70 - 6 x 6 = 34 pixels, and at 36 when the burst falls
+badly on the cycle boundaries. At the full engine rate of 648 Mpixel/s a burst is 38.4 symbols and
+the peak 38. The case that the second review found with the ECO's split (a 3838-pixel 4:2:2 line split
+at pixel 1919) leaves 41. The queue has 48 entries, built as twelve columns four deep, which leaves
+seven entries over the worst case. These are hand counts. The reference model's peak occupancy report
+will replace them once the model is in the repository.
+
+Between bursts the fill symbols give the engines time to empty the queue. At 594 MHz the fill part of
+a unit is 28.8 symbols, almost six cycles, in which the engines take about 35 pixels. Each burst
+therefore starts with the queue nearly empty, and the bursts do not stack.
+
+When a cycle's pixels do not fit, the queue drops them and the rest of the line, sets
+``QUEUE_OVERFLOW``, and the next line starts at its base slot. The engines do not take a group
+across a line start, so a gap left by dropped pixels cannot put two pixels of one group in one bank.
+
+
+The packer loop
+---------------
+
+The packer's state is the byte phase within a pixel group, the pixel position within the line and the
+slot count of each half. The phase runs mod 3 at 24 bpp, mod 15 at 30 bpp (15 bytes are four pixels),
+mod 2 at 4:2:2 8 bpc and mod 5 at 4:2:2 10 bpc. At 24 bpp with five data bytes per lane in each cycle,
+for example, the phase steps 0, 2, 1, 0 and the cycles complete 4, 8 and 8 pixels, which is the 60 bytes
+of three cycles.
+
+The state must update in each link cycle from that cycle's data symbol count, because the phase sets
+the shift applied to the next cycle's symbols. The parser computes the count one stage earlier, so
+the count arrives from a register. Only the state update stays in the one-cycle loop. It is limited to
+four logic levels and must keep at least 3.0 ns of slack in the base revision, because the ECO adds a
+compare and an offset to it (see `The ECO`_).
+
+The phase steers a shift across the 180-bit symbol word, which is a large fanout for one register. The
+shift is a separate pipeline stage, driven from copies of the phase register, one copy per lane. This
+follows "Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates"
+(Angarita et al.), whose section 3 replicates the decision signal once per datapath row to avoid the
+delay of its fanout, and whose section 5 reports the placed, structural form running at more than twice
+the clock rate of the same function written as plain RTL. Pixel assembly, chroma pairing and the bank
+and row of each pixel follow in later stages, outside the loop.
+
+The state registers keep readable names (phase, position, slot counts), because the placed-timing report
+finds the loop by them.
+
+
+Line buffer
+-----------
+
+Bank map
+~~~~~~~~
+
+The line buffer is a ring of 6144 pixel slots in twelve banks of 512 words, one pixel per word. In
+normal mode slot s is in bank s mod 12 at row s div 12. In V-by-One split mode each half has a
+ring of 3072 slots, the left half in banks 0 to 5 and the right half in banks 6 to 11, with slot u of a
+half in bank u mod 6 (plus 6 for the right half) at row u div 6. Each line, and in split mode each
+half-line, starts at the first slot past the previous one whose number is a multiple of four.
+
+Any cycle's writes and reads are free of bank conflicts, for these reasons:
+
+* Normal mode, writes. A group holds at most seven pixels and does not span a line start, so its slots
+  are consecutive and fewer than twelve, and they fall in different banks.
+* Split mode, writes. A group may hold the end of the left half and the start of the right half, which
+  use disjoint banks. Within one half the slots are consecutive, so the part in one half must be at
+  most six. With seven engines the queue therefore gives at most six pixels per cycle in split mode.
+* Normal mode, reads. V-by-One reads eight consecutive positions of one line and LVDS reads two. Both
+  are fewer than twelve consecutive slots.
+* Split mode, reads. The reader takes four consecutive positions from each half, four slots of six
+  banks on each side.
+* A write and a read of the same bank use the two ports of the macro on separate clocks. The reader
+  reads only rows below the write row of its half, so a row is not read while it is written, except
+  after an underflow.
+
+For example, a 1366-pixel line in normal mode occupies slots 0 to 1365 and the next line starts at
+1368, in bank 0 at row 114. With six engines a group of slots 1362 to 1365 ends the line, and the next
+group starts at 1368.
+
+The packer, the steering and the read scheduler each assert that the banks of one cycle are distinct,
+and the reference model checks the same.
+
+Ring size and output timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring holds 6144 / 3840 = 1.6 lines at full width, and each half holds the same 1.6 half-lines in
+split mode. The reader must stay behind the writer and may fall no more than the ring behind it. A
+buffer this small cannot absorb a difference in line rate, so the output line period must track the
+input line period, line by line.
+
+The margin is small. The steering aims at ``TARGET_ROWS`` rows of fill (32 rows after reset, 384
+pixels in normal mode). One 4K frame is 2160 x 3840 = 8.3 Mpixel, so a rate error of 384 / 8.3M, about
+46 ppm, would use up the whole lead within one frame. The output frame restarts on each input frame,
+which clears the error between frames but not inside one. For this reason the pixel clock comes from
+the transmit PLL under our control, and the clock steering trims it at each output line.
+
+The output timing registers follow from the input timing. With P pixels per cycle (8 for V-by-One, 2
+for LVDS), ``TX_HTOTAL`` is the input line length over P, and the nominal pixel clock is the stream's
+pixel clock over P. For the CTA 4K timing, 4400 / 8 = 550 cycles at 594 / 8 = 74.25 MHz. For reduced
+blanking with a 3920-pixel line, 490 cycles at 66.66 MHz.
+
+The output frame starts ``START_ROWS`` rows after the input frame's first line starts, and the reader
+reaches its first active line ``TX_VSTART`` output lines later. That lag must fit in the ring, so at
+3840 pixels ``TX_VSTART`` can be at most 1, and 0 is preferred because it leaves the steering at its
+target. For the same reason ``TX_VTOTAL`` must not exceed the input's vertical total, so that the
+output frame ends before the next input frame has filled the ring. The output then waits for that
+frame and its vertical blanking stretches by whole lines. With ``TX_VSTART`` at 0, VS is asserted
+during the first ``TX_VSYNC`` active lines. Note that the reset values of the output timing registers
+are the CTA 4K timing with 90 blanking lines ahead of the active lines. They do not meet this rule and
+must be reprogrammed.
+
+Clock steering
+~~~~~~~~~~~~~~
+
+``clock_steer`` computes the nominal word 540 x 2^20 x Mvid / (Nvid x P) with a sequential divider
+whenever a new MSA arrives. For the CTA 4K timing Mvid / Nvid is 594 / 540 and the nominal word is
+74.25 x 2^20 = 0x04A40000. With ``STEER_CTRL.TRIM`` set, the word is updated at each output line
+start by (F - ``TARGET_ROWS``) x 2^``GAIN``, where F is the smaller fill of the two halves. One step of
+the word is 2^-20 MHz, so at ``GAIN`` 8 each row of error moves the clock by 244 Hz, or 3.3 ppm at
+74.25 MHz. The gain is the integrator's choice, since it depends on the PLL's loop.
+
+Memories
+~~~~~~~~
+
+Each bank is one ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um (0.285 mm2), so the twelve
+take 3.41 mm2. Port 0 writes on ``link_clk`` and port 1 reads on ``pix_clk``. ``wmask0`` is tied high
+and ``dout0`` is left open. The wrapper registers the write enable, address and data beside the macro,
+and registers the read enable and address beside it too. The macro drives ``dout1`` about 0.4 ns after
+the falling edge of ``clk1`` (*estimate*), and a flop beside the macro takes it on the next rising
+edge with no logic in between. At 80 MHz that is half a period, 6.25 ns, against less than 1 ns of
+data delay.
+
+The macro has a typical-corner Liberty view only. Its cell delays are therefore derated by 10% early
+and late, against 5% for the library cells, and the figures of paths through a macro pin are
+estimates. The view also puts a 0.04 ns transition limit on the address and mask pins that no cell can
+meet. The flow times the design with a run-time copy of the view without that limit, and those pins
+are listed for sign-off as macro pins with their reason.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 24 24
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - enters at
+   * - ``link_clk``
+     - receive PHY
+     - 9.259 ns (108 MHz)
+     - 0.278 / 0.050 ns
+     - southwest corner
+   * - ``pix_clk``
+     - transmit PLL
+     - 12.5 ns (80 MHz)
+     - 0.375 / 0.050 ns
+     - east edge
+   * - ``hclk``
+     - fabric
+     - 20 ns (50 MHz)
+     - 0.600 / 0.050 ns
+     - north edge
+
+The three clocks are asynchronous to each other. The setup uncertainty is 3% of the period.
+``pix_clk`` runs below 80 MHz for most streams (74.25 MHz for CTA 4K, 66.66 MHz for reduced blanking,
+77 MHz for 1920x1200 on LVDS), and it is timed at 80 MHz.
+
+``link_rst_n`` and ``pix_rst_n`` are asserted asynchronously and released through a ``reset_sync`` in
+their domain. ``hresetn`` is released on an hclk edge by the fabric, as AHB-Lite requires, and the
+hclk domain uses it directly. A two-flop synchronizer there would hold the slave in reset for two
+cycles after the fabric had already sent a transfer, and that transfer would be lost. Its recovery is
+timed like any AHB input instead.
+
+A reset of one domain clears that domain only. What the other domains see is given in the
+specification's section on resets. On the way out of reset each domain copies its configuration again
+from the held hclk registers (``config_load`` raises its load pulse in the first cycle after release),
+so a link reset alone cannot leave the packer in normal mode while the registers say split. The pixel
+side synchronizes the link reset and ignores the write rows while it is asserted. The frame start
+handshake then restarts the output on the next input frame, so neither side carries on from a stale
+slot.
+
+There are two modes. In ``func`` the clocks run at the periods above with ``scan_en`` and ``test_mode``
+low. In ``shift`` all three clocks run at 40 ns (25 MHz) from the tester and both are high.
+``test_mode`` bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` is the test
+enable of each ``sdlclkp``. There are 32 scan chains and each holds flops of one clock domain only, so
+no lockup latches are needed. The gates stop each engine while its pipeline is empty and transmit lanes
+2 to 7 in LVDS mode.
+
+
+Clock-domain crossings
+----------------------
+
+Each crossing goes through a wrapper or is a held word sampled after a synchronized pulse. The
+constraints bound each one by a ``set_max_delay`` of the faster clock's period, with its reason, and
+drop its hold check. No clock groups are declared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - what
+     - from, to
+     - how
+   * - configuration
+     - hclk to link, pix
+     - held registers and a ``config_load`` pulse within four destination cycles of the write. The two
+       AHB wait states on L, P and LP registers keep the word stable until it is copied.
+   * - status events
+     - link, pix to hclk
+     - ``pulse_sync`` per event. Events closer than the synchronizer can pass merge into one.
+   * - status levels
+     - link, pix to hclk
+     - ``sync_bit`` per bit (``LINK_STATE``). A multi-bit field can read a passing value once.
+   * - write rows
+     - link to pix
+     - ``gray_sync`` per half, see below
+   * - frame start
+     - link to pix
+     - ``frame_toggle`` through a ``sync_bit``, with the frame bases held until the next toggle
+   * - Mvid and Nvid
+     - link to pix
+     - ``msa_toggle`` with the values held, captured by ``clock_steer``
+   * - MSA and throughput registers
+     - link to hclk
+     - toggle handshake, the values held in the link domain
+   * - link reset
+     - link to pix
+     - ``sync_bit`` of the link reset, to ignore the write rows
+   * - ``vbo_lockn``, ``vbo_htpdn``
+     - pins to pix
+     - ``sync_bit``
+
+The write row of each half crosses as its row index, which is slot div 12 in normal mode and u div 6
+in split mode. A pointer in slots would not do. A cycle writes up to seven slots and would change
+several Gray bits at once, and a line start, an overflow or a link reset makes it jump. Inside
+``gray_sync`` a follower counter steps at most one row per source cycle toward the write row, and only
+the follower is Gray-coded. The row index moves at most 7 / 12 of a row per cycle in normal mode and
+one row in split mode, so the follower keeps up except after a jump, which it then follows one row per
+cycle. The 9-bit count wraps at 512 with one bit changing, as the ring does. The ``gray_sync``
+assertion checks that the Gray register changes at most one bit per source cycle.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
+over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
+The outline follows from the cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells, about 90,000 (*estimate* before synthesis)
+     - 1.00 mm2
+   * - placeable core at 56%, 1.00 / 0.56
+     - 1.79 mm2
+   * - twelve macros, 12 x 0.2845
+     - 3.41 mm2
+   * - halos, 12 x (436.54 x 703.10 - 416.54 x 683.10) um2
+     - 0.27 mm2
+   * - routing strips, 2 x 30 um x 2.85 mm
+     - 0.17 mm2
+   * - core
+     - 5.64 mm2, 2.85 x 1.98 mm
+
+The core is 1.44:1 and the die stays well within 7 mm2. The 7 mm2 limit would allow roughly another
+0.7 mm2 of cells at 56% before the outline reached it. The outline is fixed at RTL freeze from the
+cell area that synthesis then measures.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of six along the north and south core edges, turned so that their long
+pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.85 mm
+width, which leaves seven vertical channels of about 50 um, one at each end of a row and one between
+each pair. Across the height, 30 um strip, 683.1 um macro, 10 um halo, the spine, and the same again
+leave a spine about 0.53 mm tall in the middle.
+
+Each macro is turned so that port 0's short edge (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) faces
+the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the 30
+um strip gives the tracks to reach it. The long edges face the channels. One carries ``din0``,
+``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``, the other ``dout1``, ``addr1[1:0]`` and ``clk1``.
+Neighbouring macros are mirrored, so a channel takes the same kind of edge from both sides. Signals use
+met1 to met4 only and met5 carries power, so the macro pins are reached through the channels and strips.
+
+.. code-block:: text
+
+                      north: AHB pins over five or more channels
+          +------------------------------------------------------------+
+          |                       strip, 30 um                         |
+          | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
+          |------------------------------------------------------------|
+   west   | link rx   packer   queue   engines   registers  read  lanes | east
+   DP     |                   spine, about 0.53 mm                     | lane words
+          |------------------------------------------------------------|
+          | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
+          |                       strip, 30 um                         |
+          +------------------------------------------------------------+
+   link_clk (southwest corner)       south: scan pins
+
+The data flow runs west to east along the spine: DP pins and the link receiver at the west end, then
+the packer, the queue and the engines, the register file under the middle of the north row, and the
+read scheduler, lane mapping and encoders at the east end beside the lane-word pins. Each bank's
+write stage, read registers and address registers are placed in its channel. That keeps the spine
+near 63% while the placeable core as a whole is at 56%. The packer has a separate placement region
+with about 20% spare room for the ECO.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``dp_symbols``, ``link_clk`` and ``link_rst_n`` (at the southwest corner)
+     - 202
+   * - east
+     - ``tx_lane_words``, ``pll_freq_word``, ``vbo_lockn``, ``vbo_htpdn``, ``pix_clk``, ``pix_rst_n``
+     - 356
+   * - north
+     - AHB-Lite, ``hclk``, ``hresetn``, ``irq``
+     - 89
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 66
+
+Signal pins are on met2 and met3. The AHB pins are spread over at least five channels, about 20 nets
+each, because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical
+tracks.
+
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 straps over the spine and the channels, and met5 straps across the die.
+The supply pins are the met5 strap ends on the west and east edges, where the chip's core ring joins
+them.
+
+A turned macro has its met4 ring bars (1.74 um wide) along its short edges, parallel to met5, so
+ordinary met5 straps would cross none of them. Instead a met5 pair is laid exactly on each row's ring
+bars and tied to the met4 straps of each channel that it crosses.
+
+The budget is a static drop of 3% per rail, judged at the typical corner (1.80 V, so 54 mV) with 5 mW
+for each macro. The macro load alone is 12 x 5 = 60 mW, and each row of six draws 30 mW, 16.7 mA per
+rail. A strap fed from both ends with its load spread along it drops I x R / 8 at the middle. Two bar-
+wide met5 straps per rail over 2.85 mm are 0.0285 ohm/sq x 2850 / 1.74 / 2 = 23 ohm, which gives 16.7 mA
+x 23 / 8 = 48 mV, or 2.7%. That leaves almost nothing for the logic, and it is why the row straps are
+tied through the channel straps to the spine grid, which shares the current. The logic's power comes
+from the workload run's activity, and the drop with it from the sign-off IR check. Neither has been run.
+The 5 mW per macro is an assumed load, so these figures are *estimates*.
+
+In the chip the drop of the core ring adds to ours, so the 3% is the block's share of the chip budget.
+
+
+Timing budgets
+--------------
+
+Stages
+~~~~~~
+
+At the slow corner (ss, 1.60 V, 100 C) a full adder or mux4 takes about 1.2 ns. A link stage has
+9.259 - 0.278 = 8.98 ns after uncertainty. Less about 0.8 ns of clock-to-out and setup and 5% of
+derate, it holds about six such levels. The engines are pipelined so that no multiplier and adder tree
+shares a stage. The write steering has one register at the engine outputs and another at each
+channel mouth, because a buffered wire across the spine takes about 1.5 ns.
+
+Packer loop
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ns
+   * - period less setup uncertainty
+     - 8.98
+   * - four levels at 1.2 ns, clock-to-out and setup, plus 5% derate
+     - (4.8 + 0.8) x 1.05 = 5.9
+   * - slack kept in the base revision, required at least 3.0
+     - about 3.1
+   * - the ECO's compare and offset
+     - about 2.5
+   * - slack left after the ECO
+     - about 0.6
+
+The slack is measured on the placed design, from the packer's state registers to themselves, and
+recorded in the placement run. A trial synthesis of the ECO on the base loop is timed before the base
+placement is frozen. Neither has been run yet.
+
+link_clk tree
+~~~~~~~~~~~~~
+
+The receive PHY times its data window at the corner where ``link_clk`` enters, so the tree's
+insertion delay must stay at or below 4.5 ns and its skew at or below 0.6 ns, SRAM clock pins
+included. The farthest sinks are the write ports of the east macros. From the southwest corner the
+clock runs up the west channel to a trunk along the spine, along it and into each channel, about
+3.8 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
+3.5 ns, which leaves about 1 ns of the 4.5 ns limit. The sinks near the corner are delayed to match, to
+keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure is
+an *estimate*. A project script measures insertion and skew after the tree is built.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. What is left inside the block for
+the path between the pin and its register is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - port
+     - clock
+     - budget outside
+     - left inside
+   * - ``dp_symbols``
+     - link_clk
+     - 3.3 ns in
+     - 9.259 - 0.278 - 3.3 = 5.68 ns
+   * - ``tx_lane_words``
+     - pix_clk
+     - 5.0 ns out
+     - 12.5 - 0.375 - 5.0 = 7.13 ns
+   * - ``pll_freq_word``
+     - pix_clk
+     - 6.0 ns out
+     - 12.5 - 0.375 - 6.0 = 6.13 ns
+   * - AHB inputs and ``hresetn``
+     - hclk
+     - 11 ns in
+     - 20 - 0.6 - 11 = 8.40 ns
+   * - AHB outputs and ``irq``
+     - hclk
+     - 11 ns out
+     - 8.40 ns
+
+The DP and lane-word registers sit at their edges, so their margin is large. The AHB paths are the
+long ones. An address from a north pin is decoded in each unit along the spine, up to about 2.8 mm
+away, and each unit's read word comes back through an OR tree. That is about 2 ns of wire each way and
+a few levels of logic, well inside 8.4 ns. The ``hresetn`` tree must reach all hclk flops within the
+same 8.4 ns.
+
+
+Verification
+------------
+
+A Python reference model, written from the specification, gives the expected output of each test case.
+It models the DP source (timing, pixel format, transfer-unit sizing, lane skew, scrambling, MSA, symbol
+errors, resets) and computes the lane words of each output frame, the nominal frequency word and the
+queue's peak occupancy per timing. A generator writes each case's files into ``tests/cases/``. The
+SystemVerilog testbench ``dpb_tb`` reads them and compares the lane words cycle by cycle from each
+output frame's first line, along with ``pll_freq_word``, STATUS and ``irq``. It ends with ``BENCH PASS``
+or ``BENCH FAIL``.
+
+The bench has twelve runs at most. They cover the workload (3840 wide, 24 bpp, reduced blanking,
+V-by-One), 30 bpp, 4:2:2 at 8 and 10 bpc (the 8 bpc run at the CTA timing), dual-link LVDS with dither,
+split mode at a half width that is a multiple of four but not of twelve, each reset alone in
+mid-traffic with an access in the first cycle after it ends, queue overflow, the ring wrap with a link
+reset, symbol errors and deskew failure, the training handshake, and the colliding AHB cases of the
+specification. The workload run prints ``FIGURE pixel_rate_mpps`` from ``PERF_PIXELS`` and
+``PERF_BUSY``, and the goal is at least 533.25. All runs have a few symbols of lane skew and bytes
+carried on all lanes. ``NUM_ENGINES`` 5 and 7 at 4:2:2 are simulated by a separate project test
+(``make test-engines``), because the sign-off bench cannot override parameters.
+
+The RTL carries assertions for the bank sets of one cycle (packer, steering, read scheduler) and for
+the Gray count. The port traces of the first RTL that passes the full bench are the reference for
+later changes to the packer, which must be cycle-exact. A trace script records all output ports in
+each cycle of each run and compares two revisions.
+
+Sign-off runs the bench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in
+both modes at the slow and fast corners with extracted parasitics, and the layout, grid, IR and physical
+checks. The project's scripts cover the rest: a scan shift simulation through each chain, a short four-
+state simulation in which no control output is unknown after reset, the ``link_clk`` insertion and skew,
+flat port timing, and a floorplan check of utilization, halos, pin sides, macro orientation, strips and
+routing layers.
+
+.. list-table:: Figures and where they come from
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - figure
+     - target
+     - source, status
+   * - engine rate, workload run
+     - >= 533.25 Mpixel/s
+     - bench, not run yet
+   * - queue peak at 594 MHz 4:2:2 8 bpc
+     - <= 48
+     - hand count 34 to 36, model report not run yet
+   * - cells at ``NUM_ENGINES`` 6
+     - about 90,000
+     - first synthesis, not run yet
+   * - utilization of the placeable core
+     - 56%
+     - floorplan check, not run yet
+   * - packer loop slack
+     - >= 3.0 ns
+     - placed timing, not run yet
+   * - trial ECO loop slack
+     - >= 0
+     - trial synthesis, not run yet
+   * - ``link_clk`` insertion / skew
+     - <= 4.5 / 0.6 ns
+     - clock-tree script, not run yet
+   * - static IR drop
+     - <= 3% per rail
+     - sign-off IR check, not run yet
+
+The runs table in ``runs/`` will carry the measured values as the runs are made.
+
+
+The ECO
+-------
+
+The base revision splits a V-by-One line into halves only where the half width WL =
+ceil(``HACTIVE`` / 2) is a multiple of four. Its packer finds the boundary by comparing counts of
+four-pixel groups, and at other widths it splits at 4 x floor(WL / 4), as the specification notes. The
+ECO lets the split fall at any pixel. It derives WL from the existing ``HACTIVE`` register and adds one
+enable bit to ``PACKER_CTRL``. Inside the state loop it adds a pixel-grained compare against WL and the
+offset that starts the right half's slot count at the next multiple of four. That is about 80 gates
+and two flops (the enable bit and its link-domain copy).
+
+The reader needs no change. It already handles any half width, reading whole groups of four from a half-
+line start that is a multiple of four and blanking the lanes of a partial last group. For example, at
+``HACTIVE`` = 1366 both halves are 683 pixels. The left half-line occupies slots 0 to 682, and the next
+left half-line starts at 684. In output cycle 170 the reader takes positions 680 to 683 and blanks the
+last lane. Without the rule that half-lines start at a multiple of four, that group would take the next
+half-line's first pixel and the picture would slip a pixel per line.
+
+The ECO lands as a script on the routed base database. Placement outside the packer region, the macros,
+pins, power grid and clock tree stay as they are, and it adds at most 150 cells. Its RTL change is a
+patch that the build applies to a copy of the frozen RTL, so that the base database still rebuilds from
+the tree. Both revisions are delivered and signed off with the same limits, the ECO as a variant of its
+own with a table of what is frozen. The ECO revision's port traces must match those of its RTL.
