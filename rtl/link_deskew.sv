@@ -202,7 +202,12 @@ module link_deskew (
     for (int lane = 0; lane < 4; lane++) begin
       window[lane] = {stage2[lane], stage3[lane], stage4_tail[lane]};
       for (int slot = 0; slot < 5; slot++) begin
-        shifted[lane][slot] = window[lane][4'(slot + MAX_SKEW) - delay[lane]];
+        shifted[lane][slot] = window[lane][slot + MAX_SKEW];
+        for (int skew = 1; skew <= MAX_SKEW; skew++) begin
+          if (delay[lane] == 4'(skew)) begin
+            shifted[lane][slot] = window[lane][slot + MAX_SKEW - skew];
+          end
+        end
       end
     end
   end
