@@ -1,0 +1,614 @@
+// Pixel packer: turns each cycle's data bytes into pixels, each with its line buffer bank and row.
+// All four lanes share one byte phase, so a cycle completes the same number of pixels (0 to 3) on
+// every lane and pixel i of the cycle lies at x = 4 * position + i. The one-cycle loop holds only
+// the phase, the position in groups of four pixels, the left groups still to come and the slot
+// counter of each half. The byte shift, pixel assembly with 4:2:2 chroma pairing, the width cut
+// and the bank decode follow in two pipeline stages, so pixels leave two cycles after their bytes
+// arrive.
+module pixel_packer (
+  input  logic                hclk,
+  // config_load also samples hresetn as data, to hold the copies while the registers are in reset
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                hresetn,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                bus_read,
+  input  logic [11:2]         bus_addr,
+  input  logic                bus_write,
+  input  logic [11:2]         bus_waddr,
+  // Only the low field bits of each register exist
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]         bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]         rdata,
+  output logic [12:0]         held_hactive,
+  output logic [3:0]          held_out_ctrl,
+
+  input  logic                link_clk,
+  // The checks sample the link reset as data
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                link_reset_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic [159:0]        data,
+  input  logic [2:0]          count,
+  input  logic                line_start,
+  input  logic                line_end,
+  input  logic                frame_start,
+
+  output logic                split_mode,
+  output logic [11:0]         pixel_valid,
+  output logic [11:0][29:0]   pixel_data,
+  output logic [11:0][3:0]    pixel_bank,
+  output logic [11:0][8:0]    pixel_row,
+  output logic [11:0]         pixel_first,
+  output logic [1:0]          pixel_y,
+  output logic                frame_toggle,
+  output logic [12:0]         frame_base_left,
+  output logic [12:0]         frame_base_right
+);
+
+  localparam logic [11:2] PACKER_CTRL_ADDR = 10'h002;
+  localparam logic [11:2] HACTIVE_ADDR     = 10'h003;
+  localparam logic [11:2] OUT_CTRL_ADDR    = 10'h005;
+
+  localparam logic [1:0] RGB_24     = 2'd0;
+  localparam logic [1:0] RGB_30     = 2'd1;
+  localparam logic [1:0] YCC_422_8  = 2'd2;
+  localparam logic [1:0] YCC_422_10 = 2'd3;
+  localparam logic [1:0] MODE_SPLIT = 2'd2;
+
+  // Slot counters count groups of four slots as 12 * dozen + 4 * quad (quad 0 to 2), which gives
+  // the bank and row of every pixel without a division by three.
+  typedef struct packed {
+    logic [8:0] dozen;
+    logic [1:0] quad;
+  } slot_t;
+
+  function automatic slot_t slot_add(input slot_t slot, input logic [8:0] dozens, input logic [1:0] quads);
+    logic [2:0] quad_sum;
+    slot_t      sum;
+    quad_sum = {1'b0, slot.quad} + {1'b0, quads};
+    sum.quad = quad_sum[1:0];
+    sum.dozen = slot.dozen + dozens;
+    if (quad_sum >= 3'd3) begin
+      sum.quad = 2'(quad_sum - 3'd3);
+      sum.dozen = slot.dozen + dozens + 9'd1;
+    end
+    return sum;
+  endfunction
+
+  // Registers, hclk
+  logic [1:0]           held_packing;
+  logic                 packer_ctrl_hit;
+  logic                 hactive_hit;
+  logic                 out_ctrl_hit;
+  logic [31:0]          read_word;
+  logic                 load;
+
+  // Configuration, link_clk
+  logic [1:0]           packing;
+  logic [12:0]          hactive;
+  logic [13:0]          line_groups;
+  logic [13:0]          left_groups;
+  logic [13:0]          right_groups;
+  logic [12:0]          split_groups;
+  slot_t                advance_left;
+  slot_t                advance_right;
+  logic [12:0]          split_start;
+
+  // Loop state
+  logic [3:0]           phase;
+  logic [10:0]          position;
+  logic [12:0]          left_remaining;
+  slot_t                slot_left;
+  slot_t                slot_right;
+
+  // Loop terms
+  logic [4:0]           phase_sum;
+  logic [3:0]           phase_next;
+  logic [1:0]           groups;
+  logic [2:0]           groups_seen;
+  logic [2:0]           left_room;
+  logic [2:0]           left_seen;
+  logic [2:0]           right_seen;
+  logic [1:0]           groups_left;
+  logic [1:0]           groups_right;
+  logic [3:0][10:0]     position_step;
+  logic [3:0][12:0]     remaining_step;
+  slot_t [3:0]          left_step;
+  slot_t [3:0]          right_step;
+
+  // Line bookkeeping
+  logic                 in_line;
+  logic                 line_close;
+  logic                 overrun;
+  logic [1:0]           line_y;
+  logic [1:0]           line_y_now;
+  slot_t                line_base_left;
+  slot_t                line_base_right;
+  slot_t                next_base_left;
+  slot_t                next_base_right;
+
+  // Shift stage
+  logic [3:0][3:0]      lane_phase;
+  logic [3:0][31:0]     lane_carry;
+  logic [3:0][39:0]     lane_bytes;
+  logic [3:0][3:0]      lane_shift;
+  logic [3:0][91:0]     lane_window;
+  logic [3:0][59:0]     aligned;
+  logic [1:0]           unpack_groups;
+  logic [1:0]           unpack_groups_left;
+  logic [10:0]          unpack_position;
+  logic                 unpack_overrun;
+  slot_t                unpack_left;
+  slot_t                unpack_right;
+  logic [1:0]           unpack_y;
+
+  // Assembly stage
+  logic [2:0][3:0][19:0] pixel_bits;
+  logic [2:0][3:0][9:0] chroma;
+  logic [2:0][3:0][9:0] luma;
+  logic [11:0][29:0]    assembled;
+  logic [2:0]           group_right;
+  logic [2:0][1:0]      group_offset;
+  slot_t [2:0]          group_base;
+  slot_t [2:0]          group_slot;
+  logic [2:0][10:0]     group_x;
+  logic [2:0]           group_full;
+  logic [2:0]           group_tail;
+  logic [11:0]          keep;
+  logic [11:0][3:0]     bank;
+  logic [11:0][8:0]     row;
+  logic [11:0][3:1]     bank_upper;
+  logic                 first_pixel;
+
+  // Register write
+  assign packer_ctrl_hit = bus_waddr == PACKER_CTRL_ADDR;
+  assign hactive_hit = bus_waddr == HACTIVE_ADDR;
+  assign out_ctrl_hit = bus_waddr == OUT_CTRL_ADDR;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      held_packing <= RGB_24;
+      held_hactive <= 13'd3840;
+      held_out_ctrl <= 4'h5;
+    end else if (bus_write) begin
+      if (packer_ctrl_hit) begin
+        held_packing <= bus_wdata[1:0];
+      end
+      if (hactive_hit) begin
+        held_hactive <= bus_wdata[12:0];
+      end
+      if (out_ctrl_hit) begin
+        held_out_ctrl <= bus_wdata[3:0];
+      end
+    end
+  end
+
+  // Register read
+  always_comb begin
+    read_word = '0;
+    if (bus_addr == PACKER_CTRL_ADDR) begin
+      read_word[1:0] = held_packing;
+    end
+    if (bus_addr == HACTIVE_ADDR) begin
+      read_word[12:0] = held_hactive;
+    end
+    if (bus_addr == OUT_CTRL_ADDR) begin
+      read_word[3:0] = held_out_ctrl;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      rdata <= '0;
+    end else begin
+      rdata <= bus_read ? read_word : '0;
+    end
+  end
+
+  // Link copies
+  config_load u_config_load (
+    .hclk     (hclk),
+    .hresetn  (hresetn),
+    .write    (bus_write & (packer_ctrl_hit | hactive_hit | out_ctrl_hit)),
+    .dst_clk  (link_clk),
+    .dst_rst_n(link_reset_n),
+    .load     (load)
+  );
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      packing <= RGB_24;
+      hactive <= 13'd3840;
+      split_mode <= 1'b0;
+    end else if (load) begin
+      packing <= held_packing;
+      hactive <= held_hactive;
+      split_mode <= held_out_ctrl[1:0] == MODE_SPLIT;
+    end
+  end
+
+  // Line advance and half boundary, in groups of four pixels
+  assign line_groups = ({1'b0, hactive} + 14'd3) >> 2;
+  assign left_groups = ({1'b0, hactive} + 14'd7) >> 3;
+  assign right_groups = ({2'b0, hactive[12:1]} + 14'd3) >> 2;
+  assign split_groups = 13'(({1'b0, hactive} + 14'd1) >> 3);
+
+  // Long division by three, for configuration values only
+  function automatic slot_t to_slot(input logic [13:0] groups_in);
+    logic [2:0]  partial;
+    logic [13:0] quotient;
+    logic [1:0]  remainder;
+    remainder = 2'd0;
+    for (int bit_index = 13; bit_index >= 0; bit_index--) begin
+      partial = {remainder, groups_in[bit_index]};
+      quotient[bit_index] = partial >= 3'd3;
+      remainder = quotient[bit_index] ? 2'(partial - 3'd3) : partial[1:0];
+    end
+    return '{dozen: quotient[8:0], quad: remainder};
+  endfunction
+
+  // Registered so that the loop sees flops only. In normal mode the left half never ends and the
+  // right counters stand still.
+  always_ff @(posedge link_clk) begin
+    advance_left <= to_slot(split_mode ? left_groups : line_groups);
+    advance_right <= split_mode ? to_slot(right_groups) : '0;
+    split_start <= split_mode ? split_groups : 13'h0fff;
+  end
+
+  // Line bookkeeping
+  assign line_close = line_end & (in_line | line_start);
+  assign line_y_now = !line_start ? line_y : frame_start ? 2'd0 : line_y + 2'd1;
+
+  assign next_base_left = slot_add(line_base_left, advance_left.dozen, advance_left.quad);
+  assign next_base_right = slot_add(line_base_right, advance_right.dozen, advance_right.quad);
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      in_line <= 1'b0;
+      overrun <= 1'b0;
+      line_y <= 2'd0;
+      line_base_left <= '0;
+      line_base_right <= '0;
+    end else begin
+      in_line <= (in_line | line_start) & !line_end;
+      overrun <= !line_close & (overrun | position[10]);
+      line_y <= line_y_now;
+      if (line_close) begin
+        line_base_left <= next_base_left;
+        line_base_right <= next_base_right;
+      end
+    end
+  end
+
+  // Frame event
+  // {row, bank} of a line's first slot; in split mode quads 0, 1 and 2 start at banks 0, 4 and 2
+  function automatic logic [12:0] base_code(input slot_t base, input logic split, input logic right);
+    logic [3:0] bank_start;
+    if (!split) begin
+      return {base.dozen, base.quad, 2'd0};
+    end
+    bank_start = base.quad == 2'd0 ? 4'd0 : base.quad == 2'd1 ? 4'd4 : 4'd2;
+    return {base.dozen[7:0], base.quad == 2'd2, bank_start + (right ? 4'd6 : 4'd0)};
+  endfunction
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      frame_toggle <= 1'b0;
+      frame_base_left <= '0;
+      frame_base_right <= '0;
+    end else if (line_start & frame_start) begin
+      frame_toggle <= !frame_toggle;
+      frame_base_left <= base_code(line_base_left, split_mode, 1'b0);
+      frame_base_right <= base_code(split_mode ? line_base_right : line_base_left, split_mode, 1'b1);
+    end
+  end
+
+  // Phase step and groups completed
+  // A pixel ends at each listed byte count within the phase period; the 30 bpp and 10 bpc 4:2:2
+  // lists also hold the ends reached after the period wraps.
+  assign phase_sum = {1'b0, phase} + {2'b0, count};
+
+  always_comb begin
+    case (packing)
+      RGB_24: begin
+        groups = 2'(phase_sum >= 5'd3) + 2'(phase_sum >= 5'd6);
+        if (phase_sum >= 5'd6) begin
+          phase_next = 4'(phase_sum - 5'd6);
+        end else if (phase_sum >= 5'd3) begin
+          phase_next = 4'(phase_sum - 5'd3);
+        end else begin
+          phase_next = 4'(phase_sum);
+        end
+      end
+      RGB_30: begin
+        groups = 2'(phase < 4'd4 && phase_sum >= 5'd4) + 2'(phase < 4'd8 && phase_sum >= 5'd8)
+               + 2'(phase < 4'd12 && phase_sum >= 5'd12) + 2'(phase_sum >= 5'd15) + 2'(phase_sum >= 5'd19);
+        phase_next = phase_sum >= 5'd15 ? 4'(phase_sum - 5'd15) : 4'(phase_sum);
+      end
+      YCC_422_8: begin
+        groups = 2'(phase_sum >= 5'd2) + 2'(phase_sum >= 5'd4) + 2'(phase_sum >= 5'd6);
+        phase_next = {3'd0, phase_sum[0]};
+      end
+      default: begin
+        groups = 2'(phase < 4'd3 && phase_sum >= 5'd3) + 2'(phase_sum >= 5'd5) + 2'(phase_sum >= 5'd8);
+        phase_next = phase_sum >= 5'd5 ? 4'(phase_sum - 5'd5) : 4'(phase_sum);
+      end
+    endcase
+  end
+
+  // Half boundary
+  // left_remaining counts the left groups still to come and goes negative past the boundary, so
+  // group j of this cycle is a left group while more than j remain. The compare and the right
+  // half's steps are all that depend on where the halves meet.
+  assign left_room[0] = !left_remaining[12] && left_remaining[11:0] != 12'd0;
+  assign left_room[1] = !left_remaining[12] && left_remaining[11:1] != 11'd0;
+  assign left_room[2] = !left_remaining[12] && (left_remaining[11:2] != 10'd0 || left_remaining[1:0] == 2'd3);
+
+  assign groups_seen = {groups == 2'd3, groups >= 2'd2, groups != 2'd0};
+  assign left_seen = groups_seen & left_room;
+  assign right_seen = groups_seen & ~left_room;
+  assign groups_left = {left_seen[1], left_seen[0] & !left_seen[1] | left_seen[2]};
+  assign groups_right = 2'(right_seen[0]) + 2'(right_seen[1]) + 2'(right_seen[2]);
+
+  // Step candidates
+  // Every state is formed for 0 to 3 groups from the flops alone, and the group counts pick one.
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      position_step[step] = position + 11'(step);
+      remaining_step[step] = left_remaining - 13'(step);
+      left_step[step] = slot_add(slot_left, 9'd0, 2'(step));
+      right_step[step] = slot_add(slot_right, 9'd0, 2'(step));
+    end
+  end
+
+  // Loop registers
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      phase <= '0;
+      position <= '0;
+      slot_left <= '0;
+      slot_right <= '0;
+    end else if (line_close) begin
+      phase <= '0;
+      position <= '0;
+      slot_left <= next_base_left;
+      slot_right <= next_base_right;
+    end else begin
+      phase <= phase_next;
+      position <= position_step[groups];
+      slot_left <= left_step[groups_left];
+      slot_right <= right_step[groups_right];
+    end
+  end
+
+  // Reloaded between lines, which also follows a mode change
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      left_remaining <= 13'h0fff;
+    end else if (line_close || !in_line && !line_start) begin
+      left_remaining <= split_start;
+    end else begin
+      left_remaining <= remaining_step[groups];
+    end
+  end
+
+  // Phase copies, one per lane, for the shift stage
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      lane_phase <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_phase[lane] <= line_close ? 4'd0 : phase_next;
+      end
+    end
+  end
+
+  // Byte shift
+  // The window holds the last four bytes of the lane, then this cycle's bytes, first byte on top.
+  // The partial pixel carried in the window starts lane_shift * 2 bits above the first new byte.
+  function automatic logic [3:0] shift_of(input logic [3:0] byte_phase, input logic [1:0] format);
+    case (format)
+      RGB_24:    return {byte_phase[1:0], 2'd0};
+      YCC_422_8: return {1'b0, byte_phase[0], 2'd0};
+      YCC_422_10: begin
+        case (byte_phase)
+          4'd1:    return 4'd4;
+          4'd2:    return 4'd8;
+          4'd3:    return 4'd2;
+          4'd4:    return 4'd6;
+          default: return 4'd0;
+        endcase
+      end
+      default: begin
+        case (byte_phase)
+          4'd1:    return 4'd4;
+          4'd2:    return 4'd8;
+          4'd3:    return 4'd12;
+          4'd4:    return 4'd1;
+          4'd5:    return 4'd5;
+          4'd6:    return 4'd9;
+          4'd7:    return 4'd13;
+          4'd8:    return 4'd2;
+          4'd9:    return 4'd6;
+          4'd10:   return 4'd10;
+          4'd11:   return 4'd14;
+          4'd12:   return 4'd3;
+          4'd13:   return 4'd7;
+          4'd14:   return 4'd11;
+          default: return 4'd0;
+        endcase
+      end
+    endcase
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int byte_index = 0; byte_index < 5; byte_index++) begin
+        lane_bytes[lane][39 - 8 * byte_index -: 8] = data[8 * (5 * lane + byte_index) +: 8];
+      end
+      lane_shift[lane] = shift_of(lane_phase[lane], packing);
+      lane_window[lane] = {lane_carry[lane], lane_bytes[lane], 20'd0};
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_carry[lane] <= 32'({lane_carry[lane], lane_bytes[lane]} >> {3'd5 - count, 3'd0});
+      aligned[lane] <= 60'(lane_window[lane] >> {lane_shift[lane], 1'b0});
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      unpack_groups <= '0;
+      unpack_groups_left <= '0;
+      unpack_position <= '0;
+      unpack_overrun <= 1'b0;
+      unpack_left <= '0;
+      unpack_right <= '0;
+      unpack_y <= '0;
+    end else begin
+      unpack_groups <= groups;
+      unpack_groups_left <= groups_left;
+      unpack_position <= position;
+      unpack_overrun <= overrun;
+      unpack_left <= slot_left;
+      unpack_right <= slot_right;
+      unpack_y <= line_y_now;
+    end
+  end
+
+  // Pixel assembly
+  // Pixel j of a lane starts j pixel widths below the top of its aligned word. At 4:2:2 the even
+  // pixel of a pair carries Cb and the odd one Cr, on neighbouring lanes of the same group.
+  always_comb begin
+    for (int group = 0; group < 3; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (packing == YCC_422_8) begin
+          pixel_bits[group][lane] = {4'd0, aligned[lane][59 - 16 * group -: 16]};
+          chroma[group][lane] = {pixel_bits[group][lane][15:8], 2'd0};
+          luma[group][lane] = {pixel_bits[group][lane][7:0], 2'd0};
+        end else begin
+          pixel_bits[group][lane] = aligned[lane][59 - 20 * group -: 20];
+          chroma[group][lane] = pixel_bits[group][lane][19:10];
+          luma[group][lane] = pixel_bits[group][lane][9:0];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 3; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        case (packing)
+          RGB_24: begin
+            if (group < 2) begin
+              assembled[4 * group + lane] = {aligned[lane][59 - 24 * group -: 8], 2'd0,
+                                             aligned[lane][51 - 24 * group -: 8], 2'd0,
+                                             aligned[lane][43 - 24 * group -: 8], 2'd0};
+            end else begin
+              assembled[4 * group + lane] = '0;
+            end
+          end
+          RGB_30: begin
+            if (group < 2) begin
+              assembled[4 * group + lane] = aligned[lane][59 - 30 * group -: 30];
+            end else begin
+              assembled[4 * group + lane] = '0;
+            end
+          end
+          default: begin
+            assembled[4 * group + lane] = {chroma[group][lane | 1], luma[group][lane], chroma[group][lane & 2]};
+          end
+        endcase
+      end
+    end
+  end
+
+  // Slots and width cut
+  // Group j goes right once the left groups of the cycle are used up; in normal mode that never
+  // happens for a completed group.
+  always_comb begin
+    for (int group = 0; group < 3; group++) begin
+      group_right[group] = 2'(group) >= unpack_groups_left;
+      group_offset[group] = group_right[group] ? 2'(2'(group) - unpack_groups_left) : 2'(group);
+      group_base[group] = group_right[group] ? unpack_right : unpack_left;
+      group_slot[group] = slot_add(group_base[group], 9'd0, group_offset[group]);
+      group_x[group] = unpack_position + 11'(group);
+      group_full[group] = group_x[group] < hactive[12:2];
+      group_tail[group] = group_x[group] == hactive[12:2];
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 3; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        keep[4 * group + lane] = 2'(group) < unpack_groups && !unpack_overrun
+                                 && (group_full[group] || group_tail[group] && 2'(lane) < hactive[1:0]);
+        if (!split_mode) begin
+          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)};
+          row[4 * group + lane] = group_slot[group].dozen;
+        end else if ({group_slot[group].quad, 2'(lane)} >= 4'd6) begin
+          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)} - 4'd6 + (group_right[group] ? 4'd6 : 4'd0);
+          row[4 * group + lane] = {group_slot[group].dozen[7:0], 1'b1};
+        end else begin
+          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)} + (group_right[group] ? 4'd6 : 4'd0);
+          row[4 * group + lane] = {group_slot[group].dozen[7:0], 1'b0};
+        end
+      end
+    end
+  end
+
+  // Outputs
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      pixel_valid <= '0;
+      first_pixel <= 1'b0;
+      pixel_y <= '0;
+    end else begin
+      pixel_valid <= keep;
+      first_pixel <= keep[0] && unpack_position == 11'd0;
+      pixel_y <= unpack_y;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    pixel_data <= assembled;
+    pixel_row <= row;
+    for (int pixel = 0; pixel < 12; pixel++) begin
+      bank_upper[pixel] <= bank[pixel][3:1];
+    end
+  end
+
+  // Only the first pixel of a cycle can start a line, and a bank's parity is always its lane's
+  always_comb begin
+    pixel_first = {11'd0, first_pixel};
+    for (int pixel = 0; pixel < 12; pixel++) begin
+      pixel_bank[pixel] = {bank_upper[pixel], pixel[0]};
+    end
+  end
+
+  // Checks
+  assert property (@(posedge link_clk) disable iff (!link_reset_n) count <= 3'd5)
+    else $error("pixel_packer: more than five bytes per lane");
+  assert property (@(posedge link_clk) disable iff (!link_reset_n) count == 3'd0 || in_line || line_start)
+    else $error("pixel_packer: data outside a line");
+  assert property (@(posedge link_clk) disable iff (!link_reset_n) !(line_start && in_line))
+    else $error("pixel_packer: line start inside a line");
+  assert property (@(posedge link_clk) disable iff (!link_reset_n) (pixel_valid & (pixel_valid + 12'd1)) == 12'd0)
+    else $error("pixel_packer: pixel_valid is not a thermometer");
+
+  // In split mode eight left pixels of one cycle can share banks; the queue splits them.
+  always_ff @(posedge link_clk) begin
+    if (link_reset_n && !split_mode) begin
+      for (int first = 0; first < 12; first++) begin
+        for (int second = first + 1; second < 12; second++) begin
+          assert (!(pixel_valid[second] && pixel_bank[first] == pixel_bank[second]))
+            else $error("pixel_packer: pixels %0d and %0d share bank %0d", first, second, pixel_bank[first]);
+        end
+      end
+    end
+  end
+
+endmodule
