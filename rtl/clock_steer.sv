@@ -37,12 +37,7 @@ module clock_steer (
   localparam logic [11:2] ADDR_STEER_CTRL = 10'h020;
   localparam logic [31:0] RESET_WORD = 32'h05000000;
 
-  // Divider phases: three multiply steps, the range check, then one quotient bit each
-  localparam logic [5:0] PHASE_TIMES_3 = 6'd0;
-  localparam logic [5:0] PHASE_TIMES_9 = 6'd1;
-  localparam logic [5:0] PHASE_TIMES_5 = 6'd2;
-  localparam logic [5:0] PHASE_CHECK   = 6'd3;
-  localparam logic [5:0] PHASE_LAST    = 6'd38;
+  localparam logic [5:0] QUOTIENT_BITS = 6'd35;
 
   logic        held_trim;
   logic [3:0]  held_gain;
@@ -60,7 +55,13 @@ module clock_steer (
   logic        mailbox_full;
 
   logic        busy;
-  logic [5:0]  phase;
+  logic [2:0]  multiply_step;
+  logic        check_step;
+  logic        dividing;
+  logic [5:0]  bits_left;
+  logic        last_bit;
+  logic [31:0] multiply_operand;
+  logic [31:0] product;
   logic [34:0] work;
   logic [23:0] divisor;
   logic [23:0] remainder;
@@ -150,52 +151,59 @@ module clock_steer (
     end
   end
 
+  // Multiply steps: 135 = 3 * 9 * 5, each a shift and an add in place
+  always_comb begin
+    if (multiply_step[0]) begin
+      multiply_operand = {work[30:0], 1'b0};
+    end else if (multiply_step[1]) begin
+      multiply_operand = {work[28:0], 3'd0};
+    end else begin
+      multiply_operand = {work[29:0], 2'd0};
+    end
+  end
+
+  assign product = work[31:0] + multiply_operand;
+
   // Restoring division step
   assign shifted = {remainder, work[34]};
   assign difference = {1'b0, shifted} - {2'b00, divisor};
   assign take = !difference[25];
 
+  assign busy = (multiply_step != 3'd0) || check_step || dividing;
+  assign last_bit = dividing && (bits_left == 6'd1);
+
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
-      busy <= 1'b0;
-      phase <= '0;
+      multiply_step <= '0;
+      check_step <= 1'b0;
+      dividing <= 1'b0;
+      bits_left <= '0;
       work <= '0;
       divisor <= '0;
       remainder <= '0;
       overflow <= 1'b0;
-    end else if (!busy) begin
-      if (mailbox_full) begin
-        busy <= 1'b1;
-        phase <= PHASE_TIMES_3;
+    end else begin
+      multiply_step <= {multiply_step[1:0], !busy && mailbox_full};
+      check_step <= multiply_step[2];
+
+      if (!busy && mailbox_full) begin
         work <= {11'd0, mailbox_mvid};
         divisor <= mailbox_nvid;
+      end else if (multiply_step != 3'd0) begin
+        work <= {3'd0, product};
+      end else if (check_step) begin
+        // A quotient of 2^35 or more, Nvid zero included, saturates
+        overflow <= {2'd0, work[34:13]} >= divisor;
+        remainder <= {5'd0, work[31:13]};
+        work <= {work[12:0], 22'd0};
+        dividing <= 1'b1;
+        bits_left <= QUOTIENT_BITS;
+      end else if (dividing) begin
+        remainder <= take ? difference[23:0] : shifted[23:0];
+        work <= {work[33:0], take};
+        bits_left <= bits_left - 6'd1;
+        dividing <= !last_bit;
       end
-    end else begin
-      phase <= phase + 6'd1;
-      case (phase)
-        PHASE_TIMES_3: begin
-          work <= work + (work << 1);
-        end
-        PHASE_TIMES_9: begin
-          work <= work + (work << 3);
-        end
-        PHASE_TIMES_5: begin
-          work <= work + (work << 2);
-        end
-        PHASE_CHECK: begin
-          // A quotient of 2^35 or more, Nvid zero included, saturates
-          overflow <= {2'd0, work[34:13]} >= divisor;
-          remainder <= {5'd0, work[31:13]};
-          work <= {work[12:0], 22'd0};
-        end
-        default: begin
-          remainder <= take ? difference[23:0] : shifted[23:0];
-          work <= {work[33:0], take};
-          if (phase == PHASE_LAST) begin
-            busy <= 1'b0;
-          end
-        end
-      endcase
     end
   end
 
@@ -204,7 +212,7 @@ module clock_steer (
     if (!pix_reset_n) begin
       nominal <= RESET_WORD;
       nominal_valid <= 1'b0;
-    end else if (busy && (phase == PHASE_LAST)) begin
+    end else if (last_bit) begin
       nominal_valid <= 1'b1;
       if (overflow) begin
         nominal <= '1;
@@ -247,7 +255,7 @@ module clock_steer (
   end
 
   assert property (@(posedge pix_clk) disable iff (!pix_reset_n)
-    !(busy && (phase > PHASE_CHECK) && !overflow) || (remainder < divisor))
+    !(dividing && !overflow) || (remainder < divisor))
     else $error("clock_steer: remainder not below Nvid");
 
 endmodule

@@ -105,6 +105,7 @@ module tx_read_sched (
   logic        split;
   logic [11:0] htotal_last;
   logic [11:0] vtotal_last;
+  logic [12:0] active_cycles;
   logic [12:0] active_end;
   logic [12:0] vactive_end;
   logic [12:0] width_left;
@@ -261,13 +262,14 @@ module tx_read_sched (
     end
   end
 
-  // Derived settings
+  // Derived settings, a few cycles behind a copy
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       lvds <= 1'b0;
       split <= 1'b0;
       htotal_last <= 12'd549;
       vtotal_last <= 12'd2249;
+      active_cycles <= 13'd480;
       active_end <= 13'd550;
       vactive_end <= 13'd2250;
       width_left <= 13'd3840;
@@ -277,11 +279,12 @@ module tx_read_sched (
       split <= mode == 2'd2;
       htotal_last <= htotal - 12'd1;
       vtotal_last <= vtotal - 12'd1;
-      if (mode == 2'd0) begin
-        active_end <= {1'b0, hstart} + ((hactive + 13'd1) >> 1);
+      if (lvds) begin
+        active_cycles <= (hactive + 13'd1) >> 1;
       end else begin
-        active_end <= {1'b0, hstart} + ((hactive + 13'd7) >> 3);
+        active_cycles <= (hactive + 13'd7) >> 3;
       end
+      active_end <= {1'b0, hstart} + active_cycles;
       vactive_end <= {1'b0, vstart} + {1'b0, vactive};
       width_left <= (mode == 2'd2) ? (hactive + 13'd1) >> 1 : hactive;
       width_right <= hactive >> 1;
