@@ -246,6 +246,7 @@ module dpb_top #(
   ) u_queue (
     .link_clk    (link_clk),
     .link_reset_n(link_reset_n),
+    .split_mode  (split_mode),
     .pixel_valid (pixel_valid),
     .pixel_data  (pixel_data),
     .pixel_bank  (pixel_bank),
