@@ -151,7 +151,7 @@ module clock_steer (
     end
   end
 
-  // Multiply steps: 135 = 3 * 9 * 5, each a shift and an add in place
+  // Multiply steps, 135 = 3 * 9 * 5, each a shift and an add in place
   always_comb begin
     if (multiply_step[0]) begin
       multiply_operand = {work[30:0], 1'b0};
@@ -207,7 +207,7 @@ module clock_steer (
     end
   end
 
-  // Nominal word: the quotient over 2 or 8 pixels per cycle
+  // Nominal word, the quotient over 2 or 8 pixels per cycle
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       nominal <= RESET_WORD;

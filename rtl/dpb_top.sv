@@ -54,7 +54,7 @@ module dpb_top #(
   // Link receiver
   logic [3:0][39:0]                lane_data_raw;
   logic [3:0][4:0]                 lane_control_raw;
-  // Per-symbol errors stay inside the receiver; STATUS takes the per-lane pulse
+  // STATUS takes the per-lane pulse, so the per-symbol errors stay unused
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][4:0]                 code_error;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -469,7 +469,7 @@ module dpb_top #(
     .word       (lvds_word)
   );
 
-  // Lane words; the stopped encoder's words are masked
+  // Lane words, with the stopped encoder masked
   for (genvar l = 0; l < 8; l++) begin : gen_lane_word
     if (l < 2) begin : gen_lvds
       assign tx_lane_words[40 * l +: 40] = lvds ? lvds_word[l] : vbo_word[l];

@@ -163,8 +163,8 @@ module tx_read_sched (
   logic [3:0]  last_right;
   logic [8:0]  last_row_left;
   logic [8:0]  last_row_right;
-  logic        short_left;
-  logic        short_right;
+  logic        early_left;
+  logic        early_right;
   logic [8:0]  fill_left;
   logic [8:0]  fill_right;
 
@@ -431,7 +431,7 @@ module tx_read_sched (
   end
 
   // Pointer steps. A half-line ends on the next multiple of four, so the last step of a line
-  // rounds up; in LVDS that is two slots more when the pointer is not yet on one.
+  // rounds up, which in LVDS is two slots more when the pointer is not on one yet.
   always_comb begin
     if (count_left == 4'd0) begin
       advance_left = 4'd0;
@@ -491,7 +491,7 @@ module tx_read_sched (
     end
   end
 
-  // Bank reads: in split mode banks 0 to 5 follow the left pointer and 6 to 11 the right one
+  // Bank reads. In split mode banks 0 to 5 follow the left pointer and 6 to 11 the right one.
   for (genvar b = 0; b < 12; b++) begin : gen_bank
     localparam logic [3:0] BANK = 4'(b);
     localparam logic [2:0] LOCAL = 3'(b % 6);
@@ -530,15 +530,15 @@ module tx_read_sched (
     bank_raddr <= row_next;
   end
 
-  // Underflow: a read that meets the write row of its half. Both the first and the last row of
-  // the step are compared, because a step can span two rows and the reader would otherwise pass
-  // the writer unseen.
+  // Underflow. A read that meets the write row of its half is early. Both the first and the last
+  // row of the step are compared, because a step can span two rows and the reader could otherwise
+  // pass the writer unseen.
   assign last_left = {1'b0, bank_left} + {1'b0, count_left} - 5'd1;
   assign last_right = {1'b0, bank_right} + {1'b0, count_right} - 4'd1;
   assign last_row_left = (last_left >= ring_left) ? row_left + 9'd1 : row_left;
   assign last_row_right = (last_right >= 4'd6) ? row_right + 9'd1 : row_right;
-  assign short_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
-  assign short_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
+  assign early_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
+  assign early_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
 
   // Fill for the clock steering, in rows ahead of the read pointer
   assign fill_left = write_row_left - row_left;
@@ -550,7 +550,7 @@ module tx_read_sched (
       line_start <= 1'b0;
       fill_rows <= '0;
     end else begin
-      underflow <= link_alive && (short_left || short_right);
+      underflow <= link_alive && (early_left || early_right);
       line_start <= line_start_b;
       fill_rows <= (split && (fill_right < fill_left)) ? fill_right : fill_left;
     end

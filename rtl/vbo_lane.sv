@@ -52,7 +52,7 @@ module vbo_lane (
     return mask;
   endfunction
 
-  // 5b/6b codes for negative disparity; bit 0 is a, the first on the wire
+  // 5b/6b codes for negative disparity, bit 0 (a) first on the wire
   function automatic logic [5:0] code_6b(input logic [4:0] x);
     logic [5:0] code;
     case (x)
@@ -92,7 +92,7 @@ module vbo_lane (
     return code;
   endfunction
 
-  // 3b/4b codes for negative disparity; bit 0 is f
+  // 3b/4b codes for negative disparity, bit 0 (f) first
   function automatic logic [3:0] code_4b(input logic [2:0] y);
     logic [3:0] code;
     case (y)

@@ -87,7 +87,7 @@ module vbo_training (
     .q    (lockn)
   );
 
-  // Training states; LVDS keeps them off
+  // Training states, held off in LVDS mode
   always_comb begin
     state_next = state;
     if (lvds || htpdn) begin
