@@ -249,8 +249,21 @@ per cycle. The queue then peaks at about 70 - 6 x 6 = 34 pixels, and at 36 when 
 badly on the cycle boundaries. At the full engine rate of 648 Mpixel/s a burst is 38.4 symbols and
 the peak 38. The case that the second review found with the ECO's split (a 3838-pixel 4:2:2 line split
 at pixel 1919) leaves 41. The queue has 48 entries, built as twelve columns four deep, which leaves
-seven entries over the worst case. These are hand counts. The reference model's peak occupancy report
-will replace them once the model is in the repository.
+seven entries over the worst case.
+
+The reference model counts the same thing cycle by cycle over full 3840-pixel lines, with six engines,
+48 entries and 64-symbol transfer units, and agrees with the hand count. It prints this table with
+``python3 model/dpb_model.py occupancy``:
+
+.. code-block:: text
+
+   timing                             format         peak  overflow
+   3840x2160 60 Hz reduced blanking   24 bpp           14        no
+   3840x2160 60 Hz reduced blanking   4:2:2 8 bpc      30        no
+   3840x2160 60 Hz CTA                24 bpp           14        no
+   3840x2160 60 Hz CTA                4:2:2 8 bpc      36        no
+
+The 648 Mpixel/s and ECO split cases above are not in the model's report and rest on the hand count.
 
 Between bursts the fill symbols give the engines time to empty the queue. At 594 MHz the fill part of
 a unit is 28.8 symbols, almost six cycles, in which the engines take about 35 pixels. Each burst
@@ -740,7 +753,7 @@ routing layers.
      - bench, not run yet
    * - queue peak at 594 MHz 4:2:2 8 bpc
      - <= 48
-     - hand count 34 to 36, model report not run yet
+     - 36, reference model report
    * - cells at ``NUM_ENGINES`` 6
      - about 90,000
      - first synthesis, not run yet
