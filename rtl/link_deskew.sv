@@ -49,6 +49,8 @@ module link_deskew (
   symbol_t [3:0][2:0] stage4_tail;
   symbol_t [3:0][12:0] window;
   symbol_t [3:0][4:0] shifted;
+  logic    [4:0][3:0] output_marker;
+  logic               partial_marker;
 
   logic    [3:0][4:0] held_first;
   logic    [3:0]      held_first_sr;
@@ -177,6 +179,8 @@ module link_deskew (
   // Alignment state
   // A complete group spread over more than 8 symbols, or mixing BS and SR, cannot be aligned.
   // It clears the alignment without counting as a failure, because every lane did show a marker.
+  // The alignment is also cleared as soon as the output shows a marker on some lanes only, so
+  // that nothing after a missing marker is passed while the group waits for its deadline.
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       delay <= '0;
@@ -193,6 +197,8 @@ module link_deskew (
             delay[lane] <= distance[lane][3:0];
           end
         end
+      end else if (partial_marker) begin
+        aligned_state <= 1'b0;
       end
     end
   end
@@ -208,6 +214,19 @@ module link_deskew (
             shifted[lane][slot] = window[lane][slot + MAX_SKEW - skew];
           end
         end
+      end
+    end
+  end
+
+  // Markers that do not line up at the output
+  always_comb begin
+    partial_marker = 1'b0;
+    for (int slot = 0; slot < 5; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        output_marker[slot][lane] = shifted[lane][slot][8] && (shifted[lane][slot][7:0] == BS || shifted[lane][slot][7:0] == SR);
+      end
+      if ((|output_marker[slot]) && !(&output_marker[slot])) begin
+        partial_marker = 1'b1;
       end
     end
   end
