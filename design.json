@@ -52,5 +52,5 @@
   "platform": "sky130hd",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dpb_func.sdc"]},
   "goal": {"figure": "bench_pixel_rate_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates (Angarita et al.), section 3"]}
+  "lineage": {"kind": "own", "documents": ["Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates (Angarita et al.), sections 3 and 5"]}
 }

@@ -156,7 +156,7 @@ Power-up
 3. Program the registers while the link and pixel domains are still in reset, in this order:
    ``OUT_CTRL`` (it sets the pixels per cycle and the bank map), ``HACTIVE``, ``VACTIVE``,
    ``PACKER_CTRL``, the matrix and offsets for YCbCr input, the output timing ``TX_HTOTAL`` to
-   ``TX_VSTART``, ``START_ROWS``, ``ALN_CYCLES``, ``STEER_CTRL`` with ``TRIM`` clear, then ``IRQ_EN``.
+   ``TX_VSYNC_START``, ``START_ROWS``, ``ALN_CYCLES``, ``STEER_CTRL`` with ``TRIM`` clear, then ``IRQ_EN``.
    Clear ``STATUS`` by writing ones. Each domain copies the values when its reset ends.
 4. Start the transmit PLL at 80 MHz and release ``pix_rst_n``. The output line timing starts, and
    in V-by-One mode the lane words stay zero until a panel is attached.
@@ -172,7 +172,6 @@ Power-up
    frame.
 
 The output timing must follow the input, and the line buffer holds only 1.6 lines at 3840 pixels.
-Set ``TX_HTOTAL`` to the input line length over the pixels per cycle, ``TX_VTOTAL`` no larger than
-the input's vertical total, and ``TX_VSTART`` to 0 at full width. The reset values, which are the CTA
-4K timing with its blanking ahead of the active lines, overrun the buffer. Later changes to the
+Set ``TX_HTOTAL`` to the input line length over the pixels per cycle and ``TX_VTOTAL`` no larger
+than the input's vertical total. Later changes to the
 configuration are made with the stream stopped or at a frame boundary.

@@ -311,7 +311,9 @@ passes unchanged.
 Throughput and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pixel engines take up to ``NUM_ENGINES`` pixels per link cycle (six as built, 648 Mpixel/s).
+The pixel engines take up to ``NUM_ENGINES`` pixels per link cycle (six as built, 648 Mpixel/s),
+and at most six in split mode, where a seventh consecutive pixel of a half would meet the first
+one's bank.
 Pixels wait in a queue of 48 entries. The link cannot be stalled: when the pixels completed in a
 cycle do not fit in the queue, they and every later pixel of the same line are dropped,
 ``QUEUE_OVERFLOW`` is set, and the next line is stored at its own place. The pixels of the line
@@ -346,8 +348,10 @@ Output timing
 ~~~~~~~~~~~~~
 
 The transmitter sends lines of ``TX_HTOTAL`` pixel clock cycles. An output frame has
-``TX_VTOTAL`` lines. Cycle h of line v is active when ``TX_VSTART`` <= v < ``TX_VSTART`` +
-``VACTIVE`` and ``TX_HSTART`` <= h < ``TX_HSTART`` + A, where A is the number of active cycles:
+``TX_VTOTAL`` lines and begins with its ``VACTIVE`` active lines, so that the ring only has to
+hold the distance between the writer and the reader within a line. Cycle h of line v is active
+when v < ``VACTIVE`` and ``TX_HSTART`` <= h < ``TX_HSTART`` + A, where A is the number of active
+cycles:
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +377,9 @@ The transmitter sends lines of ``TX_HTOTAL`` pixel clock cycles. An output frame
      -
      -
 
-HS is asserted for h < ``TX_HSYNC`` and VS for v < ``TX_VSYNC``. DE is asserted in active cycles.
+HS is asserted for h < ``TX_HSYNC``, and VS for ``TX_VSYNC_START`` <= v < ``TX_VSYNC_START`` +
+``TX_VSYNC``, which places the front porch, sync and back porch in the blanking lines after the
+active ones. DE is asserted in active cycles.
 
 Between frames the transmitter sends blanking lines (HS as usual, VS low) and waits for an input
 frame. An output frame begins at the next line boundary once both hold:
@@ -590,7 +596,7 @@ ignored.
      - PACKER_CTRL
      - RW L
      - 0x0
-     - [1:0] PACKING
+     - [1:0] PACKING; [4] reserved, reads 0
    * - 0x00C
      - HACTIVE
      - RW LP
@@ -644,13 +650,13 @@ ignored.
    * - 0x070
      - TX_VSYNC
      - RW P
-     - 5
-     - [11:0]
+     - 10
+     - [11:0] lines of VS
    * - 0x074
-     - TX_VSTART
+     - TX_VSYNC_START
      - RW P
-     - 90
-     - [11:0] first active line
+     - 2168
+     - [11:0] first line of VS, counted from the first active line
    * - 0x078
      - START_ROWS
      - RW P

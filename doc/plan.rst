@@ -354,15 +354,13 @@ for LVDS), ``TX_HTOTAL`` is the input line length over P, and the nominal pixel 
 pixel clock over P. For the CTA 4K timing, 4400 / 8 = 550 cycles at 594 / 8 = 74.25 MHz. For reduced
 blanking with a 3920-pixel line, 490 cycles at 66.66 MHz.
 
-The output frame starts ``START_ROWS`` rows after the input frame's first line starts, and the reader
-reaches its first active line ``TX_VSTART`` output lines later. That lag must fit in the ring, so at
-3840 pixels ``TX_VSTART`` can be at most 1, and 0 is preferred because it leaves the steering at its
-target. For the same reason ``TX_VTOTAL`` must not exceed the input's vertical total, so that the
-output frame ends before the next input frame has filled the ring. The output then waits for that
-frame and its vertical blanking stretches by whole lines. With ``TX_VSTART`` at 0, VS is asserted
-during the first ``TX_VSYNC`` active lines. Note that the reset values of the output timing registers
-are the CTA 4K timing with 90 blanking lines ahead of the active lines. They do not meet this rule and
-must be reprogrammed.
+The output frame starts ``START_ROWS`` rows after the input frame's first line starts, and its
+active lines come first, so the reader trails the writer by ``START_ROWS`` rows plus whatever the
+two line periods drift apart. Vertical blanking, with VS at ``TX_VSYNC_START``, follows the active
+lines. ``TX_VTOTAL`` must not exceed the input's vertical total, so that the output frame ends
+before the next input frame begins. The output then waits for that frame, and its vertical blanking
+stretches by whole lines. An earlier draft put the blanking ahead of the active lines. Its reader
+then trailed the writer by the whole vertical blanking, which a ring of 1.6 lines cannot hold.
 
 Clock steering
 ~~~~~~~~~~~~~~
