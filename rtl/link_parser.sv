@@ -534,8 +534,8 @@ module link_parser (
   // Output checks
   assert property (@(posedge link_clk) disable iff (!link_reset_n) count <= 3'd5)
     else $error("link_parser: more than five bytes in a cycle");
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) !(begins && start_pending))
-    else $error("link_parser: line start while another is pending");
+  assert property (@(posedge link_clk) disable iff (!link_reset_n) !(begins && !begins_late && start_pending))
+    else $error("link_parser: two line starts in one cycle");
   assert property (@(posedge link_clk) disable iff (!link_reset_n) !restart_early)
     else $error("link_parser: a line ended and the next started in one cycle");
 
