@@ -1,9 +1,9 @@
 // Lane alignment on BS and SR.
 // Each lane passes through a chain of symbol registers, and each output lane takes its five
 // symbols from a 13-symbol window at its own delay of 0 to 8 symbols. The delays are set when
-// all four lanes have shown BS, or all SR, within 8 symbols: the last lane gets no delay and each
-// earlier lane its distance to the last. A lane that shows nothing within 16 symbols of the first
-// marker fails the alignment until the next marker group.
+// all four lanes have shown BS, or all SR, within 8 symbols, the last lane getting no delay.
+// A marker that reaches the output on some lanes only drops the alignment, and a lane still
+// without one 16 symbols after the first marker is reported as a failure.
 module link_deskew (
   input  logic         link_clk,
   // The assertion samples this reset as well

@@ -225,8 +225,8 @@ module link_parser (
       end
     end
 
-    // Alignment lost: a line in progress ends with this cycle's data dropped, and a line whose
-    // start was held back from slot 4 is not passed at all.
+    // When the alignment is lost, a line in progress ends with this cycle's data dropped, and a
+    // line whose start was held back from slot 4 is not passed at all.
     if (!aligned) begin
       ends = (line_state == LINE_ACTIVE || line_state == LINE_FILL) && !start_pending;
       line_walk = LINE_HUNT;
