@@ -2,7 +2,8 @@
 // Up to twelve pixels enter a cycle at the write pointer, pixel i in column (pointer + i) mod 12,
 // and the engines take up to NUM_ENGINES from the read pointer. A group stops before a pixel that
 // starts a line, and holds at most six pixels in split mode, so its banks never repeat. Pixels of
-// a cycle that do not fit are dropped with the rest of their line.
+// a cycle that do not fit, after the group of the same cycle has left, are dropped with the rest
+// of their line.
 module pixel_queue #(
   parameter int NUM_ENGINES = 6
 ) (
@@ -59,6 +60,7 @@ module pixel_queue #(
   logic [3:0]                     arriving;
   logic                           new_line;
   logic                           dropping;
+  logic [NUM_ENGINES:0]           fits_after;
   logic                           fits;
   logic                           accept;
   logic [3:0]                     stored;
@@ -124,22 +126,29 @@ module pixel_queue #(
       still_open = still_open & open_place[engine];
       take[engine] = still_open;
     end
+    taken_exactly[0] = !open_place[0];
+    for (int size = 1; size <= NUM_ENGINES; size++) begin
+      taken_exactly[size] = size == NUM_ENGINES ? take[size - 1] : take[size - 1] & !open_place[size];
+    end
   end
 
   // Overflow rule
-  // A cycle's pixels fit when they and the pixels waiting at the start of the cycle make at most
-  // 48. The group leaving in the same cycle is not counted, which keeps the write enables free of
-  // the read side.
+  // A cycle's pixels fit when the queue holds them after this cycle's group has left. With F
+  // entries free and G pixels leaving they fit unless pixel F + G of the thermometer is valid, so
+  // the test is made for every group size ahead and the group picks one.
   assign new_line = pixel_valid[0] & pixel_first[0];
   assign dropping = line_dropped & !new_line;
-  // With F entries free they fit unless pixel F of the thermometer is valid.
+
   always_comb begin
-    fits = 1'b1;
-    for (int free = 0; free < 12; free++) begin
-      if (occupancy == 6'(DEPTH - free) && pixel_valid[free]) begin
-        fits = 1'b0;
+    for (int size = 0; size <= NUM_ENGINES; size++) begin
+      fits_after[size] = 1'b1;
+      for (int place = size; place < 12; place++) begin
+        if (occupancy == 6'(DEPTH + size - place) && pixel_valid[place]) begin
+          fits_after[size] = 1'b0;
+        end
       end
     end
+    fits = |(fits_after & taken_exactly);
   end
   assign accept = !dropping & fits;
   assign stored = accept ? arriving : 4'd0;
@@ -189,7 +198,6 @@ module pixel_queue #(
 
   always_comb begin
     for (int size = 0; size <= NUM_ENGINES; size++) begin
-      taken_exactly[size] = size == 0 ? !take[0] : size == NUM_ENGINES ? take[size - 1] : take[size - 1] & !take[size];
       occupancy_keep[size] = occupancy - 6'(size);
       occupancy_add[size] = occupancy_keep[size] + 6'(arriving);
       read_row_step[size] = 32'(read_column) + size >= COLUMNS;
