@@ -1,0 +1,791 @@
+#!/usr/bin/env python3
+"""Writes every bench case into tests/cases/<name>/ (python3 model/gen_cases.py --out tests/cases)."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
+                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, SYMBOLS_PER_CYCLE, line_symbols_for,
+                          data_ratio, tx_htotal_for, matrix_registers)
+from dp_source import SR, BS, transfer_units
+from queue_model import simulate
+from line_code import encode, NEGATIVE
+from registers import REGISTERS, BY_NAME, STATUS_BITS, ID_VALUE, msa_registers
+from transmitter import nominal_frequency, active_cycles
+
+ALL_STATUS = 0x3FF
+NOT_UNDERFLOW = ALL_STATUS & ~STATUS_BITS["UNDERFLOW"]
+
+BT709 = [[1.5748, 1.0, 0.0], [-0.4681, 1.0, -0.1873], [0.0, 1.0, 1.8556]]
+BT601 = [[1.402, 1.0, 0.0], [-0.714136, 1.0, -0.344136], [0.0, 1.0, 1.772]]
+
+
+def ns_to_link(time_ns):
+    return int(time_ns / LINK_PERIOD) + 1
+
+
+def start_stream(case, margin_cycles=40):
+    """Lead-in idle long enough for the configuration written so far, then the strict wait for it."""
+    case.check_registers([name for name in case.settings if name != "STATUS"])
+    operations = len(case.script.entries)
+    config_ns = PIX_RELEASE_NS + 40 + operations * 3 * HCLK_PERIOD
+    lead = ns_to_link(config_ns) + margin_cycles
+    case.lead_in(lead)
+    case.stream_start = lead
+    case.script.wait_link(lead - 5, strict=True)
+    return lead
+
+
+def status_check(case, expect_set, expect_clear):
+    case.script.read("STATUS", expect_set, expect_set | expect_clear)
+
+
+def vbo_link_up(case, aln_words=64):
+    case.configure({"ALN_CYCLES": aln_words})
+    case.script.pins(htpdn=0, lockn=0)
+
+
+def verify_timeline(case, expected_order, pix_releases=(PIX_RELEASE_NS,), quiet=False):
+    """Checks that the rough timing gives the intended output frames with room on every side."""
+    timeline = Timeline(case, pix_releases).run()
+    end_ns = case.cycle_ns(len(case.words))
+    shown = timeline.sequence(end_ns, getattr(case, "vtotals", None))
+    order = [entry[0] for entry in shown]
+    problems = []
+    if order[:len(expected_order)] != list(expected_order):
+        problems.append("output frames %s, intended %s" % (order, list(expected_order)))
+    report = []
+    for frame_index, begin, distance in shown[:len(expected_order)]:
+        present, overwrite = timeline.margins(frame_index, begin)
+        report.append("frame %d: begins %.0f ns, condition %.0f ns from a line boundary, read margin %.0f ns, "
+                      "overwrite margin %.0f ns" % (frame_index, begin, distance, present, overwrite))
+        if distance < 150:
+            # a line either way must work as well
+            line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
+            late_present, late_overwrite = timeline.margins(frame_index, begin + line_ns)
+            early_present, early_overwrite = timeline.margins(frame_index, begin - line_ns)
+            present = min(present, late_present, early_present)
+            overwrite = min(overwrite, late_overwrite, early_overwrite)
+        if present < 300 or overwrite < 300:
+            problems.append("frame %d buffer margins %.0f / %.0f ns" % (frame_index, present, overwrite))
+    if not quiet:
+        for line in report:
+            print("  " + line)
+    return problems, shown
+
+
+def expect_msa(case, packet):
+    for name, value in msa_registers(packet).items():
+        case.script.read(name, value)
+
+
+# cases
+
+def workload():
+    case = Case("workload", seed=101)
+    case.mvid, case.nvid = int(round(533.25 / 540 * 32768)), 32768
+    width = 3840
+    line_symbols = line_symbols_for(3920, 533.25)
+    case.video(width, 0, line_symbols, data_ratio(533.25, 0))
+    case.skew = [3, 0, 6, 2]
+    htotal = tx_htotal_for(line_symbols)
+    case.configure({"TX_HTOTAL": htotal, "TX_HSYNC": 8, "TX_HSTART": 16, "TX_VTOTAL": 4, "TX_VSYNC": 1,
+                    "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 90, "IRQ_EN": STATUS_BITS["FRAME_START"]})
+    vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    frame0 = case.frame(3, 2)
+    frame1 = case.frame(3, 2)
+    frame2 = case.frame(1, 1)
+    case.lead_in(200)
+    case.build()
+
+    script = case.script
+    script.wait_link(case.record_cycle(lead[1], 0.5))
+    expect_msa(case, case.msa_list[0][1])
+    script.freq(nominal_frequency(case.mvid, case.nvid, 1))
+    status_check(case, STATUS_BITS["MSA_NEW"], STATUS_BITS["FRAME_START"] | STATUS_BITS["QUEUE_OVERFLOW"]
+                 | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["LOCK_LOST"])
+    script.irq(0)
+    script.read("LINK_STATE", 0x7)
+
+    script.wait_link(case.record_cycle(frame0[1], 0.5))
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"])
+    script.irq(1)
+    script.write("STATUS", STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"])
+    script.irq(0)
+    status_check(case, 0, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"])
+
+    script.wait_frames(2)
+    script.wait_link(case.record_cycle(frame2[0], 0.6))
+    script.read("PERF_PIXELS", 0, 0, capture=1)
+    script.read("PERF_BUSY", 0, 0, capture=2)
+    script.figure(3 * width)
+    status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
+                 STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
+    script.end()
+
+    case.expect_frame(0)
+    case.expect_frame(1)
+    case.watchdog_us = 200
+    return case, [0, 1]
+
+
+
+def clock_ratio(case, pixel_clock_mhz):
+    case.nvid = 32768
+    case.mvid = int(round(pixel_clock_mhz / 540.0 * case.nvid))
+
+
+def steady_run(case, width, packing, htotal, pixel_clock, out_ctrl, output, extra=None, frames=2,
+               active_lines=3, blank_lines=2, content=None, limited=False):
+    """A plain run: configuration, link up, lead-in, frames, then the usual status checks."""
+    clock_ratio(case, pixel_clock)
+    line_symbols = line_symbols_for(htotal, pixel_clock)
+    case.video(width, packing, line_symbols, data_ratio(pixel_clock, packing))
+    values = {"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": out_ctrl,
+              "TX_HTOTAL": tx_htotal_for(line_symbols)}
+    values.update(output)
+    values.update(extra or {})
+    case.configure(values)
+    if out_ctrl & 3:
+        vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    records = []
+    for _ in range(frames):
+        records.append(case.frame(active_lines, blank_lines, content=content))
+    case.lead_in(4)
+    return lead, records
+
+
+def standard_checks(case, lead, records, mode):
+    script = case.script
+    script.wait_link(case.record_cycle(lead[1], 0.5))
+    expect_msa(case, case.msa_list[0][1])
+    script.freq(nominal_frequency(case.mvid, case.nvid, mode))
+    status_check(case, STATUS_BITS["MSA_NEW"], STATUS_BITS["FRAME_START"] | STATUS_BITS["SYMBOL_ERR"]
+                 | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["LOCK_LOST"])
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(case.record_cycle(records[0][1], 0.5))
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["MSA_NEW"] | STATUS_BITS["SYMBOL_ERR"]
+                 | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"])
+    script.wait_frames(len(records))
+    status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
+                 STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"]
+                 | STATUS_BITS["LOCK_LOST"])
+    script.end()
+    for index in range(len(records)):
+        case.expect_frame(index)
+
+
+def bpp30():
+    case = Case("bpp30", seed=202)
+    case.skew = [5, 1, 0, 7]
+    matrix = matrix_registers([[0.90, 0.10, 0.0], [0.05, 0.85, 0.10], [0.0, -0.10, 1.10]])
+    extra = dict(matrix)
+    extra.update({"IN_OFFSET_0": (-16) & 0xFFF, "IN_OFFSET_2": 8, "OUT_OFFSET_0": 4, "OUT_OFFSET_1": (-4) & 0xFFF})
+    lead, records = steady_run(case, 1366, 1, 1500, 400.0, 0x9,
+                               {"TX_HSYNC": 6, "TX_HSTART": 12, "TX_VTOTAL": 4, "TX_VSYNC": 2, "TX_VSTART": 1,
+                                "VACTIVE": 3, "START_ROWS": 30}, extra)
+    case.build()
+    standard_checks(case, lead, records, 1)
+    return case, [0, 1]
+
+
+def cta422():
+    case = Case("cta422", seed=303)
+    case.skew = [0, 4, 8, 2]
+    extra = matrix_registers(BT709)
+    extra.update({"IN_OFFSET_0": (-512) & 0xFFF, "IN_OFFSET_2": (-512) & 0xFFF,
+                  "OUT_OFFSET_0": 3, "OUT_OFFSET_1": (-2) & 0xFFF, "OUT_OFFSET_2": 5})
+    lead, records = steady_run(case, 3840, 2, 4400, 594.0, 0x5,
+                               {"TX_HSYNC": 8, "TX_HSTART": 16, "TX_VTOTAL": 3, "TX_VSYNC": 1, "TX_VSTART": 0,
+                                "VACTIVE": 2, "START_ROWS": 90}, extra, active_lines=2)
+    case.build()
+    standard_checks(case, lead, records, 1)
+    return case, [0, 1]
+
+
+def ycc422_10():
+    case = Case("ycc422_10", seed=404)
+    case.skew = [1, 6, 3, 0]
+    case.scramble = False
+    extra = matrix_registers(BT601)
+    extra.update({"LINK_CTRL": 0x1, "IN_OFFSET_0": (-512) & 0xFFF, "IN_OFFSET_2": (-512) & 0xFFF,
+                  "OUT_OFFSET_1": 7})
+    lead, records = steady_run(case, 958, 3, 1100, 300.0, 0x1,
+                               {"TX_HSYNC": 4, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
+                                "VACTIVE": 4, "START_ROWS": 20}, extra, active_lines=4)
+    case.build()
+    standard_checks(case, lead, records, 1)
+    return case, [0, 1]
+
+
+def lvds():
+    case = Case("lvds", seed=505)
+    case.skew = [2, 0, 3, 1]
+    lead, records = steady_run(case, 641, 0, 700, 155.6, 0x0,
+                               {"TX_HSYNC": 10, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
+                                "VACTIVE": 4, "START_ROWS": 20}, active_lines=4)
+    case.script.pins(htpdn=0, lockn=0)
+    case.build()
+    case.script.wait_link(case.record_cycle(lead[0], 0.5))
+    case.script.read("LINK_STATE", 0x0, 0x6)
+    standard_checks(case, lead, records, 0)
+    return case, [0, 1]
+
+
+def split():
+    case = Case("split", seed=606)
+    case.skew = [4, 4, 0, 1]
+    extra = matrix_registers([[0, 0, 1], [0, 1, 0], [1, 0, 0]])
+    extra.update({"OUT_OFFSET_2": 12})
+    lead, records = steady_run(case, 488, 0, 560, 400.0, 0x6,
+                               {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
+                                "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4)
+    case.build()
+    standard_checks(case, lead, records, 1)
+    return case, [0, 1]
+
+
+
+def begin_checks(case, lead):
+    script = case.script
+    script.wait_link(case.record_cycle(lead[1], 0.5))
+    expect_msa(case, case.msa_list[0][1])
+    script.write("STATUS", ALL_STATUS)
+
+
+def overflow():
+    case = Case("overflow", seed=808)
+    case.skew = [6, 2, 5, 0]
+    width, packing = 960, 2
+    clock_ratio(case, 300.0)
+    line_symbols = line_symbols_for(1100, 300.0)
+    ratio = data_ratio(300.0, packing)
+    case.video(width, packing, line_symbols, ratio)
+    case.configure({"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x5,
+                    "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 5, "TX_HSTART": 14, "TX_VTOTAL": 4,
+                    "TX_VSYNC": 2, "TX_VSTART": 1, "VACTIVE": 3, "START_ROWS": 20,
+                    "IRQ_EN": STATUS_BITS["QUEUE_OVERFLOW"]})
+    vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    lane_length = width // 4 * 2
+    dense = transfer_units(lane_length, 1.0, 64)
+    head = transfer_units(lane_length - 70, ratio, 64)
+    head[-1] = (head[-1][0], 64 - head[-1][0])
+    tail = head + [(70, 0)]
+    frame0 = case.frame(3, 2)
+    frame1 = case.frame(3, 2, line_options={0: {"units": dense}, 2: {"units": tail}})
+    frame2 = case.frame(3, 2)
+    case.lead_in(4)
+    case.build()
+
+    peak, overflowed = simulate(case.received_frames[1]["lines"], packing, width)
+    case.notes.append("frame 1 queue peak %d, overflow in lines %s" % (peak, sorted(overflowed)))
+    clean_peak, clean = simulate(case.received_frames[0]["lines"], packing, width)
+    case.notes.append("frame 0 queue peak %d" % clean_peak)
+    if 0 not in overflowed or clean:
+        raise ValueError("overflow case does not overflow where intended")
+
+    script = case.script
+    begin_checks(case, lead)
+    script.wait_link(case.record_cycle(frame0[4], 0.5))
+    status_check(case, 0, STATUS_BITS["QUEUE_OVERFLOW"])
+    script.irq(0)
+    script.wait_link(case.record_cycle(frame1[1], 0.5))
+    status_check(case, STATUS_BITS["QUEUE_OVERFLOW"], 0)
+    script.irq(1)
+    script.write("STATUS", STATUS_BITS["QUEUE_OVERFLOW"])
+    script.irq(0)
+    script.wait_link(case.record_cycle(frame1[2], 0.02))
+    status_check(case, 0, STATUS_BITS["QUEUE_OVERFLOW"])
+    script.wait_link(case.record_cycle(frame1[4], 0.5))
+    if 2 in overflowed:
+        status_check(case, STATUS_BITS["QUEUE_OVERFLOW"], 0)
+        script.irq(1)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(case.record_cycle(frame2[4], 0.5))
+    status_check(case, 0, STATUS_BITS["QUEUE_OVERFLOW"])
+    script.irq(0)
+    script.wait_frames(3)
+    script.end()
+    case.expect_frame(0)
+    case.expect_frame(1, masked=(0, 2))
+    case.expect_frame(2)
+    return case, [0, 1, 2]
+
+
+def resets():
+    case = Case("resets", seed=707)
+    case.skew = [2, 7, 0, 4]
+    width, packing = 496, 1
+    clock_ratio(case, 400.0)
+    line_symbols = line_symbols_for(580, 400.0)
+    case.video(width, packing, line_symbols, data_ratio(400.0, packing))
+    values = {"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x6,
+              "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4, "TX_HSTART": 8, "TX_VTOTAL": 4,
+              "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 12, "IN_OFFSET_1": 20,
+              "OUT_OFFSET_0": (-8) & 0xFFF}
+    values.update(matrix_registers([[0.75, 0.25, 0.0], [0.0, 1.0, 0.0], [0.125, 0.0, 0.875]]))
+    case.configure(values)
+    vbo_link_up(case, aln_words=32)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    frames = [case.frame(3, 2) for _ in range(7)]
+    case.lead_in(4)
+
+    script = case.script
+    link_reset = case.record_cycle(frames[1][2], 0.5)
+    case.link_resets = [(link_reset, link_reset + 40)]
+    case.build()
+    begin_checks(case, lead)
+    script.wait_frames(1)
+    script.note(1)
+
+    # link domain alone
+    script.wait_link(link_reset)
+    script.reset("link", mode=RESET_ASSERT_ONLY)
+    script.idle(8)
+    script.read("LINK_STATE", 0, 0x1)
+    status_check(case, STATUS_BITS["FRAME_START"], 0)
+    script.read("HACTIVE", width)
+    script.reset("link", hold=0, mode=RESET_RELEASE_ONLY)
+    script.read("ID", ID_VALUE)
+    script.write("IRQ_EN", STATUS_BITS["LOCK_LOST"])
+    script.read("IRQ_EN", STATUS_BITS["LOCK_LOST"])
+    script.wait_link(case.record_cycle(frames[2][1], 0.5))
+    script.read("LINK_STATE", 0x7)
+    script.wait_frames(3)
+    script.note(2)
+
+    # pixel domain alone
+    pix_reset = case.record_cycle(frames[3][2], 0.5)
+    script.wait_link(pix_reset)
+    script.abort()
+    script.reset("pix", mode=RESET_ASSERT_ONLY)
+    script.idle(6)
+    script.read("LINK_STATE", 0, 0x6)
+    script.freq(0x05000000)
+    script.reset("pix", hold=0, mode=RESET_RELEASE_ONLY)
+    script.read("ID", ID_VALUE)
+    script.freq(0x05000000)
+    script.watch("aln", 32, 400, exact=True)
+    script.wait_link(case.record_cycle(frames[3][4], 0.5))
+    script.freq(nominal_frequency(case.mvid, case.nvid, 1))
+    script.wait_frames(5)
+    script.note(3)
+
+    # register domain alone
+    script.wait_link(case.record_cycle(frames[5][1], 0.5))
+    script.reset("ahb", hold=3)
+    script.write("IRQ_EN", STATUS_BITS["FRAME_START"])
+    script.read("IRQ_EN", STATUS_BITS["FRAME_START"])
+    script.read("HACTIVE", 3840)
+    script.read("OUT_CTRL", 0x5)
+    script.read("STATUS", 0, NOT_UNDERFLOW)
+    script.read("MSA_MVID", 0)
+    script.irq(0)
+    script.wait_link(case.record_cycle(frames[5][4], 0.5))
+    script.read("MSA_MVID", case.mvid)
+    status_check(case, STATUS_BITS["MSA_NEW"], 0)
+    script.wait_frames(7)
+    script.end()
+
+    case.pix_releases = (PIX_RELEASE_NS, case.cycle_ns(pix_reset) + 16 * HCLK_PERIOD)
+    case.expect_frame(0)
+    case.expect_frame(1, all_masked=True)
+    for index in range(2, 7):
+        case.expect_frame(index)
+    case.watchdog_us = 150
+    return case, [0, 1, 2, 3, 4, 5, 6]
+
+
+def ringwrap():
+    case = Case("ringwrap", seed=909)
+    case.skew = [0, 2, 4, 6]
+    width, packing = 1366, 0
+    clock_ratio(case, 500.0)
+    line_symbols = line_symbols_for(1500, 500.0)
+    case.video(width, packing, line_symbols, data_ratio(500.0, packing))
+    gain, target = 4, 32
+    case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 6,
+                    "TX_HSTART": 12, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 4,
+                    "START_ROWS": 24, "STEER_CTRL": (target << 16) | (gain << 4) | 1})
+    vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    frames = [case.frame(4, 2) for _ in range(4)]
+    case.lead_in(4)
+    link_reset = case.record_cycle(frames[1][2], 0.5)
+    case.link_resets = [(link_reset, link_reset + 20)]
+    case.build()
+
+    timeline = Timeline(case).run()
+    shown = timeline.sequence(case.cycle_ns(len(case.words)))
+    nominal = nominal_frequency(case.mvid, case.nvid, 1)
+    low = nominal - (target << gain)
+    high = nominal + ((260 - target) << gain)
+    line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
+
+    def pix_cycle(time_ns):
+        return int((time_ns - 3.0) / PIX_PERIOD)
+
+    windows = []
+    for frame_index, begin, _ in shown:
+        if frame_index in (0, 2, 3):
+            windows.append((pix_cycle(begin + 0.5 * line_ns), pix_cycle(begin + 3.5 * line_ns)))
+
+    script = case.script
+    begin_checks(case, lead)
+    for number, (first, last) in enumerate(windows):
+        if number == 1:
+            script.wait_link(link_reset)
+            script.reset("link", hold=6)
+            script.read("ID", ID_VALUE)
+        script.wait_pix(first)
+        script.freq_monitor(low, high)
+        script.wait_pix(last)
+        script.freq_monitor_off()
+        script.freq(low, high)
+    script.wait_frames(4)
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"])
+    script.end()
+    case.notes.append("frequency word bounds %08X to %08X in %d windows" % (low, high, len(windows)))
+    case.expect_frame(0)
+    case.expect_frame(1, all_masked=True)
+    case.expect_frame(2)
+    case.expect_frame(3)
+    return case, [0, 1, 2, 3]
+
+
+def symbols():
+    case = Case("symbols", seed=1010)
+    case.skew = [3, 3, 8, 1]
+    width, packing = 640, 0
+    clock_ratio(case, 400.0)
+    line_symbols = line_symbols_for(760, 400.0)
+    case.video(width, packing, line_symbols, data_ratio(400.0, packing))
+    case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4,
+                    "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1, "VACTIVE": 3,
+                    "START_ROWS": 16})
+    vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+    lane_length = width // 4 * 3
+    units = [(60, 1), (60, 2), (60, 3), (60, 1), (60, 20), (60, 20), (60, 20), (lane_length - 420, 0)]
+    other = {"kind": "other", "length": 6}
+    frame0 = case.frame(3, 3, line_options={2: {"units": units, "stray_control": 0x7C}},
+                        vblank_options={0: {"packets": [case.msa(), other]}})
+    frame1 = case.frame(3, 3, vblank_options={2: {"start": SR}})
+    frame2 = case.frame(3, 3)
+    frame3 = case.frame(3, 3)
+    case.lead_in(4)
+
+    dummy_start = frame0[0]["dummy"][0]
+    case.faults.append(("error", 0, dummy_start + 2))
+    fills = [span for span in frame0[1]["fill"] if span[1] - span[0] >= 3]
+    case.faults.append(("error", 2, fills[0][0] + 1))
+    stray = encode(0x3C, True, NEGATIVE)[0]
+    for lane in range(4):
+        case.faults.append(("replace", lane, frame0[1]["dummy"][0] + 3, stray))
+    loss_start = frame1[1]["start"] + line_symbols // 2
+    loss_end = frame1[4]["start"] - 30
+    case.faults.append(("lose", 3, loss_start, loss_end))
+    case.faults.append(("replace", 1, frame2[4]["start"], encode(0x00, False, NEGATIVE)[0]))
+    case.build()
+
+    script = case.script
+    begin_checks(case, lead)
+    script.wait_link(case.record_cycle(frame1[0], 0.5))
+    status_check(case, 0x5, 0xA | STATUS_BITS["DESKEW_FAIL"])
+    script.write("STATUS", ALL_STATUS)
+    script.read("LINK_STATE", 0x1, 0x1)
+
+    script.wait_link(case.record_cycle(frame1[2], 0.5))
+    script.read("LINK_STATE", 0x0, 0x1)
+    status_check(case, 0x8 | STATUS_BITS["DESKEW_FAIL"], 0x7)
+    script.write("STATUS", 0x8)
+    script.idle(20)
+    status_check(case, 0x8, 0x7)
+    script.wait_link(case.record_cycle(frame2[0], 0.5))
+    script.read("LINK_STATE", 0x1, 0x1)
+    script.write("STATUS", ALL_STATUS)
+
+    script.wait_link(case.record_cycle(frame2[5], 0.5))
+    status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
+    script.read("LINK_STATE", 0x1, 0x1)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_frames(4)
+    status_check(case, 0, STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["SYMBOL_ERR"])
+    script.end()
+
+    receiver = case.receivers[0]
+    case.notes.append("model: symbol errors %s, deskew failure %s, %d frames"
+                      % (receiver.errors, receiver.deskew_fail, len(receiver.frames)))
+    case.expect_frame(0)
+    case.expect_frame(1, all_masked=True)
+    case.expect_frame(2)
+    case.expect_frame(3)
+    return case, [0, 1, 2, 3]
+
+
+def training():
+    case = Case("training", seed=1111)
+    case.skew = [1, 0, 2, 5]
+    width, packing = 240, 0
+    clock_ratio(case, 400.0)
+    line_symbols = line_symbols_for(280, 400.0)
+    case.video(width, packing, line_symbols, data_ratio(400.0, packing))
+    aln = 200
+    case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4,
+                    "TX_HSTART": 10, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSTART": 1, "VACTIVE": 3,
+                    "START_ROWS": 10, "ALN_CYCLES": aln, "IRQ_EN": STATUS_BITS["LOCK_LOST"]})
+    start_stream(case)
+    content = [case.random_pixels(width, 8) for _ in range(3)]
+    lead = case.vertical_blank(2)
+    for _ in range(20):
+        case.frame(3, 2, content=content)
+    case.lead_in(4)
+    case.build()
+
+    script = case.script
+    begin_checks(case, lead)
+    script.watch("zero", 100, 1000)
+    script.read("LINK_STATE", 0x18, 0x1E)
+    script.pins(htpdn=0, lockn=1)
+    script.watch("cdr", 100, 300)
+    script.read("LINK_STATE", 0x12, 0x1E)
+    script.pins(htpdn=0, lockn=0)
+    script.watch("aln", aln, 600, exact=True)
+    script.read("LINK_STATE", 0x06, 0x1E)
+    script.wait_frames(1)
+
+    # lock lost in data, then in ALN
+    script.pins(htpdn=0, lockn=1)
+    script.watch("cdr", 50, 300)
+    status_check(case, STATUS_BITS["LOCK_LOST"], 0)
+    script.irq(1)
+    script.read("LINK_STATE", 0x12, 0x1E)
+    script.write("STATUS", STATUS_BITS["LOCK_LOST"])
+    script.irq(0)
+    script.pins(htpdn=0, lockn=0)
+    script.watch("aln", aln, 600, exact=True)
+    script.wait_frames(2)
+    script.pins(htpdn=0, lockn=1)
+    script.watch("cdr", 20, 300)
+    script.pins(htpdn=0, lockn=0)
+    script.watch("aln", 50, 300)
+    script.pins(htpdn=0, lockn=1)
+    script.watch("cdr", 20, 300)
+    status_check(case, STATUS_BITS["LOCK_LOST"], 0)
+    script.write("STATUS", STATUS_BITS["LOCK_LOST"])
+    script.pins(htpdn=0, lockn=0)
+    script.watch("aln", aln, 600, exact=True)
+    script.wait_frames(3)
+
+    # panel unplugged while locked
+    script.pins(htpdn=1, lockn=0)
+    script.watch("zero", 50, 300)
+    script.read("LINK_STATE", 0x08, 0x1E)
+    status_check(case, 0, STATUS_BITS["LOCK_LOST"])
+    script.irq(0)
+    script.pins(htpdn=0, lockn=0)
+    script.watch("aln", aln, 600, exact=True)
+    script.wait_frames(4)
+    script.end()
+    for _ in range(4):
+        case.expect_frame(0)
+    case.watchdog_us = 300
+    return case, [0]
+
+
+def bus():
+    case = Case("ahb", seed=1212)
+    case.skew = [0, 5, 1, 3]
+    script = case.script
+    width, packing = 240, 0
+
+    # reset values, then every writable bit
+    for register in REGISTERS:
+        if register.name == "LINK_STATE":
+            script.read(register.name, 0x18, 0x1F)
+        else:
+            script.read(register.name, register.reset)
+    for register in REGISTERS:
+        if register.access == "rw":
+            script.write(register.name, 0xFFFFFFFF)
+            script.read(register.name, register.mask)
+            script.write(register.name, 0x5A5A5A5A)
+            script.read(register.name, 0x5A5A5A5A & register.mask)
+    script.irq(0)
+    for name in ("ID", "LINK_STATE", "MSA_MVID", "MSA_MISC", "PERF_PIXELS", "PERF_BUSY"):
+        script.write(name, 0xFFFFFFFF)
+        script.read(name, BY_NAME[name].reset, 0xFFFFFFE1 if name == "LINK_STATE" else 0xFFFFFFFF)
+    script.write("STATUS", ALL_STATUS)
+    script.read("STATUS", 0)
+    for address in (0x018, 0x01C, 0x05C, 0x084, 0x0FC, 0x10C, 0x12C, 0x138, 0x800, 0xFFC):
+        script.read(address, 0)
+        script.write(address, 0xFFFFFFFF)
+        script.read(address, 0)
+    script.read("ID", ID_VALUE)
+
+    # byte addresses and sizes are taken as word accesses
+    script.write("HACTIVE", 0x1234, size=0, low_bits=2)
+    script.read("HACTIVE", 0x1234, size=1, low_bits=1)
+    script.write("TX_HSYNC", 0x321, size=1, low_bits=3)
+    script.read("TX_HSYNC", 0x321, size=0, low_bits=2)
+
+    # address phases that must not be taken
+    for kind in ("unselected", "idle", "busy", "not_ready"):
+        script.ghost("TX_HSYNC", 0x777, kind)
+        script.read("TX_HSYNC", 0x321)
+
+    # back to back, with and without wait states
+    script.write("OUT_OFFSET_0", 0x123)
+    script.write("OUT_OFFSET_0", 0x456)
+    script.write("IRQ_EN", 0x3FF)
+    script.write("OUT_OFFSET_1", 0x789)
+    script.read("OUT_OFFSET_0", 0x456)
+    script.read("IRQ_EN", 0x3FF)
+    script.read("OUT_OFFSET_1", 0x789)
+    script.irq(0)
+
+    # configuration for the stream, every register written again
+    clock_ratio(case, 400.0)
+    line_symbols = line_symbols_for(280, 400.0)
+    case.video(width, packing, line_symbols, data_ratio(400.0, packing))
+    values = {name: register.reset for name, register in BY_NAME.items() if register.access == "rw"}
+    values.update({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 2,
+                   "TX_HSTART": 14, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 17,
+                   "ALN_CYCLES": 8, "IRQ_EN": 0})
+    case.configure(values, spaced=False)
+    case.script.pins(htpdn=0, lockn=0)
+    start_stream(case, margin_cycles=60)
+    lead = case.vertical_blank(2)
+    second_mvid = case.mvid + 0x200
+    frames = []
+    for index in range(11):
+        vblank = {}
+        if index == 2:
+            vblank = {3: {"start": SR}}
+        if index == 3:
+            vblank = {0: {"packets": [case.msa(), case.msa(mvid=second_mvid)]}}
+        if index == 4:
+            vblank = {0: {"packets": [case.msa(mvid=1, nvid=32768)]}}
+        frames.append(case.frame(3, 4, vblank_options=vblank))
+    case.lead_in(4)
+    link_reset = case.record_cycle(frames[2][4], 0.5)
+    case.link_resets = [(link_reset, link_reset + 20)]
+    case.build()
+
+    settings_a = dict(case.settings)
+    begin_checks(case, lead)
+    script.wait_frames(1)
+
+    # two offsets back to back and one register twice, in the input's vertical blanking
+    script.wait_link(case.record_cycle(frames[0][4], 0.5))
+    script.write("OUT_OFFSET_0", 20)
+    script.write("OUT_OFFSET_1", (-30) & 0xFFF)
+    script.write("OUT_OFFSET_2", 100)
+    script.write("OUT_OFFSET_2", 40)
+    case.settings.update({"OUT_OFFSET_0": 20, "OUT_OFFSET_1": (-30) & 0xFFF, "OUT_OFFSET_2": 40})
+    settings_b = dict(case.settings)
+
+    # a pixel reset between output frames with a write in its first cycle
+    timeline = Timeline(case).run()
+    shown = timeline.sequence(case.cycle_ns(len(case.words)), [4] * 5)
+    line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
+    frame1_end = [begin for index, begin, _ in shown if index == 1][0] + 4 * line_ns
+    frame2_start = timeline.info[2]["start"]
+    pix_reset_ns = (frame1_end + frame2_start) / 2 - 60
+    if frame2_start - frame1_end < 500:
+        raise ValueError("no room for the pixel reset between frames")
+    script.wait_frames(2)
+    script.wait_link(ns_to_link(pix_reset_ns))
+    script.reset("pix", hold=2)
+    script.write("TX_HSYNC", 5)
+    case.settings["TX_HSYNC"] = 5
+    settings_c = dict(case.settings)
+    script.read("TX_HSYNC", 5)
+
+    # a link reset in vertical blanking with a write in its first cycle
+    script.wait_link(link_reset)
+    script.reset("link", hold=3)
+    script.write("IN_OFFSET_1", 16)
+    case.settings["IN_OFFSET_1"] = 16
+    settings_d = dict(case.settings)
+
+    # two MSA packets in one blanking: the newer one wins
+    script.wait_link(case.record_cycle(frames[3][4], 0.5))
+    script.read("MSA_MVID", second_mvid)
+    script.freq(nominal_frequency(second_mvid, case.nvid, 1))
+
+    # trim saturates at zero for a tiny nominal word, then follows the fill
+    script.write("STEER_CTRL", (511 << 16) | (15 << 4) | 1)
+    script.wait_link(case.record_cycle(frames[4][5], 0.5))
+    small = nominal_frequency(1, 32768, 1)
+    script.freq(0)
+    script.write("STEER_CTRL", 1)
+    script.wait_link(case.record_cycle(frames[4][6], 0.5))
+    script.freq(small, small + 511)
+    script.write("STEER_CTRL", 0x00200000)
+    script.wait_link(case.record_cycle(frames[5][0], 0.5))
+    script.freq(small)
+    script.wait_frames(5)
+
+    # output frames longer than the input's: a later input frame replaces a pending one
+    script.write("TX_VTOTAL", 16)
+    case.settings["TX_VTOTAL"] = 16
+    settings_e = dict(case.settings)
+    script.wait_link(case.record_cycle(frames[5][4], 0.5))
+    script.freq(nominal_frequency(case.mvid, case.nvid, 1))
+    script.wait_frames(7)
+    script.end()
+
+    case.expect_frame(0, settings=settings_a)
+    case.expect_frame(1, settings=settings_b)
+    case.expect_frame(2, settings=settings_c)
+    case.expect_frame(3, settings=settings_d)
+    case.expect_frame(4, settings=settings_d)
+    case.expect_frame(5, settings=settings_e)
+    case.expect_frame(7, settings=settings_e)
+    case.pix_releases = (PIX_RELEASE_NS, pix_reset_ns + 4 * HCLK_PERIOD)
+    case.vtotals = [4, 4, 4, 4, 4, 16, 16]
+    case.watchdog_us = 200
+    return case, [0, 1, 2, 3, 4, 5, 7]
+
+
+CASES = [workload, bpp30, cta422, ycc422_10, lvds, split, resets, overflow, ringwrap, symbols, training, bus]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    failures = 0
+    for builder in CASES:
+        if arguments.only and builder.__name__ not in arguments.only:
+            continue
+        case, order = builder()
+        print("%s:" % case.name)
+        problems, _ = verify_timeline(case, order, getattr(case, "pix_releases", (PIX_RELEASE_NS,)))
+        sizes = case.write(arguments.out)
+        print("  %(symbols)d link cycles, %(words)d expected words, %(frames)d frames, %(script)d script entries"
+              % sizes)
+        for note in case.notes:
+            print("  " + note)
+        for problem in problems:
+            print("  PROBLEM: " + problem)
+            failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

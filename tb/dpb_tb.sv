@@ -1,0 +1,593 @@
+// Sweetflag-DPB top-level testbench: plays a generated case against dpb_top and checks it.
+`timescale 1ns/1ps
+
+module dpb_tb;
+
+  localparam int SCRIPT_DEPTH = 2048;
+  localparam int SYMBOL_DEPTH = 32768;
+  localparam int WORD_DEPTH   = 16384;
+  localparam int TABLE_DEPTH  = 1024;
+
+  // script operations, one 128-bit entry each: op, a[23:0], b, c, d
+  localparam logic [7:0] OP_END         = 8'h00;
+  localparam logic [7:0] OP_WRITE       = 8'h01;
+  localparam logic [7:0] OP_READ        = 8'h02;
+  localparam logic [7:0] OP_IDLE        = 8'h03;
+  localparam logic [7:0] OP_GHOST       = 8'h04;
+  localparam logic [7:0] OP_WAIT_LINK   = 8'h05;
+  localparam logic [7:0] OP_WAIT_PIX    = 8'h06;
+  localparam logic [7:0] OP_WAIT_FRAMES = 8'h07;
+  localparam logic [7:0] OP_RESET       = 8'h08;
+  localparam logic [7:0] OP_PINS        = 8'h09;
+  localparam logic [7:0] OP_FREQ        = 8'h0A;
+  localparam logic [7:0] OP_IRQ         = 8'h0B;
+  localparam logic [7:0] OP_FIGURE      = 8'h0C;
+  localparam logic [7:0] OP_ABORT       = 8'h0D;
+  localparam logic [7:0] OP_WATCH       = 8'h0E;
+  localparam logic [7:0] OP_NOTE        = 8'h0F;
+  localparam logic [7:0] OP_HEADER      = 8'hF0;
+
+  localparam logic [39:0] CDR_WORD   = 40'hAAAAAAAAAA;
+  localparam logic [39:0] ALN_MINUS  = 40'hAAAAAAA97C;
+  localparam logic [39:0] ALN_PLUS   = 40'hAAAAAAAA83;
+
+  // clocks and resets
+  real link_period = 9.259;
+  real pix_period  = 12.5;
+  real hclk_period = 20.0;
+
+  logic link_clk = 1'b0;
+  logic pix_clk  = 1'b0;
+  logic hclk     = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic pix_rst_n  = 1'b0;
+  logic hresetn    = 1'b0;
+
+  // dut ports
+  logic [199:0] dp_symbols;
+  logic [319:0] tx_lane_words;
+  logic [31:0]  pll_freq_word;
+  logic         vbo_htpdn = 1'b1;
+  logic         vbo_lockn = 1'b1;
+  logic         ahb_sel = 1'b0;
+  logic [11:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = 2'b00;
+  logic         ahb_write = 1'b0;
+  logic [2:0]   ahb_size = 3'd2;
+  logic [31:0]  ahb_wdata = '0;
+  logic         ahb_ready;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic         irq;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  // the fabric returns HREADYOUT as HREADY, except where a case holds it low for another slave
+  logic hold_ready_low = 1'b0;
+  assign ahb_ready = ahb_readyout & ~hold_ready_low;
+
+  dpb_top dut (
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .dp_symbols    (dp_symbols),
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .tx_lane_words (tx_lane_words),
+    .pll_freq_word (pll_freq_word),
+    .vbo_htpdn     (vbo_htpdn),
+    .vbo_lockn     (vbo_lockn),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_rdata     (ahb_rdata),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_resp      (ahb_resp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // case files
+  string test_name;
+  string case_dir;
+  logic [127:0] script [0:SCRIPT_DEPTH-1];
+  logic [199:0] symbols [0:SYMBOL_DEPTH-1];
+  logic [319:0] words [0:WORD_DEPTH-1];
+  logic [63:0]  frame_table [0:TABLE_DEPTH-1];
+
+  int errors = 0;
+  int symbol_count = 0;
+  int symbol_start = 0;
+  int expected_frames = 0;
+  longint watchdog_ns = 0;
+  bit loaded = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("period_ns=%f", link_period)) ;
+    if ($value$plusargs("pix_period_ns=%f", pix_period)) ;
+    case_dir = {"tests/cases/", test_name};
+    for (int index = 0; index < SCRIPT_DEPTH; index++) script[index] = '0;
+    for (int index = 0; index < TABLE_DEPTH; index++) frame_table[index] = '0;
+    $readmemh({case_dir, "/script.hex"}, script);
+    $readmemh({case_dir, "/symbols.hex"}, symbols);
+    $readmemh({case_dir, "/words.hex"}, words);
+    $readmemh({case_dir, "/frames.hex"}, frame_table);
+    if (script[0][127:120] !== OP_HEADER) begin
+      $display("BENCH FAIL %s: no case files in %s", test_name, case_dir);
+      $finish;
+    end
+    watchdog_ns     = longint'(script[0][95:64]) * 1000;
+    expected_frames = int'(script[0][63:32]);
+    symbol_count    = int'(script[0][31:0]);
+    symbol_start    = int'(script[0][119:96]);
+    loaded = 1'b1;
+    $display("case %s: %0d link cycles of symbols, %0d output frames, watchdog %0d us",
+             test_name, symbol_count, expected_frames, script[0][95:64]);
+  end
+
+  // clocks
+  initial begin
+    #1;
+    forever #(link_period / 2.0) link_clk = ~link_clk;
+  end
+
+  initial begin
+    #3;
+    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  initial begin
+    #5;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #(watchdog_ns * 1.0);
+    $display("BENCH FAIL %s: watchdog at %0.3f ns", test_name, $realtime);
+    $finish;
+  end
+
+  // link symbols: D0.0 on every lane until the case's first word, then one word per link cycle
+  localparam logic [9:0] IDLE_SYMBOL = 10'h0B9;
+  int link_count = 0;
+  initial dp_symbols = {20{IDLE_SYMBOL}};
+
+  always @(posedge link_clk) begin
+    if (loaded && link_count >= symbol_start) begin
+      if (link_count - symbol_start < symbol_count) dp_symbols <= symbols[link_count - symbol_start];
+      else dp_symbols <= symbols[symbol_count - 1];
+    end
+    link_count <= link_count + 1;
+  end
+
+  // output checker state, shared with the sequencer
+  int pix_count = 0;
+  int frames_done = 0;
+  int abort_requests = 0;
+  int watch_requests = 0;
+  int watch_done = 0;
+  int watch_kind = 0;
+  int watch_length = 0;
+  int watch_timeout = 0;
+  bit watch_exact = 1'b0;
+  bit freq_monitor = 1'b0;
+  logic [31:0] freq_low = '0;
+  logic [31:0] freq_high = '0;
+
+  // expected output frames, compared cycle by cycle from each frame's first word
+  typedef enum int {SEEK, RUN, DONE} compare_state_t;
+  compare_state_t compare_state = SEEK;
+  int table_index = 0;
+  int line_entry = 0;
+  int lines_left = 0;
+  int line_cycle = 0;
+  int line_length = 0;
+  int line_base = 0;
+  bit line_checked = 1'b0;
+  int abort_handled = 0;
+  int mismatches = 0;
+  int frame_number = 0;
+  int line_number = 0;
+
+  function automatic bit is_aln(input logic [39:0] lane_word);
+    return lane_word == ALN_MINUS || lane_word == ALN_PLUS;
+  endfunction
+
+  function automatic int classify(input logic [319:0] word);
+    bit cdr = 1'b1;
+    bit aln = 1'b1;
+    if (word == '0) return 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (word[40 * lane +: 40] != CDR_WORD) cdr = 1'b0;
+      if (!is_aln(word[40 * lane +: 40]) || word[40 * lane +: 40] != word[39:0]) aln = 1'b0;
+    end
+    if (cdr) return 1;
+    if (aln) return 2;
+    return 3;
+  endfunction
+
+  task automatic open_line();
+    logic [63:0] entry;
+    entry = frame_table[line_entry];
+    line_checked = entry[48];
+    line_length  = int'(entry[47:32]);
+    line_base    = int'(entry[31:0]);
+  endtask
+
+  task automatic next_frame();
+    table_index = table_index + 1 + int'(frame_table[table_index][47:32]);
+    frames_done++;
+    frame_number++;
+    compare_state = (frame_table[table_index][63:56] == 8'h01) ? SEEK : DONE;
+  endtask
+
+  logic [319:0] previous_word = '0;
+  int watch_run = 0;
+  int watch_wait = 0;
+  bit watch_active = 1'b0;
+
+  int show_from = -1;
+  int show_count = 0;
+  initial begin
+    if ($value$plusargs("show_from=%d", show_from)) ;
+    if ($value$plusargs("show_count=%d", show_count)) ;
+  end
+
+  always @(posedge pix_clk) begin
+    logic [319:0] word;
+    word = tx_lane_words;
+    pix_count <= pix_count + 1;
+    if (show_from >= 0 && pix_count >= show_from && pix_count < show_from + show_count)
+      $display("W %0d %h", pix_count, word);
+
+    if (loaded) begin
+      if (abort_handled < abort_requests) begin
+        abort_handled++;
+        if (compare_state == SEEK && frame_table[table_index][63:56] == 8'h01) begin
+          $display("[%0.3f ns] frame %0d skipped", $realtime, frame_number);
+          next_frame();
+        end else if (compare_state == RUN) begin
+          $display("[%0.3f ns] frame %0d abandoned at line %0d", $realtime, frame_number, line_number);
+          next_frame();
+        end
+      end else begin
+        case (compare_state)
+          SEEK: begin
+            if (frame_table[table_index][63:56] != 8'h01) begin
+              compare_state = DONE;
+            end else if (word === words[int'(frame_table[table_index][31:0])]) begin
+              $display("[%0.3f ns] frame %0d starts", $realtime, frame_number);
+              compare_state = RUN;
+              lines_left = int'(frame_table[table_index][47:32]);
+              line_entry = table_index + 1;
+              line_number = 0;
+              open_line();
+              line_cycle = 1;
+            end
+          end
+          RUN: begin
+            if (line_checked && word !== words[line_base + line_cycle]) begin
+              mismatches++;
+              if (mismatches <= 4) begin
+                for (int lane = 0; lane < 8; lane++) begin
+                  if (word[40 * lane +: 40] !== words[line_base + line_cycle][40 * lane +: 40]) begin
+                    fail($sformatf("frame %0d line %0d cycle %0d lane %0d: expected %h got %h",
+                                   frame_number, line_number, line_cycle, lane,
+                                   words[line_base + line_cycle][40 * lane +: 40], word[40 * lane +: 40]));
+                    break;
+                  end
+                end
+              end
+            end
+            line_cycle++;
+            if (line_cycle == line_length) begin
+              line_cycle = 0;
+              line_number++;
+              lines_left--;
+              line_entry++;
+              if (lines_left == 0) begin
+                $display("[%0.3f ns] frame %0d compared, %0d mismatching words so far", $realtime,
+                         frame_number, mismatches);
+                next_frame();
+              end else begin
+                open_line();
+              end
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    // training pattern watch
+    if (watch_done < watch_requests && !watch_active) begin
+      watch_active = 1'b1;
+      watch_run = 0;
+      watch_wait = 0;
+    end
+    if (watch_active) begin
+      int kind;
+      bit matched;
+      kind = classify(word);
+      matched = kind == watch_kind && (kind != 2 || watch_run == 0 || word != previous_word);
+      if (matched) begin
+        watch_run++;
+        if (!watch_exact && watch_run >= watch_length) begin
+          watch_active = 1'b0;
+          watch_done++;
+        end
+      end else if (watch_run > 0) begin
+        if (!watch_exact)
+          fail($sformatf("training pattern %0d broken after %0d words", watch_kind, watch_run));
+        else if (watch_run != watch_length)
+          fail($sformatf("training pattern %0d lasted %0d words, expected %0d", watch_kind, watch_run,
+                         watch_length));
+        watch_active = 1'b0;
+        watch_done++;
+      end
+      watch_wait++;
+      if (watch_active && watch_wait > watch_timeout) begin
+        fail($sformatf("training pattern %0d not seen in %0d pixel cycles", watch_kind, watch_timeout));
+        watch_active = 1'b0;
+        watch_done++;
+      end
+    end
+    previous_word = word;
+
+    if (freq_monitor && pix_rst_n && (pll_freq_word < freq_low || pll_freq_word > freq_high)) begin
+      fail($sformatf("pll_freq_word %h outside %h to %h", pll_freq_word, freq_low, freq_high));
+      freq_monitor = 1'b0;
+    end
+  end
+
+  // sequencer: AHB master, resets, pins and checks, all stepped on hclk
+  int pc = 1;
+  logic [31:0] perf_pixels = '0;
+  logic [31:0] perf_busy = '0;
+
+  function automatic logic [7:0] op_of(input int index);
+    return script[index][127:120];
+  endfunction
+
+  function automatic bit is_bus(input int index);
+    return op_of(index) == OP_WRITE || op_of(index) == OP_READ;
+  endfunction
+
+  task automatic present(input int index);
+    ahb_sel   <= 1'b1;
+    ahb_trans <= 2'b10;
+    ahb_write <= op_of(index) == OP_WRITE;
+    ahb_addr  <= script[index][107:96];
+    ahb_size  <= script[index][110:108];
+  endtask
+
+  task automatic bus_idle();
+    ahb_sel   <= 1'b0;
+    ahb_trans <= 2'b00;
+    ahb_write <= 1'b0;
+  endtask
+
+  bit show_bus = 1'b0;
+  initial show_bus = $test$plusargs("show_bus");
+
+  task automatic complete(input int index, input int waits, input logic [31:0] rdata, input logic resp);
+    logic [127:0] entry;
+    int expected_waits;
+    entry = script[index];
+    if (show_bus)
+      $display("[%0.3f ns] bus op %0d %s %h data %h waits %0d resp %b", $realtime, index,
+               entry[127:120] == OP_WRITE ? "write" : "read", entry[107:96],
+               entry[127:120] == OP_WRITE ? entry[95:64] : rdata, waits, resp);
+    expected_waits = int'(entry[15:8]);
+    if (resp !== entry[0])
+      fail($sformatf("op %0d at %h: response %b, expected %b", index, entry[107:96], resp, entry[0]));
+    if (waits != expected_waits)
+      fail($sformatf("op %0d at %h: %0d wait states, expected %0d", index, entry[107:96], waits,
+                     expected_waits));
+    if (entry[127:120] == OP_READ) begin
+      if ((rdata & entry[63:32]) !== (entry[95:64] & entry[63:32]))
+        fail($sformatf("op %0d read %h: got %h, expected %h under mask %h", index, entry[107:96], rdata,
+                       entry[95:64], entry[63:32]));
+      if (entry[16]) perf_pixels = rdata;
+      if (entry[17]) perf_busy = rdata;
+    end
+  endtask
+
+  // Runs every consecutive bus operation from pc as one pipelined sequence. The first address phase is
+  // driven at the edge that the caller has just waited for.
+  task automatic run_bus();
+    int address_index;
+    int data_index;
+    int waits;
+    logic ready;
+    address_index = pc;
+    data_index = -1;
+    waits = 0;
+    present(pc);
+    pc++;
+    while (address_index >= 0 || data_index >= 0) begin
+      @(posedge hclk);
+      ready = ahb_ready;
+      if (data_index >= 0) begin
+        if (ready) begin
+          complete(data_index, waits, ahb_rdata, ahb_resp);
+          data_index = -1;
+        end else begin
+          waits++;
+          if (ahb_resp !== script[data_index][0])
+            fail($sformatf("op %0d: response %b during wait", data_index, ahb_resp));
+        end
+      end
+      if (address_index >= 0 && ready) begin
+        data_index = address_index;
+        waits = 0;
+        address_index = -1;
+        if (op_of(data_index) == OP_WRITE) ahb_wdata <= script[data_index][95:64];
+        else ahb_wdata <= 32'hDEAD_BEEF;
+      end
+      if (address_index < 0) begin
+        if (is_bus(pc)) begin
+          address_index = pc;
+          present(pc);
+          pc++;
+        end else begin
+          bus_idle();
+        end
+      end
+    end
+  endtask
+
+  task automatic ghost(input logic [127:0] entry);
+    // an address phase that the slave must not take
+    ahb_sel   <= entry[65:64] != 2'd0;
+    ahb_trans <= entry[65:64] == 2'd1 ? 2'b00 : (entry[65:64] == 2'd2 ? 2'b01 : 2'b10);
+    ahb_write <= 1'b1;
+    ahb_addr  <= entry[107:96];
+    ahb_size  <= 3'd2;
+    hold_ready_low <= entry[65:64] == 2'd3;
+    @(posedge hclk);
+    ahb_wdata <= entry[95:64];
+    bus_idle();
+    hold_ready_low <= 1'b0;
+    @(posedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+      fail($sformatf("op %0d: slave answered a transfer that was not taken", pc));
+  endtask
+
+  task automatic reset_domain(input int domain, input int hold);
+    @(posedge hclk);
+    #2;
+    case (domain)
+      0: link_rst_n = 1'b0;
+      1: pix_rst_n = 1'b0;
+      default: hresetn = 1'b0;
+    endcase
+    repeat (hold) begin
+      @(posedge hclk);
+      if (domain == 2 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0 || irq !== 1'b0))
+        fail($sformatf("AHB outputs not idle in reset: readyout %b resp %b rdata %h irq %b", ahb_readyout,
+                       ahb_resp, ahb_rdata, irq));
+    end
+    @(posedge hclk);
+    case (domain)
+      0: link_rst_n <= 1'b1;
+      1: pix_rst_n <= 1'b1;
+      default: hresetn <= 1'b1;
+    endcase
+  endtask
+
+  initial begin
+    logic [127:0] entry;
+    wait (loaded);
+    #200;
+    link_rst_n = 1'b1;
+    #17;
+    pix_rst_n = 1'b1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+
+    forever begin
+      entry = script[pc];
+      if (is_bus(pc)) begin
+        run_bus();
+        continue;
+      end
+      pc++;
+      case (entry[127:120])
+        OP_END: begin
+          while (compare_state != DONE) @(posedge hclk);
+          if (mismatches > 0) fail($sformatf("%0d output words mismatched", mismatches));
+          if (frames_done != expected_frames)
+            fail($sformatf("%0d output frames checked, expected %0d", frames_done, expected_frames));
+          if (errors == 0) $display("BENCH PASS");
+          else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+          $finish;
+        end
+        OP_IDLE: begin
+          bus_idle();
+          repeat (int'(entry[95:64])) @(posedge hclk);
+        end
+        OP_GHOST: ghost(entry);
+        OP_WAIT_LINK: begin
+          if (entry[0] && link_count > int'(entry[95:64]))
+            fail($sformatf("script late: link cycle %0d already past %0d", link_count, entry[95:64]));
+          while (link_count < int'(entry[95:64])) @(posedge hclk);
+        end
+        OP_WAIT_PIX: while (pix_count < int'(entry[95:64])) @(posedge hclk);
+        OP_WAIT_FRAMES: while (frames_done < int'(entry[95:64])) @(posedge hclk);
+        OP_RESET: begin
+          reset_domain(int'(entry[97:96]), int'(entry[95:64]));
+          if (is_bus(pc)) run_bus();
+        end
+        OP_PINS: begin
+          @(posedge hclk);
+          #3;
+          vbo_htpdn = entry[64];
+          vbo_lockn = entry[65];
+        end
+        OP_FREQ: begin
+          freq_low  = entry[95:64];
+          freq_high = entry[63:32];
+          if (entry[0]) freq_monitor = 1'b1;
+          else if (entry[1]) freq_monitor = 1'b0;
+          else if (pll_freq_word < freq_low || pll_freq_word > freq_high)
+            fail($sformatf("pll_freq_word %h, expected %h to %h", pll_freq_word, freq_low, freq_high));
+        end
+        OP_IRQ: if (irq !== entry[64]) fail($sformatf("irq %b, expected %b", irq, entry[64]));
+        OP_FIGURE: begin
+          real rate;
+          if (perf_pixels !== entry[95:64])
+            fail($sformatf("PERF_PIXELS %0d, expected %0d", perf_pixels, entry[95:64]));
+          if (perf_busy == 0) begin
+            fail("PERF_BUSY is zero");
+          end else begin
+            rate = real'(perf_pixels) * 1000.0 / (real'(perf_busy) * link_period);
+            $display("PERF_PIXELS %0d PERF_BUSY %0d", perf_pixels, perf_busy);
+            $display("FIGURE pixel_rate_mpps %0.2f", rate);
+          end
+        end
+        OP_ABORT: abort_requests++;
+        OP_WATCH: begin
+          int target;
+          watch_kind    = int'(entry[95:64]);
+          watch_length  = int'(entry[63:32]);
+          watch_timeout = int'(entry[31:0]);
+          watch_exact   = entry[96];
+          watch_requests++;
+          target = watch_requests;
+          while (watch_done < target) @(posedge hclk);
+        end
+        OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
+        default: begin
+          fail($sformatf("unknown script op %h at %0d", entry[127:120], pc - 1));
+          $display("BENCH FAIL %s: bad script", test_name);
+          $finish;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+// Behavioural stand-in for the kit's scan clock gate, for our own simulations only.
+module sky130_fd_sc_hd__sdlclkp_1 (
+  output wire GCLK,
+  input  wire SCE,
+  input  wire GATE,
+  input  wire CLK
+);
+
+  reg enable_latched;
+
+  // transparent while the clock is low
+  always @(*) begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
