@@ -58,14 +58,14 @@ module tx_read_sched (
   // Rising edges from read to rdata in sram_512x32
   localparam int READ_LATENCY = 3;
 
-  localparam logic [11:2] ADDR_VACTIVE    = 10'h004;
-  localparam logic [11:2] ADDR_TX_HTOTAL  = 10'h018;
-  localparam logic [11:2] ADDR_TX_HSYNC   = 10'h019;
-  localparam logic [11:2] ADDR_TX_HSTART  = 10'h01A;
-  localparam logic [11:2] ADDR_TX_VTOTAL  = 10'h01B;
-  localparam logic [11:2] ADDR_TX_VSYNC   = 10'h01C;
-  localparam logic [11:2] ADDR_TX_VSTART  = 10'h01D;
-  localparam logic [11:2] ADDR_START_ROWS = 10'h01E;
+  localparam logic [11:2] ADDR_VACTIVE        = 10'h004;
+  localparam logic [11:2] ADDR_TX_HTOTAL      = 10'h018;
+  localparam logic [11:2] ADDR_TX_HSYNC       = 10'h019;
+  localparam logic [11:2] ADDR_TX_HSTART      = 10'h01A;
+  localparam logic [11:2] ADDR_TX_VTOTAL      = 10'h01B;
+  localparam logic [11:2] ADDR_TX_VSYNC       = 10'h01C;
+  localparam logic [11:2] ADDR_TX_VSYNC_START = 10'h01D;
+  localparam logic [11:2] ADDR_START_ROWS     = 10'h01E;
 
   typedef struct packed {
     logic [3:0] bank_left;
@@ -85,7 +85,7 @@ module tx_read_sched (
   logic [11:0] held_hstart;
   logic [11:0] held_vtotal;
   logic [11:0] held_vsync;
-  logic [11:0] held_vstart;
+  logic [11:0] held_vsync_start;
   logic [8:0]  held_start_rows;
   logic [31:0] read_value;
 
@@ -96,7 +96,7 @@ module tx_read_sched (
   logic [11:0] hstart;
   logic [11:0] vtotal;
   logic [11:0] vsync;
-  logic [11:0] vstart;
+  logic [11:0] vsync_start;
   logic [8:0]  start_rows;
   logic [12:0] hactive;
 
@@ -107,7 +107,7 @@ module tx_read_sched (
   logic [11:0] vtotal_last;
   logic [12:0] active_cycles;
   logic [12:0] active_end;
-  logic [12:0] vactive_end;
+  logic [12:0] vsync_end;
   logic [12:0] width_left;
   logic [12:0] width_right;
 
@@ -183,20 +183,20 @@ module tx_read_sched (
       held_hsync <= 12'd11;
       held_hstart <= 12'd70;
       held_vtotal <= 12'd2250;
-      held_vsync <= 12'd5;
-      held_vstart <= 12'd90;
+      held_vsync <= 12'd10;
+      held_vsync_start <= 12'd2168;
       held_start_rows <= 9'd16;
     end else if (bus_write) begin
       case (bus_waddr)
-        ADDR_VACTIVE:    held_vactive <= bus_wdata[11:0];
-        ADDR_TX_HTOTAL:  held_htotal <= bus_wdata[11:0];
-        ADDR_TX_HSYNC:   held_hsync <= bus_wdata[11:0];
-        ADDR_TX_HSTART:  held_hstart <= bus_wdata[11:0];
-        ADDR_TX_VTOTAL:  held_vtotal <= bus_wdata[11:0];
-        ADDR_TX_VSYNC:   held_vsync <= bus_wdata[11:0];
-        ADDR_TX_VSTART:  held_vstart <= bus_wdata[11:0];
-        ADDR_START_ROWS: held_start_rows <= bus_wdata[8:0];
-        default: ;
+        ADDR_VACTIVE:        held_vactive <= bus_wdata[11:0];
+        ADDR_TX_HTOTAL:      held_htotal <= bus_wdata[11:0];
+        ADDR_TX_HSYNC:       held_hsync <= bus_wdata[11:0];
+        ADDR_TX_HSTART:      held_hstart <= bus_wdata[11:0];
+        ADDR_TX_VTOTAL:      held_vtotal <= bus_wdata[11:0];
+        ADDR_TX_VSYNC:       held_vsync <= bus_wdata[11:0];
+        ADDR_TX_VSYNC_START: held_vsync_start <= bus_wdata[11:0];
+        ADDR_START_ROWS:     held_start_rows <= bus_wdata[8:0];
+        default:             ;
       endcase
     end
   end
@@ -204,15 +204,15 @@ module tx_read_sched (
   // Register reads
   always_comb begin
     case (bus_addr)
-      ADDR_VACTIVE:    read_value = {20'd0, held_vactive};
-      ADDR_TX_HTOTAL:  read_value = {20'd0, held_htotal};
-      ADDR_TX_HSYNC:   read_value = {20'd0, held_hsync};
-      ADDR_TX_HSTART:  read_value = {20'd0, held_hstart};
-      ADDR_TX_VTOTAL:  read_value = {20'd0, held_vtotal};
-      ADDR_TX_VSYNC:   read_value = {20'd0, held_vsync};
-      ADDR_TX_VSTART:  read_value = {20'd0, held_vstart};
-      ADDR_START_ROWS: read_value = {23'd0, held_start_rows};
-      default:         read_value = 32'd0;
+      ADDR_VACTIVE:        read_value = {20'd0, held_vactive};
+      ADDR_TX_HTOTAL:      read_value = {20'd0, held_htotal};
+      ADDR_TX_HSYNC:       read_value = {20'd0, held_hsync};
+      ADDR_TX_HSTART:      read_value = {20'd0, held_hstart};
+      ADDR_TX_VTOTAL:      read_value = {20'd0, held_vtotal};
+      ADDR_TX_VSYNC:       read_value = {20'd0, held_vsync};
+      ADDR_TX_VSYNC_START: read_value = {20'd0, held_vsync_start};
+      ADDR_START_ROWS:     read_value = {23'd0, held_start_rows};
+      default:             read_value = 32'd0;
     endcase
   end
 
@@ -241,8 +241,8 @@ module tx_read_sched (
       hsync <= 12'd11;
       hstart <= 12'd70;
       vtotal <= 12'd2250;
-      vsync <= 12'd5;
-      vstart <= 12'd90;
+      vsync <= 12'd10;
+      vsync_start <= 12'd2168;
       start_rows <= 9'd16;
       hactive <= 13'd3840;
       mode <= 2'd1;
@@ -254,7 +254,7 @@ module tx_read_sched (
       hstart <= held_hstart;
       vtotal <= held_vtotal;
       vsync <= held_vsync;
-      vstart <= held_vstart;
+      vsync_start <= held_vsync_start;
       start_rows <= held_start_rows;
       hactive <= held_hactive;
       mode <= held_out_ctrl[1:0];
@@ -271,7 +271,7 @@ module tx_read_sched (
       vtotal_last <= 12'd2249;
       active_cycles <= 13'd480;
       active_end <= 13'd550;
-      vactive_end <= 13'd2250;
+      vsync_end <= 13'd2178;
       width_left <= 13'd3840;
       width_right <= 13'd1920;
     end else begin
@@ -285,7 +285,7 @@ module tx_read_sched (
         active_cycles <= (hactive + 13'd7) >> 3;
       end
       active_end <= {1'b0, hstart} + active_cycles;
-      vactive_end <= {1'b0, vstart} + {1'b0, vactive};
+      vsync_end <= {1'b0, vsync_start} + {1'b0, vsync};
       width_left <= (mode == 2'd2) ? (hactive + 13'd1) >> 1 : hactive;
       width_right <= hactive >> 1;
     end
@@ -404,8 +404,8 @@ module tx_read_sched (
     end else begin
       line_start_b <= h == 12'd0;
       hs_b <= h < hsync;
-      vs_b <= running && (v < vsync);
-      de_b <= running && (v >= vstart) && ({1'b0, v} < vactive_end) && (h >= hstart) && ({1'b0, h} < active_end);
+      vs_b <= running && (v >= vsync_start) && ({1'b0, v} < vsync_end);
+      de_b <= running && (v < vactive) && (h >= hstart) && ({1'b0, h} < active_end);
     end
   end
 
