@@ -2,8 +2,8 @@
 // Each lane passes through a chain of symbol registers, and each output lane takes its five
 // symbols from a 13-symbol window at its own delay of 0 to 8 symbols. The delays are set when
 // all four lanes have shown BS, or all SR, within 8 symbols, the last lane getting no delay.
-// A marker that reaches the output on some lanes only drops the alignment, and a lane still
-// without one 16 symbols after the first marker is reported as a failure.
+// A marker that reaches the output on some lanes only drops the alignment at once, and the group
+// fails when a lane is still without one 16 symbols after the first marker.
 module link_deskew (
   input  logic         link_clk,
   // The assertion samples this reset as well
@@ -177,17 +177,17 @@ module link_deskew (
   end
 
   // Alignment state
-  // A complete group spread over more than 8 symbols, or mixing BS and SR, cannot be aligned.
-  // It clears the alignment without counting as a failure, because every lane did show a marker.
-  // The alignment is also cleared as soon as the output shows a marker on some lanes only, so
-  // that nothing after a missing marker is passed while the group waits for its deadline.
+  // A complete group spread over more than 8 symbols, or mixing BS and SR, fails like a group
+  // with a lane missing. The alignment is also cleared as soon as the output shows a marker on
+  // some lanes only, so that nothing after a missing marker is passed while the group waits for
+  // its deadline.
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       delay <= '0;
       aligned_state <= 1'b0;
       deskew_fail <= 1'b0;
     end else begin
-      deskew_fail <= timeout;
+      deskew_fail <= timeout || (complete && !(same_kind && spread <= 5'(MAX_SKEW)));
       if (timeout) begin
         aligned_state <= 1'b0;
       end else if (complete) begin

@@ -148,13 +148,18 @@ module link_parser (
   logic [KEPT-1:0][7:0] msa_copy;
 
   // Lane 0 symbols
+  // A BS or SR on any lane starts the blanking, so a line ends at the first marker even when
+  // lane 0 is the lane that lost it; the deskew then drops the alignment.
   always_comb begin
     for (int slot = 0; slot < 5; slot++) begin
       symbol[slot] = lane_data[8 * slot +: 8];
       is_k[slot] = lane_control[slot];
-      blank_start[slot] = aligned && is_k[slot] && (symbol[slot] == BS || symbol[slot] == SR);
+      blank_start[slot] = 1'b0;
       end_on_all[slot] = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
+        if (lane_control[5 * lane + slot] && (lane_data[8 * (5 * lane + slot) +: 8] == BS || lane_data[8 * (5 * lane + slot) +: 8] == SR)) begin
+          blank_start[slot] = aligned;
+        end
         if (!lane_control[5 * lane + slot] || lane_data[8 * (5 * lane + slot) +: 8] != SE) begin
           end_on_all[slot] = 1'b0;
         end
@@ -226,8 +231,10 @@ module link_parser (
     end
 
     // When the alignment is lost, a line in progress ends with this cycle's data dropped, and a
-    // line whose start was held back from slot 4 is not passed at all.
+    // line whose start was held back from slot 4 is not passed at all. The lost blanking's VB-ID
+    // is unknown, so the next line cannot start a frame.
     if (!aligned) begin
+      vblank_last_walk = 1'b0;
       ends = (line_state == LINE_ACTIVE || line_state == LINE_FILL) && !start_pending;
       line_walk = LINE_HUNT;
       keep = '0;
