@@ -58,15 +58,17 @@ def verify_timeline(case, expected_order, pix_releases=(PIX_RELEASE_NS,), quiet=
     if order[:len(expected_order)] != list(expected_order):
         problems.append("output frames %s, intended %s" % (order, list(expected_order)))
     report = []
+    masks = {expected["frame"]: expected["masked"] for expected in case.expected}
     for frame_index, begin, distance in shown[:len(expected_order)]:
-        present, overwrite = timeline.margins(frame_index, begin)
+        masked = masks.get(frame_index, ())
+        present, overwrite = timeline.margins(frame_index, begin, masked)
         report.append("frame %d: begins %.0f ns, condition %.0f ns from a line boundary, read margin %.0f ns, "
                       "overwrite margin %.0f ns" % (frame_index, begin, distance, present, overwrite))
         if distance < 150:
             # a line either way must work as well
             line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
-            late_present, late_overwrite = timeline.margins(frame_index, begin + line_ns)
-            early_present, early_overwrite = timeline.margins(frame_index, begin - line_ns)
+            late_present, late_overwrite = timeline.margins(frame_index, begin + line_ns, masked)
+            early_present, early_overwrite = timeline.margins(frame_index, begin - line_ns, masked)
             present = min(present, late_present, early_present)
             overwrite = min(overwrite, late_overwrite, early_overwrite)
         if present < 300 or overwrite < 300:
@@ -93,7 +95,7 @@ def workload():
     case.skew = [3, 0, 6, 2]
     htotal = tx_htotal_for(line_symbols)
     case.configure({"TX_HTOTAL": htotal, "TX_HSYNC": 8, "TX_HSTART": 16, "TX_VTOTAL": 4, "TX_VSYNC": 1,
-                    "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 90, "IRQ_EN": STATUS_BITS["FRAME_START"]})
+                    "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 90, "IRQ_EN": STATUS_BITS["FRAME_START"]})
     vbo_link_up(case)
     start_stream(case)
     lead = case.vertical_blank(2)
@@ -189,7 +191,7 @@ def bpp30():
     extra = dict(matrix)
     extra.update({"IN_OFFSET_0": (-16) & 0xFFF, "IN_OFFSET_2": 8, "OUT_OFFSET_0": 4, "OUT_OFFSET_1": (-4) & 0xFFF})
     lead, records = steady_run(case, 1366, 1, 1500, 400.0, 0x9,
-                               {"TX_HSYNC": 6, "TX_HSTART": 12, "TX_VTOTAL": 4, "TX_VSYNC": 2, "TX_VSTART": 1,
+                               {"TX_HSYNC": 6, "TX_HSTART": 12, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSYNC_START": 3,
                                 "VACTIVE": 3, "START_ROWS": 30}, extra)
     case.build()
     standard_checks(case, lead, records, 1)
@@ -203,7 +205,7 @@ def cta422():
     extra.update({"IN_OFFSET_0": (-512) & 0xFFF, "IN_OFFSET_2": (-512) & 0xFFF,
                   "OUT_OFFSET_0": 3, "OUT_OFFSET_1": (-2) & 0xFFF, "OUT_OFFSET_2": 5})
     lead, records = steady_run(case, 3840, 2, 4400, 594.0, 0x5,
-                               {"TX_HSYNC": 8, "TX_HSTART": 16, "TX_VTOTAL": 3, "TX_VSYNC": 1, "TX_VSTART": 0,
+                               {"TX_HSYNC": 8, "TX_HSTART": 16, "TX_VTOTAL": 3, "TX_VSYNC": 1, "TX_VSYNC_START": 2,
                                 "VACTIVE": 2, "START_ROWS": 90}, extra, active_lines=2)
     case.build()
     standard_checks(case, lead, records, 1)
@@ -218,8 +220,8 @@ def ycc422_10():
     extra.update({"LINK_CTRL": 0x1, "IN_OFFSET_0": (-512) & 0xFFF, "IN_OFFSET_2": (-512) & 0xFFF,
                   "OUT_OFFSET_1": 7})
     lead, records = steady_run(case, 958, 3, 1100, 300.0, 0x1,
-                               {"TX_HSYNC": 4, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
-                                "VACTIVE": 4, "START_ROWS": 20}, extra, active_lines=4)
+                               {"TX_HSYNC": 4, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4,
+                                "VACTIVE": 4, "START_ROWS": 60}, extra, active_lines=4)
     case.build()
     standard_checks(case, lead, records, 1)
     return case, [0, 1]
@@ -229,7 +231,7 @@ def lvds():
     case = Case("lvds", seed=505)
     case.skew = [2, 0, 3, 1]
     lead, records = steady_run(case, 641, 0, 700, 155.6, 0x0,
-                               {"TX_HSYNC": 10, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
+                               {"TX_HSYNC": 10, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4,
                                 "VACTIVE": 4, "START_ROWS": 20}, active_lines=4)
     case.script.pins(htpdn=0, lockn=0)
     case.build()
@@ -245,7 +247,7 @@ def split():
     extra = matrix_registers([[0, 0, 1], [0, 1, 0], [1, 0, 0]])
     extra.update({"OUT_OFFSET_2": 12})
     lead, records = steady_run(case, 488, 0, 560, 400.0, 0x6,
-                               {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1,
+                               {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 2, "TX_VSYNC_START": 1,
                                 "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4)
     case.build()
     standard_checks(case, lead, records, 1)
@@ -270,7 +272,7 @@ def overflow():
     case.video(width, packing, line_symbols, ratio)
     case.configure({"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x5,
                     "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 5, "TX_HSTART": 14, "TX_VTOTAL": 4,
-                    "TX_VSYNC": 2, "TX_VSTART": 1, "VACTIVE": 3, "START_ROWS": 20,
+                    "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 60,
                     "IRQ_EN": STATUS_BITS["QUEUE_OVERFLOW"]})
     vbo_link_up(case)
     start_stream(case)
@@ -330,7 +332,7 @@ def resets():
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
     values = {"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x6,
               "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4, "TX_HSTART": 8, "TX_VTOTAL": 4,
-              "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 12, "IN_OFFSET_1": 20,
+              "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 12, "IN_OFFSET_1": 20,
               "OUT_OFFSET_0": (-8) & 0xFFF}
     values.update(matrix_registers([[0.75, 0.25, 0.0], [0.0, 1.0, 0.0], [0.125, 0.0, 0.875]]))
     case.configure(values)
@@ -361,13 +363,12 @@ def resets():
     script.read("IRQ_EN", STATUS_BITS["LOCK_LOST"])
     script.wait_link(case.record_cycle(frames[2][1], 0.5))
     script.read("LINK_STATE", 0x7)
-    script.wait_frames(3)
+    script.wait_frames(2)
     script.note(2)
 
     # pixel domain alone
     pix_reset = case.record_cycle(frames[3][2], 0.5)
     script.wait_link(pix_reset)
-    script.abort()
     script.reset("pix", mode=RESET_ASSERT_ONLY)
     script.idle(6)
     script.read("LINK_STATE", 0, 0x6)
@@ -378,7 +379,7 @@ def resets():
     script.watch("aln", 32, 400, exact=True)
     script.wait_link(case.record_cycle(frames[3][4], 0.5))
     script.freq(nominal_frequency(case.mvid, case.nvid, 1))
-    script.wait_frames(5)
+    script.wait_frames(3)
     script.note(3)
 
     # register domain alone
@@ -394,13 +395,11 @@ def resets():
     script.wait_link(case.record_cycle(frames[5][4], 0.5))
     script.read("MSA_MVID", case.mvid)
     status_check(case, STATUS_BITS["MSA_NEW"], 0)
-    script.wait_frames(7)
+    script.wait_frames(5)
     script.end()
 
     case.pix_releases = (PIX_RELEASE_NS, case.cycle_ns(pix_reset) + 16 * HCLK_PERIOD)
-    case.expect_frame(0)
-    case.expect_frame(1, all_masked=True)
-    for index in range(2, 7):
+    for index in (0, 2, 4, 5, 6):
         case.expect_frame(index)
     case.watchdog_us = 150
     return case, [0, 1, 2, 3, 4, 5, 6]
@@ -415,7 +414,7 @@ def ringwrap():
     case.video(width, packing, line_symbols, data_ratio(500.0, packing))
     gain, target = 4, 32
     case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 6,
-                    "TX_HSTART": 12, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 4,
+                    "TX_HSTART": 12, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4, "VACTIVE": 4,
                     "START_ROWS": 24, "STEER_CTRL": (target << 16) | (gain << 4) | 1})
     vbo_link_up(case)
     start_stream(case)
@@ -453,12 +452,11 @@ def ringwrap():
         script.wait_pix(last)
         script.freq_monitor_off()
         script.freq(low, high)
-    script.wait_frames(4)
+    script.wait_frames(3)
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
     case.notes.append("frequency word bounds %08X to %08X in %d windows" % (low, high, len(windows)))
     case.expect_frame(0)
-    case.expect_frame(1, all_masked=True)
     case.expect_frame(2)
     case.expect_frame(3)
     return case, [0, 1, 2, 3]
@@ -472,7 +470,7 @@ def symbols():
     line_symbols = line_symbols_for(760, 400.0)
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
     case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4,
-                    "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSTART": 1, "VACTIVE": 3,
+                    "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3,
                     "START_ROWS": 16})
     vbo_link_up(case)
     start_stream(case)
@@ -521,7 +519,7 @@ def symbols():
     status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
     script.read("LINK_STATE", 0x1, 0x1)
     script.write("STATUS", ALL_STATUS)
-    script.wait_frames(4)
+    script.wait_frames(3)
     status_check(case, 0, STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
 
@@ -529,7 +527,6 @@ def symbols():
     case.notes.append("model: symbol errors %s, deskew failure %s, %d frames"
                       % (receiver.errors, receiver.deskew_fail, len(receiver.frames)))
     case.expect_frame(0)
-    case.expect_frame(1, all_masked=True)
     case.expect_frame(2)
     case.expect_frame(3)
     return case, [0, 1, 2, 3]
@@ -544,7 +541,7 @@ def training():
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
     aln = 200
     case.configure({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4,
-                    "TX_HSTART": 10, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSTART": 1, "VACTIVE": 3,
+                    "TX_HSTART": 10, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3,
                     "START_ROWS": 10, "ALN_CYCLES": aln, "IRQ_EN": STATUS_BITS["LOCK_LOST"]})
     start_stream(case)
     content = [case.random_pixels(width, 8) for _ in range(3)]
@@ -662,7 +659,7 @@ def bus():
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
     values = {name: register.reset for name, register in BY_NAME.items() if register.access == "rw"}
     values.update({"HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 2,
-                   "TX_HSTART": 14, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSTART": 0, "VACTIVE": 3, "START_ROWS": 17,
+                   "TX_HSTART": 14, "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 17,
                    "ALN_CYCLES": 8, "IRQ_EN": 0})
     case.configure(values, spaced=False)
     case.script.pins(htpdn=0, lockn=0)

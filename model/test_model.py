@@ -132,7 +132,8 @@ class SourceAndReceiver(unittest.TestCase):
 
 
 class Transmitter(unittest.TestCase):
-    timing = {"mode": 1, "depth": 2, "width": 21, "htotal": 12, "hsync": 2, "hstart": 5, "vsync": 1}
+    timing = {"mode": 1, "depth": 2, "width": 21, "htotal": 12, "hsync": 2, "hstart": 5, "vsync": 1,
+              "vsync_start": 0}
 
     def decode_lane(self, words, lane):
         scrambler = Scrambler()

@@ -115,12 +115,13 @@ def pack_lanes(lane_words):
 def output_line(timing, line, pixels):
     """Words of one output line. `pixels` is the line's (R, G, B) list, or None outside the active lines.
 
-    timing holds mode, width, depth, htotal, hsync, hstart, vsync and is shared by every line of a frame.
+    timing holds mode, width, depth, htotal, hsync, hstart, vsync, vsync_start and is shared by every line
+    of a frame.
     """
     mode = mode_of(timing["mode"])
     width = timing["width"]
     count = active_cycles(mode, width)
-    vsync = 1 if line < timing["vsync"] else 0
+    vsync = 1 if timing["vsync_start"] <= line < timing["vsync_start"] + timing["vsync"] else 0
     words = []
     if mode == MODE_LVDS:
         depth_bits = {0: 6, 1: 8}.get(timing["depth"], 10)

@@ -22,7 +22,6 @@ module dpb_tb;
   localparam logic [7:0] OP_FREQ        = 8'h0A;
   localparam logic [7:0] OP_IRQ         = 8'h0B;
   localparam logic [7:0] OP_FIGURE      = 8'h0C;
-  localparam logic [7:0] OP_ABORT       = 8'h0D;
   localparam logic [7:0] OP_WATCH       = 8'h0E;
   localparam logic [7:0] OP_NOTE        = 8'h0F;
   localparam logic [7:0] OP_HEADER      = 8'hF0;
@@ -186,7 +185,6 @@ module dpb_tb;
   // output checker state, shared with the sequencer
   int pix_count = 0;
   int frames_done = 0;
-  int abort_requests = 0;
   int watch_requests = 0;
   int watch_done = 0;
   int watch_kind = 0;
@@ -207,7 +205,6 @@ module dpb_tb;
   int line_length = 0;
   int line_base = 0;
   bit line_checked = 1'b0;
-  int abort_handled = 0;
   int mismatches = 0;
   int frame_number = 0;
   int line_number = 0;
@@ -238,7 +235,7 @@ module dpb_tb;
   endtask
 
   task automatic next_frame();
-    table_index = table_index + 1 + int'(frame_table[table_index][47:32]);
+    table_index = table_index + 2 + int'(frame_table[table_index][47:32]);
     frames_done++;
     frame_number++;
     compare_state = (frame_table[table_index][63:56] == 8'h01) ? SEEK : DONE;
@@ -264,62 +261,52 @@ module dpb_tb;
       $display("W %0d %h", pix_count, word);
 
     if (loaded) begin
-      if (abort_handled < abort_requests) begin
-        abort_handled++;
-        if (compare_state == SEEK && frame_table[table_index][63:56] == 8'h01) begin
-          $display("[%0.3f ns] frame %0d skipped", $realtime, frame_number);
-          next_frame();
-        end else if (compare_state == RUN) begin
-          $display("[%0.3f ns] frame %0d abandoned at line %0d", $realtime, frame_number, line_number);
-          next_frame();
-        end
-      end else begin
-        case (compare_state)
-          SEEK: begin
-            if (frame_table[table_index][63:56] != 8'h01) begin
-              compare_state = DONE;
-            end else if (word === words[int'(frame_table[table_index][31:0])]) begin
-              $display("[%0.3f ns] frame %0d starts", $realtime, frame_number);
-              compare_state = RUN;
-              lines_left = int'(frame_table[table_index][47:32]);
-              line_entry = table_index + 1;
-              line_number = 0;
-              open_line();
-              line_cycle = 1;
-            end
+      case (compare_state)
+        SEEK: begin
+          if (frame_table[table_index][63:56] != 8'h01) begin
+            compare_state = DONE;
+          end else if (word === words[int'(frame_table[table_index][31:0])]) begin
+            // the sync word is the first active word of the first checked line
+            $display("[%0.3f ns] frame %0d found", $realtime, frame_number);
+            compare_state = RUN;
+            line_number = int'(frame_table[table_index + 1][47:32]);
+            lines_left = int'(frame_table[table_index][47:32]) - line_number;
+            line_entry = table_index + 2 + line_number;
+            open_line();
+            line_cycle = int'(frame_table[table_index + 1][31:0]) + 1;
           end
-          RUN: begin
-            if (line_checked && word !== words[line_base + line_cycle]) begin
-              mismatches++;
-              if (mismatches <= 4) begin
-                for (int lane = 0; lane < 8; lane++) begin
-                  if (word[40 * lane +: 40] !== words[line_base + line_cycle][40 * lane +: 40]) begin
-                    fail($sformatf("frame %0d line %0d cycle %0d lane %0d: expected %h got %h",
-                                   frame_number, line_number, line_cycle, lane,
-                                   words[line_base + line_cycle][40 * lane +: 40], word[40 * lane +: 40]));
-                    break;
-                  end
+        end
+        RUN: begin
+          if (line_checked && word !== words[line_base + line_cycle]) begin
+            mismatches++;
+            if (mismatches <= 4) begin
+              for (int lane = 0; lane < 8; lane++) begin
+                if (word[40 * lane +: 40] !== words[line_base + line_cycle][40 * lane +: 40]) begin
+                  fail($sformatf("frame %0d line %0d cycle %0d lane %0d: expected %h got %h",
+                                 frame_number, line_number, line_cycle, lane,
+                                 words[line_base + line_cycle][40 * lane +: 40], word[40 * lane +: 40]));
+                  break;
                 end
               end
             end
-            line_cycle++;
-            if (line_cycle == line_length) begin
-              line_cycle = 0;
-              line_number++;
-              lines_left--;
-              line_entry++;
-              if (lines_left == 0) begin
-                $display("[%0.3f ns] frame %0d compared, %0d mismatching words so far", $realtime,
-                         frame_number, mismatches);
-                next_frame();
-              end else begin
-                open_line();
-              end
+          end
+          line_cycle++;
+          if (line_cycle == line_length) begin
+            line_cycle = 0;
+            line_number++;
+            lines_left--;
+            line_entry++;
+            if (lines_left == 0) begin
+              $display("[%0.3f ns] frame %0d compared, %0d mismatching words so far", $realtime,
+                       frame_number, mismatches);
+              next_frame();
+            end else begin
+              open_line();
             end
           end
-          default: ;
-        endcase
-      end
+        end
+        default: ;
+      endcase
     end
 
     // training pattern watch
@@ -569,7 +556,6 @@ module dpb_tb;
             $display("FIGURE pixel_rate_mpps %0.2f", rate);
           end
         end
-        OP_ABORT: abort_requests++;
         OP_WATCH: begin
           int target;
           watch_kind    = int'(entry[95:64]);
