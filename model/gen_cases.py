@@ -343,7 +343,7 @@ def resets():
     case.lead_in(4)
 
     script = case.script
-    link_reset = case.record_cycle(frames[1][2], 0.5)
+    link_reset = case.record_cycle(frames[1][2], 0.6)
     case.link_resets = [(link_reset, link_reset + 40)]
     case.build()
     begin_checks(case, lead)
@@ -363,11 +363,11 @@ def resets():
     script.read("IRQ_EN", STATUS_BITS["LOCK_LOST"])
     script.wait_link(case.record_cycle(frames[2][1], 0.5))
     script.read("LINK_STATE", 0x7)
-    script.wait_frames(2)
+    script.wait_frames(3)
     script.note(2)
 
     # pixel domain alone
-    pix_reset = case.record_cycle(frames[3][2], 0.5)
+    pix_reset = case.record_cycle(frames[3][4], 0.3)
     script.wait_link(pix_reset)
     script.reset("pix", mode=RESET_ASSERT_ONLY)
     script.idle(6)
@@ -377,9 +377,9 @@ def resets():
     script.read("ID", ID_VALUE)
     script.freq(0x05000000)
     script.watch("aln", 32, 400, exact=True)
-    script.wait_link(case.record_cycle(frames[3][4], 0.5))
+    script.wait_link(case.record_cycle(frames[4][4], 0.5))
     script.freq(nominal_frequency(case.mvid, case.nvid, 1))
-    script.wait_frames(3)
+    script.wait_frames(5)
     script.note(3)
 
     # register domain alone
@@ -395,11 +395,15 @@ def resets():
     script.wait_link(case.record_cycle(frames[5][4], 0.5))
     script.read("MSA_MVID", case.mvid)
     status_check(case, STATUS_BITS["MSA_NEW"], 0)
-    script.wait_frames(5)
+    script.wait_frames(7)
     script.end()
 
     case.pix_releases = (PIX_RELEASE_NS, case.cycle_ns(pix_reset) + 16 * HCLK_PERIOD)
-    for index in (0, 2, 4, 5, 6):
+    case.expect_frame(0)
+    case.expect_frame(1, masked=(1, 2))
+    case.expect_frame(2)
+    case.expect_frame(3, masked=(2, 3))
+    for index in (4, 5, 6):
         case.expect_frame(index)
     case.watchdog_us = 150
     return case, [0, 1, 2, 3, 4, 5, 6]
@@ -452,11 +456,12 @@ def ringwrap():
         script.wait_pix(last)
         script.freq_monitor_off()
         script.freq(low, high)
-    script.wait_frames(3)
+    script.wait_frames(4)
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
     case.notes.append("frequency word bounds %08X to %08X in %d windows" % (low, high, len(windows)))
     case.expect_frame(0)
+    case.expect_frame(1, masked=(1, 2, 3))
     case.expect_frame(2)
     case.expect_frame(3)
     return case, [0, 1, 2, 3]
@@ -519,7 +524,7 @@ def symbols():
     status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
     script.read("LINK_STATE", 0x1, 0x1)
     script.write("STATUS", ALL_STATUS)
-    script.wait_frames(3)
+    script.wait_frames(4)
     status_check(case, 0, STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
 
@@ -527,6 +532,7 @@ def symbols():
     case.notes.append("model: symbol errors %s, deskew failure %s, %d frames"
                       % (receiver.errors, receiver.deskew_fail, len(receiver.frames)))
     case.expect_frame(0)
+    case.expect_frame(1, masked=(1, 2))
     case.expect_frame(2)
     case.expect_frame(3)
     return case, [0, 1, 2, 3]

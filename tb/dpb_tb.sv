@@ -161,14 +161,6 @@ module dpb_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
-  // watchdog
-  initial begin
-    wait (loaded);
-    #(watchdog_ns * 1.0);
-    $display("BENCH FAIL %s: watchdog at %0.3f ns", test_name, $realtime);
-    $finish;
-  end
-
   // link symbols: D0.0 on every lane until the case's first word, then one word per link cycle
   localparam logic [9:0] IDLE_SYMBOL = 10'h0B9;
   int link_count = 0;
@@ -208,6 +200,22 @@ module dpb_tb;
   int mismatches = 0;
   int frame_number = 0;
   int line_number = 0;
+
+  // A frame is taken as found when at least half of the lanes that carry anything match, so that one
+  // wrong lane is reported as a mismatch instead of hiding the whole frame.
+  function automatic bit sync_match(input logic [319:0] word, input logic [319:0] expected);
+    int carrying;
+    int matching;
+    carrying = 0;
+    matching = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (expected[40 * lane +: 40] != '0) begin
+        carrying++;
+        if (word[40 * lane +: 40] === expected[40 * lane +: 40]) matching++;
+      end
+    end
+    return matching > 0 && 2 * matching >= carrying;
+  endfunction
 
   function automatic bit is_aln(input logic [39:0] lane_word);
     return lane_word == ALN_MINUS || lane_word == ALN_PLUS;
@@ -265,9 +273,14 @@ module dpb_tb;
         SEEK: begin
           if (frame_table[table_index][63:56] != 8'h01) begin
             compare_state = DONE;
-          end else if (word === words[int'(frame_table[table_index][31:0])]) begin
+          end else if (sync_match(word, words[int'(frame_table[table_index][31:0])])) begin
             // the sync word is the first active word of the first checked line
             $display("[%0.3f ns] frame %0d found", $realtime, frame_number);
+            if (word !== words[int'(frame_table[table_index][31:0])]) begin
+              mismatches++;
+              fail($sformatf("frame %0d found with only some lanes matching: expected %h got %h", frame_number,
+                             words[int'(frame_table[table_index][31:0])], word));
+            end
             compare_state = RUN;
             line_number = int'(frame_table[table_index + 1][47:32]);
             lines_left = int'(frame_table[table_index][47:32]) - line_number;
@@ -574,6 +587,16 @@ module dpb_tb;
         end
       endcase
     end
+  end
+
+  // watchdog
+  initial begin
+    wait (loaded);
+    #(watchdog_ns * 1.0);
+    $display("watchdog: script at op %0d, output frame %0d %s, %0d frames checked", pc, frame_number,
+             compare_state == SEEK ? "not found" : "in progress", frames_done);
+    $display("BENCH FAIL %s: watchdog at %0.3f ns", test_name, $realtime);
+    $finish;
   end
 
 endmodule
