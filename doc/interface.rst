@@ -314,8 +314,8 @@ Throughput and overflow
 The pixel engines take up to ``NUM_ENGINES`` pixels per link cycle (six as built, 648 Mpixel/s),
 and at most six in split mode, where a seventh consecutive pixel of a half would meet the first
 one's bank.
-Pixels wait in a queue of 48 entries. The link cannot be stalled: when the pixels completed in a
-cycle do not fit in the queue, they and every later pixel of the same line are dropped,
+Pixels wait in a queue of 48 entries. In each cycle the engines' group leaves first, then the
+pixels completed in that cycle enter. The link cannot be stalled: when those pixels do not fit, they and every later pixel of the same line are dropped,
 ``QUEUE_OVERFLOW`` is set, and the next line is stored at its own place. The pixels of the line
 that were stored before the overflow stay in the line buffer.
 
