@@ -158,7 +158,8 @@ Lane skew
 The lanes can arrive skewed by up to 8 symbol times. The receiver aligns them on BS and SR: when
 all four lanes show BS (or all show SR) within 8 symbols of each other, the lanes are aligned so
 that those symbols coincide, and ``LINK_STATE.ALIGNED`` is set. If a lane shows BS or SR and some
-other lane does not within 16 symbols, alignment fails: ``DESKEW_FAIL`` is set, ``ALIGNED`` is
+other lane does not within 16 symbols, or the markers of all four lanes spread over more than 8
+symbols or mix BS and SR, alignment fails: ``DESKEW_FAIL`` is set, ``ALIGNED`` is
 cleared, and everything up to the next BS or SR seen on all lanes is discarded. A line in progress
 is then ended as if its data had stopped.
 
