@@ -83,7 +83,9 @@ module ahb_regs #(
   logic [9:0]  status;
   logic [9:0]  status_set;
   logic [9:0]  status_clear;
+  logic [9:0]  status_next;
   logic [9:0]  irq_enable;
+  logic [9:0]  irq_enable_next;
   logic [4:0]  link_state;
   logic [31:0] read_value;
   logic [31:0] own_rdata;
@@ -272,16 +274,16 @@ module ahb_regs #(
   // STATUS, set wins over clear
   assign status_set = {link_rise[6], pix_rise[1], msa_new, pix_rise[0], link_rise[5:0]};
   assign status_clear = (bus_write && (bus_waddr == ADDR_STATUS)) ? bus_wdata[9:0] : 10'd0;
+  assign status_next = (status & ~status_clear) | status_set;
+  assign irq_enable_next = (bus_write && (bus_waddr == ADDR_IRQ_EN)) ? bus_wdata[9:0] : irq_enable;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       status <= '0;
       irq_enable <= '0;
     end else begin
-      status <= (status & ~status_clear) | status_set;
-      if (bus_write && (bus_waddr == ADDR_IRQ_EN)) begin
-        irq_enable <= bus_wdata[9:0];
-      end
+      status <= status_next;
+      irq_enable <= irq_enable_next;
     end
   end
 
@@ -318,12 +320,13 @@ module ahb_regs #(
     .q    (link_state[4])
   );
 
-  // Read data
+  // Read data. These registers take writes without wait states, so a read in the data phase of a
+  // write to them returns the value being written.
   always_comb begin
     case (word)
       ADDR_ID:         read_value = ID_VALUE;
-      ADDR_STATUS:     read_value = {22'd0, status};
-      ADDR_IRQ_EN:     read_value = {22'd0, irq_enable};
+      ADDR_STATUS:     read_value = {22'd0, status_next};
+      ADDR_IRQ_EN:     read_value = {22'd0, irq_enable_next};
       ADDR_LINK_STATE: read_value = {27'd0, link_state};
       default:         read_value = 32'd0;
     endcase
