@@ -128,6 +128,8 @@ module tx_read_sched (
   logic [8:0]  write_row_right;
   logic [8:0]  start_distance_left;
   logic [8:0]  start_distance_right;
+  logic        reached_left;
+  logic        reached_right;
   logic        fill_ready;
 
   // Line and frame timing
@@ -165,6 +167,8 @@ module tx_read_sched (
   logic [8:0]  last_row_right;
   logic        early_left;
   logic        early_right;
+  logic [8:0]  read_row_left;
+  logic [8:0]  read_row_right;
   logic [8:0]  fill_left;
   logic [8:0]  fill_right;
 
@@ -359,10 +363,27 @@ module tx_read_sched (
     end
   end
 
-  // Start rule
+  // Start rule. When the frame start is seen, the write row can still trail the frame's first
+  // row by a few rows, which the ring arithmetic would take for a full ring. The distance counts
+  // only once the writer has reached the first row, shown by a distance below half the ring.
   assign start_distance_left = write_row_left - base_left[12:4];
   assign start_distance_right = write_row_right - base_right[12:4];
-  assign fill_ready = (start_distance_left >= start_rows) && (!split || (start_distance_right >= start_rows));
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      reached_left <= 1'b0;
+      reached_right <= 1'b0;
+    end else if (frame_event) begin
+      reached_left <= 1'b0;
+      reached_right <= 1'b0;
+    end else begin
+      reached_left <= reached_left || !start_distance_left[8];
+      reached_right <= reached_right || !start_distance_right[8];
+    end
+  end
+
+  assign fill_ready = reached_left && (start_distance_left >= start_rows)
+                      && (!split || (reached_right && (start_distance_right >= start_rows)));
 
   // Line and frame counters
   assign line_last = h >= htotal_last;
@@ -540,9 +561,28 @@ module tx_read_sched (
   assign early_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
   assign early_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
 
-  // Fill for the clock steering, in rows ahead of the read pointer
-  assign fill_left = write_row_left - row_left;
-  assign fill_right = write_row_right - row_right;
+  // Fill for the clock steering, in rows past the row of the last slot read. The pointer itself
+  // would not do: after a line that ends on a row boundary it is a row ahead of an idle writer, and
+  // the ring arithmetic would read that as a full buffer.
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      read_row_left <= '0;
+      read_row_right <= '0;
+    end else if (begin_frame) begin
+      read_row_left <= (base_left[3:0] == 4'd0) ? base_left[12:4] - 9'd1 : base_left[12:4];
+      read_row_right <= (base_right[3:0] == 4'd6) ? base_right[12:4] - 9'd1 : base_right[12:4];
+    end else begin
+      if (count_left != 4'd0) begin
+        read_row_left <= last_row_left;
+      end
+      if (count_right != 3'd0) begin
+        read_row_right <= last_row_right;
+      end
+    end
+  end
+
+  assign fill_left = write_row_left - read_row_left;
+  assign fill_right = write_row_right - read_row_right;
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
