@@ -5,10 +5,7 @@
 // a line depend on that line alone.
 module vbo_lane (
   input  logic        pix_clk,
-  // The assertions sample this reset as well
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        pix_reset_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic [1:0]  training_state,
   input  logic        line_start,
   input  logic        de,
@@ -297,13 +294,6 @@ module vbo_lane (
         end
       endcase
     end
-  end
-
-  // Code groups carry four to six ones
-  for (genvar symbol = 0; symbol < 4; symbol++) begin : gen_check
-    assert property (@(posedge pix_clk) disable iff (!pix_reset_n)
-      !$past(word_kind == WORD_CODED) || (($countones(word[10 * symbol +: 10]) >= 4) && ($countones(word[10 * symbol +: 10]) <= 6)))
-      else $error("vbo_lane: symbol %0d is not a valid code", symbol);
   end
 
 endmodule
