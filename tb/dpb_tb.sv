@@ -166,7 +166,9 @@ module dpb_tb;
   int link_count = 0;
   initial dp_symbols = {20{IDLE_SYMBOL}};
 
-  always @(posedge link_clk) begin
+  // Every input is driven away from the rising edge and every output sampled at the falling edge, so
+  // that no simulator's ordering of processes within an edge can change what the design sees.
+  always @(negedge link_clk) begin
     if (loaded && link_count >= symbol_start) begin
       if (link_count - symbol_start < symbol_count) dp_symbols <= symbols[link_count - symbol_start];
       else dp_symbols <= symbols[symbol_count - 1];
@@ -261,7 +263,7 @@ module dpb_tb;
     if ($value$plusargs("show_count=%d", show_count)) ;
   end
 
-  always @(posedge pix_clk) begin
+  always @(negedge pix_clk) begin
     logic [319:0] word;
     word = tx_lane_words;
     pix_count <= pix_count + 1;
@@ -377,17 +379,23 @@ module dpb_tb;
   endfunction
 
   task automatic present(input int index);
-    ahb_sel   <= 1'b1;
-    ahb_trans <= 2'b10;
-    ahb_write <= op_of(index) == OP_WRITE;
-    ahb_addr  <= script[index][107:96];
-    ahb_size  <= script[index][110:108];
+    ahb_sel   = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_write = op_of(index) == OP_WRITE;
+    ahb_addr  = script[index][107:96];
+    ahb_size  = script[index][110:108];
   endtask
 
   task automatic bus_idle();
-    ahb_sel   <= 1'b0;
-    ahb_trans <= 2'b00;
-    ahb_write <= 1'b0;
+    ahb_sel   = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+  endtask
+
+  // one hclk cycle on: just after the next rising edge
+  task automatic next_cycle();
+    @(posedge hclk);
+    #1;
   endtask
 
   bit show_bus = 1'b0;
@@ -417,36 +425,41 @@ module dpb_tb;
   endtask
 
   // Runs every consecutive bus operation from pc as one pipelined sequence. The first address phase is
-  // driven at the edge that the caller has just waited for.
+  // driven in the cycle that the caller stands in.
   task automatic run_bus();
     int address_index;
     int data_index;
     int waits;
     logic ready;
+    logic [31:0] rdata;
+    logic resp;
     address_index = pc;
     data_index = -1;
     waits = 0;
     present(pc);
     pc++;
     while (address_index >= 0 || data_index >= 0) begin
-      @(posedge hclk);
+      @(negedge hclk);
       ready = ahb_ready;
+      rdata = ahb_rdata;
+      resp  = ahb_resp;
+      next_cycle();
       if (data_index >= 0) begin
         if (ready) begin
-          complete(data_index, waits, ahb_rdata, ahb_resp);
+          complete(data_index, waits, rdata, resp);
           data_index = -1;
         end else begin
           waits++;
-          if (ahb_resp !== script[data_index][0])
-            fail($sformatf("op %0d: response %b during wait", data_index, ahb_resp));
+          if (resp !== script[data_index][0])
+            fail($sformatf("op %0d: response %b during wait", data_index, resp));
         end
       end
       if (address_index >= 0 && ready) begin
         data_index = address_index;
         waits = 0;
         address_index = -1;
-        if (op_of(data_index) == OP_WRITE) ahb_wdata <= script[data_index][95:64];
-        else ahb_wdata <= 32'hDEAD_BEEF;
+        if (op_of(data_index) == OP_WRITE) ahb_wdata = script[data_index][95:64];
+        else ahb_wdata = 32'hDEAD_BEEF;
       end
       if (address_index < 0) begin
         if (is_bus(pc)) begin
@@ -462,41 +475,49 @@ module dpb_tb;
 
   task automatic ghost(input logic [127:0] entry);
     // an address phase that the slave must not take
-    ahb_sel   <= entry[65:64] != 2'd0;
-    ahb_trans <= entry[65:64] == 2'd1 ? 2'b00 : (entry[65:64] == 2'd2 ? 2'b01 : 2'b10);
-    ahb_write <= 1'b1;
-    ahb_addr  <= entry[107:96];
-    ahb_size  <= 3'd2;
-    hold_ready_low <= entry[65:64] == 2'd3;
-    @(posedge hclk);
-    ahb_wdata <= entry[95:64];
+    ahb_sel   = entry[65:64] != 2'd0;
+    ahb_trans = entry[65:64] == 2'd1 ? 2'b00 : (entry[65:64] == 2'd2 ? 2'b01 : 2'b10);
+    ahb_write = 1'b1;
+    ahb_addr  = entry[107:96];
+    ahb_size  = 3'd2;
+    hold_ready_low = entry[65:64] == 2'd3;
+    next_cycle();
+    ahb_wdata = entry[95:64];
     bus_idle();
-    hold_ready_low <= 1'b0;
-    @(posedge hclk);
+    hold_ready_low = 1'b0;
+    @(negedge hclk);
     if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
       fail($sformatf("op %0d: slave answered a transfer that was not taken", pc));
+    next_cycle();
   endtask
 
-  task automatic reset_domain(input int domain, input int hold);
-    @(posedge hclk);
-    #2;
-    case (domain)
-      0: link_rst_n = 1'b0;
-      1: pix_rst_n = 1'b0;
-      default: hresetn = 1'b0;
-    endcase
-    repeat (hold) begin
+  task automatic reset_domain(input int domain, input int hold, input bit assert_it, input bit release_it);
+    if (assert_it) begin
       @(posedge hclk);
-      if (domain == 2 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0 || irq !== 1'b0))
-        fail($sformatf("AHB outputs not idle in reset: readyout %b resp %b rdata %h irq %b", ahb_readyout,
-                       ahb_resp, ahb_rdata, irq));
+      #2;
+      case (domain)
+        0: link_rst_n = 1'b0;
+        1: pix_rst_n = 1'b0;
+        default: hresetn = 1'b0;
+      endcase
+      repeat (hold) begin
+        @(negedge hclk);
+        if (domain == 2 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0 || irq !== 1'b0))
+          fail($sformatf("AHB outputs not idle in reset: readyout %b resp %b rdata %h irq %b", ahb_readyout,
+                         ahb_resp, ahb_rdata, irq));
+      end
     end
-    @(posedge hclk);
-    case (domain)
-      0: link_rst_n <= 1'b1;
-      1: pix_rst_n <= 1'b1;
-      default: hresetn <= 1'b1;
-    endcase
+    if (release_it) begin
+      // released just after a rising edge, as by a flop of the fabric
+      next_cycle();
+      case (domain)
+        0: link_rst_n = 1'b1;
+        1: pix_rst_n = 1'b1;
+        default: hresetn = 1'b1;
+      endcase
+    end else begin
+      next_cycle();
+    end
   endtask
 
   initial begin
@@ -506,8 +527,8 @@ module dpb_tb;
     link_rst_n = 1'b1;
     #17;
     pix_rst_n = 1'b1;
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    next_cycle();
+    hresetn = 1'b1;
 
     forever begin
       entry = script[pc];
@@ -518,7 +539,7 @@ module dpb_tb;
       pc++;
       case (entry[127:120])
         OP_END: begin
-          while (compare_state != DONE) @(posedge hclk);
+          while (compare_state != DONE) next_cycle();
           if (mismatches > 0) fail($sformatf("%0d output words mismatched", mismatches));
           if (frames_done != expected_frames)
             fail($sformatf("%0d output frames checked, expected %0d", frames_done, expected_frames));
@@ -528,23 +549,22 @@ module dpb_tb;
         end
         OP_IDLE: begin
           bus_idle();
-          repeat (int'(entry[95:64])) @(posedge hclk);
+          repeat (int'(entry[95:64])) next_cycle();
         end
         OP_GHOST: ghost(entry);
         OP_WAIT_LINK: begin
           if (entry[0] && link_count > int'(entry[95:64]))
             fail($sformatf("script late: link cycle %0d already past %0d", link_count, entry[95:64]));
-          while (link_count < int'(entry[95:64])) @(posedge hclk);
+          while (link_count < int'(entry[95:64])) next_cycle();
         end
-        OP_WAIT_PIX: while (pix_count < int'(entry[95:64])) @(posedge hclk);
-        OP_WAIT_FRAMES: while (frames_done < int'(entry[95:64])) @(posedge hclk);
+        OP_WAIT_PIX: while (pix_count < int'(entry[95:64])) next_cycle();
+        OP_WAIT_FRAMES: while (frames_done < int'(entry[95:64])) next_cycle();
         OP_RESET: begin
-          reset_domain(int'(entry[97:96]), int'(entry[95:64]));
+          reset_domain(int'(entry[97:96]), int'(entry[95:64]), !entry[101], !entry[100]);
           if (is_bus(pc)) run_bus();
         end
         OP_PINS: begin
-          @(posedge hclk);
-          #3;
+          next_cycle();
           vbo_htpdn = entry[64];
           vbo_lockn = entry[65];
         end
@@ -577,7 +597,7 @@ module dpb_tb;
           watch_exact   = entry[96];
           watch_requests++;
           target = watch_requests;
-          while (watch_done < target) @(posedge hclk);
+          while (watch_done < target) next_cycle();
         end
         OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
         default: begin
