@@ -764,7 +764,27 @@ def bus():
     return case, [0, 1, 2, 3, 4, 5, 7]
 
 
-CASES = [workload, bpp30, cta422, ycc422_10, lvds, split, resets, overflow, ringwrap, symbols, training, bus]
+def engines422():
+    """4:2:2 at 8 bpc for five and seven engines, where pairs fall across engine groups (tests/engines)."""
+    case = Case("engines422", seed=1313)
+    case.skew = [3, 1, 4, 0]
+    extra = matrix_registers(BT601)
+    extra.update({"IN_OFFSET_0": (-512) & 0xFFF, "IN_OFFSET_2": (-512) & 0xFFF, "OUT_OFFSET_2": 9})
+    lead, records = steady_run(case, 1284, 2, 1400, 500.0, 0x5,
+                               {"TX_HSYNC": 5, "TX_HSTART": 12, "TX_VTOTAL": 4, "TX_VSYNC": 1,
+                                "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 40}, extra)
+    case.build()
+    for engines in (5, 7):
+        peak, overflowed = simulate(case.received_frames[0]["lines"], 2, 1284, engines=engines)
+        case.notes.append("%d engines: queue peak %d, overflow %s" % (engines, peak, bool(overflowed)))
+        if overflowed:
+            raise ValueError("engines422 overflows with %d engines" % engines)
+    standard_checks(case, lead, records, 1)
+    return case, [0, 1]
+
+
+CASES = [workload, bpp30, cta422, ycc422_10, lvds, split, resets, overflow, ringwrap, symbols, training, bus,
+         engines422]
 
 
 def main():
