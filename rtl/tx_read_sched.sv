@@ -319,16 +319,17 @@ module tx_read_sched (
       link_history <= 2'b00;
       toggle_seen <= 1'b0;
       toggle_edge <= 1'b0;
-      link_up <= 1'b0;
     end else begin
       link_history <= {link_history[0], link_synced};
       toggle_seen <= toggle_synced;
       toggle_edge <= toggle_synced ^ toggle_seen;
-      link_up <= link_alive;
     end
   end
 
   assign link_alive = link_synced && link_history[0] && link_history[1];
+
+  // Unregistered, so that the clock steering's own late toggle edge meets the same cycle
+  assign link_up = link_alive;
   assign frame_event = toggle_edge && link_alive;
 
   // A newer frame start replaces one that is still waiting
