@@ -11,7 +11,7 @@ from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, 
                           RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, SYMBOLS_PER_CYCLE, line_symbols_for,
                           data_ratio, tx_htotal_for, matrix_registers)
 from dp_source import SR, BS, transfer_units
-from queue_model import simulate
+from queue_model import simulate, busy_cycles
 from line_code import encode, NEGATIVE
 from registers import REGISTERS, BY_NAME, STATUS_BITS, ID_VALUE, msa_registers
 from transmitter import nominal_frequency, active_cycles
@@ -123,8 +123,10 @@ def workload():
 
     script.wait_frames(2)
     script.wait_link(case.record_cycle(frame2[0], 0.6))
-    script.read("PERF_PIXELS", 0, 0, capture=1)
-    script.read("PERF_BUSY", 0, 0, capture=2)
+    busy = busy_cycles(case.received_frames[1]["lines"], 0, width)
+    case.notes.append("frame 1 keeps the engines busy for %d link cycles" % busy)
+    script.read("PERF_PIXELS", 3 * width, capture=1)
+    script.read("PERF_BUSY", busy, capture=2)
     script.figure(3 * width)
     status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
                  STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
@@ -262,6 +264,9 @@ def begin_checks(case, lead):
     script.write("STATUS", ALL_STATUS)
 
 
+UNDERFLOW_DELAY_SYMBOLS = 1000
+
+
 def overflow():
     case = Case("overflow", seed=808)
     case.skew = [6, 2, 5, 0]
@@ -285,6 +290,9 @@ def overflow():
     frame0 = case.frame(3, 2)
     frame1 = case.frame(3, 2, line_options={0: {"units": dense}, 2: {"units": tail}})
     frame2 = case.frame(3, 2)
+    # a longer blanking moves frame 3 so that its first output line boundary follows its start closely
+    case.source.idle(UNDERFLOW_DELAY_SYMBOLS)
+    frame3 = case.frame(3, 2)
     case.lead_in(4)
     case.build()
 
@@ -315,6 +323,13 @@ def overflow():
     script.wait_link(case.record_cycle(frame2[4], 0.5))
     status_check(case, 0, STATUS_BITS["QUEUE_OVERFLOW"])
     script.irq(0)
+
+    # with no start rows the reader overtakes the slower writer within the frame's first line
+    script.write("START_ROWS", 0)
+    script.wait_link(case.record_cycle(frame3[0], 0.3))
+    script.write("STATUS", STATUS_BITS["UNDERFLOW"])
+    script.wait_link(case.record_cycle(frame3[2], 0.5))
+    status_check(case, STATUS_BITS["UNDERFLOW"], 0)
     script.wait_frames(3)
     script.end()
     case.expect_frame(0)

@@ -36,3 +36,20 @@ def simulate(lines, packing, width, engines=6, depth=48):
             occupancy += count
         peak = max(peak, occupancy)
     return peak, overflowed
+
+
+def busy_cycles(lines, packing, width, engines=6):
+    """Link cycles in which the engines take at least one pixel, for lines that do not overflow."""
+    per_cycle = Counter()
+    for line in lines:
+        for symbol in completions(line, packing, width):
+            per_cycle[symbol // SLOTS] += 1
+    occupancy = 0
+    busy = 0
+    cycle = min(per_cycle)
+    while per_cycle and (cycle <= max(per_cycle) or occupancy):
+        taken = min(occupancy, engines)
+        busy += 1 if taken else 0
+        occupancy += per_cycle.get(cycle, 0) - taken
+        cycle += 1
+    return busy
