@@ -165,6 +165,12 @@ module tx_read_sched (
   logic [3:0]  last_right;
   logic [8:0]  last_row_left;
   logic [8:0]  last_row_right;
+  logic        met_left;
+  logic        met_right;
+  logic        passed_left;
+  logic        passed_right;
+  logic        ahead_left;
+  logic        ahead_right;
   logic        early_left;
   logic        early_right;
   logic [8:0]  read_row_left;
@@ -552,15 +558,34 @@ module tx_read_sched (
     bank_raddr <= row_next;
   end
 
-  // Underflow. A read that meets the write row of its half is early. Both the first and the last
-  // row of the step are compared, because a step can span two rows and the reader could otherwise
-  // pass the writer unseen.
+  // Underflow. The ring arithmetic cannot tell a reader ahead of the writer from one a ring behind,
+  // so the reader is marked ahead from the read that meets the write row until the writer is a row
+  // past the pointer, and every read in between is early. Both the first and the last row of a step
+  // are compared, because a step can span two rows and the reader could otherwise pass unseen.
   assign last_left = {1'b0, bank_left} + {1'b0, count_left} - 5'd1;
   assign last_right = {1'b0, bank_right} + {1'b0, count_right} - 4'd1;
   assign last_row_left = (last_left >= ring_left) ? row_left + 9'd1 : row_left;
   assign last_row_right = (last_right >= 4'd6) ? row_right + 9'd1 : row_right;
-  assign early_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
-  assign early_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
+
+  assign met_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
+  assign met_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
+  assign passed_left = write_row_left == row_left + 9'd1;
+  assign passed_right = write_row_right == row_right + 9'd1;
+  assign early_left = met_left || ((count_left != 4'd0) && ahead_left && !passed_left);
+  assign early_right = met_right || ((count_right != 3'd0) && ahead_right && !passed_right);
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      ahead_left <= 1'b0;
+      ahead_right <= 1'b0;
+    end else if (begin_frame || !link_alive) begin
+      ahead_left <= 1'b0;
+      ahead_right <= 1'b0;
+    end else begin
+      ahead_left <= met_left || (ahead_left && !passed_left);
+      ahead_right <= met_right || (ahead_right && !passed_right);
+    end
+  end
 
   // Fill for the clock steering, in rows past the row of the last slot read. The pointer itself
   // would not do: after a line that ends on a row boundary it is a row ahead of an idle writer, and
