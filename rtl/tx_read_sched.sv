@@ -334,7 +334,7 @@ module tx_read_sched (
 
   assign link_alive = link_synced && link_history[0] && link_history[1];
 
-  // Unregistered, so that the clock steering's own late toggle edge meets the same cycle
+  // Left unregistered, so that the clock steering judges its delayed toggle edge by the same cycle
   assign link_up = link_alive;
   assign frame_event = toggle_edge && link_alive;
 
