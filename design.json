@@ -29,28 +29,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "link_clk", "period_ns": 9.259, "target_ns": 9.259},
-    {"port": "pix_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "link_clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dpb_tb",
-    "files": ["tb/dpb_tb.sv"],
+    "files": [
+      "tb/dpb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bpp30",
+      "+test=cta422",
+      "+test=ycc422_10",
+      "+test=lvds",
+      "+test=split",
+      "+test=resets",
+      "+test=overflow",
+      "+test=ringwrap",
+      "+test=symbols",
+      "+test=training",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpb_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dpb_func.sdc"]},
-  "goal": {"figure": "bench_pixel_rate_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates (Angarita et al.), sections 3 and 5"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dpb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_rate_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates (Angarita et al.), sections 3 and 5"
+    ]
+  }
 }
