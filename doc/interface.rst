@@ -326,15 +326,20 @@ Line buffer
 The line buffer holds 6144 pixels in twelve banks of 512 words. In normal mode pixel slot s (0 to
 6143, a ring) is in bank s mod 12 at row s div 12. The first line after a link reset starts at
 slot 0. Each line takes its ``HACTIVE`` pixels from its start slot on, and the next line starts
-at the first slot past it whose number is a multiple of four.
+at the first slot past it whose number is a multiple of twelve, which is the start of a row. For
+example, lines of 1366 pixels start at slots 0, 1368, 2736 and so on, and no row holds pixels of
+two lines.
 
 In V-by-One split mode the line is split into a left half of WL = ceil(HACTIVE / 2) pixels and a
 right half of WR = HACTIVE - WL pixels. Each half has a ring of 3072 slots: left slot u is in bank
 u mod 6, right slot u in bank 6 + (u mod 6), both at row u div 6. Each half-line starts at a slot
-that is a multiple of four, at the first such slot past the previous half-line.
+that is a multiple of twelve, at the first such slot past the previous half-line.
 
-The row of the slot written last in each half is the write row. Every row below it is complete.
-In normal mode both halves report the same write row.
+Each half has a write row: the row of the slot written last, or the next row when that slot is
+the last of its row or holds the last pixel of its line or half-line. The write row never moves
+back, except to 0 at a link reset. Every row below it holds all that the lines stored so far put
+there, so a line's last row counts as complete once its last pixel is written. In normal mode both
+halves report the same write row.
 
 .. note::
 
