@@ -248,7 +248,7 @@ def split():
     case.skew = [4, 4, 0, 1]
     extra = matrix_registers([[0, 0, 1], [0, 1, 0], [1, 0, 0]])
     extra.update({"OUT_OFFSET_2": 12})
-    lead, records = steady_run(case, 488, 0, 560, 400.0, 0x6,
+    lead, records = steady_run(case, 487, 0, 560, 400.0, 0x6,
                                {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 2, "TX_VSYNC_START": 1,
                                 "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4)
     case.build()
@@ -341,7 +341,7 @@ def overflow():
 def resets():
     case = Case("resets", seed=707)
     case.skew = [2, 7, 0, 4]
-    width, packing = 496, 1
+    width, packing = 496, 3
     clock_ratio(case, 400.0)
     line_symbols = line_symbols_for(580, 400.0)
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
@@ -503,6 +503,7 @@ def symbols():
     frame1 = case.frame(3, 3, vblank_options={2: {"start": SR}})
     frame2 = case.frame(3, 3)
     frame3 = case.frame(3, 3)
+    frame4 = case.frame(3, 3)
     case.lead_in(4)
 
     dummy_start = frame0[0]["dummy"][0]
@@ -516,6 +517,9 @@ def symbols():
     loss_end = frame1[4]["start"] - 30
     case.faults.append(("lose", 3, loss_start, loss_end))
     case.faults.append(("replace", 1, frame2[4]["start"], encode(0x00, False, NEGATIVE)[0]))
+    case.faults.append(("replace", 2, frame4[3]["start"], encode(BS, True, NEGATIVE)[0]))
+    case.faults.append(("replace", 0, frame4[4]["start"], encode(0x00, False, NEGATIVE)[0]))
+    case.faults.append(("replace", 0, frame4[4]["start"] + 10, encode(BS, True, NEGATIVE)[0]))
     case.build()
 
     script = case.script
@@ -541,6 +545,15 @@ def symbols():
     script.write("STATUS", ALL_STATUS)
     script.wait_frames(4)
     status_check(case, 0, STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["SYMBOL_ERR"])
+
+    # BS on three lanes with SR on the fourth, then markers spread over ten symbols
+    script.wait_link(case.record_cycle(frame4[4], 0.02))
+    status_check(case, STATUS_BITS["DESKEW_FAIL"], 0)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(case.record_cycle(frame4[5], 0.02))
+    status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
+    script.wait_link(case.record_cycle(frame4[5], 0.5))
+    script.read("LINK_STATE", 0x1, 0x1)
     script.end()
 
     receiver = case.receivers[0]
@@ -696,6 +709,8 @@ def bus():
             vblank = {0: {"packets": [case.msa(), case.msa(mvid=second_mvid)]}}
         if index == 4:
             vblank = {0: {"packets": [case.msa(mvid=1, nvid=32768)]}}
+        if index == 6:
+            vblank = {0: {"packets": [case.msa(mvid=0xFFFFFF, nvid=1)]}}
         frames.append(case.frame(3, 4, vblank_options=vblank))
     case.lead_in(4)
     link_reset = case.record_cycle(frames[2][4], 0.5)
@@ -763,6 +778,11 @@ def bus():
     settings_e = dict(case.settings)
     script.wait_link(case.record_cycle(frames[5][4], 0.5))
     script.freq(nominal_frequency(case.mvid, case.nvid, 1))
+
+    # trim saturates at the top for a nominal word beyond 32 bits
+    script.write("STEER_CTRL", 1)
+    script.wait_link(case.record_cycle(frames[6][6], 0.5))
+    script.freq(0xFFFFFFFF)
     script.wait_frames(7)
     script.end()
 
