@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the port traces of two RTL revisions over every bench run, cycle by cycle per clock.
-
-python3 scripts/compare_traces.py REFERENCE [CANDIDATE] [--patch FILE]
-
-REFERENCE and CANDIDATE are git revisions, and CANDIDATE defaults to the working tree. Only rtl/ and
-the design's file list come from each revision; the bench, its cases and the cell models always come
-from the working tree, so both revisions see the same stimulus.
-"""
+"""Port traces of two RTL revisions over every bench run, compared cycle by cycle per clock."""
 
 import argparse
 import json
@@ -27,6 +20,8 @@ def run(command, **options):
 
 
 def prepare_tree(name, revision, patch):
+    # Only rtl/ and the file list come from the revision. The bench, its cases and the cell models are
+    # taken from the working tree, so both revisions see the same stimulus.
     tree = os.path.join(BUILD, name)
     shutil.rmtree(tree, ignore_errors=True)
     os.makedirs(tree)
@@ -83,8 +78,8 @@ def first_difference(reference, candidate):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reference")
-    parser.add_argument("candidate", nargs="?", default="work")
+    parser.add_argument("reference", help="git revision of the reference RTL")
+    parser.add_argument("candidate", nargs="?", default="work", help="git revision, or the working tree")
     parser.add_argument("--patch", help="applied to the candidate's rtl/ before it is built")
     parser.add_argument("--runs", nargs="+", help="case names; the default is the bench's plusargs list")
     arguments = parser.parse_args()

@@ -1,6 +1,5 @@
-# 4:2:2 with five and seven pixel engines: make -f tests/engines/Makefile SIMULATE=..., from the
-# repository root. SIMULATE is the simulator's compile-and-run command (taking -f, --top, -G and
-# plusargs), which the top Makefile passes on from tools/tools.mk.
+# 4:2:2 with five and seven pixel engines, run from the repository root
+# SIMULATE is the simulator's compile-and-run command (-f, --top, -G and plusargs), passed on from tools/tools.mk
 
 BUILD_ENGINES := build/engines
 DESIGN_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
