@@ -5,9 +5,9 @@ import random
 
 from dp_source import Source, Wire, BS, SR
 from dp_receiver import Receiver, completions
-from pixel_path import lane_bytes, unpack_line, engine, signed, IDENTITY, BITS_PER_PIXEL
-from registers import BY_NAME, BY_OFFSET, write_waits, ID_VALUE
-from transmitter import output_line, active_cycles, mode_of, MODE_SPLIT, MODE_LVDS, nominal_frequency, half_widths
+from pixel_path import lane_bytes, unpack_line, engine, signed, BITS_PER_PIXEL
+from registers import BY_NAME, BY_OFFSET, write_waits
+from transmitter import output_line, active_cycles, mode_of, lane_pixel, MODE_SPLIT, half_widths
 
 LINK_PERIOD = 9.259
 PIX_PERIOD = 12.5
@@ -157,7 +157,6 @@ class Case:
         self.scramble = True
         self.link_resets = []
         self.faults = []
-        self.line_count = 0
         self.msa_list = []
         self.notes = []
         self.watchdog_us = 400
@@ -187,12 +186,8 @@ class Case:
     def lead_in(self, cycles):
         self.source.idle(cycles * SYMBOLS_PER_CYCLE)
 
-    def random_pixels(self, width, bits, limited=False):
+    def random_pixels(self, width, bits):
         top = (1 << bits) - 1
-        if limited:
-            low, high = 16 << (bits - 8), 235 << (bits - 8)
-            return [(self.random.randint(low, high), self.random.randint(low, high), self.random.randint(low, high))
-                    for _ in range(width)]
         return [(self.random.randint(0, top), self.random.randint(0, top), self.random.randint(0, top))
                 for _ in range(width)]
 
@@ -213,8 +208,6 @@ class Case:
                                          mvid=self.mvid & 0xFF, maud=0x5A, packets=packets, active=active,
                                          ratio=self.ratio if ratio is None else ratio, tu_size=self.tu_size,
                                          stray_control=stray_control, units=units)
-        record["index"] = self.line_count
-        self.line_count += 1
         for packet in packets:
             if packet["kind"] == "msa":
                 self.msa_list.append((record["start"], packet))
@@ -518,7 +511,6 @@ class Timeline:
         present = float("inf")
         overwrite = float("inf")
         line_ns = timing["htotal"] * PIX_PERIOD
-        from transmitter import lane_pixel
         writes_by_line = {}
         for receiver in case.receivers:
             for line in receiver.lines:

@@ -25,7 +25,6 @@ class Receiver:
         self.deskew_fail = False
         self.msa = []
         self.frames = []
-        self.loose_lines = []
         self.lines = []
 
     def run(self, words, start_cycle=0):
@@ -161,14 +160,11 @@ class Receiver:
 
             first_of_frame = vertical_blank == 0 and previous == 1
             if first_of_frame:
-                frame = {"lines": [], "start_symbol": origin + positions[0]}
+                frame = {"lines": []}
                 self.frames.append(frame)
-            line = {"lanes": data, "arrivals": arrivals, "start_symbol": origin + positions[0],
-                    "frame": frame, "number": len(frame["lines"]) if frame is not None else None}
+            line = {"lanes": data, "arrivals": arrivals}
             if frame is not None:
                 frame["lines"].append(line)
-            else:
-                self.loose_lines.append(line)
             self.lines.append(line)
 
     @staticmethod

@@ -60,7 +60,6 @@ class Source:
     def __init__(self, seed=1):
         self.random = random.Random(seed)
         self.lanes = [[] for _ in range(LANES)]
-        self.periods = []
 
     @property
     def position(self):
@@ -81,16 +80,13 @@ class Source:
             lane.append((byte, False))
 
     def idle(self, count):
-        start = self.position
         self._dummy(count)
-        self.periods.append({"kind": "idle", "start": start, "end": self.position})
 
     def line_period(self, length, vertical_blank, start=BS, mvid=0, maud=0, packets=(), active=None,
                     ratio=1.0, tu_size=64, stray_control=None, units=None):
         """One line period of `length` symbols: blanking, then an active line if `active` holds lane bytes."""
         begin = self.position
-        record = {"kind": "line", "start": begin, "vertical_blank": vertical_blank, "start_symbol": start,
-                  "fill": [], "packets": []}
+        record = {"start": begin, "fill": [], "packets": []}
         active_length = 0
         if active is not None:
             if units is None:
@@ -125,7 +121,6 @@ class Source:
 
         if active is not None:
             self._same(BE, True)
-            record["active_start"] = self.position
             sent = 0
             stray_used = False
             for data, fill in units:
@@ -144,11 +139,7 @@ class Source:
                     self._same(FE, True)
                 if fill:
                     record["fill"].append((fill_start, self.position))
-            record["active_end"] = self.position
-            record["units"] = units
-        record["end"] = self.position
-        assert record["end"] == begin + length
-        self.periods.append(record)
+        assert self.position == begin + length
         return record
 
 

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dp_source import Source, Wire, SR, BS
+from dp_source import Source, Wire, SR
 from dp_receiver import Receiver
 from pixel_path import lane_bytes, BITS_PER_PIXEL
 from queue_model import simulate

@@ -8,13 +8,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
-                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, SYMBOLS_PER_CYCLE, line_symbols_for,
+                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, line_symbols_for,
                           data_ratio, tx_htotal_for, matrix_registers)
 from dp_source import SR, BS, transfer_units
 from queue_model import simulate, busy_cycles
 from line_code import encode, NEGATIVE
 from registers import REGISTERS, BY_NAME, STATUS_BITS, ID_VALUE, msa_registers
-from transmitter import nominal_frequency, active_cycles
+from transmitter import nominal_frequency
 
 ALL_STATUS = 0x3FF
 NOT_UNDERFLOW = ALL_STATUS & ~STATUS_BITS["UNDERFLOW"]
@@ -145,7 +145,7 @@ def clock_ratio(case, pixel_clock_mhz):
 
 
 def steady_run(case, width, packing, htotal, pixel_clock, out_ctrl, output, extra=None, frames=2,
-               active_lines=3, blank_lines=2, content=None, limited=False):
+               active_lines=3, blank_lines=2, content=None):
     """A plain run: configuration, link up, lead-in, frames, then the usual status checks."""
     clock_ratio(case, pixel_clock)
     line_symbols = line_symbols_for(htotal, pixel_clock)

@@ -58,10 +58,6 @@ STATUS_BITS = {"SYMBOL_ERR": 0xF, "DESKEW_FAIL": 1 << 4, "QUEUE_OVERFLOW": 1 << 
                "MSA_NEW": 1 << 7, "LOCK_LOST": 1 << 8, "FRAME_START": 1 << 9}
 
 
-def offset(name):
-    return BY_NAME[name].offset
-
-
 def write_waits(address):
     """Wait states of a write: two for registers copied into the link or pixel domain."""
     register = BY_OFFSET.get(address & 0xFFC)
