@@ -84,7 +84,10 @@ class Source:
 
     def line_period(self, length, vertical_blank, start=BS, mvid=0, maud=0, packets=(), active=None,
                     ratio=1.0, tu_size=64, stray_control=None, units=None):
-        """One line period of `length` symbols: blanking, then an active line if `active` holds lane bytes."""
+        """One line period of `length` symbols: blanking, then an active line if `active` holds lane bytes.
+
+        Each one-symbol fill takes the next code of `stray_control`, if any are left, instead of FE.
+        """
         begin = self.position
         record = {"start": begin, "fill": [], "packets": []}
         active_length = 0
@@ -122,15 +125,14 @@ class Source:
         if active is not None:
             self._same(BE, True)
             sent = 0
-            stray_used = False
+            strays = list(stray_control or [])
             for data, fill in units:
                 for offset in range(data):
                     self._per_lane([lane[sent + offset] for lane in active])
                 sent += data
                 fill_start = self.position
-                if fill == 1 and stray_control is not None and not stray_used:
-                    self._same(stray_control, True)
-                    stray_used = True
+                if fill == 1 and strays:
+                    self._same(strays.pop(0), True)
                 elif fill == 1:
                     self._same(FE, True)
                 elif fill >= 2:

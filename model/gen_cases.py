@@ -116,11 +116,16 @@ def workload():
 
     script.wait_link(case.record_cycle(frame0[1], 0.5))
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"])
+    script.read("PERF_PIXELS", 0)
+    script.read("PERF_BUSY", 0)
     script.irq(1)
     script.write("STATUS", STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"])
     script.irq(0)
     status_check(case, 0, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"])
 
+    script.wait_link(case.record_cycle(frame1[0], 0.6))
+    script.read("PERF_PIXELS", 3 * width)
+    script.read("PERF_BUSY", busy_cycles(case.received_frames[0]["lines"], 0, width))
     script.wait_frames(2)
     script.wait_link(case.record_cycle(frame2[0], 0.6))
     busy = busy_cycles(case.received_frames[1]["lines"], 0, width)
@@ -166,7 +171,7 @@ def steady_run(case, width, packing, htotal, pixel_clock, out_ctrl, output, extr
     return lead, records
 
 
-def standard_checks(case, lead, records, mode):
+def standard_checks(case, lead, records, mode, middle=None):
     script = case.script
     script.wait_link(case.record_cycle(lead[1], 0.5))
     expect_msa(case, case.msa_list[0][1])
@@ -177,13 +182,15 @@ def standard_checks(case, lead, records, mode):
     script.wait_link(case.record_cycle(records[0][1], 0.5))
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["MSA_NEW"] | STATUS_BITS["SYMBOL_ERR"]
                  | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"])
+    if middle:
+        middle()
     script.wait_frames(len(records))
     status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
                  STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"]
                  | STATUS_BITS["LOCK_LOST"])
     script.end()
     for index in range(len(records)):
-        case.expect_frame(index)
+        case.expect_frame(index, masked=getattr(case, "masked", {}).get(index, ()))
 
 
 def bpp30():
@@ -234,13 +241,30 @@ def lvds():
     case.skew = [2, 0, 3, 1]
     lead, records = steady_run(case, 641, 0, 700, 155.6, 0x0,
                                {"TX_HSYNC": 10, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4,
-                                "VACTIVE": 4, "START_ROWS": 20}, active_lines=4)
+                                "VACTIVE": 4, "START_ROWS": 20}, active_lines=4, frames=3)
     case.script.pins(htpdn=0, lockn=0)
     case.build()
-    case.script.wait_link(case.record_cycle(lead[0], 0.5))
-    case.script.read("LINK_STATE", 0x0, 0x6)
-    standard_checks(case, lead, records, 0)
-    return case, [0, 1]
+    script = case.script
+    script.wait_link(case.record_cycle(lead[0], 0.5))
+    script.read("LINK_STATE", 0x0, 0x6)
+
+    def pixel_reset():
+        # in the blank line that ends output frame 1, before input frame 2 starts
+        script.wait_line(1, 4)
+        script.idle(4)
+        script.reset("pix", mode=RESET_ASSERT_ONLY)
+        script.watch("zero", 8, 40)
+        script.freq(0x05000000)
+        script.reset("pix", hold=0, mode=RESET_RELEASE_ONLY)
+        script.read("ID", ID_VALUE)
+        script.freq(0x05000000)
+        script.wait_link(case.record_cycle(records[2][5], 0.5))
+        script.freq(nominal_frequency(case.mvid, case.nvid, 0))
+
+    case.masked = {1: (4,)}
+    standard_checks(case, lead, records, 0, middle=pixel_reset)
+    case.pix_releases = (PIX_RELEASE_NS,)
+    return case, [0, 1, 2]
 
 
 def split():
@@ -287,9 +311,13 @@ def overflow():
     head = transfer_units(lane_length - 70, ratio, 64)
     head[-1] = (head[-1][0], 64 - head[-1][0])
     tail = head + [(70, 0)]
+    # a shorter dense tail fills the queue to about 40 entries without overflowing
+    near_head = transfer_units(lane_length - 48, ratio, 64)
+    near_head[-1] = (near_head[-1][0], 64 - near_head[-1][0])
+    near = near_head + [(48, 0)]
     frame0 = case.frame(3, 2)
     frame1 = case.frame(3, 2, line_options={0: {"units": dense}, 2: {"units": tail}})
-    frame2 = case.frame(3, 2)
+    frame2 = case.frame(3, 2, line_options={1: {"units": near}})
     # a longer blanking moves frame 3 so that its first output line boundary follows its start closely
     case.source.idle(UNDERFLOW_DELAY_SYMBOLS)
     frame3 = case.frame(3, 2)
@@ -300,8 +328,10 @@ def overflow():
     case.notes.append("frame 1 queue peak %d, overflow in lines %s" % (peak, sorted(overflowed)))
     clean_peak, clean = simulate(case.received_frames[0]["lines"], packing, width)
     case.notes.append("frame 0 queue peak %d" % clean_peak)
-    if 0 not in overflowed or clean:
-        raise ValueError("overflow case does not overflow where intended")
+    near_peak, near_overflow = simulate(case.received_frames[2]["lines"], packing, width)
+    case.notes.append("frame 2 queue peak %d" % near_peak)
+    if 0 not in overflowed or clean or near_overflow or not 36 <= near_peak <= 44:
+        raise ValueError("overflow case does not fill the queue where intended")
 
     script = case.script
     begin_checks(case, lead)
@@ -345,7 +375,8 @@ def resets():
     clock_ratio(case, 400.0)
     line_symbols = line_symbols_for(580, 400.0)
     case.video(width, packing, line_symbols, data_ratio(400.0, packing))
-    values = {"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x6,
+    case.scramble = False
+    values = {"LINK_CTRL": 0x1, "PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0x6,
               "TX_HTOTAL": tx_htotal_for(line_symbols), "TX_HSYNC": 4, "TX_HSTART": 8, "TX_VTOTAL": 4,
               "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 12, "IN_OFFSET_1": 20,
               "OUT_OFFSET_0": (-8) & 0xFFF}
@@ -457,12 +488,12 @@ def ringwrap():
     windows = []
     for frame_index, begin, _ in shown:
         if frame_index in (0, 2, 3):
-            windows.append((pix_cycle(begin + 0.5 * line_ns), pix_cycle(begin + 3.5 * line_ns)))
+            windows.append((frame_index, pix_cycle(begin + 0.5 * line_ns), pix_cycle(begin + 3.5 * line_ns)))
 
     script = case.script
     begin_checks(case, lead)
-    for number, (first, last) in enumerate(windows):
-        if number == 1:
+    for frame_index, first, last in windows:
+        if frame_index == 2:
             script.wait_link(link_reset)
             script.reset("link", hold=6)
             script.read("ID", ID_VALUE)
@@ -471,6 +502,12 @@ def ringwrap():
         script.wait_pix(last)
         script.freq_monitor_off()
         script.freq(low, high)
+
+        # In the blank line after the active ones the writer and the reader both rest on the frame's
+        # last row, so the fill is zero and the word is exact.
+        script.wait_line(frame_index, 4)
+        script.idle(10)
+        script.freq(nominal - (target << gain))
     script.wait_frames(4)
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
@@ -496,9 +533,10 @@ def symbols():
     start_stream(case)
     lead = case.vertical_blank(2)
     lane_length = width // 4 * 3
-    units = [(60, 1), (60, 2), (60, 3), (60, 1), (60, 20), (60, 20), (60, 20), (lane_length - 420, 0)]
+    units = [(40, 1)] * 5 + [(40, 2), (40, 3)] + [(40, 20)] * 4 + [(lane_length - 440, 0)]
+    strays = [0x3C, 0x7C, 0x9C, 0xDC, 0xFC]
     other = {"kind": "other", "length": 6}
-    frame0 = case.frame(3, 3, line_options={2: {"units": units, "stray_control": 0x7C}},
+    frame0 = case.frame(3, 3, line_options={2: {"units": units, "stray_control": strays}},
                         vblank_options={0: {"packets": [case.msa(), other]}})
     frame1 = case.frame(3, 3, vblank_options={2: {"start": SR}})
     frame2 = case.frame(3, 3)

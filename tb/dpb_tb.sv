@@ -24,6 +24,7 @@ module dpb_tb;
   localparam logic [7:0] OP_FIGURE      = 8'h0C;
   localparam logic [7:0] OP_WATCH       = 8'h0E;
   localparam logic [7:0] OP_NOTE        = 8'h0F;
+  localparam logic [7:0] OP_WAIT_LINE   = 8'h10;
   localparam logic [7:0] OP_HEADER      = 8'hF0;
 
   localparam logic [39:0] CDR_WORD   = 40'hAAAAAAAAAA;
@@ -600,6 +601,14 @@ module dpb_tb;
           while (watch_done < target) next_cycle();
         end
         OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
+        OP_WAIT_LINE: begin
+          // until the compare of output frame b reaches its line c
+          while (frames_done < int'(entry[95:64]) ||
+                 (frames_done == int'(entry[95:64]) && !(compare_state == RUN && line_number >= int'(entry[63:32]))))
+            next_cycle();
+          if (frames_done > int'(entry[95:64]))
+            fail($sformatf("op %0d: frame %0d was over before line %0d", pc - 1, entry[95:64], entry[63:32]));
+        end
         default: begin
           fail($sformatf("unknown script op %h at %0d", entry[127:120], pc - 1));
           $display("BENCH FAIL %s: bad script", test_name);
