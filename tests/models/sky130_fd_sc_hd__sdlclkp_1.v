@@ -1,4 +1,5 @@
 // Behavioural stand-in for the kit's scan clock gate, for our own simulations only.
+`timescale 1ns/1ps
 module sky130_fd_sc_hd__sdlclkp_1 (
   output wire GCLK,
   input  wire SCE,

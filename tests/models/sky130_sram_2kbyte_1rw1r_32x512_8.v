@@ -1,5 +1,6 @@
 // Quiet behavioural stand-in for the kit's 512x32 two-port SRAM, for our own simulations only.
 // Inputs are registered on the rising edge; writes land and port 1 reads 3 ns after the falling edge.
+`timescale 1ns/1ps
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  wire        clk0,
   input  wire        csb0,
