@@ -1,0 +1,73 @@
+# Layout from the synthesized netlist through detailed placement
+
+FLOW_DIR := build/flow
+REPORT_DIR := build/flow/reports
+SRAM_KIT := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
+FLOW_SETTINGS := flow/settings.tcl flow/views.tcl
+FLOW_SDC := constraints/dpb_func.sdc constraints/dpb_clocks_ports.tcl
+STAGE = INPUT=$(FLOW_DIR)/$1 OUTPUT=$(FLOW_DIR)/$2 LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	$(LAYOUT) flow/$3 > $(FLOW_DIR)/$2.log 2>&1 || { tail -20 $(FLOW_DIR)/$2.log; exit 1; }
+
+# content hash of a target's inputs: the stamp changes only when they do
+define hashed
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo "$3"; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# SRAM views
+$(SRAM_VIEWS).lib $(SRAM_VIEWS).lef &: flow/sram_views.py
+	python3 flow/sram_views.py $(SRAM_KIT) $(dir $(SRAM_VIEWS))
+
+# floorplan: outline, macros, pins, taps, power grid
+$(FLOW_DIR)/1_floorplan.hash: $(SYNTH_NETLIST) $(SRAM_VIEWS).lib FORCE
+	$(call hashed,$@,$(SYNTH_NETLIST) $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef $(FLOW_SETTINGS) $(FLOW_SDC) \
+		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_cells.tcl)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.hash
+	NETLIST=$(SYNTH_NETLIST) $(call STAGE,,1_floorplan,floorplan.tcl)
+
+# scan flops
+$(FLOW_DIR)/2_scan.hash: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl flow/scan_cells.tcl)
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/2_scan.hash
+	$(call STAGE,1_floorplan,2_scan,scan_swap.tcl)
+
+# global placement
+$(FLOW_DIR)/3_global.hash: $(FLOW_DIR)/2_scan.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/2_scan.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/global_place.tcl)
+$(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/3_global.hash
+	$(call STAGE,2_scan,3_global,global_place.tcl)
+
+# scan chains
+$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/3_global.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/3_global.odb $(FLOW_SETTINGS) flow/scan_chains.tcl flow/scan_stitch.tcl)
+$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_stitch.hash
+	$(call STAGE,3_global,4_stitch,scan_stitch.tcl)
+
+# repair and detailed placement
+$(FLOW_DIR)/5_placed.hash: $(FLOW_DIR)/4_stitch.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/4_stitch.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/detail_place.tcl)
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/5_placed.hash
+	$(call STAGE,4_stitch,5_placed,detail_place.tcl)
+
+# placed timing
+$(REPORT_DIR)/placed_timing.hash: $(FLOW_DIR)/5_placed.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/placed_timing.tcl)
+$(REPORT_DIR)/placed_timing.rpt: $(REPORT_DIR)/placed_timing.hash
+	$(call STAGE,5_placed,reports/placed_timing.rpt,placed_timing.tcl)
+	@cat $@.figures
+
+# picture
+$(REPORT_DIR)/placed.png: $(FLOW_DIR)/5_placed.odb flow/picture.tcl
+	INPUT=$(FLOW_DIR)/5_placed.def OUTPUT=$@ $(PICTURE) flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
+
+# floorplan and scan check
+check-floorplan: $(FLOW_DIR)/5_placed.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_placed.def
+
+.PHONY: floorplan place placed-timing picture check-floorplan FORCE
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/5_placed.odb
+placed-timing: $(REPORT_DIR)/placed_timing.rpt
+picture: $(REPORT_DIR)/placed.png
+FORCE:

@@ -1,0 +1,122 @@
+source flow/settings.tcl
+source flow/views.tcl
+source flow/scan_chains.tcl
+
+read_db $::env(INPUT).odb
+set block [ord::get_db_block]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The chain's scan input and output tap the functional Q net, or Q_N on flops that only use that.
+proc output_net {inst} {
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { return $net }
+    }
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    [$inst findITerm Q] connect $net
+    return $net
+}
+
+# Clock of a register: the port reached back through buffers, inverters and clock gates.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "scan stitch: no driver on clock net [$net getName]" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        set net [$input getNet]
+    }
+}
+
+# scan flops by clock; chains shift on the rising edge only
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm CLK_N] ne "NULL"} { error "scan stitch: [$inst getName] takes the falling edge" }
+    dict lappend flops [clock_source $inst] $inst
+}
+
+# synchroniser first stages, which no chain may end on
+set first_stages {}
+foreach inst [$block getInsts] {
+    if {[string match $first_stage_pattern [$inst getName]]} { dict set first_stages [$inst getName] 1 }
+}
+
+# Each domain's flops are cut into vertical slabs of equal count, one slab a chain, west to east. A chain runs
+# up the west half of its slab and back down the east half in rows of 20 um, so both ends stay near the south
+# edge where the scan pins are.
+set row_pitch [expr {20 * [$block getDbUnitsPerMicron]}]
+set chain 0
+set report {}
+foreach {clock count} $scan_chain_clocks {
+    if {![dict exists $flops $clock]} { error "scan stitch: no scan flops on $clock" }
+    set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {list $inst {*}[center $inst]}]]
+    set total [llength $members]
+    for {set slab 0} {$slab < $count} {incr slab} {
+        set part [lrange $members [expr {$slab * $total / $count}] [expr {($slab + 1) * $total / $count - 1}]]
+        set part [lsort -integer -index 1 $part]
+        set half [expr {[llength $part] / 2}]
+        set order {}
+        foreach side {west east} cells [list [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]] {
+            set rows {}
+            foreach cell $cells { dict lappend rows [expr {[lindex $cell 2] / $row_pitch}] $cell }
+            set keys [lsort -integer [dict keys $rows]]
+            if {$side eq "east"} { set keys [lreverse $keys] }
+            set flip 0
+            foreach key $keys {
+                set row [lsort -integer -index 1 [dict get $rows $key]]
+                if {$flip} { set row [lreverse $row] }
+                set flip [expr {!$flip}]
+                lappend order {*}[lmap cell $row {lindex $cell 0}]
+            }
+        }
+        if {[dict exists $first_stages [[lindex $order end] getName]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+
+        # stitch
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach inst $order {
+            [$inst findITerm SCD] connect $source
+            set source [output_net $inst]
+        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tie [$port getNet]
+        $port disconnect
+        $port connect $source
+        lappend report [format "scan stitch: chain %2d %-8s %5d flops" $chain $clock [llength $order]]
+        incr chain
+    }
+}
+if {$chain != [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port getName}] scan_in*]]} {
+    error "scan stitch: $chain chains for [llength [$block findBTerm scan_in]] scan inputs"
+}
+
+# ties left without a load once the scan outputs moved to the chains
+foreach inst [$block getInsts] {
+    set loads 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm isSpecial]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { incr loads }
+    }
+    if {$outputs > 0 && $loads == 0 && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        odb::dbInst_destroy $inst
+    }
+}
+puts [join $report \n]
+
+write_db $::env(OUTPUT).odb

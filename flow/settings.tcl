@@ -1,0 +1,75 @@
+# Layout settings by stage
+
+# design and views
+set top dpb_top
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/$::env(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set views build/flow/views
+set func_sdc constraints/dpb_func.sdc
+set threads $::env(LAYOUT_THREADS)
+
+# floorplan
+# Utilization counts standard cells, taps and buffers over the core less macros, halos and routing strips. The
+# netlist grows after the floorplan by the scan flops (counted exactly) and by taps, repair buffers and the
+# clock tree (the growth share).
+set target_utilization 0.56
+set growth 0.10
+set site unithd
+set core_margin 10.0
+set routing_strip 30.0
+set channel_width 50.0
+set macro_halo 10.0
+set macro_grid 6.9
+set macro_grid_offset 0.8
+set row_height 2.72
+set site_width 0.46
+
+# bank b of the line buffer stands in row b / 6 (0 south) and column b % 6 (0 west)
+set banks_per_row 6
+
+# packer region, in the spine next to the first column of channels
+set packer_pattern {u_packer.*}
+set packer_spare 0.20
+set packer_density 0.56
+
+# pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set ahb_channels {1 2 3 4 5}
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_spacing 1.6
+set met5_width 3.2
+set met5_pitch 60.0
+set met4_straps_per_column 8
+
+# placement
+set place_density 0.62
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# scan
+set first_stage_pattern {*.stage\[0\]*}
+set scan_pairs {
+    sky130_fd_sc_hd__dfxtp  sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfrtp  sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfstp  sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfrbp  sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfsbp  sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfbbn  sky130_fd_sc_hd__sdfbbn
+    sky130_fd_sc_hd__dfbbp  sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfrtn  sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__dfxbp  sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__edfxtp sky130_fd_sc_hd__sedfxtp
+    sky130_fd_sc_hd__edfxbp sky130_fd_sc_hd__sedfxbp
+}
+
+# placed timing
+# The packer's state loop: byte phase, pixel position and slot counts, which feed themselves every link cycle.
+set packer_state_patterns {u_packer.phase* u_packer.position* u_packer.slot_left* u_packer.slot_right* u_packer.left_remaining*}
+set packer_loop_slack 3.0
