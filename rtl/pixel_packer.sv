@@ -4,7 +4,7 @@
 // the phase, the position in groups of four pixels, the left groups still to come and the slot
 // counter of each half. The byte shift, pixel assembly with 4:2:2 chroma pairing, the width cut
 // and the bank decode follow in two pipeline stages, so pixels leave two cycles after their bytes
-// arrive.
+// arrive. Every line and half-line starts on a row.
 module pixel_packer (
   input  logic                hclk,
   // config_load also samples hresetn as data, to hold the copies while the registers are in reset
@@ -63,15 +63,15 @@ module pixel_packer (
     logic [1:0] quad;
   } slot_t;
 
-  function automatic slot_t slot_add(input slot_t slot, input logic [8:0] dozens, input logic [1:0] quads);
+  function automatic slot_t slot_add(input slot_t slot, input logic [1:0] quads);
     logic [2:0] quad_sum;
     slot_t      sum;
     quad_sum = {1'b0, slot.quad} + {1'b0, quads};
     sum.quad = quad_sum[1:0];
-    sum.dozen = slot.dozen + dozens;
+    sum.dozen = slot.dozen;
     if (quad_sum >= 3'd3) begin
       sum.quad = 2'(quad_sum - 3'd3);
-      sum.dozen = slot.dozen + dozens + 9'd1;
+      sum.dozen = slot.dozen + 9'd1;
     end
     return sum;
   endfunction
@@ -91,8 +91,8 @@ module pixel_packer (
   logic [13:0]          left_groups;
   logic [13:0]          right_groups;
   logic [12:0]          split_groups;
-  slot_t                advance_left;
-  slot_t                advance_right;
+  logic [8:0]           advance_left;
+  logic [8:0]           advance_right;
   logic [12:0]          split_start;
 
   // Loop state
@@ -123,10 +123,10 @@ module pixel_packer (
   logic                 overrun;
   logic [1:0]           line_y;
   logic [1:0]           line_y_now;
-  slot_t                line_base_left;
-  slot_t                line_base_right;
-  slot_t                next_base_left;
-  slot_t                next_base_right;
+  logic [8:0]           line_base_left;
+  logic [8:0]           line_base_right;
+  logic [8:0]           next_base_left;
+  logic [8:0]           next_base_right;
 
   // Shift stage
   logic [3:0][3:0]      lane_phase;
@@ -234,25 +234,28 @@ module pixel_packer (
   assign right_groups = ({2'b0, hactive[12:1]} + 14'd3) >> 2;
   assign split_groups = 13'(({1'b0, hactive} + 14'd1) >> 3);
 
-  // Long division by three, for configuration values only
-  function automatic slot_t to_slot(input logic [13:0] groups_in);
+  // Line advance in dozens of slots, rounded up so that the next line starts on a row. A long
+  // division by three, for configuration values only.
+  function automatic logic [8:0] to_dozens(input logic [13:0] groups_in);
+    logic [14:0] dividend;
     logic [2:0]  partial;
-    logic [13:0] quotient;
+    logic [14:0] quotient;
     logic [1:0]  remainder;
+    dividend = {1'b0, groups_in} + 15'd2;
     remainder = 2'd0;
-    for (int bit_index = 13; bit_index >= 0; bit_index--) begin
-      partial = {remainder, groups_in[bit_index]};
+    for (int bit_index = 14; bit_index >= 0; bit_index--) begin
+      partial = {remainder, dividend[bit_index]};
       quotient[bit_index] = partial >= 3'd3;
       remainder = quotient[bit_index] ? 2'(partial - 3'd3) : partial[1:0];
     end
-    return '{dozen: quotient[8:0], quad: remainder};
+    return quotient[8:0];
   endfunction
 
   // Registered so that the loop sees flops only. In normal mode the left half never ends and the
   // right counters stand still.
   always_ff @(posedge link_clk) begin
-    advance_left <= to_slot(split_mode ? left_groups : line_groups);
-    advance_right <= split_mode ? to_slot(right_groups) : '0;
+    advance_left <= to_dozens(split_mode ? left_groups : line_groups);
+    advance_right <= split_mode ? to_dozens(right_groups) : '0;
     split_start <= split_mode ? split_groups : 13'h0fff;
   end
 
@@ -260,8 +263,8 @@ module pixel_packer (
   assign line_close = line_end & (in_line | line_start);
   assign line_y_now = !line_start ? line_y : frame_start ? 2'd0 : line_y + 2'd1;
 
-  assign next_base_left = slot_add(line_base_left, advance_left.dozen, advance_left.quad);
-  assign next_base_right = slot_add(line_base_right, advance_right.dozen, advance_right.quad);
+  assign next_base_left = line_base_left + advance_left;
+  assign next_base_right = line_base_right + advance_right;
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -282,16 +285,8 @@ module pixel_packer (
   end
 
   // Frame event
-  // {row, bank} of a line's first slot; in split mode quads 0, 1 and 2 start at banks 0, 4 and 2
-  function automatic logic [12:0] base_code(input slot_t base, input logic split, input logic right);
-    logic [3:0] bank_start;
-    if (!split) begin
-      return {base.dozen, base.quad, 2'd0};
-    end
-    bank_start = base.quad == 2'd0 ? 4'd0 : base.quad == 2'd1 ? 4'd4 : 4'd2;
-    return {base.dozen[7:0], base.quad == 2'd2, bank_start + (right ? 4'd6 : 4'd0)};
-  endfunction
-
+  // {row, bank} of the frame's first slot in each half. A dozen is one row in normal mode and two
+  // in split mode.
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       frame_toggle <= 1'b0;
@@ -299,8 +294,13 @@ module pixel_packer (
       frame_base_right <= '0;
     end else if (line_start & frame_start) begin
       frame_toggle <= !frame_toggle;
-      frame_base_left <= base_code(line_base_left, split_mode, 1'b0);
-      frame_base_right <= base_code(split_mode ? line_base_right : line_base_left, split_mode, 1'b1);
+      if (split_mode) begin
+        frame_base_left <= {line_base_left[7:0], 5'd0};
+        frame_base_right <= {line_base_right[7:0], 5'd6};
+      end else begin
+        frame_base_left <= {line_base_left, 4'd0};
+        frame_base_right <= {line_base_left, 4'd0};
+      end
     end
   end
 
@@ -357,8 +357,8 @@ module pixel_packer (
     for (int step = 0; step < 4; step++) begin
       position_step[step] = position + 11'(step);
       remaining_step[step] = left_remaining - 13'(step);
-      left_step[step] = slot_add(slot_left, 9'd0, 2'(step));
-      right_step[step] = slot_add(slot_right, 9'd0, 2'(step));
+      left_step[step] = slot_add(slot_left, 2'(step));
+      right_step[step] = slot_add(slot_right, 2'(step));
     end
   end
 
@@ -372,8 +372,8 @@ module pixel_packer (
     end else if (line_close) begin
       phase <= '0;
       position <= '0;
-      slot_left <= next_base_left;
-      slot_right <= next_base_right;
+      slot_left <= '{dozen: next_base_left, quad: 2'd0};
+      slot_right <= '{dozen: next_base_right, quad: 2'd0};
     end else begin
       phase <= phase_next;
       position <= position_step[groups];
@@ -534,7 +534,7 @@ module pixel_packer (
       group_right[group] = 2'(group) >= unpack_groups_left;
       group_offset[group] = group_right[group] ? 2'(2'(group) - unpack_groups_left) : 2'(group);
       group_base[group] = group_right[group] ? unpack_right : unpack_left;
-      group_slot[group] = slot_add(group_base[group], 9'd0, group_offset[group]);
+      group_slot[group] = slot_add(group_base[group], group_offset[group]);
       group_x[group] = unpack_position + 11'(group);
       group_full[group] = group_x[group] < hactive[12:2];
       group_tail[group] = group_x[group] == hactive[12:2];

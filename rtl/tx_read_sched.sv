@@ -2,8 +2,9 @@
 // An input frame start arrives from the packer as a toggle with the frame's first slot in each
 // half. The output frame begins at a line boundary once both halves' write rows are START_ROWS
 // past that slot's row. In active cycles a read pointer per half (row and bank) steps through the
-// line, every bank gets its read enable and row, and a short record of the step follows the
-// macros' read latency to give each lane its bank and blank flag.
+// line and moves on to the next row boundary at the next line start. Every bank gets its read
+// enable and row, and a short record of the step follows the macros' read latency to give each
+// lane its bank and blank flag.
 module tx_read_sched (
   input  logic             pix_clk,
   // The assertions sample this reset as well
@@ -154,11 +155,13 @@ module tx_read_sched (
   logic [3:0]  step;
   logic [3:0]  count_left;
   logic [2:0]  count_right;
-  logic [3:0]  advance_left;
-  logic [2:0]  advance_right;
   logic [4:0]  bank_sum_left;
   logic [3:0]  bank_sum_right;
   logic [4:0]  ring_left;
+  logic        open_row_left;
+  logic        open_row_right;
+  logic [8:0]  start_row_left;
+  logic [8:0]  start_row_right;
   logic [11:0] read_next;
   logic [11:0][8:0] row_next;
   logic [4:0]  last_left;
@@ -458,27 +461,17 @@ module tx_read_sched (
     end
   end
 
-  // Pointer steps. A half-line ends on the next multiple of four, so the last step of a line
-  // rounds up, which in LVDS is two slots more when the pointer is not on one yet.
-  always_comb begin
-    if (count_left == 4'd0) begin
-      advance_left = 4'd0;
-    end else if (lvds && (remaining_left > 13'd2)) begin
-      advance_left = 4'd2;
-    end else if (lvds) begin
-      advance_left = bank_left[1] ? 4'd2 : 4'd4;
-    end else if (split || (count_left <= 4'd4)) begin
-      advance_left = 4'd4;
-    end else begin
-      advance_left = 4'd8;
-    end
+  // Pointer steps
+  assign ring_left = split ? 5'd6 : 5'd12;
+  assign bank_sum_left = {1'b0, bank_left} + {1'b0, count_left};
+  assign bank_sum_right = {1'b0, bank_right} + {1'b0, count_right};
 
-    advance_right = (count_right == 3'd0) ? 3'd0 : 3'd4;
-
-    ring_left = split ? 5'd6 : 5'd12;
-    bank_sum_left = {1'b0, bank_left} + {1'b0, advance_left};
-    bank_sum_right = {1'b0, bank_right} + {1'b0, advance_right};
-  end
+  // Next line start. Lines start on a row, and in split mode on an even row, because every line
+  // starts at a multiple of twelve slots.
+  assign open_row_left = bank_left != 4'd0;
+  assign open_row_right = bank_right != 3'd0;
+  assign start_row_left = row_left + 9'(open_row_left) + 9'(split && (row_left[0] ^ open_row_left));
+  assign start_row_right = row_right + 9'(open_row_right) + 9'(row_right[0] ^ open_row_right);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -494,6 +487,11 @@ module tx_read_sched (
         bank_left <= base_left[3:0];
         row_right <= base_right[12:4];
         bank_right <= 3'(base_right[3:0] - 4'd6);
+      end else if (line_start_b) begin
+        row_left <= start_row_left;
+        bank_left <= '0;
+        row_right <= start_row_right;
+        bank_right <= '0;
       end else begin
         if (bank_sum_left >= ring_left) begin
           row_left <= row_left + 9'd1;
