@@ -1,7 +1,8 @@
 // Engine results to the twelve line-buffer write ports, with the write rows for the pixel side.
 // A first register stage beside the engines decodes each result's bank, and a second stage per
 // bank, at the mouth of its channel, takes the one engine that names it. The write row of each
-// half is the row of the slot written last in it, and crosses to pix_clk as a Gray count.
+// half is the row of the slot written last in it, or the next row once that slot ends its row or
+// its line, and crosses to pix_clk as a Gray count.
 module bank_write_steer #(
   parameter int NUM_ENGINES = 6
 ) (
@@ -15,6 +16,7 @@ module bank_write_steer #(
   input  logic [NUM_ENGINES-1:0][29:0] engine_rgb,
   input  logic [NUM_ENGINES-1:0][3:0]  engine_bank,
   input  logic [NUM_ENGINES-1:0][8:0]  engine_row,
+  input  logic [NUM_ENGINES-1:0]       engine_last,
 
   output logic [11:0]                  bank_write,
   output logic [11:0][8:0]             bank_waddr,
@@ -36,10 +38,21 @@ module bank_write_steer #(
   logic [11:0][29:0]            select_rgb;
   logic [NUM_ENGINES-1:0]       left_hit;
   logic [NUM_ENGINES-1:0]       right_hit;
+  logic [NUM_ENGINES-1:0]       row_end;
+  logic [8:0]                   row_left;
+  logic [8:0]                   row_right;
+  logic                         end_left;
+  logic                         end_right;
   logic                         left_written;
   logic                         right_written;
   logic [8:0]                   last_row_left;
   logic [8:0]                   last_row_right;
+  logic                         last_end_left;
+  logic                         last_end_right;
+  logic [8:0]                   next_row_left;
+  logic [8:0]                   next_row_right;
+  logic                         behind_left;
+  logic                         behind_right;
   logic [8:0]                   write_row_left;
   logic [8:0]                   write_row_right;
 
@@ -94,36 +107,63 @@ module bank_write_steer #(
     end
   end
 
-  // Last row written per half
+  // Last slot per half, picked at the engines so that the row step below fits the second stage
   always_comb begin
+    row_left = '0;
+    row_right = '0;
+    end_left = 1'b0;
+    end_right = 1'b0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      left_hit[e] = split_mode ? (|request[e][5:0]) : (|request[e]);
-      right_hit[e] = split_mode ? (|request[e][11:6]) : (|request[e]);
-    end
-    left_written = |left_hit;
-    right_written = |right_hit;
-    last_row_left = '0;
-    last_row_right = '0;
-    for (int e = 0; e < NUM_ENGINES; e++) begin
+      left_hit[e] = engine_valid[e] && (!split_mode || engine_bank[e] < 4'd6);
+      right_hit[e] = engine_valid[e] && (!split_mode || engine_bank[e] >= 4'd6);
+      row_end[e] = engine_last[e] || engine_bank[e] == 4'd11 || split_mode && engine_bank[e] == 4'd5;
       if (left_hit[e]) begin
-        last_row_left = result_row[e];
+        row_left = engine_row[e];
+        end_left = row_end[e];
       end
       if (right_hit[e]) begin
-        last_row_right = result_row[e];
+        row_right = engine_row[e];
+        end_right = row_end[e];
       end
     end
   end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
+      left_written <= 1'b0;
+      right_written <= 1'b0;
+    end else begin
+      left_written <= |left_hit;
+      right_written <= |right_hit;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    last_row_left <= row_left;
+    last_row_right <= row_right;
+    last_end_left <= end_left;
+    last_end_right <= end_right;
+  end
+
+  // Write rows
+  // A half-line of a split width that is not a multiple of four can run a few pixels into the
+  // first row of the next one, which then looks a row behind. Such a row is ignored, because the
+  // Gray count would step round the whole ring to reach it.
+  assign next_row_left = last_row_left + 9'(last_end_left);
+  assign next_row_right = last_row_right + 9'(last_end_right);
+  assign behind_left = next_row_left + 9'd1 == write_row_left;
+  assign behind_right = next_row_right + 9'd1 == write_row_right;
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
       write_row_left <= '0;
       write_row_right <= '0;
     end else begin
-      if (left_written) begin
-        write_row_left <= last_row_left;
+      if (left_written && !behind_left) begin
+        write_row_left <= next_row_left;
       end
-      if (right_written) begin
-        write_row_right <= last_row_right;
+      if (right_written && !behind_right) begin
+        write_row_right <= next_row_right;
       end
     end
   end

@@ -84,6 +84,7 @@ module dpb_top #(
   logic [11:0][3:0]                pixel_bank;
   logic [11:0][8:0]                pixel_row;
   logic [11:0]                     pixel_first;
+  logic [11:0]                     pixel_last;
   logic [1:0]                      pixel_y;
   logic                            frame_toggle;
   logic [12:0]                     frame_base_left;
@@ -94,6 +95,7 @@ module dpb_top #(
   logic [NUM_ENGINES-1:0][8:0]     engine_row;
   logic [NUM_ENGINES-1:0][1:0]     engine_x;
   logic [NUM_ENGINES-1:0][1:0]     engine_y;
+  logic [NUM_ENGINES-1:0]          engine_last;
   logic                            overflow;
 
   // Engines and line buffer
@@ -105,6 +107,7 @@ module dpb_top #(
   logic [NUM_ENGINES-1:0][29:0]    result_rgb;
   logic [NUM_ENGINES-1:0][3:0]     result_bank;
   logic [NUM_ENGINES-1:0][8:0]     result_row;
+  logic [NUM_ENGINES-1:0]          result_last;
   logic [11:0]                     bank_write;
   logic [11:0][8:0]                bank_waddr;
   logic [11:0][31:0]               bank_wdata;
@@ -235,6 +238,7 @@ module dpb_top #(
     .pixel_bank      (pixel_bank),
     .pixel_row       (pixel_row),
     .pixel_first     (pixel_first),
+    .pixel_last      (pixel_last),
     .pixel_y         (pixel_y),
     .frame_toggle    (frame_toggle),
     .frame_base_left (frame_base_left),
@@ -252,6 +256,7 @@ module dpb_top #(
     .pixel_bank  (pixel_bank),
     .pixel_row   (pixel_row),
     .pixel_first (pixel_first),
+    .pixel_last  (pixel_last),
     .pixel_y     (pixel_y),
     .engine_valid(engine_valid),
     .engine_data (engine_data),
@@ -259,6 +264,7 @@ module dpb_top #(
     .engine_row  (engine_row),
     .engine_x    (engine_x),
     .engine_y    (engine_y),
+    .engine_last (engine_last),
     .overflow    (overflow)
   );
 
@@ -293,6 +299,7 @@ module dpb_top #(
       .row         (engine_row[e]),
       .x           (engine_x[e]),
       .y           (engine_y[e]),
+      .last        (engine_last[e]),
       .matrix      (matrix),
       .in_offset   (in_offset),
       .out_offset  (out_offset),
@@ -300,7 +307,8 @@ module dpb_top #(
       .out_valid   (result_valid[e]),
       .out_rgb     (result_rgb[e]),
       .out_bank    (result_bank[e]),
-      .out_row     (result_row[e])
+      .out_row     (result_row[e]),
+      .out_last    (result_last[e])
     );
   end
 
@@ -329,6 +337,7 @@ module dpb_top #(
     .engine_rgb    (result_rgb),
     .engine_bank   (result_bank),
     .engine_row    (result_row),
+    .engine_last   (result_last),
     .bank_write    (bank_write),
     .bank_waddr    (bank_waddr),
     .bank_wdata    (bank_wdata),

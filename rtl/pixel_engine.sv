@@ -15,6 +15,7 @@ module pixel_engine (
   input  logic [8:0]       row,
   input  logic [1:0]       x,
   input  logic [1:0]       y,
+  input  logic             last,
 
   input  logic [8:0][13:0] matrix,
   input  logic [2:0][11:0] in_offset,
@@ -24,7 +25,8 @@ module pixel_engine (
   output logic             out_valid,
   output logic [29:0]      out_rgb,
   output logic [3:0]       out_bank,
-  output logic [8:0]       out_row
+  output logic [8:0]       out_row,
+  output logic             out_last
 );
 
   localparam logic [3:0] THRESHOLD [4][4] = '{
@@ -38,6 +40,7 @@ module pixel_engine (
   logic [5:1]            stage_valid;
   logic [5:1][3:0]       stage_bank;
   logic [5:1][8:0]       stage_row;
+  logic [5:1]            stage_last;
   logic [5:1][3:0]       stage_dither;
 
   logic [3:0]            threshold;
@@ -86,9 +89,11 @@ module pixel_engine (
   always_ff @(posedge engine_clk) begin
     stage_bank <= {stage_bank[4:1], bank};
     stage_row <= {stage_row[4:1], row};
+    stage_last <= {stage_last[4:1], last};
     stage_dither <= {stage_dither[4:1], dither_amount};
     out_bank <= stage_bank[5];
     out_row <= stage_row[5];
+    out_last <= stage_last[5];
   end
 
   // Stage 1: input offsets

@@ -4,7 +4,7 @@
 // the phase, the position in groups of four pixels, the left groups still to come and the slot
 // counter of each half. The byte shift, pixel assembly with 4:2:2 chroma pairing, the width cut
 // and the bank decode follow in two pipeline stages, so pixels leave two cycles after their bytes
-// arrive. Every line and half-line starts on a row.
+// arrive. Every line and half-line starts on a row, and the last pixel of each is marked.
 module pixel_packer (
   input  logic                hclk,
   // config_load also samples hresetn as data, to hold the copies while the registers are in reset
@@ -40,6 +40,7 @@ module pixel_packer (
   output logic [11:0][3:0]    pixel_bank,
   output logic [11:0][8:0]    pixel_row,
   output logic [11:0]         pixel_first,
+  output logic [11:0]         pixel_last,
   output logic [1:0]          pixel_y,
   output logic                frame_toggle,
   output logic [12:0]         frame_base_left,
@@ -94,6 +95,8 @@ module pixel_packer (
   logic [8:0]           advance_left;
   logic [8:0]           advance_right;
   logic [12:0]          split_start;
+  logic [12:0]          last_position;
+  logic [11:0]          left_last_group;
 
   // Loop state
   logic [3:0]           phase;
@@ -155,7 +158,10 @@ module pixel_packer (
   logic [2:0][10:0]     group_x;
   logic [2:0]           group_full;
   logic [2:0]           group_tail;
+  logic [2:0]           group_line_end;
+  logic [2:0]           group_left_end;
   logic [11:0]          keep;
+  logic [11:0]          line_last;
   logic [11:0][3:0]     bank;
   logic [11:0][8:0]     row;
   logic [11:0][3:1]     bank_upper;
@@ -257,6 +263,12 @@ module pixel_packer (
     advance_left <= to_dozens(split_mode ? left_groups : line_groups);
     advance_right <= split_mode ? to_dozens(right_groups) : '0;
     split_start <= split_mode ? split_groups : 13'h0fff;
+  end
+
+  // Last pixels of the line and of the left half
+  always_ff @(posedge link_clk) begin
+    last_position <= hactive - 13'd1;
+    left_last_group <= split_mode ? 12'(split_groups - 13'd1) : 12'hfff;
   end
 
   // Line bookkeeping
@@ -538,6 +550,8 @@ module pixel_packer (
       group_x[group] = unpack_position + 11'(group);
       group_full[group] = group_x[group] < hactive[12:2];
       group_tail[group] = group_x[group] == hactive[12:2];
+      group_line_end[group] = group_x[group] == last_position[12:2];
+      group_left_end[group] = {1'b0, group_x[group]} == left_last_group;
     end
   end
 
@@ -546,6 +560,8 @@ module pixel_packer (
       for (int lane = 0; lane < 4; lane++) begin
         keep[4 * group + lane] = 2'(group) < unpack_groups && !unpack_overrun
                                  && (group_full[group] || group_tail[group] && 2'(lane) < hactive[1:0]);
+        line_last[4 * group + lane] = group_line_end[group] && 2'(lane) == last_position[1:0]
+                                      || group_left_end[group] && lane == 3;
         if (!split_mode) begin
           bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)};
           row[4 * group + lane] = group_slot[group].dozen;
@@ -576,6 +592,7 @@ module pixel_packer (
   always_ff @(posedge link_clk) begin
     pixel_data <= assembled;
     pixel_row <= row;
+    pixel_last <= keep & line_last;
     for (int pixel = 0; pixel < 12; pixel++) begin
       bank_upper[pixel] <= bank[pixel][3:1];
     end

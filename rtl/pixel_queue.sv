@@ -19,6 +19,7 @@ module pixel_queue #(
   input  logic [11:0][3:0]            pixel_bank,
   input  logic [11:0][8:0]            pixel_row,
   input  logic [11:0]                 pixel_first,
+  input  logic [11:0]                 pixel_last,
   input  logic [1:0]                  pixel_y,
 
   output logic [NUM_ENGINES-1:0]      engine_valid,
@@ -27,6 +28,7 @@ module pixel_queue #(
   output logic [NUM_ENGINES-1:0][8:0] engine_row,
   output logic [NUM_ENGINES-1:0][1:0] engine_x,
   output logic [NUM_ENGINES-1:0][1:0] engine_y,
+  output logic [NUM_ENGINES-1:0]      engine_last,
   output logic                        overflow
 );
 
@@ -37,6 +39,7 @@ module pixel_queue #(
 
   typedef struct packed {
     logic        first;
+    logic        last;
     logic [1:0]  y;
     logic [1:0]  x;
     logic [8:0]  row;
@@ -81,6 +84,7 @@ module pixel_queue #(
   always_comb begin
     for (int pixel = 0; pixel < 12; pixel++) begin
       incoming[pixel].first = pixel_first[pixel];
+      incoming[pixel].last = pixel_last[pixel];
       incoming[pixel].y = pixel_y;
       incoming[pixel].x = 2'(pixel);
       incoming[pixel].row = pixel_row[pixel];
@@ -245,6 +249,7 @@ module pixel_queue #(
       engine_row[engine] <= window[engine].row;
       engine_x[engine] <= window[engine].x;
       engine_y[engine] <= window[engine].y;
+      engine_last[engine] <= window[engine].last;
     end
   end
 
