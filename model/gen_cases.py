@@ -558,6 +558,9 @@ def symbols():
     case.faults.append(("replace", 2, frame4[3]["start"], encode(BS, True, NEGATIVE)[0]))
     case.faults.append(("replace", 0, frame4[4]["start"], encode(0x00, False, NEGATIVE)[0]))
     case.faults.append(("replace", 0, frame4[4]["start"] + 10, encode(BS, True, NEGATIVE)[0]))
+    reset_start = case.record_cycle(frame1[3], 0.3)
+    reset_end = case.record_cycle(frame1[4], 0.3)
+    case.link_resets = [(reset_start, reset_end + 2)]
     case.build()
 
     script = case.script
@@ -573,6 +576,16 @@ def symbols():
     script.write("STATUS", 0x8)
     script.idle(20)
     status_check(case, 0x8, 0x7)
+
+    # a link reset while the lane is lost, released after it has come back: no error may remain
+    script.wait_link(reset_start)
+    script.reset("link", mode=RESET_ASSERT_ONLY)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(reset_end)
+    script.reset("link", hold=0, mode=RESET_RELEASE_ONLY)
+    script.read("LINK_STATE", 0x0, 0x1)
+    script.idle(20)
+    status_check(case, 0, STATUS_BITS["SYMBOL_ERR"])
     script.wait_link(case.record_cycle(frame2[0], 0.5))
     script.read("LINK_STATE", 0x1, 0x1)
     script.write("STATUS", ALL_STATUS)
