@@ -403,14 +403,15 @@ class Timeline:
             left_next = 0
             right_next = 0
             for line in receiver.lines:
+                # every line and half-line starts on a row, at a multiple of twelve slots
                 if split:
                     left, right = half_widths(width)
                     result[id(line)] = (left_next, right_next)
-                    left_next = (left_next + left + 3) // 4 * 4 % (RING_SLOTS // 2)
-                    right_next = (right_next + right + 3) // 4 * 4 % (RING_SLOTS // 2)
+                    left_next = (left_next + left + 11) // 12 * 12 % (RING_SLOTS // 2)
+                    right_next = (right_next + right + 11) // 12 * 12 % (RING_SLOTS // 2)
                 else:
                     result[id(line)] = (left_next, None)
-                    left_next = (left_next + width + 3) // 4 * 4 % RING_SLOTS
+                    left_next = (left_next + width + 11) // 12 * 12 % RING_SLOTS
         return result, split
 
     def run(self):

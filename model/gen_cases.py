@@ -134,7 +134,8 @@ def workload():
     script.read("PERF_BUSY", busy, capture=2)
     script.figure(3 * width)
     status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
-                 STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
+                 STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"]
+                 | STATUS_BITS["UNDERFLOW"])
     script.end()
 
     case.expect_frame(0)
@@ -187,7 +188,7 @@ def standard_checks(case, lead, records, mode, middle=None):
     script.wait_frames(len(records))
     status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"],
                  STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["QUEUE_OVERFLOW"]
-                 | STATUS_BITS["LOCK_LOST"])
+                 | STATUS_BITS["LOCK_LOST"] | STATUS_BITS["UNDERFLOW"])
     script.end()
     for index in range(len(records)):
         case.expect_frame(index, masked=getattr(case, "masked", {}).get(index, ()))
@@ -503,11 +504,11 @@ def ringwrap():
         script.freq_monitor_off()
         script.freq(low, high)
 
-        # In the blank line after the active ones the writer and the reader both rest on the frame's
-        # last row, so the fill is zero and the word is exact.
+        # In the blank line after the active ones the reader rests on the frame's last row and the
+        # write row is one past it, so the fill is exactly one row.
         script.wait_line(frame_index, 4)
         script.idle(10)
-        script.freq(nominal - (target << gain))
+        script.freq(nominal + ((1 - target) << gain))
     script.wait_frames(4)
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"])
     script.end()
