@@ -615,6 +615,9 @@ module pixel_packer (
     else $error("pixel_packer: line start inside a line");
   assert property (@(posedge link_clk) disable iff (!link_reset_n) (pixel_valid & (pixel_valid + 12'd1)) == 12'd0)
     else $error("pixel_packer: pixel_valid is not a thermometer");
+  assert property (@(posedge link_clk) disable iff (!link_reset_n)
+    !(pixel_valid[0] && pixel_first[0]) || pixel_bank[0] == 4'd0 && !(split_mode && pixel_row[0][0]))
+    else $error("pixel_packer: line starts inside a row");
 
   // In split mode eight left pixels of one cycle can share banks; the queue splits them.
   always_ff @(posedge link_clk) begin
