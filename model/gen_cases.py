@@ -542,7 +542,7 @@ def symbols():
     frame1 = case.frame(3, 3, vblank_options={2: {"start": SR}})
     frame2 = case.frame(3, 3)
     frame3 = case.frame(3, 3)
-    frame4 = case.frame(3, 3)
+    frame4 = case.frame(3, 4)
     case.lead_in(4)
 
     dummy_start = frame0[0]["dummy"][0]
@@ -557,8 +557,8 @@ def symbols():
     case.faults.append(("lose", 3, loss_start, loss_end))
     case.faults.append(("replace", 1, frame2[4]["start"], encode(0x00, False, NEGATIVE)[0]))
     case.faults.append(("replace", 2, frame4[3]["start"], encode(BS, True, NEGATIVE)[0]))
-    case.faults.append(("replace", 0, frame4[4]["start"], encode(0x00, False, NEGATIVE)[0]))
-    case.faults.append(("replace", 0, frame4[4]["start"] + 10, encode(BS, True, NEGATIVE)[0]))
+    case.faults.append(("replace", 0, frame4[5]["start"], encode(0x00, False, NEGATIVE)[0]))
+    case.faults.append(("replace", 0, frame4[5]["start"] + 10, encode(BS, True, NEGATIVE)[0]))
     reset_start = case.record_cycle(frame1[3], 0.3)
     reset_end = case.record_cycle(frame1[4], 0.3)
     case.link_resets = [(reset_start, reset_end + 2)]
@@ -598,13 +598,15 @@ def symbols():
     script.wait_frames(4)
     status_check(case, 0, STATUS_BITS["DESKEW_FAIL"] | STATUS_BITS["SYMBOL_ERR"])
 
-    # BS on three lanes with SR on the fourth, then markers spread over ten symbols
+    # SR on three lanes with BS on the fourth; then, once aligned again, a BS ten symbols late on lane 0
     script.wait_link(case.record_cycle(frame4[4], 0.02))
     status_check(case, STATUS_BITS["DESKEW_FAIL"], 0)
     script.write("STATUS", ALL_STATUS)
-    script.wait_link(case.record_cycle(frame4[5], 0.02))
+    script.wait_link(case.record_cycle(frame4[4], 0.5))
+    script.read("LINK_STATE", 0x1, 0x1)
+    script.wait_link(case.record_cycle(frame4[6], 0.02))
     status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
-    script.wait_link(case.record_cycle(frame4[5], 0.5))
+    script.wait_link(case.record_cycle(frame4[6], 0.5))
     script.read("LINK_STATE", 0x1, 0x1)
     script.end()
 
