@@ -22,6 +22,14 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 improve_placement
+
+# second round
+# Legalizing and the chains' new SCD wires leave some nets over their slew and load limits, and the setup
+# paths are repaired once against ideal clocks.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
 check_placement
 
 write_db $::env(OUTPUT).odb

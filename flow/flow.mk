@@ -57,15 +57,27 @@ $(REPORT_DIR)/placed_timing.rpt: $(REPORT_DIR)/placed_timing.hash
 	$(call STAGE,5_placed,reports/placed_timing.rpt,placed_timing.tcl)
 	@cat $@.figures
 
-# picture
+# picture, cut to a 256-colour palette (pngquant, a Debian package)
 $(REPORT_DIR)/placed.png: $(FLOW_DIR)/5_placed.odb flow/picture.tcl
-	INPUT=$(FLOW_DIR)/5_placed.def OUTPUT=$@ $(PICTURE) flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
+	INPUT=$(FLOW_DIR)/5_placed.def OUTPUT=$(REPORT_DIR)/placed_full.png $(PICTURE) flow/picture.tcl \
+		> $(REPORT_DIR)/picture.log 2>&1
+	pngquant --force --quality 40-70 --speed 1 --output $@ $(REPORT_DIR)/placed_full.png
 
 # floorplan and scan check
 check-floorplan: $(FLOW_DIR)/5_placed.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_placed.def
 
-.PHONY: floorplan place placed-timing picture check-floorplan FORCE
+# The check must reject a bad layout: a copy of the placed DEF with dp_symbols[0] moved to the east edge.
+MOVE_PIN := import re, sys; text = open(sys.argv[1]).read(); \
+	east = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+)", text).group(1); \
+	text = re.sub(r"(- dp_symbols\[0\] \+ NET.*?\+ PLACED \( )-?\d+", lambda m: m.group(1) + east, text, 1, re.S); \
+	open(sys.argv[2], "w").write(text)
+check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
+	python3 -c '$(MOVE_PIN)' $(FLOW_DIR)/5_placed.def $(FLOW_DIR)/moved_pin.def
+	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
+	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
+
+.PHONY: floorplan place placed-timing picture check-floorplan check-floorplan-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb
 placed-timing: $(REPORT_DIR)/placed_timing.rpt

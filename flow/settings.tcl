@@ -16,7 +16,7 @@ set threads $::env(LAYOUT_THREADS)
 # netlist grows after the floorplan by the scan flops (counted exactly) and by taps, repair buffers and the
 # clock tree (the growth share).
 set target_utilization 0.56
-set growth 0.10
+set growth 0.22
 set site unithd
 set core_margin 10.0
 set routing_strip 30.0
