@@ -337,6 +337,16 @@ def check_scan(checks, design, masters, settings):
             net = net_of.get((source[0], through))
         return None
 
+    # Buffers and inverters, which repair puts anywhere, are the cells with one input A and one output: X for a
+    # buffer, Y for an inverter.
+    repeaters = {}
+    for name, c in components.items():
+        pins = masters.get(c[0], {}).get("pins", {})
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        if inputs == ["A"] and outputs in (["X"], ["Y"]):
+            repeaters[name] = outputs[0]
+
     scan_flops = {name for name, c in components.items() if "SCD" in masters.get(c[0], {}).get("pins", {})}
     checks.expect(len(scan_flops) > 0, "scan: no scan flops")
     flops = {name for name, c in components.items()
@@ -349,12 +359,10 @@ def check_scan(checks, design, masters, settings):
     while frontier:
         net = frontier.pop()
         for inst, pin in loads[net]:
-            master = components[inst][0]
-            inverting = re.search(r"__(clk)?inv_", master) is not None
-            if inverting or re.search(r"__(clk)?buf_", master):
-                out = net_of.get((inst, "Y" if inverting else "X"))
+            if inst in repeaters:
+                out = net_of.get((inst, repeaters[inst]))
                 if out and out not in enable_nets:
-                    enable_nets[out] = enable_nets[net] ^ inverting
+                    enable_nets[out] = enable_nets[net] ^ (repeaters[inst] == "Y")
                     frontier.append(out)
     loose = [f for f in scan_flops if enable_nets.get(net_of.get((f, "SCE"))) != 0]
     checks.expect(not loose, f"scan: {len(loose)} SCE pins off the scan_en tree, first {sorted(loose)[:3]}")
@@ -368,10 +376,8 @@ def check_scan(checks, design, masters, settings):
     expected = []
     for clock, count in settings["scan_chain_clocks"]:
         expected += [clock] * count
-    buffers = {name for name, c in components.items() if re.search(r"__(buf|clkbuf|dlygate)", c[0])}
-
     def next_in_chain(net, end_net):
-        """The SCD pins fed by a net, through buffers only, and whether the chain's end is reached."""
+        """The SCD pins fed by a net through repeaters, and whether the chain's end is reached."""
         found, ends, frontier, seen = [], False, [net], {net}
         while frontier:
             current = frontier.pop()
@@ -379,9 +385,9 @@ def check_scan(checks, design, masters, settings):
             for inst, pin in loads[current]:
                 if pin == "SCD" and inst in scan_flops:
                     found.append(inst)
-                elif inst in buffers and (inst, "X") in net_of and net_of[(inst, "X")] not in seen:
-                    seen.add(net_of[(inst, "X")])
-                    frontier.append(net_of[(inst, "X")])
+                elif inst in repeaters and net_of.get((inst, repeaters[inst])) not in seen | {None}:
+                    seen.add(net_of[(inst, repeaters[inst])])
+                    frontier.append(net_of[(inst, repeaters[inst])])
         return found, ends
 
     for chain, clock in enumerate(expected):
