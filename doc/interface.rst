@@ -99,7 +99,7 @@ Each lane carries standard 8b/10b code groups, already aligned to symbol boundar
 In a 10-bit symbol, bit 0 is code bit a (first on the wire) and bit 9 is code bit j. A decoded
 byte has bit 0 = A. The decoder accepts a code group of either running disparity and does not
 check disparity. A code group that is not in the 8b/10b table is a symbol error: it is taken as
-the data byte 0x00 and sets the lane's ``SYMBOL_ERR`` status bit.
+the data byte 0x00 before descrambling and sets the lane's ``SYMBOL_ERR`` status bit.
 
 The control symbols in use are:
 
@@ -161,7 +161,10 @@ that those symbols coincide, and ``LINK_STATE.ALIGNED`` is set. If a lane shows 
 other lane does not within 16 symbols, or the markers of all four lanes spread over more than 8
 symbols or mix BS and SR, alignment fails: ``DESKEW_FAIL`` is set, ``ALIGNED`` is
 cleared, and everything up to the next BS or SR seen on all lanes is discarded. A line in progress
-is then ended as if its data had stopped.
+is then ended as if its data had stopped, and keeps the slots it has filled. Lines discarded
+while the receiver hunts take no slots and no line number. A failure is reported once: markers
+that cannot be aligned while the receiver hunts are dropped without setting ``DESKEW_FAIL``
+again.
 
 Main stream framing
 ~~~~~~~~~~~~~~~~~~~
@@ -478,7 +481,8 @@ The lanes carry the training handshake first. ``LINK_STATE.TRAINING`` shows its 
      - ``vbo_lockn`` low: to ALN
    * - ALN training
      - 2
-     - K28.5, D10.2, D10.2, D10.2, encoded with running disparity carried on
+     - K28.5, D10.2, D10.2, D10.2, encoded with running disparity carried on from negative at
+       the start of ALN
      - after ``ALN_CYCLES`` words: to data
    * - data
      - 3
@@ -565,7 +569,9 @@ where 540 MHz is the HBR2 link symbol clock and P is the number of pixels per cy
 mode, 8 otherwise). With ``STEER_CTRL.TRIM`` set, the word is updated at every output line start
 to nominal + (F - ``TARGET_ROWS``) * 2^``GAIN``, where F is the smaller of the two halves' fill in
 rows (write row minus the row being read, modulo 512). The result saturates at 0 and 2^32 - 1.
-With TRIM clear the word equals the nominal word. It is 0x05000000 (80 MHz) after a pixel domain
+With TRIM clear the word equals the nominal word. A nominal word that does not fit in 32 bits,
+or an Nvid of 0, gives 0xFFFFFFFF. A new nominal word is in force at most 64 pixel clock cycles
+after the SE that ends its MSA packet. It is 0x05000000 (80 MHz) after a pixel domain
 reset and until the first MSA arrives.
 
 Registers
@@ -597,7 +603,8 @@ ignored.
      - LINK_CTRL
      - RW L
      - 0x3
-     - [0] RX_EN: receive; [1] DESCRAMBLE
+     - [0] RX_EN: receive; while clear, BE is ignored, so no line starts, but a line in progress
+       runs to its end and MSA packets are still taken; [1] DESCRAMBLE
    * - 0x008
      - PACKER_CTRL
      - RW L
