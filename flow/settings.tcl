@@ -16,11 +16,12 @@ set threads $::env(LAYOUT_THREADS)
 # netlist grows after the floorplan by the scan flops (counted exactly) and by taps, repair buffers and the
 # clock tree (the growth share).
 set target_utilization 0.56
+set aspect_ratio 1.5
 set growth 0.22
 set site unithd
 set core_margin 10.0
 set routing_strip 30.0
-set channel_width 50.0
+set minimum_channel 50.0
 set macro_halo 10.0
 set macro_grid 6.9
 set macro_grid_offset 0.8
