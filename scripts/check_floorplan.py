@@ -177,7 +177,8 @@ def check_settings(checks, settings):
     checks.expect(abs(float(settings["target_utilization"]) - 0.56) < 1e-6, "settings: target utilization is not 56%")
     checks.expect(float(settings["macro_halo"]) >= 10.0, "settings: macro halo below 10 um")
     checks.expect(25.0 <= float(settings["routing_strip"]) <= 40.0, "settings: routing strip not about 30 um")
-    checks.expect(40.0 <= float(settings["channel_width"]) <= 60.0, "settings: channels not about 50 um")
+    checks.expect(float(settings["minimum_channel"]) >= 40.0, "settings: channels may fall below 40 um")
+    checks.expect(1.4 <= float(settings["aspect_ratio"]) <= 1.6, "settings: aspect ratio not about 1.5")
     checks.expect(settings["signal_layers"] == "met1-met4", "settings: signals not on met1 to met4")
     checks.expect(settings["pin_layer_horizontal"] == "met3" and settings["pin_layer_vertical"] == "met2",
                   "settings: pins not on met2 and met3")
@@ -187,7 +188,7 @@ def check_settings(checks, settings):
 def check_floorplan(checks, design, masters, settings):
     die_x1, die_y1, die_x2, die_y2 = design["die"]
     width, height = die_x2 - die_x1, die_y2 - die_y1
-    checks.expect(1.3 <= width / height <= 1.7, f"outline: aspect {width / height:.2f}, not about 1.5:1")
+    checks.expect(1.4 <= width / height <= 1.6, f"outline: aspect {width / height:.2f}, not about 1.5:1")
     rows = design["rows"]
     halo = float(settings["macro_halo"])
 
@@ -213,7 +214,7 @@ def check_floorplan(checks, design, masters, settings):
     for bank in range(12):
         if bank % 6 and bank in by_bank and bank - 1 in by_bank:
             channel = by_bank[bank][0] - by_bank[bank - 1][2]
-            checks.expect(40.0 <= channel <= 60.0, f"macros: channel of {channel:.1f} um west of bank {bank}")
+            checks.expect(40.0 <= channel <= 80.0, f"macros: channel of {channel:.1f} um west of bank {bank}")
     south = [b for bank, b in by_bank.items() if bank < 6]
     north = [b for bank, b in by_bank.items() if bank >= 6]
     if south and north:
