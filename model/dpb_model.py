@@ -64,7 +64,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     queue = commands.add_parser("occupancy")
-    queue.add_argument("--engines", type=int, default=6)
+    queue.add_argument("--engines", type=int, default=7)
     queue.add_argument("--depth", type=int, default=48)
     queue.add_argument("--tu-size", type=int, default=64)
     queue.set_defaults(run=occupancy)

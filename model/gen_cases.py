@@ -313,9 +313,9 @@ def overflow():
     head[-1] = (head[-1][0], 64 - head[-1][0])
     tail = head + [(70, 0)]
     # a shorter dense tail fills the queue to about 40 entries without overflowing
-    near_head = transfer_units(lane_length - 48, ratio, 64)
+    near_head = transfer_units(lane_length - 60, ratio, 64)
     near_head[-1] = (near_head[-1][0], 64 - near_head[-1][0])
-    near = near_head + [(48, 0)]
+    near = near_head + [(60, 0)]
     frame0 = case.frame(3, 2)
     frame1 = case.frame(3, 2, line_options={0: {"units": dense}, 2: {"units": tail}})
     frame2 = case.frame(3, 2, line_options={1: {"units": near}})

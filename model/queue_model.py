@@ -6,7 +6,7 @@ from dp_receiver import completions
 from dp_source import SLOTS
 
 
-def simulate(lines, packing, width, engines=6, depth=48):
+def simulate(lines, packing, width, engines=7, depth=48):
     """Returns peak occupancy and the lines that overflow, with the cycle of each overflow.
 
     In each cycle the engines first take up to `engines` queued pixels, then the pixels completed in that
@@ -38,7 +38,7 @@ def simulate(lines, packing, width, engines=6, depth=48):
     return peak, overflowed
 
 
-def busy_cycles(lines, packing, width, engines=6):
+def busy_cycles(lines, packing, width, engines=7):
     """Link cycles in which the engines take at least one pixel, for lines that do not overflow."""
     per_cycle = Counter()
     for line in lines:

@@ -1,6 +1,6 @@
 // Sweetflag-DPB: DisplayPort 1.4 receiver to V-by-One HS and dual-link LVDS bridge
 module dpb_top #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 7
 ) (
   input  logic         link_clk,
   input  logic         link_rst_n,
