@@ -1,0 +1,55 @@
+# Simulator commands and the simulations outside sign-off
+
+SIMULATE := poppy sim
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS := tests/models/sky130_fd_sc_hd__sdlclkp_1.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# pixel engine counts other than the built one
+test-engines:
+	$(MAKE) -f tests/engines/Makefile engines SIMULATE="$(SIMULATE)"
+
+# four-state reset check, and the deliberately unreset frequency word that it must reject
+XCHECK_DIR := build/xcheck
+XCHECK_RUN = $(SIMULATE) -f $1/files.f --top xcheck_tb > $1/xcheck.log 2>&1
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@$(call XCHECK_RUN,$(XCHECK_DIR)); status=$$?; grep "^XCHECK" $(XCHECK_DIR)/xcheck.log; \
+	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+xcheck-bad:
+	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad && cp -r rtl $(XCHECK_DIR)/bad/
+	@patch -s -p1 -d $(XCHECK_DIR)/bad < tests/xcheck/unreset_freq_word.patch
+	@printf '$(XCHECK_DIR)/bad/%s\n' $(SIM_RTL) > $(XCHECK_DIR)/bad/files.f
+	@printf '%s\n' $(SIM_MODELS) tests/xcheck/xcheck_tb.sv >> $(XCHECK_DIR)/bad/files.f
+	@! $(call XCHECK_RUN,$(XCHECK_DIR)/bad)
+	@grep "pll_freq_word unknown" $(XCHECK_DIR)/bad/xcheck.log | head -3
+	@grep "^XCHECK FAIL" $(XCHECK_DIR)/bad/xcheck.log
+
+# scan shift through every chain of the placed netlist, and a netlist with one chain broken
+SCAN_DIR := build/scan
+SCAN_RUN = $(SIMULATE) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v \
+	$(CELL_MODELS)/sky130_fd_sc_hd.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $1 \
+	tests/scan/scan_tb.sv --top scan_tb +chains=$(SCAN_DIR)/chains.hex > $2 2>&1
+
+$(SCAN_DIR)/placed.v: build/flow/5_placed.odb scripts/scan_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	INPUT=build/flow/5_placed.def OUTPUT=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT) scripts/scan_netlist.tcl \
+		> $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+
+$(SCAN_DIR)/chains.hex $(SCAN_DIR)/broken.v &: $(SCAN_DIR)/placed.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< build/flow/4_stitch.log $(SCAN_DIR)/chains.hex \
+		--broken $(SCAN_DIR)/broken.v > $(SCAN_DIR)/chains.txt
+	@grep "scan flops$$" $(SCAN_DIR)/chains.txt
+
+scan-sim: $(SCAN_DIR)/chains.hex
+	@$(call SCAN_RUN,$(SCAN_DIR)/placed.v,$(SCAN_DIR)/scan.log); status=$$?; grep "^SCAN" $(SCAN_DIR)/scan.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_DIR)/scan.log
+
+scan-sim-bad: $(SCAN_DIR)/chains.hex
+	@! $(call SCAN_RUN,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken.log)
+	@grep "^SCAN FAIL" $(SCAN_DIR)/broken.log
+
+.PHONY: test-engines xcheck xcheck-bad scan-sim scan-sim-bad
