@@ -32,7 +32,12 @@ if {$::env(NUM_ENGINES) ne ""} { lappend parameters -parameter NUM_ENGINES=$::en
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The packer's state loop keeps 3.0 ns of slack for the ECO, so synthesis aims it at the period less that
+# margin and the uncertainty. Layout times it against the full period.
+set packer_state [get_cells {u_packer/phase* u_packer/position* u_packer/slot_left* u_packer/slot_right* u_packer/left_remaining*}]
+set_max_delay 5.98 -from $packer_state -to $packer_state
+
+synthesize -effort $::env(SYNTH_EFFORT)
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_module.txt

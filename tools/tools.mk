@@ -4,6 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
 LAYOUT_THREADS ?= 8
 
 SYNTH_DIR := build/synth
@@ -16,10 +17,10 @@ NUM_ENGINES ?=
 
 $(SYNTH_DIR)/inputs.hash: $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef FORCE
 	$(call hashed,$@,design.json $(DESIGN_FILES) tools/synth.tcl constraints/dpb_func.sdc \
-		constraints/dpb_clocks_ports.tcl $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef,NUM_ENGINES=$(NUM_ENGINES))
+		constraints/dpb_clocks_ports.tcl $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef,NUM_ENGINES=$(NUM_ENGINES) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=dpb_top NUM_ENGINES=$(NUM_ENGINES) \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TOP=dpb_top NUM_ENGINES=$(NUM_ENGINES) \
 		SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/dpb_func.sdc \
 		SRAM_LIB=$(SRAM_VIEWS).lib SRAM_LEF=$(SRAM_VIEWS).lef \
 		$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
