@@ -34,7 +34,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/2_scan.hash
 
 # global placement
 $(FLOW_DIR)/3_global.hash: $(FLOW_DIR)/2_scan.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/2_scan.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/global_place.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/2_scan.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/global_place.tcl flow/packer_loop.tcl)
 $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/3_global.hash
 	$(call STAGE,2_scan,3_global,global_place.tcl)
 
@@ -46,7 +46,7 @@ $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_stitch.hash
 
 # repair and detailed placement
 $(FLOW_DIR)/5_placed.hash: $(FLOW_DIR)/4_stitch.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/4_stitch.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/detail_place.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/4_stitch.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/detail_place.tcl flow/packer_loop.tcl)
 $(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/5_placed.hash
 	$(call STAGE,4_stitch,5_placed,detail_place.tcl)
 
