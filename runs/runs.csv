@@ -1,0 +1,15 @@
+run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,util_pct,note
+001,228e17c,synthesis,-1.82,-1.76,-1.95,,,,,84439,832128,,NUM_ENGINES=6; crossings timed as synchronous paths; estimate with ideal clocks
+002,deda745,synthesis,0.11,,,,,,,85322,831880,,NUM_ENGINES=6; every crossing named; estimate; clock met
+003,0711407,synthesis,0.10,,,,,,,53381,581086,,NUM_ENGINES=2
+004,0711407,synthesis,0.09,,,,,,,60182,642825,,NUM_ENGINES=3
+005,0711407,synthesis,0.08,,,,,,,68572,713623,,NUM_ENGINES=4
+006,0711407,synthesis,0.005,,,,,,,77213,770868,,NUM_ENGINES=5
+007,0711407,synthesis,0.14,,,,,,,92727,892318,,NUM_ENGINES=7; nearest 90000
+008,5001b10,placed,-0.504,0.157,1.598,-9.699,0.270,,,,1117474,62.2,NUM_ENGINES=6; packer loop 1.019 ns; 127 slew and load misses
+009,6958226,placed,0.263,2.043,2.755,0.000,0.270,,,111536,1115442,55.5,NUM_ENGINES=6; packer loop 1.687 ns; chains 422 to 470
+010,630c4d7,placed,0.266,2.003,1.931,0.000,0.271,,,118774,1171701,54.5,NUM_ENGINES=7; outline 1.36:1; packer loop 1.340 ns
+011,72ccc99,placed,0.214,2.033,2.604,0.000,0.193,,,111750,1112432,55.8,NUM_ENGINES=6; outline solved for 1.5:1; channels 64.9 um; packer loop 1.394 ns
+012,2db032f,synthesis,0.02,,,,,,,90257,888922,,NUM_ENGINES=7 (RTL default); packer loop aimed at 3.0 ns of slack
+013,2db032f,placed,0.265,1.934,2.385,0.000,0.273,,,,1188711,55.4,NUM_ENGINES=7; synthesis aim only; packer loop 2.389 ns
+014,d987fab,placed,0.241,2.157,3.254,0.000,0.273,,,118053,1181501,55.1,NUM_ENGINES=7; placement aim too; packer loop 3.595 ns; chains 422 to 491
