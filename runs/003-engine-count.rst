@@ -18,7 +18,8 @@ NUM_ENGINES  cells   registers  area (um2)  from 90,000
 
 Each engine adds about 7,400 cells, of which 6,400 are the engine itself and the rest the wider pixel
 queue output and write steering. Seven engines come nearest 90,000, so the rule picks 7 rather than
-the planned 6; the RTL still defaults to 6, and the layout runs below use 6 until that changes.
+the planned 6, and the RTL now defaults to 7. With the packer loop's synthesis aim (run 012) seven
+engines give 90,257 cells.
 
 By module at six engines (cells, registers, area in um2):
 
