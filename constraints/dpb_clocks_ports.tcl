@@ -16,6 +16,7 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # The SRAM has a typical view only, so its delays carry 10% either way instead of 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# late side of the same
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # DP symbols from the receive PHY
@@ -40,6 +41,29 @@ set_input_delay {*}$hclk_outside -max 11.0 $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 11.0 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+
+# V-by-One handshake
+# The panel drives vbo_lockn and vbo_htpdn with no clock, and each enters a sync_bit. They count from the
+# pixel clock's edge, and the bound keeps the wire to the first stage within one pixel clock.
+set vbo [get_ports {vbo_lockn vbo_htpdn}]
+set_input_delay -clock pix_clk 0.0 $vbo
+# asynchronous pins, bounded to one pixel clock
+set_max_delay [get_property [get_clocks pix_clk] period] -ignore_clock_latency -from $vbo
+# no hold on asynchronous pins
+set_false_path -hold -from $vbo
+
+# scan data, on the clock of each chain
+source flow/scan_chains.tcl
+set chain 0
+foreach {clock count} $scan_chain_clocks {
+    set outside [at_mean_arrival $clock]
+    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+        set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+}
 
 # crossing registers
 # Every register that samples another clock's data is named here, with ? for the hierarchy separator.
@@ -81,35 +105,41 @@ proc faster {clock other} {
 }
 
 # crossings into link_clk
-# Configuration is held in hclk while its load pulse passes config_load, and the pixel side only reaches
-# sync_bit. Each word must arrive within one clock of the faster side, so that it has settled when the pulse
-# lands.
+# Configuration held in hclk is copied when config_load's pulse has passed a sync_bit, so each word has a
+# period of the faster clock to settle.
 set_max_delay [faster hclk link_clk] -ignore_clock_latency -from [get_clocks hclk] -to $link_ends
+# no hold between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to $link_ends
-set_max_delay [faster pix_clk link_clk] -ignore_clock_latency -from [get_clocks pix_clk] -to $link_ends
-set_false_path -hold -from [get_clocks pix_clk] -to $link_ends
 
 # crossings into pix_clk
-# Held configuration, the frame base and the Mvid/Nvid mailbox wait for their pulse, and the Gray row count
-# moves one bit a cycle, so each is bounded by the faster clock of the pair.
+# The frame base and the Mvid/Nvid mailbox are held until their toggle has passed a sync_bit, and the Gray
+# row count moves one bit a cycle.
 set_max_delay [faster link_clk pix_clk] -ignore_clock_latency -from [get_clocks link_clk] -to $pix_ends
+# no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $pix_ends
+# Held configuration is copied when config_load's pulse has passed a sync_bit.
 set_max_delay [faster hclk pix_clk] -ignore_clock_latency -from [get_clocks hclk] -to $pix_ends
+# no hold between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to $pix_ends
 
 # crossings into hclk
-# Status returns through sync_bit, and the MSA fields and performance counts are held for a handshake.
+# The MSA fields and performance counts are held for a request handshake, and status bits enter sync_bit.
 set_max_delay [faster link_clk hclk] -ignore_clock_latency -from [get_clocks link_clk] -to $hclk_ends
+# no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $hclk_ends
+# Training state and the V-by-One pins enter sync_bit.
 set_max_delay [faster pix_clk hclk] -ignore_clock_latency -from [get_clocks pix_clk] -to $hclk_ends
+# no hold between unrelated clocks
 set_false_path -hold -from [get_clocks pix_clk] -to $hclk_ends
 
-# config_load samples hresetn as data in the link and pixel domains. The port already carries the AHB budget
-# of 11 ns, so the bound on its crossing is that budget plus one period of the destination.
+# hresetn as data
 proc alive_ends {ends} {
     lmap cell $ends { if {[string match {*alive_sync?stage\[0\]*} [get_full_name $cell]]} { set cell } else continue }
 }
+# config_load samples hresetn in the link domain. The port already carries the AHB budget of 11 ns, so its
+# bound is that budget plus one period of the faster clock.
 set_max_delay [expr {11.0 + [faster hclk link_clk]}] -ignore_clock_latency -from [get_ports hresetn] \
     -to [alive_ends $link_ends]
+# the same in the pixel domain
 set_max_delay [expr {11.0 + [faster hclk pix_clk]}] -ignore_clock_latency -from [get_ports hresetn] \
     -to [alive_ends $pix_ends]

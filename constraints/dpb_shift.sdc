@@ -11,9 +11,9 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-# Shift holds scan_en and test_mode high: the clock gates are open and reset_sync is bypassed, so the reset
-# ports reach every register of their domain.
+# Shift holds scan_en high, so every flop takes SCD and the clock gates are open.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses reset_sync, so the reset ports reach every register of their domain.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/dpb_clocks_ports.tcl
@@ -23,16 +23,3 @@ set_input_delay {*}$link_outside -max 10.0 [get_ports link_rst_n]
 set_input_delay {*}$link_outside -min 0.0 [get_ports link_rst_n]
 set_input_delay {*}$pix_outside -max 10.0 [get_ports pix_rst_n]
 set_input_delay {*}$pix_outside -min 0.0 [get_ports pix_rst_n]
-
-# scan data, on the clock of each chain
-source flow/scan_chains.tcl
-set chain 0
-foreach {clock count} $scan_chain_clocks {
-    set outside [at_mean_arrival $clock]
-    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
-        set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-    }
-}

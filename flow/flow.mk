@@ -4,7 +4,7 @@ FLOW_DIR := build/flow
 REPORT_DIR := build/flow/reports
 SRAM_KIT := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
 FLOW_SETTINGS := flow/settings.tcl flow/views.tcl
-FLOW_SDC := constraints/dpb_func.sdc constraints/dpb_clocks_ports.tcl
+FLOW_SDC := constraints/dpb_func.sdc constraints/dpb_clocks_ports.tcl flow/scan_chains.tcl
 STAGE = INPUT=$(FLOW_DIR)/$1 OUTPUT=$(FLOW_DIR)/$2 LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	$(LAYOUT) flow/$3 > $(FLOW_DIR)/$2.log 2>&1 || { tail -20 $(FLOW_DIR)/$2.log; exit 1; }
 
