@@ -13,3 +13,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 012,2db032f,synthesis,0.02,,,,,,,90257,888922,,NUM_ENGINES=7 (RTL default); packer loop aimed at 3.0 ns of slack
 013,2db032f,placed,0.265,1.934,2.385,0.000,0.273,,,,1188711,55.4,NUM_ENGINES=7; synthesis aim only; packer loop 2.389 ns
 014,d987fab,placed,0.241,2.157,3.254,0.000,0.273,,,118053,1181501,55.1,NUM_ENGINES=7; placement aim too; packer loop 3.595 ns; chains 422 to 491
+015,a66a68f,placed,0.422,2.072,2.701,0.000,0.276,,,116557,1181302,55.1,NUM_ENGINES=7; every port constrained in both modes; packer loop 3.698 ns; early sign-off passes lock placement exceptions constrained
