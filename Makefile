@@ -1,0 +1,54 @@
+# Sweetflag-DPB build: RTL checks, testbench, layout and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD  := build
+TOP    := dpb_top
+PYTHON ?= python3
+RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONFIG := signoff/dpb.toml
+
+help:
+	@echo "test       what CI runs: function checks, layout through placement, early sign-off, own checks"
+	@echo "bench      sign-off's lock, design and bench checks on the sources"
+	@echo "function   bench plus coverage and mutants"
+	@echo "cases      regenerate tests/cases from the reference model"
+	@echo "synth place placed-timing picture check-floorplan early   layout steps"
+	@echo "test-engines xcheck xcheck-bad scan-sim   own simulations"
+	@echo "signoff    every check of the sign-off command on the layout"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --top-module $(TOP) $(RTL) tests/models/*.v
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	cd model && $(PYTHON) -m unittest discover -s . 2>&1 | tail -3
+
+# Sign-off's function checks on the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Early sign-off on the placed layout
+early: $(BUILD)/flow/5_placed.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/5_placed.def --out $(BUILD)/signoff/early
+
+# Every check of the sign-off command
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/dpb
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+# What CI runs
+test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan early scan-sim
+
+.PHONY: help lint cases model-test bench function early signoff test
