@@ -440,6 +440,8 @@ class Timeline:
                         slot = (start_left + position) % RING_SLOTS
                     writes.append((moment, half, slot, id(line), position))
         writes.sort()
+        self.writes = writes
+        self.starts = starts
         by_slot = {}
         for moment, half, slot, line_id, position in writes:
             by_slot.setdefault((half, slot), []).append((moment, line_id, position))
@@ -462,6 +464,28 @@ class Timeline:
             info.append({"start": begin, "condition": condition, "frame": frame})
         self.info = info
         return self
+
+    def write_row(self, half, time_ns):
+        """A half's write row at a time, from the estimated write times (split mode, 6 slots a row)."""
+        width = self.case.settings["HACTIVE"]
+        left, _ = half_widths(width)
+        latest = None
+        for moment, write_half, slot, _, position in self.writes:
+            if moment > time_ns:
+                break
+            if write_half == half:
+                latest = (slot, position)
+        if latest is None:
+            return 0
+        slot, position = latest
+        last = position == left - 1 or position == width - 1
+        return (slot // 6 + (1 if slot % 6 == 5 or last else 0)) % (RING_SLOTS // 12)
+
+    def read_row(self, half, line):
+        """Row of the last slot that the reader takes from a received line (split mode)."""
+        left, right = half_widths(self.case.settings["HACTIVE"])
+        start = self.starts[id(line)][half]
+        return (start + (left if half == 0 else right) - 1) // 6 % (RING_SLOTS // 12)
 
     def sequence(self, end_ns, vtotals=None):
         """Output frames in order as (frame index, begin time, closest boundary distance)."""

@@ -151,7 +151,7 @@ def clock_ratio(case, pixel_clock_mhz):
 
 
 def steady_run(case, width, packing, htotal, pixel_clock, out_ctrl, output, extra=None, frames=2,
-               active_lines=3, blank_lines=2, content=None):
+               active_lines=3, blank_lines=2, content=None, margin_cycles=40):
     """A plain run: configuration, link up, lead-in, frames, then the usual status checks."""
     clock_ratio(case, pixel_clock)
     line_symbols = line_symbols_for(htotal, pixel_clock)
@@ -163,7 +163,7 @@ def steady_run(case, width, packing, htotal, pixel_clock, out_ctrl, output, extr
     case.configure(values)
     if out_ctrl & 3:
         vbo_link_up(case)
-    start_stream(case)
+    start_stream(case, margin_cycles)
     lead = case.vertical_blank(2)
     records = []
     for _ in range(frames):
@@ -268,16 +268,68 @@ def lvds():
     return case, [0, 1, 2]
 
 
+def trim_points(case, after_ns, limit=3):
+    """Output line starts in split mode at which the trimmed word is known exactly.
+
+    A point is taken when the smaller fill stays put from well before the line start to just after it
+    and the writer is at least a row into a left half-line, so that the left fill is the larger one.
+    """
+    timeline = Timeline(case).run()
+    shown = timeline.sequence(case.cycle_ns(len(case.words)))
+    line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
+    vactive = case.settings["VACTIVE"]
+    rows = 512
+    points = []
+    for number, (frame_index, begin, _) in enumerate(shown):
+        following = shown[number + 1][1] if number + 1 < len(shown) else case.cycle_ns(len(case.words))
+        lines = case.received_frames[frame_index]["lines"]
+        step = 1
+        while begin + step * line_ns < following - line_ns:
+            line_start = begin + step * line_ns
+            read = lines[min(step, vactive) - 1]
+            step += 1
+            if line_start < after_ns:
+                continue
+            fills = set()
+            leading = True
+            for moment in range(int(line_start) - 250, int(line_start) + 150, 25):
+                left = (timeline.write_row(0, moment) - timeline.read_row(0, read)) % rows
+                right = (timeline.write_row(1, moment) - timeline.read_row(1, read)) % rows
+                fills.add(min(left, right))
+                leading = leading and left > right
+            if len(fills) == 1 and leading:
+                points.append((int((line_start + 20 * PIX_PERIOD - 3.0) / PIX_PERIOD), fills.pop()))
+    return points[:limit]
+
+
 def split():
     case = Case("split", seed=606)
     case.skew = [4, 4, 0, 1]
     extra = matrix_registers([[0, 0, 1], [0, 1, 0], [1, 0, 0]])
     extra.update({"OUT_OFFSET_2": 12})
-    lead, records = steady_run(case, 487, 0, 560, 400.0, 0x6,
+    # 471 pixels: a right half of 235 whose last group of three crosses a row
+    lead, records = steady_run(case, 471, 0, 560, 400.0, 0x6,
                                {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 2, "TX_VSYNC_START": 1,
-                                "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4)
+                                "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4, margin_cycles=170)
     case.build()
-    standard_checks(case, lead, records, 1)
+
+    # trim from the first frame on, checked exactly where the right half has the smaller fill
+    gain, target = 8, 32
+    nominal = nominal_frequency(case.mvid, case.nvid, 1)
+    enabled_ns = case.cycle_ns(case.record_cycle(records[0][1], 0.5)) + 20 * HCLK_PERIOD
+    points = trim_points(case, enabled_ns + 1000)
+    if not points:
+        raise ValueError("split: no output line start with a known fill")
+    case.notes.append("trim checked at pixel cycles %s, fills %s" % ([cycle for cycle, _ in points],
+                                                                   [fill for _, fill in points]))
+
+    def trim():
+        case.script.write("STEER_CTRL", (target << 16) | (gain << 4) | 1)
+        for cycle, fill in points:
+            case.script.wait_pix(cycle)
+            case.script.freq(min(max(nominal + ((fill - target) << gain), 0), 0xFFFFFFFF))
+
+    standard_checks(case, lead, records, 1, middle=trim)
     return case, [0, 1]
 
 
@@ -383,6 +435,8 @@ def resets():
               "OUT_OFFSET_0": (-8) & 0xFFF}
     values.update(matrix_registers([[0.75, 0.25, 0.0], [0.0, 1.0, 0.0], [0.125, 0.0, 0.875]]))
     case.configure(values)
+    # LINK_CTRL again, so that the copy after the link reset cannot rest on an odd number of writes
+    case.script.write("LINK_CTRL", 0x1)
     vbo_link_up(case, aln_words=32)
     start_stream(case)
     lead = case.vertical_blank(2)
@@ -438,6 +492,8 @@ def resets():
     script.read("OUT_CTRL", 0x5)
     script.read("STATUS", 0, NOT_UNDERFLOW)
     script.read("MSA_MVID", 0)
+    script.read("PERF_PIXELS", 0)
+    script.read("PERF_BUSY", 0)
     script.irq(0)
     script.wait_link(case.record_cycle(frames[5][4], 0.5))
     script.read("MSA_MVID", case.mvid)

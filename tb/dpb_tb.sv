@@ -257,6 +257,14 @@ module dpb_tb;
   int watch_wait = 0;
   bit watch_active = 1'b0;
 
+  // pixel reset after the first: outputs are judged from its assertion on
+  bit pix_started = 1'b0;
+  bit pix_reset_reported = 1'b0;
+  always @(posedge pix_rst_n) begin
+    pix_started = 1'b1;
+    pix_reset_reported = 1'b0;
+  end
+
   int show_from = -1;
   int show_count = 0;
   initial begin
@@ -359,6 +367,11 @@ module dpb_tb;
       end
     end
     previous_word = word;
+
+    if (pix_started && !pix_rst_n && !pix_reset_reported && (word !== '0 || pll_freq_word !== 32'h05000000)) begin
+      fail($sformatf("in pixel reset: lane words %h, pll_freq_word %h", word, pll_freq_word));
+      pix_reset_reported = 1'b1;
+    end
 
     if (freq_monitor && pix_rst_n && (pll_freq_word < freq_low || pll_freq_word > freq_high)) begin
       fail($sformatf("pll_freq_word %h outside %h to %h", pll_freq_word, freq_low, freq_high));
@@ -501,6 +514,14 @@ module dpb_tb;
         1: pix_rst_n = 1'b0;
         default: hresetn = 1'b0;
       endcase
+      // The pixel reset acts at once, before any pixel clock edge: look half a nanosecond later, a time
+      // that no clock edge of the bench shares.
+      if (domain == 1) begin
+        #0.5;
+        if (tx_lane_words !== '0 || pll_freq_word !== 32'h05000000)
+          fail($sformatf("pixel reset not taken at once: lane words %h, pll_freq_word %h", tx_lane_words,
+                         pll_freq_word));
+      end
       repeat (hold) begin
         @(negedge hclk);
         if (domain == 2 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0 || irq !== 1'b0))
