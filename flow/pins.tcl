@@ -42,12 +42,27 @@ foreach column $ahb_channels {
 }
 
 # south: scan, spread over every channel
-set scan [port_names {scan_* test_mode}]
+# Each domain's chains run west to east in slabs of its flops, so a chain's ports go to the channel under
+# the middle of its slab, scan_in with scan_out. scan_en and test_mode feed the whole die from the middle.
+source flow/scan_chains.tcl
+set chains {}
+set chain 0
+foreach {clock count} $scan_chain_clocks {
+    for {set slab 0} {$slab < $count} {incr slab} {
+        lappend chains [list $chain [expr {($slab + 0.5) / $count}]]
+        incr chain
+    }
+}
 set columns [expr {$banks_per_row + 1}]
-set share [expr {int(ceil([llength $scan] / double($columns)))}]
-for {set column 0} {$column < $columns} {incr column} {
-    set_io_pin_constraint -pin_names [lrange $scan 0 [expr {$share - 1}]] -region bottom:[channel_span $column]
-    set scan [lrange $scan $share end]
+set south [dict create]
+foreach entry [lsort -real -index 1 $chains] {
+    lassign $entry chain middle
+    set column [expr {min($columns - 1, int($middle * $columns))}]
+    dict lappend south $column "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+dict lappend south [expr {$columns / 2}] scan_en test_mode
+dict for {column names} $south {
+    set_io_pin_constraint -pin_names $names -region bottom:[channel_span $column]
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
