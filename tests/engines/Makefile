@@ -1,5 +1,5 @@
 # 4:2:2 with five and seven pixel engines, run from the repository root
-# SIMULATE is the simulator's compile-and-run command (-f, --top, -G and plusargs), passed on from tools/tools.mk
+# SIMULATE is the simulator's compile-and-run command (-f, --top, -G and plusargs), passed on from tools/sim.mk
 
 BUILD_ENGINES := build/engines
 DESIGN_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
