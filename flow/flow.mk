@@ -1,7 +1,7 @@
 # Layout from the synthesized netlist through detailed placement
 
 FLOW_DIR := build/flow
-REPORT_DIR := build/flow/reports
+REPORT_DIR = $(FLOW_DIR)/reports
 SRAM_KIT := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
 FLOW_SETTINGS := flow/settings.tcl flow/views.tcl
 FLOW_SDC := constraints/dpb_func.sdc constraints/dpb_clocks_ports.tcl flow/scan_chains.tcl
@@ -57,6 +57,11 @@ $(REPORT_DIR)/placed_timing.rpt: $(REPORT_DIR)/placed_timing.hash
 	$(call STAGE,5_placed,reports/placed_timing.rpt,placed_timing.tcl)
 	@cat $@.figures
 
+# trial global route for congestion
+$(REPORT_DIR)/route_probe.log: $(FLOW_DIR)/5_placed.odb flow/route_probe.tcl
+	$(call STAGE,5_placed,reports/route_probe,route_probe.tcl)
+	@grep -A8 "GRT-0096" $(FLOW_DIR)/reports/route_probe.log | tail -7
+
 # picture, cut to a 256-colour palette (pngquant, a Debian package)
 $(REPORT_DIR)/placed.png: $(FLOW_DIR)/5_placed.odb flow/picture.tcl
 	INPUT=$(FLOW_DIR)/5_placed.def OUTPUT=$(REPORT_DIR)/placed_full.png $(PICTURE) flow/picture.tcl \
@@ -77,9 +82,10 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
-.PHONY: floorplan place placed-timing picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb
 placed-timing: $(REPORT_DIR)/placed_timing.rpt
+route-probe: $(REPORT_DIR)/route_probe.log
 picture: $(REPORT_DIR)/placed.png
 FORCE:

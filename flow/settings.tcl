@@ -23,6 +23,7 @@ set core_margin 10.0
 set routing_strip 30.0
 set minimum_channel 50.0
 set macro_halo 10.0
+set channel_density 25
 set macro_grid 6.9
 set macro_grid_offset 0.8
 set row_height 2.72
