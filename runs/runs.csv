@@ -14,3 +14,8 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 013,2db032f,placed,0.265,1.934,2.385,0.000,0.273,,,,1188711,55.4,NUM_ENGINES=7; synthesis aim only; packer loop 2.389 ns
 014,d987fab,placed,0.241,2.157,3.254,0.000,0.273,,,118053,1181501,55.1,NUM_ENGINES=7; placement aim too; packer loop 3.595 ns; chains 422 to 491
 015,a66a68f,placed,0.422,2.072,2.701,0.000,0.276,,,116557,1181302,55.1,NUM_ENGINES=7; every port constrained in both modes; packer loop 3.698 ns; early sign-off passes lock placement exceptions constrained
+016,2c6fc93,placed,0.237,1.898,1.933,0.000,0.271,33549,,,1175591,54.8,NUM_ENGINES=7; scan ports under their chains; trial global route (adjustment 0.2); packer loop 3.676 ns
+017,2c6fc93,placed,0.196,1.485,2.656,0.000,,30050,,,,,trial: placement density 0.58 in place of 0.62; not kept
+018,796c880,placed,-0.055,2.160,2.639,,,7369,,,1174449,54.8,trial: channel density 30%
+019,796c880,placed,0.203,1.863,2.508,0.000,,4423,,,1175557,54.8,trial: channel density 20%; spine 66% and channels 19% full
+020,796c880,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; channel density 25%; packer loop 3.583 ns
