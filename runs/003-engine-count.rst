@@ -21,29 +21,31 @@ queue output and write steering. Seven engines come nearest 90,000, so the rule 
 the planned 6, and the RTL now defaults to 7. With the packer loop's synthesis aim (run 012) seven
 engines give 90,257 cells.
 
-By module at six engines (cells, registers, area in um2):
+By module at seven engines, as built now with the packer loop's aim of run 012 (cells, registers,
+area in um2):
 
 ==================  ======  =========  =======
 instance            cells   registers  area
 ==================  ======  =========  =======
-gen_engine (x6)     38,485  3,234      311,479
-u_queue             10,844  2,666      134,046
-gen_vbo (x8)        5,711   768        48,182
-u_packer            4,713   1,184      49,666
-gen_lane (x4)       3,972   676        33,674
-u_steer             3,464   922        43,146
-u_parser            3,117   994        38,676
-u_read_sched        2,670   735        30,910
-u_deskew            2,665   901        30,514
-u_lane_map          2,650   244        21,417
-top level           2,382   0          17,832
-u_clock_steer       1,418   300        14,877
+gen_engine (x7)     43,123  3,773      363,656
+u_queue             10,287  2,715      130,147
+gen_vbo (x8)        5,660   768        47,818
+u_packer            4,895   1,184      50,661
+u_steer             4,111   973        47,942
+gen_lane (x4)       3,998   676        33,930
+u_parser            3,061   994        38,326
+u_deskew            2,686   901        30,568
+u_read_sched        2,657   735        30,980
+top level           2,600   0          21,240
+u_lane_map          2,544   244        21,451
+u_clock_steer       1,413   300        14,785
 u_line_buffer       1,020   996        23,633
-u_engine_regs       885     437        15,092
-u_perf_monitor      610     228        8,447
-u_ahb_regs          283     142        4,370
-u_training          224     87         3,025
-u_lvds_map          189     80         2,749
+u_engine_regs       884     437        15,196
+u_perf_monitor      605     228        8,363
+u_ahb_regs          272     142        4,350
+u_training          231     87         3,037
+u_lvds_map          190     80         2,694
+others              8       4          146
 ==================  ======  =========  =======
 
-These are synthesis figures: placement, scan and repair add about 21% of area (run 008).
+The top level holds the buffers and logic that synthesis moved across module borders. These are synthesis figures: placement, scan and repair add about 21% of area (run 008).
