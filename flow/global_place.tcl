@@ -12,24 +12,22 @@ set_thread_count $threads
 # The channels carry the long-edge pins of two macros up to the spine, so global placement keeps other
 # cells thin there. The blockages go again afterwards, as the taps under them would count as misplaced.
 set block [ord::get_db_block]
-set channels {}
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    dict lappend rows [[$inst getBBox] yMin] [$inst getBBox]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
-set core [$block getCoreArea]
-dict for {bottom boxes} $rows {
-    set edges [list [$core xMin]]
-    foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes] {
-        lappend edges [$box xMin] [$box xMax]
-    }
-    lappend edges [$core xMax]
-    set top [[lindex $boxes 0] yMax]
+set channels {}
+dict for {bottom macros} $rows {
+    set edges [list [expr {[$core xMin] - $halo}]]
+    foreach macro [lsort -integer -index 0 $macros] { lappend edges {*}[lrange $macro 0 1] }
+    lappend edges [expr {[$core xMax] + $halo}]
+    set top [lindex $macros 0 2]
     foreach {west east} $edges {
-        set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
-        set west [expr {$west == [$core xMin] ? $west : $west + $halo}]
-        set east [expr {$east == [$core xMax] ? $east : $east - $halo}]
-        set channel [odb::dbBlockage_create $block $west $bottom $east $top]
+        set channel [odb::dbBlockage_create $block [expr {$west + $halo}] $bottom [expr {$east - $halo}] $top]
         $channel setMaxDensity $channel_density
         lappend channels $channel
     }
