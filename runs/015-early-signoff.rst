@@ -35,3 +35,13 @@ budgets for the functional mode and for ``dp_*``, ``tx_lane_*``, ``pll_*`` and `
 ``hresetn``, ``irq``, the clocks, resets, scan and V-by-One pins, and every port in shift mode have no
 ``[[timing.port]]`` entry to be held to. Slack, clock latencies and reference pins are judged by the
 whole run only.
+
+With ``[[timing.port]]`` entries for those ports added to a copy of the configuration (``hresetn``
+and ``irq`` as AHB, ``scan_*`` at 10 ns, the functional budgets again for shift mode, the resets at
+10 ns in shift mode, and a driver-only entry for the rest), the early run on the placed design of
+run 020 passes all five groups (run 021)::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          22 of 22 items passed
+    SIGNOFF PARTIAL dpb (not signed off): 5 passed
