@@ -55,11 +55,9 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "pins": {}, "boxes": defaultdict(list), "class": ""}
+                masters[name] = {"size": (0.0, 0.0), "pins": {}, "boxes": defaultdict(list)}
             elif name is None:
                 continue
-            elif words[0] == "CLASS" and pin is None:
-                masters[name]["class"] = words[1]
             elif words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -129,12 +127,17 @@ def read_def(path):
             design.setdefault("routed_layers", set()).update(routed)
     design["nets"] = nets
 
-    blockages = []
-    for x1, y1, x2, y2 in re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES")):
-        blockages.append(tuple(int(v) / units for v in (x1, y1, x2, y2)))
-    design["blockages"] = blockages
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", section("SPECIALNETS")))
-    design["regions"] = re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("REGIONS"))
+    design["regions"] = {name: tuple(int(v) / units for v in box) for name, *box in
+                         re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("REGIONS"))}
+    design["groups"] = {}
+    for entry in section("GROUPS").split(";"):
+        words = entry.split()
+        if len(words) > 2 and words[0] == "-":
+            members = [word.replace("\\", "") for word in words[2:] if word != "+"]
+            if "REGION" in members:
+                members = members[:members.index("REGION")]
+            design["groups"][words[1]] = members
     return design
 
 
@@ -264,6 +267,29 @@ def check_floorplan(checks, design, masters, settings):
         utilization = area / placeable
         print(f"utilization: {area:.0f} um2 of cells over {placeable:.0f} um2 placeable, {100 * utilization:.1f}%")
         checks.expect(0.50 <= utilization <= 0.62, f"utilization: {100 * utilization:.1f}% over the placeable core, target 56%")
+        check_packer_region(checks, design, masters, utilization)
+
+
+def check_packer_region(checks, design, masters, utilization):
+    """The packer's fence holds its cells and keeps a fifth of its room for the ECO."""
+    if not checks.expect("packer" in design["regions"] and "packer" in design["groups"], "packer: no fenced region"):
+        return
+    x1, y1, x2, y2 = design["regions"]["packer"]
+    outside = []
+    area = 0.0
+    for name, (master_name, x, y, orient) in design["components"].items():
+        if x is None or master_name == SRAM:
+            continue
+        box = placed_box(masters[master_name], x, y, orient)
+        # The legalizer may leave a cell a site over the fence's edge, so its centre decides.
+        center_x, center_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if name.startswith("u_packer.") and not (x1 <= center_x <= x2 and y1 <= center_y <= y2):
+            outside.append(name)
+        area += overlap(box, (x1, y1, x2, y2))
+    density = area / ((x2 - x1) * (y2 - y1))
+    print(f"packer: region {x2 - x1:.0f} x {y2 - y1:.0f} um, {100 * density:.1f}% full")
+    checks.expect(not outside, f"packer: {len(outside)} cells outside the region, first {outside[:3]}")
+    checks.expect(density <= 0.8 * utilization, f"packer: region {100 * density:.1f}% full, less than a fifth spare")
 
 
 def check_pins(checks, design, settings):
