@@ -1,10 +1,13 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block with a core of about 2.85 x 1.98 mm. It sits between the
-DisplayPort receive PHY on its west edge and the V-by-One or LVDS transmit PHY on its east edge, with
-the AHB fabric to the north. Its ports and registers are defined in the Sweetflag-DPB interface
-specification, and its floorplan and budgets are derived in the Sweetflag-DPB implementation plan.
+Sweetflag-DPB is delivered as one hard block. As floorplanned at seven engines (run 014) its core is
+2989 x 1994 um and its die 3009 x 2016 um, 6.07 mm2. It sits between the DisplayPort receive PHY on
+its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
+Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
+3840x2160 at 60 Hz at 24 bpp and 4:2:2 with either the reduced or the CTA timing. Its ports and
+registers are defined in the Sweetflag-DPB interface specification, and its floorplan and budgets are
+derived in the Sweetflag-DPB implementation plan.
 These notes collect what the chip has to provide.
 
 Clocks
@@ -34,8 +37,9 @@ Clocks
 
 The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
-symbols are timed to it at the corner. Inside the block its insertion delay is at most 4.5 ns and its
-skew at most 0.6 ns, and the PHY's data window must allow for that insertion.
+symbols are timed to it at the corner. Inside the block its insertion delay is budgeted at 4.5 ns and
+its skew at 0.6 ns, and the PHY's data window must allow for that insertion. The clock tree is not
+built yet, so both are budgets, not measurements.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
@@ -58,7 +62,9 @@ Asynchronous inputs
 
 ``vbo_lockn`` and ``vbo_htpdn`` come from the panel without a clock. Each passes a two-stage
 synchronizer on ``pix_clk``, so a change is seen two to three pixel cycles later and a pulse shorter
-than a pixel cycle may be missed. The reset assertions are the only other asynchronous inputs.
+than a pixel cycle may be missed. The block bounds the wire from each pin to its synchronizer to one
+pixel clock. The reset assertions are the only other asynchronous inputs, and their wires are bounded
+to one clock of their domain.
 
 Ports
 -----
@@ -108,8 +114,8 @@ are timed as driven by a ``sky130_fd_sc_hd__buf_4``.
      - 20 fF
    * - ``scan_en``, ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - south
-     - shift
-     - 10 ns in and out at 40 ns
+     - each chain's clock
+     - 10 ns in and out
      - 10 fF
 
 ``link_clk`` and ``link_rst_n`` are at the southwest corner, ``pix_clk`` and ``pix_rst_n`` on the east
@@ -124,8 +130,8 @@ ends. met5 inside the block carries power only.
 
 The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical
 corner with 5 mW per SRAM macro. That 3% is the block's share. The drop of the chip's ring and of its
-supply to the ring adds to it, so the chip budget must leave room for both. The block's power at the
-workload's activity is not measured yet.
+supply to the ring adds to it, so the chip budget must leave room for both. Neither the block's power
+at the workload's activity nor its IR drop has been measured yet.
 
 The SRAM model
 --------------
@@ -142,11 +148,36 @@ Scan
 There are two modes. In functional mode ``scan_en`` and ``test_mode`` are tied low. In shift mode
 both are high and all three clocks run at 25 MHz (40 ns) from the tester. ``test_mode`` bypasses the
 link and pixel reset synchronizers, so the reset pins reach their flops directly, and opens the clock
-gates. ``scan_en`` is the gates' test enable and the flops' shift enable.
+gates of the engines and the lane encoders. ``scan_en`` is the gates' test enable and the flops' shift
+enable. The reset pins take 10 ns from the tester in shift mode.
 
-The 32 chains each hold the flops of one clock domain, so they need no lockup latches. As the flow's
-scan settings stand, chains 0 to 23 are on ``link_clk``, 24 to 28 on ``pix_clk`` and 29 to 31 on
-``hclk``.
+The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
+are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
+The placed design (run 014) has these chains, and its scan shift simulation passes through all of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chains
+     - clock
+     - flops a chain
+     - flops
+   * - 0 to 23
+     - ``link_clk``
+     - 490 or 491
+     - 11,766
+   * - 24 to 29
+     - ``pix_clk``
+     - 422
+     - 2,532
+   * - 30 and 31
+     - ``hclk``
+     - 469 or 470
+     - 939
+
+Each chain's ``scan_in`` and ``scan_out`` are on the south edge in the channel under the middle of the
+chain's flops, and ``scan_en`` and ``test_mode`` in the middle channel.
 
 Power-up
 --------
@@ -173,5 +204,10 @@ Power-up
 
 The output timing must follow the input, and the line buffer holds only 1.6 lines at 3840 pixels.
 Set ``TX_HTOTAL`` to the input line length over the pixels per cycle and ``TX_VTOTAL`` no larger
-than the input's vertical total. Later changes to the
-configuration are made with the stream stopped or at a frame boundary.
+than the input's vertical total. The output frame starts with its active lines, and VS falls in the
+blanking after them at ``TX_VSYNC_START``. Later changes to the configuration are made with the
+stream stopped or at a frame boundary.
+
+Once frames flow, ``UNDERFLOW`` stays clear. The block sets it only when the output has to read a
+line-buffer row that the input has not finished, so a set bit means that the output runs ahead of the
+input, for example because ``START_ROWS`` is too small or the pixel clock runs fast.

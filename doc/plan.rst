@@ -2,15 +2,16 @@ Sweetflag-DPB implementation plan
 =================================
 
 Sweetflag-DPB is the digital core of a DisplayPort 1.4 to V-by-One HS and dual-link LVDS bridge. Four
-HBR2 lanes come in on the west edge at 108 MHz, their pixels are converted by a row of pixel engines
-and stored in a twelve-bank line buffer, and eight 40-bit lane words leave on the east edge at up to
-80 MHz. The design is built on sky130 (the sky130hd library) and signed off flat as one level whose top
-module is ``dpb_top``.
+HBR2 lanes come in on the west edge at 108 MHz, their pixels are converted by a row of seven pixel
+engines and stored in a twelve-bank line buffer, and eight 40-bit lane words leave on the east edge at
+up to 80 MHz. The design is built on sky130 (the sky130hd library) and signed off flat as one level
+whose top module is ``dpb_top``.
 
 What is seen at the ports and in the registers is defined in the Sweetflag-DPB interface
 specification, which wins wherever this plan seems to say otherwise. This plan explains how the units
-produce that behaviour and where the sizes and margins come from. Figures marked *estimate* rest on
-the SRAM's typical-only timing model or on numbers that no run has measured yet.
+produce that behaviour and where the sizes and margins come from. Measured figures name the run that
+made them (the run records and the runs table in ``runs/``). Figures marked *estimate* rest on the
+SRAM's typical-only timing model or on numbers that no run has measured yet.
 
 
 Units and data flow
@@ -26,7 +27,7 @@ the output line timing, reads up to eight pixels per ``pix_clk`` cycle, and the 
 them. The clock steering turns Mvid/Nvid and the line-buffer fill into the transmit PLL's frequency
 word.
 
-.. list-table:: Units, with first cell estimates for six engines
+.. list-table:: Units, with their cells at seven engines (synthesis, run 012)
    :header-rows: 1
    :widths: 16 30 14 28 12
 
@@ -40,70 +41,78 @@ word.
        ``link_parser`` (``u_parser``)
      - link_clk
      - 8b/10b decode, descrambling, deskew, transfer-unit parsing, MSA
-     - 12k
+     - 9,745
    * - packer
      - ``pixel_packer`` (``u_packer``)
      - link_clk
      - byte phase, pixel assembly, chroma pairing, bank and row of each pixel
-     - 7k
+     - 4,895
    * - pixel queue
      - ``pixel_queue`` (``u_queue``)
      - link_clk
      - 48 entries, up to 12 in and ``NUM_ENGINES`` out per cycle
-     - 12k
+     - 10,287
    * - pixel engines
-     - ``pixel_engine`` (``gen_engine[e].u_engine``), ``engine_regs`` (``u_engine_regs``)
+     - ``pixel_engine`` (``gen_engine[0..6].u_engine``), ``engine_regs`` (``u_engine_regs``)
      - link_clk, gated
      - matrix, offsets, clamp and ordered dither, six cycles each
-     - 45k
+     - 44,007
    * - write steering
      - ``bank_write_steer`` (``u_steer``)
      - link_clk
      - engine results to twelve write ports, write rows to the pixel side
-     - 5k
+     - 4,111
    * - line buffer
      - ``line_buffer`` (``u_line_buffer``), ``sram_512x32`` (``gen_bank[0..11].u_bank``)
      - both
      - twelve two-port macros with their port registers
-     - macros
+     - 1,020 and the macros
    * - transmitter
      - ``tx_read_sched`` (``u_read_sched``), ``tx_lane_map`` (``u_lane_map``), ``vbo_lane``
        (``gen_vbo[0..7].u_vbo_lane``), ``lvds_map`` (``u_lvds_map``), ``vbo_training``
-       (``u_training``)
-     - pix_clk
+       (``u_training``), ``clock_gate`` (``u_vbo_clock_gate``, ``u_lvds_clock_gate``)
+     - pix_clk, gated
      - output timing, reads, lane mapping, scrambling, 8b/10b, training handshake
-     - 9k
+     - 11,282
    * - clock steering
      - ``clock_steer`` (``u_clock_steer``)
      - pix_clk
      - nominal frequency word and its trim by fill
-     - 2.5k
+     - 1,413
    * - registers
-     - ``ahb_regs`` (``u_ahb_regs``), ``perf_monitor``
+     - ``ahb_regs`` (``u_ahb_regs``), ``perf_monitor`` (``u_perf_monitor``)
      - hclk
      - AHB-Lite slave, address map, STATUS and interrupt, throughput counters
-     - 3k
+     - 877
 
-The estimates add up to about 95,000 cells. ``NUM_ENGINES`` (2 to 7, planned at 6) is the sizing
-parameter of ``dpb_top``. It is set after the first synthesis to the value whose cell count comes
-nearest 90,000, and synthesis replaces the column above.
+Another 2,608 cells sit at the top level and in small wrappers, mostly buffers and logic that synthesis
+moved across module borders, and the twelve macros count one cell each, which gives 90,257 in all. The
+engines are half of the design, and each one adds about 7,400 cells: 6,400 in the engine and the rest in
+the wider queue output and write steering.
+
+``NUM_ENGINES`` (2 to 7) is the sizing parameter of ``dpb_top``. It takes the value whose synthesized
+cell count comes nearest 90,000. Six were planned, but synthesis gave 85,322 cells at six and 92,727 at
+seven (run 003), so the RTL builds seven. The packer loop's synthesis aim (run 012, see `The packer
+loop`_) later brought seven engines to 90,257 cells.
 
 The SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_512x32``, ``clock_gate``
-(``sky130_fd_sc_hd__sdlclkp_1``), ``sync_bit``, ``reset_sync``, ``pulse_sync``, ``config_load`` and
-``gray_sync``. Each unit holds its registers in the hclk domain, inside its module, and keeps copies of
-them in the domain that uses them. The packer's registers therefore lie in the packer's placement
-region, which keeps the ECO inside it.
+(``sky130_fd_sc_hd__sdlclkp_1``), ``sync_bit``, ``reset_sync`` (``u_link_reset``, ``u_pix_reset``),
+``pulse_sync``, ``config_load`` and ``gray_sync``. Each unit holds its registers in the hclk domain,
+inside its module, and keeps copies of them in the domain that uses them. The packer's registers
+therefore lie in the packer's placement region, which keeps the ECO inside it.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 The interfaces between units are registered at the sender and carry a valid or a count with the data.
 Inside the link domain the pixels move as groups, one group per cycle, and a group never spans a line
-start. Two things cross to the pixel side besides the configuration: the write row of each half, as a
-Gray count, and the frame start, as a toggle with the start slots held beside it. The register bus
-reaches each unit that holds registers. In the address phase ``ahb_regs`` passes ``bus_read`` and
-``bus_addr``, and each unit registers its read word, or zero, so that the words can simply be ORed. In
-the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register.
+start. Each pixel carries a ``last`` flag from the packer to the steering, set on the last pixel of
+its line or half-line. Besides the configuration, three things cross to the pixel side: the write row
+of each half as a Gray count, the frame start as a toggle with the start slots held beside it, and
+each new Mvid and Nvid as a toggle with the values held. The register bus reaches each unit that holds
+registers. In the address phase ``ahb_regs`` passes ``bus_read`` and ``bus_addr``, and each unit
+registers its read word, or zero, so that the words can simply be ORed. In the data phase
+``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register.
 
 .. list-table:: Signals between units
    :header-rows: 1
@@ -115,11 +124,11 @@ the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register
      - clock
    * - ``link_lane``
      - ``link_deskew``
-     - ``data[39:0]``, ``is_control[4:0]``, ``code_error[4:0]`` per lane
+     - ``data[39:0]``, ``is_control[4:0]`` per lane
      - link
    * - ``link_deskew``
      - ``link_parser``
-     - ``lane_data[159:0]``, ``lane_control[19:0]``, ``aligned``, ``deskew_fail``
+     - ``lane_data[159:0]``, ``lane_control[19:0]``, ``aligned``
      - link
    * - ``link_parser``
      - ``pixel_packer``
@@ -133,7 +142,8 @@ the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register
    * - ``pixel_packer``
      - ``pixel_queue``
      - ``pixel_valid[11:0]`` (thermometer), per pixel ``pixel_data`` (30 bits, c0 on top),
-       ``pixel_bank[3:0]``, ``pixel_row[8:0]``, ``pixel_first``, per cycle ``pixel_y[1:0]``
+       ``pixel_bank[3:0]``, ``pixel_row[8:0]``, ``pixel_first``, ``pixel_last``, per cycle
+       ``pixel_y[1:0]``
      - link
    * - ``pixel_packer``
      - ``tx_read_sched``
@@ -144,7 +154,7 @@ the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register
    * - ``pixel_queue``
      - ``pixel_engine``
      - ``engine_valid`` (thermometer), per engine ``engine_data``, ``engine_bank``,
-       ``engine_row``, ``engine_x[1:0]``, ``engine_y[1:0]``
+       ``engine_row``, ``engine_x[1:0]``, ``engine_y[1:0]``, ``engine_last``
      - link
    * - ``engine_regs``
      - ``pixel_engine``
@@ -152,7 +162,7 @@ the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register
      - link
    * - ``pixel_engine``
      - ``bank_write_steer``
-     - ``out_valid``, ``out_rgb[29:0]``, ``out_bank``, ``out_row``
+     - ``out_valid``, ``out_rgb[29:0]``, ``out_bank``, ``out_row``, ``out_last``
      - link
    * - ``bank_write_steer``
      - ``line_buffer``
@@ -180,17 +190,29 @@ the data phase ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register
      - training ``state[1:0]``
      - pix
    * - ``tx_read_sched``
-     - ``clock_steer``
-     - ``line_start``, ``fill_rows`` (the smaller of the two halves)
+     - ``clock_steer``, ``vbo_training``
+     - ``config_load``, and to ``clock_steer`` also ``line_start``, ``fill_rows`` (the smaller of
+       the two halves) and ``link_up``
      - pix
+   * - ``ahb_regs``
+     - ``tx_read_sched``
+     - ``config_write``, a write to any register that is copied into the link or pixel domain
+     - hclk
    * - units with registers
      - ``ahb_regs``
-     - read word ``rdata[31:0]``, event pulses for STATUS (through ``pulse_sync``)
+     - read word ``rdata[31:0]``
      - hclk
+   * - link and pixel units
+     - ``ahb_regs``
+     - event pulses for STATUS (``symbol_error``, ``deskew_fail``, ``overflow``,
+       ``frame_event``, ``underflow``, ``lock_lost``) and the LINK_STATE levels, in their own
+       clock
+     - link, pix to hclk
 
 Pixel i of a packer cycle has x mod 4 equal to i mod 4, which is how the lane of each pixel survives
-the packing. The line-buffer wrapper has a read latency of three ``rclk`` edges. The engines take six
-cycles, and all of them the same, so one cycle's group reaches the write ports together.
+the packing. The packer's pixels leave two cycles after their bytes arrive. The line-buffer wrapper has
+a read latency of three ``rclk`` edges. The engines take six cycles, and all of them the same, so one
+cycle's group reaches the write ports together.
 
 
 Rates and buffering
@@ -221,10 +243,17 @@ design are these:
      - 154 / 108 = 1.43
      - 2
 
-Six engines give 648 Mpixel/s and carry both 4K timings at 24 bpp and 4:2:2. Two engines, at
-216 Mpixel/s, still carry 1920x1200. Note that the link itself limits 30 bpp. Four lanes deliver
-4 x 540 = 2160 Mbyte/s, which at 3.75 bytes per pixel is 576 Mpixel/s, so the CTA 4K timing cannot be
-sent at 30 bpp while reduced blanking can.
+Seven engines give 756 Mpixel/s. In split mode the queue hands out at most six pixels a cycle (see
+`Bank map`_), which is 648 Mpixel/s and still carries both 4K timings at 24 bpp and 4:2:2. Two engines,
+at 216 Mpixel/s, would still carry 1920x1200. Note that the link itself limits 30 bpp. Four lanes
+deliver 4 x 540 = 2160 Mbyte/s, which at 3.75 bytes per pixel is 576 Mpixel/s, so the CTA 4K timing
+cannot be sent at 30 bpp while reduced blanking can.
+
+The testbench's workload run (3840 wide, 24 bpp, reduced blanking) reads ``PERF_PIXELS`` and
+``PERF_BUSY`` and reports 632.21 Mpixel/s sustained by the engines while the queue holds work, against
+a goal of 533.25 (sign-off bench at commit 92163f8, the first seven-engine RTL, which the RTL has not
+changed since). The figure counts every cycle in which the engines take at least one pixel, so the
+cycles that take fewer than seven keep it below 756.
 
 DisplayPort sends pixel n on lane n mod 4, and all lanes carry the same number of data symbols in a
 cycle. The packer therefore runs one unpacker per lane under a shared byte phase, and all lanes
@@ -244,50 +273,78 @@ usual 64-symbol transfer unit, a stream of P Mpixel/s at b bits per pixel fills 
    D = 64 * P * b / (4 * 8 * 540)  data symbols
 
 At 594 MHz and 16 bits this is 35.2 symbols, a burst of about seven cycles that brings 8 or 12 pixels
-each, some 70 pixels in all. The engines start on the cycle after the first pixels arrive and take six
-per cycle. The queue then peaks at about 70 - 6 x 6 = 34 pixels, and at 36 when the burst falls
-badly on the cycle boundaries. At the full engine rate of 648 Mpixel/s a burst is 38.4 symbols and
-the peak 38. The case that the second review found with the ECO's split (a 3838-pixel 4:2:2 line split
-at pixel 1919) leaves 41. The queue has 48 entries, built as twelve columns four deep, which leaves
-seven entries over the worst case.
+each, some 70 pixels in all. The engines start on the cycle after the first pixels arrive. Seven
+engines take seven a cycle, and the queue peaks at about 70 - 6 x 7 = 28 pixels. Split mode is the
+harder case, because its groups stop at six. There the queue peaks at about 70 - 6 x 6 = 34 pixels,
+and at 36 when the burst falls badly on the cycle boundaries. At 648 Mpixel/s, the most that six a
+cycle can carry, a burst is 38.4 symbols and the peak 38. The case that the second review found with
+the ECO's split (a 3838-pixel 4:2:2 line split at pixel 1919) leaves 41. The queue has 48 entries,
+built as twelve columns four deep, which leaves seven entries over the worst case.
 
-The reference model counts the same thing cycle by cycle over full 3840-pixel lines, with six engines,
-48 entries and 64-symbol transfer units, and agrees with the hand count. It prints this table with
-``python3 model/dpb_model.py occupancy``:
+The reference model counts the same thing cycle by cycle over full 3840-pixel lines, with 48 entries
+and 64-symbol transfer units, and agrees with the hand count. ``python3 model/dpb_model.py occupancy``
+prints the peaks at seven engines, and with ``--engines 6`` it gives the six-a-cycle case of split
+mode:
 
-.. code-block:: text
+.. list-table:: Peak queue occupancy, reference model
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-   timing                             format         peak  overflow
-   3840x2160 60 Hz reduced blanking   24 bpp           14        no
-   3840x2160 60 Hz reduced blanking   4:2:2 8 bpc      30        no
-   3840x2160 60 Hz CTA                24 bpp           14        no
-   3840x2160 60 Hz CTA                4:2:2 8 bpc      36        no
+   * - timing
+     - format
+     - seven engines
+     - six a cycle
+   * - 3840x2160 60 Hz reduced blanking
+     - 24 bpp
+     - 9
+     - 14
+   * - 3840x2160 60 Hz reduced blanking
+     - 4:2:2 8 bpc
+     - 25
+     - 30
+   * - 3840x2160 60 Hz CTA
+     - 24 bpp
+     - 9
+     - 14
+   * - 3840x2160 60 Hz CTA
+     - 4:2:2 8 bpc
+     - 30
+     - 36
 
-The 648 Mpixel/s and ECO split cases above are not in the model's report and rest on the hand count.
+None of these overflows. With five engines the CTA timing does overflow, as the rate table expects.
+The 648 Mpixel/s and ECO split cases are not in the model's report and rest on the hand count.
 
 Between bursts the fill symbols give the engines time to empty the queue. At 594 MHz the fill part of
-a unit is 28.8 symbols, almost six cycles, in which the engines take about 35 pixels. Each burst
+a unit is 28.8 symbols, almost six cycles, in which even six engines take about 35 pixels. Each burst
 therefore starts with the queue nearly empty, and the bursts do not stack.
 
-When a cycle's pixels do not fit, the queue drops them and the rest of the line, sets
-``QUEUE_OVERFLOW``, and the next line starts at its base slot. The engines do not take a group
-across a line start, so a gap left by dropped pixels cannot put two pixels of one group in one bank.
+In each cycle the engines' group leaves first, and then the cycle's new pixels must fit. When they do
+not, the queue drops them and the rest of the line, sets ``QUEUE_OVERFLOW``, and the next line starts
+at its own base slot. The engines do not take a group across a line start, so a gap left by dropped
+pixels cannot put two pixels of one group in one bank.
 
 
 The packer loop
 ---------------
 
-The packer's state is the byte phase within a pixel group, the pixel position within the line and the
-slot count of each half. The phase runs mod 3 at 24 bpp, mod 15 at 30 bpp (15 bytes are four pixels),
-mod 2 at 4:2:2 8 bpc and mod 5 at 4:2:2 10 bpc. At 24 bpp with five data bytes per lane in each cycle,
-for example, the phase steps 0, 2, 1, 0 and the cycles complete 4, 8 and 8 pixels, which is the 60 bytes
-of three cycles.
+The packer's state is the byte phase within a pixel group, the pixel position within the line, the
+left groups still to come and the slot count of each half. The phase runs mod 3 at 24 bpp, mod 15 at
+30 bpp (15 bytes are four pixels), mod 2 at 4:2:2 8 bpc and mod 5 at 4:2:2 10 bpc. At 24 bpp with five
+data bytes per lane in each cycle, for example, the phase steps 0, 2, 1, 0 and the cycles complete 4, 8
+and 8 pixels, which is the 60 bytes of three cycles.
 
 The state must update in each link cycle from that cycle's data symbol count, because the phase sets
 the shift applied to the next cycle's symbols. The parser computes the count one stage earlier, so
-the count arrives from a register. Only the state update stays in the one-cycle loop. It is limited to
-four logic levels and must keep at least 3.0 ns of slack in the base revision, because the ECO adds a
-compare and an offset to it (see `The ECO`_).
+the count arrives from a register. Only the state update stays in the one-cycle loop, and the RTL
+forms the four position and slot steps ahead so that the group count only has to choose one. The loop
+must keep at least 3.0 ns of slack in the base revision, because the ECO adds a compare and an offset
+to it (see `The ECO`_).
+
+We meant to keep the loop to four logic levels. Synthesis under the full period had no reason to keep
+the RTL's shape and built the step as an adder behind the group count, and placed, the loop kept only
+1.0 to 1.7 ns (runs 008 to 011). Synthesis, placement and repair now all aim the loop at the period less
+the margin and the uncertainty, 5.98 ns, while the placed-timing report still times it against the
+full period. The loop is 18 cells deep as built, so its margin comes from sizing rather than depth.
 
 The phase steers a shift across the 180-bit symbol word, which is a large fanout for one register. The
 shift is a separate pipeline stage, driven from copies of the phase register, one copy per lane. This
@@ -297,8 +354,8 @@ delay of its fanout, and whose section 5 reports the placed, structural form run
 the clock rate of the same function written as plain RTL. Pixel assembly, chroma pairing and the bank
 and row of each pixel follow in later stages, outside the loop.
 
-The state registers keep readable names (phase, position, slot counts), because the placed-timing report
-finds the loop by them.
+The state registers keep readable names (``phase``, ``position``, ``left_remaining``, ``slot_left``,
+``slot_right``), because the constraints and the placed-timing report find the loop by them.
 
 
 Line buffer
@@ -311,7 +368,9 @@ The line buffer is a ring of 6144 pixel slots in twelve banks of 512 words, one 
 normal mode slot s is in bank s mod 12 at row s div 12. In V-by-One split mode each half has a
 ring of 3072 slots, the left half in banks 0 to 5 and the right half in banks 6 to 11, with slot u of a
 half in bank u mod 6 (plus 6 for the right half) at row u div 6. Each line, and in split mode each
-half-line, starts at the first slot past the previous one whose number is a multiple of four.
+half-line, starts at the first slot past the previous one whose number is a multiple of twelve. A line
+therefore starts on a row, in split mode on an even row of its half, and no row holds pixels of two
+lines.
 
 Any cycle's writes and reads are free of bank conflicts, for these reasons:
 
@@ -319,7 +378,7 @@ Any cycle's writes and reads are free of bank conflicts, for these reasons:
   are consecutive and fewer than twelve, and they fall in different banks.
 * Split mode, writes. A group may hold the end of the left half and the start of the right half, which
   use disjoint banks. Within one half the slots are consecutive, so the part in one half must be at
-  most six. With seven engines the queue therefore gives at most six pixels per cycle in split mode.
+  most six. The queue therefore gives at most six pixels per cycle in split mode.
 * Normal mode, reads. V-by-One reads eight consecutive positions of one line and LVDS reads two. Both
   are fewer than twelve consecutive slots.
 * Split mode, reads. The reader takes four consecutive positions from each half, four slots of six
@@ -328,12 +387,26 @@ Any cycle's writes and reads are free of bank conflicts, for these reasons:
   reads only rows below the write row of its half, so a row is not read while it is written, except
   after an underflow.
 
-For example, a 1366-pixel line in normal mode occupies slots 0 to 1365 and the next line starts at
-1368, in bank 0 at row 114. With six engines a group of slots 1362 to 1365 ends the line, and the next
-group starts at 1368.
+For example, a 1366-pixel line in normal mode occupies slots 0 to 1365, and the next line starts at
+1368, in bank 0 at row 114. The group that ends the line stops at slot 1365 however many pixels the
+engines could take, and the next group starts at 1368.
 
 The packer, the steering and the read scheduler each assert that the banks of one cycle are distinct,
-and the reference model checks the same.
+and the packer also asserts that every line starts in bank 0. The reference model checks the same.
+
+Write rows
+~~~~~~~~~~
+
+Each half has a write row, which the steering keeps and passes to the pixel side. It is the row of the
+slot written last, or the next row when that slot ends its row or holds the last pixel of its line or
+half-line. The packer flags that last pixel (position ``HACTIVE`` - 1, and in split mode also the left
+half's last pixel), and the flag travels with the pixel through the queue and the engines. A line's
+last row thus counts as written together with its last pixel.
+
+The reader sets ``UNDERFLOW`` only when it must read a row that its half's write row has not passed,
+which a correctly timed stream never causes. The earlier rule started lines at multiples of four, so a
+line could end inside a row, and that row stayed below the write row until the next line came. The
+reader then flagged an underflow at the end of every frame.
 
 Ring size and output timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,9 +441,10 @@ Clock steering
 ``clock_steer`` computes the nominal word 540 x 2^20 x Mvid / (Nvid x P) with a sequential divider
 whenever a new MSA arrives. For the CTA 4K timing Mvid / Nvid is 594 / 540 and the nominal word is
 74.25 x 2^20 = 0x04A40000. With ``STEER_CTRL.TRIM`` set, the word is updated at each output line
-start by (F - ``TARGET_ROWS``) x 2^``GAIN``, where F is the smaller fill of the two halves. One step of
-the word is 2^-20 MHz, so at ``GAIN`` 8 each row of error moves the clock by 244 Hz, or 3.3 ppm at
-74.25 MHz. The gain is the integrator's choice, since it depends on the PLL's loop.
+start by (F - ``TARGET_ROWS``) x 2^``GAIN``, where F is the smaller fill of the two halves, counted from
+the row of the last slot read. One step of the word is 2^-20 MHz, so at ``GAIN`` 8 each row of error
+moves the clock by 244 Hz, or 3.3 ppm at 74.25 MHz. The gain is the integrator's choice, since it
+depends on the PLL's loop.
 
 Memories
 ~~~~~~~~
@@ -439,17 +513,24 @@ slot.
 There are two modes. In ``func`` the clocks run at the periods above with ``scan_en`` and ``test_mode``
 low. In ``shift`` all three clocks run at 40 ns (25 MHz) from the tester and both are high.
 ``test_mode`` bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` is the test
-enable of each ``sdlclkp``. There are 32 scan chains and each holds flops of one clock domain only, so
-no lockup latches are needed. The gates stop each engine while its pipeline is empty and transmit lanes
-2 to 7 in LVDS mode.
+enable of each ``sdlclkp``. Each engine's gate stops it while its pipeline is empty. Two more gates
+on ``pix_clk`` run only the lane encoder that the mode needs. The eight V-by-One lanes stop in LVDS
+mode and the LVDS map stops in the V-by-One modes, and the lane words mask the stopped encoder.
+
+There are 32 scan chains, and each holds flops of one clock domain only, so no lockup latches are
+needed. They are split 24, 6 and 2 between ``link_clk``, ``pix_clk`` and ``hclk``, in proportion to the
+domains' flops at seven engines (11,766, 2,532 and 939). The placed design of run 014 has 422 to 491
+flops a chain.
 
 
 Clock-domain crossings
 ----------------------
 
 Each crossing goes through a wrapper or is a held word sampled after a synchronized pulse. The
-constraints bound each one by a ``set_max_delay`` of the faster clock's period, with its reason, and
-drop its hold check. No clock groups are declared.
+constraints name every destination register of a crossing and bound it by a ``set_max_delay`` of the
+faster clock's period, with its reason, and drop its hold check. No clock groups are declared. The
+first synthesis had only the first synchronizer stages named, and 688 crossing endpoints were timed as
+ordinary paths between two clocks (run 001). Every placed run since reports no crossing left unnamed.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +545,7 @@ drop its hold check. No clock groups are declared.
        AHB wait states on L, P and LP registers keep the word stable until it is copied.
    * - status events
      - link, pix to hclk
-     - ``pulse_sync`` per event. Events closer than the synchronizer can pass merge into one.
+     - request and acknowledge per event, in ``ahb_regs``
    * - status levels
      - link, pix to hclk
      - ``sync_bit`` per bit (``LINK_STATE``). A multi-bit field can read a passing value once.
@@ -477,9 +558,12 @@ drop its hold check. No clock groups are declared.
    * - Mvid and Nvid
      - link to pix
      - ``msa_toggle`` with the values held, captured by ``clock_steer``
-   * - MSA and throughput registers
+   * - MSA registers
      - link to hclk
-     - toggle handshake, the values held in the link domain
+     - request and acknowledge, the values held in the link domain
+   * - throughput registers
+     - link to hclk
+     - ``pulse_sync`` of the frame event, the counts held in the link domain for a frame
    * - link reset
      - link to pix
      - ``sync_bit`` of the link reset, to ignore the write rows
@@ -487,13 +571,26 @@ drop its hold check. No clock groups are declared.
      - pins to pix
      - ``sync_bit``
 
+The link domain has three ``config_load`` instances, in ``link_parser``, ``pixel_packer`` and
+``engine_regs``. The pixel domain has one, in ``tx_read_sched``, which reloads on any write to a copied
+register, and its load pulse also copies the registers held in ``vbo_training`` and ``clock_steer``.
+Each ``config_load`` also samples ``hresetn`` through a ``sync_bit`` and ignores the write toggle while
+the registers are in reset, so that the domains keep their copies, as the specification asks.
+
+A status event holds its request until the hclk side's synchronized copy comes back as the
+acknowledge, and events that arrive meanwhile wait as pending. STATUS is set on the request's rising
+edge in hclk. Neither a burst of events nor a reset of the source domain can therefore lose or invent
+a STATUS bit, and a request that is already up when ``hresetn`` ends sets nothing.
+
 The write row of each half crosses as its row index, which is slot div 12 in normal mode and u div 6
 in split mode. A pointer in slots would not do. A cycle writes up to seven slots and would change
 several Gray bits at once, and a line start, an overflow or a link reset makes it jump. Inside
 ``gray_sync`` a follower counter steps at most one row per source cycle toward the write row, and only
-the follower is Gray-coded. The row index moves at most 7 / 12 of a row per cycle in normal mode and
-one row in split mode, so the follower keeps up except after a jump, which it then follows one row per
-cycle. The 9-bit count wraps at 512 with one bit changing, as the ring does. The ``gray_sync``
+the follower is Gray-coded. On average the row index moves at most 7 / 12 of a row per cycle in
+normal mode and one row in split mode. The follower therefore keeps up, except after a jump (a line
+end that moves the row on to the next line's start, an overflow or a link reset), which it follows one
+row per cycle. While it lags, the pixel side only sees less fill than there is. The 9-bit count wraps
+at 512 with one bit changing, as the ring does. The ``gray_sync``
 assertion checks that the Gray register changes at most one bit per source cycle.
 
 
@@ -505,39 +602,48 @@ Outline
 
 Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
 over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
-The outline follows from the cell area:
+The floorplan step derives the outline from the synthesized netlist each time it runs. It adds the
+area of the scan cells that replace the flops and a growth share for taps, repair buffers and the
+clock tree. The first placement grew the scan netlist by 21% (run 008), so the share is 22%. It then
+solves the core height and width together for an aspect ratio of 1.5:1 and 56% utilization, and the
+seven channels take whatever width the six macro columns leave, never less than 50 um (run 011). For
+the seven-engine netlist of run 012 this gives:
 
-.. list-table::
+.. list-table:: Outline at seven engines (run 014)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - area
-   * - standard cells, about 90,000 (*estimate* before synthesis)
-     - 1.00 mm2
-   * - placeable core at 56%, 1.00 / 0.56
-     - 1.79 mm2
+   * - standard cells after synthesis
+     - 0.889 mm2
+   * - scan flops in place of plain flops, extra area
+     - 0.096 mm2
+   * - growth in placement and repair, 22%
+     - 0.217 mm2
+   * - placeable core at 56%, 1.201 / 0.56
+     - 2.15 mm2
    * - twelve macros, 12 x 0.2845
      - 3.41 mm2
-   * - halos, 12 x (436.54 x 703.10 - 416.54 x 683.10) um2
-     - 0.27 mm2
-   * - routing strips, 2 x 30 um x 2.85 mm
-     - 0.17 mm2
+   * - halos, on the three sides away from the strip
+     - 0.22 mm2
+   * - routing strips, 2 x 30 um x 2.99 mm
+     - 0.18 mm2
    * - core
-     - 5.64 mm2, 2.85 x 1.98 mm
+     - 5.96 mm2, 2989 x 1994 um
 
-The core is 1.44:1 and the die stays well within 7 mm2. The 7 mm2 limit would allow roughly another
-0.7 mm2 of cells at 56% before the outline reached it. The outline is fixed at RTL freeze from the
-cell area that synthesis then measures.
+The die is 3009 x 2016 um, 6.07 mm2, so it stays within 7 mm2 with about 0.9 mm2 to spare. Placed at
+seven engines, the cells take 55.1% of the placeable core in run 014 and 54.5% in run 020. The outline
+follows the netlist until the RTL is frozen, and is fixed with it.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in two rows of six along the north and south core edges, turned so that their long
-pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.85 mm
-width, which leaves seven vertical channels of about 50 um, one at each end of a row and one between
-each pair. Across the height, 30 um strip, 683.1 um macro, 10 um halo, the spine, and the same again
-leave a spine about 0.53 mm tall in the middle.
+pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.99 mm
+width, which leaves seven vertical channels of 69.9 um, one at each end of a row and one between each
+pair. Across the 1994 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of 568
+um between the rows, halos included (run 014).
 
 Each macro is turned so that port 0's short edge (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) faces
 the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the 30
@@ -548,13 +654,13 @@ met1 to met4 only and met5 carries power, so the macro pins are reached through 
 
 .. code-block:: text
 
-                      north: AHB pins over five or more channels
+                      north: AHB pins over channels 1 to 5
           +------------------------------------------------------------+
           |                       strip, 30 um                         |
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |------------------------------------------------------------|
    west   | link rx   packer   queue   engines   registers  read  lanes | east
-   DP     |                   spine, about 0.53 mm                     | lane words
+   DP     |                      spine, 568 um                         | lane words
           |------------------------------------------------------------|
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |                       strip, 30 um                         |
@@ -563,10 +669,17 @@ met1 to met4 only and met5 carries power, so the macro pins are reached through 
 
 The data flow runs west to east along the spine: DP pins and the link receiver at the west end, then
 the packer, the queue and the engines, the register file under the middle of the north row, and the
-read scheduler, lane mapping and encoders at the east end beside the lane-word pins. Each bank's
-write stage, read registers and address registers are placed in its channel. That keeps the spine
-near 63% while the placeable core as a whole is at 56%. The packer has a separate placement region
-with about 20% spare room for the ECO.
+read scheduler, lane mapping and encoders at the east end beside the lane-word pins. The packer has a
+fenced placement region in the spine, one column in from the west end, with 20% spare room for the ECO.
+
+We first meant each bank's write stage and port registers to stand in its channel, which would keep
+the spine near 63%. A trial global route (run 016) showed that the channels' vertical tracks are
+already taken by the macros' long-edge pins (``din0`` or ``dout1``, about 70 nets from each side), and
+it overflowed 33,549 tracks. Global placement now sees a partial blockage of 25% over each channel,
+removed again before legalizing, which takes the overflow to 4,187 (run 020). The spine is then about
+66% full and the channels about 20%, with about a third of the banks' registers in the channels. The
+remaining overflow is mostly horizontal on met1 and met3 in the spine. This is a global route before
+the clock tree, and detailed routing has not been tried.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -588,17 +701,19 @@ with about 20% spare room for the ECO.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 66
 
-Signal pins are on met2 and met3. The AHB pins are spread over at least five channels, about 20 nets
-each, because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical
-tracks.
+Signal pins are on met2 and met3. The AHB pins are spread over five channels, at most 18 nets each,
+because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical tracks.
+Each scan chain runs west to east through a slab of its domain's flops, so its ``scan_in`` and
+``scan_out`` sit in the south channel under the middle of its slab, and ``scan_en`` and ``test_mode``
+in the middle channel.
 
 
 Power grid
 ----------
 
-The grid uses met1 rails, met4 straps over the spine and the channels, and met5 straps across the die.
-The supply pins are the met5 strap ends on the west and east edges, where the chip's core ring joins
-them.
+The grid uses met1 rails, met4 straps over the spine and the channels (eight per column pitch, so each
+channel has a pair in its middle), and met5 straps across the die. The supply pins are the met5 strap
+ends on the west and east edges, where the chip's core ring joins them.
 
 A turned macro has its met4 ring bars (1.74 um wide) along its short edges, parallel to met5, so
 ordinary met5 straps would cross none of them. Instead a met5 pair is laid exactly on each row's ring
@@ -607,11 +722,11 @@ bars and tied to the met4 straps of each channel that it crosses.
 The budget is a static drop of 3% per rail, judged at the typical corner (1.80 V, so 54 mV) with 5 mW
 for each macro. The macro load alone is 12 x 5 = 60 mW, and each row of six draws 30 mW, 16.7 mA per
 rail. A strap fed from both ends with its load spread along it drops I x R / 8 at the middle. Two bar-
-wide met5 straps per rail over 2.85 mm are 0.0285 ohm/sq x 2850 / 1.74 / 2 = 23 ohm, which gives 16.7 mA
-x 23 / 8 = 48 mV, or 2.7%. That leaves almost nothing for the logic, and it is why the row straps are
-tied through the channel straps to the spine grid, which shares the current. The logic's power comes
-from the workload run's activity, and the drop with it from the sign-off IR check. Neither has been run.
-The 5 mW per macro is an assumed load, so these figures are *estimates*.
+wide met5 straps per rail over 2.99 mm are 0.0285 ohm/sq x 2990 / 1.74 / 2 = 24.5 ohm, which gives
+16.7 mA x 24.5 / 8 = 51 mV, or 2.8%. That leaves almost nothing for the logic, and it is why the row
+straps are tied through the channel straps to the spine grid, which shares the current. The logic's
+power comes from the workload run's activity, and the drop with it from the sign-off IR check. Neither
+has been run. The 5 mW per macro is an assumed load, so these figures are *estimates*.
 
 In the chip the drop of the core ring adds to ours, so the 3% is the block's share of the chip budget.
 
@@ -628,6 +743,9 @@ derate, it holds about six such levels. The engines are pipelined so that no mul
 shares a stage. The write steering has one register at the engine outputs and another at each
 channel mouth, because a buffered wire across the spine takes about 1.5 ns.
 
+Placed at seven engines with ideal clocks at the slow corner, the worst slacks are +0.236 ns on
+``link_clk``, +2.020 ns on ``pix_clk`` and +2.627 ns on ``hclk``, with +0.270 ns of hold (run 020).
+
 Packer loop
 ~~~~~~~~~~~
 
@@ -639,18 +757,19 @@ Packer loop
      - ns
    * - period less setup uncertainty
      - 8.98
-   * - four levels at 1.2 ns, clock-to-out and setup, plus 5% derate
-     - (4.8 + 0.8) x 1.05 = 5.9
+   * - aim of synthesis, placement and repair, 8.98 - 3.0
+     - 5.98
    * - slack kept in the base revision, required at least 3.0
-     - about 3.1
+     - 3.58, placed (run 020)
    * - the ECO's compare and offset
-     - about 2.5
+     - about 2.5 (*estimate*)
    * - slack left after the ECO
-     - about 0.6
+     - about 1.1 (*estimate*)
 
-The slack is measured on the placed design, from the packer's state registers to themselves, and
-recorded in the placement run. A trial synthesis of the ECO on the base loop is timed before the base
-placement is frozen. Neither has been run yet.
+The slack is measured on the placed design, from the packer's state registers to themselves, against the
+full period. It went from 1.34 ns with no aim to 2.39 ns with the synthesis aim and 3.60 ns with the
+placement aim too (run 012 record), and the later runs keep it between 3.4 and 3.7 ns. A trial synthesis
+of the ECO on the base loop is timed before the base placement is frozen. It has not been run yet.
 
 link_clk tree
 ~~~~~~~~~~~~~
@@ -659,10 +778,10 @@ The receive PHY times its data window at the corner where ``link_clk`` enters, s
 insertion delay must stay at or below 4.5 ns and its skew at or below 0.6 ns, SRAM clock pins
 included. The farthest sinks are the write ports of the east macros. From the southwest corner the
 clock runs up the west channel to a trunk along the spine, along it and into each channel, about
-3.8 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
-3.5 ns, which leaves about 1 ns of the 4.5 ns limit. The sinks near the corner are delayed to match, to
-keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure is
-an *estimate*. A project script measures insertion and skew after the tree is built.
+4.0 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
+3.6 ns, which leaves about 0.9 ns of the 4.5 ns limit. The sinks near the corner are delayed to match,
+to keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure
+is an *estimate*. The clock tree is not built yet, so neither insertion nor skew has been measured.
 
 Ports
 ~~~~~
@@ -700,10 +819,15 @@ the path between the pin and its register is:
      - 8.40 ns
 
 The DP and lane-word registers sit at their edges, so their margin is large. The AHB paths are the
-long ones. An address from a north pin is decoded in each unit along the spine, up to about 2.8 mm
-away, and each unit's read word comes back through an OR tree. That is about 2 ns of wire each way and
-a few levels of logic, well inside 8.4 ns. The ``hresetn`` tree must reach all hclk flops within the
-same 8.4 ns.
+long ones. An address from a north pin is decoded in each unit along the spine, up to about 3 mm away,
+and each unit's read word comes back through an OR tree. That is about 2 ns of wire each way and a few
+levels of logic, well inside 8.4 ns. The ``hresetn`` tree must reach all hclk flops within the same
+8.4 ns.
+
+The scan ports take a 10 ns budget on the clock of their chain in both modes, with setup cut in the
+functional mode, where ``scan_in`` reaches only the scan inputs that the mux passes over. ``vbo_lockn``
+and ``vbo_htpdn`` are bounded to one pixel clock up to their first synchronizer stage, and the assertion
+of ``link_rst_n`` and ``pix_rst_n`` to one clock of their domain.
 
 
 Verification
@@ -717,61 +841,92 @@ SystemVerilog testbench ``dpb_tb`` reads them and compares the lane words cycle 
 output frame's first line, along with ``pll_freq_word``, STATUS and ``irq``. It ends with ``BENCH PASS``
 or ``BENCH FAIL``.
 
-The bench has twelve runs at most. They cover the workload (3840 wide, 24 bpp, reduced blanking,
-V-by-One), 30 bpp, 4:2:2 at 8 and 10 bpc (the 8 bpc run at the CTA timing), dual-link LVDS with dither,
-split mode at a half width that is a multiple of four but not of twelve, each reset alone in
-mid-traffic with an access in the first cycle after it ends, queue overflow, the ring wrap with a link
-reset, symbol errors and deskew failure, the training handshake, and the colliding AHB cases of the
-specification. The workload run prints ``FIGURE pixel_rate_mpps`` from ``PERF_PIXELS`` and
-``PERF_BUSY``, and the goal is at least 533.25. All runs have a few symbols of lane skew and bytes
-carried on all lanes. ``NUM_ENGINES`` 5 and 7 at 4:2:2 are simulated by a separate project test
-(``make test-engines``), because the sign-off bench cannot override parameters.
+The bench has twelve runs: ``workload``, ``bpp30``, ``cta422``, ``ycc422_10``, ``lvds``, ``split``,
+``resets``, ``overflow``, ``ringwrap``, ``symbols``, ``training`` and ``ahb``. The testbench notes
+(section Runs) say what each one streams and checks. Between them they cover the four packings, normal
+widths that are not a multiple of four (1366, 958 and 641), split mode at 471 pixels, whose left half
+of 236 is a multiple of four but not of twelve, each reset alone in mid-traffic with an access in the
+first cycle after it ends, queue overflow, the ring wrap with a link reset, symbol errors and deskew
+failure, the training handshake, and the colliding AHB cases of the specification. All runs have a few
+symbols of lane skew and bytes carried on all lanes. All twelve pass on the seven-engine RTL, and the
+workload run gives the rate quoted in `Rates and buffering`_.
 
-The RTL carries assertions for the bank sets of one cycle (packer, steering, read scheduler) and for
-the Gray count. The port traces of the first RTL that passes the full bench are the reference for
-later changes to the packer, which must be cycle-exact. A trace script records all output ports in
-each cycle of each run and compares two revisions.
+The sign-off bench cannot override parameters, so the project's own simulations cover what it cannot
+reach:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - command
+     - what it checks
+     - status
+   * - ``make test-engines``
+     - 4:2:2 pairing (case ``engines422``) and ``ycc422_10`` at ``NUM_ENGINES`` 5, and the same
+       with ``cta422`` and ``split`` at 7
+     - passes at both counts
+   * - ``make xcheck``
+     - four-state simulation, no control output unknown after each domain's reset alone or all
+       three together
+     - passes, and fails on a deliberately unreset frequency word
+   * - ``make scan-sim``
+     - shift through the 32 chains of the placed netlist, traced from the DEF
+     - passes, and fails on a chain with two swapped scan inputs
+
+The RTL carries assertions for the bank sets of one cycle (packer, steering, read scheduler), for the
+row-aligned line starts and for the Gray count. The port traces of the first RTL that passes the full
+bench are the reference for later changes to the packer, which must be cycle-exact. A trace script
+records all output ports in each cycle of each run and compares two revisions.
 
 Sign-off runs the bench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in
 both modes at the slow and fast corners with extracted parasitics, and the layout, grid, IR and physical
-checks. The project's scripts cover the rest: a scan shift simulation through each chain, a short four-
-state simulation in which no control output is unknown after reset, the ``link_clk`` insertion and skew,
-flat port timing, and a floorplan check of utilization, halos, pin sides, macro orientation, strips and
-routing layers.
+checks. The bench runs catch 26 of 30 mutants over all modules and 16 of 20 in control logic, and the
+testbench notes explain each survivor. The project's scripts cover the rest: the scan shift and
+four-state simulations above, flat port timing, a floorplan check of utilization, halos, pin sides,
+macro orientation, strips and routing layers, and the ``link_clk`` insertion and skew once the clock
+tree is built.
+
+The early sign-off check on the placed design passes its lock, placement, exceptions and constrained
+groups (run 015). Its ``sdc`` group still fails, because the locked limits give port budgets only for
+the functional mode and for the ``dp_*``, ``tx_lane_*``, ``pll_*`` and ``ahb_*`` ports.
 
 .. list-table:: Figures and where they come from
    :header-rows: 1
-   :widths: 36 22 42
+   :widths: 34 20 46
 
    * - figure
      - target
-     - source, status
+     - value and source
    * - engine rate, workload run
      - >= 533.25 Mpixel/s
-     - bench, not run yet
+     - 632.21, sign-off bench at commit 92163f8
    * - queue peak at 594 MHz 4:2:2 8 bpc
      - <= 48
-     - 36, reference model report
-   * - cells at ``NUM_ENGINES`` 6
+     - 30 at seven engines, 36 at six a cycle, reference model report
+   * - cells at ``NUM_ENGINES`` 7
      - about 90,000
-     - first synthesis, not run yet
+     - 90,257, synthesis (run 012)
    * - utilization of the placeable core
      - 56%
-     - floorplan check, not run yet
+     - 54.5%, placement (run 020)
+   * - ``link_clk`` worst slack, placed
+     - >= 0
+     - +0.236 ns with ideal clocks (run 020)
    * - packer loop slack
      - >= 3.0 ns
-     - placed timing, not run yet
+     - 3.58 ns placed (run 020)
    * - trial ECO loop slack
      - >= 0
      - trial synthesis, not run yet
+   * - global route overflow
+     - 0
+     - 4,187 tracks in a trial route before the clock tree (run 020)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - clock-tree script, not run yet
+     - clock tree not built yet
    * - static IR drop
      - <= 3% per rail
      - sign-off IR check, not run yet
-
-The runs table in ``runs/`` will carry the measured values as the runs are made.
 
 
 The ECO
@@ -782,15 +937,15 @@ ceil(``HACTIVE`` / 2) is a multiple of four. Its packer finds the boundary by co
 four-pixel groups, and at other widths it splits at 4 x floor(WL / 4), as the specification notes. The
 ECO lets the split fall at any pixel. It derives WL from the existing ``HACTIVE`` register and adds one
 enable bit to ``PACKER_CTRL``. Inside the state loop it adds a pixel-grained compare against WL and the
-offset that starts the right half's slot count at the next multiple of four. That is about 80 gates
-and two flops (the enable bit and its link-domain copy).
+offset that puts pixel WL at the first slot of its right half-line, on a row like every half-line
+start. That is about 80 gates and two flops (the enable bit and its link-domain copy).
 
-The reader needs no change. It already handles any half width, reading whole groups of four from a half-
-line start that is a multiple of four and blanking the lanes of a partial last group. For example, at
-``HACTIVE`` = 1366 both halves are 683 pixels. The left half-line occupies slots 0 to 682, and the next
-left half-line starts at 684. In output cycle 170 the reader takes positions 680 to 683 and blanks the
-last lane. Without the rule that half-lines start at a multiple of four, that group would take the next
-half-line's first pixel and the picture would slip a pixel per line.
+The reader needs no change. It already handles any half width, reading whole groups of four from a
+half-line start on a row and blanking the lanes of a partial last group. For example, at ``HACTIVE`` =
+1366 both halves are 683 pixels. The left half-line occupies slots 0 to 682, and the next left
+half-line starts at 684, the next multiple of twelve. In output cycle 170 the reader takes positions
+680 to 683 and blanks the last lane. If half-lines could start at any slot, the next one would start at
+683, that group would take its first pixel, and the picture would slip a pixel per line.
 
 The ECO lands as a script on the routed base database. Placement outside the packer region, the macros,
 pins, power grid and clock tree stay as they are, and it adds at most 150 cells. Its RTL change is a
