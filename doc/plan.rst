@@ -671,6 +671,8 @@ The data flow runs west to east along the spine: DP pins and the link receiver a
 the packer, the queue and the engines, the register file under the middle of the north row, and the
 read scheduler, lane mapping and encoders at the east end beside the lane-word pins. The packer has a
 fenced placement region in the spine, one column in from the west end, with 20% spare room for the ECO.
+The fence is 364 x 435 um, and in the placement of run 020 it is 40.9% full, against 54.5% for the
+placeable core as a whole.
 
 We first meant each bank's write stage and port registers to stand in its channel, which would keep
 the spine near 63%. A trial global route (run 016) showed that the channels' vertical tracks are
@@ -887,8 +889,10 @@ macro orientation, strips and routing layers, and the ``link_clk`` insertion and
 tree is built.
 
 The early sign-off check on the placed design passes its lock, placement, exceptions and constrained
-groups (run 015). Its ``sdc`` group still fails, because the locked limits give port budgets only for
-the functional mode and for the ``dp_*``, ``tx_lane_*``, ``pll_*`` and ``ahb_*`` ports.
+groups (run 015). Its ``sdc`` group fails against the locked limits, which give port budgets only for
+the functional mode and for the ``dp_*``, ``tx_lane_*``, ``pll_*`` and ``ahb_*`` ports. With entries
+for the other ports and for shift mode added to a copy of the configuration, all five groups pass on
+the placement of run 020 (run 021). The locked limits themselves still lack those entries.
 
 .. list-table:: Figures and where they come from
    :header-rows: 1
