@@ -315,7 +315,7 @@ passes unchanged.
 Throughput and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pixel engines take up to ``NUM_ENGINES`` pixels per link cycle (six as built, 648 Mpixel/s),
+The pixel engines take up to ``NUM_ENGINES`` pixels per link cycle (seven as built, 756 Mpixel/s),
 and at most six in split mode, where a seventh consecutive pixel of a half would meet the first
 one's bank.
 Pixels wait in a queue of 48 entries. In each cycle the engines' group leaves first, then the
