@@ -4,7 +4,7 @@
 // half is the row of the slot written last in it, or the next row once that slot ends its row or
 // its line, and crosses to pix_clk as a Gray count.
 module bank_write_steer #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 7
 ) (
   input  logic                         link_clk,
   // The assertions sample this reset as well

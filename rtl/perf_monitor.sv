@@ -1,6 +1,6 @@
 // Engine throughput counters, taken per input frame and read over the register bus
 module perf_monitor #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 7
 ) (
   input  logic                   link_clk,
   input  logic                   link_reset_n,

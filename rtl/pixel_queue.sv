@@ -5,7 +5,7 @@
 // a cycle that do not fit, after the group of the same cycle has left, are dropped with the rest
 // of their line.
 module pixel_queue #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 7
 ) (
   input  logic                        link_clk,
   // The checks sample the link reset as data
