@@ -5,19 +5,37 @@ add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# A point of a master, in the placed instance's box; w and h are the master's own size.
+proc placed_point {inst x y} {
+    set w [[$inst getMaster] getWidth]
+    set h [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+        R0 { list $x $y }
+        R90 { list [expr {$h - $y}] $x }
+        R180 { list [expr {$w - $x}] [expr {$h - $y}] }
+        R270 { list $y [expr {$w - $x}] }
+        MY { list [expr {$w - $x}] $y }
+        MX { list $x [expr {$h - $y}] }
+        MXR90 { list $y $x }
+        MYR90 { list [expr {$h - $y}] [expr {$w - $x}] }
+    }
+}
+
 # met4 ring bars of one macro row, lowest first: {net y_min y_max}
 proc ring_bars {inst} {
-    set transform [$inst getTransform]
+    set origin [$inst getBBox]
     set bars {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} continue
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne "met4"} continue
-                set rect [$box getBox]
-                $transform apply $rect
-                if {[$rect dx] < [$rect dy]} continue
-                lappend bars [list [[$iterm getNet] getName] [microns [$rect yMin]] [microns [$rect yMax]]]
+                lassign [placed_point $inst [$box xMin] [$box yMin]] x1 y1
+                lassign [placed_point $inst [$box xMax] [$box yMax]] x2 y2
+                if {abs($x2 - $x1) < abs($y2 - $y1)} continue
+                set low [expr {[$origin yMin] + min($y1, $y2)}]
+                set high [expr {[$origin yMin] + max($y1, $y2)}]
+                lappend bars [list [[$iterm getNet] getName] [microns $low] [microns $high]]
             }
         }
     }
