@@ -1,11 +1,10 @@
 001: crossings timed as synchronous paths
 =========================================
 
-The first synthesis of the full RTL (NUM_ENGINES=6) missed every clock by about 1.8 ns, and the
-synthesis log named a configuration copy as the latest path::
-
-    the clock of 9.26 ns is missed by 1.82 ns, at link_clk, pix_clk by 1.76 ns, hclk by 1.95 ns
-    the latest path runs from u_packer/held_out_ctrl[0]$_DFFE_PN1P_/Q to u_packer/split_mode$_DFFE_PP0P_/D
+The first synthesis of the full RTL (NUM_ENGINES=6) missed every clock by about 1.8 ns by its own
+estimate (link_clk by 1.82 ns, pix_clk by 1.76 ns, hclk by 1.95 ns), and named as its latest path the
+copy of a configuration field: from ``u_packer.held_out_ctrl[0]`` (hclk) to ``u_packer.split_mode``
+(link_clk). The log lines are kept in ``tools/logs/001-synthesis.txt``.
 
 The constraints then named only the first stages of ``sync_bit``. Every other register that samples
 another clock (the configuration copies loaded by ``config_load``, the MSA copy, the frame base, the

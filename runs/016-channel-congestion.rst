@@ -2,10 +2,10 @@
 =====================================
 
 A trial global route of the placed design (run 016, met1 to met4 with the stock adjustment of 0.2)
-left 33,549 tracks of overflow, and the router doubted that the die would close::
+left 33,549 tracks of overflow. The router found 17% of the die asking for more than detailed routing
+can fill, up to 407% next to the spine-facing edge of the south macro in column 3, and doubted that
+the die would close (``tools/logs/016-route-probe.txt``)::
 
-    [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 407% near
-    (1545.6, 690.0) um ... it is unlikely to close
     met2   628984   335273   53.30%   0 / 10 / 10030
     met4   421942   207383   49.15%   0 /  5 /  9358
 
@@ -31,8 +31,8 @@ link_clk slack      +0.237     -0.055    +0.203    +0.236
 packer loop slack   3.676      3.408     3.525     3.583
 ==================  =========  ========  ========  ========
 
-We kept 25% (run 020). The router now reports its tightest area at 124% and no longer doubts that
-the die closes. The spine is about 66% full and the channels about 20%, a little above the plan's
-63% for the spine, and about a third of the banks' registers stand in the channels. The remaining
-overflow is horizontal on met1 and met3 in the spine. This is a global route only, before the clock
-tree; detailed routing has not been tried.
+We kept 25% (run 020). The router now finds its tightest area at 124% of what detailed routing can
+fill, and no longer doubts that the die closes. The spine is about 66% full and the channels about 20%,
+a little above the plan's 63% for the spine, and about a third of the banks' registers stand in the
+channels. The remaining overflow is horizontal on met1 and met3 in the spine. This is a global route
+only, before the clock tree; detailed routing has not been tried.
