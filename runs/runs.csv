@@ -20,3 +20,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 019,796c880,placed,0.203,1.863,2.508,0.000,,4423,,,1175557,54.8,trial: channel density 20%; spine 66% and channels 19% full
 020,796c880,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; channel density 25%; packer loop 3.583 ns
 021,183c35f,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; early sign-off with port entries added to a copy of the configuration: SIGNOFF PARTIAL
+022,3fa5aae,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; early sign-off with the committed configuration: SIGNOFF PARTIAL with lock placement constrained exceptions sdc passed
