@@ -49,6 +49,6 @@ include tools/sim.mk
 include flow/flow.mk
 
 # What CI runs
-test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan early scan-sim
+test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
 
 .PHONY: help lint cases model-test bench function early signoff test
