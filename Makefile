@@ -36,6 +36,11 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# Port traces against the reference RTL: the first revision of the current specification that passes
+# every bench run
+compare-traces:
+	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work
+
 # Early sign-off on the placed layout
 early: $(BUILD)/flow/5_placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/5_placed.def --out $(BUILD)/signoff/early
@@ -51,4 +56,4 @@ include flow/flow.mk
 # What CI runs
 test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
 
-.PHONY: help lint cases model-test bench function early signoff test
+.PHONY: help lint cases model-test bench function compare-traces early signoff test
