@@ -1,4 +1,4 @@
-# Layout from the synthesized netlist through detailed placement
+# Layout from the synthesized netlist to GDS
 
 FLOW_DIR := build/flow
 REPORT_DIR = $(FLOW_DIR)/reports
@@ -50,6 +50,23 @@ $(FLOW_DIR)/5_placed.hash: $(FLOW_DIR)/4_stitch.odb FORCE
 $(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/5_placed.hash
 	$(call STAGE,4_stitch,5_placed,detail_place.tcl)
 
+# clock trees, then repair on them at both corners
+$(FLOW_DIR)/6_cts.hash: $(FLOW_DIR)/5_placed.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl $(FLOW_SDC) \
+		flow/clock_tree.tcl)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.hash
+	$(call STAGE,5_placed,6_cts,clock_tree.tcl)
+
+# link_clk insertion and skew; the bad case cuts one SRAM clock pin off its tree
+CLOCK_REPORT = INPUT=$1 LAYOUT_THREADS=4 $(LAYOUT) scripts/clock_tree_report.tcl > $2 2>&1
+clock-report: $(FLOW_DIR)/6_cts.odb
+	@$(call CLOCK_REPORT,$(FLOW_DIR)/6_cts.odb,$(REPORT_DIR)/clock_tree.rpt); status=$$?; \
+	  grep -A5 "^sinks " $(REPORT_DIR)/clock_tree.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree.rpt; exit $$status
+clock-report-bad: $(FLOW_DIR)/6_cts.odb
+	INPUT=$(FLOW_DIR)/6_cts.odb OUTPUT=$(FLOW_DIR)/cut_clock.odb $(LAYOUT) tests/clock_tree/cut_sram_clock.tcl > $(FLOW_DIR)/cut_clock.log 2>&1
+	! $(call CLOCK_REPORT,$(FLOW_DIR)/cut_clock.odb,$(FLOW_DIR)/cut_clock.rpt)
+	grep "clock tree report: FAIL 1 sinks with no clock arrival" $(FLOW_DIR)/cut_clock.rpt
+
 # placed timing
 $(REPORT_DIR)/placed_timing.hash: $(FLOW_DIR)/5_placed.odb FORCE
 	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/placed_timing.tcl)
@@ -82,9 +99,11 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
-.PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad clock-tree clock-report \
+	clock-report-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb
+clock-tree: $(FLOW_DIR)/6_cts.odb
 placed-timing: $(REPORT_DIR)/placed_timing.rpt
 route-probe: $(REPORT_DIR)/route_probe.log
 picture: $(REPORT_DIR)/placed.png

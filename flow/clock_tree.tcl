@@ -1,0 +1,369 @@
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+
+read_db $::env(INPUT).odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+proc dbu {value} { expr {round($value * $::units)} }
+proc microns {value} { expr {double($value) / $::units} }
+proc center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# spine and channels
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set row_bottoms [lsort -integer [dict keys $rows]]
+set south_row [lsort -integer -index 0 [dict get $rows [lindex $row_bottoms 0]]]
+set spine_y [expr {([lindex $south_row 0 2] + [lindex $row_bottoms end]) / 2}]
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+foreach macro $south_row { lappend edges {*}[lrange $macro 0 1] }
+lappend edges [$core xMax]
+set channel_x {}
+foreach {west east} $edges { lappend channel_x [expr {($west + $east) / 2}] }
+set middle [expr {[llength $channel_x] / 2}]
+
+proc nearest_column {x} {
+    set best 0
+    for {set column 1} {$column < [llength $::channel_x]} {incr column} {
+        if {abs($x - [lindex $::channel_x $column]) < abs($x - [lindex $::channel_x $best])} { set best $column }
+    }
+    return $best
+}
+
+# clock cells and nets
+proc clock_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set size [$inst getMaster]
+    $inst setLocation [expr {$x - [$size getWidth] / 2}] [expr {$y - [$size getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend ::designed $inst
+    return $inst
+}
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+proc output_of {inst} {
+    foreach pin {X GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+}
+proc input_of {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+}
+proc is_gate {inst} { expr {[$inst findITerm GCLK] ne "NULL"} }
+proc is_sram {iterm} { expr {[[[$iterm getInst] getMaster] getName] eq $::sram_master} }
+
+# A clock's sinks come off its net. SRAM clock pins wait for the register tree, clock gates go to the top of the
+# tree with their own loads, and the rest is returned.
+set designed {}
+set sram_pins {}
+proc take_sinks {net} {
+    set plain {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        if {[is_sram $iterm]} {
+            lappend ::sram_pins $iterm
+        } elseif {[is_gate [$iterm getInst]]} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend plain $iterm
+        }
+    }
+    list $plain $gates
+}
+
+# Subtree roots that hang off one net and must end level with each other: {clock {root ...}}
+set subtrees {}
+
+# A gate whose loads spread along the spine gets a copy for each channel section, so that no gated branch has
+# to cross the die. Each copy hangs where the taps do, so gated and free branches start level.
+proc spread_gate {gate clock} {
+    set loads {}
+    foreach iterm [[[output_of $gate] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [center [$iterm getInst]] x y
+        dict lappend loads [nearest_column $x] $iterm
+    }
+    set sections [lsort -integer -decreasing -index 1 [lmap {column members} $loads { list $column [llength $members] }]]
+    set kept [lindex $sections 0 0]
+    foreach section [lreverse $sections] {
+        lassign $section column count
+        if {$count >= $::gate_copy_minimum || $column == $kept} continue
+        set members [dict get $loads $column]
+        dict unset loads $column
+        set nearest ""
+        foreach other [dict keys $loads] {
+            if {$nearest eq "" || abs($other - $column) < abs($nearest - $column)} { set nearest $other }
+        }
+        dict lappend loads $nearest {*}$members
+    }
+    dict for {column members} $loads {
+        set x [lindex $::channel_x $column]
+        set y $::spine_y
+        if {$column == $kept} {
+            set copy $gate
+            $gate swapMaster [$::db findMaster $::gate_cell]
+            $gate setLocation $x $y
+            lappend ::designed $gate
+        } else {
+            set copy [clock_cell $::gate_cell "[$gate getName]_section$column" $x $y]
+            foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set gated [clock_net "[[[output_of $gate] getNet] getName]_section$column"]
+            [output_of $copy] connect $gated
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $gated
+            }
+        }
+        [$copy findITerm CLK] connect [arm_of $clock $column]
+        dict lappend ::subtrees $clock $copy
+    }
+}
+
+# Spine trunks
+# A clock's trunk runs from its pin along the middle of the spine to the middle channel. There it splits into a
+# west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
+# the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
+# wire sets them apart.
+proc spine_trunk {clock path} {
+    set net [$::block findNet $clock]
+    lassign [take_sinks $net] plain gates
+    set stage 0
+    foreach point $path {
+        set inst [clock_cell $::trunk_cell ${clock}_trunk_$stage {*}$point]
+        [input_of $inst] connect $net
+        set net [clock_net ${clock}_trunk_$stage]
+        [output_of $inst] connect $net
+        incr stage
+    }
+    foreach side {west east} {
+        set arm [clock_cell $::trunk_cell ${clock}_arm_$side $::middle_x $::spine_y]
+        [input_of $arm] connect $net
+        dict set ::arms $clock $side [clock_net ${clock}_arm_$side]
+        [output_of $arm] connect [dict get $::arms $clock $side]
+    }
+    set sections {}
+    foreach iterm $plain {
+        lassign [center [$iterm getInst]] x y
+        dict lappend sections [nearest_column $x] $iterm
+    }
+    dict for {column members} $sections {
+        set tap [clock_cell $::trunk_cell ${clock}_tap_$column [lindex $::channel_x $column] $::spine_y]
+        [input_of $tap] connect [arm_of $clock $column]
+        set tap_net [clock_net ${clock}_tap_$column]
+        [output_of $tap] connect $tap_net
+        foreach iterm $members { $iterm connect $tap_net }
+        dict lappend ::subtrees $clock $tap
+    }
+    foreach gate $gates { spread_gate $gate $clock }
+}
+proc arm_of {clock column} { dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}] }
+set middle_x [lindex $channel_x $middle]
+set arms {}
+
+# link_clk enters at the southwest corner and climbs the west channel to the spine.
+set west_x [lindex $channel_x 0]
+spine_trunk link_clk [list [list $west_x [expr {[lindex $row_bottoms 0] + [dbu 10]}]] [list $west_x $spine_y]]
+
+# pix_clk enters on the east edge beside the spine.
+set east_x [expr {[$core xMax] - [dbu 20]}]
+spine_trunk pix_clk [list [list $east_x $spine_y]]
+
+detailed_placement
+global_connect
+
+# trees below the taps and gates; hclk has no gate and is built whole
+set tree_nets [list hclk]
+dict for {clock roots} $subtrees {
+    foreach root $roots { lappend tree_nets [[[output_of $root] getNet] getName] }
+}
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $clock_max_skew -buf_list $clock_cells
+
+# SRAM clock pins on the register tree
+# The tree builder would give the macros a tree of their own, clocked well before the registers. Each SRAM clock pin
+# joins the nearest free leaf of its clock instead, or a buffer of its own off that leaf's driver when the leaf is
+# far, so that it stands at the registers' level.
+proc clock_source {inst} {
+    set gated 0
+    while {1} {
+        set net [[input_of $inst] getNet]
+        if {[llength [$net getBTerms]] > 0} { return [list [[lindex [$net getBTerms] 0] getName] $gated] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return [list "" $gated] }
+        if {[is_gate $driver]} { set gated 1 }
+        set inst $driver
+    }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_cells} continue
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} { incr registers }
+    }
+    if {$registers == 0} continue
+    lassign [clock_source $inst] clock gated
+    if {!$gated} { lappend leaves [list $clock $inst {*}[center $inst]] }
+}
+foreach iterm $sram_pins {
+    set clock [expr {[[$iterm getMTerm] getName] eq "clk0" ? "link_clk" : "pix_clk"}]
+    lassign [center $iterm] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf leaf_clock inst leaf_x leaf_y
+        if {$leaf_clock ne $clock} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set macro [[$iterm getInst] getName]
+    if {$best_distance <= [dbu $sram_reach]} {
+        $iterm connect [[output_of $best] getNet]
+    } else {
+        lassign [center $best] leaf_x leaf_y
+        set buffer [clock_cell [lindex $clock_cells 0] ${macro}_[[$iterm getMTerm] getName]_buffer \
+            [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]]
+        [input_of $buffer] connect [[input_of $best] getNet]
+        set net [clock_net ${macro}_[[$iterm getMTerm] getName]]
+        [output_of $buffer] connect $net
+        $iterm connect $net
+    }
+    puts [format "clock tree: %s/%s by %s, %.0f um" $macro [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+detailed_placement
+global_connect
+
+# level subtrees
+# The gates add a stage and the taps' trees differ in depth, so the early subtrees get delay cells at their root
+# until their latest sink at the slow corner is within the tolerance of the latest one of the clock.
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "clock tree: no arrival at $pin" }
+    return $late
+}
+proc sinks_below {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue inst]
+        foreach iterm [[[output_of $inst] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] getName] in [concat $::clock_cells $::pad_cells] || [is_gate $load]} {
+                lappend queue $load
+            } else {
+                lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latest {}
+dict for {clock roots} $subtrees {
+    foreach root $roots {
+        set pins [sinks_below $root]
+        set times [lmap pin $pins { late_arrival [get_pins $pin] }]
+        set last [lindex [lsort -real -decreasing -index 1 [lmap pin $pins time $times { list $pin $time }]] 0 0]
+        dict set latest $clock $root [get_pins $last]
+    }
+}
+# The taps carry most registers and set the level. A gate copy whose small, scattered group still ends later is
+# moved up to the net ahead of its arm, which gains it the arm's stage.
+set targets {}
+dict for {clock roots} $latest {
+    set times [dict map {root pin} $roots { late_arrival $pin }]
+    set taps [dict filter $times script {root time} { string match *_tap_* [$root getName] }]
+    set target [tcl::mathfunc::max {*}[dict values $taps]]
+    dict set targets $clock $target
+    set promoted 0
+    dict for {root time} $times {
+        if {$time < $target + $level_tolerance} continue
+        set input [input_of $root]
+        set arm ""
+        foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set arm [$iterm getInst] } }
+        $input disconnect
+        $input connect [[input_of $arm] getNet]
+        incr promoted
+    }
+    puts [format "clock tree: %s taps end by %.3f ns, %d gate copies moved ahead of their arm" $clock $target $promoted]
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    dict for {clock roots} $latest {
+        set target [dict get $targets $clock]
+        set times [dict map {root pin} $roots { late_arrival $pin }]
+        dict for {root time} $times {
+            set gap [expr {$target - $time}]
+            if {$gap < $level_tolerance} continue
+            set master ""
+            foreach {cell delay} $pad_delays { if {$gap >= $delay} { set master $cell; break } }
+            if {$master eq ""} continue
+            set input [input_of $root]
+            set pad [clock_cell $master [$root getName]_pad$round {*}[center $root]]
+            [input_of $pad] connect [$input getNet]
+            $input disconnect
+            set padded_net [clock_net [$root getName]_pad$round]
+            [output_of $pad] connect $padded_net
+            $input connect $padded_net
+            incr padded
+        }
+        puts [format "clock tree: %s round %d, subtrees %.3f to %.3f ns, %d padded" $clock $round \
+            [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]] $padded]
+    }
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach inst $designed { $inst setDoNotTouch 1 }
+
+# repair on the built tree
+# The port budgets count from the tree's mean arrival, so the constraints are read again. Setup is repaired at
+# the slow corner and hold at the fast one, with a margin.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,27 @@
+# Settings of the clock tree and routing stages, which read flow/settings.tcl first
+
+set fast_lib $::env(PDK_ROOT)/$::env(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# clock tree
+# The skew bound keeps the tree builder from spending skew on timing. Subtrees are levelled to within the
+# tolerance by delay cells, picked by the delay that each adds at the slow corner.
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.3
+set gate_copy_minimum 8
+set sram_reach 60.0
+set level_tolerance 0.08
+set pad_delays {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.45
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.32
+    sky130_fd_sc_hd__clkbuf_2        0.12
+}
+set pad_cells [dict keys $pad_delays]
+set hold_margin 0.1
+
+# global route
+set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30

@@ -1,0 +1,79 @@
+# link_clk insertion delay and skew over every sink, SRAM clock pins included, at the slow corner
+#
+# INPUT=DB [SPEF=FILE] [INSERTION_LIMIT=4.5] [SKEW_LIMIT=0.6], run from the repository root. Arrivals are the late
+# ones with the constraints' derates, on the SPEF if given, else on placement estimates.
+
+proc fail {message} {
+    puts "clock tree report: FAIL $message"
+    exit 1
+}
+
+foreach name {INPUT} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 4.5}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
+if {![file exists $::env(INPUT)]} { fail "no database $::env(INPUT)" }
+
+set ::env(LAYOUT_THREADS) [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+source flow/settings.tcl
+source flow/views.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    if {![file exists $::env(SPEF)]} { fail "no parasitics $::env(SPEF)" }
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# sinks: every register clock pin and SRAM write clock pin; one that no clock reaches is a cut
+set block [ord::get_db_block]
+set sinks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst findITerm GCLK] ne "NULL"} continue
+    if {[$master getName] eq $sram_master} {
+        lappend sinks [list [$inst getName]/clk0 1]
+    } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        lappend sinks [list [$inst getName]/CLK 0]
+    }
+}
+set arrivals {}
+set missing {}
+set sram_count 0
+foreach sink $sinks {
+    lassign $sink name is_sram
+    set pin [get_pins [string map {\\ {}} $name]]
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {[regexp {\(link_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        lappend arrivals [list [get_full_name $pin] $late]
+        incr sram_count $is_sram
+    } elseif {$is_sram || ![regexp {\(\S+ \^\) r -?[\d.]+} $text]} {
+        lappend missing [get_full_name $pin]
+    }
+}
+if {[llength $missing] > 0} { fail "[llength $missing] sinks with no clock arrival, first [lindex $missing 0]" }
+if {[llength $arrivals] == 0} { fail "no link_clk sinks" }
+if {$sram_count == 0} { fail "no SRAM clock pin among the sinks" }
+
+set sorted [lsort -real -index 1 $arrivals]
+lassign [lindex $sorted 0] first_pin first
+lassign [lindex $sorted end] last_pin last
+set srams [lsearch -all -inline -glob -index 0 $sorted */clk0]
+puts [format "sinks             %d, of them %d SRAM clock pins" [llength $arrivals] $sram_count]
+puts [format "earliest          %.3f ns  %s" $first $first_pin]
+puts [format "latest            %.3f ns  %s" $last $last_pin]
+puts [format "SRAM clock pins   %.3f to %.3f ns" [lindex $srams 0 1] [lindex $srams end 1]]
+set insertion $last
+set skew [expr {$last - $first}]
+puts [format "insertion_ns      %.3f  (limit %.3f)" $insertion $insertion_limit]
+puts [format "skew_ns           %.3f  (limit %.3f)" $skew $skew_limit]
+
+set misses {}
+if {$insertion > $insertion_limit} { lappend misses "insertion [format %.3f $insertion] ns over $insertion_limit" }
+if {$skew > $skew_limit} { lappend misses "skew [format %.3f $skew] ns over $skew_limit" }
+if {[llength $misses] > 0} { fail [join $misses ", "] }
+puts [format "clock tree report: PASS link_clk insertion %.3f ns, skew %.3f ns over %d sinks" $insertion $skew [llength $arrivals]]
