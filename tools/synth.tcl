@@ -37,7 +37,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set packer_state [get_cells {u_packer/phase* u_packer/position* u_packer/slot_left* u_packer/slot_right* u_packer/left_remaining*}]
 set_max_delay 5.98 -from $packer_state -to $packer_state
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_module.txt
