@@ -15,6 +15,7 @@ help:
 	@echo "cases      regenerate tests/cases from the reference model"
 	@echo "synth place placed-timing picture check-floorplan early   layout steps"
 	@echo "test-engines xcheck xcheck-bad scan-sim   own simulations"
+	@echo "equiv      synthesized and placed netlists against the RTL"
 	@echo "signoff    every check of the sign-off command on the layout"
 
 # RTL
@@ -51,9 +52,10 @@ signoff:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 include flow/flow.mk
 
 # What CI runs
-test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
+test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad early scan-sim scan-sim-bad equiv equiv-bad
 
 .PHONY: help lint cases model-test bench function compare-traces early signoff test
