@@ -1,0 +1,37 @@
+# ECO trial: the committed tree and a patched copy, each synthesized and its packer loop timed
+
+ECO_TRIAL := build/eco-trial
+ECO_PATCH := eco/split_any.patch
+
+# One synthesis at a time, so the trial stays within the synthesis thread count.
+ECO_SYNTH = cd $(ECO_TRIAL)/$1 && mkdir -p synth && DESIGN_HOME=$$PWD SYNTH_DIR=$$PWD/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TOP=dpb_top NUM_ENGINES=$(NUM_ENGINES) \
+	SYNTH_FILES="$(DESIGN_FILES)" SYNTH_SDC=constraints/dpb_func.sdc \
+	SRAM_LIB=$(CURDIR)/$(SRAM_VIEWS).lib SRAM_LEF=$(CURDIR)/$(SRAM_VIEWS).lef \
+	$(SYNTHESIS) tools/synth.tcl > synth/synth.log 2>&1 || { tail -20 synth/synth.log; exit 1; }
+
+ECO_TIMING = cd $(ECO_TRIAL)/$1 && mkdir -p build/flow && ln -sfn $(CURDIR)/build/flow/views build/flow/views && \
+	NETLIST=synth/dpb_top.v OUTPUT=synth/loop_timing.rpt LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	$(LAYOUT) $(CURDIR)/eco/loop_timing.tcl > synth/loop_timing.log 2>&1 || { tail -20 synth/loop_timing.log; exit 1; }
+
+# Both copies come from the last commit, so work in progress never enters the comparison.
+.PHONY: eco-trial eco-trial-rtl
+eco-trial-rtl: $(ECO_PATCH)
+	rm -rf $(ECO_TRIAL)/base $(ECO_TRIAL)/eco
+	mkdir -p $(ECO_TRIAL)/base $(ECO_TRIAL)/eco
+	git archive HEAD | tar -x -C $(ECO_TRIAL)/base
+	git archive HEAD | tar -x -C $(ECO_TRIAL)/eco
+	patch -p1 -d $(ECO_TRIAL)/eco < $(ECO_PATCH)
+	cd $(ECO_TRIAL)/eco && verilator --lint-only -Wall -Wno-SYNCASYNCNET -Wno-DECLFILENAME \
+		--top-module pixel_packer rtl/sync_bit.sv rtl/config_load.sv rtl/pixel_packer.sv
+	cd $(ECO_TRIAL)/eco && TMPDIR=/tmp yosys -q -p "read_slang rtl/sync_bit.sv rtl/config_load.sv \
+		rtl/pixel_packer.sv --top pixel_packer; hierarchy -check -top pixel_packer"
+
+eco-trial: eco-trial-rtl $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef
+	$(call ECO_SYNTH,base)
+	$(call ECO_SYNTH,eco)
+	$(call ECO_TIMING,base)
+	$(call ECO_TIMING,eco)
+	@for tree in base eco; do grep -h "FLOW-040" $(ECO_TRIAL)/$$tree/synth/synth.log; done
+	@paste $(ECO_TRIAL)/base/synth/loop_timing.rpt.figures $(ECO_TRIAL)/eco/synth/loop_timing.rpt.figures \
+		| awk '{ printf "%-34s %10s %10s\n", $$1, $$2, $$4 }'
