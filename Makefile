@@ -53,6 +53,7 @@ signoff:
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/eco.mk
 include flow/flow.mk
 
 # What CI runs

@@ -79,7 +79,8 @@ First review
      - high
      - at least 3.0 ns of slack on the loop, which synthesis, placement and repair all aim for;
        a trial synthesis of the ECO timed before the base placement is frozen
-     - placement run records (3.58 ns in run 020). The trial ECO synthesis is not run yet.
+     - placement run records (3.58 ns in run 020); trial ECO synthesis (run 025): the loop keeps
+       4.46 ns before placement, but see T1
    * - R9
      - After an overflow drops slots 33 to 41, a later group holds slots 29 to 32 and 42 to 43, so
        two banks get two writes in one cycle.
@@ -174,3 +175,27 @@ specification.
        UNDERFLOW at every frame end)
      - bench run ``ringwrap`` at 1366 pixels, as well as ``bpp30``, ``ycc422_10`` and ``lvds``,
        and the packer's assertion that every line starts in bank 0
+
+Findings of the trial ECO
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With the split at an odd pixel, the four lanes of one group fall into two slot quads, so
+       each lane needs its own row and bank select. The trial adds 594 cells to the packer against
+       the ECO's limit of 150, and at an odd left width the right half needs the other bank
+       parity, which synthesis has folded into the frozen queue as a constant.
+     - high
+     - not fixed yet: the base packer must carry a per-pixel slot offset and a real bank bit 0
+       before the base is frozen, so that the ECO only moves the split point; port traces must
+       stay equal to the reference
+     - run 025; the rebuilt base packer is not written yet
+
