@@ -57,6 +57,6 @@ include tools/eco.mk
 include flow/flow.mk
 
 # What CI runs
-test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad early scan-sim scan-sim-bad equiv equiv-bad
+test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad clock-report clock-report-bad early scan-sim scan-sim-bad equiv equiv-bad
 
 .PHONY: help lint cases model-test bench function compare-traces early signoff test
