@@ -7,6 +7,8 @@ EQUIV_DIR := build/equiv
 EQUIV_LIBS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS).lib
 EQUIV_HINTS := $(SYNTH_DIR)/stages
 
+EQUIV_ROUTED_DB ?= build/flow/final.odb
+
 # The layout stitches the scan chains onto scan_out, which the RTL ties to 0. Those jobs hold scan_en at 0 and
 # compare without the port.
 EQUIV_SCAN_placed := --remove-port scan_out
@@ -26,7 +28,7 @@ EQUIV_NETLIST = @mkdir -p $(EQUIV_DIR)/$2/in; \
 $(EQUIV_DIR)/placed/in/net.v: build/flow/5_placed.odb scripts/equiv_netlist.tcl
 	$(call EQUIV_NETLIST,$<,placed)
 
-$(EQUIV_DIR)/routed/in/net.v: build/flow/final.odb scripts/equiv_netlist.tcl
+$(EQUIV_DIR)/routed/in/net.v: $(EQUIV_ROUTED_DB) scripts/equiv_netlist.tcl
 	$(call EQUIV_NETLIST,$<,routed)
 
 # One gate of the synthesized netlist turned from AND to OR, which the check must find.
@@ -35,18 +37,31 @@ $(EQUIV_DIR)/bad/in/net.v: $(SYNTH_NETLIST)
 	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $< > $@
 	@! cmp -s $< $@
 
-# references from the RTL
+# references
+EQUIV_REF = @mkdir -p $(@D); \
+	$(SYNTHESIS) ref --top dpb_top $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_SCAN_$2) --findings $(@D)/ref.findings \
+	-o $@ $1 > $(@D)/../ref.log 2>&1 || { tail -20 $(@D)/../ref.log; exit 1; }
+
 $(EQUIV_DIR)/%/in/ref.v: design.json $(DESIGN_FILES) $(SRAM_VIEWS).lib
-	@mkdir -p $(@D)
-	$(SYNTHESIS) ref --top dpb_top $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_SCAN_$*) --findings $(@D)/ref.findings \
-		-o $@ $(DESIGN_FILES) > $(@D)/../ref.log 2>&1 || { tail -20 $(@D)/../ref.log; exit 1; }
+	$(call EQUIV_REF,$(DESIGN_FILES),$*)
+
+# The clock tree copies the clock gates, and against the RTL its netlist was still undecided after an hour.
+# The routed netlist is proved against the synthesized one instead, register by register, and equiv-synth
+# carries that netlist to the RTL.
+$(EQUIV_DIR)/routed/in/ref.v: $(SYNTH_NETLIST) $(SRAM_VIEWS).lib
+	$(call EQUIV_REF,$(SYNTH_NETLIST),routed)
 
 # Job files. The checker drops hints whose path holds a symbolic link or "..", so every path is resolved here.
-$(EQUIV_DIR)/%/job.yaml: tools/equiv.yaml FORCE
-	@mkdir -p $(@D)
+EQUIV_JOB = @mkdir -p $(@D); \
 	libs=$$(for lib in $(EQUIV_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done); \
 	sed -e "s|@LIBS@|$${libs%, }|" -e "s|@HINTS@|$$(realpath -m $(EQUIV_HINTS))|" \
-		-e "s|@CONSTANTS@|$(EQUIV_HOLD_$*)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $< > $@
+		-e "s|@CONSTANTS@|$(EQUIV_HOLD_$1)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $< > $@
+
+$(EQUIV_DIR)/%/job.yaml: tools/equiv.yaml FORCE
+	$(call EQUIV_JOB,$*)
+
+$(EQUIV_DIR)/routed/job.yaml: tools/equiv_paired.yaml FORCE
+	$(call EQUIV_JOB,routed)
 
 # The checker refuses inputs in its working folder and paths through a symbolic link, so it runs in the job's
 # own folder and reads the netlist and reference from in/. Only exit 0 is a pass: 2 means no answer.
@@ -56,6 +71,8 @@ EQUIV_RUN = cd $(EQUIV_DIR)/$1 || exit 1; rm -rf out; mkdir out; start=$$(date +
 
 equiv-synth equiv-placed equiv-routed: equiv-%: $(EQUIV_DIR)/%/in/net.v $(EQUIV_DIR)/%/in/ref.v $(EQUIV_DIR)/%/job.yaml $(SYNTH_NETLIST)
 	@$(call EQUIV_RUN,$*); [ $$status -eq 0 ]
+
+equiv-routed: equiv-synth
 
 equiv-bad: $(EQUIV_DIR)/bad/in/net.v $(EQUIV_DIR)/bad/in/ref.v $(EQUIV_DIR)/bad/job.yaml $(SYNTH_NETLIST)
 	@$(call EQUIV_RUN,bad); [ $$status -eq 1 ]
