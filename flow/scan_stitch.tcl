@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 set row_pitch [expr {20 * [$block getDbUnitsPerMicron]}]
 set chain 0
 set report {}
+set old_outputs {}
 foreach {clock count} $scan_chain_clocks {
     if {![dict exists $flops $clock]} { error "scan stitch: no scan flops on $clock" }
     set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {list $inst {*}[center $inst]}]]
@@ -92,7 +93,7 @@ foreach {clock count} $scan_chain_clocks {
             set source [output_net $inst]
         }
         set port [$block findBTerm "scan_out\[$chain\]"]
-        set tie [$port getNet]
+        lappend old_outputs [[$port getNet] getName]
         $port disconnect
         $port connect $source
         lappend report [format "scan stitch: chain %2d %-8s %5d flops" $chain $clock [llength $order]]
@@ -103,20 +104,28 @@ if {$chain != [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port 
     error "scan stitch: $chain chains for [llength [$block findBTerm scan_in]] scan inputs"
 }
 
-# ties left without a load once the scan outputs moved to the chains
-foreach inst [$block getInsts] {
+# The old scan_out nets keep their names and the tie cells that drove them; left in place they
+# would drive the ports a second time in a written netlist, so their dead cones go.
+set pending $old_outputs
+while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set drivers {}
     set loads 0
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" || [$iterm isSpecial]} continue
-        incr outputs
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { incr loads }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
     }
-    if {$outputs > 0 && $loads == 0 && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    if {$loads > 0} continue
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [[$iterm getNet] getName] }
+        }
         odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $net
 }
+
 puts [join $report \n]
 
 write_db $::env(OUTPUT).odb

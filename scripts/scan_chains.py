@@ -59,11 +59,12 @@ def source_of(net, cells, drivers):
 def trace(cells, drivers, assigns):
     chains = {}
     index = 0
-    while f"scan_out[{index}]" in assigns:
+    # A scan output is driven by a cell, or joined to a net by an assign
+    while f"scan_out[{index}]" in assigns or f"scan_out[{index}]" in drivers:
         length = 0
         parity = 0
         names = []
-        source, inverted = source_of(assigns[f"scan_out[{index}]"], cells, drivers)
+        source, inverted = source_of(assigns.get(f"scan_out[{index}]", f"scan_out[{index}]"), cells, drivers)
         parity ^= inverted
         while isinstance(source, str):
             if source in names:
