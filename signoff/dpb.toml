@@ -124,6 +124,94 @@ from = ["link_rst_n", "pix_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands the reset pins straight to the flops, so the tester controls every reset"
 
+# internal crossings, by scheme
+
+# configuration loads
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine_regs.u_config_load.toggle", "u_packer.u_config_load.toggle", "u_parser.u_config_load.toggle",
+        "u_read_sched.u_config_load.toggle"]
+reason = "config_load flips a toggle on each register write and takes it into the destination through sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_engine_regs.u_config_load.u_alive_sync.stage", "u_packer.u_config_load.u_alive_sync.stage",
+      "u_parser.u_config_load.u_alive_sync.stage", "u_read_sched.u_config_load.u_alive_sync.stage"]
+reason = "config_load samples the register reset as data through sync_bit, so the copies hold while hclk is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_engine_regs.held_matrix", "u_engine_regs.held_in_offset", "u_engine_regs.held_out_offset",
+        "u_packer.held_hactive", "u_packer.held_packing", "u_packer.held_out_ctrl", "u_parser.link_control",
+        "u_read_sched.held_vactive", "u_read_sched.held_htotal", "u_read_sched.held_hsync",
+        "u_read_sched.held_hstart", "u_read_sched.held_vtotal", "u_read_sched.held_vsync",
+        "u_read_sched.held_vsync_start", "u_read_sched.held_start_rows", "u_clock_steer.held_gain",
+        "u_clock_steer.held_target_rows", "u_clock_steer.held_trim", "u_training.held_aln_cycles"]
+reason = "hclk configuration registers, copied into the link or pixel domain only on the load pulse of config_load; a write to them takes two wait states, so successive writes reach the copy apart"
+
+# link state into the pixel domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.stage[1]"]
+to = ["u_read_sched.u_link_sync.stage"]
+reason = "the link domain's synchronized reset, taken as data by sync_bit; the pixel side counts the link as up three cycles after it rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packer.frame_toggle", "u_parser.msa_toggle", "u_perf_monitor.u_frame_sync.toggle"]
+reason = "one toggle per frame start or per MSA packet, taken through sync_bit and turned into a pulse by edge detection"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.frame_base_left", "u_packer.frame_base_right"]
+to = ["u_read_sched.base_left", "u_read_sched.base_right"]
+reason = "frame base slots, written with frame_toggle and held for the whole frame; the pixel side loads them on the toggle edge from u_frame_sync while the link is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_parser.msa_held"]
+to = ["u_clock_steer.mailbox_mvid", "u_clock_steer.mailbox_nvid", "u_parser.msa_copy"]
+reason = "MSA values, held from one complete packet to the next; the clock steering loads them on the edge of msa_toggle through u_msa_sync, the registers on the rise of msa_request through u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_perf_monitor.held_pixels", "u_perf_monitor.held_busy"]
+to = ["u_perf_monitor.perf_pixels", "u_perf_monitor.perf_busy"]
+reason = "frame counts, held for a whole frame and copied into hclk on the pulse of u_frame_sync"
+
+# event handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.link_request", "u_ahb_regs.pix_request", "u_ahb_regs.gen_link_event[*].u_request_sync.stage",
+        "u_ahb_regs.gen_pix_event[*].u_request_sync.stage", "u_parser.msa_request", "u_parser.request_seen"]
+reason = "four-phase request and acknowledge levels, each through sync_bit; a request is held until its acknowledge returns"
+
+# row counts
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_steer.u_fill_left.gray", "u_steer.u_fill_right.gray"]
+reason = "gray_sync row counts, which step by one per link cycle, so one bit changes at a time"
+
+# LINK_STATE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.aligned", "u_training.state", "u_training.u_htpdn_sync.stage[1]", "u_training.u_lockn_sync.stage[1]"]
+reason = "status levels for LINK_STATE, each bit through sync_bit; the specification lets the two-bit TRAINING field read a value in passing for one read"
+
+# inputs that the specification leaves unread
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
+reason = "every access is a word access, so the byte address and HSIZE are ignored, and a transfer is taken on ahb_trans[1] alone (NONSEQ or SEQ)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
+         "ahb_wdata[31]"]
+reason = "no register has a writable field above bit 24, where STEER_CTRL.TARGET_ROWS ends"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
