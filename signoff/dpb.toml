@@ -16,8 +16,11 @@ sdc = ["constraints/dpb_func.sdc"]
 name = "shift"
 sdc = ["constraints/dpb_shift.sdc"]
 
+# The layout uses a run-time copy of the kit's LEF that gives each input an antenna gate area,
+# made by flow/sram_views.py, so the antenna check sees the macro's pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # SRAM pins whose 0.04 ns slew limit no cell can meet; the SDC's max transition holds them
 [[timing.macro_pin]]
