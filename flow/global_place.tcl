@@ -10,7 +10,8 @@ set_thread_count $threads
 
 # channel density
 # The channels carry the long-edge pins of two macros up to the spine, so global placement keeps other
-# cells thin there. The blockages go again afterwards, as the taps under them would count as misplaced.
+# cells thin there and in front of each channel's mouth, where those wires turn into the spine. The blockages
+# go again afterwards, as the taps under them would count as misplaced.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
@@ -26,6 +27,12 @@ dict for {bottom macros} $rows {
     foreach macro [lsort -integer -index 0 $macros] { lappend edges {*}[lrange $macro 0 1] }
     lappend edges [expr {[$core xMax] + $halo}]
     set top [lindex $macros 0 2]
+    set mouth [expr {round($channel_mouth * [$block getDbUnitsPerMicron])}]
+    if {$bottom == [lindex [lsort -integer [dict keys $rows]] 0]} {
+        incr top $mouth
+    } else {
+        incr bottom -$mouth
+    }
     foreach {west east} $edges {
         set channel [odb::dbBlockage_create $block [expr {$west + $halo}] $bottom [expr {$east - $halo}] $top]
         $channel setMaxDensity $channel_density

@@ -43,8 +43,9 @@ proc ring_bars {inst} {
 }
 
 # core grid: met1 rails, met4 straps over spine and channels, met5 straps across the die
-# met4 repeats eight times per macro column, so every channel gets a pair in its middle. Over the macros and
-# their halos the straps are cut.
+# met4 repeats twice per macro column, so every channel gets a pair in its middle and the spine one more pair
+# between channels. Each strap's stack of vias down to the rails takes met2 and met3 tracks from the buses along
+# the spine, so there are no more of them than that. Over the macros and their halos the straps are cut.
 define_pdn_grid -name core -pins met5 -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 set met4_pitch [expr {round(200.0 * $column_pitch / $met4_straps_per_column) / 200.0}]

@@ -15,15 +15,18 @@ set threads $::env(LAYOUT_THREADS)
 # Utilization counts standard cells, taps and buffers over the core less macros, halos and routing strips. The
 # netlist grows after the floorplan by the scan flops (counted exactly) and by taps, repair buffers and the
 # clock tree (the growth share).
+# The outline stands at 1.42:1 rather than 1.5:1, because the spine's height sets the horizontal tracks for the
+# buses along it, and at 1.5:1 they overflowed.
 set target_utilization 0.56
-set aspect_ratio 1.5
+set aspect_ratio 1.42
 set growth 0.22
 set site unithd
 set core_margin 10.0
 set routing_strip 30.0
 set minimum_channel 50.0
 set macro_halo 10.0
-set channel_density 25
+set channel_density 15
+set channel_mouth 30.0
 set macro_grid 6.9
 set macro_grid_offset 0.8
 set row_height 2.72
@@ -48,7 +51,7 @@ set strap_width 1.6
 set strap_spacing 1.6
 set met5_width 3.2
 set met5_pitch 60.0
-set met4_straps_per_column 8
+set met4_straps_per_column 2
 
 # placement
 set place_density 0.62
