@@ -54,8 +54,9 @@ proc clock_cell {master name x y} {
     lappend ::designed $inst
     return $inst
 }
+# Nets take a suffix, since a written netlist cannot hold a cell and a net of one name
 proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }

@@ -67,6 +67,61 @@ clock-report-bad: $(FLOW_DIR)/6_cts.odb
 	! $(call CLOCK_REPORT,$(FLOW_DIR)/cut_clock.odb,$(FLOW_DIR)/cut_clock.rpt)
 	grep "clock tree report: FAIL 1 sinks with no clock arrival" $(FLOW_DIR)/cut_clock.rpt
 
+# global route and antenna repair; a route that overflows stops here
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl
+$(FLOW_DIR)/7_groute.hash: $(FLOW_DIR)/6_cts.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/6_cts.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/global_route.tcl)
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.hash
+	$(call STAGE,6_cts,7_groute,global_route.tcl)
+
+# detailed route on met1 to met4
+$(FLOW_DIR)/8_route.hash: $(FLOW_DIR)/7_groute.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/7_groute.odb $(ROUTE_SETTINGS) flow/detail_route.tcl)
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.hash
+	$(call STAGE,7_groute,8_route,detail_route.tcl)
+
+# repair on the extracted wires, and the changed nets routed again
+$(FLOW_DIR)/9_repair.hash: $(FLOW_DIR)/8_route.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/8_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_repair.tcl $(ROUTED_REPAIR))
+$(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
+	ROUTED_REPAIR=$(ROUTED_REPAIR) $(call STAGE,8_route,9_repair,routed_repair.tcl)
+
+# fill, final database, DEF and netlist
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_repair.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) flow/finish.tcl)
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.hash
+	$(call STAGE,9_repair,final,finish.tcl)
+
+# parasitics of the final layout at the slow and fast corners
+$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final.odb flow/route_settings.tcl flow/extract.tcl
+	$(call STAGE,final,final_extract,extract.tcl)
+
+# timing on extracted parasitics, both modes
+$(REPORT_DIR)/routed_timing_%.rpt: $(FLOW_DIR)/final.slow.spef $(ROUTE_SETTINGS) $(FLOW_SDC) constraints/dpb_shift.sdc \
+		flow/routed_timing.tcl
+	MODE=$* $(call STAGE,final,reports/routed_timing_$*.rpt,routed_timing.tcl)
+	@cat $@.figures
+
+# GDS: the DEF merged with the cells' and the SRAM's own layouts
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	python3 flow/gds.py $(FLOW_DIR)/final.def $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS).lef \
+		--gds $(CELL_GDS) --gds $(SRAM_GDS) > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# link_clk insertion and skew on the routed tree
+clock-report-routed: $(FLOW_DIR)/final.slow.spef
+	@SPEF=$(FLOW_DIR)/final.slow.spef $(call CLOCK_REPORT,$(FLOW_DIR)/final.odb,$(REPORT_DIR)/clock_tree_routed.rpt); status=$$?; \
+	  grep -A5 "^sinks " $(REPORT_DIR)/clock_tree_routed.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree_routed.rpt; exit $$status
+
+# the last step: routing, router DRC, macros, supplies, constraints and slack
+route: $(FLOW_DIR)/final.gds $(REPORT_DIR)/routed_timing_func.rpt $(REPORT_DIR)/routed_timing_shift.rpt clock-report-routed
+	INPUT=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/9_repair.drc LAYOUT_THREADS=4 $(LAYOUT) flow/route_checks.tcl \
+		> $(REPORT_DIR)/route_checks.log 2>&1; status=$$?; grep "route check" $(REPORT_DIR)/route_checks.log; exit $$status
+
 # placed timing
 $(REPORT_DIR)/placed_timing.hash: $(FLOW_DIR)/5_placed.odb FORCE
 	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) $(FLOW_SDC) flow/placed_timing.tcl)
@@ -100,10 +155,11 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
 .PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad clock-tree clock-report \
-	clock-report-bad FORCE
+	clock-report-bad clock-report-routed global-route route FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb
 clock-tree: $(FLOW_DIR)/6_cts.odb
+global-route: $(FLOW_DIR)/7_groute.odb
 placed-timing: $(REPORT_DIR)/placed_timing.rpt
 route-probe: $(REPORT_DIR)/route_probe.log
 picture: $(REPORT_DIR)/placed.png

@@ -22,6 +22,25 @@ set pad_cells [dict keys $pad_delays]
 set hold_margin 0.1
 
 # global route
-set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+# met3 and met4 carry no cell pins, so they keep half the reserve of met1 and met2, whose tracks the pins and rails
+# partly take.
+set route_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+
+# detailed route
+set route_time_limit 3600
+
+# fill and netlist
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set physical_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1]
+
+# timing after routing
+set mode_sdc {func constraints/dpb_func.sdc shift constraints/dpb_shift.sdc}
+set rcx_rules $::env(PDK_ROOT)/$::env(PDK)/libs.tech/openlane/rules.openrcx.sky130A
+set corner_rules [list slow $rcx_rules.max.calibre fast $rcx_rules.min.calibre]
+set slow_corner_name ss_100C_1v60
+set fast_corner_name ff_n40C_1v95
+
+# repair on the routed design
+set eco_setup_margin 0.05

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+
+read_db $::env(INPUT).odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# repair on the extracted wires
+# Hold has its margin from the stages before routing, so this repair only mends hold that misses: padding
+# every narrow end here took over a thousand buffers and their detours cost setup.
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+if {[info exists ::env(ROUTED_REPAIR)]} {
+    source $::env(ROUTED_REPAIR)
+} else {
+    extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin 0.0
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
+# The router's report of the repaired design, for the checks.
+detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+
+write_db $::env(OUTPUT).odb

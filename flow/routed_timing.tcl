@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+
+read_db $::env(INPUT).odb
+set ::clock_tree_built 1
+set mode $::env(MODE)
+read_sdc [dict get $mode_sdc $mode]
+set_thread_count $threads
+
+foreach {corner rules} $corner_rules { read_spef -corner $corner $::env(INPUT).$corner.spef }
+
+# figures: setup at the slow corner, hold at the fast one, by clock
+set figures [open $::env(OUTPUT).figures w]
+foreach clock {link_clk pix_clk hclk} {
+    foreach {scene delay name} {slow max setup fast min hold} {
+        set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -scene $scene -sort_by_slack -group_path_count 1] 0]
+        if {$path eq ""} continue
+        puts $figures [format "%s_%s_%s_ns %.3f" $name $mode $clock [get_property $path slack]]
+    }
+}
+puts $figures [format "tns_%s_ns %.3f" $mode [total_negative_slack -max]]
+puts $figures [format "hold_tns_%s_ns %.3f" $mode [total_negative_slack -min]]
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+puts $figures "unconstrained_$mode [regexp -all -line {^\s+\S+} $unconstrained]"
+close $figures
+
+report_checks -path_delay max -scene slow -group_path_count 5 -format end > $::env(OUTPUT)
+report_checks -path_delay min -scene fast -group_path_count 5 -format end >> $::env(OUTPUT)
+report_checks -path_delay max -scene slow -fields {slew capacitance fanout} >> $::env(OUTPUT)
+report_checks -path_delay min -scene fast -fields {slew capacitance fanout} >> $::env(OUTPUT)
+report_check_types -max_slew -max_capacitance -max_fanout >> $::env(OUTPUT)
+check_setup -verbose >> $::env(OUTPUT)
