@@ -7,6 +7,9 @@ SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 LAYOUT_THREADS ?= 8
 
+# laypnr's own repair of a routed design, in place of the flow's incremental round
+ROUTED_REPAIR := tools/routed_repair.tcl
+
 SYNTH_DIR := build/synth
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_VIEWS := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8
