@@ -99,6 +99,7 @@ $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final.odb
 # timing on extracted parasitics, both modes
 $(REPORT_DIR)/routed_timing_%.rpt: $(FLOW_DIR)/final.slow.spef $(ROUTE_SETTINGS) $(FLOW_SDC) constraints/dpb_shift.sdc \
 		flow/routed_timing.tcl
+	@mkdir -p $(REPORT_DIR)
 	MODE=$* $(call STAGE,final,reports/routed_timing_$*.rpt,routed_timing.tcl)
 	@cat $@.figures
 
@@ -114,6 +115,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 # link_clk insertion and skew on the routed tree
 clock-report-routed: $(FLOW_DIR)/final.slow.spef
+	@mkdir -p $(REPORT_DIR)
 	@SPEF=$(FLOW_DIR)/final.slow.spef $(call CLOCK_REPORT,$(FLOW_DIR)/final.odb,$(REPORT_DIR)/clock_tree_routed.rpt); status=$$?; \
 	  grep -A5 "^sinks " $(REPORT_DIR)/clock_tree_routed.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree_routed.rpt; exit $$status
 
