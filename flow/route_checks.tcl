@@ -97,10 +97,11 @@ foreach mode [dict keys $mode_sdc] {
     close $file
     check {[dict get $figures unconstrained_$mode] == 0} "[dict get $figures unconstrained_$mode] unconstrained endpoints in $mode"
     dict for {name value} $figures {
-        if {![regexp {^(setup|hold)_(\w+?)_(\w+_clk|hclk)_ns$} $name -> kind figure_mode clock]} continue
+        if {![regexp {^(setup|hold)_(\w+?)_(\w+_clk|hclk|all)_ns$} $name -> kind figure_mode clock]} continue
         set corner [expr {$kind eq "setup" ? $slow_corner_name : $fast_corner_name}]
         set allowed [pending_item $kind/$figure_mode/$corner]
-        check {$value >= 0 || $allowed} [format "%s slack %.3f ns on %s in %s%s" $kind $value $clock $figure_mode \
+        set group [expr {$clock eq "all" ? "all path groups" : $clock}]
+        check {$value >= 0 || $allowed} [format "%s slack %.3f ns on %s in %s%s" $kind $value $group $figure_mode \
             [expr {$value < 0 && $allowed ? ", listed in signoff/pending" : ""}]]
     }
 }

@@ -19,6 +19,9 @@ foreach clock {link_clk pix_clk hclk} {
         puts $figures [format "%s_%s_%s_ns %.3f" $name $mode $clock [get_property $path slack]]
     }
 }
+# every path group, the bounded crossings and the resets' recovery and removal included
+puts $figures [format "setup_%s_all_ns %.3f" $mode [worst_slack -max -scene slow]]
+puts $figures [format "hold_%s_all_ns %.3f" $mode [worst_slack -min -scene fast]]
 puts $figures [format "tns_%s_ns %.3f" $mode [total_negative_slack -max]]
 puts $figures [format "hold_tns_%s_ns %.3f" $mode [total_negative_slack -min]]
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
