@@ -23,3 +23,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 022,3fa5aae,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; early sign-off with the committed configuration: SIGNOFF PARTIAL with lock placement constrained exceptions sdc passed
 023,b08e86b,cts,0.062,2.352,2.726,0.000,0.101,18484,,117977,1207073,56.3,NUM_ENGINES=7; designed link_clk trunk; link_clk insertion 4.038 ns skew 0.310 ns; trial global route before any fix
 025,7f879df,synthesis,0.01,,,,,,,92381,903512,,NUM_ENGINES=7; ECO trial (eco/split_any.patch on a copy); packer loop 4.461 ns unplaced against 4.287 for the base; packer +594 cells and 2 flops
+027,86180fc,routed,-0.547,,,,0.088,,0,125439,1198356,,NUM_ENGINES=7; sign-off --only logic timing layout: FAIL on slack (hresetn crossing) electrical (11 clock pins) crossings (one Gray bit); whole run on the earlier layout: DRC and LVS pass
