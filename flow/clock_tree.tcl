@@ -147,7 +147,8 @@ proc spread_gate {gate clock} {
 # A clock's trunk runs from its pin along the middle of the spine to the middle channel. There it splits into a
 # west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
-# wire sets them apart.
+# wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
+# so a repeater halfway along each arm drives its far half, and the near taps wait for the far ones.
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
@@ -159,11 +160,17 @@ proc spine_trunk {clock path} {
         [output_of $inst] connect $net
         incr stage
     }
-    foreach side {west east} {
+    foreach side {west east} sign {-1 1} {
         set arm [clock_cell $::trunk_cell ${clock}_arm_$side $::middle_x $::spine_y]
         [input_of $arm] connect $net
-        dict set ::arms $clock $side [clock_net ${clock}_arm_$side]
-        [output_of $arm] connect [dict get $::arms $clock $side]
+        set near [clock_net ${clock}_arm_$side]
+        [output_of $arm] connect $near
+        set repeater [clock_cell $::trunk_cell ${clock}_arm_${side}_far \
+            [expr {$::middle_x + $sign * $::arm_reach}] $::spine_y]
+        [input_of $repeater] connect $near
+        set far [clock_net ${clock}_arm_${side}_far]
+        [output_of $repeater] connect $far
+        dict set ::arms $clock $side [list $near $far]
     }
     set sections {}
     foreach iterm $plain {
@@ -180,8 +187,12 @@ proc spine_trunk {clock path} {
     }
     foreach gate $gates { spread_gate $gate $clock }
 }
-proc arm_of {clock column} { dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}] }
+proc arm_of {clock column} {
+    lassign [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]] near far
+    expr {abs([lindex $::channel_x $column] - $::middle_x) < $::arm_reach ? $near : $far}
+}
 set middle_x [lindex $channel_x $middle]
+set arm_reach [expr {([lindex $channel_x end] - [lindex $channel_x 0]) / 4}]
 set arms {}
 
 # link_clk enters at the southwest corner and climbs the west channel to the spine.
