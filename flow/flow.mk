@@ -61,7 +61,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.hash
 CLOCK_REPORT = INPUT=$1 LAYOUT_THREADS=4 $(LAYOUT) scripts/clock_tree_report.tcl > $2 2>&1
 clock-report: $(FLOW_DIR)/6_cts.odb
 	@$(call CLOCK_REPORT,$(FLOW_DIR)/6_cts.odb,$(REPORT_DIR)/clock_tree.rpt); status=$$?; \
-	  grep -A5 "^sinks " $(REPORT_DIR)/clock_tree.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree.rpt; exit $$status
+	  grep -A6 "^sinks " $(REPORT_DIR)/clock_tree.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree.rpt; exit $$status
 clock-report-bad: $(FLOW_DIR)/6_cts.odb
 	INPUT=$(FLOW_DIR)/6_cts.odb OUTPUT=$(FLOW_DIR)/cut_clock.odb $(LAYOUT) tests/clock_tree/cut_sram_clock.tcl > $(FLOW_DIR)/cut_clock.log 2>&1
 	! $(call CLOCK_REPORT,$(FLOW_DIR)/cut_clock.odb,$(FLOW_DIR)/cut_clock.rpt)
@@ -117,7 +117,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 clock-report-routed: $(FLOW_DIR)/final.slow.spef
 	@mkdir -p $(REPORT_DIR)
 	@SPEF=$(FLOW_DIR)/final.slow.spef $(call CLOCK_REPORT,$(FLOW_DIR)/final.odb,$(REPORT_DIR)/clock_tree_routed.rpt); status=$$?; \
-	  grep -A5 "^sinks " $(REPORT_DIR)/clock_tree_routed.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree_routed.rpt; exit $$status
+	  grep -A6 "^sinks " $(REPORT_DIR)/clock_tree_routed.rpt; grep "clock tree report:" $(REPORT_DIR)/clock_tree_routed.rpt; exit $$status
 
 # the last step: routing, router DRC, macros, supplies, constraints and slack
 route: $(FLOW_DIR)/final.gds $(REPORT_DIR)/routed_timing_func.rpt $(REPORT_DIR)/routed_timing_shift.rpt clock-report-routed

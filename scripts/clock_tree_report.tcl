@@ -1,7 +1,8 @@
 # link_clk insertion delay and skew over every sink, SRAM clock pins included, at the slow corner
 #
-# INPUT=DB [SPEF=FILE] [INSERTION_LIMIT=4.5] [SKEW_LIMIT=0.6], run from the repository root. Arrivals are the late
-# ones with the constraints' derates, on the SPEF if given, else on placement estimates.
+# INPUT=DB [SPEF=FILE] [INSERTION_LIMIT=4.5] [SKEW_LIMIT=0.6], run from the repository root. A sink's arrival is
+# taken as sign-off takes a register's latency, midway between its early and late arrival under the
+# constraints' derates, on the SPEF if given, else on placement estimates. The latest late arrival is printed too.
 
 proc fail {message} {
     puts "clock tree report: FAIL $message"
@@ -49,7 +50,7 @@ foreach sink $sinks {
     set pin [get_pins [string map {\\ {}} $name]]
     with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {[regexp {\(link_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-        lappend arrivals [list [get_full_name $pin] $late]
+        lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}] $late]
         incr sram_count $is_sram
     } elseif {$is_sram || ![regexp {\(\S+ \^\) r -?[\d.]+} $text]} {
         lappend missing [get_full_name $pin]
@@ -66,6 +67,7 @@ set srams [lsearch -all -inline -glob -index 0 $sorted */clk0]
 puts [format "sinks             %d, of them %d SRAM clock pins" [llength $arrivals] $sram_count]
 puts [format "earliest          %.3f ns  %s" $first $first_pin]
 puts [format "latest            %.3f ns  %s" $last $last_pin]
+puts [format "latest late       %.3f ns" [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 2 }]]]
 puts [format "SRAM clock pins   %.3f to %.3f ns" [lindex $srams 0 1] [lindex $srams end 1]]
 set insertion $last
 set skew [expr {$last - $first}]
