@@ -24,3 +24,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 023,b08e86b,cts,0.062,2.352,2.726,0.000,0.101,18484,,117977,1207073,56.3,NUM_ENGINES=7; designed link_clk trunk; link_clk insertion 4.038 ns skew 0.310 ns; trial global route before any fix
 025,7f879df,synthesis,0.01,,,,,,,92381,903512,,NUM_ENGINES=7; ECO trial (eco/split_any.patch on a copy); packer loop 4.461 ns unplaced against 4.287 for the base; packer +594 cells and 2 flops
 027,86180fc,routed,-0.547,,,,0.088,,0,125439,1198356,,NUM_ENGINES=7; sign-off --only logic timing layout: FAIL on slack (hresetn crossing) electrical (11 clock pins) crossings (one Gray bit); whole run on the earlier layout: DRC and LVS pass
+024,ad0e3ee,global route,,,,,,520,,,,,NUM_ENGINES=7; outline 1.42:1 spine 622 um; met4 straps two per column; channels capped at 15% up to their mouths; met3 met4 reserve 10%; 449 gcell edges over the reserve and none short of tracks (18484 tracks in run 023)
+026,0b184e6,routed,,,,,,,,,,,supply feed points: 26 met5 strap ends a net on the west and east edges (scripts/feed_points.py)
+028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
