@@ -27,3 +27,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 024,ad0e3ee,global route,,,,,,520,,,,,NUM_ENGINES=7; outline 1.42:1 spine 622 um; met4 straps two per column; channels capped at 15% up to their mouths; met3 met4 reserve 10%; 449 gcell edges over the reserve and none short of tracks (18484 tracks in run 023)
 026,0b184e6,routed,,,,,,,,,,,supply feed points: 26 met5 strap ends a net on the west and east edges (scripts/feed_points.py)
 028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
+029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
