@@ -52,7 +52,15 @@ cells (taps and fill left out)             122,400              129,468
 utilization, placeable core                57.9%                59.5%
 =========================================  ===================  ===================
 
-``make route`` now passes its checks on this layout (12 minutes from the placed design). The utilization has
+``make route`` now passes its checks on this layout (12 minutes from the placed design).
+
+The result is fragile. Three later changes were each tried on top of it and none was kept. A tenth of each slew
+limit kept in hand by the repair on global routes (sign-off read one data pin at 0.759 ns against 0.75) left
+-0.166 ns on a lane decoder path. Repairing antennas ahead of the timing repair on global routes, together with
+a fix to the chain stitching's guard against ending a chain on a synchronizer's first stage (its pattern never
+matched the database's escaped names), moved the stitched chains and through them the whole placement: the
+global route then had 1,274 edges over the reserve, setup missed by 0.44 ns and the late insertion reached 4.82 ns.
+Small changes upstream move the placement and, through it, every figure here by as much as the margins. The utilization has
 grown to 59.5% from the 56% that the outline is sized for, by the clock tree, the repairs on global and
 extracted routes, and the antenna cells, and the late insertion stays above 4.5 ns. The SRAM pins' timing rests
 on the typical-only view and is an *estimate*. DRC, LVS and the other sign-off checks have not been run on this
