@@ -67,7 +67,7 @@ clock-report-bad: $(FLOW_DIR)/6_cts.odb
 	! $(call CLOCK_REPORT,$(FLOW_DIR)/cut_clock.odb,$(FLOW_DIR)/cut_clock.rpt)
 	grep "clock tree report: FAIL 1 sinks with no clock arrival" $(FLOW_DIR)/cut_clock.rpt
 
-# global route and antenna repair; a route that overflows stops here
+# global route and antenna repair; a route short of tracks stops here
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl
 $(FLOW_DIR)/7_groute.hash: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call hashed,$@,$(FLOW_DIR)/6_cts.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/global_route.tcl)
