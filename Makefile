@@ -9,14 +9,16 @@ RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 CONFIG := signoff/dpb.toml
 
 help:
-	@echo "test       what CI runs: function checks, layout through placement, early sign-off, own checks"
+	@echo "test       what CI runs: function checks, layout to GDS, early sign-off, own checks, equivalence"
 	@echo "bench      sign-off's lock, design and bench checks on the sources"
 	@echo "function   bench plus coverage and mutants"
 	@echo "cases      regenerate tests/cases from the reference model"
 	@echo "synth place placed-timing picture check-floorplan early   layout steps"
 	@echo "test-engines xcheck xcheck-bad scan-sim   own simulations"
-	@echo "equiv      synthesized and placed netlists against the RTL"
-	@echo "signoff    every check of the sign-off command on the layout"
+	@echo "route      layout to GDS with the routed checks"
+	@echo "equiv      synthesized and placed netlists against the RTL; equiv-routed the routed one"
+	@echo "handoff    GDS, abstract LEF, Liberty, netlist, parasitics and SDC of the routed block"
+	@echo "signoff    layout to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
 lint:
@@ -46,8 +48,8 @@ compare-traces:
 early: $(BUILD)/flow/5_placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/5_placed.def --out $(BUILD)/signoff/early
 
-# Every check of the sign-off command
-signoff:
+# From the sources to GDS, the own checks and every check of the sign-off command
+signoff: route check-floorplan scan-sim equiv-routed handoff
 	signoff run $(CONFIG) --out $(BUILD)/signoff/dpb
 
 include tools/tools.mk
@@ -55,8 +57,10 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/eco.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # What CI runs
-test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad clock-report clock-report-bad early scan-sim scan-sim-bad equiv equiv-bad
+test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad \
+	clock-report clock-report-bad early route scan-sim scan-sim-bad equiv-routed equiv-bad
 
 .PHONY: help lint cases model-test bench function compare-traces early signoff test

@@ -3,7 +3,10 @@
 source /opt/signoff/sdc.tcl
 
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A block view for the chip's top level is written without drivers, which the top gives itself.
+if {![info exists ::block_view] || !$::block_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports {tx_lane_words* pll_freq_word* scan_out*}]
 set_load 0.020 [get_ports {ahb_rdata* ahb_readyout ahb_resp irq}]
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of the placed netlist, for the shift simulation."""
+"""Scan chains of the routed netlist, for the shift simulation."""
 
 import argparse
 import re
@@ -11,7 +11,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+ |\S+?)\s*;", re.M)
 REPORT = re.compile(r"scan stitch: chain\s+(\d+)\s+(\S+)\s+(\d+) flops")
 
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__bufbuf_",
-           "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
+           "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal", "sky130_fd_sc_hd__clkdlybuf4s")
 INVERTERS = ("sky130_fd_sc_hd__inv_", "sky130_fd_sc_hd__clkinv_", "sky130_fd_sc_hd__bufinv_")
 
 

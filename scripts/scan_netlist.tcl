@@ -1,4 +1,4 @@
-# Placed netlist with its scan chains, for the shift simulation
+# Netlist with its scan chains, for the shift simulation
 source flow/settings.tcl
 
 read_lef $tech_lef
