@@ -28,24 +28,24 @@ xcheck-bad:
 	@grep "pll_freq_word unknown" $(XCHECK_DIR)/bad/xcheck.log | head -3
 	@grep "^XCHECK FAIL" $(XCHECK_DIR)/bad/xcheck.log
 
-# scan shift through every chain of the placed netlist, and a netlist with one chain broken
+# scan shift through every chain of the routed netlist, and a netlist with one chain broken
 SCAN_DIR := build/scan
 SCAN_RUN = $(SIMULATE) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v \
 	$(CELL_MODELS)/sky130_fd_sc_hd.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $1 \
 	tests/scan/scan_tb.sv --top scan_tb +chains=$(SCAN_DIR)/chains.hex > $2 2>&1
 
-$(SCAN_DIR)/placed.v: build/flow/5_placed.odb scripts/scan_netlist.tcl
+$(SCAN_DIR)/routed.v: build/flow/final.def scripts/scan_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
-	INPUT=build/flow/5_placed.def OUTPUT=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT) scripts/scan_netlist.tcl \
+	INPUT=build/flow/final.def OUTPUT=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT) scripts/scan_netlist.tcl \
 		> $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 
-$(SCAN_DIR)/chains.hex $(SCAN_DIR)/broken.v &: $(SCAN_DIR)/placed.v scripts/scan_chains.py
+$(SCAN_DIR)/chains.hex $(SCAN_DIR)/broken.v &: $(SCAN_DIR)/routed.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< build/flow/4_stitch.log $(SCAN_DIR)/chains.hex \
 		--broken $(SCAN_DIR)/broken.v > $(SCAN_DIR)/chains.txt
 	@grep "scan flops$$" $(SCAN_DIR)/chains.txt
 
 scan-sim: $(SCAN_DIR)/chains.hex
-	@$(call SCAN_RUN,$(SCAN_DIR)/placed.v,$(SCAN_DIR)/scan.log); status=$$?; grep "^SCAN" $(SCAN_DIR)/scan.log; \
+	@$(call SCAN_RUN,$(SCAN_DIR)/routed.v,$(SCAN_DIR)/scan.log); status=$$?; grep "^SCAN" $(SCAN_DIR)/scan.log; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_DIR)/scan.log
 
 scan-sim-bad: $(SCAN_DIR)/chains.hex
