@@ -1,10 +1,9 @@
 // Pixel packer: turns each cycle's data bytes into pixels, each with its line buffer bank and row.
-// All four lanes share one byte phase, so a cycle completes the same number of pixels (0 to 3) on
-// every lane and pixel i of the cycle lies at x = 4 * position + i. The one-cycle loop holds only
-// the phase, the position in groups of four pixels, the left groups still to come and the slot
-// counter of each half. The byte shift, pixel assembly with 4:2:2 chroma pairing, the width cut
-// and the bank decode follow in two pipeline stages, so pixels leave two cycles after their bytes
-// arrive. Every line and half-line starts on a row, and the last pixel of each is marked.
+// All four lanes share one byte phase, so a cycle completes the same number of pixels on every lane,
+// and the one-cycle loop holds only the phase, the position in groups of four pixels, the left groups
+// still to come and the slot counter of each half. The byte shift and the pixel assembly follow in two
+// pipeline stages, where each pixel takes its half, slot and bank from the lane of the split pixel
+// (WL mod 4), so pixels leave two cycles after their bytes arrive.
 module pixel_packer (
   input  logic                hclk,
   // config_load also samples hresetn as data, to hold the copies while the registers are in reset
@@ -92,6 +91,9 @@ module pixel_packer (
   logic [13:0]          left_groups;
   logic [13:0]          right_groups;
   logic [12:0]          split_groups;
+  logic [1:0]           split_lane;
+  logic                 split_partial;
+  logic [1:0]           left_last_lane;
   logic [8:0]           advance_left;
   logic [8:0]           advance_right;
   logic [12:0]          split_start;
@@ -151,10 +153,18 @@ module pixel_packer (
   logic [2:0][3:0][9:0] chroma;
   logic [2:0][3:0][9:0] luma;
   logic [11:0][29:0]    assembled;
+  logic                 straddle_now;
+  logic [1:0]           first_right;
   logic [2:0]           group_right;
   logic [2:0][1:0]      group_offset;
   slot_t [2:0]          group_base;
   slot_t [2:0]          group_slot;
+  slot_t [2:0]          group_low_slot;
+  slot_t                right_before;
+  logic [2:0]           group_straddle;
+  logic [11:0]          pixel_right;
+  slot_t [11:0]         pixel_slot;
+  logic [11:0][1:0]     pixel_lane;
   logic [2:0][10:0]     group_x;
   logic [2:0]           group_full;
   logic [2:0]           group_tail;
@@ -162,9 +172,9 @@ module pixel_packer (
   logic [2:0]           group_left_end;
   logic [11:0]          keep;
   logic [11:0]          line_last;
+  logic [11:0][3:0]     dozen_slot;
   logic [11:0][3:0]     bank;
   logic [11:0][8:0]     row;
-  logic [11:0][3:1]     bank_upper;
   logic                 first_pixel;
 
   // Register write
@@ -239,6 +249,14 @@ module pixel_packer (
   assign left_groups = ({1'b0, hactive} + 14'd7) >> 3;
   assign right_groups = ({2'b0, hactive[12:1]} + 14'd3) >> 2;
   assign split_groups = 13'(({1'b0, hactive} + 14'd1) >> 3);
+
+  // Lane of the split pixel
+  // split_lane is WL mod 4 in split mode and 0 in normal mode. It is taken from the width alone,
+  // with no enable, so that the per-pixel offsets of the assembly stage stay in the netlist. The
+  // loop counts floor(WL / 4) left groups, so split mode is only correct where split_lane is 0.
+  assign split_lane = split_mode ? 2'((hactive[2:0] + 3'd1) >> 1) : 2'd0;
+  assign split_partial = split_lane != 2'd0;
+  assign left_last_lane = split_lane - 2'd1;
 
   // Line advance in dozens of slots, rounded up so that the next line starts on a row. A long
   // division by three, for configuration values only.
@@ -539,39 +557,82 @@ module pixel_packer (
   end
 
   // Slots and width cut
-  // Group j goes right once the left groups of the cycle are used up; in normal mode that never
-  // happens for a completed group.
+  // Group j goes right once the left groups of the cycle are used up, which never happens for a
+  // completed group in normal mode. A group that holds the left half's last pixel on a lane below 3
+  // straddles the split: it is taken as the first right group, and its low lanes stay left.
   always_comb begin
+    straddle_now = 1'b0;
     for (int group = 0; group < 3; group++) begin
-      group_right[group] = 2'(group) >= unpack_groups_left;
-      group_offset[group] = group_right[group] ? 2'(2'(group) - unpack_groups_left) : 2'(group);
-      group_base[group] = group_right[group] ? unpack_right : unpack_left;
-      group_slot[group] = slot_add(group_base[group], group_offset[group]);
       group_x[group] = unpack_position + 11'(group);
       group_full[group] = group_x[group] < hactive[12:2];
       group_tail[group] = group_x[group] == hactive[12:2];
       group_line_end[group] = group_x[group] == last_position[12:2];
       group_left_end[group] = {1'b0, group_x[group]} == left_last_group;
+      group_straddle[group] = split_partial && group_left_end[group];
+      if (group_straddle[group] && 2'(group) < unpack_groups_left) begin
+        straddle_now = 1'b1;
+      end
+    end
+
+    first_right = unpack_groups_left - 2'(straddle_now);
+    for (int group = 0; group < 3; group++) begin
+      group_right[group] = 2'(group) >= first_right;
+      group_offset[group] = group_right[group] ? 2'(2'(group) - first_right) : 2'(group);
+      group_base[group] = group_right[group] ? unpack_right : unpack_left;
+      group_slot[group] = slot_add(group_base[group], group_offset[group]);
     end
   end
 
+  // Per-pixel slot
+  // A right pixel sits split_lane slots below its lane, so the lanes below split_lane of a right
+  // group fall in the quad before the group's own. In the straddling group those lanes are left
+  // pixels instead.
+  always_comb begin
+    if (unpack_right.quad == 2'd0) begin
+      right_before = '{dozen: unpack_right.dozen - 9'd1, quad: 2'd2};
+    end else begin
+      right_before = '{dozen: unpack_right.dozen, quad: unpack_right.quad - 2'd1};
+    end
+    group_low_slot[0] = group_straddle[0] ? unpack_left : right_before;
+    group_low_slot[1] = group_straddle[1] ? slot_add(unpack_left, 2'd1) : group_slot[0];
+    group_low_slot[2] = group_straddle[2] ? slot_add(unpack_left, 2'd2) : group_slot[1];
+
+    for (int group = 0; group < 3; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (group_right[group] && 2'(lane) < split_lane) begin
+          pixel_right[4 * group + lane] = !group_straddle[group];
+          pixel_slot[4 * group + lane] = group_low_slot[group];
+        end else begin
+          pixel_right[4 * group + lane] = group_right[group];
+          pixel_slot[4 * group + lane] = group_slot[group];
+        end
+        pixel_lane[4 * group + lane] = pixel_right[4 * group + lane] ? 2'(lane) - split_lane : 2'(lane);
+      end
+    end
+  end
+
+  // Bank, row and last flags
   always_comb begin
     for (int group = 0; group < 3; group++) begin
       for (int lane = 0; lane < 4; lane++) begin
         keep[4 * group + lane] = 2'(group) < unpack_groups && !unpack_overrun
                                  && (group_full[group] || group_tail[group] && 2'(lane) < hactive[1:0]);
         line_last[4 * group + lane] = group_line_end[group] && 2'(lane) == last_position[1:0]
-                                      || group_left_end[group] && lane == 3;
-        if (!split_mode) begin
-          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)};
-          row[4 * group + lane] = group_slot[group].dozen;
-        end else if ({group_slot[group].quad, 2'(lane)} >= 4'd6) begin
-          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)} - 4'd6 + (group_right[group] ? 4'd6 : 4'd0);
-          row[4 * group + lane] = {group_slot[group].dozen[7:0], 1'b1};
-        end else begin
-          bank[4 * group + lane] = {group_slot[group].quad, 2'(lane)} + (group_right[group] ? 4'd6 : 4'd0);
-          row[4 * group + lane] = {group_slot[group].dozen[7:0], 1'b0};
-        end
+                                      || group_left_end[group] && 2'(lane) == left_last_lane;
+      end
+    end
+
+    for (int pixel = 0; pixel < 12; pixel++) begin
+      dozen_slot[pixel] = {pixel_slot[pixel].quad, pixel_lane[pixel]};
+      if (!split_mode) begin
+        bank[pixel] = dozen_slot[pixel];
+        row[pixel] = pixel_slot[pixel].dozen;
+      end else if (dozen_slot[pixel] >= 4'd6) begin
+        bank[pixel] = dozen_slot[pixel] - 4'd6 + (pixel_right[pixel] ? 4'd6 : 4'd0);
+        row[pixel] = {pixel_slot[pixel].dozen[7:0], 1'b1};
+      end else begin
+        bank[pixel] = dozen_slot[pixel] + (pixel_right[pixel] ? 4'd6 : 4'd0);
+        row[pixel] = {pixel_slot[pixel].dozen[7:0], 1'b0};
       end
     end
   end
@@ -589,22 +650,17 @@ module pixel_packer (
     end
   end
 
+  // The whole bank is registered, parity included, because a right pixel's parity differs from its
+  // lane's when split_lane is odd.
   always_ff @(posedge link_clk) begin
     pixel_data <= assembled;
+    pixel_bank <= bank;
     pixel_row <= row;
     pixel_last <= keep & line_last;
-    for (int pixel = 0; pixel < 12; pixel++) begin
-      bank_upper[pixel] <= bank[pixel][3:1];
-    end
   end
 
-  // Only the first pixel of a cycle can start a line, and a bank's parity is always its lane's
-  always_comb begin
-    pixel_first = {11'd0, first_pixel};
-    for (int pixel = 0; pixel < 12; pixel++) begin
-      pixel_bank[pixel] = {bank_upper[pixel], pixel[0]};
-    end
-  end
+  // Only the first pixel of a cycle can start a line
+  assign pixel_first = {11'd0, first_pixel};
 
   // Checks
   assert property (@(posedge link_clk) disable iff (!link_reset_n) count <= 3'd5)
