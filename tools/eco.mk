@@ -35,3 +35,15 @@ eco-trial: eco-trial-rtl $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef
 	@for tree in base eco; do grep -h "FLOW-040" $(ECO_TRIAL)/$$tree/synth/synth.log; done
 	@paste $(ECO_TRIAL)/base/synth/loop_timing.rpt.figures $(ECO_TRIAL)/eco/synth/loop_timing.rpt.figures \
 		| awk '{ printf "%-34s %10s %10s\n", $$1, $$2, $$4 }'
+
+# the patched packer alone against the slot rules, at every width with SPLIT_ANY set
+PACKER_ECO_DIR := build/packer_split/eco
+
+packer-split-eco: $(ECO_PATCH)
+	@rm -rf $(PACKER_ECO_DIR) && mkdir -p $(PACKER_ECO_DIR)/rtl && cp rtl/pixel_packer.sv $(PACKER_ECO_DIR)/rtl/
+	@patch -s -p1 -d $(PACKER_ECO_DIR) < $(ECO_PATCH)
+	@$(call PACKER_RUN,$(PACKER_ECO_DIR)/rtl/pixel_packer.sv,+seed=1 +split_any,$(PACKER_ECO_DIR)/eco.log); \
+	  status=$$?; grep "^PACKER" $(PACKER_ECO_DIR)/eco.log; \
+	  [ $$status -eq 0 ] && grep -q "^PACKER PASS" $(PACKER_ECO_DIR)/eco.log
+
+.PHONY: packer-split-eco

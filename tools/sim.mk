@@ -53,3 +53,22 @@ scan-sim-bad: $(SCAN_DIR)/chains.hex
 	@grep "^SCAN FAIL" $(SCAN_DIR)/broken.log
 
 .PHONY: test-engines xcheck xcheck-bad scan-sim scan-sim-bad
+
+# the packer alone against the slot rules, on the base at the widths it splits correctly, and the base
+# with SPLIT_ANY set, which it must fail
+PACKER_DIR := build/packer_split
+PACKER_RUN = $(SIMULATE) --threads 4 rtl/sync_bit.sv rtl/config_load.sv $1 tests/packer_split/packer_split_tb.sv \
+	--top packer_split_tb $2 > $3 2>&1
+
+packer-split:
+	@mkdir -p $(PACKER_DIR)
+	@$(call PACKER_RUN,rtl/pixel_packer.sv,+seed=1,$(PACKER_DIR)/base.log); status=$$?; \
+	  grep "^PACKER" $(PACKER_DIR)/base.log; [ $$status -eq 0 ] && grep -q "^PACKER PASS" $(PACKER_DIR)/base.log
+
+packer-split-bad:
+	@mkdir -p $(PACKER_DIR)
+	@! $(call PACKER_RUN,rtl/pixel_packer.sv,+seed=1 +split_any,$(PACKER_DIR)/bad.log)
+	@grep "^mismatch" $(PACKER_DIR)/bad.log | head -3
+	@grep "^PACKER FAIL" $(PACKER_DIR)/bad.log
+
+.PHONY: packer-split packer-split-bad
