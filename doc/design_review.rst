@@ -194,8 +194,9 @@ Findings of the trial ECO
        the ECO's limit of 150, and at an odd left width the right half needs the other bank
        parity, which synthesis has folded into the frozen queue as a constant.
      - high
-     - not fixed yet: the base packer must carry a per-pixel slot offset and a real bank bit 0
-       before the base is frozen, so that the ECO only moves the split point; port traces must
-       stay equal to the reference
-     - run 025; the rebuilt base packer is not written yet
+     - the base packer places every pixel by the lane of the split pixel (WL mod 4, from the width
+       alone) and registers the whole bank, parity included, so the ECO only changes the enable
+       bit, the left group count and the loop's straddle term; port traces equal the reference
+     - run 030: the ECO adds 20 cells to the packer synthesized alone, and the queue's bank bit
+       has the same inputs in both netlists; ``make packer-split``, ``make packer-split-eco``
 

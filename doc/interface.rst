@@ -346,9 +346,10 @@ halves report the same write row.
 
 .. note::
 
-   In the first revision split mode is supported only where WL is a multiple of four (HACTIVE a
-   multiple of eight). At other widths the pixels are split at position 4 * floor(WL / 4) and the
-   picture is not correct.
+   In the first revision split mode is supported only where WL is a multiple of four (``HACTIVE``
+   mod 8 is 0 or 7). At other widths the pixels in the groups of four around pixel WL are stored
+   in the wrong half or slot, some of them over the last pixels of the previous right half-line,
+   and the picture is not correct.
 
 Transmit output
 ---------------

@@ -352,7 +352,9 @@ follows "Efficient FPGA implementation of CORDIC algorithm for circular and line
 (Angarita et al.), whose section 3 replicates the decision signal once per datapath row to avoid the
 delay of its fanout, and whose section 5 reports the placed, structural form running at more than twice
 the clock rate of the same function written as plain RTL. Pixel assembly, chroma pairing and the bank
-and row of each pixel follow in later stages, outside the loop.
+and row of each pixel follow in later stages, outside the loop. The assembly stage also places each
+pixel by the lane of the split pixel, so that a split inside a group needs no new logic there (see
+`The ECO`_).
 
 The state registers keep readable names (``phase``, ``position``, ``left_remaining``, ``slot_left``,
 ``slot_right``), because the constraints and the placed-timing report find the loop by them.
@@ -770,8 +772,9 @@ Packer loop
 
 The slack is measured on the placed design, from the packer's state registers to themselves, against the
 full period. It went from 1.34 ns with no aim to 2.39 ns with the synthesis aim and 3.60 ns with the
-placement aim too (run 012 record), and the later runs keep it between 3.4 and 3.7 ns. A trial synthesis
-of the ECO on the base loop is timed before the base placement is frozen. It has not been run yet.
+placement aim too (run 012 record), and the later runs keep it between 3.4 and 3.7 ns. Before
+placement, the rebuilt base loop keeps 4.36 ns and the ECO's loop 4.41 ns (run 030), so the ECO does
+not lengthen the loop's worst path.
 
 link_clk tree
 ~~~~~~~~~~~~~
@@ -871,6 +874,10 @@ reach:
      - four-state simulation, no control output unknown after each domain's reset alone or all
        three together
      - passes, and fails on a deliberately unreset frequency word
+   * - ``make packer-split``, ``make packer-split-eco``
+     - the packer alone against the slot rules over 60 widths, all four packings and random byte
+       counts, on the base and on the ECO's patched copy with SPLIT_ANY set
+     - both pass, and the base fails with SPLIT_ANY set (``make packer-split-bad``)
    * - ``make scan-sim``
      - shift through the 32 chains of the placed netlist, traced from the DEF
      - passes, and fails on a chain with two swapped scan inputs
@@ -921,7 +928,7 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - 3.58 ns placed (run 020)
    * - trial ECO loop slack
      - >= 0
-     - trial synthesis, not run yet
+     - 4.41 ns before placement (run 030)
    * - global route overflow
      - 0
      - 4,187 tracks in a trial route before the clock tree (run 020)
@@ -937,12 +944,24 @@ The ECO
 -------
 
 The base revision splits a V-by-One line into halves only where the half width WL =
-ceil(``HACTIVE`` / 2) is a multiple of four. Its packer finds the boundary by comparing counts of
-four-pixel groups, and at other widths it splits at 4 x floor(WL / 4), as the specification notes. The
-ECO lets the split fall at any pixel. It derives WL from the existing ``HACTIVE`` register and adds one
-enable bit to ``PACKER_CTRL``. Inside the state loop it adds a pixel-grained compare against WL and the
-offset that puts pixel WL at the first slot of its right half-line, on a row like every half-line
-start. That is about 80 gates and two flops (the enable bit and its link-domain copy).
+ceil(``HACTIVE`` / 2) is a multiple of four. Its loop counts the left half as floor(WL / 4) groups of
+four pixels, so at other widths the group that holds pixel WL goes wrong, as the specification notes.
+The ECO lets the split fall at any pixel. It adds one enable bit to ``PACKER_CTRL`` (SPLIT_ANY, bit 4)
+and its link-domain copy. With the bit set, the left half counts ceil(WL / 4) groups, and when WL mod 4
+is not zero the loop counts the last left group in the right half too. That is a compare on
+``left_remaining`` and an OR into the right group count, inside the loop.
+
+The rest of what a split inside a group needs is already in the base packer, driven by the width
+alone. The lane of the split pixel (``split_lane``, WL mod 4) gives each pixel its half, slot and lane
+within a slot quad. A right pixel sits ``split_lane`` slots below its lane, so a right group spans two
+slot quads, and in the group that straddles the split the lanes below ``split_lane`` stay left. For
+example, at ``HACTIVE`` = 1366 (WL = 683, ``split_lane`` 3) pixels 680 to 682 are the last of the left
+half, and pixel 683 on lane 3 takes the first slot of the right half-line. The left half's last pixel
+is on lane ``split_lane`` - 1, and the bank's low bit is registered in the packer, because a right
+pixel's parity is not its lane's when ``split_lane`` is odd. The trial of run 025 had put this logic in
+the ECO, where it cost about 470 cells, and synthesis had folded the constant parity into the queue.
+With it in the base, the ECO adds two flops and 20 cells to the packer synthesized alone (run 030). At
+every width that the base supports ``split_lane`` is 0, and the port traces match the reference.
 
 The reader needs no change. It already handles any half width, reading whole groups of four from a
 half-line start on a row and blanking the lanes of a partial last group. For example, at ``HACTIVE`` =
