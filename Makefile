@@ -22,7 +22,7 @@ help:
 
 # RTL
 lint:
-	verilator --lint-only -Wall -Wno-SYNCASYNCNET -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	verilator --lint-only -Wall --timescale-override 1ns/1ps -Wno-SYNCASYNCNET -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  --top-module $(TOP) $(RTL) tests/models/*.v
 
 # Test cases from the reference model
@@ -60,7 +60,7 @@ include flow/flow.mk
 include flow/handoff.mk
 
 # What CI runs
-test: model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad \
+test: lint model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad \
 	clock-report clock-report-bad early route scan-sim scan-sim-bad equiv-routed equiv-bad
 
 .PHONY: help lint cases model-test bench function compare-traces early signoff test

@@ -10,9 +10,11 @@ module sky130_fd_sc_hd__sdlclkp_1 (
   reg enable_latched;
 
   // transparent while the clock is low
+  /* verilator lint_off LATCH */
   always @(*) begin
     if (!CLK) enable_latched = GATE | SCE;
   end
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 
