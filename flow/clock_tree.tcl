@@ -366,7 +366,7 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -40,7 +40,7 @@ puts "global route: [overflow_edges $::env(OUTPUT).congestion] gcell edges over 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

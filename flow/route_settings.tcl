@@ -20,6 +20,9 @@ set pad_delays {
 }
 set pad_cells [dict keys $pad_delays]
 set hold_margin 0.1
+# Routed wires took 0.33 ns of link_clk setup slack beyond the tree stage's estimate (run 040), so setup is
+# repaired to that much in hand before routing.
+set setup_margin 0.3
 
 # global route
 # met3 and met4 carry no cell pins, so they keep half the reserve of met1 and met2, whose tracks the pins and rails
