@@ -31,3 +31,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 030,14d77e1,synthesis,0.01,,,,,,,92715,907852,,NUM_ENGINES=7; packer rebuilt for the ECO; packer 5535 cells (5144 alone); ECO copy 90203 cells and 892467 um2 with packer 5445 (5164 alone); loop 4.363 ns unplaced (4.413 with the ECO); assembly stage 2.068 ns
 040,63db299,routed,-0.289,0.420,0.886,-2.281,0.065,0,0,,,53.0,NUM_ENGINES=7; rebuilt packer through the unchanged flow; placed link_clk +0.217 ns and packer loop 3.553 ns; routed misses on u_engine_regs.matrix to the engines' products
 041,ac03c87,routed,-0.002,0.623,0.070,-0.002,0.066,0,0,,,,NUM_ENGINES=7; setup repaired with 0.3 ns in hand at the tree and global route; 472 gcell edges over the reserve and none short of tracks
+042,9ec56be,routed,-0.975,0.190,1.168,-95.598,0.098,467,0,120522,,,NUM_ENGINES=7; link copy of the engine configuration in every engine; synthesis 88611 cells and 16449 registers (92715 and 15249 before); placed link_clk +0.377 (+0.217 before) packer loop 3.644 ns; routed worse than the base at -0.002; shift hold -0.323 ns
