@@ -92,3 +92,9 @@ of the Gray bit synchronizer, which passes on this layout. We left the row in, b
 the base layouts of runs 027 and 029 and this layout is not kept.
 
 Not checked: equivalence, scan simulation and the rest of sign-off on the new layout.
+
+The change was not kept. Its commit stays in the history (merged without its changes), and the base
+keeps the central copy in ``engine_regs`` with the setup margin of run 041. One lead for a later try:
+synthesis estimated this netlist to miss link_clk by 1.47 ns on the queue's ``read_row`` to
+``occupancy`` path, and where one path misses by far, synthesis relaxes its aim for the whole clock.
+That would fit the slower multipliers and lane decoders, but it was not checked.
