@@ -72,7 +72,7 @@ foreach {clock count} $scan_chain_clocks {
 # Every register that samples another clock's data is named here, with ? for the hierarchy separator.
 set crossing_registers {
     {*?stage\[0\]*}
-    u_engine_regs?matrix* u_engine_regs?in_offset* u_engine_regs?out_offset* u_engine_regs?depth*
+    *u_engine?matrix* *u_engine?in_offset* *u_engine?out_offset* *u_engine?depth*
     u_packer?hactive* u_packer?packing* u_packer?split_mode*
     u_parser?config_link_*
     u_parser?msa_copy*

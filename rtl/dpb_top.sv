@@ -99,10 +99,11 @@ module dpb_top #(
   logic                            overflow;
 
   // Engines and line buffer
-  logic [8:0][13:0]                matrix;
-  logic [2:0][11:0]                in_offset;
-  logic [2:0][11:0]                out_offset;
-  logic [1:0]                      engine_depth;
+  logic [8:0][13:0]                held_matrix;
+  logic [2:0][11:0]                held_in_offset;
+  logic [2:0][11:0]                held_out_offset;
+  logic [1:0]                      held_depth;
+  logic                            engine_load;
   logic [NUM_ENGINES-1:0]          result_valid;
   logic [NUM_ENGINES-1:0][29:0]    result_rgb;
   logic [NUM_ENGINES-1:0][3:0]     result_bank;
@@ -270,45 +271,47 @@ module dpb_top #(
 
   // Pixel engines
   engine_regs u_engine_regs (
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .bus_read     (bus_read),
-    .bus_addr     (bus_addr),
-    .bus_write    (bus_write),
-    .bus_waddr    (bus_waddr),
-    .bus_wdata    (bus_wdata),
-    .held_out_ctrl(held_out_ctrl),
-    .rdata        (unit_rdata[2]),
-    .link_clk     (link_clk),
-    .link_reset_n (link_reset_n),
-    .matrix       (matrix),
-    .in_offset    (in_offset),
-    .out_offset   (out_offset),
-    .depth        (engine_depth)
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .bus_read       (bus_read),
+    .bus_addr       (bus_addr),
+    .bus_write      (bus_write),
+    .bus_waddr      (bus_waddr),
+    .bus_wdata      (bus_wdata),
+    .held_out_ctrl  (held_out_ctrl),
+    .rdata          (unit_rdata[2]),
+    .link_clk       (link_clk),
+    .link_reset_n   (link_reset_n),
+    .held_matrix    (held_matrix),
+    .held_in_offset (held_in_offset),
+    .held_out_offset(held_out_offset),
+    .held_depth     (held_depth),
+    .load           (engine_load)
   );
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine
     pixel_engine u_engine (
-      .link_clk    (link_clk),
-      .link_reset_n(link_reset_n),
-      .scan_en     (scan_en),
-      .test_mode   (test_mode),
-      .valid       (engine_valid[e]),
-      .data        (engine_data[e]),
-      .bank        (engine_bank[e]),
-      .row         (engine_row[e]),
-      .x           (engine_x[e]),
-      .y           (engine_y[e]),
-      .last        (engine_last[e]),
-      .matrix      (matrix),
-      .in_offset   (in_offset),
-      .out_offset  (out_offset),
-      .depth       (engine_depth),
-      .out_valid   (result_valid[e]),
-      .out_rgb     (result_rgb[e]),
-      .out_bank    (result_bank[e]),
-      .out_row     (result_row[e]),
-      .out_last    (result_last[e])
+      .link_clk       (link_clk),
+      .link_reset_n   (link_reset_n),
+      .scan_en        (scan_en),
+      .test_mode      (test_mode),
+      .valid          (engine_valid[e]),
+      .data           (engine_data[e]),
+      .bank           (engine_bank[e]),
+      .row            (engine_row[e]),
+      .x              (engine_x[e]),
+      .y              (engine_y[e]),
+      .last           (engine_last[e]),
+      .held_matrix    (held_matrix),
+      .held_in_offset (held_in_offset),
+      .held_out_offset(held_out_offset),
+      .held_depth     (held_depth),
+      .load           (engine_load),
+      .out_valid      (result_valid[e]),
+      .out_rgb        (result_rgb[e]),
+      .out_bank       (result_bank[e]),
+      .out_row        (result_row[e]),
+      .out_last       (result_last[e])
     );
   end
 

@@ -1,4 +1,4 @@
-// Colour matrix and offset registers, with their link-domain copies for the pixel engines
+// Colour matrix and offset registers, and the load pulse for the pixel engines' link-domain copies
 module engine_regs (
   input  logic                   hclk,
   // config_load also samples hresetn as data, to hold the copies while the registers are in reset
@@ -18,10 +18,11 @@ module engine_regs (
 
   input  logic                   link_clk,
   input  logic                   link_reset_n,
-  output logic [8:0][13:0]       matrix,
-  output logic [2:0][11:0]       in_offset,
-  output logic [2:0][11:0]       out_offset,
-  output logic [1:0]             depth
+  output logic [8:0][13:0]       held_matrix,
+  output logic [2:0][11:0]       held_in_offset,
+  output logic [2:0][11:0]       held_out_offset,
+  output logic [1:0]             held_depth,
+  output logic                   load
 );
 
   localparam logic [11:2] OUT_CTRL_ADDR   = 10'h005;
@@ -30,15 +31,11 @@ module engine_regs (
   localparam logic [11:2] OUT_OFFSET_ADDR = 10'h014;
   localparam logic [13:0] UNITY           = 14'h1000;
 
-  logic [8:0][13:0] held_matrix;
-  logic [2:0][11:0] held_in_offset;
-  logic [2:0][11:0] held_out_offset;
   logic [8:0]       matrix_hit;
   logic [2:0]       in_offset_hit;
   logic [2:0]       out_offset_hit;
   logic             copy_write;
   logic [31:0]      read_word;
-  logic             load;
 
   // Write decode
   always_comb begin
@@ -102,10 +99,11 @@ module engine_regs (
     end
   end
 
-  // Link copies
-  // OUT_CTRL belongs to the packer, but its DEPTH field is copied here too, so a write to it
+  // Link load
+  // OUT_CTRL belongs to the packer, but the engines copy its DEPTH field too, so a write to it
   // also starts our load.
   assign copy_write = bus_write & ((|matrix_hit) | (|in_offset_hit) | (|out_offset_hit) | (bus_waddr == OUT_CTRL_ADDR));
+  assign held_depth = held_out_ctrl[3:2];
 
   config_load u_config_load (
     .hclk     (hclk),
@@ -115,16 +113,5 @@ module engine_regs (
     .dst_rst_n(link_reset_n),
     .load     (load)
   );
-
-  // The copies need no reset because load is high in the first cycle after a link reset, before
-  // any pixel can reach an engine.
-  always_ff @(posedge link_clk) begin
-    if (load) begin
-      matrix <= held_matrix;
-      in_offset <= held_in_offset;
-      out_offset <= held_out_offset;
-      depth <= held_out_ctrl[3:2];
-    end
-  end
 
 endmodule

@@ -2,7 +2,7 @@
 // The input offsets are added first, the nine matrix products are formed in a stage of their own,
 // and the row sums are then rounded, offset, clamped to 10 bits and dithered to the panel depth.
 // A pixel leaves six cycles after it enters. The engine's clock runs only while a pixel is in
-// the pipeline.
+// the pipeline, while its copy of the configuration is loaded on the free-running clock.
 module pixel_engine (
   input  logic             link_clk,
   input  logic             link_reset_n,
@@ -17,10 +17,11 @@ module pixel_engine (
   input  logic [1:0]       y,
   input  logic             last,
 
-  input  logic [8:0][13:0] matrix,
-  input  logic [2:0][11:0] in_offset,
-  input  logic [2:0][11:0] out_offset,
-  input  logic [1:0]       depth,
+  input  logic [8:0][13:0] held_matrix,
+  input  logic [2:0][11:0] held_in_offset,
+  input  logic [2:0][11:0] held_out_offset,
+  input  logic [1:0]       held_depth,
+  input  logic             load,
 
   output logic             out_valid,
   output logic [29:0]      out_rgb,
@@ -35,6 +36,11 @@ module pixel_engine (
     '{4'd3,  4'd11, 4'd1,  4'd9},
     '{4'd15, 4'd7,  4'd13, 4'd5}
   };
+
+  logic [8:0][13:0]      matrix;
+  logic [2:0][11:0]      in_offset;
+  logic [2:0][11:0]      out_offset;
+  logic [1:0]            depth;
 
   logic                  engine_clk;
   logic [5:1]            stage_valid;
@@ -56,6 +62,19 @@ module pixel_engine (
   logic signed [15:0]    rounded [3];
   logic signed [15:0]    output_sum [3];
   logic [9:0]            clamped [3];
+
+  // Configuration copy
+  // The copy is on the free-running clock because a load can come while the engine is idle. It needs
+  // no reset because load is high in the first cycle after a link reset, before any pixel can reach
+  // an engine.
+  always_ff @(posedge link_clk) begin
+    if (load) begin
+      matrix <= held_matrix;
+      in_offset <= held_in_offset;
+      out_offset <= held_out_offset;
+      depth <= held_depth;
+    end
+  end
 
   // Clock gate
   clock_gate u_clock_gate (
