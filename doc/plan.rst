@@ -99,7 +99,11 @@ The SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_512x32``, `
 (``sky130_fd_sc_hd__sdlclkp_1``), ``sync_bit``, ``reset_sync`` (``u_link_reset``, ``u_pix_reset``),
 ``pulse_sync``, ``config_load`` and ``gray_sync``. Each unit holds its registers in the hclk domain,
 inside its module, and keeps copies of them in the domain that uses them. The packer's registers
-therefore lie in the packer's placement region, which keeps the ECO inside it.
+therefore lie in the packer's placement region, which keeps the ECO inside it. The engine registers
+are split differently. ``engine_regs`` holds them and raises the load pulse, and each pixel engine
+keeps its own link copy beside its multipliers. A single central copy would drive the coefficients
+across the spine to all seven engines, and its clock skew to the far engines cost the product stage
+about 0.5 ns in the routed layout (run 042).
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -158,8 +162,8 @@ registers its read word, or zero, so that the words can simply be ORed. In the d
      - link
    * - ``engine_regs``
      - ``pixel_engine``
-     - link copies of ``matrix``, ``in_offset``, ``out_offset``, ``depth``
-     - link
+     - held ``matrix``, ``in_offset``, ``out_offset``, ``depth``, and ``load`` from ``config_load``
+     - hclk to link
    * - ``pixel_engine``
      - ``bank_write_steer``
      - ``out_valid``, ``out_rgb[29:0]``, ``out_bank``, ``out_row``, ``out_last``
@@ -574,8 +578,9 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - ``sync_bit``
 
 The link domain has three ``config_load`` instances, in ``link_parser``, ``pixel_packer`` and
-``engine_regs``. The pixel domain has one, in ``tx_read_sched``, which reloads on any write to a copied
-register, and its load pulse also copies the registers held in ``vbo_training`` and ``clock_steer``.
+``engine_regs``. The pulse of the one in ``engine_regs`` loads the copy inside every engine. The pixel
+domain has one, in ``tx_read_sched``, which reloads on any write to a copied register, and its load
+pulse also copies the registers held in ``vbo_training`` and ``clock_steer``.
 Each ``config_load`` also samples ``hresetn`` through a ``sync_bit`` and ignores the write toggle while
 the registers are in reset, so that the domains keep their copies, as the specification asks.
 
