@@ -103,7 +103,7 @@ therefore lie in the packer's placement region, which keeps the ECO inside it. T
 are split differently. ``engine_regs`` holds them and raises the load pulse, and each pixel engine
 keeps its own link copy beside its multipliers. A single central copy would drive the coefficients
 across the spine to all seven engines, and its clock skew to the far engines cost the product stage
-about 0.5 ns in the routed layout (run 042).
+about 0.5 ns in the routed layout. With the copies the routed layout has not met timing yet (run 042).
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

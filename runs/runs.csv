@@ -29,3 +29,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
 029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
 030,14d77e1,synthesis,0.01,,,,,,,92715,907852,,NUM_ENGINES=7; packer rebuilt for the ECO; packer 5535 cells (5144 alone); ECO copy 90203 cells and 892467 um2 with packer 5445 (5164 alone); loop 4.363 ns unplaced (4.413 with the ECO); assembly stage 2.068 ns
+042,9ec56be,routed,-0.975,0.190,1.168,-95.598,0.098,467,0,120522,,,NUM_ENGINES=7; link copy of the engine configuration in every engine; synthesis 88611 cells and 16449 registers (92715 and 15249 before); placed link_clk +0.377 (+0.217 before) packer loop 3.644 ns; routed worse than the base at -0.002; shift hold -0.323 ns
