@@ -85,5 +85,10 @@ We have not found why the routed design lost so much more than the placed one ga
 is to compare the two layouts stage by stage from the clock tree on, where the base kept +0.35 ns and
 the change +0.08 ns.
 
-Not checked: the crossing check of the sign-off command needs the routed DEF of a passing layout and
-was not run, and neither were equivalence, scan simulation or the rest of sign-off on the new layout.
+The crossing check of the sign-off command needs the routed DEF, so it ran on this layout
+(``--only crossings``). Every crossing has its entry, and the qualified entry of the held registers
+now covers 1,559 crossings, the 1,400 engine copy bits among them. Its one failure is the pending row
+of the Gray bit synchronizer, which passes on this layout. We left the row in, because the base
+layout still fails it.
+
+Not checked: equivalence, scan simulation and the rest of sign-off on the new layout.
