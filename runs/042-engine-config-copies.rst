@@ -88,7 +88,7 @@ the change +0.08 ns.
 The crossing check of the sign-off command needs the routed DEF, so it ran on this layout
 (``--only crossings``). Every crossing has its entry, and the qualified entry of the held registers
 now covers 1,559 crossings, the 1,400 engine copy bits among them. Its one failure is the pending row
-of the Gray bit synchronizer, which passes on this layout. We left the row in, because the base
-layout still fails it.
+of the Gray bit synchronizer, which passes on this layout. We left the row in, because it failed on
+the base layouts of runs 027 and 029 and this layout is not kept.
 
 Not checked: equivalence, scan simulation and the rest of sign-off on the new layout.
