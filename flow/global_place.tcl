@@ -40,6 +40,16 @@ dict for {bottom macros} $rows {
     }
 }
 
+# synchronizer first stages
+# Timing-driven placement keeps the buffers that it puts in, and it put them between the stages of Gray bit
+# synchronizers. Each first stage's output net is held untouched from here to the routed repair.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {![string match $first_stage_pattern [string map {\\ {}} [$inst getName]]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+
 global_placement -timing_driven -density $place_density
 
 foreach channel $channels { odb::dbBlockage_destroy $channel }

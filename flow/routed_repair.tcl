@@ -32,13 +32,6 @@ global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# The first stage of a synchronizer must feed its second stage alone, so the repair leaves those nets as they are.
-foreach inst [$block getInsts] {
-    if {![string match $first_stage_pattern [string map {\\ {}} [$inst getName]]]} continue
-    set output [$inst findITerm Q]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} { [$output getNet] setDoNotTouch 1 }
-}
-
 # repair on the extracted wires
 # Hold has its margin from the stages before routing, so this repair only mends hold that misses: padding
 # every narrow end here took over a thousand buffers and their detours cost setup.
@@ -55,6 +48,24 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
+}
+
+# synchronizer first stages
+# Their output nets have been held untouched since global placement. A repair that still put a cell or a scan
+# output on one would fail the crossing check at sign-off, so the stage stops here instead.
+set touched {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {![string match $first_stage_pattern [string map {\\ {}} [$inst getName]]]} continue
+    set net [[$inst findITerm Q] getNet]
+    set others [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isSequential]} { incr others }
+    }
+    if {$others > 0 || ![$net isDoNotTouch]} { lappend touched [$inst getName] }
+}
+if {[llength $touched] > 0} {
+    error "routed repair: [llength $touched] synchronizer first stages drive more than flops, such as [lindex $touched 0]"
 }
 
 # The router's report of the repaired design, for the checks.

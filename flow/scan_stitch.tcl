@@ -23,6 +23,15 @@ proc output_net {inst} {
     return $net
 }
 
+# First stages' output nets are held untouched from global placement on, so the chain's wire lifts that
+# hold while it joins them.
+proc join_net {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
 # Clock of a register: the port reached back through buffers, inverters and clock gates.
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -47,10 +56,31 @@ foreach inst [$block getInsts] {
     dict lappend flops [clock_source $inst] $inst
 }
 
-# synchroniser first stages, which no chain may end on
-set first_stages {}
-foreach inst [$block getInsts] {
-    if {[string match $first_stage_pattern [$inst getName]]} { dict set first_stages [$inst getName] 1 }
+# synchronizer first stages, which no chain may end on
+# The database keeps the backslashes of escaped names, so they go before the match.
+proc is_first_stage {inst} {
+    string match $::first_stage_pattern [string map {\\ {}} [$inst getName]]
+}
+
+proc second_stage {inst} {
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc nearest {inst others} {
+    lassign [center $inst] x y
+    set best ""
+    foreach other $others {
+        lassign [center $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # Each domain's flops are cut into vertical slabs of equal count, one slab a chain, west to east. A chain runs
@@ -82,14 +112,25 @@ foreach {clock count} $scan_chain_clocks {
                 lappend order {*}[lmap cell $row {lindex $cell 0}]
             }
         }
-        if {[dict exists $first_stages [[lindex $order end] getName]]} {
-            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        # A first stage shifts straight into its own second stage, or into the nearest flop of the chain where the
+        # second stage is in another chain. Its output net, which no repair may buffer, then stays short instead
+        # of running to whichever flop comes next in the row.
+        foreach inst $order {
+            if {![is_first_stage $inst]} continue
+            set order [lsearch -all -inline -not -exact $order $inst]
+            set next [second_stage $inst]
+            if {[lsearch -exact $order $next] < 0} { set next [nearest $inst $order] }
+            set order [linsert $order [lsearch -exact $order $next] $inst]
         }
+        # The last flop that is no first stage takes the end of the chain.
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && [is_first_stage [lindex $order $last]]} { incr last -1 }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
         # stitch
         set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach inst $order {
-            [$inst findITerm SCD] connect $source
+            join_net [$inst findITerm SCD] $source
             set source [output_net $inst]
         }
         set port [$block findBTerm "scan_out\[$chain\]"]
