@@ -43,4 +43,7 @@ set slow_corner_name ss_100C_1v60
 set fast_corner_name ff_n40C_1v95
 
 # repair on the routed design
+# Sign-off's extraction reads routed slews about 4% above the flow's (0.759 against 0.730 ns on the worst pin), so
+# the repair keeps 5% of each slew limit in hand.
 set eco_setup_margin 0.05
+set eco_slew_margin 5

@@ -41,7 +41,7 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
 } else {
     extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin 0.0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
