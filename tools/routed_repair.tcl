@@ -1,6 +1,7 @@
 # laypnr's repair on extracted wires, sourced by flow/routed_repair.tcl. Each round repairs, routes the changed
 # nets again and extracts again, and a round that loses is taken back.
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin 0.0 \
+    -design_args [list -slew_margin $eco_slew_margin] \
     -extract_args [list -ext_model_file [dict get $corner_rules slow]] -route_args $route_args
 report_worst_slack -max
 report_worst_slack -min
