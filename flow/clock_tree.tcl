@@ -177,13 +177,23 @@ proc spine_trunk {clock path} {
         lassign [center [$iterm getInst]] x y
         dict lappend sections [nearest_column $x] $iterm
     }
+    # A section with more sinks than a tree of two or three levels serves is cut from south to north into
+    # groups of equal count, each with a tap of its own on the arm. The tree builder gave a tap of 1,700 sinks
+    # four levels, 0.2 ns more than the others, and the latest tap sets the level of every subtree.
     dict for {column members} $sections {
-        set tap [clock_cell $::trunk_cell ${clock}_tap_$column [lindex $::channel_x $column] $::spine_y]
-        [input_of $tap] connect [arm_of $clock $column]
-        set tap_net [clock_net ${clock}_tap_$column]
-        [output_of $tap] connect $tap_net
-        foreach iterm $members { $iterm connect $tap_net }
-        dict lappend ::subtrees $clock $tap
+        set groups [expr {int(ceil([llength $members] / double($::tap_sinks)))}]
+        set members [lsort -integer -index 1 [lmap iterm $members { list $iterm [lindex [center [$iterm getInst]] 1] }]]
+        set count [llength $members]
+        for {set group 0} {$group < $groups} {incr group} {
+            set part [lrange $members [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+            set name [expr {$groups == 1 ? "${clock}_tap_$column" : "${clock}_tap_${column}_$group"}]
+            set tap [clock_cell $::trunk_cell $name [lindex $::channel_x $column] $::spine_y]
+            [input_of $tap] connect [arm_of $clock $column]
+            set tap_net [clock_net $name]
+            [output_of $tap] connect $tap_net
+            foreach item $part { [lindex $item 0] connect $tap_net }
+            dict lappend ::subtrees $clock $tap
+        }
     }
     foreach gate $gates { spread_gate $gate $clock }
 }
