@@ -28,3 +28,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 026,0b184e6,routed,,,,,,,,,,,supply feed points: 26 met5 strap ends a net on the west and east edges (scripts/feed_points.py)
 028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
 029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
+035,69fee3b,routed,-0.263,0.471,0.722,-5.258,0.093,555,0,,,,trial: first placement of run 032: first stages held from global placement and chains by location; one held first stage shifts into a flop 1306 um away (1.75 ns slew); link_clk insertion 4.373 ns midway (4.592 late)
+036,a974ddb,routed,-0.087,0.900,0.675,-0.087,0.104,1110,0,,,,NUM_ENGINES=7; second placement of run 032: each first stage ahead of its second stage; sign-off --only crossings passes; link_clk insertion 4.613 ns midway (4.843 late) with a four-level tap tree
+033,1a6b871,cts,0.06,,,0.000,0.10,,,,,,NUM_ENGINES=7; taps of at most 1100 sinks: link_clk insertion 3.962 ns midway (4.160 late) skew 0.369 ns against 4.102 (4.307) and 0.360 with one tap a section
+034,69fee3b,global route,-1.34,,,-62.18,0.11,4066,,,1177342,54.9,trial: outline 1.5:1 (die 3009 x 2016 um; spine 568 um; channels 69.9 um) on the first placement flow of run 032; 1058 edges over the reserve before the repair and 4066 after against 394 and 555 at 1.42:1; 3943 tracks of spine horizontal overflow; not kept
