@@ -10,6 +10,7 @@ set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 set gate_copy_minimum 8
+set tap_sinks 1100
 set sram_reach 60.0
 set level_tolerance 0.08
 set pad_delays {
@@ -46,4 +47,7 @@ set slow_corner_name ss_100C_1v60
 set fast_corner_name ff_n40C_1v95
 
 # repair on the routed design
+# Sign-off's extraction reads routed slews about 4% above the flow's (0.759 against 0.730 ns on the worst pin), so
+# the repair keeps 5% of each slew limit in hand.
 set eco_setup_margin 0.05
+set eco_slew_margin 5

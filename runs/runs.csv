@@ -22,13 +22,17 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 021,183c35f,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; early sign-off with port entries added to a copy of the configuration: SIGNOFF PARTIAL
 022,3fa5aae,placed,0.236,2.020,2.627,0.000,0.270,4187,,116161,1168133,54.5,NUM_ENGINES=7; early sign-off with the committed configuration: SIGNOFF PARTIAL with lock placement constrained exceptions sdc passed
 023,b08e86b,cts,0.062,2.352,2.726,0.000,0.101,18484,,117977,1207073,56.3,NUM_ENGINES=7; designed link_clk trunk; link_clk insertion 4.038 ns skew 0.310 ns; trial global route before any fix
-025,7f879df,synthesis,0.01,,,,,,,92381,903512,,NUM_ENGINES=7; ECO trial (eco/split_any.patch on a copy); packer loop 4.461 ns unplaced against 4.287 for the base; packer +594 cells and 2 flops
-027,86180fc,routed,-0.547,,,,0.088,,0,125439,1198356,,NUM_ENGINES=7; sign-off --only logic timing layout: FAIL on slack (hresetn crossing) electrical (11 clock pins) crossings (one Gray bit); whole run on the earlier layout: DRC and LVS pass
 024,ad0e3ee,global route,,,,,,520,,,,,NUM_ENGINES=7; outline 1.42:1 spine 622 um; met4 straps two per column; channels capped at 15% up to their mouths; met3 met4 reserve 10%; 449 gcell edges over the reserve and none short of tracks (18484 tracks in run 023)
+025,7f879df,synthesis,0.01,,,,,,,92381,903512,,NUM_ENGINES=7; ECO trial (eco/split_any.patch on a copy); packer loop 4.461 ns unplaced against 4.287 for the base; packer +594 cells and 2 flops
 026,0b184e6,routed,,,,,,,,,,,supply feed points: 26 met5 strap ends a net on the west and east edges (scripts/feed_points.py)
+027,86180fc,routed,-0.547,,,,0.088,,0,125439,1198356,,NUM_ENGINES=7; sign-off --only logic timing layout: FAIL on slack (hresetn crossing) electrical (11 clock pins) crossings (one Gray bit); whole run on the earlier layout: DRC and LVS pass
 028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
 029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
 030,14d77e1,synthesis,0.01,,,,,,,92715,907852,,NUM_ENGINES=7; packer rebuilt for the ECO; packer 5535 cells (5144 alone); ECO copy 90203 cells and 892467 um2 with packer 5445 (5164 alone); loop 4.363 ns unplaced (4.413 with the ECO); assembly stage 2.068 ns
+033,1a6b871,cts,0.06,,,0.000,0.10,,,,,,NUM_ENGINES=7; taps of at most 1100 sinks: link_clk insertion 3.962 ns midway (4.160 late) skew 0.369 ns against 4.102 (4.307) and 0.360 with one tap a section
+034,69fee3b,global route,-1.34,,,-62.18,0.11,4066,,,1177342,54.9,trial: outline 1.5:1 (die 3009 x 2016 um; spine 568 um; channels 69.9 um) on the first placement flow of run 032; 1058 edges over the reserve before the repair and 4066 after against 394 and 555 at 1.42:1; 3943 tracks of spine horizontal overflow; not kept
+035,69fee3b,routed,-0.263,0.471,0.722,-5.258,0.093,555,0,,,,trial: first placement of run 032: first stages held from global placement and chains by location; one held first stage shifts into a flop 1306 um away (1.75 ns slew); link_clk insertion 4.373 ns midway (4.592 late)
+036,a974ddb,routed,-0.087,0.900,0.675,-0.087,0.104,1110,0,,,,NUM_ENGINES=7; second placement of run 032: each first stage ahead of its second stage; sign-off --only crossings passes; link_clk insertion 4.613 ns midway (4.843 late) with a four-level tap tree
 040,63db299,routed,-0.289,0.420,0.886,-2.281,0.065,0,0,,,53.0,NUM_ENGINES=7; rebuilt packer through the unchanged flow; placed link_clk +0.217 ns and packer loop 3.553 ns; routed misses on u_engine_regs.matrix to the engines' products
 041,ac03c87,routed,-0.002,0.623,0.070,-0.002,0.066,0,0,,,,NUM_ENGINES=7; setup repaired with 0.3 ns in hand at the tree and global route; 472 gcell edges over the reserve and none short of tracks
 042,9ec56be,routed,-0.975,0.190,1.168,-95.598,0.098,467,0,120522,,,NUM_ENGINES=7; link copy of the engine configuration in every engine; synthesis 88611 cells and 16449 registers (92715 and 15249 before); placed link_clk +0.377 (+0.217 before) packer loop 3.644 ns; routed worse than the base at -0.002; shift hold -0.323 ns
