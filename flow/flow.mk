@@ -86,11 +86,17 @@ $(FLOW_DIR)/9_repair.hash: $(FLOW_DIR)/8_route.odb FORCE
 $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
 	ROUTED_REPAIR=$(ROUTED_REPAIR) $(call STAGE,8_route,9_repair,routed_repair.tcl)
 
+# the last slew misses mended on the routed database, and the changed nets routed again
+$(FLOW_DIR)/9_eco.hash: $(FLOW_DIR)/9_repair.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl)
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.hash
+	$(call STAGE,9_repair,9_eco,routed_eco.tcl)
+
 # fill, final database, DEF and netlist
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_repair.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) flow/finish.tcl)
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/9_eco.odb $(ROUTE_SETTINGS) flow/finish.tcl)
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.hash
-	$(call STAGE,9_repair,final,finish.tcl)
+	$(call STAGE,9_eco,final,finish.tcl)
 
 # parasitics of the final layout at the slow and fast corners
 $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final.odb flow/route_settings.tcl flow/extract.tcl
@@ -121,7 +127,7 @@ clock-report-routed: $(FLOW_DIR)/final.slow.spef
 
 # the last step: routing, router DRC, macros, supplies, constraints and slack
 route: $(FLOW_DIR)/final.gds $(REPORT_DIR)/routed_timing_func.rpt $(REPORT_DIR)/routed_timing_shift.rpt clock-report-routed
-	INPUT=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/9_repair.drc LAYOUT_THREADS=4 $(LAYOUT) flow/route_checks.tcl \
+	INPUT=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/9_eco.drc LAYOUT_THREADS=4 $(LAYOUT) flow/route_checks.tcl \
 		> $(REPORT_DIR)/route_checks.log 2>&1; status=$$?; grep "route check" $(REPORT_DIR)/route_checks.log; exit $$status
 
 # placed timing

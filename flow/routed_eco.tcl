@@ -1,0 +1,99 @@
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+
+read_db $::env(INPUT).odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# state before the changes
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+
+global_route -start_incremental
+
+# pix_clk trunk repeater
+# The trunk runs 1.4 mm from the east edge to the arms in one stage, and the gate copies that the levelling moved
+# up onto it load its far end further, so sign-off read the arms' inputs at 0.84 ns against 0.75 (run 043). A
+# repeater halfway takes the far end. It delays every pix_clk sink alike, so skew and the port budgets, which
+# count from the mean arrival, stay as they were.
+set trunk [$block findInst pix_clk_trunk_0]
+set near [[$trunk findITerm X] getNet]
+set loads [lmap iterm [$near getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+set x_total 0
+foreach iterm $loads { incr x_total [lindex [[$iterm getInst] getLocation] 0] }
+lassign [$trunk getLocation] trunk_x trunk_y
+set repeater [odb::dbInst_create $block [$db findMaster $trunk_cell] pix_clk_trunk_repeater]
+$repeater setLocation [expr {($trunk_x + $x_total / [llength $loads]) / 2}] $trunk_y
+$repeater setPlacementStatus PLACED
+set far [odb::dbNet_create $block pix_clk_trunk_repeater_net]
+$far setSigType CLOCK
+foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $far
+    $load setDoNotTouch $held
+}
+[$repeater findITerm A] connect $near
+[$repeater findITerm X] connect $far
+$repeater setDoNotTouch 1
+global_connect
+puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
+
+# slew left over
+# Sign-off's extraction reads slews a few percent above the flow's, and the repair after routing left one data
+# net at 0.766 ns (run 043). This repair takes every net to 10% under its limit.
+extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only new and resized cells move into legal places.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    if {![dict exists $changed $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
+global_route -end_incremental
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+
+write_db $::env(OUTPUT).odb
