@@ -36,3 +36,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 040,63db299,routed,-0.289,0.420,0.886,-2.281,0.065,0,0,,,53.0,NUM_ENGINES=7; rebuilt packer through the unchanged flow; placed link_clk +0.217 ns and packer loop 3.553 ns; routed misses on u_engine_regs.matrix to the engines' products
 041,ac03c87,routed,-0.002,0.623,0.070,-0.002,0.066,0,0,,,,NUM_ENGINES=7; setup repaired with 0.3 ns in hand at the tree and global route; 472 gcell edges over the reserve and none short of tracks
 042,9ec56be,routed,-0.975,0.190,1.168,-95.598,0.098,467,0,120522,,,NUM_ENGINES=7; link copy of the engine configuration in every engine; synthesis 88611 cells and 16449 registers (92715 and 15249 before); placed link_clk +0.377 (+0.217 before) packer loop 3.644 ns; routed worse than the base at -0.002; shift hold -0.323 ns
+043,ce57a34,routed,0.055,0.348,1.128,0.000,0.106,0,0,,1171156,53.5,NUM_ENGINES=7; all fixes in one flow; 697 gcell edges over the reserve; sign-off --only slack electrical: setup +0.170 hold +0.104; 5 slew pins (pix_clk trunk end 0.841 ns; one data net 0.766 ns); link_clk 4.473 ns midway (4.697 late) skew 0.571 ns
+044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
+045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
