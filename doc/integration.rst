@@ -1,8 +1,8 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As floorplanned at seven engines (run 014) its core is
-2989 x 1994 um and its die 3009 x 2016 um, 6.07 mm2. It sits between the DisplayPort receive PHY on
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 045) its core is
+2909 x 1977 um and its die 2929 x 2070 um, 6.06 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
 3840x2160 at 60 Hz at 24 bpp and 4:2:2 with either the reduced or the CTA timing. Its ports and
@@ -141,6 +141,34 @@ derated by 10% at the slow and fast corners. Their address and mask pins carry a
 no cell meets, and the block's timing sets that limit aside, with the reason recorded. Timing and power
 figures that involve a macro are therefore estimates, including those in the block's hand-off Liberty.
 The 5 mW per macro is assumed, not characterized.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block to ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``dpb_top.gds``, ``dpb_top.def``
+     - the layout, with the cells' and macros' own layouts merged in the GDS
+   * - ``dpb_top.lef``
+     - abstract with pins on the die edges and every used layer blocked over the die
+   * - ``dpb_top.slow.lib``, ``dpb_top.fast.lib``
+     - timing models at ss, 1.60 V, 100 C and ff, 1.95 V, -40 C, each written with one corner
+       loaded and without port drivers, which the chip's top level gives
+   * - ``dpb_top.v``
+     - the routed netlist, without fill and tap cells
+   * - ``dpb_top.slow.spef``, ``dpb_top.fast.spef``
+     - parasitics of the routed layout at maximum and minimum RC
+   * - ``dpb_func.sdc``, ``dpb_shift.sdc``, ``dpb_clocks_ports.tcl``
+     - the constraints of both modes
+
+The timing models leave out path exceptions that name a ``-through`` or ``-to`` point, so they can be
+tighter than the block's own sign-off.
 
 Scan
 ----

@@ -682,8 +682,9 @@ already taken by the macros' long-edge pins (``din0`` or ``dout1``, about 70 net
 it overflowed 33,549 tracks. Global placement now sees a partial blockage of 25% over each channel,
 removed again before legalizing, which takes the overflow to 4,187 (run 020). The spine is then about
 66% full and the channels about 20%, with about a third of the banks' registers in the channels. The
-remaining overflow is mostly horizontal on met1 and met3 in the spine. This is a global route before
-the clock tree, and detailed routing has not been tried.
+remaining overflow is mostly horizontal on met1 and met3 in the spine. With met4 straps in pairs, the
+channels capped up to their mouths and a smaller reserve on met3 and met4 (run 024), the routed base
+has no gcell edge short of tracks and no router violation on met1 to met4 (runs 043 and 045).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -786,7 +787,16 @@ clock runs up the west channel to a trunk along the spine, along it and into eac
 4.0 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
 3.6 ns, which leaves about 0.9 ns of the 4.5 ns limit. The sinks near the corner are delayed to match,
 to keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure
-is an *estimate*. The clock tree is not built yet, so neither insertion nor skew has been measured.
+is an *estimate*.
+
+As built, two trunk stages climb from the corner to the spine and a third drives the west and east
+arms from the middle channel, each arm with a repeater halfway. Every channel section has a tap on
+its arm for each group of at most 1,100 registers, the tree builder makes the trees below the taps,
+and the early subtrees get delay cells at their roots. The SRAM clock pins hang on the register
+tree. The trunk and arms take about 2.6 ns of the latest path (run 033). On the routed base the
+sinks' arrivals at the slow corner lie between 3.90 and 4.70 ns: 4.47 ns midway between early and
+late arrival, which is how the port budgets count latency, and 4.70 ns at the latest late arrival,
+with 0.57 ns of skew (run 045). The late figure is over the 4.5 ns limit and stays open.
 
 Ports
 ~~~~~
