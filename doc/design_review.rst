@@ -95,15 +95,16 @@ First review
      - high
      - port 0's short edge faces the spine; a 30 um routing strip along the north and south core
        edges; pin map corrected
-     - floorplan check in CI (orientation, strips, pin edges). The trial global route of run 020
-       still overflows 4,187 tracks, so a route clean at the macro edges is not shown yet.
+     - floorplan check in CI (orientation, strips, pin edges); the global route has no gcell edge
+       short of tracks and detailed routing no violation (runs 024, 043 and 045)
    * - R11
      - The 89 AHB nets, taken into two middle channels of 45 um, fill 84 to 92% of their vertical
        tracks.
      - medium
      - AHB pins spread over at least five channels, about 20 nets each
-     - floorplan check (pin spread). The trial global routes give no figure for the north pins
-       alone yet.
+     - floorplan check (pin spread); no gcell edge short of tracks since run 024, but edges over
+       the routing reserve remain at some north channel mouths (run 024), and no figure is taken
+       for the AHB nets alone
    * - R12
      - At 56% over all free area the channels hold almost no logic, so the spine runs at about
        69% and carries 550 long nets.
@@ -118,7 +119,7 @@ First review
      - medium
      - a met5 pair laid exactly on each row's ring bars and tied to the met4 straps of every
        channel it crosses
-     - sign-off grid and IR drop checks, not run yet
+     - sign-off grid and IR drop checks pass, 0.231% on VDD from the met5 strap ends (run 046)
 
 Second review
 -------------

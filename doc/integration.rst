@@ -1,8 +1,8 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 045) its core is
-2909 x 1977 um and its die 2929 x 2070 um, 6.06 mm2. It sits between the DisplayPort receive PHY on
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 046) its core is
+2918 x 1991 um and its die 2938 x 2078 um, 6.11 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
 3840x2160 at 60 Hz at 24 bpp and 4:2:2 with either the reduced or the CTA timing. Its ports and

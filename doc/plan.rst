@@ -926,28 +926,28 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - 30 at seven engines, 36 at six a cycle, reference model report
    * - cells at ``NUM_ENGINES`` 7
      - about 90,000
-     - 90,257, synthesis (run 012)
+     - 92,703, synthesis of the rebuilt packer (run 046)
    * - utilization of the placeable core
      - 56%
-     - 54.5%, placement (run 020)
+     - 53.5%, placement (run 043)
    * - ``link_clk`` worst slack, placed
      - >= 0
-     - +0.236 ns with ideal clocks (run 020)
+     - +0.216 ns with ideal clocks (run 043); +0.173 ns routed at sign-off (run 046)
    * - packer loop slack
      - >= 3.0 ns
-     - 3.58 ns placed (run 020)
+     - 3.525 ns placed (run 043)
    * - trial ECO loop slack
      - >= 0
      - 4.41 ns before placement (run 030)
    * - global route overflow
      - 0
-     - 4,187 tracks in a trial route before the clock tree (run 020)
+     - no gcell edge short of tracks, 697 over the reserve (run 043)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - clock tree not built yet
+     - 4.474 ns midway and 4.698 ns latest late / 0.572 ns, routed (run 045)
    * - static IR drop
      - <= 3% per rail
-     - sign-off IR check, not run yet
+     - 0.231% VDD and 0.183% VSS, sign-off IR check (run 046), an estimate
 
 
 The ECO

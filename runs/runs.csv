@@ -39,3 +39,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 043,ce57a34,routed,0.055,0.348,1.128,0.000,0.106,0,0,,1171156,53.5,NUM_ENGINES=7; all fixes in one flow; 697 gcell edges over the reserve; sign-off --only slack electrical: setup +0.170 hold +0.104; 5 slew pins (pix_clk trunk end 0.841 ns; one data net 0.766 ns); link_clk 4.473 ns midway (4.697 late) skew 0.571 ns
 044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
 045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
+046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um

@@ -1,14 +1,15 @@
 name,figure,value
-dpb,cell_area_um2,1.19836e+06
-dpb,core_area_um2,5.75154e+06
-dpb,die_area_um2,6.06242e+06
-dpb,excepted_endpoints,3072
+dpb,bench_pixel_rate_mpps,632.21
+dpb,cell_area_um2,1.24172e+06
+dpb,core_area_um2,5.81033e+06
+dpb,die_area_um2,6.1064e+06
+dpb,excepted_endpoints,3064
 dpb,exceptions,24
-dpb,hold_slack_ns,0.087645
+dpb,hold_slack_ns,0.103578
 dpb,max_delays_ns,156.518
 dpb,period_ns,9.259
-dpb,power_mw,271.772
-dpb,setup_slack_ns,-0.546656
-dpb,synth_cells,90245
-dpb,timed_endpoints,76668
-dpb,wire_length_um,7.16708e+06
+dpb,power_mw,273.146
+dpb,setup_slack_ns,0.173003
+dpb,synth_cells,92703
+dpb,timed_endpoints,76704
+dpb,wire_length_um,7.35606e+06
