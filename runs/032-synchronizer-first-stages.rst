@@ -91,7 +91,9 @@ only failed the pending row, which was then removed::
     FAIL  crossings    16 of 17 items passed, 158 s
             fail pending/synchroniser/u_steer.u_fill_left.gray: nothing fails under the pending row ...
 
-``--only logic,timing`` on the last layout (commit 1a6b871)::
+``--only logic,timing --out build/signoff/lt`` on the last layout (commit 1a6b871) took 23 minutes. Size,
+structure, equivalence, the RTL match, parasitics, corners, clocks, constraints, exceptions and the SDC passed,
+and so did the crossings::
 
     PASS  crossings    16 of 16 items passed, 185 s
     FAIL  electrical   13 of 19 items passed, 683 s
@@ -100,6 +102,10 @@ only failed the pending row, which was then removed::
     OPEN  slack        47 of 48 items passed, 691 s
             fail setup/func/ss_100C_1v60: -0.1533 ns (at least 0), u_engine_regs.matrix[101]$_DFFE_PP_/Q to
                  gen_engine[5].u_engine.product[2][1][20]$_DFF_P_/D; 6 of 34729 endpoints miss, by 0.542 ns in all
+    SIGNOFF FAIL dpb (not signed off): 11 passed; failed: electrical; open: slack; not applicable: frozen; ...
+
+The slow corner's slew misses were on the pending list already, under the rows of run 029; those at the
+typical and fast corners were not, and are listed now with their figures, as is the setup miss.
 
 ===================================  ====================  ====================
                                      run 029 (14c805a)     run 032 (1a6b871)

@@ -32,3 +32,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 036,a974ddb,routed,-0.087,0.900,0.675,-0.087,0.104,1110,0,,,,NUM_ENGINES=7; second placement of run 032: each first stage ahead of its second stage; sign-off --only crossings passes; link_clk insertion 4.613 ns midway (4.843 late) with a four-level tap tree
 033,1a6b871,cts,0.06,,,0.000,0.10,,,,,,NUM_ENGINES=7; taps of at most 1100 sinks: link_clk insertion 3.962 ns midway (4.160 late) skew 0.369 ns against 4.102 (4.307) and 0.360 with one tap a section
 034,69fee3b,global route,-1.34,,,-62.18,0.11,4066,,,1177342,54.9,trial: outline 1.5:1 (die 3009 x 2016 um; spine 568 um; channels 69.9 um) on the first placement flow of run 032; 1058 edges over the reserve before the repair and 4066 after against 394 and 555 at 1.42:1; 3943 tracks of spine horizontal overflow; not kept
+032,1a6b871,routed,-0.335,1.319,2.514,-2.944,0.098,388,0,125327,1268519,59.6,NUM_ENGINES=7; first stages held from global placement and ahead of their second stages; taps of at most 1100 sinks; routed repair took back every round; link_clk insertion 4.402 ns midway (4.622 late) skew 0.355 ns; sign-off --only logic timing: crossings pass; setup -0.153 ns on 6 endpoints; 18 slew pins (hresetn branch 3.06 ns)
