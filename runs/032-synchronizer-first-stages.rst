@@ -41,9 +41,9 @@ the first stage ahead of its second stage the longest first-stage net is the 279
 ``gen_bit[3].u_sync.stage[0]`` and its own second stage, as global placement put them.
 
 The slew pin of run 029 is the input of an inverter at the far end of 848 um of wire from an inv_12. The flow's
-extraction read it at 0.730 ns and sign-off's at 0.7595 ns, 4% higher. The repair after routing now keeps 5%
-of each slew limit in hand (``-slew_margin 5`` for its repair of limits). On the last build's routed database it took
-the flow's worst routed slew to 0.712 ns, and setup after the repair still ended at +0.056 ns.
+extraction read it at 0.730 ns and sign-off's at 0.7595 ns, 4% higher. The repair after routing now keeps 5% of
+each slew limit in hand (``-slew_margin 5`` for its repair of limits). On the last build's routed database it
+took the flow's worst routed slew to 0.712 ns, and setup after the repair still ended at +0.056 ns.
 
 Routed runs
 -----------
