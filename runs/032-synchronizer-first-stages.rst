@@ -41,9 +41,9 @@ the first stage ahead of its second stage the longest first-stage net is the 279
 ``gen_bit[3].u_sync.stage[0]`` and its own second stage, as global placement put them.
 
 The slew pin of run 029 is the input of an inverter at the far end of 848 um of wire from an inv_12. The flow's
-extraction read it at 0.730 ns and sign-off's at 0.7595 ns, 4% higher. The repair after routing now keeps 5%
-of each slew limit in hand (``-slew_margin 5`` for its repair of limits). On the database of run 029 that took
-the flow's worst routed slew to 0.712 ns, and setup after the repair still ended at +0.056 ns.
+extraction read it at 0.730 ns and sign-off's at 0.7595 ns, 4% higher. The repair after routing now keeps 5% of
+each slew limit in hand (``-slew_margin 5`` for its repair of limits). On the last build's routed database it
+took the flow's worst routed slew to 0.712 ns, and setup after the repair still ended at +0.056 ns.
 
 Routed runs
 -----------
@@ -91,7 +91,9 @@ only failed the pending row, which was then removed::
     FAIL  crossings    16 of 17 items passed, 158 s
             fail pending/synchroniser/u_steer.u_fill_left.gray: nothing fails under the pending row ...
 
-``--only logic,timing`` on the last layout (commit 1a6b871)::
+``--only logic,timing --out build/signoff/lt`` on the last layout (commit 1a6b871) took 23 minutes. Size,
+structure, equivalence, the RTL match, parasitics, corners, clocks, constraints, exceptions and the SDC passed,
+and so did the crossings::
 
     PASS  crossings    16 of 16 items passed, 185 s
     FAIL  electrical   13 of 19 items passed, 683 s
@@ -100,6 +102,10 @@ only failed the pending row, which was then removed::
     OPEN  slack        47 of 48 items passed, 691 s
             fail setup/func/ss_100C_1v60: -0.1533 ns (at least 0), u_engine_regs.matrix[101]$_DFFE_PP_/Q to
                  gen_engine[5].u_engine.product[2][1][20]$_DFF_P_/D; 6 of 34729 endpoints miss, by 0.542 ns in all
+    SIGNOFF FAIL dpb (not signed off): 11 passed; failed: electrical; open: slack; not applicable: frozen; ...
+
+The slow corner's slew misses were on the pending list already, under the rows of run 029; those at the
+typical and fast corners were not, and are listed now with their figures, as is the setup miss.
 
 ===================================  ====================  ====================
                                      run 029 (14c805a)     run 032 (1a6b871)

@@ -29,6 +29,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
 029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
 030,14d77e1,synthesis,0.01,,,,,,,92715,907852,,NUM_ENGINES=7; packer rebuilt for the ECO; packer 5535 cells (5144 alone); ECO copy 90203 cells and 892467 um2 with packer 5445 (5164 alone); loop 4.363 ns unplaced (4.413 with the ECO); assembly stage 2.068 ns
+032,1a6b871,routed,-0.335,1.319,2.514,-2.944,0.098,388,0,125327,1268519,59.6,NUM_ENGINES=7; first stages held from global placement and ahead of their second stages; taps of at most 1100 sinks; routed repair took back every round; link_clk insertion 4.402 ns midway (4.622 late) skew 0.355 ns; sign-off --only logic timing: crossings pass; setup -0.153 ns on 6 endpoints; 18 slew pins (hresetn branch 3.06 ns)
 033,1a6b871,cts,0.06,,,0.000,0.10,,,,,,NUM_ENGINES=7; taps of at most 1100 sinks: link_clk insertion 3.962 ns midway (4.160 late) skew 0.369 ns against 4.102 (4.307) and 0.360 with one tap a section
 034,69fee3b,global route,-1.34,,,-62.18,0.11,4066,,,1177342,54.9,trial: outline 1.5:1 (die 3009 x 2016 um; spine 568 um; channels 69.9 um) on the first placement flow of run 032; 1058 edges over the reserve before the repair and 4066 after against 394 and 555 at 1.42:1; 3943 tracks of spine horizontal overflow; not kept
 035,69fee3b,routed,-0.263,0.471,0.722,-5.258,0.093,555,0,,,,trial: first placement of run 032: first stages held from global placement and chains by location; one held first stage shifts into a flop 1306 um away (1.75 ns slew); link_clk insertion 4.373 ns midway (4.592 late)
