@@ -17,7 +17,7 @@ Timing on extracted wires fell short by more than the estimates had said, and fo
 * The flow's own repair round after routing padded hold with the same 0.1 ns margin as before routing. It put in
   1,321 buffers at ends that already met hold, and their detours cost setup on the SRAM read paths and the
   frequency word (pix_clk at -1.19 ns). Hold is now repaired after routing only where it misses, and the repair
-  is laypnr's own, which routes and extracts again after each round and takes back a round that loses.
+  is the layout tool's own, which routes and extracts again after each round and takes back a round that loses.
 * ``hresetn`` reaches every hclk register through a chain of buffers built up by the repairs, and the
   ``config_load`` synchronizers, which sample it under a bound of one destination period, were at the end of it
   (-0.26 ns, and -0.55 ns in the sign-off of run 027). They now get a branch of their own from the pin, which the

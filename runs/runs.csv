@@ -26,7 +26,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 025,7f879df,synthesis,0.01,,,,,,,92381,903512,,NUM_ENGINES=7; ECO trial (eco/split_any.patch on a copy); packer loop 4.461 ns unplaced against 4.287 for the base; packer +594 cells and 2 flops
 026,0b184e6,routed,,,,,,,,,,,supply feed points: 26 met5 strap ends a net on the west and east edges (scripts/feed_points.py)
 027,86180fc,routed,-0.547,,,,0.088,,0,125439,1198356,,NUM_ENGINES=7; sign-off --only logic timing layout: FAIL on slack (hresetn crossing) electrical (11 clock pins) crossings (one Gray bit); whole run on the earlier layout: DRC and LVS pass
-028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by laypnr; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
+028,0b184e6,routed,0.037,0.630,1.681,0.000,0.088,339,0,129468,1267048,59.5,NUM_ENGINES=7; repair after routing by the layout tool; hresetn branch; arm repeaters; link_clk insertion 4.435 ns midway (4.657 late) skew 0.363 ns; 292 gcell edges over the reserve
 029,14c805a,routed,,,,,,,0,,,,NUM_ENGINES=7; sign-off --only logic timing: setup passes; 1 slew pin at 0.759 ns; the Gray bit synchronizer still fails; clock and constraint checks not finished
 030,14d77e1,synthesis,0.01,,,,,,,92715,907852,,NUM_ENGINES=7; packer rebuilt for the ECO; packer 5535 cells (5144 alone); ECO copy 90203 cells and 892467 um2 with packer 5445 (5164 alone); loop 4.363 ns unplaced (4.413 with the ECO); assembly stage 2.068 ns
 032,1a6b871,routed,-0.335,1.319,2.514,-2.944,0.098,388,0,125327,1268519,59.6,NUM_ENGINES=7; first stages held from global placement and ahead of their second stages; taps of at most 1100 sinks; routed repair took back every round; link_clk insertion 4.402 ns midway (4.622 late) skew 0.355 ns; sign-off --only logic timing: crossings pass; setup -0.153 ns on 6 endpoints; 18 slew pins (hresetn branch 3.06 ns)
