@@ -351,6 +351,23 @@ halves report the same write row.
    in the wrong half or slot, some of them over the last pixels of the previous right half-line,
    and the picture is not correct.
 
+Split at any pixel (second revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second revision adds ``PACKER_CTRL.SPLIT_ANY`` (bit 4, reset 0, copied into the link domain
+like the rest of the register). With SPLIT_ANY set, split mode is correct at every ``HACTIVE``
+from 2 to 4096: WL = ceil(``HACTIVE`` / 2) pixels go to the left half and WR = ``HACTIVE`` - WL to
+the right half, exactly as the rules above state, whatever WL mod 4 is. The right half-line still
+starts at a slot that is a multiple of twelve, and the output of each half follows the split-mode
+table below, with a partial last group blank past WL or WR.
+
+For example, at ``HACTIVE`` = 1369 the left half holds pixels 0 to 684 and the right half pixels
+685 to 1368 (684 pixels), and at 3838 each half holds 1919 pixels.
+
+SPLIT_ANY changes nothing where WL is a multiple of four, and nothing outside split mode. With it
+clear the second revision behaves exactly as the first. In the first revision bit 4 is reserved:
+writes to it are ignored and it reads 0.
+
 Transmit output
 ---------------
 
@@ -610,7 +627,7 @@ ignored.
      - PACKER_CTRL
      - RW L
      - 0x0
-     - [1:0] PACKING; [4] reserved, reads 0
+     - [1:0] PACKING; [4] SPLIT_ANY in the second revision, reserved and read as 0 in the first
    * - 0x00C
      - HACTIVE
      - RW LP
