@@ -59,8 +59,28 @@ include tools/eco.mk
 include flow/flow.mk
 include flow/handoff.mk
 
-# What CI runs
-test: lint model-test function test-engines xcheck xcheck-bad place placed-timing check-floorplan check-floorplan-bad \
-	clock-report clock-report-bad early route scan-sim scan-sim-bad equiv-routed equiv-bad
+# What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
+# layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
+# those inputs from being remade by a second make.
+CI_LOG := $(BUILD)/ci
+test: lint model-test
+	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory test-function > $(CI_LOG)/function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory test-layout; layout=$$?; \
+	  wait $$function; function_status=$$?; \
+	  echo "== function lane"; cat $(CI_LOG)/function.log; \
+	  echo "test: layout lane exit $$layout, function lane exit $$function_status"; \
+	  [ $$layout -eq 0 ] && [ $$function_status -eq 0 ]
 
-.PHONY: help lint cases model-test bench function compare-traces early signoff test
+test-function: function test-engines xcheck xcheck-bad
+
+test-layout: place
+	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/5_placed.odb early > $(CI_LOG)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) EQUIV_THREADS=2 equiv-bad > $(CI_LOG)/equiv_bad.log 2>&1 & bad=$$!; \
+	  $(MAKE) --no-print-directory placed-timing check-floorplan check-floorplan-bad clock-report clock-report-bad \
+	    route scan-sim scan-sim-bad equiv-routed; layout=$$?; \
+	  wait $$early; early_status=$$?; wait $$bad; bad_status=$$?; \
+	  echo "== early sign-off"; cat $(CI_LOG)/early.log; echo "== equivalence, bad case"; cat $(CI_LOG)/equiv_bad.log; \
+	  [ $$layout -eq 0 ] && [ $$early_status -eq 0 ] && [ $$bad_status -eq 0 ]
+
+.PHONY: help lint cases model-test bench function compare-traces early signoff test test-function test-layout

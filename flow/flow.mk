@@ -9,10 +9,11 @@ STAGE = INPUT=$(FLOW_DIR)/$1 OUTPUT=$(FLOW_DIR)/$2 LAYOUT_THREADS=$(LAYOUT_THREA
 	$(LAYOUT) flow/$3 > $(FLOW_DIR)/$2.log 2>&1 || { tail -20 $(FLOW_DIR)/$2.log; exit 1; }
 
 # content hash of a target's inputs: the stamp changes only when they do
+# Each shell writes a temporary file of its own, so lanes that check the same stamp side by side never mix.
 define hashed
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo "$3"; } > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+	@new=$1.new.$$$$; { sha256sum $2; echo "$3"; } > $$new; \
+	  if cmp -s $$new $1; then rm $$new; else mv $$new $1; fi
 endef
 
 # SRAM views
