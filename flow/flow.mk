@@ -17,7 +17,10 @@ define hashed
 endef
 
 # SRAM views
-$(SRAM_VIEWS).lib $(SRAM_VIEWS).lef &: flow/sram_views.py
+$(dir $(SRAM_VIEWS))views.hash: FORCE
+	$(call hashed,$@,flow/sram_views.py $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+		$(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
+$(SRAM_VIEWS).lib $(SRAM_VIEWS).lef &: $(dir $(SRAM_VIEWS))views.hash
 	python3 flow/sram_views.py $(SRAM_KIT) $(dir $(SRAM_VIEWS))
 
 # floorplan: outline, macros, pins, taps, power grid
@@ -100,12 +103,16 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.hash
 	$(call STAGE,9_eco,final,finish.tcl)
 
 # parasitics of the final layout at the slow and fast corners
-$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final.odb flow/route_settings.tcl flow/extract.tcl
+$(FLOW_DIR)/final_extract.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/final.odb flow/route_settings.tcl flow/extract.tcl)
+$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final_extract.hash
 	$(call STAGE,final,final_extract,extract.tcl)
 
 # timing on extracted parasitics, both modes
-$(REPORT_DIR)/routed_timing_%.rpt: $(FLOW_DIR)/final.slow.spef $(ROUTE_SETTINGS) $(FLOW_SDC) constraints/dpb_shift.sdc \
-		flow/routed_timing.tcl
+$(REPORT_DIR)/routed_timing_%.hash: $(FLOW_DIR)/final.slow.spef FORCE
+	$(call hashed,$@,$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef $(ROUTE_SETTINGS) $(FLOW_SDC) \
+		constraints/dpb_shift.sdc flow/routed_timing.tcl)
+$(REPORT_DIR)/routed_timing_%.rpt: $(REPORT_DIR)/routed_timing_%.hash
 	@mkdir -p $(REPORT_DIR)
 	MODE=$* $(call STAGE,final,reports/routed_timing_$*.rpt,routed_timing.tcl)
 	@cat $@.figures
@@ -113,7 +120,9 @@ $(REPORT_DIR)/routed_timing_%.rpt: $(FLOW_DIR)/final.slow.spef $(ROUTE_SETTINGS)
 # GDS: the DEF merged with the cells' and the SRAM's own layouts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+$(FLOW_DIR)/final_gds.hash: $(FLOW_DIR)/final.def FORCE
+	$(call hashed,$@,$(FLOW_DIR)/final.def flow/gds.py)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.hash
 	python3 flow/gds.py $(FLOW_DIR)/final.def $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS).lef \
@@ -163,6 +172,7 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
+.PRECIOUS: $(REPORT_DIR)/routed_timing_%.hash
 .PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad clock-tree clock-report \
 	clock-report-bad clock-report-routed global-route route FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
