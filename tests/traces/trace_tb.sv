@@ -18,4 +18,13 @@ module trace_tb;
     $display("L %0t %h", $time, bench.scan_out);
   end
 
+  // reset pins (link, pixel, register), from which a comparison may start
+  initial begin
+    $display("R %0t %b%b%b", $time, bench.link_rst_n, bench.pix_rst_n, bench.hresetn);
+  end
+
+  always @(bench.link_rst_n or bench.pix_rst_n or bench.hresetn) begin
+    $display("R %0t %b%b%b", $time, bench.link_rst_n, bench.pix_rst_n, bench.hresetn);
+  end
+
 endmodule
