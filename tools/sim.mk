@@ -72,3 +72,50 @@ packer-split-bad:
 	@grep "^PACKER FAIL" $(PACKER_DIR)/bad.log
 
 .PHONY: packer-split packer-split-bad
+
+# port traces of the routed netlists against their RTL, and of the base netlist with one gate changed
+TRACES_DIR := build/traces
+BASE_NETLIST ?= build/flow/final.v
+
+# Variables start at zero, which fills the SRAM model's words, so that lines read before they are written
+# (after a link reset or an underflow) show the same words in both. The kit's flops still start unknown.
+TRACES_RTL_RUN = $(SIMULATE) --threads 4 --x-initial 0 $(SIM_MODELS) --top trace_tb
+TRACES_NETLIST_RUN = $(SIMULATE) --threads 4 --x-initial 0 -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v \
+	$(CELL_MODELS)/sky130_fd_sc_hd.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v --top trace_tb
+TRACES = python3 scripts/netlist_traces.py --rtl-command "$(TRACES_RTL_RUN)" --netlist-command "$(TRACES_NETLIST_RUN)" \
+	--rtl $1 --design $2 --netlist $3 --out $4 $5
+
+traces-routed: $(BASE_NETLIST)
+	@mkdir -p $(TRACES_DIR)
+	@set -o pipefail; $(call TRACES,.,design.json,$<,$(TRACES_DIR)/routed) | tee $(TRACES_DIR)/routed.log
+
+# The second revision: its routed netlist against a copy of rtl/ with the ECO patch, over its own runs.
+# Where its flow leaves only a DEF, set ECO_NETLIST=$(TRACES_DIR)/eco-routed.v to write one from it.
+ECO_DESIGN ?= eco/design.json
+ECO_NETLIST ?= build/eco/flow/final.v
+ECO_DEF ?= build/eco/flow/final.def
+
+# The DEF is not a prerequisite, so that this rule never starts a layout run.
+$(TRACES_DIR)/eco-routed.v:
+	@test -f $(ECO_DEF) || { echo "no routed DEF at $(ECO_DEF)"; exit 1; }
+	@mkdir -p $(TRACES_DIR)
+	INPUT=$(ECO_DEF) OUTPUT=$@ LAYOUT_THREADS=4 $(LAYOUT) scripts/scan_netlist.tcl \
+		> $(TRACES_DIR)/eco-routed.log 2>&1 || { tail -20 $(TRACES_DIR)/eco-routed.log; exit 1; }
+
+traces-routed-eco: $(ECO_DESIGN) $(ECO_NETLIST) eco/split_any.patch
+	@rm -rf $(TRACES_DIR)/eco-rtl && mkdir -p $(TRACES_DIR)/eco-rtl && cp -r rtl $(TRACES_DIR)/eco-rtl/
+	@patch -s -p1 -d $(TRACES_DIR)/eco-rtl < eco/split_any.patch
+	@set -o pipefail; $(call TRACES,$(TRACES_DIR)/eco-rtl,$(ECO_DESIGN),$(ECO_NETLIST),$(TRACES_DIR)/eco) \
+	  | tee $(TRACES_DIR)/eco.log
+
+# A NAND of the lane 0 8b/10b encoder made a NOR of the same drive and pins. The comparison must fail on
+# differing traces, not on a simulation that could not run.
+TRACES_BAD_GATE := 'gen_vbo[0].u_vbo_lane._0616_' sky130_fd_sc_hd__nor2_1
+
+traces-routed-bad: $(BASE_NETLIST)
+	@mkdir -p $(TRACES_DIR)
+	@! $(call TRACES,.,design.json,$<,$(TRACES_DIR)/bad,--swap-cell $(TRACES_BAD_GATE)) > $(TRACES_DIR)/bad.log 2>&1
+	@grep -v ": identical from" $(TRACES_DIR)/bad.log
+	@grep -q ": differ from" $(TRACES_DIR)/bad.log && ! grep -q "could not compare" $(TRACES_DIR)/bad.log
+
+.PHONY: traces-routed traces-routed-eco traces-routed-bad
