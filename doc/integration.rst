@@ -8,38 +8,53 @@ Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One sp
 3840x2160 at 60 Hz at 24 bpp and 4:2:2 with either the reduced or the CTA timing. Its ports and
 registers are defined in the Sweetflag-DPB interface specification, and its floorplan and budgets are
 derived in the Sweetflag-DPB implementation plan.
-These notes collect what the chip has to provide.
+
+The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
+is the routed layout of run 045, which passed the whole sign-off in run 046. The second revision adds
+``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
+revision`_). These notes collect what the chip has to provide for either of them.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 20 50
+   :widths: 11 13 22 30 24
 
    * - clock
      - frequency
-     - enters at
+     - pin
      - from
+     - insertion at ss
    * - ``link_clk``
      - 108 MHz
-     - southwest corner
+     - west edge, at y = 39.78 um (southwest corner)
      - the receive PHY, the HBR2 symbol clock divided by five, the same clock that ``dp_symbols``
        is launched on
+     - 3.91 to 4.48 ns
    * - ``pix_clk``
      - up to 80 MHz
-     - east edge
+     - east edge, at y = 805.46 um
      - the transmit PLL, whose frequency follows ``pll_freq_word``
+     - 3.52 to 4.12 ns
    * - ``hclk``
      - 50 MHz
-     - north edge
+     - north edge, at x = 2398.67 um
      - the fabric
+     - 3.27 to 3.43 ns
+
+The insertion column gives the earliest and the latest sink of each tree as the base's hand-off
+Liberty models them at the slow corner, for a 0.22 ns transition at the clock pin (``make handoff`` on
+the layout of run 045). The chip's clock trees must be balanced against these figures, and at the fast
+corner against the fast model's.
 
 The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
-symbols are timed to it at the corner. Inside the block its insertion delay is budgeted at 4.5 ns and
-its skew at 0.6 ns, and the PHY's data window must allow for that insertion. The clock tree is not
-built yet, so both are budgets, not measurements.
+symbols are timed to it at the corner. The specification allows its tree 4.5 ns of insertion and 0.6 ns
+of skew, SRAM clock pins included, and the PHY's data window must allow for that insertion. On the
+routed base the sinks' arrivals lie between 3.90 and 4.47 ns midway between early and late arrival, so
+the skew is 0.572 ns, and the latest late arrival is 4.698 ns (run 045). That last figure is over the
+limit and stays open.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
@@ -48,14 +63,36 @@ with trimming on, changes slightly at each output line start.
 Resets
 ------
 
-``link_rst_n`` and ``pix_rst_n`` are asserted asynchronously and can be released at any time. The block
-synchronizes the release, which takes two edges of the domain's clock, so the clock must run for the
-release to take effect. ``hresetn`` has no synchronizer inside the block. It must be released on an
-hclk edge, as AHB-Lite requires, and its release is timed like an AHB input (11 ns). A transfer in the
-first cycle after release is taken.
+Each domain has its own reset, active low, and a reset of one domain alone clears that domain only:
 
-A reset of one domain clears that domain only. The specification's section on resets says what the
-other domains see.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - reset
+     - release
+     - clears in its domain
+     - the other domains
+   * - ``link_rst_n``
+     - at any time, synchronized inside on two ``link_clk`` edges
+     - the DP input, the queue, the line position (back to slot 0) and the alignment; on release the
+       configuration is copied again and the receiver hunts for BS
+     - the pixel side ignores the write rows, finishes its output frame and waits for the next input
+       frame; registers and STATUS keep their values, and ``LINK_STATE.ALIGNED`` reads 0
+   * - ``pix_rst_n``
+     - at any time, synchronized inside on two ``pix_clk`` edges
+     - lane words to zero, ``pll_freq_word`` to 0x05000000, training off, no frame pending; on
+       release the configuration is copied again
+     - the link side keeps storing lines; ``LINK_STATE.TRAINING`` reads 0
+   * - ``hresetn``
+     - on an ``hclk`` edge, with no synchronizer inside
+     - the registers and STATUS to their reset values, ``irq`` low, ``ahb_readyout`` high,
+       ``ahb_resp`` low and ``ahb_rdata`` zero
+     - the link and pixel domains keep running on their copies until the next register write
+
+All three are asserted asynchronously. A synchronized release takes effect only while its clock runs.
+``hresetn`` must be released on an hclk edge, as AHB-Lite requires, and its release is timed like an
+AHB input (11 ns). A transfer in the first cycle after the release is taken.
 
 Asynchronous inputs
 -------------------
@@ -69,9 +106,10 @@ to one clock of their domain.
 Ports
 -----
 
-Budgets count from the mean clock arrival at the block's registers. The chip's timing adds the
-insertion delay of the block's clock tree to them. Minimum input and output delays are 0 ns. Inputs
-are timed as driven by a ``sky130_fd_sc_hd__buf_4``.
+Budgets count from the mean clock arrival at the block's registers. The hand-off constraints write
+this as a ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean, so a
+chip-level timing run that reads them adds the block's insertion to the budgets by itself. Minimum
+input and output delays are 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -118,57 +156,77 @@ are timed as driven by a ``sky130_fd_sc_hd__buf_4``.
      - 10 ns in and out
      - 10 fF
 
-``link_clk`` and ``link_rst_n`` are at the southwest corner, ``pix_clk`` and ``pix_rst_n`` on the east
-edge and ``hclk`` on the north edge. Signal pins are on met2 and met3.
+The block's sign-off times its inputs as driven by a ``sky130_fd_sc_hd__buf_4``. The hand-off views
+leave that driver out, because the chip's top level gives the real one. On the routed base the worst
+setup slack at the slow corner is +0.173 ns in the functional mode and +13.46 ns in shift mode, and the
+worst hold slack at the fast corner is +0.104 ns (run 046).
+
+Pin order
+---------
+
+The layout tool placed the signal pins inside the region that the floorplan gives each edge, as the
+implementation plan describes in section Macro rows and channels. The west and east buses take every
+second met3 track (1.36 um) across the spine, and the north and south pins every second met2 track
+(0.92 um) in the channels. A pin is 0.3 x 0.8 um on met3 and 0.14 x 0.485 um on met2, with its long
+side into the die. Within a bus the bits are not in index order, since the placer ordered them by the
+wiring inside the block, so the chip's wires must follow the positions below. Positions are the
+centres of the pin shapes, measured from the die's southwest corner.
+
+The tables come from the routed base's DEF (``make pin-order``) and hold for both revisions.
+``make handoff-eco`` stops unless the second revision's DEF has the same pins on the same layers at the
+same places, and ``make pin-order-bad`` shows that check failing on a copy with two pins swapped.
+
+.. include:: pin_order.rst
 
 Supplies and IR drop
 --------------------
 
-The block has one power and one ground net. Their pins are the ends of the met5 straps on the west and
-east edges, and the chip's core ring must join them on both edges, because the grid is fed from both
-ends. met5 inside the block carries power only.
+The block has one power net (``VDD``) and one ground net (``VSS``). Their pins are the ends of the
+met5 straps on the west and east edges, 14 for each net on each edge (the last table of the pin order).
+Four of them lie on the macro rows' ring bars and are 1.74 um wide, and ten cross the spine at a
+60 um pitch and are 3.2 um wide. The chip's core ring must join them on both edges, because the grid
+is fed from both ends. met5 inside the block carries power only, and the abstract blocks every layer
+over the die, so no chip wiring can cross the block.
 
-The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical
-corner with 5 mW per SRAM macro. That 3% is the block's share. The drop of the chip's ring and of its
-supply to the ring adds to it, so the chip budget must leave room for both. Neither the block's power
-at the workload's activity nor its IR drop has been measured yet.
+The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical corner.
+The sign-off IR check of the routed base, with the workload run's activity and 5 mW for each macro,
+gives 273.1 mW and a drop of 0.231% on VDD (4.2 mV) and 0.183% on VSS (run 046). That 3% is the
+block's share. The drop of the chip's ring and of its supply to the ring adds to it, so the chip budget
+must leave room for both.
 
 The SRAM model
 --------------
 
 The twelve macros have a Liberty view at the typical corner only. The block is timed with their delays
-derated by 10% at the slow and fast corners. Their address and mask pins carry a transition limit that
-no cell meets, and the block's timing sets that limit aside, with the reason recorded. Timing and power
-figures that involve a macro are therefore estimates, including those in the block's hand-off Liberty.
-The 5 mW per macro is assumed, not characterized.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views of the routed block to ``build/handoff/``:
+derated by 10% at the slow and fast corners, against 5% for the library cells. Their address and mask
+pins carry a transition limit of 0.04 ns that no cell meets, and the block's timing sets that limit
+aside, with the reason recorded in the sign-off configuration. These figures therefore rest on the
+typical view and are estimates:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 34 26
 
-   * - file
-     - content
-   * - ``dpb_top.gds``, ``dpb_top.def``
-     - the layout, with the cells' and macros' own layouts merged in the GDS
-   * - ``dpb_top.lef``
-     - abstract with pins on the die edges and every used layer blocked over the die
-   * - ``dpb_top.slow.lib``, ``dpb_top.fast.lib``
-     - timing models at ss, 1.60 V, 100 C and ff, 1.95 V, -40 C, each written with one corner
-       loaded and without port drivers, which the chip's top level gives
-   * - ``dpb_top.v``
-     - the routed netlist, without fill and tap cells
-   * - ``dpb_top.slow.spef``, ``dpb_top.fast.spef``
-     - parasitics of the routed layout at maximum and minimum RC
-   * - ``dpb_func.sdc``, ``dpb_shift.sdc``, ``dpb_clocks_ports.tcl``
-     - the constraints of both modes
+   * - figure
+     - value
+     - source
+   * - worst slack of the block, paths through the macros included
+     - +0.173 ns setup at ss, +0.104 ns hold at ff
+     - run 046
+   * - power of the block
+     - 273.1 mW, with 5 mW assumed for each macro
+     - run 046
+   * - static IR drop
+     - 0.231% VDD, 0.183% VSS
+     - run 046
+   * - ``link_clk`` arrival at the macros' clock pins, midway
+     - 3.963 to 4.307 ns
+     - run 045
+   * - read data after the falling edge of ``clk1``
+     - about 0.4 ns, against half a pixel period
+     - implementation plan, section Memories
 
-The timing models leave out path exceptions that name a ``-through`` or ``-to`` point, so they can be
-tighter than the block's own sign-off.
+The hand-off timing models carry the same estimate in every arc that passes through a macro.
 
 Scan
 ----
@@ -181,7 +239,8 @@ enable. The reset pins take 10 ns from the tester in shift mode.
 
 The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
 are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
-The placed design (run 014) has these chains, and its scan shift simulation passes through all of them:
+The layout of run 045 has these chains, and the scan shift simulation of its routed netlist passes
+through all of them (run 045):
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +253,7 @@ The placed design (run 014) has these chains, and its scan shift simulation pass
    * - 0 to 23
      - ``link_clk``
      - 490 or 491
-     - 11,766
+     - 11,778
    * - 24 to 29
      - ``pix_clk``
      - 422
@@ -239,3 +298,108 @@ stream stopped or at a frame boundary.
 Once frames flow, ``UNDERFLOW`` stays clear. The block sets it only when the output has to read a
 line-buffer row that the input has not finished, so a set bit means that the output runs ahead of the
 input, for example because ``START_ROWS`` is too small or the pixel clock runs fast.
+
+Hand-off views
+--------------
+
+Each revision's views are written from its own routed database into a folder of their own, with the
+same file names in both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - revision
+     - command and folder
+     - routed database
+     - sign-off
+   * - base
+     - ``make handoff``, ``build/handoff/base/``
+     - ``build/flow/final.*``, the layout of run 045
+     - whole run 046, SIGNOFF PASS
+   * - second
+     - ``make handoff-eco``, ``build/handoff/eco/``
+     - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
+     - its own whole run, not yet made
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``dpb_top.odb``
+     - the routed database, which only the layout tool reads
+   * - ``dpb_top.def``, ``dpb_top.gds``
+     - the layout, with the cells' and macros' own layouts merged in the GDS and the pin shapes on both
+       the pin and the drawing datatype
+   * - ``dpb_top.lef``
+     - abstract with pins on the die edges and every used layer blocked over the die
+   * - ``dpb_top.slow.lib``, ``dpb_top.fast.lib``
+     - timing models of the functional mode at ss, 1.60 V, 100 C and ff, 1.95 V, -40 C, each written
+       in a session with only its own corner loaded and without port drivers
+   * - ``dpb_top.v``
+     - the routed netlist, without fill and tap cells
+   * - ``dpb_top.slow.spef``, ``dpb_top.fast.spef``
+     - parasitics of the routed layout at maximum and minimum RC
+   * - ``dpb_func.sdc``, ``dpb_shift.sdc``
+     - the constraints of each mode as the layout tool read them on the routed block, written out in
+       full with the port budgets on their reference registers and without port drivers
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+The cell in both models is ``dpb_top``, and the library is named after the revision and the corner
+(``dpb_top_base_slow``, for example). The timing models leave out path exceptions that name a
+``-through`` or ``-to`` point, so they can be tighter than the block's own sign-off. Shift mode has no
+model. It is timed flat, from the netlist, the parasitics and ``dpb_shift.sdc``.
+
+The second revision
+-------------------
+
+The second revision lets V-by-One split mode split a line at any pixel, with one new register bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 16 8 20 22
+
+   * - offset
+     - register
+     - bit
+     - field
+     - reset
+     - type
+     - in the base
+   * - 0x008
+     - ``PACKER_CTRL``
+     - 4
+     - ``SPLIT_ANY``
+     - 0
+     - RW, copied into the link domain
+     - reserved, writes ignored, reads 0
+
+With the bit clear the second revision behaves as the base. With it set, split mode is correct at every
+``HACTIVE`` from 2 to 4096 (see the specification's section Split at any pixel), and it changes nothing
+where the left half is a multiple of four pixels. Software should therefore set it in step 3 of the
+power-up whenever split mode is used. ``ID`` is the same in both revisions, so software tells them
+apart by writing 1 to the bit and reading it back.
+
+The change is two flops, the register bit in the hclk domain and its copy in the link domain, and a
+compare and an OR in the packer's loop. Synthesized alone, the patched packer has 20 more cells and the
+two flops, and its loop keeps 4.413 ns of slack before placement (run 030). The ECO is made on the
+base's routed database. It may place cells only inside the packer's fenced region in the spine, which
+was left with 20% spare room for it, and may add at most 150 of them. Placement outside that region,
+the macros, the power grid, the clock trees, the ports and the pins stay as they are. The two new flops
+must sit on scan chains of their own clock domains, so the scan ports and the domain of each chain do
+not change.
+
+For the chip the second revision is a drop-in replacement. The ports, the pin order, the supply pins,
+the outline, the clocks and the port budgets are the same, and its views have the same files and the
+same cell name. The constraints need no change either, because the link-domain copy of the bit falls
+under the pattern that already names the packer's split-mode copy as a crossing. The read word of
+``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
+the chip's timing must be run again with the second revision's views.
+
+The figures of the second revision do not exist yet. Its cells added and moved, and its setup and hold
+at both corners, come from the routed timing of the ECO stage's database. Its sign-off figures, power
+and IR drop included, come from the whole sign-off run of its own configuration, which keeps the
+base's limits. Its timing models, with their clock insertion, come from ``make handoff-eco``.
