@@ -173,8 +173,9 @@ wiring inside the block, so the chip's wires must follow the positions below. Po
 centres of the pin shapes, measured from the die's southwest corner.
 
 The tables come from the routed base's DEF (``make pin-order``) and hold for both revisions.
-``make handoff-eco`` stops unless the second revision's DEF has the same pins on the same layers at the
-same places, and ``make pin-order-bad`` shows that check failing on a copy with two pins swapped.
+``make handoff`` stops if they are not the base's, and ``make handoff-eco`` stops unless the second
+revision's DEF has the same pins on the same layers at the same places. ``make pin-order-bad`` shows
+both checks failing on a copy with two pins swapped.
 
 .. include:: pin_order.rst
 
@@ -344,7 +345,8 @@ same file names in both:
      - parasitics of the routed layout at maximum and minimum RC
    * - ``dpb_func.sdc``, ``dpb_shift.sdc``
      - the constraints of each mode as the layout tool read them on the routed block, written out in
-       full with the port budgets on their reference registers and without port drivers
+       full with the port budgets on their reference registers and without port drivers, so they need
+       no other file
    * - ``SHA256SUMS``
      - checksums of the files above
 

@@ -39,7 +39,8 @@ endef
 $(eval $(call handoff_views,base,$(FLOW_DIR)))
 $(eval $(call handoff_views,eco,$(ECO_FLOW_DIR)))
 
-handoff: $(HANDOFF_DIR)/base/SHA256SUMS
+# The integration notes must show the pin order of the base that is handed off.
+handoff: pin-order-current $(HANDOFF_DIR)/base/SHA256SUMS
 	@ls -l $(HANDOFF_DIR)/base
 
 # The second revision must keep every pin of the base where it was.
@@ -49,6 +50,12 @@ handoff-eco: pin-order-eco $(HANDOFF_DIR)/eco/SHA256SUMS
 # pin order of the routed base, for the integration notes
 pin-order: $(FLOW_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out doc/pin_order.rst
+
+PIN_ORDER_CURRENT = { python3 scripts/pin_order.py $1 --out $(HANDOFF_DIR)/pin_order.rst && \
+	{ cmp -s doc/pin_order.rst $(HANDOFF_DIR)/pin_order.rst || { echo "pin order: FAIL doc/pin_order.rst is not the table of $1"; false; }; }; }
+pin-order-current: $(FLOW_DIR)/final.def scripts/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(call PIN_ORDER_CURRENT,$(FLOW_DIR)/final.def)
 
 pin-order-eco: $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --same-as $(ECO_FLOW_DIR)/final.def
@@ -61,7 +68,8 @@ BREAK_PINS := import re, sys; text = open(sys.argv[1]).read(); \
 	text = re.sub(r"(- dp_symbols\[1\] \+ NET.*?\+ LAYER \S+ \( \S+ \S+ \) \( \S+) \S+ \)", r"\1", text, 1, re.S); \
 	text = re.sub(r"(- dp_symbols\[2\] \+ NET.*?\+ PLACED \( )\S+ \S+", lambda match: match.group(1) + f"{width // 2} {height // 2}", text, 1, re.S); \
 	open(sys.argv[2], "w").write(text)
-# The comparison of two revisions must reject a copy with dp_symbols[3] and dp_symbols[4] swapped.
+# The comparison of two revisions, and of the notes with the layout, must reject a copy with dp_symbols[3] and
+# dp_symbols[4] swapped.
 SWAP_PINS := import re, sys; text = open(sys.argv[1]).read(); \
 	first, second = sorted((re.search(r"- dp_symbols\[" + bit + r"\] \+ NET.*?\+ PLACED \( (\S+ \S+) \)", text, re.S) \
 		for bit in ("3", "4")), key=lambda match: match.start()); \
@@ -78,6 +86,8 @@ pin-order-bad: $(FLOW_DIR)/final.def scripts/pin_order.py
 	! python3 scripts/pin_order.py $(FLOW_DIR)/final.def --same-as $(HANDOFF_DIR)/swapped_pins.def \
 		> $(HANDOFF_DIR)/swapped_pins.log
 	grep "pins differ: 2 shapes only in $(FLOW_DIR)/final.def, 2 only in" $(HANDOFF_DIR)/swapped_pins.log
+	! $(call PIN_ORDER_CURRENT,$(HANDOFF_DIR)/swapped_pins.def) > $(HANDOFF_DIR)/stale_pins.log
+	grep "pin order: FAIL doc/pin_order.rst is not the table of $(HANDOFF_DIR)/swapped_pins.def" $(HANDOFF_DIR)/stale_pins.log
 	rm $(HANDOFF_DIR)/bad_pins.def $(HANDOFF_DIR)/swapped_pins.def
 
-.PHONY: handoff handoff-eco pin-order pin-order-eco pin-order-bad
+.PHONY: handoff handoff-eco pin-order pin-order-current pin-order-eco pin-order-bad
