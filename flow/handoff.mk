@@ -52,7 +52,8 @@ pin-order: $(FLOW_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out doc/pin_order.rst
 
 PIN_ORDER_CURRENT = { python3 scripts/pin_order.py $1 --out $(HANDOFF_DIR)/pin_order.rst && \
-	{ cmp -s doc/pin_order.rst $(HANDOFF_DIR)/pin_order.rst || { echo "pin order: FAIL doc/pin_order.rst is not the table of $1"; false; }; }; }
+	{ cmp -s doc/pin_order.rst $(HANDOFF_DIR)/pin_order.rst || \
+	{ echo "pin order: FAIL doc/pin_order.rst is not the table of $1"; false; }; }; }
 pin-order-current: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
 	$(call PIN_ORDER_CURRENT,$(FLOW_DIR)/final.def)
@@ -66,7 +67,8 @@ BREAK_PINS := import re, sys; text = open(sys.argv[1]).read(); \
 	width, height = map(int, re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()); \
 	text = re.sub(r"(- dp_symbols\[0\] \+ NET.*?)\+ PLACED \( \S+ \S+ \) N ", r"\1", text, 1, re.S); \
 	text = re.sub(r"(- dp_symbols\[1\] \+ NET.*?\+ LAYER \S+ \( \S+ \S+ \) \( \S+) \S+ \)", r"\1", text, 1, re.S); \
-	text = re.sub(r"(- dp_symbols\[2\] \+ NET.*?\+ PLACED \( )\S+ \S+", lambda match: match.group(1) + f"{width // 2} {height // 2}", text, 1, re.S); \
+	text = re.sub(r"(- dp_symbols\[2\] \+ NET.*?\+ PLACED \( )\S+ \S+", \
+		lambda match: match.group(1) + f"{width // 2} {height // 2}", text, 1, re.S); \
 	open(sys.argv[2], "w").write(text)
 # The comparison of two revisions, and of the notes with the layout, must reject a copy with dp_symbols[3] and
 # dp_symbols[4] swapped.
@@ -80,8 +82,8 @@ pin-order-bad: $(FLOW_DIR)/final.def scripts/pin_order.py
 	python3 -c '$(BREAK_PINS)' $(FLOW_DIR)/final.def $(HANDOFF_DIR)/bad_pins.def
 	! python3 scripts/pin_order.py $(HANDOFF_DIR)/bad_pins.def > $(HANDOFF_DIR)/bad_pins.log
 	grep "dp_symbols\[0\] has no placement" $(HANDOFF_DIR)/bad_pins.log
-	grep "cannot read '+ LAYER met3 ( -400 -150 ) ( 400'" $(HANDOFF_DIR)/bad_pins.log
-	grep "dp_symbols\[2\] at (1469.240, 1039.040) is off every edge" $(HANDOFF_DIR)/bad_pins.log
+	grep "line [0-9]*: cannot read '+ LAYER met3 ( [-0-9]* [-0-9]* ) ( [-0-9]*'$$" $(HANDOFF_DIR)/bad_pins.log
+	grep "dp_symbols\[2\] at ([0-9.]*, [0-9.]*) is off every edge" $(HANDOFF_DIR)/bad_pins.log
 	python3 -c '$(SWAP_PINS)' $(FLOW_DIR)/final.def $(HANDOFF_DIR)/swapped_pins.def
 	! python3 scripts/pin_order.py $(FLOW_DIR)/final.def --same-as $(HANDOFF_DIR)/swapped_pins.def \
 		> $(HANDOFF_DIR)/swapped_pins.log
