@@ -75,20 +75,20 @@ Each domain has its own reset, active low, and a reset of one domain alone clear
      - the other domains
    * - ``link_rst_n``
      - at any time, synchronized inside on two ``link_clk`` edges
-     - the DP input, the queue, the line position (back to slot 0) and the alignment; on release the
-       configuration is copied again and the receiver hunts for BS
-     - the pixel side ignores the write rows, finishes its output frame and waits for the next input
-       frame; registers and STATUS keep their values, and ``LINK_STATE.ALIGNED`` reads 0
+     - The DP input is ignored, the queue emptied, the line position set back to slot 0 and the
+       alignment lost. On release the configuration is copied again and the receiver hunts for BS.
+     - The pixel side ignores the write rows, finishes its output frame and waits for the next input
+       frame. Registers and STATUS keep their values, and ``LINK_STATE.ALIGNED`` reads 0.
    * - ``pix_rst_n``
      - at any time, synchronized inside on two ``pix_clk`` edges
-     - lane words to zero, ``pll_freq_word`` to 0x05000000, training off, no frame pending; on
-       release the configuration is copied again
-     - the link side keeps storing lines; ``LINK_STATE.TRAINING`` reads 0
+     - Lane words go to zero, ``pll_freq_word`` to 0x05000000 and training to off, and no frame is
+       pending. On release the configuration is copied again.
+     - The link side keeps storing lines, and ``LINK_STATE.TRAINING`` reads 0.
    * - ``hresetn``
      - on an ``hclk`` edge, with no synchronizer inside
-     - the registers and STATUS to their reset values, ``irq`` low, ``ahb_readyout`` high,
-       ``ahb_resp`` low and ``ahb_rdata`` zero
-     - the link and pixel domains keep running on their copies until the next register write
+     - The registers and STATUS go to their reset values, with ``irq`` low, ``ahb_readyout`` high,
+       ``ahb_resp`` low and ``ahb_rdata`` zero, and no transfer is taken.
+     - The link and pixel domains keep running on their copies until the next register write.
 
 All three are asserted asynchronously. A synchronized release takes effect only while its clock runs.
 ``hresetn`` must be released on an hclk edge, as AHB-Lite requires, and its release is timed like an
@@ -402,6 +402,7 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 the chip's timing must be run again with the second revision's views.
 
 The figures of the second revision do not exist yet. Its cells added and moved, and its setup and hold
-at both corners, come from the routed timing of the ECO stage's database. Its sign-off figures, power
-and IR drop included, come from the whole sign-off run of its own configuration, which keeps the
-base's limits. Its timing models, with their clock insertion, come from ``make handoff-eco``.
+at both corners, will come from the routed timing and route checks of the ECO stage (``make
+eco-route``). Its sign-off figures, power and IR drop included, will come from the whole sign-off run
+of its own configuration, which keeps the base's limits, and its timing models and clock insertion
+from ``make handoff-eco``.
