@@ -10,7 +10,9 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout of run 045, which passed the whole sign-off in run 046. The second revision adds
+is the routed layout of run 045. The whole sign-off passed it in run 046, while two targets of the
+specification that the sign-off command does not judge stay open, the link_clk insertion at the latest
+late arrival and the outline's aspect ratio (1.41:1 against about 1.5:1). The second revision adds
 ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
 revision`_). These notes collect what the chip has to provide for either of them.
 
@@ -317,7 +319,7 @@ same file names in both:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``, the layout of run 045
-     - whole run 046, SIGNOFF PASS
+     - whole run 046, SIGNOFF PASS, with two targets open
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
