@@ -144,7 +144,7 @@ def read_def(path):
 
 
 def pin_entries(design):
-    """(edge, position, pin, direction, layer, width) for every shape of every pin on the die's edge."""
+    """(edge, position, pin, direction, layer, width, special) for every pin shape on an edge of the die."""
     west, south, east, north = design["die"]
     units = design["units"]
     entries = set()
@@ -190,8 +190,11 @@ def pin_entries(design):
 
 def simple_table(caption, header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "   " + "  ".join("=" * width for width in widths)
-    line = lambda cells: ("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths))).rstrip()
+
+    def line(cells):
+        return ("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths))).rstrip()
+
+    rule = line("=" * width for width in widths)
     return [f".. table:: {caption}", "", rule, line(header), rule, *map(line, rows), rule, ""]
 
 
@@ -222,13 +225,17 @@ def write_tables(entries):
         rows = [(index, f"``{name}``", direction, f"{position:.3f}", layer)
                 for index, (position, name, direction, layer) in enumerate(pins, 1)]
         if rows:
-            text += simple_table(f"{edge.capitalize()} edge, {order}", ("order", "pin", "dir", f"{axis} (um)", "layer"), rows)
+            header = ("order", "pin", "dir", f"{axis} (um)", "layer")
+            text += simple_table(f"{edge.capitalize()} edge, {order}", header, rows)
 
     rows = []
-    for (name, edge, layer, width), positions in sorted(supplies.items(), key=lambda item: (item[0][0], list(EDGES).index(item[0][1]), item[0][3])):
-        rows.append((f"``{name}``", edge, layer, f"{width:.2f}", len(positions), ", ".join(f"{y:.2f}" for y in sorted(positions))))
+    by_net_and_edge = sorted(supplies.items(), key=lambda item: (item[0][0], list(EDGES).index(item[0][1]), item[0][3]))
+    for (name, edge, layer, width), positions in by_net_and_edge:
+        centres = ", ".join(f"{position:.2f}" for position in sorted(positions))
+        rows.append((f"``{name}``", edge, layer, f"{width:.2f}", len(positions), centres))
     if rows:
-        text += simple_table("Supply pins, the strap ends on each edge", ("net", "edge", "layer", "width (um)", "ends", "centres (um)"), rows)
+        header = ("net", "edge", "layer", "width (um)", "ends", "centres (um)")
+        text += simple_table("Supply pins, the strap ends on each edge", header, rows)
     return "\n".join(text)
 
 
