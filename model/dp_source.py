@@ -83,10 +83,11 @@ class Source:
         self._dummy(count)
 
     def line_period(self, length, vertical_blank, start=BS, mvid=0, maud=0, packets=(), active=None,
-                    ratio=1.0, tu_size=64, stray_control=None, units=None):
+                    ratio=1.0, tu_size=64, stray_control=None, units=None, min_dummy=4):
         """One line period of `length` symbols: blanking, then an active line if `active` holds lane bytes.
 
-        Each one-symbol fill takes the next code of `stray_control`, if any are left, instead of FE.
+        Each one-symbol fill takes the next code of `stray_control`, if any are left, instead of FE. The
+        blanking holds at least `min_dummy` ignored bytes after its header and packets.
         """
         begin = self.position
         record = {"start": begin, "fill": [], "packets": []}
@@ -117,7 +118,7 @@ class Source:
             record["packets"].append((packet_start, self.position, packet["kind"]))
 
         blank_end = begin + length - active_length - (1 if active is not None else 0)
-        if blank_end - self.position < 4:
+        if blank_end - self.position < min_dummy:
             raise ValueError("line period of %d symbols too short" % length)
         record["dummy"] = (self.position, blank_end)
         self._dummy(blank_end - self.position)

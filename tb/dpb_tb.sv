@@ -25,6 +25,7 @@ module dpb_tb;
   localparam logic [7:0] OP_WATCH       = 8'h0E;
   localparam logic [7:0] OP_NOTE        = 8'h0F;
   localparam logic [7:0] OP_WAIT_LINE   = 8'h10;
+  localparam logic [7:0] OP_BLANK       = 8'h11;
   localparam logic [7:0] OP_HEADER      = 8'hF0;
 
   localparam logic [39:0] CDR_WORD   = 40'hAAAAAAAAAA;
@@ -147,14 +148,19 @@ module dpb_tb;
   end
 
   // clocks
+  // A domain's clock may stop while its reset is held. A stopped clock stays low and restarts on the
+  // same grid, so the edges after it are where they would have been.
+  bit link_stopped = 1'b0;
+  bit pix_stopped = 1'b0;
+
   initial begin
     #1;
-    forever #(link_period / 2.0) link_clk = ~link_clk;
+    forever #(link_period / 2.0) link_clk = link_stopped ? 1'b0 : ~link_clk;
   end
 
   initial begin
     #3;
-    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+    forever #(pix_period / 2.0) pix_clk = pix_stopped ? 1'b0 : ~pix_clk;
   end
 
   initial begin
@@ -164,16 +170,29 @@ module dpb_tb;
 
   // link symbols: D0.0 on every lane until the case's first word, then one word per link cycle
   localparam logic [9:0] IDLE_SYMBOL = 10'h0B9;
+  localparam logic [9:0] BAD_SYMBOL  = 10'h000;
   int link_count = 0;
   initial dp_symbols = {20{IDLE_SYMBOL}};
+
+  // Spoiled input: code errors on every lane while the link domain is in reset. The domain leaves
+  // reset on the second link clock edge after link_rst_n rises, so the symbols sampled on that edge
+  // are spoiled too and the first ones it takes are the case's again.
+  bit link_spoil = 1'b0;
+  int link_edges_released = 0;
+  always @(posedge link_clk) begin
+    if (!link_rst_n) link_edges_released <= 0;
+    else link_edges_released <= link_edges_released + 1;
+  end
 
   // Every input is driven away from the rising edge and every output sampled at the falling edge, so
   // that no simulator's ordering of processes within an edge can change what the design sees.
   always @(negedge link_clk) begin
+    if (link_spoil && link_rst_n && link_edges_released >= 2) link_spoil = 1'b0;
     if (loaded && link_count >= symbol_start) begin
       if (link_count - symbol_start < symbol_count) dp_symbols <= symbols[link_count - symbol_start];
       else dp_symbols <= symbols[symbol_count - 1];
     end
+    if (link_spoil) dp_symbols <= {20{BAD_SYMBOL}};
     link_count <= link_count + 1;
   end
 
@@ -264,6 +283,11 @@ module dpb_tb;
     pix_started = 1'b1;
     pix_reset_reported = 1'b0;
   end
+
+  // blanking check: lane words zero apart from the allowed bits of lanes 0 and 1, counted in pixel
+  // cycles out of reset
+  int blank_left = 0;
+  logic [319:0] blank_allowed = '0;
 
   int show_from = -1;
   int show_count = 0;
@@ -371,6 +395,16 @@ module dpb_tb;
     if (pix_started && !pix_rst_n && !pix_reset_reported && (word !== '0 || pll_freq_word !== 32'h05000000)) begin
       fail($sformatf("in pixel reset: lane words %h, pll_freq_word %h", word, pll_freq_word));
       pix_reset_reported = 1'b1;
+    end
+
+    if (blank_left > 0 && pix_rst_n) begin
+      if ((word & ~blank_allowed) !== '0) begin
+        fail($sformatf("blanking expected, %0d cycles before the end of the check: lane words %h", blank_left,
+                       word));
+        blank_left = 0;
+      end else begin
+        blank_left--;
+      end
     end
 
     if (freq_monitor && pix_rst_n && (pll_freq_word < freq_low || pll_freq_word > freq_high)) begin
@@ -505,7 +539,8 @@ module dpb_tb;
     next_cycle();
   endtask
 
-  task automatic reset_domain(input int domain, input int hold, input bit assert_it, input bit release_it);
+  task automatic reset_domain(input int domain, input int hold, input bit assert_it, input bit release_it,
+                              input bit stop_clock, input bit spoil);
     if (assert_it) begin
       @(posedge hclk);
       #2;
@@ -514,6 +549,9 @@ module dpb_tb;
         1: pix_rst_n = 1'b0;
         default: hresetn = 1'b0;
       endcase
+      if (domain == 0 && spoil) link_spoil = 1'b1;
+      if (domain == 0 && stop_clock) link_stopped = 1'b1;
+      if (domain == 1 && stop_clock) pix_stopped = 1'b1;
       // The pixel reset acts at once, before any pixel clock edge: look half a nanosecond later, a time
       // that no clock edge of the bench shares.
       if (domain == 1) begin
@@ -530,6 +568,12 @@ module dpb_tb;
       end
     end
     if (release_it) begin
+      // a stopped clock runs again for a cycle before the release
+      if ((domain == 0 && link_stopped) || (domain == 1 && pix_stopped)) begin
+        link_stopped = domain == 0 ? 1'b0 : link_stopped;
+        pix_stopped = domain == 1 ? 1'b0 : pix_stopped;
+        next_cycle();
+      end
       // released just after a rising edge, as by a flop of the fabric
       next_cycle();
       case (domain)
@@ -582,7 +626,7 @@ module dpb_tb;
         OP_WAIT_PIX: while (pix_count < int'(entry[95:64])) next_cycle();
         OP_WAIT_FRAMES: while (frames_done < int'(entry[95:64])) next_cycle();
         OP_RESET: begin
-          reset_domain(int'(entry[97:96]), int'(entry[95:64]), !entry[101], !entry[100]);
+          reset_domain(int'(entry[97:96]), int'(entry[95:64]), !entry[101], !entry[100], entry[102], entry[103]);
           if (is_bus(pc)) run_bus();
         end
         OP_PINS: begin
@@ -620,6 +664,10 @@ module dpb_tb;
           watch_requests++;
           target = watch_requests;
           while (watch_done < target) next_cycle();
+        end
+        OP_BLANK: begin
+          blank_left    = int'(entry[95:64]);
+          blank_allowed = {240'd0, 8'd0, entry[63:32], 8'd0, entry[63:32]};
         end
         OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
         OP_WAIT_LINE: begin
