@@ -8,13 +8,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
-                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, line_symbols_for,
+                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, RESET_STOP_CLOCK, RESET_SPOIL_INPUT, line_symbols_for,
                           data_ratio, tx_htotal_for, matrix_registers)
 from dp_source import SR, BS, transfer_units
+from pixel_path import BITS_PER_PIXEL
 from queue_model import simulate, busy_cycles
 from line_code import encode, NEGATIVE
 from registers import REGISTERS, BY_NAME, STATUS_BITS, ID_VALUE, msa_registers
-from transmitter import nominal_frequency
+from transmitter import nominal_frequency, lvds_word
 
 ALL_STATUS = 0x3FF
 NOT_UNDERFLOW = ALL_STATUS & ~STATUS_BITS["UNDERFLOW"]
@@ -240,6 +241,11 @@ def ycc422_10():
 def lvds():
     case = Case("lvds", seed=505)
     case.skew = [2, 0, 3, 1]
+
+    # Before the first frame the lanes carry blanking, where only HS may be high. This covers the
+    # switch from the V-by-One words of the reset values to LVDS.
+    hsync_only = lvds_word(None, 6, 1, 0, 0)
+    case.script.blank(400, hsync_only)
     lead, records = steady_run(case, 641, 0, 700, 155.6, 0x0,
                                {"TX_HSYNC": 10, "TX_HSTART": 20, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4,
                                 "VACTIVE": 4, "START_ROWS": 20}, active_lines=4, frames=3)
@@ -256,6 +262,7 @@ def lvds():
         script.reset("pix", mode=RESET_ASSERT_ONLY)
         script.watch("zero", 8, 40)
         script.freq(0x05000000)
+        script.blank(64, hsync_only)
         script.reset("pix", hold=0, mode=RESET_RELEASE_ONLY)
         script.read("ID", ID_VALUE)
         script.freq(0x05000000)
@@ -467,10 +474,11 @@ def resets():
     script.wait_frames(3)
     script.note(2)
 
-    # pixel domain alone
+    # pixel domain alone, with pix_clk stopped while the reset is held, so that only the reset itself
+    # can have cleared the training state
     pix_reset = case.record_cycle(frames[3][4], 0.3)
     script.wait_link(pix_reset)
-    script.reset("pix", mode=RESET_ASSERT_ONLY)
+    script.reset("pix", mode=RESET_ASSERT_ONLY | RESET_STOP_CLOCK)
     script.idle(6)
     script.read("LINK_STATE", 0, 0x6)
     script.freq(0x05000000)
@@ -596,9 +604,13 @@ def symbols():
     frame0 = case.frame(3, 3, line_options={2: {"units": units, "stray_control": strays}},
                         vblank_options={0: {"packets": [case.msa(), other]}})
     frame1 = case.frame(3, 3, vblank_options={2: {"start": SR}})
-    frame2 = case.frame(3, 3)
+    # K28.4 in every slot of a line, as fill
+    fourth_units = [(40, 1)] * 5 + [(lane_length - 200, 0)]
+    frame2 = case.frame(3, 3, line_options={1: {"units": fourth_units, "stray_control": [0x9C] * 5}})
     frame3 = case.frame(3, 3)
     frame4 = case.frame(3, 4)
+    frame5, marker_cut, msa_cut = frame_start_then_cut(case)
+    frame6 = case.frame(3, 2)
     case.lead_in(4)
 
     dummy_start = frame0[0]["dummy"][0]
@@ -615,6 +627,8 @@ def symbols():
     case.faults.append(("replace", 2, frame4[3]["start"], encode(BS, True, NEGATIVE)[0]))
     case.faults.append(("replace", 0, frame4[5]["start"], encode(0x00, False, NEGATIVE)[0]))
     case.faults.append(("replace", 0, frame4[5]["start"] + 10, encode(BS, True, NEGATIVE)[0]))
+    case.faults.append(("replace", 3, marker_cut, encode(0x00, False, NEGATIVE)[0]))
+    case.faults.append(("replace", 2, msa_cut, encode(SR, True, NEGATIVE)[0]))
     reset_start = case.record_cycle(frame1[3], 0.3)
     reset_end = case.record_cycle(frame1[4], 0.3)
     case.link_resets = [(reset_start, reset_end + 2)]
@@ -634,9 +648,10 @@ def symbols():
     script.idle(20)
     status_check(case, 0x8, 0x7)
 
-    # a link reset while the lane is lost, released after it has come back: no error may remain
+    # a link reset while the lane is lost, released after it has come back: no error may remain, from the
+    # lost lane or from the code errors that the bench drives on every lane while the domain is in reset
     script.wait_link(reset_start)
-    script.reset("link", mode=RESET_ASSERT_ONLY)
+    script.reset("link", mode=RESET_ASSERT_ONLY | RESET_SPOIL_INPUT)
     script.write("STATUS", ALL_STATUS)
     script.wait_link(reset_end)
     script.reset("link", hold=0, mode=RESET_RELEASE_ONLY)
@@ -664,6 +679,21 @@ def symbols():
     status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["SYMBOL_ERR"])
     script.wait_link(case.record_cycle(frame4[6], 0.5))
     script.read("LINK_STATE", 0x1, 0x1)
+    script.write("STATUS", ALL_STATUS)
+
+    # frame 5 starts although the blanking after its first line fails alignment; its MSA is cut
+    script.wait_link(case.record_cycle(frame5[3], 0.5))
+    status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["MSA_NEW"])
+    script.read("LINK_STATE", 0x1, 0x1)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(case.record_cycle(frame5[6], 0.5))
+    status_check(case, STATUS_BITS["DESKEW_FAIL"], STATUS_BITS["MSA_NEW"] | STATUS_BITS["FRAME_START"])
+    script.read("MSA_MVID", case.mvid)
+    script.read("LINK_STATE", 0x1, 0x1)
+    script.write("STATUS", ALL_STATUS)
+    script.wait_link(case.record_cycle(frame6[3], 0.5))
+    status_check(case, STATUS_BITS["FRAME_START"] | STATUS_BITS["MSA_NEW"], STATUS_BITS["DESKEW_FAIL"])
+    script.wait_frames(6)
     script.end()
 
     receiver = case.receivers[0]
@@ -673,7 +703,47 @@ def symbols():
     case.expect_frame(1, masked=(1, 2))
     case.expect_frame(2)
     case.expect_frame(3)
-    return case, [0, 1, 2, 3]
+    case.expect_frame(5)
+    case.expect_frame(6)
+    return case, [0, 1, 2, 3, 4, 5, 6]
+
+
+def frame_start_then_cut(case):
+    """A frame whose start is followed at once by a failed alignment, and whose MSA is cut before SE.
+
+    The frame begins with a line of four pixels. The blanking after it is four symbols long with the
+    vertical blanking flag set, and the next one is BS, VB-ID, Mvid, Maud and BE, with the BS missing
+    on lane 3. That BE would start a frame, and it arrives in the cycle in which the alignment drops,
+    within a few link cycles of the real frame start. The frame's MSA has lane 2's last byte replaced
+    by SR, so the packet is cut in its last symbol and an SE on every lane follows the partial marker.
+    Returns the records and the positions of the missing BS and of the stray SR.
+    """
+    skew = max(case.skew)
+    bits = 10 if case.packing in (1, 3) else 8
+    lane_length = case.width // 4 * BITS_PER_PIXEL[case.packing] // 8
+
+    # the cut blanking's BS in output slot 2, so that its BE lands in slot 1 of the next cycle
+    begin = case.source.position
+    head_length = 200 + (2 - (begin + 200 + 4 + skew)) % 5
+    records = [case.period(0, case.random_pixels(4, bits), units=[(3, 0)], length=head_length),
+               case.period(1, None, length=4, min_dummy=0)]
+    marker_cut = case.source.position
+    units = transfer_units(lane_length, case.ratio, case.tu_size)
+    records.append(case.period(0, case.random_pixels(case.width, bits), units=units, min_dummy=0,
+                               length=5 + sum(data + fill for data, fill in units)))
+    lines = [case.random_pixels(case.width, bits) for _ in range(2)]
+    records += [case.period(0, pixels) for pixels in lines]
+
+    # an SE of the MSA in output slot 4, after an SR on lane 2 alone in slot 3
+    begin = case.source.position
+    gap = 2 + (4 - (begin + 21 + 2 + skew)) % 5
+    packets = [{"kind": "other", "length": gap}, case.msa(mvid=case.mvid + 0x100)]
+    records.append(case.period(1, None, start=SR, packets=packets))
+    msa_start = records[-1]["packets"][1][0]
+    msa_cut = msa_start + 10
+    records.append(case.period(1, None, start=SR))
+    records.append(case.period(1, None))
+    return records, marker_cut, msa_cut
 
 
 def training():
