@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
-                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, RESET_STOP_CLOCK, RESET_SPOIL_INPUT, line_symbols_for,
-                          data_ratio, tx_htotal_for, matrix_registers)
+                          RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, RESET_STOP_CLOCK, RESET_SPOIL_INPUT,
+                          line_symbols_for, data_ratio, tx_htotal_for, matrix_registers)
 from dp_source import SR, BS, transfer_units
 from pixel_path import BITS_PER_PIXEL
 from queue_model import simulate, busy_cycles
