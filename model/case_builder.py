@@ -164,6 +164,7 @@ class Case:
         self.notes = []
         self.watchdog_us = 400
         self.frame_content = None
+        self.generated = GENERATED
 
     # configuration over the bus
     def configure(self, values, spaced=True):
@@ -363,7 +364,7 @@ class Case:
 
         def dump(name, values, digits):
             with open(os.path.join(folder, name), "w") as handle:
-                handle.write(GENERATED + "\n")
+                handle.write(self.generated + "\n")
                 for value in values:
                     handle.write("%0*x\n" % (digits, value))
 

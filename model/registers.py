@@ -7,11 +7,13 @@ Register = namedtuple("Register", "name offset reset mask access copy")
 ID_VALUE = 0x44504231
 
 
-def _table():
+def register_table(revision=1):
+    # PACKER_CTRL.SPLIT_ANY (bit 4) exists from the second revision on
+    packer_mask = 0x13 if revision >= 2 else 0x3
     rows = [
         ("ID", 0x000, ID_VALUE, 0xFFFFFFFF, "ro", ""),
         ("LINK_CTRL", 0x004, 0x3, 0x3, "rw", "L"),
-        ("PACKER_CTRL", 0x008, 0x0, 0x3, "rw", "L"),
+        ("PACKER_CTRL", 0x008, 0x0, packer_mask, "rw", "L"),
         ("HACTIVE", 0x00C, 3840, 0x1FFF, "rw", "LP"),
         ("VACTIVE", 0x010, 2160, 0xFFF, "rw", "P"),
         ("OUT_CTRL", 0x014, 0x5, 0xF, "rw", "LP"),
@@ -50,9 +52,11 @@ def _table():
     return [Register(*row) for row in rows]
 
 
-REGISTERS = _table()
+REGISTERS = register_table()
 BY_NAME = {register.name: register for register in REGISTERS}
 BY_OFFSET = {register.offset: register for register in REGISTERS}
+
+SPLIT_ANY = 1 << 4
 
 STATUS_BITS = {"SYMBOL_ERR": 0xF, "DESKEW_FAIL": 1 << 4, "QUEUE_OVERFLOW": 1 << 5, "UNDERFLOW": 1 << 6,
                "MSA_NEW": 1 << 7, "LOCK_LOST": 1 << 8, "FRAME_START": 1 << 9}
