@@ -72,3 +72,14 @@ packer-split-bad:
 	@grep "^PACKER FAIL" $(PACKER_DIR)/bad.log
 
 .PHONY: packer-split packer-split-bad
+
+# the second revision's runs outside sign-off, and the first revision's RTL, which must fail them
+ECO_SIMULATE := $(SIMULATE) --threads 1 --build-threads 2
+
+test-eco:
+	@$(MAKE) -s -f tests/eco/Makefile eco-engines eco-extra SIMULATE="$(ECO_SIMULATE)"
+
+test-eco-bad:
+	@$(MAKE) -s -f tests/eco/Makefile eco-base-bad SIMULATE="$(ECO_SIMULATE)" NO_ASSERT=--no-assert
+
+.PHONY: test-eco test-eco-bad
