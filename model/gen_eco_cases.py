@@ -254,6 +254,29 @@ def aligned_split():
     return case, [0, 1]
 
 
+def narrow_split(width, packing, htotal, pixel_clock, start_rows, seed):
+    """Split with SPLIT_ANY at a width of its own, outside sign-off."""
+    case = EcoCase("eco_width%d" % width, seed=seed)
+    case.skew = [1, 3, 0, 2]
+    lead, records = steady_run(case, width, packing, htotal, pixel_clock, 0x6,
+                               {"TX_HSYNC": 2, "TX_HSTART": 4, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4,
+                                "VACTIVE": 4, "START_ROWS": start_rows}, {"PACKER_CTRL": SPLIT_ANY | packing},
+                               active_lines=4)
+    case.build()
+    standard_checks(case, lead, records, 1)
+    left, right = half_widths(width)
+    case.notes.append("halves of %d and %d pixels, split lane %d" % (left, right, left % 4))
+    return case, [0, 1]
+
+
+def smallest_split():
+    return narrow_split(3, 0, 160, 100.0, 2, seed=1717)
+
+
+def half_lane_split():
+    return narrow_split(1364, 1, 1500, 450.0, 20, seed=1818)
+
+
 def registers_second():
     """The register run of the first revision, read with the second revision's map."""
     with second_register_map():
@@ -268,7 +291,7 @@ def registers_second():
     return case, order
 
 
-CASES = [odd_split, burst, registers_second, aligned_split]
+CASES = [odd_split, burst, registers_second, aligned_split, smallest_split, half_lane_split]
 
 
 def main():

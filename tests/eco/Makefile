@@ -1,6 +1,7 @@
 # The second revision's runs outside sign-off, from the repository root:
 #   eco-engines   review case S2 at six and seven engines on the patched RTL, with the queue's peak
-#   eco-extra     SPLIT_ANY set at a width that the first revision splits correctly
+#   eco-extra     SPLIT_ANY at widths of their own: an aligned left half, three pixels, and a split
+#                 lane of two
 #   eco-base-bad  the new runs on the first revision's RTL, each of which must fail
 # SIMULATE is the simulator's compile-and-run command and NO_ASSERT its option that drops assertions,
 # both passed on from tools/sim.mk
@@ -13,8 +14,9 @@ DESIGN_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ECO_LIST := $(patsubst rtl/%,$(ECO_RTL)/%,$(DESIGN_LIST))
 MODELS := tests/models/sky130_fd_sc_hd__sdlclkp_1.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-BASE_BAD := eco_split eco_burst eco_ahb
-PICTURE_BAD := eco_split eco_burst
+EXTRA := eco_aligned eco_width3 eco_width1364
+BASE_BAD := eco_split eco_burst eco_ahb $(EXTRA)
+PICTURE_BAD := eco_split eco_burst eco_width3 eco_width1364
 
 .PHONY: eco-engines eco-extra eco-base-bad
 eco-engines: eco-engines-6 eco-engines-7
@@ -42,19 +44,21 @@ eco-engines-6 eco-engines-7: eco-engines-%: $(ECO_LOGS)/eco.f
 
 eco-extra: $(ECO_LOGS)/eco.f
 	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
-	@$(SIMULATE) -f $< --top eco_tb +test=eco_aligned +period_ns=9.259 > $(ECO_LOGS)/eco_aligned.log 2>&1; \
-	  if grep -q "^BENCH PASS" $(ECO_LOGS)/eco_aligned.log; then echo "eco_aligned: pass"; \
-	  else echo "eco_aligned: FAIL (see $(ECO_LOGS)/eco_aligned.log)"; exit 1; fi
+	@for run in $(EXTRA); do \
+	  $(SIMULATE) -f $< --top eco_tb +test=$$run +period_ns=9.259 > $(ECO_LOGS)/$$run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(ECO_LOGS)/$$run.log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL (see $(ECO_LOGS)/$$run.log)"; exit 1; fi; \
+	done
 
 # The first revision's packer trips the queue's bank assertion at these widths, so the assertions are
-# dropped and the lane words alone must show the fault.
+# dropped and the lane words alone must show the fault: a wrong word, or a frame never found.
 eco-base-bad: $(ECO_LOGS)/base.f
 	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
 	@for run in $(BASE_BAD); do \
 	  $(SIMULATE) $(NO_ASSERT) -f $< --top eco_tb +test=$$run +period_ns=9.259 > $(ECO_LOGS)/base_$$run.log 2>&1; \
 	  if ! grep -q "^BENCH FAIL" $(ECO_LOGS)/base_$$run.log; then echo "base, $$run: not failed"; exit 1; fi; \
 	  case " $(PICTURE_BAD) " in *" $$run "*) \
-	    grep -q "ERROR frame [0-9]* line [0-9]* cycle [0-9]* lane" $(ECO_LOGS)/base_$$run.log \
-	      || { echo "base, $$run: failed without a wrong lane word"; exit 1; } ;; esac; \
-	  echo "base, $$run: fails as it must"; grep -m 2 "ERROR" $(ECO_LOGS)/base_$$run.log; \
+	    grep -Eq "ERROR frame [0-9]+ line [0-9]+ cycle [0-9]+ lane|^watchdog: .* not found" $(ECO_LOGS)/base_$$run.log \
+	      || { echo "base, $$run: failed without a wrong or missing output frame"; exit 1; } ;; esac; \
+	  echo "base, $$run: fails as it must"; grep -m 2 -E "ERROR|^watchdog" $(ECO_LOGS)/base_$$run.log; \
 	done
