@@ -270,6 +270,10 @@ def narrow_split(width, packing, htotal, pixel_clock, start_rows, seed):
 
 
 def smallest_split():
+    return narrow_split(2, 0, 160, 100.0, 2, seed=1919)
+
+
+def short_split():
     return narrow_split(3, 0, 160, 100.0, 2, seed=1717)
 
 
@@ -291,7 +295,8 @@ def registers_second():
     return case, order
 
 
-CASES = [odd_split, burst, registers_second, aligned_split, smallest_split, half_lane_split]
+CASES = [odd_split, burst, registers_second, aligned_split, smallest_split, short_split,
+         half_lane_split]
 
 
 def main():
