@@ -74,6 +74,7 @@ def group_queue(lines, packing, width, engines=SPLIT_GROUP, depth=QUEUE_DEPTH, s
     overflowed = {}
     for cycle in range(min(arrivals), max(arrivals) + 2):
         taken = 0
+        group_first = None
         while queue and taken < engines:
             number, position = queue[0]
             if taken:
@@ -189,9 +190,9 @@ BURST_SYMBOLS = 35
 def burst_units(lane_length, ratio, delay):
     """Transfer units whose burst starts at BURST_PIXEL with the first byte of its pixel already sent.
 
-    At 16 bits a pixel takes two bytes of its lane, so the burst completes a pixel on every lane with
-    its first symbol, then 12 and 8 pixels in turn. The extra fill `delay` moves the burst against the
-    link cycle.
+    At 16 bits a pixel takes two bytes of its lane, so the burst's first symbol completes a pixel on
+    every lane, and a burst that starts a link cycle brings 12 and 8 pixels in turn. The extra fill
+    `delay` moves the burst against the link cycle.
     """
     held = 2 * (BURST_PIXEL // 4) + 1
     head = transfer_units(held, ratio, 64)
