@@ -242,8 +242,12 @@ def burst(margin_cycles=300):
 
 
 def aligned_split():
-    """SPLIT_ANY set where the left half is a whole number of groups (471 pixels, halves of 236 and 235)."""
-    case = EcoCase("eco_aligned", seed=1616)
+    """The split run's stream and checks with SPLIT_ANY set, where the left half is whole groups.
+
+    Its seed, skew and timing are the split run's, so the expected lane words and trim points are
+    that run's too: SPLIT_ANY must change nothing at this width.
+    """
+    case = EcoCase("eco_aligned", seed=606)
     case.skew = [4, 4, 0, 1]
     extra = matrix_registers([[0, 0, 1], [0, 1, 0], [1, 0, 0]])
     extra.update({"OUT_OFFSET_2": 12, "PACKER_CTRL": SPLIT_ANY})
@@ -251,7 +255,23 @@ def aligned_split():
                                {"TX_HSYNC": 3, "TX_HSTART": 10, "TX_VTOTAL": 5, "TX_VSYNC": 2, "TX_VSYNC_START": 1,
                                 "VACTIVE": 4, "START_ROWS": 12}, extra, active_lines=4, margin_cycles=170)
     case.build()
-    standard_checks(case, lead, records, 1)
+
+    gain, target = 8, 32
+    nominal = nominal_frequency(case.mvid, case.nvid, 1)
+    enabled_ns = case.cycle_ns(case.record_cycle(records[0][1], 0.5)) + 20 * HCLK_PERIOD
+    points = trim_points(case, enabled_ns + 1000)
+    if not points:
+        raise ValueError("eco_aligned: no output line start with a known fill")
+    case.notes.append("trim checked at pixel cycles %s, fills %s" % ([cycle for cycle, _ in points],
+                                                                   [fill for _, fill in points]))
+
+    def trim():
+        case.script.write("STEER_CTRL", (target << 16) | (gain << 4) | 1)
+        for cycle, fill in points:
+            case.script.wait_pix(cycle)
+            case.script.freq(min(max(nominal + ((fill - target) << gain), 0), 0xFFFFFFFF))
+
+    standard_checks(case, lead, records, 1, middle=trim)
     return case, [0, 1]
 
 

@@ -1,7 +1,6 @@
 # The second revision's runs outside sign-off, from the repository root:
 #   eco-engines   review case S2 at six and seven engines on the patched RTL, with the queue's peak
-#   eco-extra     SPLIT_ANY at widths of their own: an aligned left half, two and three pixels, and a split
-#                 lane of two
+#   eco-extra     SPLIT_ANY at two and three pixels and at a split lane of two
 #   eco-base-bad  the new runs on the first revision's RTL, each of which must fail
 # SIMULATE is the simulator's compile-and-run command and NO_ASSERT its option that drops assertions,
 # both passed on from tools/sim.mk
@@ -14,8 +13,8 @@ DESIGN_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ECO_LIST := $(patsubst rtl/%,$(ECO_RTL)/%,$(DESIGN_LIST))
 MODELS := tests/models/sky130_fd_sc_hd__sdlclkp_1.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-EXTRA := eco_aligned eco_width2 eco_width3 eco_width1364
-BASE_BAD := eco_split eco_burst eco_ahb $(EXTRA)
+EXTRA := eco_width2 eco_width3 eco_width1364
+BASE_BAD := eco_split eco_burst eco_ahb eco_aligned $(EXTRA)
 PICTURE_BAD := eco_split eco_burst eco_width2 eco_width3 eco_width1364
 
 .PHONY: eco-engines eco-extra eco-base-bad
