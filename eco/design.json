@@ -75,16 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=bpp30",
-      "+test=cta422",
-      "+test=ycc422_10",
+      "+test=eco_burst",
+      "+test=eco_aligned",
       "+test=lvds",
-      "+test=split",
+      "+test=eco_split",
       "+test=resets",
       "+test=overflow",
       "+test=ringwrap",
       "+test=symbols",
       "+test=training",
-      "+test=ahb"
+      "+test=eco_ahb"
     ]
   },
   "spec": "doc/interface.rst",
