@@ -41,3 +41,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
 045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
 046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um
+063,198032b,bench,,,,,,,,,,,second revision (patched RTL): sign-off design bench coverage and mutants pass; 12 runs with eco_split eco_aligned eco_burst and eco_ahb in place of ycc422_10 split cta422 and ahb; 5.1 s of simulation; 632.21 Mpixel/s; lines 99.588% branches 99.127%; mutants 26 of 30 and 16 of 20 (25 of 30 at f625e95 without eco_aligned)
+064,198032b,bench,,,,,,,,,,,first revision RTL on the 7 new runs: every one fails (3367 2504 and 1673 wrong words; no output frame at 2 and 3 pixels; bit 4 reads 0); patched RTL outside sign-off: S2 burst passes at six and seven engines with a queue peak of 36 of 48 (model 36; 41 if a group stops at the split); splits at 2 3 and 1364 pixels pass
