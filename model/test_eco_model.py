@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dp_source import Source, Wire, SR
 from dp_receiver import Receiver
-from gen_eco_cases import group_queue, burst_units, BURST_PIXEL
+import gen_cases
+from gen_eco_cases import group_queue, burst_units, aligned_split, BURST_PIXEL
 from pixel_path import lane_bytes
 from queue_model import simulate
 from registers import register_table, REGISTERS, SPLIT_ANY
@@ -56,6 +57,15 @@ class Split(unittest.TestCase):
         self.assertIsNone(lane_pixel(MODE_SPLIT, 1369, 171, 4))
         self.assertEqual([lane_pixel(MODE_SPLIT, 3838, 479, lane) for lane in range(8)],
                          [1916, 1917, 1918, None, 3835, 3836, 3837, None])
+
+
+class Aligned(unittest.TestCase):
+    def test_same_stream_and_picture_as_the_split_run(self):
+        base, _ = gen_cases.split()
+        second, _ = aligned_split()
+        self.assertEqual(base.words, second.words)
+        self.assertEqual(base.output_frames(), second.output_frames())
+        self.assertEqual(second.settings["PACKER_CTRL"], SPLIT_ANY)
 
 
 class Queue(unittest.TestCase):
