@@ -28,6 +28,7 @@ lint:
 # Test cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_eco_cases.py --out tests/cases
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . 2>&1 | tail -3
