@@ -4,10 +4,15 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UNCOUNTED = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap")
+
+# outline bands: utilization of the placeable core, and the long side over the short one
+UTILIZATION = (0.55, 0.57)
+ASPECT = (1.43, 1.57)
 
 # pins by edge, as name patterns
 PIN_SIDES = {
@@ -181,17 +186,28 @@ def check_settings(checks, settings):
     checks.expect(float(settings["macro_halo"]) >= 10.0, "settings: macro halo below 10 um")
     checks.expect(25.0 <= float(settings["routing_strip"]) <= 40.0, "settings: routing strip not about 30 um")
     checks.expect(float(settings["minimum_channel"]) >= 40.0, "settings: channels may fall below 40 um")
-    checks.expect(1.4 <= float(settings["aspect_ratio"]) <= 1.6, "settings: aspect ratio not about 1.5")
+    checks.expect(ASPECT[0] <= float(settings["aspect_ratio"]) <= ASPECT[1], "settings: aspect ratio not about 1.5")
     checks.expect(settings["signal_layers"] == "met1-met4", "settings: signals not on met1 to met4")
     checks.expect(settings["pin_layer_horizontal"] == "met3" and settings["pin_layer_vertical"] == "met2",
                   "settings: pins not on met2 and met3")
     checks.expect(sum(count for _, count in settings["scan_chain_clocks"]) == 32, "settings: not 32 scan chains")
 
 
-def check_floorplan(checks, design, masters, settings):
+def die_area_goal(path):
+    limits = tomllib.load(open(path, "rb"))
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        sys.exit(f"check_floorplan: no single die_area_um2 goal in {path}")
+    return float(goals[0])
+
+
+def check_floorplan(checks, design, masters, settings, area_goal):
     die_x1, die_y1, die_x2, die_y2 = design["die"]
     width, height = die_x2 - die_x1, die_y2 - die_y1
-    checks.expect(1.4 <= width / height <= 1.6, f"outline: aspect {width / height:.2f}, not about 1.5:1")
+    aspect = max(width, height) / min(width, height)
+    print(f"outline: die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, {width * height:.0f} um2")
+    checks.expect(ASPECT[0] <= aspect <= ASPECT[1], f"outline: aspect {aspect:.2f}, not within {ASPECT[0]} to {ASPECT[1]}")
+    checks.expect(width * height <= area_goal, f"outline: die {width * height:.0f} um2 over the goal of {area_goal:.0f}")
     rows = design["rows"]
     halo = float(settings["macro_halo"])
 
@@ -266,7 +282,8 @@ def check_floorplan(checks, design, masters, settings):
         placeable = band - blocked
         utilization = area / placeable
         print(f"utilization: {area:.0f} um2 of cells over {placeable:.0f} um2 placeable, {100 * utilization:.1f}%")
-        checks.expect(0.50 <= utilization <= 0.62, f"utilization: {100 * utilization:.1f}% over the placeable core, target 56%")
+        checks.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                      f"utilization: {100 * utilization:.1f}% over the placeable core, not within 55 to 57%")
         check_packer_region(checks, design, masters, utilization)
 
 
@@ -455,6 +472,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--limits", default="signoff/dpb.limits.toml")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "")
@@ -462,7 +480,7 @@ def main():
         os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"),
         f"build/flow/views/{SRAM}.lef",
     ]
-    for path in [arguments.def_file, arguments.settings] + lefs:
+    for path in [arguments.def_file, arguments.settings, arguments.limits] + lefs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing input {path}")
 
@@ -472,7 +490,7 @@ def main():
 
     checks = Checks()
     check_settings(checks, settings)
-    check_floorplan(checks, design, masters, settings)
+    check_floorplan(checks, design, masters, settings, die_area_goal(arguments.limits))
     check_pins(checks, design, settings)
     check_layers(checks, design)
     check_scan(checks, design, masters, settings)
