@@ -605,47 +605,48 @@ Outline
 Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
 over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
 The floorplan step derives the outline from the synthesized netlist each time it runs. It adds the
-area of the scan cells that replace the flops and a growth share for taps, repair buffers and the
-clock tree. The first placement grew the scan netlist by 21% (run 008), so the share is 22%. It then
-solves the core height and width together for an aspect ratio of 1.5:1 and 56% utilization, and the
-seven channels take whatever width the six macro columns leave, never less than 50 um (run 011). For
-the seven-engine netlist of run 012 this gives:
+area of the scan cells that replace the flops and a growth share for taps and the repair buffers of
+placement. The first estimate of that share was 22% (run 008), which left the routed base at 53.5%
+(run 043). There the placed cells came to 1,171,156 um2 against 1,003,736 um2 of synthesized and scan
+cells, so the share is now the measured 16.7%. The step then solves the core height and width
+together for an aspect ratio of 1.5:1 and 56% utilization, and the seven channels take whatever width
+the six macro columns leave, never less than 50 um (run 011). The height is rounded down to whole
+rows, because rounding up would take the die just over the specification's area limit.
 
-.. list-table:: Outline at seven engines (run 014)
+.. list-table:: Outline of the frozen netlist at 1.5:1
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - area
    * - standard cells after synthesis
-     - 0.889 mm2
+     - 0.908 mm2
    * - scan flops in place of plain flops, extra area
      - 0.096 mm2
-   * - growth in placement and repair, 22%
-     - 0.217 mm2
-   * - placeable core at 56%, 1.201 / 0.56
-     - 2.15 mm2
-   * - twelve macros, 12 x 0.2845
-     - 3.41 mm2
-   * - halos, on the three sides away from the strip
-     - 0.22 mm2
-   * - routing strips, 2 x 30 um x 2.99 mm
-     - 0.18 mm2
+   * - growth in placement and repair, 16.7%
+     - 0.167 mm2
+   * - placeable core at 56%, 1.171 / 0.56
+     - 2.091 mm2
+   * - twelve macros with their halos on three sides, 12 x 436.5 x 693.1 um
+     - 3.631 mm2
+   * - routing strips, 2 x 30 um x 2.976 mm
+     - 0.179 mm2
    * - core
-     - 5.96 mm2, 2989 x 1994 um
+     - 5.90 mm2, 2976.2 x 1982.9 um
 
-The die is 3009 x 2016 um, 6.07 mm2, so it stays within 7 mm2 with about 0.9 mm2 to spare. Placed at
-seven engines, the cells take 55.1% of the placeable core in run 014 and 54.5% in run 020. The outline
-follows the netlist until the RTL is frozen, and is fixed with it.
+With a margin of about 10 um on each side, the die is 2996.4 x 2004.6 um (1.495:1), 6.007 mm2 against
+the limit of 6.01 mm2. The earlier outlines were taller. Run 024 moved to 1.42:1 because the spine ran
+out of horizontal tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046).
+The next section derives why, and what lets 1.5:1 route.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in two rows of six along the north and south core edges, turned so that their long
-pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.99 mm
-width, which leaves seven vertical channels of 69.9 um, one at each end of a row and one between each
-pair. Across the 1994 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of 568
-um between the rows, halos included (run 014).
+pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.976 mm
+width, which leaves seven vertical channels of 68.1 um, one at each end of a row and one between each
+pair. Across the 1982.9 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of
+557 um between the rows, halos included.
 
 Each macro is turned so that port 0's short edge (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) faces
 the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the 30
@@ -662,7 +663,7 @@ met1 to met4 only and met5 carries power, so the macro pins are reached through 
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |------------------------------------------------------------|
    west   | link rx   packer   queue   engines   registers  read  lanes | east
-   DP     |                      spine, 568 um                         | lane words
+   DP     |                      spine, 557 um                         | lane words
           |------------------------------------------------------------|
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |                       strip, 30 um                         |
@@ -712,12 +713,121 @@ Each scan chain runs west to east through a slab of its domain's flops, so its `
 ``scan_out`` sit in the south channel under the middle of its slab, and ``scan_en`` and ``test_mode``
 in the middle channel.
 
+Tracks across the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the macros met1 to met3 are obstructed, met4 runs north and south and met5 carries power, so every
+wire that runs west to east crosses each north-south cut of the die inside the spine or a strip, on
+met1 or met3. The demand at a cut is at least the number of nets with pins on both sides of it. In the
+placed base (run 043) it is:
+
+.. list-table:: Nets crossing north-south cuts, placed base (run 043)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - cut x
+     - nets
+     - over 300 um
+     - mostly
+   * - 500 um
+     - 1,334
+     - 423
+     - link receiver to packer, read scheduler
+   * - 900 um
+     - 1,548
+     - 614
+     - the queue's own nets, packer to queue
+   * - 1,100 um
+     - 1,556
+     - 630
+     - queue, queue to engines
+   * - 1,700 um
+     - 1,664
+     - 861
+     - engines' own nets (about 630), read data and port registers of the banks (about 570), write
+       steering (about 200)
+   * - 2,100 um
+     - 1,431
+     - 749
+     - engines, read data to the lane logic
+   * - 2,700 um
+     - 1,113
+     - 263
+     - lane logic
+
+The demand is nearly flat across the middle two thirds of the die, because the banks hang on the spine
+along its whole length and every bank is written from the steering and read into the lane logic. It
+comes from the netlist and the order of the units, not from the outline, so a lower outline keeps it
+and only loses supply.
+
+The supply follows from the router's resources on the free gcells of run 043 (GRT-0053 over the
+56,500 gcells of 6.9 um that no macro covers). After the reserves of the global route (20% on met1,
+10% on met3) a gcell column gives about 11 tracks on met1 and 9 on met3, 20 in all. A column that holds
+a pair of met4 straps gives less. Each strap drops to every rail of its net through a stack of vias,
+whose met2 and met3 pads block the met3 tracks next to the rail, so a pair whose two straps share a
+gcell column blocks them at every rail. In the base's global route, 366 of the 550 spine edges over
+the reserve, with 506 of its 696 tracks of overflow, lie on the columns of the strap pairs, where the
+capacity is 16 tracks a gcell against 20 between them. The strap columns set the spine's capacity.
+
+With the two straps of a pair more than a gcell apart (10.4 um), each column carries the vias of one
+net only, at every second rail, and loses about 2 tracks instead of 4. The 30 um strips add about 170
+tracks, which only the nets near the channels reach.
+
+.. list-table:: Horizontal tracks at the busiest cut, against 1,664 nets
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - outline
+     - 1.41:1, pairs (run 043)
+     - 1.5:1, pairs (run 034)
+     - 1.5:1, split pairs
+   * - spine height
+     - 628 um
+     - 568 um
+     - 557 um
+   * - gcells across the spine
+     - 91
+     - 82
+     - 81
+   * - tracks at an ordinary column, 20 a gcell
+     - 1,820
+     - 1,640
+     - 1,620
+   * - tracks at a strap column, 16 or 18 a gcell
+     - 1,456
+     - 1,312
+     - 1,458
+   * - with the strips, at a strap column
+     - 1,626
+     - 1,482
+     - 1,628
+   * - supply over demand there
+     - 0.98
+     - 0.89
+     - 0.98
+
+The base routed with no gcell edge short of tracks and 697 edges over the reserve, which detailed
+routing then cleared (run 043). Run 034 lost a tenth of that supply and overflowed 3,943 horizontal
+tracks in the spine. Split pairs at 1.5:1 give back what the lower spine takes, so the plan expects the
+base's margin, no edge short of tracks and some hundreds over the reserve. That is no margin to spare.
+The cells also stand denser, 56% against 53.5%, and their pins take met1 tracks that the figures above
+count at the base's density.
+
+A portrait outline with the spine running north and south would carry the long buses on met2 and met4.
+On the same free gcells those give 11.6 and 6.2 tracks after their reserves, 17.8 a column against
+20 for met1 and met3, and the straps would then run along the spine and cost no crossing tracks. At the
+same spine width of 557 um that is about 1,440 tracks, less than the split pairs give the landscape
+spine. The portrait outline would also take the 202 DP and 356 lane-word pins in through the channels
+between the macros, which already carry the macros' long-edge pins. We therefore keep the spine
+running west to east.
+
 
 Power grid
 ----------
 
-The grid uses met1 rails, met4 straps over the spine and the channels (eight per column pitch, so each
-channel has a pair in its middle), and met5 straps across the die. The supply pins are the met5 strap
+The grid uses met1 rails, met4 straps over the spine and the channels (two pairs per column pitch, one
+in the middle of each channel and one between channels, the straps of a pair 10.4 um apart), and met5
+straps across the die. The supply pins are the met5 strap
 ends on the west and east edges, where the chip's core ring joins them.
 
 A turned macro has its met4 ring bars (1.74 um wide) along its short edges, parallel to met5, so
