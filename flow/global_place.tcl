@@ -11,7 +11,8 @@ set_thread_count $threads
 # channel density
 # The channels carry the long-edge pins of two macros up to the spine, so global placement keeps other
 # cells thin there and in front of each channel's mouth, where those wires turn into the spine. The blockages
-# go again afterwards, as the taps under them would count as misplaced.
+# go again afterwards, as the taps under them would count as misplaced. The east end channel is capped over a
+# channel's width only, and the column beyond it stays free.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
@@ -25,7 +26,7 @@ set channels {}
 dict for {bottom macros} $rows {
     set edges [list [expr {[$core xMin] - $halo}]]
     foreach macro [lsort -integer -index 0 $macros] { lappend edges {*}[lrange $macro 0 1] }
-    lappend edges [expr {[$core xMax] + $halo}]
+    lappend edges [expr {[lindex $edges end] + [lindex $edges 1] - [$core xMin] + $halo}]
     set top [lindex $macros 0 2]
     set mouth [expr {round($channel_mouth * [$block getDbUnitsPerMicron])}]
     if {$bottom == [lindex [lsort -integer [dict keys $rows]] 0]} {
