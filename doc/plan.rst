@@ -609,11 +609,11 @@ area of the scan cells that replace the flops and a growth share for taps and th
 placement. The first estimate of that share was 22% (run 008), which left the routed base at 53.5%
 (run 043). There the placed cells came to 1,171,156 um2 against 1,003,736 um2 of synthesized and scan
 cells, so the share is now the measured 16.7%. The step then solves the core height and width
-together for an aspect ratio of 1.5:1 and 56% utilization, and the seven channels take whatever width
+together for an aspect ratio of 1.45:1 and 56% utilization, and the seven channels take whatever width
 the six macro columns leave, never less than 50 um (run 011). The height is rounded down to whole
 rows, because rounding up would take the die just over the specification's area limit.
 
-.. list-table:: Outline of the frozen netlist at 1.5:1
+.. list-table:: Outline of the frozen netlist at 1.45:1
    :header-rows: 1
    :widths: 60 40
 
@@ -629,24 +629,25 @@ rows, because rounding up would take the die just over the specification's area 
      - 2.091 mm2
    * - twelve macros with their halos on three sides, 12 x 436.5 x 693.1 um
      - 3.631 mm2
-   * - routing strips, 2 x 30 um x 2.976 mm
-     - 0.179 mm2
+   * - routing strips, 2 x 30 um x 2.925 mm
+     - 0.175 mm2
    * - core
-     - 5.90 mm2, 2976.2 x 1982.9 um
+     - 5.89 mm2, 2924.7 x 2015.5 um
 
-With a margin of about 10 um on each side, the die is 2996.4 x 2004.6 um (1.495:1), 6.007 mm2 against
-the limit of 6.01 mm2. The earlier outlines were taller. Run 024 moved to 1.42:1 because the spine ran
-out of horizontal tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046).
-The next section derives why, and what lets 1.5:1 route.
+With a margin of about 10 um on each side, the die is 2944.9 x 2037.3 um (1.446:1), 6.000 mm2 against
+the limit of 6.01 mm2. Run 024 moved the outline to 1.42:1 because the spine ran out of horizontal
+tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046). The next section
+derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in two rows of six along the north and south core edges, turned so that their long
-pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.976 mm
-width, which leaves seven vertical channels of 68.1 um, one at each end of a row and one between each
-pair. Across the 1982.9 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of
-557 um between the rows, halos included.
+pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.925 mm
+width, which leaves seven vertical channels of 60.7 um, one at each end of a row and one between each
+pair. Across the 2015.5 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of
+589 um between the rows, halos included, and about 586 um once the macro rows stand on the router's
+grid.
 
 Each macro is turned so that port 0's short edge (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) faces
 the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the 30
@@ -663,7 +664,7 @@ met1 to met4 only and met5 carries power, so the macro pins are reached through 
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |------------------------------------------------------------|
    west   | link rx   packer   queue   engines   registers  read  lanes | east
-   DP     |                      spine, 557 um                         | lane words
+   DP     |                      spine, 586 um                         | lane words
           |------------------------------------------------------------|
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |                       strip, 30 um                         |
@@ -773,50 +774,70 @@ With the two straps of a pair more than a gcell apart (10.4 um), each column car
 net only, at every second rail, and loses about 2 tracks instead of 4. The 30 um strips add about 170
 tracks, which only the nets near the channels reach.
 
-.. list-table:: Horizontal tracks at the busiest cut, against 1,664 nets
+.. list-table:: Horizontal tracks at the busiest cut
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
    * - outline
      - 1.41:1, pairs (run 043)
      - 1.5:1, pairs (run 034)
-     - 1.5:1, split pairs
+     - 1.5:1, split pairs (run 047)
+     - 1.45:1, split pairs
    * - spine height
      - 628 um
      - 568 um
-     - 557 um
+     - 552 um
+     - 586 um
    * - gcells across the spine
      - 91
      - 82
-     - 81
+     - 80
+     - 85
    * - tracks at an ordinary column, 20 a gcell
      - 1,820
      - 1,640
-     - 1,620
+     - 1,600
+     - 1,700
    * - tracks at a strap column, 16 or 18 a gcell
      - 1,456
      - 1,312
-     - 1,458
+     - 1,440
+     - 1,530
    * - with the strips, at a strap column
      - 1,626
      - 1,482
-     - 1,628
+     - 1,610
+     - 1,700
+   * - nets at the busiest cut, placed
+     - 1,664
+     - not counted
+     - 1,847
+     - about 1,700
    * - supply over demand there
      - 0.98
      - 0.89
-     - 0.98
+     - 0.87
+     - about 1.0
 
 The base routed with no gcell edge short of tracks and 697 edges over the reserve, which detailed
 routing then cleared (run 043). Run 034 lost a tenth of that supply and overflowed 3,943 horizontal
-tracks in the spine. Split pairs at 1.5:1 give back what the lower spine takes, so the plan expects the
-base's margin, no edge short of tracks and some hundreds over the reserve. That is no margin to spare.
-The cells also stand denser, 56% against 53.5%, and their pins take met1 tracks that the figures above
-count at the base's density.
+tracks in the spine. Split pairs at 1.5:1 gave back what the lower spine took, and the overflow no
+longer lines up on the strap columns, but the demand rose by a tenth (run 047). In the lower spine
+each engine stretched into a band about 1.2 mm long and 140 um tall, so a cut through the engines
+crossed the pipelines of all seven (about 790 nets against 500 in the base). Fencing each engine into
+a slab of the spine's height cut that inside the slabs, but the engines' shared inputs (the queue's
+outputs and the colour matrix of ``u_engine_regs``) then spread over 1.2 mm, placement ended 4.7 ns
+short and its buffers raised the demand to 2,815 (run 048).
+
+The demand therefore belongs to the netlist and grows as the spine gets lower, and the outline is set
+by the spine's height. At 1.45:1 the split pairs give the spine about what the base had for each net,
+with no margin to spare. The cells also stand denser, 56% against 53.5%, and their pins take met1
+tracks that the figures above count at the base's density.
 
 A portrait outline with the spine running north and south would carry the long buses on met2 and met4.
 On the same free gcells those give 11.6 and 6.2 tracks after their reserves, 17.8 a column against
 20 for met1 and met3, and the straps would then run along the spine and cost no crossing tracks. At the
-same spine width of 557 um that is about 1,440 tracks, less than the split pairs give the landscape
+same spine width of 586 um that is about 1,510 tracks, less than the split pairs give the landscape
 spine. The portrait outline would also take the 202 DP and 356 lane-word pins in through the channels
 between the macros, which already carry the macros' long-edge pins. We therefore keep the spine
 running west to east.
@@ -827,8 +848,8 @@ Power grid
 
 The grid uses met1 rails, met4 straps over the spine and the channels (two pairs per column pitch, one
 in the middle of each channel and one between channels, the straps of a pair 10.4 um apart), and met5
-straps across the die. The supply pins are the met5 strap
-ends on the west and east edges, where the chip's core ring joins them.
+straps across the die. The supply pins are the met5 strap ends on the west and east edges, where the
+chip's core ring joins them.
 
 A turned macro has its met4 ring bars (1.74 um wide) along its short edges, parallel to met5, so
 ordinary met5 straps would cross none of them. Instead a met5 pair is laid exactly on each row's ring

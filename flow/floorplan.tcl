@@ -33,8 +33,7 @@ set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
 # Rotated macros stand 416.5 um wide and 683.1 um tall, in six columns between seven channels. The core
 # height H follows from the aspect ratio a and the placeable area P that the cells need at the target
 # utilization: a * H * (H - 2 * strip) = P + blocked, where blocked is the macros with their halos. The
-# channels keep the width that carries the macros' long-edge pins, and the rest of the width a * H is a
-# column of full height at the east end.
+# channels take up the width that the macros leave, and never fall below the minimum channel.
 set sram [$db findMaster $sram_master]
 set macro_width [microns [$sram getHeight]]
 set macro_height [microns [$sram getWidth]]
@@ -42,10 +41,16 @@ set macro_count [llength [lsearch -all -inline -exact [lmap inst [$block getInst
 set blocked [expr {$macro_count * ($macro_width + 2 * $macro_halo) * ($macro_height + $macro_halo)}]
 set needed [expr {$placed_area / $target_utilization + $blocked}]
 set core_height [expr {$routing_strip + sqrt($routing_strip ** 2 + $needed / $aspect_ratio)}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+set channel_width [expr {($aspect_ratio * $core_height - $banks_per_row * $macro_width) / ($banks_per_row + 1)}]
+if {$channel_width < $minimum_channel} {
+    set channel_width $minimum_channel
+    set core_width [expr {$banks_per_row * $macro_width + ($banks_per_row + 1) * $channel_width}]
+    set core_height [expr {$needed / $core_width + 2 * $routing_strip}]
+}
+set channel_width [expr {round($channel_width / $site_width) * $site_width}]
+set core_width [expr {$banks_per_row * $macro_width + ($banks_per_row + 1) * $channel_width}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
-set east_column [expr {$core_width - $banks_per_row * $macro_width - ($banks_per_row + 1) * $channel_width}]
-if {$east_column < 0} { error "floorplan: six macro columns and their channels do not fit in $core_width um" }
 set spine [expr {$core_height - 2 * ($routing_strip + $macro_height)}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -58,8 +63,8 @@ initialize_floorplan -site $site \
 make_tracks
 
 puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, planned %.0f um2" $cell_area $scan_area $placed_area]
-puts [format "floorplan: core %.2f x %.2f um, channels %.1f um, east column %.1f um, spine %.1f um, die %.2f x %.2f um" \
-    $core_width $core_height $channel_width $east_column $spine $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, channels %.1f um, spine %.1f um, die %.2f x %.2f um" \
+    $core_width $core_height $channel_width $spine $die_width $die_height]
 
 source flow/macros.tcl
 source flow/pins.tcl

@@ -11,8 +11,7 @@ set_thread_count $threads
 # channel density
 # The channels carry the long-edge pins of two macros up to the spine, so global placement keeps other
 # cells thin there and in front of each channel's mouth, where those wires turn into the spine. The blockages
-# go again afterwards, as the taps under them would count as misplaced. The east end channel is capped over a
-# channel's width only, and the column beyond it stays free.
+# go again afterwards, as the taps under them would count as misplaced.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
@@ -26,7 +25,7 @@ set channels {}
 dict for {bottom macros} $rows {
     set edges [list [expr {[$core xMin] - $halo}]]
     foreach macro [lsort -integer -index 0 $macros] { lappend edges {*}[lrange $macro 0 1] }
-    lappend edges [expr {[lindex $edges end] + [lindex $edges 1] - [$core xMin] + $halo}]
+    lappend edges [expr {[$core xMax] + $halo}]
     set top [lindex $macros 0 2]
     set mouth [expr {round($channel_mouth * [$block getDbUnitsPerMicron])}]
     if {$bottom == [lindex [lsort -integer [dict keys $rows]] 0]} {

@@ -68,32 +68,18 @@ foreach row [$block getRows] {
     }
 }
 
-# cell area of a group, with its flops as scan flops
-proc group_area {pattern} {
-    set area 0.0
-    set cells {}
-    foreach inst [$::block getInsts] {
-        if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
-        lappend cells $inst
-        set master [$inst getMaster]
-        set twin [scan_twin [$master getName]]
-        if {$twin ne ""} { set master $twin }
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    list $area $cells
-}
-
-proc fence {name type x y width height cells} {
-    set region [odb::dbRegion_create $::block $name]
-    $region setRegionType $type
-    odb::dbBox_create $region [dbu $x] [dbu $y] [dbu [expr {$x + $width}]] [dbu [expr {$y + $height}]]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells { $group addInst $inst }
-}
-
 # packer region
 # The packer keeps a fenced region in the spine, one column in from the west end, with room left for the ECO.
-lassign [group_area $packer_pattern] packer_area packer_cells
+set packer_area 0.0
+set packer_cells {}
+foreach inst [$block getInsts] {
+    if {![string match $packer_pattern [$inst getName]]} continue
+    lappend packer_cells $inst
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} { set master $twin }
+    set packer_area [expr {$packer_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 set spine_bottom [expr {$south_top + $macro_halo}]
 set spine_top [expr {$north_top - $macro_height - $macro_halo}]
 set region_height [expr {floor(0.8 * ($spine_top - $spine_bottom) / $row_height) * $row_height}]
@@ -101,24 +87,11 @@ set region_area [expr {$packer_area * (1.0 + $growth) / ($packer_density * (1.0 
 set region_width [snap [expr {$region_area / $region_height}] $site_width]
 set region_x [snap [expr {$core_x + $channel_width + $macro_width}] $site_width]
 set region_y [expr {$core_y + round(($spine_bottom + 0.1 * ($spine_top - $spine_bottom) - $core_y) / $row_height) * $row_height}]
-fence packer EXCLUSIVE $region_x $region_y $region_width $region_height $packer_cells
+set region [odb::dbRegion_create $block packer]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $region_x] [dbu $region_y] \
+    [dbu [expr {$region_x + $region_width}]] [dbu [expr {$region_y + $region_height}]]
+set group [odb::dbGroup_create $region packer]
+foreach inst $packer_cells { $group addInst $inst }
 puts [format "macros: packer region %.1f x %.1f um at %.1f %.1f for %d cells of %.0f um2" \
     $region_width $region_height $region_x $region_y [llength $packer_cells] $packer_area]
-
-# engine slabs
-# Placed freely, each engine stretched along the spine from the queue, so a north-south cut crossed the
-# pipelines of all seven (run 047). Each engine now keeps a slab of the spine's height, side by side after
-# the room that the queue needs east of the packer, and a cut crosses the inside of one engine only. The
-# slabs are inclusive, so buffers and other units may stand in them too.
-set slab_y [expr {$core_y + ceil(($spine_bottom - $core_y) / $row_height) * $row_height}]
-set slab_height [expr {floor(($spine_top - $slab_y) / $row_height) * $row_height}]
-set queue_area [lindex [group_area $queue_pattern] 0]
-set slab_x [snap [expr {$region_x + $region_width + $queue_area * (1.0 + $growth) / ($engine_density * $slab_height)}] $site_width]
-for {set engine 0} {$engine < $engine_count} {incr engine} {
-    lassign [group_area [format $engine_pattern $engine]] engine_area engine_cells
-    set slab_width [snap [expr {$engine_area * (1.0 + $growth) / ($engine_density * $slab_height)}] $site_width]
-    fence engine$engine INCLUSIVE $slab_x $slab_y $slab_width $slab_height $engine_cells
-    puts [format "macros: engine %d slab %.1f x %.1f um at %.1f %.1f for %d cells of %.0f um2" \
-        $engine $slab_width $slab_height $slab_x $slab_y [llength $engine_cells] $engine_area]
-    set slab_x [expr {$slab_x + $slab_width}]
-}

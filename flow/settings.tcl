@@ -21,8 +21,7 @@ set growth 0.167
 set site unithd
 set core_margin 10.0
 set routing_strip 30.0
-# The channels keep the base's width, which carried the macros' long-edge pins (run 043).
-set channel_width 59.8
+set minimum_channel 50.0
 set macro_halo 10.0
 set channel_density 15
 set channel_mouth 30.0
@@ -38,12 +37,6 @@ set banks_per_row 6
 set packer_pattern {u_packer.*}
 set packer_spare 0.20
 set packer_density 0.56
-
-# engine slabs, west to east after the queue, at the spine's density
-set queue_pattern {u_queue.*}
-set engine_pattern {gen_engine\[%d\].u_engine.*}
-set engine_count 7
-set engine_density 0.70
 
 # pins
 set pin_layer_horizontal met3

@@ -185,7 +185,7 @@ def check_settings(checks, settings):
     checks.expect(abs(float(settings["target_utilization"]) - 0.56) < 1e-6, "settings: target utilization is not 56%")
     checks.expect(float(settings["macro_halo"]) >= 10.0, "settings: macro halo below 10 um")
     checks.expect(25.0 <= float(settings["routing_strip"]) <= 40.0, "settings: routing strip not about 30 um")
-    checks.expect(float(settings["channel_width"]) >= 40.0, "settings: channels below 40 um")
+    checks.expect(float(settings["minimum_channel"]) >= 40.0, "settings: channels may fall below 40 um")
     checks.expect(ASPECT[0] <= float(settings["aspect_ratio"]) <= ASPECT[1], "settings: aspect ratio not about 1.5")
     checks.expect(settings["signal_layers"] == "met1-met4", "settings: signals not on met1 to met4")
     checks.expect(settings["pin_layer_horizontal"] == "met3" and settings["pin_layer_vertical"] == "met2",
