@@ -15,8 +15,10 @@ set threads $::env(LAYOUT_THREADS)
 # Utilization counts standard cells, taps and buffers over the core less macros, halos and routing strips. The
 # netlist grows after the floorplan by the scan flops (counted exactly) and by taps and the repair buffers of
 # placement (the growth share, as placed in run 043).
+# The outline stands at 1.45:1, where the spine keeps about the base's horizontal tracks for each net that
+# crosses it. At 1.5:1 its 552 um overflowed by 19,802 tracks even with split strap pairs (run 047).
 set target_utilization 0.56
-set aspect_ratio 1.5
+set aspect_ratio 1.45
 set growth 0.167
 set site unithd
 set core_margin 10.0
