@@ -646,12 +646,12 @@ The macros stand in two rows of six along the north and south core edges, turned
 pin edges face east and west (416.5 um wide, 683.1 um tall). Six macros take 2.50 mm of the 2.925 mm
 width, which leaves seven vertical channels of 60.7 um, one at each end of a row and one between each
 pair. Across the 2015.5 um height, a 30 um strip and a 683.1 um macro at each edge leave a spine of
-589 um between the rows, halos included, and about 586 um once the macro rows stand on the router's
-grid.
+589 um between the rows, halos included, and 600 um once the macro rows are snapped outward onto
+the router's grid.
 
 Each macro is turned so that port 0's short edge (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) faces
-the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the 30
-um strip gives the tracks to reach it. The long edges face the channels. One carries ``din0``,
+the spine. That puts port 1's short edge (``addr1[6:2]``, ``csb1``) against the core edge, where the
+strip gives the tracks to reach it. The long edges face the channels. One carries ``din0``,
 ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``, the other ``dout1``, ``addr1[1:0]`` and ``clk1``.
 Neighbouring macros are mirrored, so a channel takes the same kind of edge from both sides. Signals use
 met1 to met4 only and met5 carries power, so the macro pins are reached through the channels and strips.
@@ -660,14 +660,14 @@ met1 to met4 only and met5 carries power, so the macro pins are reached through 
 
                       north: AHB pins over channels 1 to 5
           +------------------------------------------------------------+
-          |                       strip, 30 um                         |
+          |                       strip, 25 um                         |
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
           |------------------------------------------------------------|
    west   | link rx   packer   queue   engines   registers  read  lanes | east
-   DP     |                      spine, 586 um                         | lane words
+   DP     |                      spine, 600 um                         | lane words
           |------------------------------------------------------------|
           | ch |  SRAM  | ch |  SRAM  | ch |   ...   | ch |  SRAM  | ch |
-          |                       strip, 30 um                         |
+          |                       strip, 25 um                         |
           +------------------------------------------------------------+
    link_clk (southwest corner)       south: scan pins
 
@@ -776,48 +776,62 @@ tracks, which only the nets near the channels reach.
 
 .. list-table:: Horizontal tracks at the busiest cut
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - outline
      - 1.41:1, pairs (run 043)
      - 1.5:1, pairs (run 034)
      - 1.5:1, split pairs (run 047)
-     - 1.45:1, split pairs
+     - 1.45:1, split pairs (run 049)
+     - 1.45:1, rows snapped outward
    * - spine height
      - 628 um
      - 568 um
      - 552 um
      - 586 um
+     - 600 um
    * - gcells across the spine
      - 91
      - 82
      - 80
      - 85
+     - 87
    * - tracks at an ordinary column, 20 a gcell
      - 1,820
      - 1,640
      - 1,600
      - 1,700
+     - 1,740
    * - tracks at a strap column, 16 or 18 a gcell
      - 1,456
      - 1,312
      - 1,440
      - 1,530
+     - 1,566
    * - with the strips, at a strap column
      - 1,626
      - 1,482
      - 1,610
      - 1,700
+     - 1,736
    * - nets at the busiest cut, placed
      - 1,664
      - not counted
      - 1,847
-     - about 1,700
+     - 1,801
+     - about 1,800
    * - supply over demand there
      - 0.98
      - 0.89
      - 0.87
-     - about 1.0
+     - 0.94
+     - 0.96
+   * - edges over the reserve, after repair
+     - 697
+     - 4,066
+     - 10,448
+     - 1,803
+     -
 
 The base routed with no gcell edge short of tracks and 697 edges over the reserve, which detailed
 routing then cleared (run 043). Run 034 lost a tenth of that supply and overflowed 3,943 horizontal
@@ -830,14 +844,17 @@ outputs and the colour matrix of ``u_engine_regs``) then spread over 1.2 mm, pla
 short and its buffers raised the demand to 2,815 (run 048).
 
 The demand therefore belongs to the netlist and grows as the spine gets lower, and the outline is set
-by the spine's height. At 1.45:1 the split pairs give the spine about what the base had for each net,
-with no margin to spare. The cells also stand denser, 56% against 53.5%, and their pins take met1
+by the spine's height. At 1.45:1 (run 049) the overflow fell to 2.6 times the base's, in one block
+where the engines begin and the queue ends. Its macro rows had snapped inward onto the router's 6.9 um
+grid, which took 2.8 um from the spine's planned 589 um. Snapping them outward instead, into
+the strips, gives the spine 600 um and leaves strips of about 25 um, which still reach port 1's short
+edges (six pins a macro). The cells also stand denser, 56% against 53.5%, and their pins take met1
 tracks that the figures above count at the base's density.
 
 A portrait outline with the spine running north and south would carry the long buses on met2 and met4.
 On the same free gcells those give 11.6 and 6.2 tracks after their reserves, 17.8 a column against
 20 for met1 and met3, and the straps would then run along the spine and cost no crossing tracks. At the
-same spine width of 586 um that is about 1,510 tracks, less than the split pairs give the landscape
+same spine width of 600 um that is about 1,550 tracks, less than the split pairs give the landscape
 spine. The portrait outline would also take the 202 DP and 356 lane-word pins in through the channels
 between the macros, which already carry the macros' long-edge pins. We therefore keep the spine
 running west to east.
