@@ -783,7 +783,7 @@ tracks, which only the nets near the channels reach.
      - 1.5:1, pairs (run 034)
      - 1.5:1, split pairs (run 047)
      - 1.45:1, split pairs (run 049)
-     - 1.45:1, rows snapped outward
+     - 1.45:1, rows snapped outward (run 050)
    * - spine height
      - 628 um
      - 568 um
@@ -819,19 +819,19 @@ tracks, which only the nets near the channels reach.
      - not counted
      - 1,847
      - 1,801
-     - about 1,800
+     - 1,612
    * - supply over demand there
      - 0.98
      - 0.89
      - 0.87
      - 0.94
-     - 0.96
+     - 1.08
    * - edges over the reserve, after repair
      - 697
      - 4,066
      - 10,448
      - 1,803
-     -
+     - 173
 
 The base routed with no gcell edge short of tracks and 697 edges over the reserve, which detailed
 routing then cleared (run 043). Run 034 lost a tenth of that supply and overflowed 3,943 horizontal
@@ -848,8 +848,14 @@ by the spine's height. At 1.45:1 (run 049) the overflow fell to 2.6 times the ba
 where the engines begin and the queue ends. Its macro rows had snapped inward onto the router's 6.9 um
 grid, which took 2.8 um from the spine's planned 589 um. Snapping them outward instead, into
 the strips, gives the spine 600 um and leaves strips of about 25 um, which still reach port 1's short
-edges (six pins a macro). The cells also stand denser, 56% against 53.5%, and their pins take met1
-tracks that the figures above count at the base's density.
+edges (six pins a macro). In run 050 the engines spread over the spine's height again, as in the
+base, and the demand fell to 1,612 nets. Its global route left 173 edges over the reserve, a quarter
+of the base's, with setup at -0.26 ns against the base's -0.13 ns.
+
+The demand moves a lot between placements of nearly the same outline (1,801 nets in run 049 and 1,612
+in run 050, 14 um apart), so one placement that fits is no proof of margin. Unlike the base's, its
+global routes also need the router to take upper layers off their tracks in places (GRT-9013), with no
+reserve as well as with it.
 
 A portrait outline with the spine running north and south would carry the long buses on met2 and met4.
 On the same free gcells those give 11.6 and 6.2 tracks after their reserves, 17.8 a column against

@@ -32,10 +32,10 @@ the engines crosses the pipelines of all seven, about 790 nets against about 500
 in placement added 2,548 buffers against 1,728, and the cells came to 57.8% of the placeable core,
 over the band of 55 to 57%.
 
-The router's first route, with no reserve, ended its rounds with 2,990 gcell edges short of tracks and
-then routed upper layers off their tracks (GRT-9013). The stage's check read no report file for that
-route and printed 0, so its gate does not catch this case. The base's first route converged on the
-tracks.
+With the reserve, the router's rounds on the tracks ended with 2,990 gcell edges short of tracks before
+it took upper layers off their tracks (GRT-9013). The first route, with no reserve, gave the same
+warning. The stage's check of that first route found no report file and printed 0 edges short of
+tracks, so its gate does not catch this case. The base's routes stayed on the tracks.
 
 ============================================  ================  ==================
 global route, functional mode (ss, ff)        run 043 (base)    run 047
@@ -46,7 +46,7 @@ spine                                         628 um            552 um
 utilization, placed                           53.5%             57.8%
 nets at the busiest cut                       1,664             1,847
 setup after the tree repair                   +0.33 ns          -0.00 ns
-edges short of tracks, first route            0                 2,990
+edges short of tracks, on the tracks          0                 2,990
 edges over the reserve, after repair          697               10,448
 setup / total / hold at global route          -0.13 / -0.14 /   -0.95 / -126.40 /
                                               +0.11 ns          +0.08 ns

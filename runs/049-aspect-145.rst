@@ -31,8 +31,9 @@ channel 3 to x = 1,650 um, where the engines begin, and a smaller one at the eas
 
 .. image:: 049-placed.png
 
-The router's first route, with no reserve, still ended its rounds with 365 edges short of tracks before
-it routed upper layers off their tracks (GRT-9013), where the base's converged with none.
+With the reserve, the router's rounds on the tracks still ended with 365 edges short of tracks before it
+took upper layers off their tracks (GRT-9013), and the first route, with no reserve, gave the same
+warning. The base's routes stayed on the tracks.
 
 Timing at global route is far from the base's. The repair on the built tree already ended at -0.68 ns
 (+0.33 ns in the base), and on the global routes three groups of paths miss:
@@ -53,7 +54,7 @@ spine                                    628 um            586 um
 utilization, placed                      53.5%             56.0%
 nets at the busiest cut                  1,664             1,801
 setup after the tree repair              +0.33 ns          -0.68 ns
-edges short of tracks, first route       0                 365
+edges short of tracks, on the tracks     0                 365
 edges over the reserve, after repair     697               1,803
 setup / total / hold at global route     -0.13 / -0.14 /   -2.36 / -76.80 /
                                          +0.11 ns          +0.09 ns

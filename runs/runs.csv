@@ -41,6 +41,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
 045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
 046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um
-047,8779ea9,global route,-0.95,,,-126.40,0.08,10448,,,1201768,57.8,trial: outline 1.5:1 at 56% (die 2996 x 2005 um; 6.007 mm2; spine 552 um) with the straps of each met4 pair 10.4 um apart; 1847 nets at the busiest cut against 1664; engines stretched along the spine; 2990 edges short of tracks in the first route before off-track routes; worst of all clocks; not kept
+047,8779ea9,global route,-0.95,,,-126.40,0.08,10448,,,1201768,57.8,trial: outline 1.5:1 at 56% (die 2996 x 2005 um; 6.007 mm2; spine 552 um) with the straps of each met4 pair 10.4 um apart; 1847 nets at the busiest cut against 1664; engines stretched along the spine; 2990 edges short of tracks before off-track routes; worst of all clocks; not kept
 048,7535389,placement,-4.717,,,-1503.6,,,,,1338600,64.5,trial: run 047 with each engine in a slab of the spine's height and an east column of 57.4 um; engine inputs spread over 1.24 mm; 13387 repair buffers; 2815 nets at the busiest cut; stopped in the clock tree stage; not kept
-049,913d43b,global route,-1.19,1.16,1.55,-76.80,0.09,1803,,,1164952,56.0,trial: outline 1.45:1 at 56% (die 2945 x 2037 um; 6.000 mm2; spine 586 um) with split strap pairs; floorplan check passes; 1801 nets at the busiest cut; 365 edges short of tracks in the first route; hresetn into the packer's config load -2.36 ns (path delay); not kept
+049,913d43b,global route,-1.19,1.16,1.55,-76.80,0.09,1803,,,1164952,56.0,trial: outline 1.45:1 at 56% (die 2945 x 2037 um; 6.000 mm2; spine 586 um) with split strap pairs; floorplan check passes; 1801 nets at the busiest cut; 365 edges short of tracks before off-track routes; hresetn into the packer's config load -2.36 ns (path delay); not kept
