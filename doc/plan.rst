@@ -635,7 +635,8 @@ rows, because rounding up would take the die just over the specification's area 
      - 5.89 mm2, 2924.7 x 2015.5 um
 
 With a margin of about 10 um on each side, the die is 2944.9 x 2037.3 um (1.446:1), 6.000 mm2 against
-the limit of 6.01 mm2. Run 024 moved the outline to 1.42:1 because the spine ran out of horizontal
+the limit of 6.01 mm2. Placed, the cells take 55.2% of the placeable core (run 050), a little under the
+56% aimed at, because the macro rows snap outward and bring part of the strips into the placeable band. Run 024 moved the outline to 1.42:1 because the spine ran out of horizontal
 tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046). The next section
 derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
 
@@ -675,7 +676,7 @@ The data flow runs west to east along the spine: DP pins and the link receiver a
 the packer, the queue and the engines, the register file under the middle of the north row, and the
 read scheduler, lane mapping and encoders at the east end beside the lane-word pins. The packer has a
 fenced placement region in the spine, one column in from the west end, with 20% spare room for the ECO.
-The fence is 364 x 435 um, and in the placement of run 020 it is 40.9% full, against 54.5% for the
+The fence is 345 x 462 um, and in the placement of run 050 it is 43.1% full, against 55.2% for the
 placeable core as a whole.
 
 We first meant each bank's write stage and port registers to stand in its channel, which would keep
