@@ -711,6 +711,9 @@ has no gcell edge short of tracks and no router violation on met1 to met4 (runs 
 
 Signal pins are on met2 and met3. The AHB pins are spread over five channels, at most 18 nets each,
 because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical tracks.
+``hresetn`` enters over the middle channel, since it reaches the configuration loads' synchronizers at
+both ends of the spine within one hclk period less the 11 ns outside. From the east channel its path to
+the packer's missed by 2.36 ns at global route (run 049).
 Each scan chain runs west to east through a slab of its domain's flops, so its ``scan_in`` and
 ``scan_out`` sit in the south channel under the middle of its slab, and ``scan_en`` and ``test_mode``
 in the middle channel.
