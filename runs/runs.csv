@@ -46,3 +46,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 049,913d43b,global route,-1.19,1.16,1.55,-76.80,0.09,1803,,,1164952,56.0,trial: outline 1.45:1 at 56% (die 2945 x 2037 um; 6.000 mm2; spine 586 um) with split strap pairs; floorplan check passes; 1801 nets at the busiest cut; 365 edges short of tracks before off-track routes; hresetn into the packer's config load -2.36 ns (path delay); not kept
 050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns
 051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
+052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
