@@ -54,20 +54,4 @@ global_placement -timing_driven -density $place_density
 
 foreach channel $channels { odb::dbBlockage_destroy $channel }
 
-# synchronizer pairs
-# A held first stage gets no repeater, however far its second stage stands, and one pair placed 969 um
-# apart read a slew of 1.27 ns at the second stage's input after routing (run 050). Each first stage is
-# therefore moved beside its second stage, and the crossing wire ahead of it is buffered as usual.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} continue
-    if {![string match $first_stage_pattern [string map {\\ {}} [$inst getName]]]} continue
-    set second [$block findInst [string map [list {stage\[0\]} {stage\[1\]}] [$inst getName]]]
-    if {$second eq "NULL" || $second eq $inst} continue
-    lassign [$second getLocation] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
-    incr moved
-}
-puts "global placement: $moved synchronizer first stages moved beside their second stages"
-
 write_db $::env(OUTPUT).odb

@@ -34,18 +34,11 @@ set east [port_names {tx_lane_words* pll_freq_word* vbo_* pix_clk pix_rst_n}]
 set_io_pin_constraint -pin_names $east -region right:[spine_span [llength $east]]
 
 # north: AHB spread over the channels, about 20 nets each
-# hresetn enters over the middle channel. Its paths to the configuration loads' synchronizers at both ends
-# of the spine have one hclk period less the 11 ns outside, and from the east channel the one to the
-# packer's missed by 2.36 ns at global route (run 049).
-set ahb [port_names {ahb_* hclk irq}]
-set share [expr {int(ceil(([llength $ahb] + 1) / double([llength $ahb_channels])))}]
-set middle [lindex $ahb_channels [expr {[llength $ahb_channels] / 2}]]
+set ahb [port_names {ahb_* hclk hresetn irq}]
+set share [expr {int(ceil([llength $ahb] / double([llength $ahb_channels])))}]
 foreach column $ahb_channels {
-    set count [expr {$column == $middle ? $share - 1 : $share}]
-    set names [lrange $ahb 0 [expr {$count - 1}]]
-    if {$column == $middle} { lappend names hresetn }
-    set_io_pin_constraint -pin_names $names -region top:[channel_span $column]
-    set ahb [lrange $ahb $count end]
+    set_io_pin_constraint -pin_names [lrange $ahb 0 [expr {$share - 1}]] -region top:[channel_span $column]
+    set ahb [lrange $ahb $share end]
 }
 
 # south: scan, spread over every channel
