@@ -711,9 +711,10 @@ has no gcell edge short of tracks and no router violation on met1 to met4 (runs 
 
 Signal pins are on met2 and met3. The AHB pins are spread over five channels, at most 18 nets each,
 because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical tracks.
-``hresetn`` enters over the middle channel, since it reaches the configuration loads' synchronizers at
-both ends of the spine within one hclk period less the 11 ns outside. From the east channel its path to
-the packer's missed by 2.36 ns at global route (run 049).
+The pins are handed out in name order, which puts ``hresetn`` over channel 5. Its paths to the
+configuration loads' synchronizers at the west end of the spine have one hclk period less the 11 ns
+outside, and they bind at global route (-0.26 ns in run 050). Over the middle channel they were met
+with 1.53 ns to spare (run 052), but that placement routed worse, so the pin stays for now.
 Each scan chain runs west to east through a slab of its domain's flops, so its ``scan_in`` and
 ``scan_out`` sit in the south channel under the middle of its slab, and ``scan_en`` and ``test_mode``
 in the middle channel.
@@ -856,8 +857,10 @@ edges (six pins a macro). In run 050 the engines spread over the spine's height 
 base, and the demand fell to 1,612 nets. Its global route left 173 edges over the reserve, a quarter
 of the base's, with setup at -0.26 ns against the base's -0.13 ns.
 
-The demand moves a lot between placements of nearly the same outline (1,801 nets in run 049 and 1,612
-in run 050, 14 um apart), so one placement that fits is no proof of margin. Unlike the base's, its
+The demand and the router's result move a lot between placements of nearly the same outline. Run 049,
+14 um lower, had 1,801 nets at its busiest cut, and runs 051 and 052, with the outline of run 050 and
+a few flops or one pin moved, left 1,729 and 1,741 edges over the reserve after the repair (run 052
+still routed with no violation). One placement that fits is no proof of margin. Unlike the base's, its
 global routes also need the router to take upper layers off their tracks in places (GRT-9013), with no
 reserve as well as with it.
 
