@@ -69,5 +69,17 @@ has its first stage 969 um from its second, on a held net that no repair may buf
 stage's input reads 1.27 ns against 0.75 ns. Run 051 places every first stage beside its second stage.
 
 The routed cells take 59.5% of the placeable core (1,262,671 um2 with the tree, the repairs and the
-diodes, against 58.3% for the base counted the same way on its final layout). The sign-off command was
-not run on this layout.
+diodes, against 58.3% for the base counted the same way on its final layout).
+
+The sign-off command's slack and electrical groups (``--only slack,electrical``) confirm both misses and
+find two more slew pins. Functional setup passes at +0.047 ns and hold at +0.004 ns (ff), and the
+removal of ``link_rst_n`` at ``u_link_reset`` fails in shift mode at every corner::
+
+    fail slew/func/ss_100C_1v60: 4 pins over; worst u_ahb_regs.u_aligned_sync.stage[1]$_DFF_PN0_/D 1.114 ns (at most 0.75), u_parser.msa_copy[165]$_DFFE_PN0P_/SCD 0.981 ns (at most 0.75)
+    fail removal/shift/ss_100C_1v60: -0.56028 ns (at least 0), link_rst_n to u_link_reset.stage[0]$_DFF_PN0_/RESET_B; 2 of 3209 endpoints miss, by 0.7192 ns in all
+    fail removal/shift/ff_n40C_1v95: -0.19642 ns (at least 0), link_rst_n to u_link_reset.stage[0]$_DFF_PN0_/RESET_B; 2 of 3209 endpoints miss, by 0.2579 ns in all
+
+The four slew pins are the held synchronizer net (its driver and its load), the scan input of
+``u_parser.msa_copy[165]`` (0.981 ns) and ``load_slew141822/A`` (0.755 ns). The other groups of the
+sign-off command were not run. This layout was built with ``LAYOUT_THREADS=4``, as were runs 047 to 052,
+and the repository's default of 8 threads, with which the base was built, was not tried on it.

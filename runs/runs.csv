@@ -44,6 +44,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 047,8779ea9,global route,-0.95,,,-126.40,0.08,10448,,,1201768,57.8,trial: outline 1.5:1 at 56% (die 2996 x 2005 um; 6.007 mm2; spine 552 um) with the straps of each met4 pair 10.4 um apart; 1847 nets at the busiest cut against 1664; engines stretched along the spine; 2990 edges short of tracks before off-track routes; worst of all clocks; not kept
 048,7535389,placement,-4.717,,,-1503.6,,,,,1338600,64.5,trial: run 047 with each engine in a slab of the spine's height and an east column of 57.4 um; engine inputs spread over 1.24 mm; 13387 repair buffers; 2815 nets at the busiest cut; stopped in the clock tree stage; not kept
 049,913d43b,global route,-1.19,1.16,1.55,-76.80,0.09,1803,,,1164952,56.0,trial: outline 1.45:1 at 56% (die 2945 x 2037 um; 6.000 mm2; spine 586 um) with split strap pairs; floorplan check passes; 1801 nets at the busiest cut; 365 edges short of tracks before off-track routes; hresetn into the packer's config load -2.36 ns (path delay); not kept
-050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns
+050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns; sign-off --only slack electrical: setup +0.047 hold +0.004 (func) and -0.560 (shift removal at u_link_reset); 4 slew pins; LAYOUT_THREADS=4
 051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
 052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
