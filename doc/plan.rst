@@ -636,9 +636,11 @@ rows, because rounding up would take the die just over the specification's area 
 
 With a margin of about 10 um on each side, the die is 2944.9 x 2037.3 um (1.446:1), 6.000 mm2 against
 the limit of 6.01 mm2. Placed, the cells take 55.2% of the placeable core (run 050), a little under the
-56% aimed at, because the macro rows snap outward and bring part of the strips into the placeable band. Run 024 moved the outline to 1.42:1 because the spine ran out of horizontal
-tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046). The next section
-derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
+56% aimed at, because the macro rows snap outward and bring about 40,000 um2 of the strips into the
+placeable band. That leaves little room above the band's 55%, and a placement that needed fewer repair
+buffers fell to 54.9% (run 052). Run 024 moved the outline to 1.42:1 because the spine ran out of
+horizontal tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046). The
+next section derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,8 +765,8 @@ placed base (run 043) it is:
 
 The demand is nearly flat across the middle two thirds of the die, because the banks hang on the spine
 along its whole length and every bank is written from the steering and read into the lane logic. It
-comes from the netlist and the order of the units, not from the outline, so a lower outline keeps it
-and only loses supply.
+comes from the netlist and the order of the units, so a lower outline keeps at least this demand and
+loses supply.
 
 The supply follows from the router's resources on the free gcells of run 043 (GRT-0053 over the
 56,500 gcells of 6.9 um that no macro covers). After the reserves of the global route (20% on met1,
@@ -860,9 +862,9 @@ of the base's, with setup at -0.26 ns against the base's -0.13 ns.
 The demand and the router's result move a lot between placements of nearly the same outline. Run 049,
 14 um lower, had 1,801 nets at its busiest cut, and runs 051 and 052, with the outline of run 050 and
 a few flops or one pin moved, left 1,729 and 1,741 edges over the reserve after the repair (run 052
-still routed with no violation). One placement that fits is no proof of margin. Unlike the base's, its
-global routes also need the router to take upper layers off their tracks in places (GRT-9013), with no
-reserve as well as with it.
+still routed with no violation). One placement that fits is no proof of margin. Unlike the base's, the
+global routes of runs 047 to 052 all needed the router to take upper layers off their tracks in places
+(GRT-9013), with no reserve as well as with it.
 
 A portrait outline with the spine running north and south would carry the long buses on met2 and met4.
 On the same free gcells those give 11.6 and 6.2 tracks after their reserves, 17.8 a column against
