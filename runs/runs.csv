@@ -41,6 +41,12 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
 045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
 046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um
+047,8779ea9,global route,-0.95,,,-126.40,0.08,10448,,,1201768,57.8,trial: outline 1.5:1 at 56% (die 2996 x 2005 um; 6.007 mm2; spine 552 um) with the straps of each met4 pair 10.4 um apart; 1847 nets at the busiest cut against 1664; engines stretched along the spine; 2990 edges short of tracks before off-track routes; worst of all clocks; not kept
+048,7535389,placement,-4.717,,,-1503.6,,,,,1338600,64.5,trial: run 047 with each engine in a slab of the spine's height and an east column of 57.4 um; engine inputs spread over 1.24 mm; 13387 repair buffers; 2815 nets at the busiest cut; stopped in the clock tree stage; not kept
+049,913d43b,global route,-1.19,1.16,1.55,-76.80,0.09,1803,,,1164952,56.0,trial: outline 1.45:1 at 56% (die 2945 x 2037 um; 6.000 mm2; spine 586 um) with split strap pairs; floorplan check passes; 1801 nets at the busiest cut; 365 edges short of tracks before off-track routes; hresetn into the packer's config load -2.36 ns (path delay); not kept
+050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns; sign-off --only slack electrical: setup +0.047 hold +0.004 (func) and -0.560 (shift removal at u_link_reset); 4 slew pins; LAYOUT_THREADS=4
+051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
+052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
 061,5bffc38,traces,,,,,,,,134491,,,port traces of the routed final.v of run 045 against the RTL at 62863dc: 12 runs identical; 63666 pix_clk and 39790 hclk cycles from 236 ns; scan_out not compared; netlist from final.def identical; lane 0 encoder NAND made a NOR: 11 of 12 runs differ; 89 s
 062,5bffc38,traces,,,,,,,,90203,,,trial of the second revision: synthesized netlist of rtl/ with eco/split_any.patch against the patched RTL over the 12 base runs: identical; 63666 pix_clk and 39790 hclk cycles; ahb bench run fails on both sides as PACKER_CTRL bit 4 reads back; not laid out
 063,198032b,bench,,,,,,,,,,,second revision (patched RTL): sign-off design bench coverage and mutants pass; 12 runs with eco_split eco_aligned eco_burst and eco_ahb in place of ycc422_10 split cta422 and ahb; 5.1 s of simulation; 632.21 Mpixel/s; lines 99.588% branches 99.127%; mutants 26 of 30 and 16 of 20 (25 of 30 at f625e95 without eco_aligned)
