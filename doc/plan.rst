@@ -602,6 +602,15 @@ Floorplan
 Outline
 ~~~~~~~
 
+The signed-off base (runs 043 to 046) keeps the outline of run 024: die 2938 x 2078 um (1.414:1,
+6,106,400 um2) with the cells at 53.5% of the placeable core. It misses the specification's 56% and
+about 1.5:1, and the die-area goal of 6,010,000 um2 that the sign-off limits take from the routed
+cell area. The outline derived below (1.45:1, 6.000 mm2) routes with no router violation and meets
+functional setup and hold (run 050), but sign-off on its layout still fails one shift-mode removal
+check at the link reset synchronizer and four slew pins (run 050's record). Until those are closed,
+the flow builds the base outline, with the settings of run 024 (aspect 1.42, growth share 22%, straps
+of a pair 1.6 um apart, rows snapped inward).
+
 Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
 over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
 The floorplan step derives the outline from the synthesized netlist each time it runs. It adds the
@@ -724,7 +733,8 @@ in the middle channel.
 Tracks across the spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Over the macros met1 to met3 are obstructed, met4 runs north and south and met5 carries power, so every
+The macros' views obstruct met1 and met2 over their whole area and met3 and met4 over large parts of
+it, and met5 carries power, so every
 wire that runs west to east crosses each north-south cut of the die inside the spine or a strip, on
 met1 or met3. The demand at a cut is at least the number of nets with pins on both sides of it. In the
 placed base (run 043) it is:
@@ -879,22 +889,24 @@ Power grid
 ----------
 
 The grid uses met1 rails, met4 straps over the spine and the channels (two pairs per column pitch, one
-in the middle of each channel and one between channels, the straps of a pair 10.4 um apart), and met5
-straps across the die. The supply pins are the met5 strap ends on the west and east edges, where the
-chip's core ring joins them.
+in the middle of each channel and one between channels), and met5 straps across the die. In the base
+the straps of a pair stand 1.6 um apart. The 1.45:1 outline of run 050 sets them 10.4 um apart, so that
+their via stacks never block the same gcell column of met3 (see `Tracks across the spine`_). The supply
+pins are the met5 strap ends on the west and east edges, where the chip's core ring joins them.
 
 A turned macro has its met4 ring bars (1.74 um wide) along its short edges, parallel to met5, so
 ordinary met5 straps would cross none of them. Instead a met5 pair is laid exactly on each row's ring
 bars and tied to the met4 straps of each channel that it crosses.
 
-The budget is a static drop of 3% per rail, judged at the typical corner (1.80 V, so 54 mV) with 5 mW
-for each macro. The macro load alone is 12 x 5 = 60 mW, and each row of six draws 30 mW, 16.7 mA per
-rail. A strap fed from both ends with its load spread along it drops I x R / 8 at the middle. Two bar-
-wide met5 straps per rail over 2.99 mm are 0.0285 ohm/sq x 2990 / 1.74 / 2 = 24.5 ohm, which gives
-16.7 mA x 24.5 / 8 = 51 mV, or 2.8%. That leaves almost nothing for the logic, and it is why the row
-straps are tied through the channel straps to the spine grid, which shares the current. The logic's
-power comes from the workload run's activity, and the drop with it from the sign-off IR check. Neither
-has been run. The 5 mW per macro is an assumed load, so these figures are *estimates*.
+The budget is a static drop of 3% per rail with 5 mW for each macro. The specification holds its
+targets at ss, so the budget is 3% of 1.60 V, 48 mV. The macro load alone is 12 x 5 = 60 mW, and each
+row of six draws 30 mW, 18.75 mA per rail at 1.60 V. A strap fed from both ends with its load spread
+along it drops I x R / 8 at the middle. Two bar-wide met5 straps per rail over 2.99 mm are 0.0285
+ohm/sq x 2990 / 1.74 / 2 = 24.5 ohm, which gives 18.75 mA x 24.5 / 8 = 57 mV, 3.6%, over the budget
+on its own. The row straps are therefore tied through the channel straps to the spine grid, which
+shares the current, and the sign-off IR check, which takes the logic's power from the workload run,
+reads 0.231% on VDD and 0.183% on VSS for the whole grid (run 046). That check runs at the typical
+corner. The 5 mW per macro is an assumed load, so these figures are *estimates*.
 
 In the chip the drop of the core ring adds to ours, so the 3% is the block's share of the chip budget.
 
