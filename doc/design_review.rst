@@ -201,3 +201,64 @@ Findings of the trial ECO
      - run 030: the ECO adds 20 cells to the packer synthesized alone, and the queue's bank bit
        has the same inputs in both netlists; ``make packer-split``, ``make packer-split-eco``
 
+
+Review of the 1.5:1 outline
+---------------------------
+
+The floorplan section was rewritten for an outline at 56% and about 1.5:1 within the die-area goal,
+and read again by a reviewer who had only the requirements and that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The IR budget was taken at 1.80 V (54 mV), but the targets hold at ss, 1.60 V (48 mV). At
+       1.60 V a row of six macros draws 18.75 mA a rail, and two bar-wide met5 straps drop 57 mV
+       (3.6%) on their own, 72 mV at the maximum metal resistance.
+     - high
+     - the budget is 3% of 1.60 V in the plan; the row straps share the current with the spine
+       grid through the channel straps
+     - sign-off ir check on the base, 0.231% on VDD and 0.183% on VSS (run 046). Not run on the
+       1.45:1 outline (run 050 ran only slack and electrical).
+   * - F2
+     - Split strap pairs restore only the columns that held both straps: at 1.5:1 they give 1,628
+       tracks against 1,664 crossing nets (0.98), while the ordinary columns fall from 1,990 to
+       1,790, and one met1 track less per gcell gives 0.93, between the routed base (0.98) and run
+       034 (0.89, overflowed).
+     - medium
+     - a trial global route is the acceptance test; the outline moved from 1.5:1 to 1.45:1
+     - runs 047 (1.5:1, 10,448 edges over the reserve) and 050 (1.45:1, 173 edges, routed with no
+       router violation)
+   * - F3
+     - AHB pins in channels east of x = 1,700 um add 18 to 36 nets across the busiest cut.
+     - low
+     - none kept: moving ``hresetn`` to the middle channel (run 052) raised the overflow
+     - runs 050 and 052
+   * - F4
+     - The section gave no source for the 6.01 mm2 limit (the specification says 7 mm2), and the
+       outline at 6.000 mm2 leaves 0.06% of margin, so 0.2% more cells would take the die over.
+     - low
+     - the limit is the sign-off limits' die-area goal, set from the routed cell area; the netlist
+       is frozen since RTL freeze, so the outline only moves with the flow's settings
+     - ``make check-floorplan``, which reads the goal from the limits file
+   * - F5
+     - The section said met4 runs north and south over the macros, which obstruct it.
+     - low
+     - the text follows the macro's view: met1 and met2 obstructed everywhere, met3 and met4 in
+       large parts
+     - plan text only
+   * - F6
+     - No link_clk derivation came with the outline. The farthest sink is about 4.2 mm from the
+       southwest corner, and with a 3.3 ns minimum input delay the DP input flops would miss hold
+       once their insertion passed about 3.05 ns.
+     - low
+     - the tree's derivation is in the plan's clock section; the minimum input delay is 0 ns and
+       port budgets count from the clock's arrival at the registers
+     - sign-off hold on the base, +0.104 ns at ff (run 046); link_clk insertion stays listed in
+       signoff/pending
