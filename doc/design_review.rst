@@ -151,7 +151,9 @@ specification.
      - medium
      - groups stop only at line starts, since the two halves use disjoint banks; the queue has 48
        entries
-     - not built yet. The model's occupancy report covers full lines without the ECO's split.
+     - the second revision's bench run ``eco_burst`` (3838 pixels split at 1919, 4:2:2 at the
+       594 MHz timing, a transfer unit at pixel 1900 with one byte held per lane, at five phases of
+       the link cycle), with no overflow; the model gives a peak of 36 entries (run 063)
    * - S3
      - In split mode one Gray row count cannot describe both halves: it either lets the reader
        run ahead of the right half or jumps at the boundary.
@@ -165,8 +167,9 @@ specification.
        and the frozen reader can round apart and drift four slots a line.
      - high
      - WL = ceil(HACTIVE / 2) and WR = HACTIVE - WL, in packer and reader alike
-     - bench run ``split`` (471 pixels, halves of 236 and 235). The ECO packer at odd widths is
-       not built yet.
+     - bench run ``split`` (471 pixels, halves of 236 and 235), and the second revision's
+       ``eco_split`` (1369 pixels, split at 685) and ``eco_burst`` (3838, split at 1919), where the
+       frozen reader meets the ECO packer at odd widths (run 063)
    * - S5
      - In normal mode the plan gives no rule for where a line starts when the width is not a
        multiple of four, so packer and reader can disagree by two slots a line at 1366 pixels.
