@@ -278,8 +278,10 @@ engines take seven a cycle, and the queue peaks at about 70 - 6 x 7 = 28 pixels.
 harder case, because its groups stop at six. There the queue peaks at about 70 - 6 x 6 = 34 pixels,
 and at 36 when the burst falls badly on the cycle boundaries. At 648 Mpixel/s, the most that six a
 cycle can carry, a burst is 38.4 symbols and the peak 38. The case that the second review found with
-the ECO's split (a 3838-pixel 4:2:2 line split at pixel 1919) leaves 41. The queue has 48 entries,
-built as twelve columns four deep, which leaves seven entries over the worst case.
+the ECO's split (a 3838-pixel 4:2:2 line split at pixel 1919) leaves 41 if a group of engines stops
+at the split. Groups stop only at line starts, so the model and the second revision's bench give 36
+for that case (run 063). The queue has 48 entries, built as twelve columns four deep, which leaves
+seven entries over the hand count's worst case.
 
 The reference model counts the same thing cycle by cycle over full 3840-pixel lines, with 48 entries
 and 64-symbol transfer units, and agrees with the hand count. ``python3 model/dpb_model.py occupancy``
