@@ -47,3 +47,33 @@ packer-split-eco: $(ECO_PATCH)
 	  [ $$status -eq 0 ] && grep -q "^PACKER PASS" $(PACKER_ECO_DIR)/eco.log
 
 .PHONY: packer-split-eco
+
+# Second revision: the patched copy of rtl/ and its synthesis, with the base's script and settings
+ECO_DIR := build/eco
+ECO_RTL := $(ECO_DIR)/rtl
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/dpb_top.v
+ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+$(ECO_DIR)/rtl.hash: FORCE
+	$(call hashed,$@,$(wildcard rtl/*) $(ECO_PATCH))
+$(ECO_RTL)/.patched: $(ECO_DIR)/rtl.hash
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp rtl/* $(ECO_RTL)/
+	patch -s -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_SYNTH_DIR)/inputs.hash: $(ECO_RTL)/.patched $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef FORCE
+	$(call hashed,$@,eco/design.json $(ECO_FILES) tools/synth.tcl constraints/dpb_func.sdc \
+		constraints/dpb_clocks_ports.tcl flow/scan_chains.tcl $(SRAM_VIEWS).lib $(SRAM_VIEWS).lef,NUM_ENGINES=$(NUM_ENGINES) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.hash
+	DESIGN_HOME=$(CURDIR) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TOP=dpb_top NUM_ENGINES=$(NUM_ENGINES) \
+		SYNTH_FILES="$(ECO_FILES)" SYNTH_SDC=constraints/dpb_func.sdc \
+		SRAM_LIB=$(SRAM_VIEWS).lib SRAM_LEF=$(SRAM_VIEWS).lef \
+		$(SYNTHESIS) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+.PHONY: eco-rtl eco-synth
+eco-rtl: $(ECO_RTL)/.patched
+eco-synth: $(ECO_NETLIST)
