@@ -1,12 +1,10 @@
 # Sign-off configuration of the block as built; the limits come from the specification
-include = "signoff/dpb.limits.toml"
-design = "design.json"
+# Each revision adds its own design and layout files: the base by default, the ECO with -D variant=eco.
+include = ["signoff/dpb.limits.toml", "signoff/dpb-$variant.toml"]
 patience = 3
 
-[files]
-synth = "build/synth/dpb_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"

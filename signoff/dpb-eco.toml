@@ -1,0 +1,26 @@
+# Second revision: SPLIT_ANY as a logic patch on the routed base
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/dpb_top.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# The patch may change the packer's own cells, which lie in the packer region, and the two new flops join a leaf
+# net of their clock's tree. Ports, pins, the outline, the tree's buffers and every other cell's place stay.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_packer.*", "u_packer.held_split_any*", "u_packer.split_mode_any*"]
+reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses and removes inside the packer region; held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
+
+# the SPLIT_ANY enable, copied into the link domain like the rest of PACKER_CTRL
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.held_split_any"]
+to = ["u_packer.split_mode_any"]
+reason = "PACKER_CTRL.SPLIT_ANY, an hclk configuration register copied into the link domain only on the load pulse of config_load, like the other packer registers"
+
+[[goal]]
+figure = "cells_added"
+max = 150
