@@ -57,6 +57,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/eco.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # What CI runs
