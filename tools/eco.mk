@@ -77,3 +77,30 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.hash
 .PHONY: eco-rtl eco-synth
 eco-rtl: $(ECO_RTL)/.patched
 eco-synth: $(ECO_NETLIST)
+
+# scan shift through every chain of the second revision's routed netlist, with the chain table of its patch stage,
+# and a netlist with one chain broken
+ECO_SCAN_DIR := $(ECO_DIR)/scan
+ECO_SCAN_RUN = $(SIMULATE) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v \
+	$(CELL_MODELS)/sky130_fd_sc_hd.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $1 \
+	tests/scan/scan_tb.sv --top scan_tb +chains=$(ECO_SCAN_DIR)/chains.hex > $2 2>&1
+
+$(ECO_SCAN_DIR)/routed.v: $(ECO_DIR)/flow/final.def scripts/scan_netlist.tcl
+	@mkdir -p $(ECO_SCAN_DIR)
+	INPUT=$(ECO_DIR)/flow/final.def OUTPUT=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT) scripts/scan_netlist.tcl \
+		> $(ECO_SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(ECO_SCAN_DIR)/netlist.log; exit 1; }
+
+$(ECO_SCAN_DIR)/chains.hex $(ECO_SCAN_DIR)/broken.v &: $(ECO_SCAN_DIR)/routed.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< $(ECO_DIR)/flow/9_patch.chains $(ECO_SCAN_DIR)/chains.hex \
+		--broken $(ECO_SCAN_DIR)/broken.v > $(ECO_SCAN_DIR)/chains.txt
+	@grep "scan flops$$" $(ECO_SCAN_DIR)/chains.txt
+
+eco-scan-sim: $(ECO_SCAN_DIR)/chains.hex
+	@$(call ECO_SCAN_RUN,$(ECO_SCAN_DIR)/routed.v,$(ECO_SCAN_DIR)/scan.log); status=$$?; grep "^SCAN" $(ECO_SCAN_DIR)/scan.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(ECO_SCAN_DIR)/scan.log
+
+eco-scan-sim-bad: $(ECO_SCAN_DIR)/chains.hex
+	@! $(call ECO_SCAN_RUN,$(ECO_SCAN_DIR)/broken.v,$(ECO_SCAN_DIR)/broken.log)
+	@grep "^SCAN FAIL" $(ECO_SCAN_DIR)/broken.log
+
+.PHONY: eco-scan-sim eco-scan-sim-bad
