@@ -72,3 +72,12 @@ $(ECO_REPORTS)/loop_eco.rpt: $(ECO_FLOW)/final.slow.spef flow/loop_timing_routed
 .PHONY: eco-loop
 eco-loop: $(ECO_REPORTS)/loop_base.rpt $(ECO_REPORTS)/loop_eco.rpt
 	@paste $(ECO_REPORTS)/loop_base.rpt.figures $(ECO_REPORTS)/loop_eco.rpt.figures | awk '{ printf "%-24s %8s %8s\n", $$1, $$2, $$4 }'
+
+# The patch's own check must fail when one rewired pin is left out of its model.
+eco-cones-bad: $(ECO_NETLIST)
+	@mkdir -p $(ECO_FLOW)
+	! python3 flow/eco_cones.py $(FLOW_DIR)/final.v $(ECO_NETLIST) $(ECO_FLOW)/patch_bad.tcl --liberty $(BASE_LIBERTY) \
+		--def $(FLOW_DIR)/final.def --macro $(notdir $(SRAM_VIEWS)) --leave-out > $(ECO_FLOW)/patch_bad.log 2>&1
+	@grep "left on\|differ on a second seed" $(ECO_FLOW)/patch_bad.log
+
+.PHONY: eco-cones-bad

@@ -240,6 +240,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--prefix", default="u_packer.split_any_")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--leave-out", action="store_true", help="leave one rewired pin out of the check's model")
     parser.add_argument("--sensitivity", type=int, default=32,
                         help="patterns in which a new register must change a net before it may match a base net")
     arguments = parser.parse_args()
@@ -351,7 +352,7 @@ def main():
     def refresh(nets):
         for net in nets:
             base_simulation.values.pop(net, None)
-        for net in nets:
+        for net in sorted(nets):
             changed_nets[net] = base_simulation.net(net)
 
     def offered(net, value):
@@ -519,6 +520,7 @@ def main():
 
     # registers that the moved loads did not mend take their pins from copied cones
     rewired = []
+    undo = []
     lost = {operation[1] for operation in operations if operation[0] == "move"}
     # A register that the new registers move in few patterns is not judged by them: its cone is copied.
     for name in sorted(changed):
@@ -538,6 +540,7 @@ def main():
                 continue
             target = map_net(pins[input])
             if target != base_pins[input]:
+                undo.append((base_instance, input, base_pins[input], target))
                 lost.add(base_pins[input])
                 base.loads[base_pins[input]].remove((base_instance, input))
                 base_pins[input] = target
@@ -574,7 +577,7 @@ def main():
     places = read_places(arguments.def_file, dead | {name for name, _ in base.driver.values()
                                                      if name.startswith("u_packer.")})
     spares = {}
-    for name in dead:
+    for name in sorted(dead):
         spares.setdefault(family(base.cells[name][0]), []).append(name)
     reused = {}
     for index, operation in enumerate(operations):
@@ -593,6 +596,15 @@ def main():
         reused[copy] = spare
         operations[index] = ("reuse", copy, spare, connections)
     removed = len(dead) - len(reused)
+
+    # The check below must catch a patch that misses an edit: --leave-out takes back, in the model only, the rewired
+    # pin whose register the new registers move most, and the patch written stays whole.
+    if arguments.leave_out and undo:
+        instance, input, old, new = max(undo, key=lambda entry: spread(register_name(entry[0])))
+        base.loads[new].remove((instance, input))
+        base.cells[instance][1][input] = old
+        connect(instance, input, old)
+        print(f"eco cones: {instance}/{input} left on {old} for the check")
 
     # The patched base and the second revision again, on patterns of another seed, register by register
     check_base = Simulation(base, library, arguments.patterns, 2)
