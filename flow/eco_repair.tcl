@@ -28,14 +28,15 @@ report_checks -path_delay max -fields {slew capacitance fanout} >> $::env(OUTPUT
 report_check_types -max_slew -max_capacitance -violators >> $::env(OUTPUT).before.rpt
 
 # repair of the patched cones
-# The new and reused gates are sized as synthesis left them, for wires it did not see. Only the packer's cells and
-# their nets may change here: every other cell and net is held, and new buffers join the packer region. A base net
-# near its slew limit outside the packer, such as a branch of the hresetn tree, would otherwise take a buffer that
-# costs its recovery path more than the path has.
+# The new and reused gates are sized as synthesis left them, for wires it did not see. Only the packer's own cells
+# and their nets may change here: every other cell and net is held, the base's repair buffers in the packer region
+# too, and new buffers join the region. A base net near its slew limit outside the packer, such as a branch of the
+# hresetn tree, would otherwise take a buffer that costs its recovery path more than the path has.
+proc packer_cell {inst} { string match $::packer_pattern [$inst getName] }
 lassign [snapshot] pins_before cells_before
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} continue
+    if {[packer_cell $inst] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held $inst
 }
@@ -43,7 +44,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
     set packer 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getGroup] ne "NULL"} { set packer 1; break }
+        if {[packer_cell [$iterm getInst]]} { set packer 1; break }
     }
     if {$packer} continue
     $net setDoNotTouch 1
