@@ -985,3 +985,15 @@ pins, power grid and clock tree stay as they are, and it adds at most 150 cells.
 patch that the build applies to a copy of the frozen RTL, so that the base database still rebuilds from
 the tree. Both revisions are delivered and signed off with the same limits, the ECO as a variant of its
 own with a table of what is frozen. The ECO revision's port traces must match those of its RTL.
+
+The stage finds the patch by simulating the base's routed netlist and a synthesis of the patched RTL
+on the same random patterns, in which registers and ports of the same name take the same values. A
+register has changed where its next state differs or its cone reaches SPLIT_ANY or its link copy.
+Each net of a changed cone then uses a base net with the same values, takes over the loads of the base
+net that it equals with SPLIT_ANY clear, or is built from a copy of its gate. Base gates that lose
+every load serve as new gates of the same function where they can, and the rest are removed. The new
+and reused gates are placed in the packer region with every other cell locked, each new flop joins
+the scan chain and the clock leaf of the nearest flop of its clock, and the changed nets are routed
+again. A second stage repairs slew and setup on the extracted wires with only the packer's cells and
+nets free. On the routed base the patch adds 107 cells, reuses 70 dead gates and removes 16, and the
+loop keeps 1.04 ns against 2.60 ns on the base's extracted wires (run 057).
