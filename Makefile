@@ -58,6 +58,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/eco.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
