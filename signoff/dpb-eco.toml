@@ -1,4 +1,5 @@
 # Second revision: SPLIT_ANY as a logic patch on the routed base
+name = "dpb-eco"
 design = "eco/design.json"
 
 [files]
