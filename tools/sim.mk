@@ -90,9 +90,9 @@ traces-routed: $(BASE_NETLIST)
 	@set -o pipefail; $(call TRACES,.,design.json,$<,$(TRACES_DIR)/routed) | tee $(TRACES_DIR)/routed.log
 
 # The second revision: its routed netlist against a copy of rtl/ with the ECO patch, over its own runs.
-# Where its flow leaves only a DEF, set ECO_NETLIST=$(TRACES_DIR)/eco-routed.v to write one from it.
+# Where its flow leaves only a DEF, set ECO_ROUTED_NETLIST=$(TRACES_DIR)/eco-routed.v to write one from it.
 ECO_DESIGN ?= eco/design.json
-ECO_NETLIST ?= build/eco/flow/final.v
+ECO_ROUTED_NETLIST ?= build/eco/flow/final.v
 ECO_DEF ?= build/eco/flow/final.def
 
 # The DEF is not a prerequisite, so that this rule never starts a layout run.
@@ -102,10 +102,10 @@ $(TRACES_DIR)/eco-routed.v:
 	INPUT=$(ECO_DEF) OUTPUT=$@ LAYOUT_THREADS=4 $(LAYOUT) scripts/scan_netlist.tcl \
 		> $(TRACES_DIR)/eco-routed.log 2>&1 || { tail -20 $(TRACES_DIR)/eco-routed.log; exit 1; }
 
-traces-routed-eco: $(ECO_DESIGN) $(ECO_NETLIST) eco/split_any.patch
+traces-routed-eco: $(ECO_DESIGN) $(ECO_ROUTED_NETLIST) eco/split_any.patch
 	@rm -rf $(TRACES_DIR)/eco-rtl && mkdir -p $(TRACES_DIR)/eco-rtl && cp -r rtl $(TRACES_DIR)/eco-rtl/
 	@patch -s -p1 -d $(TRACES_DIR)/eco-rtl < eco/split_any.patch
-	@set -o pipefail; $(call TRACES,$(TRACES_DIR)/eco-rtl,$(ECO_DESIGN),$(ECO_NETLIST),$(TRACES_DIR)/eco) \
+	@set -o pipefail; $(call TRACES,$(TRACES_DIR)/eco-rtl,$(ECO_DESIGN),$(ECO_ROUTED_NETLIST),$(TRACES_DIR)/eco) \
 	  | tee $(TRACES_DIR)/eco.log
 
 # A NAND of the lane 0 8b/10b encoder made a NOR of the same drive and pins. The comparison must fail on
