@@ -1,7 +1,7 @@
 # Hand-off views of both revisions, and the pin order that they share
 
 HANDOFF_DIR := build/handoff
-ECO_FLOW_DIR := build/eco/flow
+ECO_FLOW_DIR := $(ECO_FLOW)
 HANDOFF_THREADS := 4
 HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl flow/route_settings.tcl $(FLOW_SDC) constraints/dpb_shift.sdc \
 	$(SRAM_VIEWS).lib
