@@ -18,7 +18,9 @@ help:
 	@echo "route      layout to GDS with the routed checks"
 	@echo "equiv      synthesized and placed netlists against the RTL; equiv-routed the routed one"
 	@echo "handoff    GDS, abstract LEF, Liberty, netlist, parasitics and SDC of the routed block"
-	@echo "signoff    layout to GDS, the own checks, the hand-off views and every check of the sign-off command"
+	@echo "eco-route  the second revision: the ECO patched onto the routed base, to GDS with the routed checks"
+	@echo "handoff-eco, traces-routed, traces-routed-eco, pin-order   hand-off views, trace comparisons, pin order"
+	@echo "signoff    both revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
 lint:
@@ -49,9 +51,20 @@ compare-traces:
 early: $(BUILD)/flow/5_placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/5_placed.def --out $(BUILD)/signoff/early
 
-# From the sources to GDS, the own checks and every check of the sign-off command
-signoff: route check-floorplan scan-sim equiv-routed handoff
-	signoff run $(CONFIG) --out $(BUILD)/signoff/dpb
+# Both revisions from the sources to GDS, with the own checks, the hand-off views and every check of the
+# sign-off command. The second revision is patched onto the base's routed database, and the two whole
+# sign-off runs go one after the other, since each takes most of the machine's memory.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order
+ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: $(BASE_CHECKS) handoff
+	signoff run $(CONFIG) --out $(BUILD)/signoff/dpb $(SIGNOFF_FLAGS)
+
+signoff-eco: signoff-base $(ECO_CHECKS) handoff-eco
+	signoff run $(CONFIG) -D variant=eco --out $(BUILD)/signoff/dpb-eco $(SIGNOFF_FLAGS)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -85,4 +98,5 @@ test-layout: place
 	  echo "== early sign-off"; cat $(CI_LOG)/early.log; echo "== equivalence, bad case"; cat $(CI_LOG)/equiv_bad.log; \
 	  [ $$layout -eq 0 ] && [ $$early_status -eq 0 ] && [ $$bad_status -eq 0 ]
 
-.PHONY: help lint cases model-test bench function compare-traces early signoff test test-function test-layout
+.PHONY: help lint cases model-test bench function compare-traces early signoff signoff-base signoff-eco test \
+	test-function test-layout
