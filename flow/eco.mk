@@ -35,21 +35,7 @@ $(ECO_FLOW)/final.hash: $(ECO_FLOW)/9_sized.odb FORCE
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/final.hash
 	$(call ECO_STAGE,$(ECO_FLOW)/9_sized,final,finish.tcl)
 
-$(ECO_FLOW)/final.slow.spef $(ECO_FLOW)/final.fast.spef &: $(ECO_FLOW)/final.odb flow/route_settings.tcl flow/extract.tcl
-	$(call ECO_STAGE,$(ECO_FLOW)/final,final_extract,extract.tcl)
-
-$(ECO_REPORTS)/routed_timing_%.rpt: $(ECO_FLOW)/final.slow.spef $(ROUTE_SETTINGS) $(FLOW_SDC) constraints/dpb_shift.sdc \
-		flow/routed_timing.tcl
-	@mkdir -p $(ECO_REPORTS)
-	MODE=$* $(call ECO_STAGE,$(ECO_FLOW)/final,reports/routed_timing_$*.rpt,routed_timing.tcl)
-	@cat $@.figures
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
-	python3 flow/gds.py $(ECO_FLOW)/final.def $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS).lef \
-		--gds $(CELL_GDS) --gds $(SRAM_GDS) > $(ECO_FLOW)/gds.log 2>&1 || { tail -5 $(ECO_FLOW)/gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW)/gds.log
+$(eval $(call routed_outputs,$(ECO_FLOW)))
 
 # routing, router DRC, macros, supplies, constraints and slack of the second revision
 eco-route: $(ECO_FLOW)/final.gds $(ECO_REPORTS)/routed_timing_func.rpt $(ECO_REPORTS)/routed_timing_shift.rpt

@@ -102,32 +102,38 @@ $(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_eco.odb FORCE
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.hash
 	$(call STAGE,9_eco,final,finish.tcl)
 
-# parasitics of the final layout at the slow and fast corners
-$(FLOW_DIR)/final_extract.hash: $(FLOW_DIR)/final.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/final.odb flow/route_settings.tcl flow/extract.tcl)
-$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef &: $(FLOW_DIR)/final_extract.hash
-	$(call STAGE,final,final_extract,extract.tcl)
-
-# timing on extracted parasitics, both modes
-$(REPORT_DIR)/routed_timing_%.hash: $(FLOW_DIR)/final.slow.spef FORCE
-	$(call hashed,$@,$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef $(ROUTE_SETTINGS) $(FLOW_SDC) \
-		constraints/dpb_shift.sdc flow/routed_timing.tcl)
-$(REPORT_DIR)/routed_timing_%.rpt: $(REPORT_DIR)/routed_timing_%.hash
-	@mkdir -p $(REPORT_DIR)
-	MODE=$* $(call STAGE,final,reports/routed_timing_$*.rpt,routed_timing.tcl)
-	@cat $@.figures
-
-# GDS: the DEF merged with the cells' and the SRAM's own layouts
+# Parasitics at the slow and fast corners, timing on them in both modes, and the GDS (the DEF merged with the
+# cells' and the SRAM's own layouts). Both revisions take these steps, each in its own flow folder ($1).
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-$(FLOW_DIR)/final_gds.hash: $(FLOW_DIR)/final.def FORCE
-	$(call hashed,$@,$(FLOW_DIR)/final.def flow/gds.py)
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.hash
-	python3 flow/gds.py $(FLOW_DIR)/final.def $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS).lef \
-		--gds $(CELL_GDS) --gds $(SRAM_GDS) > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/gds.log
+define routed_outputs
+$1/final_extract.hash: $1/final.odb FORCE
+	$$(call hashed,$$@,$1/final.odb flow/route_settings.tcl flow/extract.tcl)
+$1/final.slow.spef $1/final.fast.spef &: $1/final_extract.hash
+	INPUT=$1/final OUTPUT=$1/final_extract LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(LAYOUT) flow/extract.tcl \
+		> $1/final_extract.log 2>&1 || { tail -20 $1/final_extract.log; exit 1; }
+
+$1/reports/routed_timing_%.hash: $1/final.slow.spef FORCE
+	$$(call hashed,$$@,$1/final.slow.spef $1/final.fast.spef $$(ROUTE_SETTINGS) $$(FLOW_SDC) \
+		constraints/dpb_shift.sdc flow/routed_timing.tcl)
+$1/reports/routed_timing_%.rpt: $1/reports/routed_timing_%.hash
+	@mkdir -p $1/reports
+	MODE=$$* INPUT=$1/final OUTPUT=$$@ LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(LAYOUT) flow/routed_timing.tcl \
+		> $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@cat $$@.figures
+
+$1/final_gds.hash: $1/final.def FORCE
+	$$(call hashed,$$@,$1/final.def flow/gds.py)
+$1/final.gds: $1/final_gds.hash
+	python3 flow/gds.py $1/final.def $$@ --tech $$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--lef $$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $$(SRAM_VIEWS).lef \
+		--gds $$(CELL_GDS) --gds $$(SRAM_GDS) > $1/gds.log 2>&1 || { tail -5 $1/gds.log; exit 1; }
+	@tail -1 $1/gds.log
+
+.PRECIOUS: $1/reports/routed_timing_%.hash
+endef
+$(eval $(call routed_outputs,$(FLOW_DIR)))
 
 # link_clk insertion and skew on the routed tree
 clock-report-routed: $(FLOW_DIR)/final.slow.spef
@@ -172,7 +178,6 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
-.PRECIOUS: $(REPORT_DIR)/routed_timing_%.hash
 .PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad clock-tree clock-report \
 	clock-report-bad clock-report-routed global-route route FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
