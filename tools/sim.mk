@@ -102,11 +102,10 @@ $(TRACES_DIR)/eco-routed.v:
 	INPUT=$(ECO_DEF) OUTPUT=$@ LAYOUT_THREADS=4 $(LAYOUT) scripts/scan_netlist.tcl \
 		> $(TRACES_DIR)/eco-routed.log 2>&1 || { tail -20 $(TRACES_DIR)/eco-routed.log; exit 1; }
 
-traces-routed-eco: $(ECO_DESIGN) $(ECO_ROUTED_NETLIST) eco/split_any.patch
-	@rm -rf $(TRACES_DIR)/eco-rtl && mkdir -p $(TRACES_DIR)/eco-rtl && cp -r rtl $(TRACES_DIR)/eco-rtl/
-	@patch -s -p1 -d $(TRACES_DIR)/eco-rtl < eco/split_any.patch
-	@set -o pipefail; $(call TRACES,$(TRACES_DIR)/eco-rtl,$(ECO_DESIGN),$(ECO_ROUTED_NETLIST),$(TRACES_DIR)/eco) \
-	  | tee $(TRACES_DIR)/eco.log
+# The design file names the patched copy of rtl/ that eco-rtl makes, from the project's root.
+traces-routed-eco: $(ECO_DESIGN) $(ECO_ROUTED_NETLIST) eco-rtl
+	@mkdir -p $(TRACES_DIR)
+	@set -o pipefail; $(call TRACES,.,$(ECO_DESIGN),$(ECO_ROUTED_NETLIST),$(TRACES_DIR)/eco) | tee $(TRACES_DIR)/eco.log
 
 # A NAND of the lane 0 8b/10b encoder made a NOR of the same drive and pins. The comparison must fail on
 # differing traces, not on a simulation that could not run.
