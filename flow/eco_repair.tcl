@@ -56,6 +56,9 @@ set repair_margin 0.2
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $repair_margin
+# The setup repair may downsize a gate off the worst path, which left an o21ai_0 at 0.85 ns of slew in sign-off's
+# extraction, so slew is repaired once more after it, with the 10% margin of the base's last routed repair.
+repair_design -slew_margin 10 -cap_margin 10
 foreach object $held { $object setDoNotTouch 0 }
 set locked {}
 foreach inst [$block getInsts] {
