@@ -995,5 +995,5 @@ every load serve as new gates of the same function where they can, and the rest 
 and reused gates are placed in the packer region with every other cell locked, each new flop joins
 the scan chain and the clock leaf of the nearest flop of its clock, and the changed nets are routed
 again. A second stage repairs slew and setup on the extracted wires with only the packer's cells and
-nets free. On the routed base the patch adds 107 cells, reuses 70 dead gates and removes 16, and the
-loop keeps 1.04 ns against 2.60 ns on the base's extracted wires (run 057).
+nets free. On the routed base the patch adds 112 cells, reuses 70 dead gates and removes 16, and the
+loop keeps 1.00 ns against 2.60 ns on the base's extracted wires (run 057).

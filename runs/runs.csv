@@ -41,3 +41,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 044,ce57a34,global route,-1.99,,,,0.10,,,,,,trial: second pix_clk trunk stage in the clock tree script; tree stage -0.25 ns and global route -1.99 ns as the repairs moved; stopped; not kept
 045,af7c35b,routed,0.060,0.349,1.129,0.000,0.107,0,0,,,,NUM_ENGINES=7; stage on the routed database: pix_clk trunk repeater; 39 buffers and 36 resized for slew at 10% margin; 106 nets routed again; 0 router violations; link_clk 4.474 ns midway (4.698 late) skew 0.572 ns
 046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um
+057,54a0107,routed,0.060,0.346,1.110,0.000,0.107,,0,,,,NUM_ENGINES=7; second revision as stages on the routed base of run 045: 35 changed registers and 2 new; 112 cells added and 70 dead gates reused and 16 removed; packer loop 0.998 ns (2.600 on the base); new flops on scan chains 6 and 31; sign-off --only logic passes on 92d2c7b (107 added 16 removed 21 resized 76 moved); electrical failed there on 3 slew pins (0.854 ns) and was mended in 54a0107
