@@ -47,6 +47,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns; sign-off --only slack electrical: setup +0.047 hold +0.004 (func) and -0.560 (shift removal at u_link_reset); 4 slew pins; LAYOUT_THREADS=4
 051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
 052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
+057,54a0107,routed,0.060,0.346,1.110,0.000,0.107,,0,,,,NUM_ENGINES=7; second revision as stages on the routed base of run 045: 35 changed registers and 2 new; 112 cells added and 70 dead gates reused and 16 removed; packer loop 0.998 ns (2.600 on the base); new flops on scan chains 6 and 31; sign-off --only logic passes on 92d2c7b (107 added 16 removed 21 resized 76 moved); electrical failed there on 3 slew pins (0.854 ns) and was mended in 54a0107
 061,5bffc38,traces,,,,,,,,134491,,,port traces of the routed final.v of run 045 against the RTL at 62863dc: 12 runs identical; 63666 pix_clk and 39790 hclk cycles from 236 ns; scan_out not compared; netlist from final.def identical; lane 0 encoder NAND made a NOR: 11 of 12 runs differ; 89 s
 062,5bffc38,traces,,,,,,,,90203,,,trial of the second revision: synthesized netlist of rtl/ with eco/split_any.patch against the patched RTL over the 12 base runs: identical; 63666 pix_clk and 39790 hclk cycles; ahb bench run fails on both sides as PACKER_CTRL bit 4 reads back; not laid out
 063,198032b,bench,,,,,,,,,,,second revision (patched RTL): sign-off design bench coverage and mutants pass; 12 runs with eco_split eco_aligned eco_burst and eco_ahb in place of ycc422_10 split cta422 and ahb; 5.1 s of simulation; 632.21 Mpixel/s; lines 99.588% branches 99.127%; mutants 26 of 30 and 16 of 20 (25 of 30 at f625e95 without eco_aligned)
