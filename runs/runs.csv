@@ -53,3 +53,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 063,198032b,bench,,,,,,,,,,,second revision (patched RTL): sign-off design bench coverage and mutants pass; 12 runs with eco_split eco_aligned eco_burst and eco_ahb in place of ycc422_10 split cta422 and ahb; 5.1 s of simulation; 632.21 Mpixel/s; lines 99.588% branches 99.127%; mutants 26 of 30 and 16 of 20 (25 of 30 at f625e95 without eco_aligned)
 064,198032b,bench,,,,,,,,,,,first revision RTL on the 7 new runs: every one fails (3367 2504 and 1673 wrong words; no output frame at 2 and 3 pixels; bit 4 reads 0); patched RTL outside sign-off: S2 burst passes at six and seven engines with a queue peak of 36 of 48 (model 36; 41 if a group stops at the split); splits at 2 3 and 1364 pixels pass
 065,b6f8fe9,function,,,,,,,,,,,bench coverage and mutants on the RTL (same draw as run 046): mutants 28 of 30 and 20 of 20 caught (26 and 16 before); survivors 8 (same logic) and 29 (no port reaches it); lines 99.483% branches 98.622%; twelve runs 4.9 s
+066,6bb3fac,traces,,,,,,,,,,,port traces of both routed netlists against their RTL: second revision (run 057 layout) 12 of 12 runs identical over eco/design.json (70221 pix_clk and 43899 hclk cycles); base 12 of 12 with the cases of run 065; eco-scan-sim 32 chains; test-eco and packer-split-eco pass
