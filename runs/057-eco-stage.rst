@@ -38,9 +38,11 @@ The layout stages then report::
     eco repair: 98 nets routed again after repair
 
 Chains 6 and 31 grow to 492 and 471 flops, and the stage writes the chain table that the scan shift
-reads (``build/eco/flow/9_patch.chains``), and ``make eco-scan-sim`` shifted a pattern through all 32
-chains of the routed netlist (``SCAN PASS: 32 chains, 556 shift cycles``, 15,251 scan flops), while
-``make eco-scan-sim-bad`` failed on the copy with two scan inputs swapped. The router's first pass
+reads (``build/eco/flow/9_patch.chains``). On the layout of commit 92d2c7b, ``make eco-scan-sim``
+shifted a pattern through all 32 chains of the routed netlist (``SCAN PASS: 32 chains, 556 shift
+cycles``, 15,251 scan flops), and ``make eco-scan-sim-bad`` failed on the copy with two scan inputs
+swapped. The shift passed again on the final layout. Of the 16 removed gates, 15 are the packer's and one is ``rebuffer71528``, a repair buffer
+of the base on the old ``slot_right[0]`` cone. The router's first pass
 after the patch left 610 violations and its second none, and after the repair 271 and then none. It
 mended the antenna faults of both rounds with five jumpers.
 
@@ -72,10 +74,29 @@ check::
     figures: cells_added=107 cells_removed=16 cells_resized=21 cells_moved=76 nets_rerouted=684
 
 The frozen check found the ports, pins, pin order, outline and clock tree unchanged, and took the
-92 placement changes and the two new clock sinks under the named exceptions. The 76 moved cells are
-the 70 reused gates and six packer cells that the repair resized. The crossing of SPLIT_ANY into the
+92 placement changes and the two new clock sinks under the named exceptions. The 76 moved cells include
+the 70 reused gates, which are placed again. The crossing of SPLIT_ANY into the
 link domain is its own qualified entry. The rtl check proved all but 1,459 of 46,848 points, which
 rest on 20,000 random cycles. They lie in the engines and the link lanes, and none in the packer.
+
+On the final layout the frozen check was run again (``--only frozen``) and passed, 7 of 7::
+
+    figures: cells_added=112 cells_removed=16 cells_resized=21 cells_moved=76 nets_rerouted=717
+
+The timing group (``--only timing``) on the layout of commit 92d2c7b passed parasitics, slack (48 of 48) and
+corners, and failed electrical::
+
+    FAIL  electrical   17 of 19 items passed, 1269 s
+          fail slew/func/ss_100C_1v60: 3 pins over; worst u_packer._04759_/Y 0.8543 ns (at most 0.75)
+
+The setup repair had downsized that base gate from o21ai_2 to o21ai_0. The repair stage now repairs
+slew once more after the setup repair, with a 10% margin, which added five buffers (commit 54a0107).
+The timing group was stopped there, before its clock, constraint and exception checks, to rebuild
+the layout. On the final layout, ``--only slack,electrical`` ended with exit status 143 before it
+gave a verdict, so neither check was judged there. The functional-mode reports that it had written at
+ss, tt and ff show no pin over the slew or capacitance limit other than the SRAM address and mask
+pins, which the configuration holds to the SDC's limit, and ``u_packer._04759_`` is no longer among
+them.
 
 The trials before this layout were not kept, and each left a fix in the stages:
 
@@ -92,19 +113,9 @@ The trials before this layout were not kept, and each left a fix in the stages:
   repair buffer in the packer region, which the frozen check then failed as moved. The repair now
   holds every cell and net that is not the packer's own.
 
-Its timing group (``--only timing``) on the same layout passed parasitics, slack (48 of 48) and
-corners, and failed electrical::
-
-    FAIL  electrical   17 of 19 items passed, 1269 s
-          fail slew/func/ss_100C_1v60: 3 pins over; worst u_packer._04759_/Y 0.8543 ns (at most 0.75)
-
-The setup repair had downsized that base gate from o21ai_2 to o21ai_0. The repair stage now repairs
-slew once more after the setup repair, with a 10% margin, which added five buffers (commit 54a0107).
-The timing group was stopped there, before its clock, constraint and exception checks, to rebuild
-the layout.
-
 Not checked on the final layout: equivalence, the rtl check, crossings and structure, which ran on
-the layout of commit 92d2c7b only, and the timing group's clock, constraint and exception checks.
+the layout of commit 92d2c7b only, the sign-off command's slack and electrical verdicts, and the
+timing group's clock, constraint and exception checks, which ran on neither layout.
 Not checked at all: the bench, coverage and mutants of the second revision, the port traces against
 its RTL, gate simulation, DRC and LVS, power and IR drop, the goals, and a whole sign-off run.
 
