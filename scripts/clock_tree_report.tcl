@@ -1,8 +1,7 @@
 # link_clk insertion delay and skew over every sink, SRAM clock pins included, at the slow corner
 #
-# INPUT=DB [SPEF=FILE] [INSERTION_LIMIT=4.5] [SKEW_LIMIT=0.6], run from the repository root. A sink's arrival is
-# taken as sign-off takes a register's latency, midway between its early and late arrival under the
-# constraints' derates, on the SPEF if given, else on placement estimates. The latest late arrival is printed too.
+# INPUT=DB [SPEF=FILE | ESTIMATE=global] [INSERTION_LIMIT=4.5] [SKEW_LIMIT=0.6], run from the repository root.
+# Parasitics come from the SPEF if given, else from the global routes or from placement estimates.
 
 proc fail {message} {
     puts "clock tree report: FAIL $message"
@@ -26,6 +25,8 @@ source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
     if {![file exists $::env(SPEF)]} { fail "no parasitics $::env(SPEF)" }
     read_spef $::env(SPEF)
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global"} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -50,7 +51,7 @@ foreach sink $sinks {
     set pin [get_pins [string map {\\ {}} $name]]
     with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {[regexp {\(link_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-        lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}] $late]
+        lappend arrivals [list [get_full_name $pin] $late [expr {($early + $late) / 2}] $is_sram]
         incr sram_count $is_sram
     } elseif {$is_sram || ![regexp {\(\S+ \^\) r -?[\d.]+} $text]} {
         lappend missing [get_full_name $pin]
@@ -60,22 +61,33 @@ if {[llength $missing] > 0} { fail "[llength $missing] sinks with no clock arriv
 if {[llength $arrivals] == 0} { fail "no link_clk sinks" }
 if {$sram_count == 0} { fail "no SRAM clock pin among the sinks" }
 
-set sorted [lsort -real -index 1 $arrivals]
-lassign [lindex $sorted 0] first_pin first
-lassign [lindex $sorted end] last_pin last
-set srams [lsearch -all -inline -glob -index 0 $sorted */clk0]
-puts [format "sinks             %d, of them %d SRAM clock pins" [llength $arrivals] $sram_count]
-puts [format "earliest          %.3f ns  %s" $first $first_pin]
-puts [format "latest            %.3f ns  %s" $last $last_pin]
-puts [format "latest late       %.3f ns" [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 2 }]]]
-puts [format "SRAM clock pins   %.3f to %.3f ns" [lindex $srams 0 1] [lindex $srams end 1]]
+# The specification's figures are at the late derate: insertion is the latest late arrival, and skew is the
+# latest less the earliest, both late. Midway between early and late is how sign-off takes a register's latency,
+# and its clock_skew_ns takes registers alone, so both are printed for comparison.
+set late [lsort -real -index 1 $arrivals]
+set midway [lsort -real -index 2 $arrivals]
+set registers [lsearch -all -inline -exact -index 3 $midway 0]
+set srams [lsearch -all -inline -exact -index 3 $late 1]
+lassign [lindex $late 0] first_pin first
+lassign [lindex $late end] last_pin last
 set insertion $last
 set skew [expr {$last - $first}]
+set midway_insertion [lindex $midway end 2]
+set midway_skew [expr {$midway_insertion - [lindex $midway 0 2]}]
+set register_skew [expr {[lindex $registers end 2] - [lindex $registers 0 2]}]
+
+puts [format "sinks             %d, of them %d SRAM clock pins" [llength $arrivals] $sram_count]
+puts [format "earliest late     %.3f ns  %s" $first $first_pin]
+puts [format "latest late       %.3f ns  %s" $last $last_pin]
+puts [format "SRAM clock pins   %.3f to %.3f ns late" [lindex $srams 0 1] [lindex $srams end 1]]
 puts [format "insertion_ns      %.3f  (limit %.3f)" $insertion $insertion_limit]
 puts [format "skew_ns           %.3f  (limit %.3f)" $skew $skew_limit]
+puts [format "midway            insertion %.3f ns, skew %.3f ns, registers alone %.3f ns" \
+    $midway_insertion $midway_skew $register_skew]
 
 set misses {}
 if {$insertion > $insertion_limit} { lappend misses "insertion [format %.3f $insertion] ns over $insertion_limit" }
 if {$skew > $skew_limit} { lappend misses "skew [format %.3f $skew] ns over $skew_limit" }
 if {[llength $misses] > 0} { fail [join $misses ", "] }
-puts [format "clock tree report: PASS link_clk insertion %.3f ns, skew %.3f ns over %d sinks" $insertion $skew [llength $arrivals]]
+puts [format "clock tree report: PASS link_clk insertion %.3f ns, skew %.3f ns at the late derate over %d sinks" \
+    $insertion $skew [llength $arrivals]]
