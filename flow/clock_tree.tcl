@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 unset_case_analysis [get_ports {scan_en test_mode}]
+create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -55,9 +56,10 @@ proc clock_cell {master name x y} {
     return $inst
 }
 # Nets take a suffix, since a written netlist cannot hold a cell and a net of one name
-proc clock_net {name} {
+proc clock_net {name {rule ""}} {
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
+    if {$rule ne ""} { assign_ndr -ndr $rule -net ${name}_net }
     return $net
 }
 proc output_of {inst} {
@@ -74,6 +76,13 @@ proc input_of {inst} {
 }
 proc is_gate {inst} { expr {[$inst findITerm GCLK] ne "NULL"} }
 proc is_sram {iterm} { expr {[[[$iterm getInst] getMaster] getName] eq $::sram_master} }
+proc is_early {iterm} {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    foreach pattern $::early_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 
 # A clock's sinks come off its net. SRAM clock pins wait for the register tree, clock gates go to the top of the
 # tree with their own loads, and the rest is returned.
@@ -147,8 +156,16 @@ proc spread_gate {gate clock} {
 # A clock's trunk runs from its pin along the middle of the spine to the middle channel. There it splits into a
 # west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
-# wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
-# so a repeater halfway along each arm drives its far half, and the near taps wait for the far ones.
+# wire sets them apart. The trunk and arm nets take the wide, spaced rule, and an arm longer than one stage's
+# reach is cut into equal stages, so that no edge leaves the slew aim at the slow corner.
+proc add_tap {clock column name members} {
+    set tap [clock_cell $::trunk_cell $name [lindex $::channel_x $column] $::spine_y]
+    [input_of $tap] connect [arm_of $clock $column]
+    set tap_net [clock_net $name]
+    [output_of $tap] connect $tap_net
+    foreach iterm $members { $iterm connect $tap_net }
+    dict lappend ::subtrees $clock $tap
+}
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
@@ -156,26 +173,33 @@ proc spine_trunk {clock path} {
     foreach point $path {
         set inst [clock_cell $::trunk_cell ${clock}_trunk_$stage {*}$point]
         [input_of $inst] connect $net
-        set net [clock_net ${clock}_trunk_$stage]
+        set net [clock_net ${clock}_trunk_$stage $::trunk_rule]
         [output_of $inst] connect $net
         incr stage
     }
+    set trunk $net
     foreach side {west east} sign {-1 1} {
-        set arm [clock_cell $::trunk_cell ${clock}_arm_$side $::middle_x $::spine_y]
-        [input_of $arm] connect $net
-        set near [clock_net ${clock}_arm_$side]
-        [output_of $arm] connect $near
-        set repeater [clock_cell $::trunk_cell ${clock}_arm_${side}_far \
-            [expr {$::middle_x + $sign * $::arm_reach}] $::spine_y]
-        [input_of $repeater] connect $near
-        set far [clock_net ${clock}_arm_${side}_far]
-        [output_of $repeater] connect $far
-        dict set ::arms $clock $side [list $near $far]
+        set net $trunk
+        set nets {}
+        for {set stage 0} {$stage < $::arm_stages} {incr stage} {
+            set name [expr {$stage == 0 ? "${clock}_arm_$side" : "${clock}_arm_${side}_$stage"}]
+            set buffer [clock_cell $::trunk_cell $name [expr {$::middle_x + $sign * $stage * $::stage_reach}] $::spine_y]
+            [input_of $buffer] connect $net
+            set net [clock_net $name $::trunk_rule]
+            [output_of $buffer] connect $net
+            lappend nets $net
+        }
+        dict set ::arms $clock $side $nets
     }
     set sections {}
+    set early {}
     foreach iterm $plain {
         lassign [center [$iterm getInst]] x y
-        dict lappend sections [nearest_column $x] $iterm
+        if {[is_early $iterm]} {
+            dict lappend early [nearest_column $x] $iterm
+        } else {
+            dict lappend sections [nearest_column $x] $iterm
+        }
     }
     # A section with more sinks than a tree of two or three levels serves is cut from south to north into
     # groups of equal count, each with a tap of its own on the arm. The tree builder gave a tap of 1,700 sinks
@@ -187,22 +211,22 @@ proc spine_trunk {clock path} {
         for {set group 0} {$group < $groups} {incr group} {
             set part [lrange $members [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
             set name [expr {$groups == 1 ? "${clock}_tap_$column" : "${clock}_tap_${column}_$group"}]
-            set tap [clock_cell $::trunk_cell $name [lindex $::channel_x $column] $::spine_y]
-            [input_of $tap] connect [arm_of $clock $column]
-            set tap_net [clock_net $name]
-            [output_of $tap] connect $tap_net
-            foreach item $part { [lindex $item 0] connect $tap_net }
-            dict lappend ::subtrees $clock $tap
+            add_tap $clock $column $name [lmap item $part { lindex $item 0 }]
         }
     }
+    # The early registers of each section get a tap of their own, which the levelling below holds ahead.
+    dict for {column members} $early { add_tap $clock $column ${clock}_tap_${column}_early $members }
     foreach gate $gates { spread_gate $gate $clock }
 }
 proc arm_of {clock column} {
-    lassign [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]] near far
-    expr {abs([lindex $::channel_x $column] - $::middle_x) < $::arm_reach ? $near : $far}
+    set nets [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]]
+    set stage [expr {int(abs([lindex $::channel_x $column] - $::middle_x) / $::stage_reach)}]
+    lindex $nets [expr {min($stage, [llength $nets] - 1)}]
 }
 set middle_x [lindex $channel_x $middle]
-set arm_reach [expr {([lindex $channel_x end] - [lindex $channel_x 0]) / 4}]
+set arm_length [expr {([lindex $channel_x end] - [lindex $channel_x 0]) / 2}]
+set arm_stages [expr {max(1, int(ceil($arm_length / double([dbu $trunk_reach]))))}]
+set stage_reach [expr {$arm_length / $arm_stages}]
 set arms {}
 
 # link_clk enters at the southwest corner and climbs the west channel to the spine.
@@ -319,11 +343,16 @@ dict for {clock roots} $subtrees {
     }
 }
 # The taps carry most registers and set the level. A gate copy whose small, scattered group still ends later is
-# moved up to the net ahead of its arm, which gains it the arm's stage.
+# moved up to the net ahead of its arm, which gains it the arm's stage. Early taps aim the lead ahead of the level.
+proc level_of {root target} {
+    expr {[string match *_early [$root getName]] ? $target - $::early_lead : $target}
+}
 set targets {}
 dict for {clock roots} $latest {
     set times [dict map {root pin} $roots { late_arrival $pin }]
-    set taps [dict filter $times script {root time} { string match *_tap_* [$root getName] }]
+    set taps [dict filter $times script {root time} {
+        expr {[string match *_tap_* [$root getName]] && ![string match *_early [$root getName]]}
+    }]
     set target [tcl::mathfunc::max {*}[dict values $taps]]
     dict set targets $clock $target
     set promoted 0
@@ -345,7 +374,7 @@ for {set round 0} {$round < 8} {incr round} {
         set target [dict get $targets $clock]
         set times [dict map {root pin} $roots { late_arrival $pin }]
         dict for {root time} $times {
-            set gap [expr {$target - $time}]
+            set gap [expr {[level_of $root $target] - $time}]
             if {$gap < $level_tolerance} continue
             set master ""
             foreach {cell delay} $pad_delays { if {$gap >= $delay} { set master $cell; break } }

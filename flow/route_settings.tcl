@@ -20,6 +20,23 @@ set pad_delays {
     sky130_fd_sc_hd__clkbuf_2        0.12
 }
 set pad_cells [dict keys $pad_delays]
+
+# trunk wires
+# A trunk stage is a clkbuf_16 whose delay follows the capacitance it drives, and on met3 in the spine about half
+# of that is coupling to the next tracks. Three times the spacing takes most of it away, and twice the width
+# halves the resistance that the far taps see. One stage then drives 1,500 um of spaced wire and its loads with
+# the far edge near 0.55 ns at the slow corner, inside the 0.75 ns limit.
+set trunk_rule clock_trunk
+set trunk_width {met3:met4 *2}
+set trunk_spacing {met3:met4 *3}
+set trunk_reach 1500.0
+
+# early registers
+# The link copy of the engine configuration feeds every engine's multipliers across the spine. Its taps end this
+# much ahead of the level of the other subtrees, inside the skew limit.
+set early_patterns {u_engine_regs.matrix* u_engine_regs.in_offset* u_engine_regs.out_offset* u_engine_regs.depth*}
+set early_lead 0.2
+
 set hold_margin 0.1
 # Routed wires took 0.33 ns of link_clk setup slack beyond the tree stage's estimate (run 040), so setup is
 # repaired to that much in hand before routing.
