@@ -60,6 +60,8 @@ set physical_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1]
 set mode_sdc {func constraints/dpb_func.sdc shift constraints/dpb_shift.sdc}
 set rcx_rules $::env(PDK_ROOT)/$::env(PDK)/libs.tech/openlane/rules.openrcx.sky130A
 set corner_rules [list slow $rcx_rules.max.calibre fast $rcx_rules.min.calibre]
+# resistance of one cut of each via layer in ohms, the kit's own figures from its Magic extraction rules
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set slow_corner_name ss_100C_1v60
 set fast_corner_name ff_n40C_1v95
 

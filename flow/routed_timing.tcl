@@ -3,11 +3,15 @@ source flow/route_settings.tcl
 source flow/corners.tcl
 
 read_db $::env(INPUT).odb
+set_thread_count $threads
+
+# The parasitics are read before the constraints too, since the port budgets pick their reference register by
+# the clock arrivals as the constraints are read. Without wires it came out another register than sign-off's, and
+# a port path 0.6 ns apart.
+foreach {corner rules} $corner_rules { read_spef -corner $corner $::env(INPUT).$corner.spef }
 set ::clock_tree_built 1
 set mode $::env(MODE)
 read_sdc [dict get $mode_sdc $mode]
-set_thread_count $threads
-
 foreach {corner rules} $corner_rules { read_spef -corner $corner $::env(INPUT).$corner.spef }
 
 # figures: setup at the slow corner, hold at the fast one, by clock
@@ -24,6 +28,9 @@ puts $figures [format "setup_%s_all_ns %.3f" $mode [worst_slack -max -scene slow
 puts $figures [format "hold_%s_all_ns %.3f" $mode [worst_slack -min -scene fast]]
 puts $figures [format "tns_%s_ns %.3f" $mode [total_negative_slack -max]]
 puts $figures [format "hold_tns_%s_ns %.3f" $mode [total_negative_slack -min]]
+# the other two checks, which sign-off reports at every corner
+puts $figures [format "fast_setup_%s_ns %.3f" $mode [worst_slack -max -scene fast]]
+puts $figures [format "slow_hold_%s_ns %.3f" $mode [worst_slack -min -scene slow]]
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
 puts $figures "unconstrained_$mode [regexp -all -line {^\s+\S+} $unconstrained]"
 close $figures
