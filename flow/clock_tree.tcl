@@ -131,7 +131,7 @@ proc spread_gate {gate clock} {
     }
     dict for {column members} $loads {
         set x [lindex $::channel_x $column]
-        set y $::spine_y
+        set y [dict get $::lines $clock]
         if {$column == $kept} {
             set copy $gate
             $gate swapMaster [$::db findMaster $::gate_cell]
@@ -159,7 +159,7 @@ proc spread_gate {gate clock} {
 # wire sets them apart. The trunk and arm nets take the wide, spaced rule, and an arm longer than one stage's
 # reach is cut into equal stages, so that no edge leaves the slew aim at the slow corner.
 proc add_tap {clock column name members} {
-    set tap [clock_cell $::trunk_cell $name [lindex $::channel_x $column] $::spine_y]
+    set tap [clock_cell $::trunk_cell $name [lindex $::channel_x $column] [dict get $::lines $clock]]
     [input_of $tap] connect [arm_of $clock $column]
     set tap_net [clock_net $name]
     [output_of $tap] connect $tap_net
@@ -183,7 +183,8 @@ proc spine_trunk {clock path} {
         set nets {}
         for {set stage 0} {$stage < $::arm_stages} {incr stage} {
             set name [expr {$stage == 0 ? "${clock}_arm_$side" : "${clock}_arm_${side}_$stage"}]
-            set buffer [clock_cell $::trunk_cell $name [expr {$::middle_x + $sign * $stage * $::stage_reach}] $::spine_y]
+            set x [expr {$::middle_x + $sign * $stage * $::stage_reach}]
+            set buffer [clock_cell $::trunk_cell $name $x [dict get $::lines $clock]]
             [input_of $buffer] connect $net
             set net [clock_net $name $::trunk_rule]
             [output_of $buffer] connect $net
@@ -229,13 +230,18 @@ set arm_stages [expr {max(1, int(ceil($arm_length / double([dbu $trunk_reach])))
 set stage_reach [expr {$arm_length / $arm_stages}]
 set arms {}
 
-# link_clk enters at the southwest corner and climbs the west channel to the spine.
+# The two clocks' trunks and arms run on lines either side of the spine's middle. On one line the spaced wires
+# of both crowded each other out of met3 by the middle channel, and the router took 470 um of the link_clk east
+# arm onto met1, which left the far taps' edges at 1.0 ns (run 054).
+set lines [dict create link_clk [expr {$spine_y - [dbu $clock_line_offset]}] pix_clk [expr {$spine_y + [dbu $clock_line_offset]}]]
+
+# link_clk enters at the southwest corner and climbs the west channel to its line.
 set west_x [lindex $channel_x 0]
-spine_trunk link_clk [list [list $west_x [expr {[lindex $row_bottoms 0] + [dbu 10]}]] [list $west_x $spine_y]]
+spine_trunk link_clk [list [list $west_x [expr {[lindex $row_bottoms 0] + [dbu 10]}]] [list $west_x [dict get $lines link_clk]]]
 
 # pix_clk enters on the east edge beside the spine.
 set east_x [expr {[$core xMax] - [dbu 20]}]
-spine_trunk pix_clk [list [list $east_x $spine_y]]
+spine_trunk pix_clk [list [list $east_x [dict get $lines pix_clk]]]
 
 detailed_placement
 global_connect
@@ -250,7 +256,9 @@ clock_tree_synthesis -clk_nets $tree_nets -max_skew $clock_max_skew -buf_list $c
 # SRAM clock pins on the register tree
 # The tree builder would give the macros a tree of their own, clocked well before the registers. Each SRAM clock pin
 # joins the nearest free leaf of its clock instead, or a buffer of its own off that leaf's driver when the leaf is
-# far, so that it stands at the registers' level.
+# far, so that it stands at the registers' level. Leaves behind a gate or an early tap are not free. The buffer is
+# the strongest clock cell, since it drives up to half the way to a far leaf, where a clkbuf_4 ended the pin 0.4 ns
+# after the leaf's registers and its subtree's levelling left those registers early by as much.
 proc clock_source {inst} {
     set gated 0
     while {1} {
@@ -259,7 +267,7 @@ proc clock_source {inst} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq ""} { return [list "" $gated] }
-        if {[is_gate $driver]} { set gated 1 }
+        if {[is_gate $driver] || [string match *_early [$driver getName]]} { set gated 1 }
         set inst $driver
     }
 }
@@ -294,7 +302,7 @@ foreach iterm $sram_pins {
         $iterm connect [[output_of $best] getNet]
     } else {
         lassign [center $best] leaf_x leaf_y
-        set buffer [clock_cell [lindex $clock_cells 0] ${macro}_[[$iterm getMTerm] getName]_buffer \
+        set buffer [clock_cell [lindex $clock_cells end] ${macro}_[[$iterm getMTerm] getName]_buffer \
             [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]]
         [input_of $buffer] connect [[input_of $best] getNet]
         set net [clock_net ${macro}_[[$iterm getMTerm] getName]]

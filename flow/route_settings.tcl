@@ -30,12 +30,13 @@ set trunk_rule clock_trunk
 set trunk_width {met3:met4 *2}
 set trunk_spacing {met3:met4 *3}
 set trunk_reach 1500.0
+set clock_line_offset 20.0
 
 # early registers
 # The link copy of the engine configuration feeds every engine's multipliers across the spine. Its taps end this
 # much ahead of the level of the other subtrees, inside the skew limit.
 set early_patterns {u_engine_regs.matrix* u_engine_regs.in_offset* u_engine_regs.out_offset* u_engine_regs.depth*}
-set early_lead 0.2
+set early_lead 0.1
 
 set hold_margin 0.1
 # Routed wires took 0.33 ns of link_clk setup slack beyond the tree stage's estimate (run 040), so setup is
