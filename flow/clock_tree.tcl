@@ -381,9 +381,6 @@ dict for {clock roots} $latest {
         set input [input_of $root]
         set arm ""
         foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set arm [$iterm getInst] } }
-        # Ahead of an arm's first stage lies the trunk, which a copy at its channel would stretch and slow for
-        # every sink: it took trunk_1 from 1,450 to 1,980 um (run 055).
-        if {[regexp {_arm_(west|east)$} [$arm getName]]} continue
         $input disconnect
         $input connect [[input_of $arm] getNet]
         incr promoted
