@@ -13,15 +13,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # state before the changes
-proc snapshot {} {
-    set ::pins_before {}
-    foreach net [$::block getNets] {
-        dict set ::pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    }
-    set ::cells_before {}
-    foreach inst [$::block getInsts] { dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
 }
-snapshot
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
 
 global_route -start_incremental
 
@@ -55,65 +52,48 @@ $repeater setDoNotTouch 1
 global_connect
 puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
 
-# Only new and resized cells move into legal places, and nets whose pins changed or moved lose their wires.
-proc settle_changes {} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::cells_before $name] && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    set changed {}
-    set moved 0
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        incr moved
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
-        }
-    }
-    set rerouted 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-        if {![dict exists $changed $name] && [dict exists $::pins_before $name] && [dict get $::pins_before $name] eq $pins} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr rerouted
-    }
-    puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
-}
-proc slew_misses {} {
-    extract_parasitics -ext_model_file [dict get $::corner_rules slow] -for_timing
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    regexp -all {VIOLATED} $text
-}
-
 # slew left over
 # Sign-off's extraction reads slews a few percent above the flow's, and the repair after routing left one data
-# net at 0.766 ns (run 043). This repair takes every net to 10% under its limit. Where the wires of its new
-# buffers go round a crowded spot, they can miss the limit themselves (30 pins up to 2.6 ns in run 056), so the
-# repair and the route are repeated until no pin misses it.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
-set eco_passes 3
-for {set pass 1} {1} {incr pass} {
-    extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
-    repair_design -slew_margin 10 -cap_margin 10
-    settle_changes
-    global_route -end_incremental
-    detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
-    set misses [slew_misses]
-    puts "routed eco: pass $pass leaves $misses pins over their slew limit"
-    if {$misses == 0 || $pass == $eco_passes} break
-    snapshot
-    global_route -start_incremental
+# net at 0.766 ns (run 043). This repair takes every net to 10% under its limit.
+extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only new and resized cells move into legal places.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-write_db $::env(OUTPUT).odb
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    if {![dict exists $changed $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
+global_route -end_incremental
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
 
+write_db $::env(OUTPUT).odb
