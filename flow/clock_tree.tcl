@@ -202,18 +202,6 @@ proc spine_trunk {clock path} {
             dict lappend sections [nearest_column $x] $iterm
         }
     }
-    # A section with fewer sinks than the tap minimum joins the nearest other section, so that an arm does not
-    # reach a far channel for a handful of registers.
-    foreach column [lsort -integer [dict keys $sections]] {
-        set members [dict get $sections $column]
-        if {[llength $members] >= $::tap_minimum || [dict size $sections] == 1} continue
-        dict unset sections $column
-        set nearest ""
-        foreach other [dict keys $sections] {
-            if {$nearest eq "" || abs($other - $column) < abs($nearest - $column)} { set nearest $other }
-        }
-        dict lappend sections $nearest {*}$members
-    }
     # A section with more sinks than a tree of two or three levels serves is cut from south to north into
     # groups of equal count, each with a tap of its own on the arm. The tree builder gave a tap of 1,700 sinks
     # four levels, 0.2 ns more than the others, and the latest tap sets the level of every subtree.

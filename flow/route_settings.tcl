@@ -9,11 +9,7 @@ set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-# A channel section's gated or free registers get a copy of the gate or a tap of their own only from these
-# counts on. Each copy or tap and its delay cells load an arm, and for about 60 registers in each of three groups
-# the east arm reached 470 um further, to the last channel (run 055).
-set gate_copy_minimum 64
-set tap_minimum 64
+set gate_copy_minimum 8
 set tap_sinks 1100
 set sram_reach 60.0
 set level_tolerance 0.08
