@@ -780,23 +780,76 @@ not lengthen the loop's worst path.
 link_clk tree
 ~~~~~~~~~~~~~
 
-The receive PHY times its data window at the corner where ``link_clk`` enters, so the tree's
-insertion delay must stay at or below 4.5 ns and its skew at or below 0.6 ns, SRAM clock pins
-included. The farthest sinks are the write ports of the east macros. From the southwest corner the
-clock runs up the west channel to a trunk along the spine, along it and into each channel, about
-4.0 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
-3.6 ns, which leaves about 0.9 ns of the 4.5 ns limit. The sinks near the corner are delayed to match,
-to keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure
-is an *estimate*.
+The receive PHY times its data window at the corner where ``link_clk`` enters, so the specification
+bounds the tree's insertion delay at 4.5 ns and its skew at 0.6 ns, SRAM clock pins included, at the slow
+corner with its 5% on-chip variation. Read so, the insertion delay is the latest late-derated arrival over
+every sink, and the skew is the latest less the earliest arrival, both late-derated. These are the
+figures that ``make clock-report`` and the routed clock check judge.
 
-As built, two trunk stages climb from the corner to the spine and a third drives the west and east
-arms from the middle channel, each arm with a repeater halfway. Every channel section has a tap on
-its arm for each group of at most 1,100 registers, the tree builder makes the trees below the taps,
-and the early subtrees get delay cells at their roots. The SRAM clock pins hang on the register
-tree. The trunk and arms take about 2.6 ns of the latest path (run 033). On the routed base the
-sinks' arrivals at the slow corner lie between 3.90 and 4.70 ns: 4.47 ns midway between early and
-late arrival, which is how the port budgets count latency, and 4.70 ns at the latest late arrival,
-with 0.57 ns of skew (run 045). The late figure is over the 4.5 ns limit and stays open.
+Sign-off counts differently, for another purpose. It takes a register's latency midway between its early
+and late arrival, which is what the port budgets count from, and the ``clock_skew_ns`` of its report is the
+largest midway spread of registers, macros left out, over every clock, mode and corner. On the routed
+base that figure, 0.604 ns, is ``pix_clk``'s at the slow corner, and ``link_clk``'s own midway spread is
+0.583 ns (run 053). A midway figure is 5% below the late one, since the derates are 0.95 and 1.05, so it
+does not stand for the specification's. Our report prints the midway figures beside the late ones for
+comparison.
+
+The farthest sink is about 3.85 mm of wire from the pin, up the west channel and along the spine to the
+east end. At the slow corner a clkbuf_16 takes about 0.16 ns plus 1.0 ns per pF that it drives, and its
+edge grows by 1.5 ns per pF. The routed spine wires carry 0.22 to 0.26 fF/um on met3 and about 0.17 fF/um
+on met4, and 1.5 mm of met3 at 0.16 ohm/um adds only 0.04 ns of RC. A trunk stage is therefore set by the
+capacitance it drives, and its reach by its edge. Over the 3.85 mm the library gives about 2.3 ns with
+four stages and 2.0 ns with three, so the trunk uses as few stages as the 0.75 ns slew limit allows. Its
+nets take a rule of twice the width and three times the spacing on met3 and met4, which cut their
+capacitance by about 10% on the routed layout (run 054), and one stage then reaches 1,500 um with its loads.
+
+As built, ``link_clk_trunk_0`` at the corner drives the west channel (990 um), ``link_clk_trunk_1`` the
+spine to the middle channel (1,420 um), and one stage for each arm the rest of the way, up to 1,440 um. The
+``link_clk`` trunk and arms run 20 um south of the spine's middle and those of ``pix_clk`` 20 um north,
+because on one line their spaced wires pushed each other off met3 (run 054). Every channel section has a
+tap on its arm for each group of at most 1,100 registers, and each engine's gate a copy there for its
+registers in the section. The tree builder makes the trees below the taps and gate copies, and the early
+subtrees get delay cells at their roots until they end within 0.08 ns of the latest tap. A gate copy that
+still ends later moves ahead of its arm onto the trunk. The SRAM clock pins hang on the nearest free
+leaf, or on a clkbuf_16 of their own off a far leaf's driver.
+
+The link copy of the engine configuration in ``engine_regs`` feeds the multipliers of all seven engines
+across the spine, and on the base its clock came up to 0.5 ns after theirs (runs 041 and 042). Its
+registers (``u_engine_regs.matrix``, ``in_offset``, ``out_offset`` and ``depth``) have taps of their own,
+levelled 0.1 ns ahead of the others, so that the copy launches at the early edge of the tree.
+
+.. list-table:: link_clk tree at the slow corner, on sign-off's extraction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - routed base (runs 045 and 053)
+     - as built (run 056)
+   * - insertion, latest late arrival (limit 4.5 ns)
+     - 4.777 ns
+     - 4.438 ns
+   * - skew, late derate (limit 0.6 ns)
+     - 0.610 ns
+     - 0.568 ns
+   * - insertion and skew midway
+     - 4.550 and 0.581 ns
+     - 4.226 and 0.541 ns
+   * - link copy / engine multiplier registers, late arrival
+     - 4.19 to 4.52 / 4.20 to 4.78 ns
+     - 3.87 to 4.16 / 3.93 to 4.44 ns
+   * - worst setup from the link copy
+     - +0.170 ns
+     - +0.255 ns
+   * - worst slew at an arm's load (limit 0.75 ns)
+     - 0.47 ns (two stages an arm)
+     - 0.78 ns
+
+Both limits are met, but without the margin that was aimed at (about 4.3 and 0.5 ns).
+The subtrees are levelled on placement estimates, which price the far ends of the one-stage arms early:
+at the clock tree stage they spread over 0.23 ns, routed over 0.57 ns, with the far east sections last.
+The far loads of the east arm read up to 0.78 ns of slew at sign-off, 16 pins over the 0.75 ns limit, so
+one stage's reach is set a little long for that arm's load. Shortening the arm by merging the last
+channel's small sections made the late gate copies set the level or crowd the spine (run 056).
 
 Ports
 ~~~~~
