@@ -258,7 +258,7 @@ clock_tree_synthesis -clk_nets $tree_nets -max_skew $clock_max_skew -buf_list $c
 # joins the nearest free leaf of its clock instead, or a buffer of its own off that leaf's driver when the leaf is
 # far, so that it stands at the registers' level. Leaves behind a gate or an early tap are not free. The buffer is
 # the strongest clock cell, since it drives up to half the way to a far leaf, where a clkbuf_4 ended the pin 0.4 ns
-# after the leaf's registers and its subtree's levelling left those registers early by as much.
+# after the leaf's registers and its subtree's levelling left those registers early by as much (run 054).
 proc clock_source {inst} {
     set gated 0
     while {1} {

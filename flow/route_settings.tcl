@@ -22,10 +22,11 @@ set pad_delays {
 set pad_cells [dict keys $pad_delays]
 
 # trunk wires
-# A trunk stage is a clkbuf_16 whose delay follows the capacitance it drives, and on met3 in the spine about half
-# of that is coupling to the next tracks. Three times the spacing takes most of it away, and twice the width
-# halves the resistance that the far taps see. One stage then drives 1,500 um of spaced wire and its loads with
-# the far edge near 0.55 ns at the slow corner, inside the 0.75 ns limit.
+# A trunk stage is a clkbuf_16 whose delay follows the capacitance it drives, so the trunk and arms are spaced
+# to lose some of their coupling and widened to halve their resistance. Routed, the rule took about 10% off their
+# capacitance, since the router drops to met1 and met2 near each load (run 054). One stage reaches 1,500 um, so
+# each arm has a single stage, and the far loads of the east arm then read 0.78 ns of slew at sign-off against
+# 0.75 (run 056).
 set trunk_rule clock_trunk
 set trunk_width {met3:met4 *2}
 set trunk_spacing {met3:met4 *3}
