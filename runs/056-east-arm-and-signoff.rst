@@ -72,6 +72,11 @@ the engines' multiplier registers, where the base had 4.19 to 4.52 against 4.20 
 path still starts at the copy, but has 0.085 ns more slack. Hold at the fast corner fell from +0.104 to
 +0.042 ns, on the scan input path ``scan_in[28]`` to ``gen_vbo[2].u_vbo_lane.symbol_byte[10]`` (SCD).
 
+A last trial kept every tap and merged only the gate copies of fewer than 64 registers
+(``gate_copy_minimum`` 64), which takes the two worst pins off the arm's far end. Routed, it read 4.520 ns
+of insertion and 0.732 ns of skew late-derated, ``link_clk_tap_6/A`` 0.98 ns of slew and setup +0.119 ns on
+``link_clk``, so it was not kept either, and the sign-off figures above stand for the committed flow.
+
 The electrical group fails on the far loads of the ``link_clk`` east arm, the gate copies and taps of
 channels 5 and 6 (0.75 to 0.78 ns): the one-stage arm reaches a little too far for its load at the slow
 corner. The base passed there. Both clock limits are met without the margin that was aimed at (4.3 and

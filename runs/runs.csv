@@ -43,5 +43,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 046,387ffa6,signoff,0.173,,,0.000,0.104,0,0,92703,1241722,53.5,NUM_ENGINES=7; whole sign-off on the layout of run 045: SIGNOFF PASS (29 groups); DRC and LVS pass; power 273.1 mW; IR 0.231% VDD; die 2938 x 2078 um
 053,4375f57,routed,0.170,0.531,1.162,0.000,0.104,0,0,,,,NUM_ENGINES=7; flow timing of the routed base of run 045 with OpenROAD's extraction and the kit's via resistances and the parasitics read before the constraints: setup ss +0.1705 (sign-off +0.1730) hold ff +0.1035 (+0.1036) setup ff 3.868 hold ss 0.430 (run 045's flow read +0.060 and +0.107); link_clk late insertion 4.777 ns skew 0.610 ns (midway 4.550 and 0.581)
 054,4375f57,routed,0.152,0.401,0.625,-0.262,0.100,0,0,,,,NUM_ENGINES=7; trunk and arms wide and spaced; one-stage arms; link copy on early taps 0.2 ns ahead; link_clk late insertion 4.406 ns skew 0.811 ns (FAIL); setup all -0.095 (hresetn to the config_load synchronizers); setup ff 3.742 hold ss 0.412; 553 gcell edges over the reserve; east arm 472 um on met1 and far edges 1.0 ns; not kept
-055,7679ccf,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; the two clocks' trunks 20 um either side of the spine's middle; early taps 0.1 ns ahead; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); setup ff 3.835 hold ss 0.198; 241 gcell edges over the reserve; slew 0.78 ns at the east arm's far load; trunk_1 stretched to 1980 um by a gate copy moved ahead of its arm; not kept
-056,36f9aaa,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; layout of run 055 built again; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); sign-off --only slack electrical: slack passes with setup +0.156 and hold +0.042 (flow +0.020 on pll_freq_word[22] and +0.036); electrical FAIL on 16 link_clk east arm far loads up to 0.7815 ns slew; trial with small sections merged: 4.846 ns and 1.019 ns at global route with late gate copies held on the arms and 4.383 ns and 0.571 ns routed with them on the trunk but 30 slew pins after the routed repair; not kept
+055,7679ccf,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; the two clocks' trunks 20 um either side of the spine's middle; early taps 0.1 ns ahead; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); setup ff 3.835 hold ss 0.198; 241 gcell edges over the reserve; slew 0.78 ns at the east arm's far load; trunk_1 stretched to 1980 um by a gate copy moved ahead of its arm; built again as the final layout in run 056
+056,36f9aaa,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; layout of run 055 built again; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); sign-off --only slack electrical: slack passes with setup +0.156 and hold +0.042 (flow +0.020 on pll_freq_word[22] and +0.036); electrical FAIL on 16 link_clk east arm far loads up to 0.7815 ns slew; trial with small sections merged: 4.846 ns and 1.019 ns at global route with late gate copies held on the arms and 4.383 ns and 0.571 ns routed with them on the trunk but 30 slew pins after the routed repair; trial with gate copies of at least 64 registers: 4.520 ns and 0.732 ns routed and 0.98 ns slew at link_clk_tap_6/A; neither kept
