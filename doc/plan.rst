@@ -801,7 +801,7 @@ on met4, and 1.5 mm of met3 at 0.16 ohm/um adds only 0.04 ns of RC. A trunk stag
 capacitance it drives, and its reach by its edge. Over the 3.85 mm the library gives about 2.3 ns with
 four stages and 2.0 ns with three, so the trunk uses as few stages as the 0.75 ns slew limit allows. Its
 nets take a rule of twice the width and three times the spacing on met3 and met4, which cut their
-capacitance by about 10% on the routed layout (run 054), and one stage then reaches 1,500 um with its loads.
+capacitance by about 10% on the routed layout (run 054), and a stage is given 1,500 um of reach.
 
 As built, ``link_clk_trunk_0`` at the corner drives the west channel (990 um), ``link_clk_trunk_1`` the
 spine to the middle channel (1,420 um), and one stage for each arm the rest of the way, up to 1,440 um. The
@@ -844,9 +844,9 @@ levelled 0.1 ns ahead of the others, so that the copy launches at the early edge
      - 0.47 ns (two stages an arm)
      - 0.78 ns
 
-Both limits are met, but without the margin that was aimed at (about 4.3 and 0.5 ns).
-The subtrees are levelled on placement estimates, which price the far ends of the one-stage arms early:
-at the clock tree stage they spread over 0.23 ns, routed over 0.57 ns, with the far east sections last.
+Both limits are met, but without the margin that was aimed at (about 4.3 and 0.5 ns). The subtrees are
+levelled on placement estimates, which price the far ends of the one-stage arms early. At the clock tree
+stage they spread over 0.23 ns, and routed over 0.57 ns with the far east sections last.
 The far loads of the east arm read up to 0.78 ns of slew at sign-off, 16 pins over the 0.75 ns limit, so
 one stage's reach is set a little long for that arm's load. Shortening the arm by merging the last
 channel's small sections made the late gate copies set the level or crowd the spine (run 056).
