@@ -20,8 +20,10 @@ sign-off's line for line below the header, at both corners.
 The port budgets pick their reference register by the clock arrivals at the moment the constraints are
 read. The flow read its constraints before its parasitics, so the register was picked on a tree without
 wires (``u_lane_map.de`` for ``pix_clk``) and an output port such as ``pll_freq_word[20]`` read +0.35 ns,
-against +1.136 ns at sign-off. The parasitics are now read before the constraints as well, and the pick
-is ``u_line_buffer.gen_bank[8].u_bank.raddr_q[3]``, sign-off's at the slow corner.
+against +1.136 ns at sign-off. The parasitics are now read before the constraints as well. The flow's
+session holds both corners and picks ``u_line_buffer.gen_bank[1].u_bank.raddr_q[6]``, nearest the mean at
+both, where sign-off picks ``u_line_buffer.gen_bank[8].u_bank.raddr_q[3]`` at the slow corner alone. A
+one-corner session of the flow picks sign-off's register too.
 
 =============================================  =============  ================  ================
 routed base of run 045, functional mode        sign-off 046   flow, run 045     flow, now
@@ -48,7 +50,7 @@ about 0.2 ns below sign-off's (``pll_freq_word[20]``: +0.93 against +1.136 ns). 
 parasitics are the same, so the difference lies in how the two timers take the reference register's
 arrival, and it was not traced further. The flow is the pessimistic one there. The flow still times both
 corners in one session, where sign-off takes one corner a session, so the reference register is picked
-over both corners at once. The repairs after routing still price wires with the layout tool's
+over both corners at once, as above. The repairs after routing still price wires with the layout tool's
 extraction, which reads about 6% more capacitance, so they keep a little more in hand than they need.
 
 The sign-off report's ``clock_skew_ns`` (0.604 ns) is not a ``link_clk`` figure. Its timing check
