@@ -60,12 +60,13 @@ and the late east end spread the sinks over 0.81 ns. The pix_clk east arm runs a
 the same middle channel with the same rule, and took 243 um of met1 as well. The next run puts the two
 clocks on separate lines.
 
-The early taps ended 0.2 to 0.4 ns ahead of the rest (``link_clk_tap_3_early`` at 3.60 ns). Two causes
-add to the lead: the SRAM clock pins of banks 3 to 5 hung on leaves of the early taps, through clkbuf_4
-buffers that ended them about 0.4 ns after their leaf's registers, so the levelling, which aims each
-subtree's latest sink, left those registers early. The same showed on ``link_clk_tap_6``, whose 17
-registers ended 0.47 ns ahead of the bank 11 clock pin at the clock tree stage. The next run keeps SRAM
-pins off the early taps, drives a far pin with a clkbuf_16, and holds the early taps 0.1 ns ahead.
+The early taps ended 0.2 to 0.4 ns ahead of the rest (``link_clk_tap_3_early`` at 3.60 ns), more than
+their 0.2 ns lead. The SRAM clock pins of banks 3 to 5 hung on leaves of the early taps, through clkbuf_4
+buffers that end a pin well after its leaf's registers, and the levelling, which aims at each subtree's
+latest sink, then left those registers early. A trial of the same tree at three threads showed it on
+``link_clk_tap_6``, whose 17 registers ended 0.47 ns ahead of the bank 11 clock pin at the clock tree
+stage. The next run keeps SRAM pins off the early taps, drives a far pin with a clkbuf_16, and holds the
+early taps 0.1 ns ahead.
 
 Setup over all groups missed by 0.095 ns on ``hresetn`` to the configuration loads' synchronizers
 (``u_parser``, ``u_engine_regs``, ``u_packer``), which the base met by 2.19 ns, and one data pin
