@@ -47,6 +47,10 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns; sign-off --only slack electrical: setup +0.047 hold +0.004 (func) and -0.560 (shift removal at u_link_reset); 4 slew pins; LAYOUT_THREADS=4
 051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
 052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
+053,4375f57,routed,0.170,0.531,1.162,0.000,0.104,0,0,,,,NUM_ENGINES=7; flow timing of the routed base of run 045 with OpenROAD's extraction and the kit's via resistances and the parasitics read before the constraints: setup ss +0.1705 (sign-off +0.1730) hold ff +0.1035 (+0.1036) setup ff 3.868 hold ss 0.430 (run 045's flow read +0.060 and +0.107); link_clk late insertion 4.777 ns skew 0.610 ns (midway 4.550 and 0.581)
+054,4375f57,routed,0.152,0.401,0.625,-0.262,0.100,0,0,,,,NUM_ENGINES=7; trunk and arms wide and spaced; one-stage arms; link copy on early taps 0.2 ns ahead; link_clk late insertion 4.406 ns skew 0.811 ns (FAIL); setup all -0.095 (hresetn to the config_load synchronizers); setup ff 3.742 hold ss 0.412; 553 gcell edges over the reserve; east arm 472 um on met1 and far edges 1.0 ns; not kept
+055,7679ccf,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; the two clocks' trunks 20 um either side of the spine's middle; early taps 0.1 ns ahead; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); setup ff 3.835 hold ss 0.198; 241 gcell edges over the reserve; slew 0.78 ns at the east arm's far load; trunk_1 stretched to 1980 um by a gate copy moved ahead of its arm; built again as the final layout in run 056
+056,36f9aaa,routed,0.255,0.020,1.227,0.000,0.036,0,0,,,,NUM_ENGINES=7; layout of run 055 built again; link_clk late insertion 4.438 ns skew 0.568 ns (midway 4.226 and 0.541); sign-off --only slack electrical: slack passes with setup +0.156 and hold +0.042 (flow +0.020 on pll_freq_word[22] and +0.036); electrical FAIL on 16 link_clk east arm far loads up to 0.7815 ns slew; trial with small sections merged: 4.846 ns and 1.019 ns at global route with late gate copies held on the arms and 4.383 ns and 0.571 ns routed with them on the trunk but 30 slew pins after the routed repair; trial with gate copies of at least 64 registers: 4.520 ns and 0.732 ns routed and 0.98 ns slew at link_clk_tap_6/A; neither kept
 057,54a0107,routed,0.060,0.346,1.110,0.000,0.107,,0,,,,NUM_ENGINES=7; second revision as stages on the routed base of run 045: 35 changed registers and 2 new; 112 cells added and 70 dead gates reused and 16 removed; packer loop 0.998 ns (2.600 on the base); new flops on scan chains 6 and 31; sign-off --only logic passes on 92d2c7b (107 added 16 removed 21 resized 76 moved); electrical failed there on 3 slew pins (0.854 ns) and was mended in 54a0107
 061,5bffc38,traces,,,,,,,,134491,,,port traces of the routed final.v of run 045 against the RTL at 62863dc: 12 runs identical; 63666 pix_clk and 39790 hclk cycles from 236 ns; scan_out not compared; netlist from final.def identical; lane 0 encoder NAND made a NOR: 11 of 12 runs differ; 89 s
 062,5bffc38,traces,,,,,,,,90203,,,trial of the second revision: synthesized netlist of rtl/ with eco/split_any.patch against the patched RTL over the 12 base runs: identical; 63666 pix_clk and 39790 hclk cycles; ahb bench run fails on both sides as PACKER_CTRL bit 4 reads back; not laid out
