@@ -3,6 +3,8 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+# extraction, in the engine that sign-off uses
+OPENROAD := openroad
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 LAYOUT_THREADS ?= 8
