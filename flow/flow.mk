@@ -110,7 +110,7 @@ define routed_outputs
 $1/final_extract.hash: $1/final.odb FORCE
 	$$(call hashed,$$@,$1/final.odb flow/route_settings.tcl flow/extract.tcl)
 $1/final.slow.spef $1/final.fast.spef &: $1/final_extract.hash
-	INPUT=$1/final OUTPUT=$1/final_extract LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(LAYOUT) flow/extract.tcl \
+	OPENROAD=$$(OPENROAD) INPUT=$1/final OUTPUT=$1/final_extract LAYOUT_THREADS=$$(LAYOUT_THREADS) $$(LAYOUT) flow/extract.tcl \
 		> $1/final_extract.log 2>&1 || { tail -20 $1/final_extract.log; exit 1; }
 
 $1/reports/routed_timing_%.hash: $1/final.slow.spef FORCE
