@@ -95,15 +95,17 @@ if {[file exists signoff/pending]} {
     close $file
 }
 set misses {}
+set listed 0
 foreach {name value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
     if {$value <= $limit} continue
     set miss "$name [format %.3f $value] ns over $limit"
     if {[lsearch -exact $pending link_clk_$name] >= 0} {
         puts "clock tree report: $miss, listed in signoff/pending as link_clk_$name"
+        incr listed
     } else {
         lappend misses $miss
     }
 }
 if {[llength $misses] > 0} { fail [join $misses ", "] }
-puts [format "clock tree report: PASS link_clk insertion %.3f ns, skew %.3f ns at the late derate over %d sinks" \
-    $insertion $skew [llength $arrivals]]
+puts [format "clock tree report: PASS link_clk insertion %.3f ns, skew %.3f ns at the late derate over %d sinks%s" \
+    $insertion $skew [llength $arrivals] [expr {$listed ? ", $listed listed in signoff/pending" : ""}]]
