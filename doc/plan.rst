@@ -970,10 +970,26 @@ As built, two trunk stages climb from the corner to the spine and a third drives
 arms from the middle channel, each arm with a repeater halfway. Every channel section has a tap on
 its arm for each group of at most 1,100 registers, the tree builder makes the trees below the taps,
 and the early subtrees get delay cells at their roots. The SRAM clock pins hang on the register
-tree. The trunk and arms take about 2.6 ns of the latest path (run 033). On the routed base the
-sinks' arrivals at the slow corner lie between 3.90 and 4.70 ns: 4.47 ns midway between early and
-late arrival, which is how the port budgets count latency, and 4.70 ns at the latest late arrival,
-with 0.57 ns of skew (run 045). The late figure is over the 4.5 ns limit and stays open.
+tree. The trunk and arms take about 2.6 ns of the latest path (run 033).
+
+The specification bounds the tree at the slow corner with its 5% on-chip variation. Read so, the
+insertion delay is the latest late-derated arrival over every sink, and the skew is the latest less
+the earliest arrival, both late-derated, which is what ``make clock-report`` judges. Sign-off counts
+differently, for another purpose. It takes a register's latency midway between its early and late
+arrival, which is what the port budgets count from, and the ``clock_skew_ns`` of its report is the
+largest midway spread of registers, macros left out, over every clock, mode and corner. On the routed
+base that figure, 0.604 ns, is ``pix_clk``'s at the slow corner, and ``link_clk``'s own is 0.583 ns
+(run 053). A midway figure is about 5% below the late one, so it does not stand for the
+specification's.
+
+On the routed base, with the extraction that sign-off uses, the sinks arrive between 4.17 and 4.78 ns
+late-derated: 4.777 ns of insertion and 0.610 ns of skew, both over their limits and open (4.550 and
+0.581 ns midway). A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it
+drives, while 1.5 mm of met3 adds only 0.04 ns of RC, so a trunk stage is set by the capacitance it
+drives. Trunk and arm wires at twice the width and three times the spacing, one stage for each arm
+and taps of their own for the link copy of the engine configuration reached 4.438 and 0.568 ns (run
+056), but the far loads of the east arm then read up to 0.78 ns of slew at sign-off, 16 pins over the
+0.75 ns limit, and hold fell to +0.042 ns. That tree is recorded in runs 054 to 056 and not built.
 
 Ports
 ~~~~~
