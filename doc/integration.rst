@@ -54,9 +54,10 @@ The three clocks are asynchronous to each other, and each can stop while its dom
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
 symbols are timed to it at the corner. The specification allows its tree 4.5 ns of insertion and 0.6 ns
 of skew, SRAM clock pins included, and the PHY's data window must allow for that insertion. On the
-routed base the sinks' arrivals lie between 3.90 and 4.47 ns midway between early and late arrival, so
-the skew is 0.572 ns, and the latest late arrival is 4.698 ns (run 045). That last figure is over the
-limit and stays open.
+routed base, with the extraction that sign-off uses, the sinks' arrivals lie between 4.17 and 4.78 ns
+at the late derate, which is how the specification reads its limits: 4.777 ns of insertion and 0.610 ns
+of skew, both over and open (run 053). Midway between early and late arrival, which is how the port
+budgets count, the latest is 4.550 ns and the spread 0.581 ns.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,

@@ -1137,7 +1137,8 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - no gcell edge short of tracks, 697 over the reserve (run 043)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - 4.474 ns midway and 4.698 ns latest late / 0.572 ns, routed (run 045)
+     - 4.777 / 0.610 ns late-derated, 4.550 / 0.581 ns midway, routed base on sign-off's extraction
+       (run 053)
    * - static IR drop
      - <= 3% per rail
      - 0.231% VDD and 0.183% VSS, sign-off IR check (run 046), an estimate
