@@ -1002,13 +1002,13 @@ CASES = [workload, bpp30, cta422, ycc422_10, lvds, split, resets, overflow, ring
          engines422]
 
 
-def main():
+def main(cases=CASES):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     failures = 0
-    for builder in CASES:
+    for builder in cases:
         if arguments.only and builder.__name__ not in arguments.only:
             continue
         case, order = builder()

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Writes the second revision's bench cases into tests/cases/ (python3 model/gen_eco_cases.py --out tests/cases)."""
 
-import argparse
 import contextlib
 import os
 import sys
@@ -16,7 +15,7 @@ from case_builder import Case, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS, line_sym
 from dp_receiver import completions
 from dp_source import SLOTS, transfer_units
 from gen_cases import (ALL_STATUS, BT709, clock_ratio, vbo_link_up, start_stream, status_check, expect_msa,
-                       steady_run, standard_checks, trim_points, verify_timeline)
+                       steady_run, standard_checks, trim_points)
 from pixel_path import lane_bytes
 from queue_model import simulate
 from registers import register_table, SPLIT_ANY, STATUS_BITS, ID_VALUE
@@ -321,26 +320,7 @@ CASES = [odd_split, burst, registers_second, aligned_split, smallest_split, shor
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--only", nargs="*")
-    arguments = parser.parse_args()
-    failures = 0
-    for builder in CASES:
-        if arguments.only and builder.__name__ not in arguments.only:
-            continue
-        case, order = builder()
-        print("%s:" % case.name)
-        problems, _ = verify_timeline(case, order, getattr(case, "pix_releases", (PIX_RELEASE_NS,)))
-        sizes = case.write(arguments.out)
-        print("  %(symbols)d link cycles, %(words)d expected words, %(frames)d frames, %(script)d script entries"
-              % sizes)
-        for note in case.notes:
-            print("  " + note)
-        for problem in problems:
-            print("  PROBLEM: " + problem)
-            failures += 1
-    return 1 if failures else 0
+    return gen_cases.main(CASES)
 
 
 if __name__ == "__main__":
