@@ -2,7 +2,7 @@
 ====================
 
 CI ran every check one after the other and took 34 minutes from a clean clone, against its aim of
-30 (ci of commit f3c2ccf, before this work). ``make test`` now runs two lanes side by side. The
+30 (commit f3c2ccf). ``make test`` now runs two lanes side by side. The
 function lane (the sign-off command's lock, design, bench, coverage and mutant checks, the five- and
 seven-engine runs and the four-state reset check with its bad case) reads only the sources. The
 layout lane synthesizes and places, then starts the early sign-off on the placed DEF and the
