@@ -58,4 +58,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 064,198032b,bench,,,,,,,,,,,first revision RTL on the 7 new runs: every one fails (3367 2504 and 1673 wrong words; no output frame at 2 and 3 pixels; bit 4 reads 0); patched RTL outside sign-off: S2 burst passes at six and seven engines with a queue peak of 36 of 48 (model 36; 41 if a group stops at the split); splits at 2 3 and 1364 pixels pass
 065,b6f8fe9,function,,,,,,,,,,,bench coverage and mutants on the RTL (same draw as run 046): mutants 28 of 30 and 20 of 20 caught (26 and 16 before); survivors 8 (same logic) and 29 (no port reaches it); lines 99.483% branches 98.622%; twelve runs 4.9 s
 066,6bb3fac,traces,,,,,,,,,,,port traces of both routed netlists against their RTL: second revision (run 057 layout) 12 of 12 runs identical over eco/design.json (70221 pix_clk and 43899 hclk cycles); base 12 of 12 with the cases of run 065; eco-scan-sim 32 chains; test-eco and packer-split-eco pass
+067,14f6f8a,signoff,0.173,,,0.000,0.104,0,0,90191,1242336,53.5,second revision (dpb-eco): whole sign-off SIGNOFF OPEN: 29 groups pass; goals open on the base's die area (listed); cells added 112 removed 16 resized 21; mutants 28 of 30 and 20 of 20; power 273.2 mW; IR 0.231%; 87 min
 068,43ef5ff,ci,0.170,0.531,1.165,0.000,0.104,0,0,,,53.5,make test from a clean clone in two lanes: 21 min 55 s (34 min 13 s before); routed DEF the same as the base's byte for byte; flow's extraction now sign-off's: setup +0.170 ns
