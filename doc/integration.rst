@@ -404,8 +404,12 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 ``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
 the chip's timing must be run again with the second revision's views.
 
-The figures of the second revision do not exist yet. Its cells added and moved, and its setup and hold
-at both corners, will come from the routed timing and route checks of the ECO stage (``make
-eco-route``). Its sign-off figures, power and IR drop included, will come from the whole sign-off run
-of its own configuration, which keeps the base's limits, and its timing models and clock insertion
-from ``make handoff-eco``.
+The second revision was built by ``make eco-route`` and passed the whole sign-off run of its own
+configuration (run 067) in every group, with only the base's die-area goal open. The ECO added 112
+cells, removed 16 and resized 21, all inside the packer region, and the frozen check found the ports,
+pins, pin order, outline and clock tree unchanged. Setup is +0.173 ns at ss and hold +0.104 ns at ff,
+as in the base, since the worst paths are the base's. The packer loop keeps 0.998 ns at ss on the
+extracted wires (run 057). Power is 273.2 mW and the static drop 0.231% on VDD, estimates like the
+base's. Its routed netlist gives the same port traces as its RTL over its twelve bench runs (run 066).
+Its timing models and clock insertion come from ``make handoff-eco``, which was not run for these
+notes.
