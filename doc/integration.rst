@@ -411,5 +411,6 @@ pins, pin order, outline and clock tree unchanged. Setup is +0.173 ns at ss and 
 as in the base, since the worst paths are the base's. The packer loop keeps 0.998 ns at ss on the
 extracted wires (run 057). Power is 273.2 mW and the static drop 0.231% on VDD, estimates like the
 base's. Its routed netlist gives the same port traces as its RTL over its twelve bench runs (run 066).
-Its timing models and clock insertion come from ``make handoff-eco``, which was not run for these
-notes.
+Its views come from ``make handoff-eco`` into ``build/handoff/eco``, beside the base's in
+``build/handoff/base``, and its pin order was checked equal to the base's there. Both sets were built
+from the layouts of runs 045 and 067; the timing models were not read back into a chip-level run.
