@@ -413,4 +413,4 @@ extracted wires (run 057). Power is 273.2 mW and the static drop 0.231% on VDD, 
 base's. Its routed netlist gives the same port traces as its RTL over its twelve bench runs (run 066).
 Its views come from ``make handoff-eco`` into ``build/handoff/eco``, beside the base's in
 ``build/handoff/base``, and its pin order was checked equal to the base's there. Both sets were built
-from the layouts of runs 045 and 067; the timing models were not read back into a chip-level run.
+from the layouts of runs 045 and 057 (the one that run 067 signed off); the timing models were not read back into a chip-level run.
