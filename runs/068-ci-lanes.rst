@@ -34,7 +34,9 @@ final DEF                       same             same as the routed base, byte f
 ==============================  ===============  ===============
 
 The two-lane run shared the machine with a whole sign-off run of the second revision (run 067), so
-it would be somewhat faster alone. A first two-lane trial (commit 36f70ef) passed in 35 min 32 s
+it would be somewhat faster alone. CI of commit a6ae1cc, with the second revision's stages, trace
+rules and documents merged, passed again in 26 min 20 s beside another layout run, and again built
+the base's DEF byte for byte. A first two-lane trial (commit 36f70ef) passed in 35 min 32 s
 while seven other layout and simulation jobs ran beside it. The mutant check took 323 s here and
 1,170 s in that trial.
 
