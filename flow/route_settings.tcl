@@ -51,3 +51,4 @@ set fast_corner_name ff_n40C_1v95
 # the repair keeps 5% of each slew limit in hand.
 set eco_setup_margin 0.05
 set eco_slew_margin 5
+set eco_hold_margin 0.03

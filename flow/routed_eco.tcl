@@ -4,11 +4,10 @@ source flow/corners.tcl
 
 read_db $::env(INPUT).odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
-unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -57,6 +56,11 @@ puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
 # net at 0.766 ns (run 043). This repair takes every net to 10% under its limit.
 extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
 repair_design -slew_margin 10 -cap_margin 10
+
+# hold margin
+# Sign-off read functional hold at the fast corner 12 ps under the flow (+0.004 against +0.016 ns, run 050), so
+# the ends under a small margin get it here, in both modes.
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move into legal places.
 foreach inst [$block getInsts] {
