@@ -47,3 +47,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 050,bc6186a,routed,0.077,0.753,1.858,0.000,0.016,173,0,,1170342,55.2,outline 1.45:1 at 56% with the macro rows snapped outward (die 2945 x 2037 um; 6.000 mm2; spine 600 um; strips 24.4 um); 1612 nets at the busiest cut; global route -0.26 ns (total -0.39) with 173 edges over the reserve after repair; shift hold -0.202 ns (link_rst_n removal at u_link_reset); one slew pin at 1.27 ns (held first stage 969 um from its second); link_clk 4.314 ns latest (4.529 late) skew 0.452 ns; sign-off --only slack electrical: setup +0.047 hold +0.004 (func) and -0.560 (shift removal at u_link_reset); 4 slew pins; LAYOUT_THREADS=4
 051,43ac962,global route,-0.26,1.09,,-11.52,0.05,1729,,,1173434,55.3,trial: run 050 with every synchronizer first stage moved beside its second stage after global placement; pairs within 88 um; 673 edges over the reserve and 1729 after repair against 176 and 173; hresetn into u_parser's config load -0.64 ns (path delay); not routed
 052,dc4e9a2,routed,-0.404,0.234,0.771,-2.844,0.085,1741,0,,1165188,54.9,trial: run 051 with hresetn over the middle AHB channel; hresetn into u_parser's config load +1.53 ns at global route (-0.07 ns worst there); placed 54.9% under the band; 452 edges over the reserve and 1741 after repair; routed with no violation; link_clk misses in gen_engine[2] products; link_clk 4.446 ns latest (4.669 late) skew 0.396 ns; not kept
+070,24b442d,routed,0.064,0.661,2.420,0.000,0.076,2818,0,,1166980,55.0,outline of run 050 with each synchronizer second stage moved beside its first after global placement; hold repaired in both modes from the tree on; 30 ps of hold in hand and nets with over 50 um off their tracks to a 35% slew margin on the routed design; 491 edges over the reserve and 2818 after repair; global route -3.96 ns before repair (hresetn into u_parser's alive_sync); shift hold +0.076 ns at both corners; link_clk 4.393 ns latest (4.612 late) skew 0.430 ns; sign-off --only slack electrical: PASS setup +0.253 hold +0.054 (ff; a synchronizer pair) and shift removal of link_rst_n +1.085 (ss); 0 slew pins; LAYOUT_THREADS=4
