@@ -715,8 +715,9 @@ Signal pins are on met2 and met3. The AHB pins are spread over five channels, at
 because the 89 nets taken into the two middle channels would fill 84 to 92% of their vertical tracks.
 The pins are handed out in name order, which puts ``hresetn`` over channel 5. Its paths to the
 configuration loads' synchronizers at the west end of the spine have one hclk period less the 11 ns
-outside, and they bind at global route (-0.26 ns in run 050). Over the middle channel they were met
-with 1.53 ns to spare (run 052), but that placement routed worse, so the pin stays for now.
+outside, and they bind at global route (-0.26 ns in run 050, and -3.96 ns before the repair in run
+070). Over the middle channel they were met with 1.53 ns to spare (run 052), but that placement
+routed worse, so the pin stays for now.
 Each scan chain runs west to east through a slab of its domain's flops, so its ``scan_in`` and
 ``scan_out`` sit in the south channel under the middle of its slab, and ``scan_en`` and ``test_mode``
 in the middle channel.
@@ -861,8 +862,10 @@ of the base's, with setup at -0.26 ns against the base's -0.13 ns.
 
 The demand and the router's result move a lot between placements of nearly the same outline. Run 049,
 14 um lower, had 1,801 nets at its busiest cut, and runs 051 and 052, with the outline of run 050 and
-a few flops or one pin moved, left 1,729 and 1,741 edges over the reserve after the repair (run 052
-still routed with no violation). One placement that fits is no proof of margin. Unlike the base's, the
+a few flops or one pin moved, left 1,729 and 1,741 edges over the reserve after the repair. Run 070,
+with the synchronizers' second stages moved and about 50 more hold cells, left 2,818. Runs 052 and
+070 still routed with no violation, as the base did at 697. One placement that fits is no proof of
+margin. Unlike the base's, the
 global routes of runs 047 to 052 all needed the router to take upper layers off their tracks in places
 (GRT-9013), with no reserve as well as with it.
 
@@ -1006,6 +1009,21 @@ The scan ports take a 10 ns budget on the clock of their chain in both modes, wi
 functional mode, where ``scan_in`` reaches only the scan inputs that the mux passes over. ``vbo_lockn``
 and ``vbo_htpdn`` are bounded to one pixel clock up to their first synchronizer stage, and the assertion
 of ``link_rst_n`` and ``pix_rst_n`` to one clock of their domain.
+
+Hold and removal
+~~~~~~~~~~~~~~~~
+
+Hold is repaired at the slow and fast corners in both modes, from the built tree on. The repairs after
+the tree and on the global routes keep 0.1 ns in hand, and the one on the routed design 30 ps, because
+sign-off read functional hold 12 ps under the flow's own figure at the fast corner (run 050). Shift mode
+needs a repair of its own. Test mode hands the reset ports straight to the flops, so a reset
+synchronizer that stands near its pin misses removal in that mode while its functional paths are false
+(-0.56 ns at ss in run 050, met in run 070).
+
+The first stage of every synchronizer drives its second stage on a net that no repair may buffer, so
+the second stage is placed beside the first. The hold of such a pair then rests on the first stage's
+clock-to-output against the skew inside the pair, which no hold cell can mend. In run 070 these pairs
+are the narrowest hold ends, at +0.076 ns routed at the fast corner.
 
 
 Verification
