@@ -131,7 +131,11 @@ the skew inside the pair that the tree leaves.
 
 The layout up to the repair after routing was built from commit 1b909e4, and the routed ECO, fill and
 routed timing from commit 24b442d, with ``LAYOUT_THREADS=4``. ``make check-floorplan`` passes (3,060
-rules). Not run on this layout: the other groups of the sign-off command, ``make scan-sim``, the
-equivalence of the routed netlist and the hand-off views. The off-track repair rests on the two SPEF
+rules), ``make scan-sim`` passes (32 chains, 15,249 flops, and the broken copy fails) and ``make
+equiv-routed`` passes (the routed netlist against the synthesized one, register by register with
+scan_en at 0, and that one against the RTL). Not run on this layout: the other groups of the sign-off
+command and the hand-off views. Since commit 32d4a98 the stages from the clock tree on count the shift
+constraints among their inputs, so the next ``make route`` builds this layout again from the clock
+tree. The off-track repair rests on the two SPEF
 files of run 050. It leaves every net with more than 50 um off its tracks under 0.44 ns in the flow,
 but nets with less than that are repaired to the usual 10% margin only.
