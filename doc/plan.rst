@@ -608,10 +608,17 @@ The signed-off base (runs 043 to 046) keeps the outline of run 024: die 2938 x 2
 6,106,400 um2) with the cells at 53.5% of the placeable core. It misses the specification's 56% and
 about 1.5:1, and the die-area goal of 6,010,000 um2 that the sign-off limits take from the routed
 cell area. The outline derived below (1.45:1, 6.000 mm2) routes with no router violation and meets
-functional setup and hold (run 050), but sign-off on its layout still fails one shift-mode removal
-check at the link reset synchronizer and four slew pins (run 050's record). Until those are closed,
-the flow builds the base outline, with the settings of run 024 (aspect 1.42, growth share 22%, straps
-of a pair 1.6 um apart, rows snapped inward).
+functional setup and hold (run 050), but sign-off on its layout still failed one shift-mode removal
+check at the link reset synchronizer and four slew pins. Run 070 closed them with three changes to
+the stages: each synchronizer's second stage moves beside its first after global placement, hold and
+removal are repaired in the shift mode as well as the functional one, and nets with long wires across
+their layer's direction are repaired to a wider slew margin, since sign-off's extraction reads up to
+1.5 times the flow's capacitance on them. Sign-off's slack and electrical groups then pass on that
+layout (setup +0.253 ns, hold +0.054 ns), but its global route needed 6,439 repair buffers and ended
+2,818 gcell edges over the reserve, and placement sits at 55.0%, the floor of the band. No whole
+sign-off has run on it. Until one does, the flow builds the base outline, with the settings of run 024
+(aspect 1.42, growth share 22%, straps of a pair 1.6 um apart, rows snapped inward), and the changes
+of runs 050 and 070 stand in their records.
 
 Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
 over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
