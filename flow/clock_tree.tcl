@@ -369,11 +369,10 @@ for {set round 0} {$round < 8} {incr round} {
 foreach inst $designed { $inst setDoNotTouch 1 }
 
 # repair on the built tree
-# The port budgets count from the tree's mean arrival, so the constraints are read again. Setup is repaired at
-# the slow corner and hold at the fast one, with a margin.
+# The port budgets count from the tree's mean arrival, so the constraints are read again, in both modes. Setup
+# and hold are repaired at both corners, hold with a margin.
 set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -386,6 +385,8 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+estimate_parasitics -placement
+report_modes "clock tree"
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

@@ -50,7 +50,7 @@ if {$channel_width < $minimum_channel} {
 set channel_width [expr {round($channel_width / $site_width) * $site_width}]
 set core_width [expr {$banks_per_row * $macro_width + ($banks_per_row + 1) * $channel_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set spine [expr {$core_height - 2 * ($routing_strip + $macro_height)}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]

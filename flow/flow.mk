@@ -5,6 +5,8 @@ REPORT_DIR = $(FLOW_DIR)/reports
 SRAM_KIT := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros
 FLOW_SETTINGS := flow/settings.tcl flow/views.tcl
 FLOW_SDC := constraints/dpb_func.sdc constraints/dpb_clocks_ports.tcl flow/scan_chains.tcl
+# the repairs from the clock tree on read the shift mode too
+SHIFT_SDC := constraints/dpb_shift.sdc
 STAGE = INPUT=$(FLOW_DIR)/$1 OUTPUT=$(FLOW_DIR)/$2 LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	$(LAYOUT) flow/$3 > $(FLOW_DIR)/$2.log 2>&1 || { tail -20 $(FLOW_DIR)/$2.log; exit 1; }
 
@@ -56,7 +58,7 @@ $(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/5_placed.hash
 
 # clock trees, then repair on them at both corners
 $(FLOW_DIR)/6_cts.hash: $(FLOW_DIR)/5_placed.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl $(FLOW_SDC) \
+	$(call hashed,$@,$(FLOW_DIR)/5_placed.odb $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl $(FLOW_SDC) $(SHIFT_SDC) \
 		flow/clock_tree.tcl)
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.hash
 	$(call STAGE,5_placed,6_cts,clock_tree.tcl)
@@ -72,7 +74,7 @@ clock-report-bad: $(FLOW_DIR)/6_cts.odb
 	grep "clock tree report: FAIL 1 sinks with no clock arrival" $(FLOW_DIR)/cut_clock.rpt
 
 # global route and antenna repair; a route short of tracks stops here
-ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl $(SHIFT_SDC)
 $(FLOW_DIR)/7_groute.hash: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call hashed,$@,$(FLOW_DIR)/6_cts.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/global_route.tcl)
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.hash

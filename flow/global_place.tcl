@@ -54,4 +54,29 @@ global_placement -timing_driven -density $place_density
 
 foreach channel $channels { odb::dbBlockage_destroy $channel }
 
+# synchronizer pairs
+# A held first stage gets no repeater, and one pair placed 969 um apart read 1.11 ns of slew at sign-off (run
+# 050). Each second stage therefore moves beside its first stage. The first stage stays where the placer put it,
+# near the source of its bounded crossing: moving it instead lengthened those paths, whose repair buffers
+# quadrupled the overflow (run 051). The second stage's own output has a whole cycle and can be buffered.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {![string match $first_stage_pattern [string map {\\ {}} [$inst getName]]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    set seconds {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend seconds [$iterm getInst]
+        }
+    }
+    if {[llength $seconds] != 1} continue
+    set second [lindex $seconds 0]
+    lassign [$inst getLocation] x y
+    $second setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr moved
+}
+puts "global placement: $moved synchronizer second stages moved beside their first stages"
+
 write_db $::env(OUTPUT).odb

@@ -4,11 +4,10 @@ source flow/corners.tcl
 
 read_db $::env(INPUT).odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The router accepts overflow that stays within a layer's reserve. The stage therefore routes once with no
 # reserve and stops if any gcell edge is then short of tracks, and reports the overflow against the reserve
@@ -57,5 +56,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_modes "global route"
 
 write_db $::env(OUTPUT).odb

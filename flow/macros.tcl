@@ -17,10 +17,11 @@ proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
 proc dbu {value} { expr {round($value * $::units)} }
 
+# The rows snap outward onto the router's grid, into the strips, so that the spine keeps its whole height.
 set south_top [expr {$core_y + $routing_strip + $macro_height}]
-set south_top [expr {ceil(($south_top - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
+set south_top [expr {floor(($south_top - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
 set north_top [expr {$core_y + $core_height - $routing_strip}]
-set north_top [expr {floor(($north_top - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
+set north_top [expr {ceil(($north_top - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
 set column_pitch [snap [expr {$macro_width + $channel_width}] $site_width]
 set row_bottom [list [expr {$south_top - $macro_height}] [expr {$north_top - $macro_height}]]
 

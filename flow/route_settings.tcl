@@ -51,3 +51,8 @@ set fast_corner_name ff_n40C_1v95
 # the repair keeps 5% of each slew limit in hand.
 set eco_setup_margin 0.05
 set eco_slew_margin 5
+set eco_hold_margin 0.03
+# Nets with long wires across their layer's direction read up to 1.54 times the flow's capacitance at sign-off
+# (run 050), so they keep 35% of each limit in hand.
+set off_track_length 50
+set off_track_slew_margin 35

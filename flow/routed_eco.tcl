@@ -4,11 +4,10 @@ source flow/corners.tcl
 
 read_db $::env(INPUT).odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
-unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -57,6 +56,50 @@ puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
 # net at 0.766 ns (run 043). This repair takes every net to 10% under its limit.
 extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
 repair_design -slew_margin 10 -cap_margin 10
+
+# wires off their tracks
+# Where the spine is full, the router lays some wires across their layer's direction. The flow's extraction
+# reads too little coupling on them: sign-off read 0.165 pF on hresetn_sync_net against the flow's 0.114, with
+# 350 um of such wire, and its load's slew missed the limit there (run 050). Nets with more of it than the
+# threshold are repaired to a wider slew margin, while every other net is held for that call.
+proc wrong_way_length {wire} {
+    set length 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} continue
+            set direction [[$shape getTechLayer] getDirection]
+            if {$direction eq "VERTICAL" && [$shape getDX] > [$shape getDY]} { incr length [$shape getDX] }
+            if {$direction eq "HORIZONTAL" && [$shape getDY] > [$shape getDX]} { incr length [$shape getDY] }
+        }
+    }
+    return $length
+}
+set units [$block getDbUnitsPerMicron]
+set off_track {}
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wrong_way_length $wire] > $off_track_length * $units} {
+        lappend off_track [$net getName]
+    } else {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "routed eco: [llength $off_track] nets with over $off_track_length um of wire off their tracks"
+repair_design -slew_margin $off_track_slew_margin -cap_margin $off_track_slew_margin
+foreach net $held { $net setDoNotTouch 0 }
+
+# hold margin
+# Sign-off read functional hold at the fast corner 12 ps under the flow (+0.004 against +0.016 ns, run 050), so
+# the ends under a small margin get it here, in both modes.
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move into legal places.
 foreach inst [$block getInsts] {

@@ -4,11 +4,10 @@ source flow/corners.tcl
 
 read_db $::env(INPUT).odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # hresetn branch to the synchronizers
 # The config_load synchronizers sample hresetn under a bound of one destination period, while the rest of its

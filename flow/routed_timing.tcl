@@ -25,7 +25,9 @@ foreach clock {link_clk pix_clk hclk} {
 }
 # every path group, the bounded crossings and the resets' recovery and removal included
 puts $figures [format "setup_%s_all_ns %.3f" $mode [worst_slack -max -scene slow]]
-puts $figures [format "hold_%s_all_ns %.3f" $mode [worst_slack -min -scene fast]]
+# Hold over all groups is taken at both corners, since the reset ports' removal missed most at the slow one
+# (run 050).
+puts $figures [format "hold_%s_all_ns %.3f" $mode [tcl::mathfunc::min [worst_slack -min -scene slow] [worst_slack -min -scene fast]]]
 puts $figures [format "tns_%s_ns %.3f" $mode [total_negative_slack -max]]
 puts $figures [format "hold_tns_%s_ns %.3f" $mode [total_negative_slack -min]]
 # the other two checks, which sign-off reports at every corner

@@ -13,13 +13,13 @@ set threads $::env(LAYOUT_THREADS)
 
 # floorplan
 # Utilization counts standard cells, taps and buffers over the core less macros, halos and routing strips. The
-# netlist grows after the floorplan by the scan flops (counted exactly) and by taps, repair buffers and the
-# clock tree (the growth share).
-# The outline stands at 1.42:1 rather than 1.5:1, because the spine's height sets the horizontal tracks for the
-# buses along it, and at 1.5:1 they overflowed.
+# netlist grows after the floorplan by the scan flops (counted exactly) and by taps and the repair buffers of
+# placement (the growth share, as placed in run 043).
+# The outline stands at 1.45:1, where the spine keeps about the base's horizontal tracks for each net that
+# crosses it. At 1.5:1 its 552 um overflowed by 19,802 tracks even with split strap pairs (run 047).
 set target_utilization 0.56
-set aspect_ratio 1.42
-set growth 0.22
+set aspect_ratio 1.45
+set growth 0.167
 set site unithd
 set core_margin 10.0
 set routing_strip 30.0
@@ -48,7 +48,9 @@ set ahb_channels {1 2 3 4 5}
 # power grid
 set rail_width 0.48
 set strap_width 1.6
-set strap_spacing 1.6
+# The two straps of a pair stand more than a gcell apart. Each strap's via stacks block met3 at every second
+# rail only, and a gcell column that held both lost half its met3 tracks across the spine (run 046).
+set strap_spacing 10.4
 set met5_width 3.2
 set met5_pitch 60.0
 set met4_straps_per_column 2
