@@ -255,7 +255,7 @@ proc clock_source {inst} {
     }
 }
 
-# The chain may pass repair buffers and inverters between two flops.
+# The chain may pass repair buffers, hold delay cells and inverters between two flops.
 proc scan_next {inst} {
     set nets [list [[$inst findITerm Q] getNet]]
     while {[llength $nets]} {
@@ -265,7 +265,7 @@ proc scan_next {inst} {
             if {[$iterm isOutputSignal]} continue
             set cell [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} { return [list $iterm $cell] }
-            if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
+            if {[regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
                 foreach output [$cell getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }

@@ -30,7 +30,7 @@ report_check_types -max_slew -max_capacitance -violators >> $::env(OUTPUT).befor
 # repair of the patched cones
 # The new and reused gates are sized as synthesis left them, for wires it did not see. Only the packer's own cells
 # and their nets may change here: every other cell and net is held, the base's repair buffers in the packer region
-# too, and new buffers join the region. A base net near its slew limit outside the packer, such as a branch of the
+# too, and new buffers in the region join it. A base net near its slew limit outside the packer, such as a branch of the
 # hresetn tree, would otherwise take a buffer that costs its recovery path more than the path has.
 proc packer_cell {inst} { string match $::packer_pattern [$inst getName] }
 lassign [snapshot] pins_before cells_before
@@ -60,13 +60,43 @@ repair_timing -setup -setup_margin $repair_margin
 # extraction, so slew is repaired once more after it, with the 10% margin of the base's last routed repair.
 repair_design -slew_margin 10 -cap_margin 10
 foreach object $held { $object setDoNotTouch 0 }
+
+# new buffers outside the region
+# The patch can route a base net, such as an address decode term, into the packer, and the repair then buffers that
+# net near its driver outside the region. Such a buffer stays where the repair put it, on fill taken out around it,
+# because the fence would pull it to the region's edge (430 um away on the 1.45:1 outline, leaving 2.99 ns of slew
+# on the driver's wire).
+set region [$block findRegion packer]
+set fence [lindex [$region getBoundaries] 0]
+set outer {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+    } else {
+        lappend outer $inst
+    }
+}
+set window [expr {10 * [$block getDbUnitsPerMicron]}]
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_cells} continue
+    set box [$inst getBBox]
+    foreach buffer $outer {
+        lassign [$buffer getLocation] x y
+        if {[$box xMax] <= $x - $window || [$box xMin] >= $x + $window || [$box yMax] <= $y - $window || [$box yMin] >= $y + $window} continue
+        odb::dbInst_destroy $inst
+        incr fillers
+        break
+    }
+}
+puts "eco repair: [llength $outer] new buffers outside the packer region, $fillers fill cells taken out beside them"
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
-        continue
-    }
+    if {![dict exists $cells_before $name]} continue
     if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
