@@ -604,21 +604,19 @@ Floorplan
 Outline
 ~~~~~~~
 
-The signed-off base (runs 043 to 046) keeps the outline of run 024: die 2938 x 2078 um (1.414:1,
-6,106,400 um2) with the cells at 53.5% of the placeable core. It misses the specification's 56% and
-about 1.5:1, and the die-area goal of 6,010,000 um2 that the sign-off limits take from the routed
-cell area. The outline derived below (1.45:1, 6.000 mm2) routes with no router violation and meets
-functional setup and hold (run 050), but sign-off on its layout still failed one shift-mode removal
-check at the link reset synchronizer and four slew pins. Run 070 closed them with three changes to
-the stages: each synchronizer's second stage moves beside its first after global placement, hold and
-removal are repaired in the shift mode as well as the functional one, and nets with long wires across
-their layer's direction are repaired to a wider slew margin, since sign-off's extraction reads up to
-1.5 times the flow's capacitance on them. Sign-off's slack and electrical groups then pass on that
-layout (setup +0.253 ns, hold +0.054 ns), but its global route needed 6,439 repair buffers and ended
-2,818 gcell edges over the reserve, and placement sits at 55.0%, the floor of the band. No whole
-sign-off has run on it. Until one does, the flow builds the base outline, with the settings of run 024
-(aspect 1.42, growth share 22%, straps of a pair 1.6 um apart, rows snapped inward), and the changes
-of runs 050 and 070 stand in their records.
+The flow builds the outline derived below: die 2944.9 x 2037.3 um (1.446:1, 6.000 mm2), with the cells
+at 55.0% of the placeable core (run 071). The first signed-off base (runs 043 to 046) had the outline
+of run 024, 2938 x 2078 um (1.414:1, 6,106,400 um2) at 53.5%, which missed the specification's 56% and
+about 1.5:1, and the die-area goal of 6,010,000 um2 that the sign-off limits take from the routed cell
+area. The 1.45:1 outline routed with no router violation and met functional setup and hold at once
+(run 050), but sign-off on its layout failed one shift-mode removal check at the link reset
+synchronizer and four slew pins. Run 070 closed them with three changes to the stages: each
+synchronizer's second stage moves beside its first after global placement, hold and removal are
+repaired in the shift mode as well as the functional one, and nets with long wires across their
+layer's direction are repaired to a wider slew margin, since sign-off's extraction reads up to 1.5
+times the flow's capacitance on them. Its global route needs 6,439 repair buffers and ends 2,818 gcell
+edges over the reserve, but detailed routing closes with no violation, and placement sits at 55.0%,
+the floor of the band.
 
 Utilization is counted as standard-cell area (buffers, clock cells and taps, but not fill or decap)
 over the placeable core, which is the core less the macros, their 10 um halos and the routing strips.
@@ -657,8 +655,8 @@ the limit of 6.01 mm2. Placed, the cells take 55.2% of the placeable core (run 0
 56% aimed at, because the macro rows snap outward and bring about 40,000 um2 of the strips into the
 placeable band. That leaves little room above the band's 55%, and a placement that needed fewer repair
 buffers fell to 54.9% (run 052). Run 024 moved the outline to 1.42:1 because the spine ran out of
-horizontal tracks at 1.5:1, and the routed base has a die of 2938 x 2078 um at 53.5% (run 046). The
-next section derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
+horizontal tracks at 1.5:1, and the first routed base had a die of 2938 x 2078 um at 53.5% (run 046).
+The next section derives the spine's tracks, and why 1.45:1 is as wide as the outline can go.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,9 +987,11 @@ base that figure, 0.604 ns, is ``pix_clk``'s at the slow corner, and ``link_clk`
 (run 053). A midway figure is about 5% below the late one, so it does not stand for the
 specification's.
 
-On the routed base, with the extraction that sign-off uses, the sinks arrive between 4.17 and 4.78 ns
-late-derated: 4.777 ns of insertion and 0.610 ns of skew, both over their limits and open (4.550 and
-0.581 ns midway). A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it
+On the first routed base (1.41:1), with the extraction that sign-off uses, the sinks arrived between
+4.17 and 4.78 ns late-derated: 4.777 ns of insertion and 0.610 ns of skew (4.550 and 0.581 ns midway).
+On the 1.45:1 base the tree reads 4.737 ns and 0.502 ns routed (4.511 and 0.478 ns midway), so skew
+meets its limit and insertion stays open, 0.24 ns over (run 071). The same tree reads 4.033 ns at the
+tree stage on placement parasitics, so about 0.7 ns of the latest arrival comes with the routed wires. A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it
 drives, while 1.5 mm of met3 adds only 0.04 ns of RC, so a trunk stage is set by the capacitance it
 drives. Trunk and arm wires at twice the width and three times the spacing, one stage for each arm
 and taps of their own for the link copy of the engine configuration reached 4.438 and 0.568 ns (run
@@ -1196,5 +1196,10 @@ every load serve as new gates of the same function where they can, and the rest 
 and reused gates are placed in the packer region with every other cell locked, each new flop joins
 the scan chain and the clock leaf of the nearest flop of its clock, and the changed nets are routed
 again. A second stage repairs slew and setup on the extracted wires with only the packer's cells and
-nets free. On the routed base the patch adds 112 cells, reuses 70 dead gates and removes 16, and the
-loop keeps 1.00 ns against 2.60 ns on the base's extracted wires (run 057).
+nets free. Its new buffers join the packer region where the repair places them inside it. A buffer
+that the repair places beside a base driver outside the region, on a base net that the patch also
+takes into the packer, stays there on fill taken out around it, since the fence would pull it up to
+430 um away (run 071). On the first routed base the patch added 112 cells, reused 70 dead gates and
+removed 16, and the loop kept 1.00 ns against 2.60 ns on the base's extracted wires (run 057). On the
+1.45:1 base the patch adds 102 cells and the repair 22, 70 dead gates are reused and 18 removed, and
+11 of the new buffers stand outside the region (run 071).

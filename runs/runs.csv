@@ -61,3 +61,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 067,14f6f8a,signoff,0.173,,,0.000,0.104,0,0,90191,1242336,53.5,second revision (dpb-eco): whole sign-off SIGNOFF OPEN: 29 groups pass; goals open on the base's die area (listed); cells added 112 removed 16 resized 21; mutants 28 of 30 and 20 of 20; power 273.2 mW; IR 0.231%; 87 min
 068,43ef5ff,ci,0.170,0.531,1.165,0.000,0.104,0,0,,,53.5,make test from a clean clone in two lanes: 21 min 55 s (34 min 13 s before); routed DEF the same as the base's byte for byte; flow's extraction now sign-off's: setup +0.170 ns
 070,24b442d,routed,0.064,0.661,2.420,0.000,0.076,2818,0,,1166980,55.0,outline of run 050 with each synchronizer second stage moved beside its first after global placement; hold repaired in both modes from the tree on; 30 ps of hold in hand and nets with over 50 um off their tracks to a 35% slew margin on the routed design; 491 edges over the reserve and 2818 after repair; global route -3.96 ns before repair (hresetn into u_parser's alive_sync); shift hold +0.076 ns at both corners; link_clk 4.393 ns latest (4.612 late) skew 0.430 ns; sign-off --only slack electrical: PASS setup +0.253 hold +0.054 (ff; a synchronizer pair) and shift removal of link_rst_n +1.085 (ss); 0 slew pins; LAYOUT_THREADS=4
+071,fc75397,routed,0.253,0.821,2.565,0.000,0.054,2818,0,,1166980,55.0,"the 1.45:1 outline of run 070 built by the flow as the base: rebuilt from the floorplan at 8 threads, the routed DEF equals run 070's byte for byte; route checks pass in both modes; link_clk 4.737 ns and 0.502 ns late (4.033 and 0.317 at the tree stage); ECO on it: chain walk through hold delay cells and new buffers outside the packer region left beside their drivers; ECO hclk +2.137 ns (first try -0.096); sign-off --only frozen,slack,electrical on the ECO: PASS setup +0.253 hold +0.055"
