@@ -148,7 +148,8 @@ proc spread_gate {gate clock} {
 # west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
 # wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
-# so a repeater halfway along each arm drives its far half, and the near taps wait for the far ones.
+# so a repeater at the mouth of the last channel but one drives the outermost channel alone. The near arm reaches
+# that mouth in any case, so the channel there costs it only pins and saves a stage.
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
@@ -160,13 +161,13 @@ proc spine_trunk {clock path} {
         [output_of $inst] connect $net
         incr stage
     }
-    foreach side {west east} sign {-1 1} {
+    foreach side {west east} {
         set arm [clock_cell $::trunk_cell ${clock}_arm_$side $::middle_x $::spine_y]
         [input_of $arm] connect $net
         set near [clock_net ${clock}_arm_$side]
         [output_of $arm] connect $near
         set repeater [clock_cell $::trunk_cell ${clock}_arm_${side}_far \
-            [expr {$::middle_x + $sign * $::arm_reach}] $::spine_y]
+            [lindex $::channel_x [expr {$side eq "west" ? 1 : [llength $::channel_x] - 2}]] $::spine_y]
         [input_of $repeater] connect $near
         set far [clock_net ${clock}_arm_${side}_far]
         [output_of $repeater] connect $far
@@ -199,10 +200,9 @@ proc spine_trunk {clock path} {
 }
 proc arm_of {clock column} {
     lassign [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]] near far
-    expr {abs([lindex $::channel_x $column] - $::middle_x) < $::arm_reach ? $near : $far}
+    expr {$column == 0 || $column == [llength $::channel_x] - 1 ? $far : $near}
 }
 set middle_x [lindex $channel_x $middle]
-set arm_reach [expr {([lindex $channel_x end] - [lindex $channel_x 0]) / 4}]
 set arms {}
 
 # link_clk enters at the southwest corner and climbs the west channel to the spine.
