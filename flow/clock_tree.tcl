@@ -7,6 +7,11 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
+
+# The tree is built and levelled on the slow corner's extraction rules. The routed trunk and arms carry 1.1 to 1.6
+# times the wire capacitance that the platform's layer values give them, about half of it coupling, and the nets
+# below the taps 1.2 to 1.4 times (run 072). The repairs below go back to those values, as every later stage uses them.
+set_extraction_rules_file [dict get $corner_rules slow]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set block [ord::get_db_block]
@@ -373,6 +378,7 @@ foreach inst $designed { $inst setDoNotTouch 1 }
 # and hold are repaired at both corners, hold with a margin.
 set ::clock_tree_built 1
 read_modes
+source $platform/setRC.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
