@@ -61,3 +61,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 067,14f6f8a,signoff,0.173,,,0.000,0.104,0,0,90191,1242336,53.5,second revision (dpb-eco): whole sign-off SIGNOFF OPEN: 29 groups pass; goals open on the base's die area (listed); cells added 112 removed 16 resized 21; mutants 28 of 30 and 20 of 20; power 273.2 mW; IR 0.231%; 87 min
 068,43ef5ff,ci,0.170,0.531,1.165,0.000,0.104,0,0,,,53.5,make test from a clean clone in two lanes: 21 min 55 s (34 min 13 s before); routed DEF the same as the base's byte for byte; flow's extraction now sign-off's: setup +0.170 ns
 070,24b442d,routed,0.064,0.661,2.420,0.000,0.076,2818,0,,1166980,55.0,outline of run 050 with each synchronizer second stage moved beside its first after global placement; hold repaired in both modes from the tree on; 30 ps of hold in hand and nets with over 50 um off their tracks to a 35% slew margin on the routed design; 491 edges over the reserve and 2818 after repair; global route -3.96 ns before repair (hresetn into u_parser's alive_sync); shift hold +0.076 ns at both corners; link_clk 4.393 ns latest (4.612 late) skew 0.430 ns; sign-off --only slack electrical: PASS setup +0.253 hold +0.054 (ff; a synchronizer pair) and shift removal of link_rst_n +1.085 (ss); 0 slew pins; LAYOUT_THREADS=4
+072,aa16cd6,groute,-0.041,1.261,1.649,-0.730,0.103,961,,,,,"link_clk tree from the base placement of run 071, judged at global route only: A (a71e6ad) each arm's repeater at the mouth of the last channel but one, 4.790 ns and 0.567 ns late; B (aa16cd6) A with the tree built and levelled on the slow corner's extraction rules, 4.742 and 0.511 ns; C rules alone 5.116 and 0.484 ns; base 5.019 and 0.495 at global route and 4.737 and 0.502 routed, so B stands at about 4.46 and 0.52 routed; worst setup -0.349 ns on hresetn into u_parser's alive_sync; not routed; the base's trunk and arms carry 1.34 times the tree stage's wire capacitance, 38 to 58% of it coupling; LAYOUT_THREADS=4"
