@@ -56,3 +56,6 @@ set eco_hold_margin 0.03
 # (run 050), so they keep 35% of each limit in hand.
 set off_track_length 50
 set off_track_slew_margin 35
+# Sign-off holds every register on a port path to within 0.5 ns of its clock's mean arrival over those
+# registers. Registers further than this from the mean get a delay cell of their own on the clock pin.
+set port_register_spread 0.35

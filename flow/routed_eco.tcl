@@ -101,6 +101,77 @@ foreach net $held { $net setDoNotTouch 0 }
 # the ends under a small margin get it here, in both modes.
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# early port registers
+# On the 1.45:1 base read scheduler registers on pix_clk port paths hang on an early leaf, 0.69 ns
+# ahead of the mean of that clock's port registers, where sign-off allows 0.5 ns (run 073). Each register
+# further out than the spread gets the pad cell whose delay comes nearest to its gap. With the cells in, those
+# registers keep 1.6 ns of setup at the slow corner and 0.19 ns of hold at the fast one (run 074). The cells go
+# in after the repairs, so that those take the same course as on a base without them.
+# The paths are traced as the functional mode times them, with the test inputs held low, since otherwise the
+# reset bypass and scan enable would take in every register of the domain. The scan ports carry no functional
+# data and sign-off leaves their chain ends out of this check.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
+    {^(link_clk|pix_clk|hclk|scan_en|test_mode|scan_in.*)$}]
+set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] { get_full_name $port }] {^scan_out}]
+set port_registers {}
+foreach pin [concat [get_fanin -to [get_ports $data_outputs] -startpoints_only -flat] \
+        [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[get_pins -quiet $name/CLK] ne "" && [get_pins -quiet $name/GCLK] eq ""} { dict set port_registers $name 1 }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set arrivals {}
+foreach name [dict keys $port_registers] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $name/CLK]]
+    if {[regexp {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> clock early late]} {
+        dict lappend arrivals $clock [list $name [expr {($early + $late) / 2}]]
+    }
+}
+set odb_names {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $port_registers $name]} { dict set odb_names $name $inst }
+}
+set padded 0
+dict for {clock registers} $arrivals {
+    set total 0.0
+    foreach register $registers { set total [expr {$total + [lindex $register 1]}] }
+    set mean [expr {$total / [llength $registers]}]
+    foreach register $registers {
+        lassign $register name arrival
+        set gap [expr {$mean - $arrival}]
+        if {$gap <= $port_register_spread} continue
+        set best ""
+        dict for {cell delay} $pad_delays {
+            if {$best eq "" || abs($gap - $delay) < abs($gap - [dict get $pad_delays $best])} { set best $cell }
+        }
+        set sink [dict get $odb_names $name]
+        set clock_pin [$sink findITerm CLK]
+        set clock_net [$clock_pin getNet]
+        set pad [odb::dbInst_create $block [$db findMaster $best] port_pad_$padded]
+        lassign [$sink getLocation] sink_x sink_y
+        $pad setLocation $sink_x $sink_y
+        $pad setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block port_pad_net_$padded]
+        $pad_net setSigType CLOCK
+        set held [$sink isDoNotTouch]
+        $sink setDoNotTouch 0
+        $clock_pin disconnect
+        $clock_pin connect $pad_net
+        $sink setDoNotTouch $held
+        [$pad findITerm A] connect $clock_net
+        [$pad findITerm X] connect $pad_net
+        $pad setDoNotTouch 1
+        puts [format "routed eco: %s %.3f ns ahead of the %s port register mean, %s on its clock" \
+            $name $gap $clock $best]
+        incr padded
+    }
+}
+global_connect
+
 # Only new and resized cells move into legal places.
 foreach inst [$block getInsts] {
     set name [$inst getName]
