@@ -63,3 +63,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 070,24b442d,routed,0.064,0.661,2.420,0.000,0.076,2818,0,,1166980,55.0,outline of run 050 with each synchronizer second stage moved beside its first after global placement; hold repaired in both modes from the tree on; 30 ps of hold in hand and nets with over 50 um off their tracks to a 35% slew margin on the routed design; 491 edges over the reserve and 2818 after repair; global route -3.96 ns before repair (hresetn into u_parser's alive_sync); shift hold +0.076 ns at both corners; link_clk 4.393 ns latest (4.612 late) skew 0.430 ns; sign-off --only slack electrical: PASS setup +0.253 hold +0.054 (ff; a synchronizer pair) and shift removal of link_rst_n +1.085 (ss); 0 slew pins; LAYOUT_THREADS=4
 071,fc75397,routed,0.253,0.821,2.565,0.000,0.054,2818,0,,1166980,55.0,"the 1.45:1 outline of run 070 built by the flow as the base: rebuilt from the floorplan at 8 threads, the routed DEF equals run 070's byte for byte; route checks pass in both modes; link_clk 4.737 ns and 0.502 ns late (4.033 and 0.317 at the tree stage); ECO on it: chain walk through hold delay cells and new buffers outside the packer region left beside their drivers; ECO hclk +2.137 ns (first try -0.096); sign-off --only frozen,slack,electrical on the ECO: PASS setup +0.253 hold +0.055"
 072,aa16cd6,groute,-0.041,1.261,1.649,-0.730,0.103,961,,,,,"link_clk tree from the base placement of run 071, judged at global route only: A (a71e6ad) each arm's repeater at the mouth of the last channel but one, 4.790 ns and 0.567 ns late; B (aa16cd6) A with the tree built and levelled on the slow corner's extraction rules, 4.742 and 0.511 ns; C rules alone 5.116 and 0.484 ns; base 5.019 and 0.495 at global route and 4.737 and 0.502 routed, so B stands at about 4.46 and 0.52 routed; worst setup -0.349 ns on hresetn into u_parser's alive_sync; not routed; the base's trunk and arms carry 1.34 times the tree stage's wire capacitance, 38 to 58% of it coupling; LAYOUT_THREADS=4"
+073,4d6f107,signoff,0.253,0.821,2.565,0.000,0.054,0,0,92703,1254214,55.0,"make signoff from a clean checkout, base only: SIGNOFF FAIL, 28 groups pass (DRC, LVS and the die-area goal included), clocks 21 of 22: port_skew pix_clk 0.687 ns against 0.5 on u_read_sched.mode[0] and mode[1]; make stopped before the second revision; power 275.7 mW; IR 0.198%; 63 min"
+074,219afc3,routed,0.253,0.822,2.565,0.000,0.054,2818,0,,1166980,55.0,"routed repair stage gives the port registers more than 0.35 ns ahead of their clock's port register mean a clock delay cell after the repairs: mode[0] and mode[1] of u_read_sched; trials with the cells before the hold repair or with scan ports counted gave 204 ECO cells or -0.145 ns hold; sign-off --only clocks,slack,electrical PASS on the base; --only frozen,clocks,slack,electrical PASS on the second revision, 102 patch and 21 repair cells; LAYOUT_THREADS=8"
