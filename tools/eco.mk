@@ -104,3 +104,17 @@ eco-scan-sim-bad: $(ECO_SCAN_DIR)/chains.hex
 	@grep "^SCAN FAIL" $(ECO_SCAN_DIR)/broken.log
 
 .PHONY: eco-scan-sim eco-scan-sim-bad
+
+# Second revision's synthesized netlist against the patched RTL. Sign-off's equiv check carries the routed
+# netlist to this one, so the two together stand for its RTL check, which does not pair the engines' product
+# registers on this revision (signoff/pending).
+$(EQUIV_DIR)/eco/in/net.v: $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+$(EQUIV_DIR)/eco/in/ref.v: $(ECO_RTL)/.patched $(SRAM_VIEWS).lib
+	$(call EQUIV_REF,$(ECO_FILES),eco)
+$(EQUIV_DIR)/eco/job.yaml: EQUIV_HINTS = $(ECO_SYNTH_DIR)/stages
+
+.PHONY: equiv-eco
+equiv-eco: $(EQUIV_DIR)/eco/in/net.v $(EQUIV_DIR)/eco/in/ref.v $(EQUIV_DIR)/eco/job.yaml
+	@$(call EQUIV_RUN,eco); [ $$status -eq 0 ]
