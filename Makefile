@@ -56,7 +56,7 @@ early: $(BUILD)/flow/5_placed.odb
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order
-ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco
+ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
 
 signoff: signoff-base signoff-eco
 
