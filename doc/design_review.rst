@@ -119,7 +119,8 @@ First review
      - medium
      - a met5 pair laid exactly on each row's ring bars and tied to the met4 straps of every
        channel it crosses
-     - sign-off grid and IR drop checks pass, 0.231% on VDD from the met5 strap ends (run 046)
+     - sign-off grid and IR drop checks pass, 0.231% on VDD from the met5 strap ends (run 046), and
+       0.161% on VDD and 0.198% on VSS on the 1.45:1 base (run 075)
 
 Second review
 -------------
@@ -227,8 +228,8 @@ and read again by a reviewer who had only the requirements and that section.
      - high
      - the budget is 3% of 1.60 V in the plan; the row straps share the current with the spine
        grid through the channel straps
-     - sign-off ir check on the base, 0.231% on VDD and 0.183% on VSS (run 046). Not run on the
-       1.45:1 outline (run 050 ran only slack and electrical).
+     - sign-off ir check on the 1.45:1 base, 0.161% on VDD and 0.198% on VSS (run 075), and on
+       the first base, 0.231% and 0.183% (run 046)
    * - F2
      - Split strap pairs restore only the columns that held both straps: at 1.5:1 they give 1,628
        tracks against 1,664 crossing nets (0.98), while the ordinary columns fall from 1,990 to
@@ -263,5 +264,5 @@ and read again by a reviewer who had only the requirements and that section.
      - low
      - the tree's derivation is in the plan's clock section; the minimum input delay is 0 ns and
        port budgets count from the clock's arrival at the registers
-     - sign-off hold on the base, +0.104 ns at ff (run 046); link_clk insertion stays listed in
-       signoff/pending
+     - sign-off hold on the 1.45:1 base, +0.054 ns at ff (run 075); link_clk insertion stays
+       listed in signoff/pending

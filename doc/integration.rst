@@ -1,8 +1,8 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 046) its core is
-2918 x 1991 um and its die 2938 x 2078 um, 6.11 mm2. It sits between the DisplayPort receive PHY on
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 075) its core is
+2925 x 1964 um and its die 2945 x 2037 um, 6.00 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
 3840x2160 at 60 Hz at 24 bpp and 4:2:2 with either the reduced or the CTA timing. Its ports and
@@ -10,9 +10,10 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout of run 045. The whole sign-off passed it in run 046, while two targets of the
-specification that the sign-off command does not judge stay open, the link_clk insertion at the latest
-late arrival and the outline's aspect ratio (1.41:1 against about 1.5:1). The second revision adds
+is the routed layout that ``make signoff`` rebuilt and signed off in run 075, the layout of run 071 with
+two clock delay cells added (run 074). One target of
+the specification that the sign-off command does not judge stays open, the link_clk insertion at the
+latest late arrival (4.735 ns against 4.5 ns). The second revision adds
 ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
 revision`_). These notes collect what the chip has to provide for either of them.
 
@@ -33,31 +34,31 @@ Clocks
      - west edge, at y = 39.78 um (southwest corner)
      - the receive PHY, the HBR2 symbol clock divided by five, the same clock that ``dp_symbols``
        is launched on
-     - 3.91 to 4.48 ns
+     - 4.04 to 4.52 ns
    * - ``pix_clk``
      - up to 80 MHz
      - east edge, at y = 805.46 um
      - the transmit PLL, whose frequency follows ``pll_freq_word``
-     - 3.52 to 4.12 ns
+     - 3.32 to 4.22 ns
    * - ``hclk``
      - 50 MHz
-     - north edge, at x = 2398.67 um
+     - north edge, at x = 2403.27 um
      - the fabric
-     - 3.27 to 3.43 ns
+     - 3.47 to 3.63 ns
 
 The insertion column gives the earliest and the latest sink of each tree as the base's hand-off
-Liberty models them at the slow corner, for a 0.22 ns transition at the clock pin (``make handoff`` on
-the layout of run 045). The chip's clock trees must be balanced against these figures, and at the fast
-corner against the fast model's.
+Liberty models them at the slow corner, for a 0.22 ns transition at the clock pin (``make handoff`` in
+run 075). The chip's clock trees must be balanced against these figures, and at the fast corner against
+the fast model's (1.41 to 1.62, 1.21 to 1.53 and 1.27 to 1.33 ns).
 
 The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
 symbols are timed to it at the corner. The specification allows its tree 4.5 ns of insertion and 0.6 ns
 of skew, SRAM clock pins included, and the PHY's data window must allow for that insertion. On the
-routed base, with the extraction that sign-off uses, the sinks' arrivals lie between 4.17 and 4.78 ns
-at the late derate, which is how the specification reads its limits: 4.777 ns of insertion and 0.610 ns
-of skew, both over and open (run 053). Midway between early and late arrival, which is how the port
-budgets count, the latest is 4.550 ns and the spread 0.581 ns.
+routed base, with the extraction that sign-off uses, the 11,790 sinks' arrivals lie between 4.236 and
+4.735 ns at the late derate, which is how the specification reads its limits: 4.735 ns of insertion,
+over and open, and 0.499 ns of skew (run 075). Midway between early and late arrival, which is how the
+port budgets count, the latest is 4.510 ns and the spread 0.475 ns.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
@@ -161,8 +162,8 @@ input and output delays are 0 ns.
 
 The block's sign-off times its inputs as driven by a ``sky130_fd_sc_hd__buf_4``. The hand-off views
 leave that driver out, because the chip's top level gives the real one. On the routed base the worst
-setup slack at the slow corner is +0.173 ns in the functional mode and +13.46 ns in shift mode, and the
-worst hold slack at the fast corner is +0.104 ns (run 046).
+setup slack at the slow corner is +0.253 ns in the functional mode and +13.744 ns in shift mode, and
+the worst hold slack at the fast corner is +0.054 ns (run 075).
 
 Pin order
 ---------
@@ -186,15 +187,15 @@ Supplies and IR drop
 --------------------
 
 The block has one power net (``VDD``) and one ground net (``VSS``). Their pins are the ends of the
-met5 straps on the west and east edges, 14 for each net on each edge (the last table of the pin order).
-Four of them lie on the macro rows' ring bars and are 1.74 um wide, and ten cross the spine at a
+met5 straps on the west and east edges, 13 for each net on each edge (the last table of the pin order).
+Four of them lie on the macro rows' ring bars and are 1.74 um wide, and nine cross the spine at a
 60 um pitch and are 3.2 um wide. The chip's core ring must join them on both edges, because the grid
 is fed from both ends. met5 inside the block carries power only, and the abstract blocks every layer
 over the die, so no chip wiring can cross the block.
 
 The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical corner.
 The sign-off IR check of the routed base, with the workload run's activity and 5 mW for each macro,
-gives 273.1 mW and a drop of 0.231% on VDD (4.2 mV) and 0.183% on VSS (run 046). That 3% is the
+gives 275.7 mW and a drop of 0.161% on VDD (2.9 mV) and 0.198% on VSS (3.6 mV) (run 075). That 3% is the
 block's share. The drop of the chip's ring and of its supply to the ring adds to it, so the chip budget
 must leave room for both.
 
@@ -215,17 +216,17 @@ typical view and are estimates:
      - value
      - source
    * - worst slack of the block, paths through the macros included
-     - +0.173 ns setup at ss, +0.104 ns hold at ff
-     - run 046
+     - +0.253 ns setup at ss, +0.054 ns hold at ff
+     - run 075
    * - power of the block
-     - 273.1 mW, with 5 mW assumed for each macro
-     - run 046
+     - 275.7 mW, with 5 mW assumed for each macro
+     - run 075
    * - static IR drop
-     - 0.231% VDD, 0.183% VSS
-     - run 046
-   * - ``link_clk`` arrival at the macros' clock pins, midway
-     - 3.963 to 4.307 ns
-     - run 045
+     - 0.161% VDD, 0.198% VSS
+     - run 075
+   * - ``link_clk`` arrival at the macros' clock pins, late-derated
+     - 4.374 to 4.709 ns
+     - run 075
    * - read data after the falling edge of ``clk1``
      - about 0.4 ns, against half a pixel period
      - implementation plan, section Memories
@@ -243,8 +244,8 @@ enable. The reset pins take 10 ns from the tester in shift mode.
 
 The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
 are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
-The layout of run 045 has these chains, and the scan shift simulation of its routed netlist passes
-through all of them (run 045):
+The routed base has these chains, and the scan shift simulation of its routed netlist passes through
+all of them in 555 shift cycles (run 075):
 
 .. list-table::
    :header-rows: 1
@@ -319,12 +320,12 @@ same file names in both:
      - sign-off
    * - base
      - ``make handoff``, ``build/handoff/base/``
-     - ``build/flow/final.*``, the layout of run 045
-     - whole run 046, SIGNOFF PASS, with two targets open
+     - ``build/flow/final.*``
+     - run 075, SIGNOFF PASS, with the link_clk insertion open
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
-     - its own whole run, not yet made
+     - run 075, every group but one RTL check item, which is listed as a fault of the command
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +392,10 @@ apart by writing 1 to the bit and reading it back.
 The change is two flops, the register bit in the hclk domain and its copy in the link domain, and a
 compare and an OR in the packer's loop. Synthesized alone, the patched packer has 20 more cells and the
 two flops, and its loop keeps 4.413 ns of slack before placement (run 030). The ECO is made on the
-base's routed database. It may place cells only inside the packer's fenced region in the spine, which
-was left with 20% spare room for it, and may add at most 150 of them. Placement outside that region,
-the macros, the power grid, the clock trees, the ports and the pins stay as they are. The two new flops
+base's routed database. It places its cells in the packer's fenced region in the spine, which was
+left with 20% spare room for it, except the repair buffers on base nets that the patch takes into the
+packer, which stand beside their drivers, and it may add at most 150 cells. Every base cell outside
+the packer, the macros, the power grid, the clock trees, the ports and the pins stay as they are. The two new flops
 must sit on scan chains of their own clock domains, so the scan ports and the domain of each chain do
 not change.
 
@@ -404,13 +406,15 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 ``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
 the chip's timing must be run again with the second revision's views.
 
-The second revision was built by ``make eco-route`` and passed the whole sign-off run of its own
-configuration (run 067) in every group, with only the base's die-area goal open. The ECO added 112
-cells, removed 16 and resized 21, all inside the packer region, and the frozen check found the ports,
-pins, pin order, outline and clock tree unchanged. Setup is +0.173 ns at ss and hold +0.104 ns at ff,
-as in the base, since the worst paths are the base's. The packer loop keeps 0.998 ns at ss on the
-extracted wires (run 057). Power is 273.2 mW and the static drop 0.231% on VDD, estimates like the
-base's. Its routed netlist gives the same port traces as its RTL over its twelve bench runs (run 066).
-Its views come from ``make handoff-eco`` into ``build/handoff/eco``, beside the base's in
-``build/handoff/base``, and its pin order was checked equal to the base's there. Both sets were built
-from the layouts of runs 045 and 057 (the one that run 067 signed off); the timing models were not read back into a chip-level run.
+The second revision was built by ``make eco-route`` in the same ``make signoff`` as the base (run 075).
+The ECO added 123 cells, removed 18 and resized 52, and 11 of the new buffers stand beside their base
+drivers outside the packer region, on fill cells taken out for them. The frozen check found the ports,
+pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is +0.253 ns at
+ss and hold +0.054 ns at ff, as in the base, since the worst paths are the base's, and the packer loop
+keeps 2.433 ns at ss on the extracted wires. Power is 275.7 mW and the static drop 0.202% on VSS,
+estimates like the base's. Its routed netlist gives the same port traces as its RTL over its twelve
+bench runs. Sign-off passed 29 of its groups and failed one item of its RTL check, which lost the
+names of the engines' product registers on this revision and is listed as a fault of the command;
+the command's netlist equivalence and ``make equiv-eco`` stand in for it. Both sets of views were
+built from the layouts of run 075, and the second revision's pin order was checked equal to the
+base's there. The timing models were not read back into a chip-level run.

@@ -912,7 +912,7 @@ along it drops I x R / 8 at the middle. Two bar-wide met5 straps per rail over 2
 ohm/sq x 2990 / 1.74 / 2 = 24.5 ohm, which gives 18.75 mA x 24.5 / 8 = 57 mV, 3.6%, over the budget
 on its own. The row straps are therefore tied through the channel straps to the spine grid, which
 shares the current, and the sign-off IR check, which takes the logic's power from the workload run,
-reads 0.231% on VDD and 0.183% on VSS for the whole grid (run 046). That check runs at the typical
+reads 0.161% on VDD and 0.198% on VSS for the whole grid (run 075). That check runs at the typical
 corner. The 5 mW per macro is an assumed load, so these figures are *estimates*.
 
 In the chip the drop of the core ring adds to ours, so the 3% is the block's share of the chip budget.
@@ -989,14 +989,22 @@ specification's.
 
 On the first routed base (1.41:1), with the extraction that sign-off uses, the sinks arrived between
 4.17 and 4.78 ns late-derated: 4.777 ns of insertion and 0.610 ns of skew (4.550 and 0.581 ns midway).
-On the 1.45:1 base the tree reads 4.737 ns and 0.502 ns routed (4.511 and 0.478 ns midway), so skew
-meets its limit and insertion stays open, 0.24 ns over (run 071). The same tree reads 4.033 ns at the
-tree stage on placement parasitics, so about 0.7 ns of the latest arrival comes with the routed wires. A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it
-drives, while 1.5 mm of met3 adds only 0.04 ns of RC, so a trunk stage is set by the capacitance it
-drives. Trunk and arm wires at twice the width and three times the spacing, one stage for each arm
-and taps of their own for the link copy of the engine configuration reached 4.438 and 0.568 ns (run
-056), but the far loads of the east arm then read up to 0.78 ns of slew at sign-off, 16 pins over the
-0.75 ns limit, and hold fell to +0.042 ns. That tree is recorded in runs 054 to 056 and not built.
+On the 1.45:1 base the tree reads 4.735 ns and 0.499 ns routed (4.510 and 0.475 ns midway), so skew
+meets its limit and insertion stays open, 0.24 ns over (run 075). The same tree reads 4.033 ns at the
+tree stage on placement parasitics, so about 0.7 ns of the latest arrival comes with the routed wires.
+A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it drives, while
+1.5 mm of met3 adds only 0.04 ns of RC, so a trunk stage is set by the capacitance it drives. The
+routed trunk and arm nets carry 1.34 times the capacitance that the tree stage estimates, 38 to 58% of
+it coupling to the spine's signal wires, and that accounts for two thirds of the 0.7 ns (run 072).
+
+Four trees have missed the limit. Trunk and arm wires at twice the width and three times the spacing,
+one stage for each arm and taps of their own for the link copy of the engine configuration reached
+4.438 and 0.568 ns (run 056), but the far loads of the east arm then read up to 0.78 ns of slew at
+sign-off, 16 pins over the 0.75 ns limit, and hold fell to +0.042 ns. A shorter east arm with merged
+gate copies gave 4.520 and 0.732 ns (run 056). Arm repeaters at the mouth of the last channel but one,
+with the tree built and levelled on the slow corner's extraction rules, read 4.742 ns at global route,
+about 4.46 ns routed, but left a setup miss and 0.70 ns of clock slew there (run 072). None of these
+trees is built, and the insertion stays listed with its figure and cause.
 
 Ports
 ~~~~~
@@ -1043,6 +1051,14 @@ The scan ports take a 10 ns budget on the clock of their chain in both modes, wi
 functional mode, where ``scan_in`` reaches only the scan inputs that the mux passes over. ``vbo_lockn``
 and ``vbo_htpdn`` are bounded to one pixel clock up to their first synchronizer stage, and the assertion
 of ``link_rst_n`` and ``pix_rst_n`` to one clock of their domain.
+
+Because the budgets count from the mean arrival, every register on a functional port path must be
+clocked within 0.5 ns of its clock's mean over those registers, the bound that sign-off sets for a
+design with macros. The trees level each clock's sinks only to their skew bound, and on the 1.45:1 base
+the read scheduler's output format registers (``mode[0]`` and ``mode[1]``), which reach the lane word
+ports, hang on the early ``pix_clk`` subtree that serves the line buffer's read addresses, 0.69 ns
+ahead of the mean (run 073). The routed repair stage therefore gives every port register more than
+0.35 ns ahead of its mean a delay cell of its own on the clock pin, after its other repairs (run 074).
 
 
 Verification
@@ -1126,29 +1142,29 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - 30 at seven engines, 36 at six a cycle, reference model report
    * - cells at ``NUM_ENGINES`` 7
      - about 90,000
-     - 92,703, synthesis of the rebuilt packer (run 046)
+     - 92,703, synthesis of the rebuilt packer (runs 046, 075)
    * - utilization of the placeable core
      - 56%
-     - 53.5%, placement (run 043)
+     - 55.0%, placement of the 1.45:1 outline (runs 071, 075)
    * - ``link_clk`` worst slack, placed
      - >= 0
-     - +0.216 ns with ideal clocks (run 043); +0.173 ns routed at sign-off (run 046)
+     - +0.216 ns with ideal clocks (run 043); +0.253 ns routed at sign-off (run 075)
    * - packer loop slack
      - >= 3.0 ns
-     - 3.525 ns placed (run 043)
-   * - trial ECO loop slack
+     - 3.525 ns placed (run 043); 2.995 ns routed on the 1.45:1 base, 17 cells (run 075)
+   * - ECO loop slack
      - >= 0
-     - 4.41 ns before placement (run 030)
+     - 4.41 ns before placement (run 030); 2.433 ns routed, 19 cells (run 075)
    * - global route overflow
      - 0
-     - no gcell edge short of tracks, 697 over the reserve (run 043)
+     - no gcell edge short of tracks; 491 edges over the reserve, 2,818 after the repair (runs 071, 075)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - 4.777 / 0.610 ns late-derated, 4.550 / 0.581 ns midway, routed base on sign-off's extraction
-       (run 053)
+     - 4.735 / 0.499 ns late-derated, 4.510 / 0.475 ns midway, routed 1.45:1 base on sign-off's
+       extraction (run 075); insertion open
    * - static IR drop
      - <= 3% per rail
-     - 0.231% VDD and 0.183% VSS, sign-off IR check (run 046), an estimate
+     - 0.161% VDD and 0.198% VSS, sign-off IR check (run 075), an estimate
 
 
 The ECO
@@ -1201,5 +1217,6 @@ that the repair places beside a base driver outside the region, on a base net th
 takes into the packer, stays there on fill taken out around it, since the fence would pull it up to
 430 um away (run 071). On the first routed base the patch added 112 cells, reused 70 dead gates and
 removed 16, and the loop kept 1.00 ns against 2.60 ns on the base's extracted wires (run 057). On the
-1.45:1 base the patch adds 102 cells and the repair 22, 70 dead gates are reused and 18 removed, and
-11 of the new buffers stand outside the region (run 071).
+1.45:1 base the patch adds 102 cells and the repair 21, 70 dead gates are reused and 18 removed, and
+11 of the new buffers stand outside the region. The loop keeps 2.433 ns against the base's 2.995 ns
+on the extracted wires, and the second revision's sign-off counts 123 cells added (run 075).
