@@ -67,3 +67,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 074,219afc3,routed,0.253,0.822,2.565,0.000,0.054,2818,0,,1166980,55.0,"routed repair stage gives the port registers more than 0.35 ns ahead of their clock's port register mean a clock delay cell after the repairs: mode[0] and mode[1] of u_read_sched; trials with the cells before the hold repair or with scan ports counted gave 204 ECO cells or -0.145 ns hold; sign-off --only clocks,slack,electrical PASS on the base; --only frozen,clocks,slack,electrical PASS on the second revision, 102 patch and 21 repair cells; LAYOUT_THREADS=8"
 076,0d0dbcf,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0 in 20 min 11 s, sharing the machine with run 075; the flow with the port register delay cells; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
 075,219afc3,signoff,0.253,0.822,2.565,0.000,0.054,0,0,92703,1254237,55.0,"make signoff from a clean checkout, both revisions, 1 h 59 min: base SIGNOFF PASS (29 groups, DRC and LVS, die-area goal); second revision SIGNOFF FAIL on one RTL check item (1692 registers unpaired after the check's optimised RTL read, the engines' product arrays renamed; listed as a tool fault, make equiv-eco stands in); ECO cells added 123 removed 18 resized 52; packer loop 2.995 / 2.433 ns; power 275.7 mW; IR 0.198% / 0.202%; link_clk 4.735 ns late (listed) skew 0.499 ns"
+078,55fc5d8,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with the second revision's equivalence target: both lanes exit 0 in 23 min, beside the base's release run"
