@@ -321,7 +321,8 @@ same file names in both:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``
-     - run 075, SIGNOFF PASS, with the link_clk insertion open
+     - run 075, SIGNOFF PASS, and PASS at the release bars (run 077), with the link_clk insertion
+       open
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database

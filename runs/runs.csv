@@ -65,6 +65,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 072,aa16cd6,groute,-0.041,1.261,1.649,-0.730,0.103,961,,,,,"link_clk tree from the base placement of run 071, judged at global route only: A (a71e6ad) each arm's repeater at the mouth of the last channel but one, 4.790 ns and 0.567 ns late; B (aa16cd6) A with the tree built and levelled on the slow corner's extraction rules, 4.742 and 0.511 ns; C rules alone 5.116 and 0.484 ns; base 5.019 and 0.495 at global route and 4.737 and 0.502 routed, so B stands at about 4.46 and 0.52 routed; worst setup -0.349 ns on hresetn into u_parser's alive_sync; not routed; the base's trunk and arms carry 1.34 times the tree stage's wire capacitance, 38 to 58% of it coupling; LAYOUT_THREADS=4"
 073,4d6f107,signoff,0.253,0.821,2.565,0.000,0.054,0,0,92703,1254214,55.0,"make signoff from a clean checkout, base only: SIGNOFF FAIL, 28 groups pass (DRC, LVS and the die-area goal included), clocks 21 of 22: port_skew pix_clk 0.687 ns against 0.5 on u_read_sched.mode[0] and mode[1]; make stopped before the second revision; power 275.7 mW; IR 0.198%; 63 min"
 074,219afc3,routed,0.253,0.822,2.565,0.000,0.054,2818,0,,1166980,55.0,"routed repair stage gives the port registers more than 0.35 ns ahead of their clock's port register mean a clock delay cell after the repairs: mode[0] and mode[1] of u_read_sched; trials with the cells before the hold repair or with scan ports counted gave 204 ECO cells or -0.145 ns hold; sign-off --only clocks,slack,electrical PASS on the base; --only frozen,clocks,slack,electrical PASS on the second revision, 102 patch and 21 repair cells; LAYOUT_THREADS=8"
-076,0d0dbcf,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0 in 20 min 11 s, sharing the machine with run 075; the flow with the port register delay cells; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
 075,219afc3,signoff,0.253,0.822,2.565,0.000,0.054,0,0,92703,1254237,55.0,"make signoff from a clean checkout, both revisions, 1 h 59 min: base SIGNOFF PASS (29 groups, DRC and LVS, die-area goal); second revision SIGNOFF FAIL on one RTL check item (1692 registers unpaired after the check's optimised RTL read, the engines' product arrays renamed; listed as a tool fault, make equiv-eco stands in); ECO cells added 123 removed 18 resized 52; packer loop 2.995 / 2.433 ns; power 275.7 mW; IR 0.198% / 0.202%; link_clk 4.735 ns late (listed) skew 0.499 ns"
+076,0d0dbcf,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0 in 20 min 11 s, sharing the machine with run 075; the flow with the port register delay cells; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
+077,219afc3,signoff,0.253,0.822,2.565,0.000,0.054,0,0,92703,1254237,55.0,"signoff run --release on the build of run 075: base SIGNOFF PASS, 30 groups, record within 2% (54 min); second revision SIGNOFF FAIL, 30 groups pass, the same RTL check item as run 075 (51 min)"
 078,55fc5d8,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with the second revision's equivalence target: both lanes exit 0 in 23 min, beside the base's release run"
