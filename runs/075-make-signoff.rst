@@ -74,7 +74,6 @@ We take this to be a fault of the command and list it in ``signoff/pending`` wit
 with ``tool:``. The smallest own check that closes the chain is ``make equiv-eco``, which proves the
 second revision's synthesized netlist equal to the patched RTL (commit f29d75e)::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
     equivalence eco: exit 0 after 46 s
 
 It uses the recipe and job file of ``make equiv-bad``, whose bad case fails, but has no bad case of
