@@ -10,8 +10,8 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout that ``make signoff`` rebuilt and signed off in run 075, the layout of run 071 with
-two clock delay cells added (run 074). One target of
+is the routed layout that ``make signoff`` rebuilt and signed off in run 075 and again, byte for byte,
+in run 079, the layout of run 071 with two clock delay cells added (run 074). One target of
 the specification that the sign-off command does not judge stays open, the link_clk insertion at the
 latest late arrival (4.735 ns against 4.5 ns). The second revision adds
 ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
@@ -321,12 +321,13 @@ same file names in both:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``
-     - run 075, SIGNOFF PASS, and PASS at the release bars (run 077), with the link_clk insertion
-       open
+     - runs 075 and 079, SIGNOFF PASS, and PASS at the release bars (run 077), with the link_clk
+       insertion open
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
-     - run 075, every group but one RTL check item, which is listed as a fault of the command
+     - run 079, SIGNOFF OPEN: every group but one RTL check item, which is listed as a fault of
+       the command
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,7 @@ ss and hold +0.054 ns at ff, as in the base, since the worst paths are the base'
 keeps 2.433 ns at ss on the extracted wires. Power is 275.7 mW and the static drop 0.202% on VSS,
 estimates like the base's. Its routed netlist gives the same port traces as its RTL over its twelve
 bench runs. Sign-off passed 29 of its groups and failed one item of its RTL check, which lost the
-names of the engines' product registers on this revision and is listed as a fault of the command;
-the command's netlist equivalence and ``make equiv-eco`` stand in for it. Both sets of views were
-built from the layouts of run 075, and the second revision's pin order was checked equal to the
-base's there. The timing models were not read back into a chip-level run.
+names of the engines' product registers on this revision and is listed as a fault of the command,
+so its verdict is SIGNOFF OPEN (run 079). The command's netlist equivalence and ``make equiv-eco``
+stand in for it. Both sets of views were built from the layouts of runs 075 and 079, and the second
+revision's pin order was checked equal to the base's in each. The timing models were not read back into a chip-level run.
