@@ -20,8 +20,9 @@ The base passed every group, the comparison with the recorded figures included. 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS dpb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The mutant check at the release bars caught 28 of 30 (the other two proved equivalent) and 20 of 20
-in control logic. The project's own rows in ``signoff/pending`` (the link_clk insertion and the
+The mutant check at the release bars caught 28 of 30 and 20 of 20 in control logic. Two more drawn
+mutants were proved equivalent and replaced, and the two survivors (8 and 29) are those of run 065,
+which the testbench notes explain. The project's own rows in ``signoff/pending`` (the link_clk insertion and the
 packer loop's depth) are not the command's checks, so they do not enter its verdict.
 
 Second revision
