@@ -71,3 +71,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 078,55fc5d8,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with the second revision's equivalence target: both lanes exit 0 in 23 min, beside the base's release run"
 079,234b1a2,signoff,0.253,0.822,2.565,0.000,0.054,0,0,92703,1254237,55.0,"make signoff from a clean checkout with the second revision's RTL check item listed as a tool fault, 2 h 3 min, exit 0: base SIGNOFF PASS (29 groups); second revision SIGNOFF OPEN (29 groups pass, the same RTL check item open); both routed DEFs byte for byte those of run 075, runs/signoff.csv unchanged; make equiv-eco exit 0 after 35 s"
 080,219afc3,signoff,,,,,,,,,,,"signoff run --only rtl on the second revision of run 075's build with patience = 8 in place of 3: the same FAIL after 3648 s, the optimised second RTL read 53 minutes in; not a time-out; patience stays 3"
+081,d11c570,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with run 079's record: both lanes exit 0 in 15 min 33 s with the machine to itself; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
