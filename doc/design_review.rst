@@ -266,3 +266,83 @@ and read again by a reviewer who had only the requirements and that section.
        port budgets count from the clock's arrival at the registers
      - sign-off hold on the 1.45:1 base, +0.054 ns at ff (run 075); link_clk insertion stays
        listed in signoff/pending
+
+Review of the release 1.1 clock tree
+------------------------------------
+
+The link_clk section of the plan was rewritten for a tree with an inverter trunk and a stage-by-stage
+budget, and reviewed from the requirements and that section alone. Each case below was worked out
+from the slow corner's tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The budget timed a clock-gate copy only on a near arm. A gate copy in an outer channel hangs
+       on the far arm, 0.59 ns later, and would end at 4.53 ns, over the limit before any margin.
+     - high
+     - the levelling moves every gate copy that ends late up to the net ahead of its arm, which the
+       plan now states; two were moved on the release 1.1 tree
+     - ``make clock-report-routed`` on the routed base, every sink (run 082)
+   * - C2
+     - The pin stage was given 0.145 ns, where the buffer's table gives 0.276 ns into 42 fF.
+     - high
+     - none needed: the timer counts a port's driving cell from its delay into no load, as the
+       budget does, and the plan now says so
+     - the routed pin arrival, 0.17 ns late-derated (run 082)
+   * - C3
+     - The delay column below the east arm held the plain table values while the arrivals were
+       late-derated, so the column did not add up to the arrivals.
+     - medium
+     - the table gives every delay late-derated; the arrivals are their sums
+     - ``scripts/clock_budget.py``
+   * - C4
+     - The far path's tree below the tap served about 70 registers, not the 1,100 that a tap takes,
+       and a full tap's tree would end 0.14 to 0.21 ns later.
+     - medium
+     - the far path is now a tap of 1,100 registers as routed: six tree buffers, eight leaves each,
+       about 23 registers a leaf; the gated path still sets the level
+     - routed tap of the west channel's section (run 082)
+   * - C5
+     - A growth of 0.2 ns from estimate to routed wire is short on the gated path, where 1.34 times
+       the wire gives 0.3 ns, and a difference in growth between subtrees adds to the skew.
+     - medium
+     - the plan allows 0.2 to 0.3 ns and gives the skew as tolerance plus routed spread; both are
+       judged routed, not from the budget
+     - ``make clock-report-routed``: 4.001 ns and 0.461 ns (run 082)
+   * - C6
+     - The coupling and growth figures were cited to run 072, which routed no tree, and the list of
+       earlier trees named four and gave three.
+     - medium
+     - the figures were measured in run 072 on the routed base of run 071, which the text now says;
+       the list is corrected
+     - plan text
+   * - C7
+     - The smallest delay cell can overshoot a small gap and set a new level.
+     - low
+     - the levelling uses ``clkbuf_2`` (0.12 ns) as its smallest step and stops within 0.08 ns
+     - the tree stage's levelling rounds (run 082)
+   * - C8
+     - The 0.41 ns of lost common-path credit cited against parallel drivers is more than 5% of
+       derate allows on a 4.08 ns tree.
+     - low
+     - the 0.41 ns is release 1.0's credit on its 4.7 ns tree; on the parallel-driver tree the
+       engines' product paths read 0.00 ns of credit and missed setup by 0.38 ns
+     - routed timing of the parallel-driver tree (run 082)
+   * - C9
+     - The clock-gate copies are clocked at their arm, about 2.2 ns ahead of the registers that
+       drive their enables, which lose that much of the period.
+     - low
+     - none needed: the timer checks the enable paths as setup paths
+     - routed setup at both corners and in both modes (runs 082 and 083)
+   * - C10
+     - The SRAM clock pins' load and timing come from a typical-only view.
+     - low
+     - the plan marks their part of the figures as an estimate
+     - plan text

@@ -964,47 +964,180 @@ link_clk tree
 
 The receive PHY times its data window at the corner where ``link_clk`` enters, so the tree's
 insertion delay must stay at or below 4.5 ns and its skew at or below 0.6 ns, SRAM clock pins
-included. The farthest sinks are the write ports of the east macros. From the southwest corner the
-clock runs up the west channel to a trunk along the spine, along it and into each channel, about
-4.0 mm of wire to the farthest one. At roughly 0.9 ns per mm buffered, the tree reaches it in about
-3.6 ns, which leaves about 0.9 ns of the 4.5 ns limit. The sinks near the corner are delayed to match,
-to keep the skew within 0.6 ns. The macro clock pins' load comes from the typical view, so this figure
-is an *estimate*.
+included. We aim at 4.3 ns and 0.5 ns, because the ECO and the repairs after routing move loads. The
+farthest sinks are the registers and write ports of the east channels, about 4.0 mm of wire from the
+corner.
 
-As built, two trunk stages climb from the corner to the spine and a third drives the west and east
-arms from the middle channel, each arm with a repeater halfway. Every channel section has a tap on
-its arm for each group of at most 1,100 registers, the tree builder makes the trees below the taps,
-and the early subtrees get delay cells at their roots. The SRAM clock pins hang on the register
-tree. The trunk and arms take about 2.6 ns of the latest path (run 033).
+Two inverters (``clkinv_16``) carry the clock from the corner up the west channel and along the middle
+of the spine to the middle channel. There a ``clkbuf_16`` drives each arm, west and east, which has a
+tap and the clock-gate copies at the mouth of every channel. A repeater at the mouth of the last
+channel but one drives the outermost channel alone. Every channel section has a tap for each group of
+at most 1,100 registers, the tree builder makes the trees below the taps and gate copies, and the
+early subtrees get delay cells at their roots until they end within 0.08 ns of the latest one. The
+SRAM clock pins hang on the register tree.
+
+A trunk stage is set by the capacitance that it drives. At the slow corner a ``clkbuf_16`` takes
+about 0.27 ns plus 1.05 ns per pF on a rising output, and its output edge grows by 1.42 ns per pF,
+which slows the next stage too. A ``clkinv_16`` has no inner stage. It takes 0.16 ns plus 0.71 to
+0.79 ns per pF, with an edge of 0.86 to 0.95 ns per pF, so two of them, which keep the clock's
+polarity, save about 0.3 ns on the two trunk nets. Their input (38 fF against 7 fF) loads the pin
+and the first trunk net a little more. Wire resistance adds only 0.02 to 0.05 ns a stage.
+
+The budget below follows the latest paths stage by stage. The wire is what the routed tree carries,
+priced at the capacitance per micron with coupling that the extraction gave the routed trunk and arms
+of run 071 (measured in run 072). Each delay comes from the slow corner's tables at that load and the
+edge of the stage before, plus the wire's own delay, and is given late-derated by 5%, so the
+arrivals are their sums. The timer counts the pin's driver from its delay into no load, as the
+budget does. ``scripts/clock_budget.py`` computes the table from the Liberty file. The nets below
+the taps and gates are as the tree builder makes them, given by the wire that carries their
+capacitance at 0.20 fF/um. The far path is that of a tap of 1,100 registers in an outer channel, and
+the gated path that of the largest engine's clock-gate copy on a near arm.
+
+.. list-table:: Budget of the latest paths, slow corner, late-derated (scripts/clock_budget.py)
+   :header-rows: 1
+   :widths: 32 13 10 8 8 8 8 9
+
+   * - stage
+     - cell
+     - wire, um
+     - layer
+     - fF/um
+     - load, pF
+     - delay, ns
+     - arrival, ns
+   * - pin link_clk
+     - buf_4
+     - 20
+     - met4
+     - 0.17
+     - 0.042
+     - 0.152
+     - 0.152
+   * - trunk_0, west channel
+     - clkinv_16
+     - 980
+     - met4
+     - 0.17
+     - 0.205
+     - 0.310
+     - 0.463
+   * - trunk_1, spine to the middle
+     - clkinv_16
+     - 1,450
+     - met3
+     - 0.25
+     - 0.381
+     - 0.462
+     - 0.925
+   * - east arm, near channels
+     - clkbuf_16
+     - 1,000
+     - met3
+     - 0.25
+     - 0.339
+     - 0.776
+     - 1.701
+   * - far arm, outer channel
+     - clkbuf_16
+     - 500
+     - met3
+     - 0.25
+     - 0.140
+     - 0.589
+     - 2.291
+   * - tap of 1,100 registers
+     - clkbuf_16
+     - 750
+     - met4
+     - 0.17
+     - 0.172
+     - 0.509
+     - 2.799
+   * - tree level
+     - clkbuf_16
+     - 150
+     - tree
+     - 0.20
+     - 0.061
+     - 0.388
+     - 3.188
+   * - tree leaf, far registers
+     - clkbuf_8
+     - 120
+     - tree
+     - 0.20
+     - 0.062
+     - 0.364
+     - 3.552
+   * - clock gate copy, near arm
+     - sdlclkp_4
+     - 230
+     - tree
+     - 0.20
+     - 0.053
+     - 0.660
+     - 2.362
+   * - tree level
+     - clkbuf_16
+     - 1,150
+     - tree
+     - 0.20
+     - 0.267
+     - 0.644
+     - 3.005
+   * - tree level
+     - clkbuf_16
+     - 550
+     - tree
+     - 0.20
+     - 0.147
+     - 0.555
+     - 3.560
+   * - tree leaf, gated registers
+     - clkbuf_8
+     - 150
+     - tree
+     - 0.20
+     - 0.042
+     - 0.381
+     - 3.941
+
+The gated path, one stage deeper, sets the level at about 3.94 ns, and the far taps get delay cells
+of 0.12 to 0.45 ns to meet it. A gate copy in an outer channel would end 0.59 ns later still, behind
+the far arm, so the levelling moves every late gate copy up to the net ahead of its arm. The tree is
+levelled on placement estimates. Routed, the trees below the taps and gates carry up to 40% more
+capacitance (run 072), about 0.2 to 0.3 ns more on the gated path, and the levelling tolerance adds
+0.08 ns. That gives 4.2 to 4.3 ns against the aim of 4.3 ns. The skew is the tolerance plus the
+spread between the subtrees' routed growth and inside them, up to 0.3 ns routed on the earlier
+trees, so about 0.4 ns against 0.5 ns. The SRAM clock pins' load and the macro's timing come from
+its typical view, so their part of these figures is an *estimate*.
+
+The clock-gate copies are clocked at their arm, up to 2.2 ns ahead of the registers that drive their
+enables, and their enable paths lose that much of the period. The timer checks them as it checks
+any setup path.
 
 The specification bounds the tree at the slow corner with its 5% on-chip variation. Read so, the
 insertion delay is the latest late-derated arrival over every sink, and the skew is the latest less
 the earliest arrival, both late-derated, which is what ``make clock-report`` judges. Sign-off counts
 differently, for another purpose. It takes a register's latency midway between its early and late
 arrival, which is what the port budgets count from, and the ``clock_skew_ns`` of its report is the
-largest midway spread of registers, macros left out, over every clock, mode and corner. On the routed
-base that figure, 0.604 ns, is ``pix_clk``'s at the slow corner, and ``link_clk``'s own is 0.583 ns
-(run 053). A midway figure is about 5% below the late one, so it does not stand for the
-specification's.
+largest midway spread of registers, macros left out, over every clock, mode and corner. A midway
+figure is about 5% below the late one, so it does not stand for the specification's.
 
-On the first routed base (1.41:1), with the extraction that sign-off uses, the sinks arrived between
-4.17 and 4.78 ns late-derated: 4.777 ns of insertion and 0.610 ns of skew (4.550 and 0.581 ns midway).
-On the 1.45:1 base the tree reads 4.735 ns and 0.499 ns routed (4.510 and 0.475 ns midway), so skew
-meets its limit and insertion stays open, 0.24 ns over (run 075). The same tree reads 4.033 ns at the
-tree stage on placement parasitics, so about 0.7 ns of the latest arrival comes with the routed wires.
-A clkbuf_16 stage at the slow corner takes about 0.16 ns plus 1.0 ns per pF that it drives, while
-1.5 mm of met3 adds only 0.04 ns of RC, so a trunk stage is set by the capacitance it drives. The
-routed trunk and arm nets carry 1.34 times the capacitance that the tree stage estimates, 38 to 58% of
-it coupling to the spine's signal wires, and that accounts for two thirds of the 0.7 ns (run 072).
+Release 1.0 drove the trunk with two ``clkbuf_16`` stages and each arm's repeater stood a quarter of
+the spine from the middle. It read 4.735 ns and 0.499 ns routed (run 075), 0.24 ns over the limit.
+Its trunk and arm nets carry 1.34 times the capacitance that the tree stage estimates, 38 to 58% of
+it coupling to the spine's signal wires (run 072). Three other trees missed too: wider and spaced
+trunk wires with one-stage arms (4.438 ns, with 16 clock pins over the slew limit, runs 054 to 056),
+a shorter east arm with merged gate copies (4.520 ns and 0.732 ns, run 056), and the arm repeaters
+moved out, with the tree levelled on the extraction rules (about 4.46 ns projected from global
+route, run 072).
 
-Four trees have missed the limit. Trunk and arm wires at twice the width and three times the spacing,
-one stage for each arm and taps of their own for the link copy of the engine configuration reached
-4.438 and 0.568 ns (run 056), but the far loads of the east arm then read up to 0.78 ns of slew at
-sign-off, 16 pins over the 0.75 ns limit, and hold fell to +0.042 ns. A shorter east arm with merged
-gate copies gave 4.520 and 0.732 ns (run 056). Arm repeaters at the mouth of the last channel but one,
-with the tree built and levelled on the slow corner's extraction rules, read 4.742 ns at global route,
-about 4.46 ns routed, but left a setup miss and 0.70 ns of clock slew there (run 072). None of these
-trees is built, and the insertion stays listed with its figure and cause.
+Two ``clkbuf_16`` in parallel on every trunk and arm net halve the load term as well, and reached
+4.080 ns and 0.398 ns routed (run 082). We do not use them. The timer's common-path pessimism removal
+stops at the first pair, since the late and the early path of a register pair take different
+drivers. Paths inside one subtree then lost the credit that a single trunk gives them, 0.41 ns on
+the engines' products in release 1.0, and those paths missed setup by 0.38 ns.
 
 Ports
 ~~~~~
