@@ -61,7 +61,7 @@ proc clock_net {name} {
     return $net
 }
 proc output_of {inst} {
-    foreach pin {X GCLK} {
+    foreach pin {X Y GCLK} {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL"} { return $iterm }
     }
@@ -148,25 +148,30 @@ proc spread_gate {gate clock} {
 # west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
 # wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
-# so a repeater halfway along each arm drives its far half, and the near taps wait for the far ones.
+# so a repeater at the mouth of the last channel but one drives the outermost channel alone. The near arm reaches
+# that mouth in any case, so the channel there costs it only pins and saves a stage.
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
+    # An inverter has no inner stage and drives a loaded trunk net faster, so a trunk of an even number of stages
+    # is built of inverters.
+    set master $::trunk_cell
+    if {[llength $path] % 2 == 0} { set master $::trunk_inverter }
     set stage 0
     foreach point $path {
-        set inst [clock_cell $::trunk_cell ${clock}_trunk_$stage {*}$point]
+        set inst [clock_cell $master ${clock}_trunk_$stage {*}$point]
         [input_of $inst] connect $net
         set net [clock_net ${clock}_trunk_$stage]
         [output_of $inst] connect $net
         incr stage
     }
-    foreach side {west east} sign {-1 1} {
+    foreach side {west east} {
         set arm [clock_cell $::trunk_cell ${clock}_arm_$side $::middle_x $::spine_y]
         [input_of $arm] connect $net
         set near [clock_net ${clock}_arm_$side]
         [output_of $arm] connect $near
         set repeater [clock_cell $::trunk_cell ${clock}_arm_${side}_far \
-            [expr {$::middle_x + $sign * $::arm_reach}] $::spine_y]
+            [lindex $::channel_x [expr {$side eq "west" ? 1 : [llength $::channel_x] - 2}]] $::spine_y]
         [input_of $repeater] connect $near
         set far [clock_net ${clock}_arm_${side}_far]
         [output_of $repeater] connect $far
@@ -199,10 +204,9 @@ proc spine_trunk {clock path} {
 }
 proc arm_of {clock column} {
     lassign [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]] near far
-    expr {abs([lindex $::channel_x $column] - $::middle_x) < $::arm_reach ? $near : $far}
+    expr {$column == 0 || $column == [llength $::channel_x] - 1 ? $far : $near}
 }
 set middle_x [lindex $channel_x $middle]
-set arm_reach [expr {([lindex $channel_x end] - [lindex $channel_x 0]) / 4}]
 set arms {}
 
 # link_clk enters at the southwest corner and climbs the west channel to the spine.
@@ -367,6 +371,52 @@ for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
 }
 foreach inst $designed { $inst setDoNotTouch 1 }
+
+# link reset branch to the write stages
+# The write-stage registers stand at the mouths of the twelve channels, and the link reset reached the far ones
+# through the spine's reset tree. Routed, the branch to the sixth south channel went round by the north side of
+# the spine, 8.5 ns of buffers, and its recovery missed by up to 0.23 ns (run 082). The write stages therefore get
+# a branch of their own from the reset's source, which the repair below buffers on the direct way. The old
+# tree's buffers that are left driving nothing go.
+set write_stages {}
+foreach inst [$block getInsts] {
+    if {[string match {u_steer.bank_write\[*\]*} [string map {\\ {}} [$inst getName]]]} { lappend write_stages $inst }
+}
+set reset_net [[[lindex $write_stages 0] findITerm RESET_B] getNet]
+while {1} {
+    set driver ""
+    foreach iterm [$reset_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} break
+    set reset_net [[$driver findITerm A] getNet]
+}
+set reset_branch [odb::dbNet_create $block link_reset_write_net]
+set reset_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] link_reset_write_buffer]
+$reset_buffer setLocation {*}[$driver getLocation]
+$reset_buffer setPlacementStatus PLACED
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm X] connect $reset_branch
+foreach inst $write_stages {
+    set input [$inst findITerm RESET_B]
+    $input disconnect
+    $input connect $reset_branch
+}
+set swept 0
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} { lappend dead $inst }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    incr swept [llength $dead]
+}
+puts "clock tree: [llength $write_stages] write stages on a link reset branch from [$driver getName], $swept buffers swept"
 
 # repair on the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again, in both modes. Setup

@@ -94,9 +94,9 @@ $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
 
 # the last slew misses mended on the routed database, and the changed nets routed again
 $(FLOW_DIR)/9_eco.hash: $(FLOW_DIR)/9_repair.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl flow/extract.tcl)
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.hash
-	$(call STAGE,9_repair,9_eco,routed_eco.tcl)
+	OPENROAD=$(OPENROAD) $(call STAGE,9_repair,9_eco,routed_eco.tcl)
 
 # fill, final database, DEF and netlist
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_eco.odb FORCE
@@ -166,6 +166,12 @@ $(REPORT_DIR)/placed.png: $(FLOW_DIR)/5_placed.odb flow/picture.tcl
 		> $(REPORT_DIR)/picture.log 2>&1
 	pngquant --force --quality 40-70 --speed 1 --output $@ $(REPORT_DIR)/placed_full.png
 
+# the routed cells by unit, with the link_clk trunk and arms over them
+$(REPORT_DIR)/routed_cells.png: $(FLOW_DIR)/final.def flow/picture_cells.py
+	INPUT=$(FLOW_DIR)/final.def OUTPUT=$(REPORT_DIR)/routed_cells_full.png python3 flow/picture_cells.py \
+		> $(REPORT_DIR)/picture_cells.log 2>&1
+	pngquant --force --quality 40-70 --speed 1 --output $@ $(REPORT_DIR)/routed_cells_full.png
+
 # floorplan and scan check
 check-floorplan: $(FLOW_DIR)/5_placed.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_placed.def
@@ -180,7 +186,7 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
-.PHONY: floorplan place placed-timing route-probe picture check-floorplan check-floorplan-bad clock-tree clock-report \
+.PHONY: floorplan place placed-timing route-probe picture routed-picture check-floorplan check-floorplan-bad clock-tree clock-report \
 	clock-report-bad clock-report-routed global-route route FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb
@@ -189,4 +195,5 @@ global-route: $(FLOW_DIR)/7_groute.odb
 placed-timing: $(REPORT_DIR)/placed_timing.rpt
 route-probe: $(REPORT_DIR)/route_probe.log
 picture: $(REPORT_DIR)/placed.png
+routed-picture: $(REPORT_DIR)/routed_cells.png
 FORCE:

@@ -6,6 +6,7 @@ set fast_lib $::env(PDK_ROOT)/$::env(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd
 # The skew bound keeps the tree builder from spending skew on timing. Subtrees are levelled to within the
 # tolerance by delay cells, picked by the delay that each adds at the slow corner.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3

@@ -12,12 +12,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # state before the changes
-set pins_before {}
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+proc note_state {} {
+    set ::pins_before {}
+    foreach net [$::block getNets] {
+        dict set ::pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    set ::cells_before {}
+    foreach inst [$::block getInsts] {
+        dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
 }
-set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+note_state
 
 global_route -start_incremental
 
@@ -172,42 +177,75 @@ dict for {clock registers} $arrivals {
 }
 global_connect
 
-# Only new and resized cells move into legal places.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# Only new and resized cells move into legal places, and nets whose pins changed or moved lose their wires and
+# are routed again.
+proc route_changes {} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        }
     }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set changed {}
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
+    set changed {}
+    set moved 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr moved
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
+        }
     }
+    set rerouted 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+        if {![dict exists $changed $name] && [dict exists $::pins_before $name] && [dict get $::pins_before $name] eq $pins} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr rerouted
+    }
+    puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUTPUT).drc -bottom_routing_layer met1 -top_routing_layer met4 \
+        -droute_time_limit $::route_time_limit
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    if {![dict exists $changed $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
+route_changes
+
+# limits and setup on the sign-off engine's wires
+# The layout tool's extraction read one net of this stage 14% under the sign-off engine, so a repair buffer
+# missed the slew limit at 0.76 ns where the repair had seen 0.67 ns, and the hresetn branch to the
+# synchronizers, buffered for slew alone, missed its bound by 0.06 ns (run 082). The routed result is therefore
+# extracted as flow/extract.tcl does it and repaired on those parasitics, setup and hold only where they miss,
+# and the changed nets are routed again, until a repair changes nothing, three times at most.
+for {set round 1} {$round <= 3} {incr round} {
+    write_def $::env(OUTPUT).check.def
+    exec env CORNER=slow INPUT=$::env(OUTPUT).check $::env(OPENROAD) -no_init -no_splash -threads 1 -exit \
+        flow/extract.tcl > $::env(OUTPUT).check.rcx.log 2>@1
+    read_spef -corner slow $::env(OUTPUT).check.slow.spef
+    note_state
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} { incr resized }
+    }
+    puts "routed eco: repair round $round, $resized new or resized cells"
+    if {$resized == 0} {
+        global_route -end_incremental
+        break
+    }
+    route_changes
 }
-puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
-global_route -end_incremental
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
-detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef
 
 write_db $::env(OUTPUT).odb

@@ -12,9 +12,9 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_packer.*", "rebuffer13355", "rebuffer36291", "rebuffer73986", "u_packer.held_split_any*",
+except = ["u_packer.*", "rebuffer13355", "rebuffer36291", "u_packer.held_split_any*",
           "u_packer.split_mode_any*"]
-reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; rebuffer13355, rebuffer36291 and rebuffer73986 are the base's repair buffers between packer gates on the old cones, dead after the patch and removed with them; held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
+reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; rebuffer13355 and rebuffer36291 are the base's repair buffers between packer gates on the old cones, dead after the patch and removed with them; held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
 
 # the SPLIT_ANY enable, copied into the link domain like the rest of PACKER_CTRL
 [[crossing]]
