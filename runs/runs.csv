@@ -72,3 +72,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 079,234b1a2,signoff,0.253,0.822,2.565,0.000,0.054,0,0,92703,1254237,55.0,"make signoff from a clean checkout with the second revision's RTL check item listed as a tool fault, 2 h 3 min, exit 0: base SIGNOFF PASS (29 groups); second revision SIGNOFF OPEN (29 groups pass, the same RTL check item open); both routed DEFs byte for byte those of run 075, runs/signoff.csv unchanged; make equiv-eco exit 0 after 35 s"
 080,219afc3,signoff,,,,,,,,,,,"signoff run --only rtl on the second revision of run 075's build with patience = 8 in place of 3: the same FAIL after 3648 s, the optimised second RTL read 53 minutes in; not a time-out; patience stays 3"
 081,d11c570,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with run 079's record: both lanes exit 0 in 15 min 33 s with the machine to itself; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
+082,abe8908,routed,0.198,0.190,2.155,0.000,0.048,1266,0,,,,"link_clk trees from release 1.0's placement, each routed: P parallel clkbuf_16 pairs on trunk and arms 4.377 ns and 0.555 ns (setup -0.864, common-path credit lost at the pairs); P with the arm repeaters at the last channel but one and levelling on the extraction rules 4.080 and 0.398 (setup -0.381); inverter trunk with both 4.073 and 0.377 (setup -0.227 on the link reset's recovery); inverter trunk with the repeaters moved, kept: 4.222 and 0.557 at global route, 4.001 and 0.461 routed, with the write stages' link reset branched at the tree stage and the routed ECO stage repairing on the sign-off engine's parasitics; sign-off --only structure, crossings, electrical, slack, constrained, clocks, sdc PASS (setup +0.189, hold +0.048); ECO 121 cells added, setup +0.162"
