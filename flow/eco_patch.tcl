@@ -354,6 +354,6 @@ close $table
 
 puts "eco patch: [reroute_changed $pins_before $cells_before] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+route_eco
 
 write_db $::env(OUTPUT).odb

@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 puts "eco repair: $added cells added and $resized resized"
 puts "eco repair: [reroute_changed $pins_before $cells_before] nets routed again after repair"
 global_route -end_incremental
-detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+route_eco
 
 # Rerouted nets can break antenna rules again, so the check repeats with a repair and route until they pass.
 foreach round {1 2 3} {
@@ -124,7 +124,7 @@ foreach round {1 2 3} {
     puts "eco repair: antenna check round $round, $violations nets"
     if {$violations == 0} break
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+    route_eco
 }
 
 write_db $::env(OUTPUT).odb

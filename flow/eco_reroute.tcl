@@ -31,3 +31,46 @@ proc reroute_changed {pins_before cells_before} {
     }
     return $rerouted
 }
+
+# hidden contacts
+# The kit's LEF gives some pins an li1 port under the pin's own met1 port and leaves out the contact that
+# joins the two in the cell's layout. The router may contact such a port from above, and its contact then
+# merges with the cell's into one longer than the kit's rule allows (ct.1_b, run 083). While the ECO's nets
+# are routed, the contact layer is blocked over those ports of the cells that the nets reach.
+proc route_eco {} {
+    set contact [[ord::get_db_tech] findLayer mcon]
+    set blocked {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set mpins [[$iterm getMTerm] getMPins]
+            set tops {}
+            foreach mpin $mpins {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] eq "met1"} { lappend tops $box }
+                }
+            }
+            set transform [[$iterm getInst] getTransform]
+            foreach mpin $mpins {
+                set boxes [$mpin getGeometry]
+                if {[lsort -unique [lmap box $boxes { [$box getTechLayer] getName }]] ne "li1"} continue
+                foreach box $boxes {
+                    set under 0
+                    foreach top $tops {
+                        if {[$top xMin] < [$box xMax] && [$box xMin] < [$top xMax] && [$top yMin] < [$box yMax] && [$box yMin] < [$top yMax]} {
+                            set under 1
+                        }
+                    }
+                    if {!$under} continue
+                    set rect [odb::Rect]
+                    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    $transform apply $rect
+                    lappend blocked [odb::dbObstruction_create $::block $contact [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+    }
+    puts "eco route: contacts blocked over [llength $blocked] li1 ports"
+    detailed_route -output_drc $::env(OUTPUT).drc {*}$::route_args
+    foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
+}
