@@ -73,3 +73,7 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 080,219afc3,signoff,,,,,,,,,,,"signoff run --only rtl on the second revision of run 075's build with patience = 8 in place of 3: the same FAIL after 3648 s, the optimised second RTL read 53 minutes in; not a time-out; patience stays 3"
 081,d11c570,ci,0.253,0.822,2.565,0.000,0.054,2818,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit with run 079's record: both lanes exit 0 in 15 min 33 s with the machine to itself; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
 082,abe8908,routed,0.198,0.190,2.155,0.000,0.048,1266,0,,,,"link_clk trees from release 1.0's placement, each routed: P parallel clkbuf_16 pairs on trunk and arms 4.377 ns and 0.555 ns (setup -0.864, common-path credit lost at the pairs); P with the arm repeaters at the last channel but one and levelling on the extraction rules 4.080 and 0.398 (setup -0.381); inverter trunk with both 4.073 and 0.377 (setup -0.227 on the link reset's recovery); inverter trunk with the repeaters moved, kept: 4.222 and 0.557 at global route, 4.001 and 0.461 routed, with the write stages' link reset branched at the tree stage and the routed ECO stage repairing on the sign-off engine's parasitics; sign-off --only structure, crossings, electrical, slack, constrained, clocks, sdc PASS (setup +0.189, hold +0.048); ECO 121 cells added, setup +0.162"
+083,abe8908,signoff,0.198,0.190,2.155,0.000,0.048,1266,0,92703,1232805,55.0,"make signoff from a clean checkout, both revisions, 83 min: base SIGNOFF PASS (29 groups, DRC and LVS) with link_clk 4.001 ns and 0.461 ns late-derated and every own check passing, routed DEF that of run 082; second revision SIGNOFF FAIL on DRC, two merged contacts (ct.1_b) where the ECO's routing contacted an li1 port under its pin's met1 port, 29 groups passed and the RTL check among them; ECO 122 cells added 17 removed 37 resized; packer loop 2.782 / 2.250 ns; power 273.8 mW; IR 0.169% VDD 0.186% VSS"
+084,abe8908,ci,0.198,0.190,2.155,0.000,0.048,1266,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit of run 083: both lanes exit 0 in 16 min 30 s beside that run; route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
+085,7240900,signoff,0.198,0.190,2.155,0.000,0.048,,0,92703,1232805,55.0,"signoff run --release on the base of run 083: SIGNOFF PASS, 30 groups, record within 2%; 32 min"
+086,7240900,signoff,0.162,0.190,2.082,0.000,0.048,,0,90191,1233548,55.0,"second revision rebuilt on run 083's base with the ECO routing's contact block (a5dfe6b): own checks pass (route checks, scan 556 cycles, traces 12 of 12, pin order, packer testbench, bursts, equiv-eco); signoff run --release: SIGNOFF PASS, 31 groups, DRC, LVS, frozen and RTL check included, record within 2%; 31 min; 122 cells added 17 removed 37 resized"
