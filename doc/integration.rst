@@ -1,7 +1,7 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 075) its core is
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 083) its core is
 2925 x 1964 um and its die 2945 x 2037 um, 6.00 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
@@ -10,12 +10,11 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout that ``make signoff`` rebuilt and signed off in run 075 and again, byte for byte,
-in run 079, the layout of run 071 with two clock delay cells added (run 074). One target of
-the specification that the sign-off command does not judge stays open, the link_clk insertion at the
-latest late arrival (4.735 ns against 4.5 ns). The second revision adds
-``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
-revision`_). These notes collect what the chip has to provide for either of them.
+is the routed layout of release 1.1, which ``make signoff`` built and signed off in run 083. Its
+outline, macros, pins and power grid are those of release 1.0, and its ``link_clk`` tree, with a
+trunk of two inverters, meets the specification's 4.5 ns of insertion (4.001 ns at the latest late
+arrival). The second revision adds ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed
+database (see `The second revision`_). These notes collect what the chip has to provide for either of them.
 
 Clocks
 ------
@@ -34,31 +33,32 @@ Clocks
      - west edge, at y = 39.78 um (southwest corner)
      - the receive PHY, the HBR2 symbol clock divided by five, the same clock that ``dp_symbols``
        is launched on
-     - 4.04 to 4.52 ns
+     - 3.21 to 3.65 ns
    * - ``pix_clk``
      - up to 80 MHz
      - east edge, at y = 805.46 um
      - the transmit PLL, whose frequency follows ``pll_freq_word``
-     - 3.32 to 4.22 ns
+     - 3.47 to 4.45 ns
    * - ``hclk``
      - 50 MHz
      - north edge, at x = 2403.27 um
      - the fabric
-     - 3.47 to 3.63 ns
+     - 3.41 to 3.55 ns
 
 The insertion column gives the earliest and the latest sink of each tree as the base's hand-off
 Liberty models them at the slow corner, for a 0.22 ns transition at the clock pin (``make handoff`` in
-run 075). The chip's clock trees must be balanced against these figures, and at the fast corner against
-the fast model's (1.41 to 1.62, 1.21 to 1.53 and 1.27 to 1.33 ns).
+run 083). The chip's clock trees must be balanced against these figures, and at the fast corner against
+the fast model's (1.16 to 1.33, 1.27 to 1.61 and 1.25 to 1.31 ns). Release 1.0's models read 4.04 to
+4.52 ns for ``link_clk`` at the slow corner and 1.41 to 1.62 ns at the fast one.
 
 The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
 symbols are timed to it at the corner. The specification allows its tree 4.5 ns of insertion and 0.6 ns
 of skew, SRAM clock pins included, and the PHY's data window must allow for that insertion. On the
-routed base, with the extraction that sign-off uses, the 11,790 sinks' arrivals lie between 4.236 and
-4.735 ns at the late derate, which is how the specification reads its limits: 4.735 ns of insertion,
-over and open, and 0.499 ns of skew (run 075). Midway between early and late arrival, which is how the
-port budgets count, the latest is 4.510 ns and the spread 0.475 ns.
+routed base, with the extraction that sign-off uses, the 11,790 sinks' arrivals lie between 3.540 and
+4.001 ns at the late derate, which is how the specification reads its limits: 4.001 ns of insertion
+and 0.461 ns of skew (run 083). Midway between early and late arrival, which is how the port budgets
+count, the latest is 3.810 ns and the spread 0.439 ns.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
@@ -162,8 +162,8 @@ input and output delays are 0 ns.
 
 The block's sign-off times its inputs as driven by a ``sky130_fd_sc_hd__buf_4``. The hand-off views
 leave that driver out, because the chip's top level gives the real one. On the routed base the worst
-setup slack at the slow corner is +0.253 ns in the functional mode and +13.744 ns in shift mode, and
-the worst hold slack at the fast corner is +0.054 ns (run 075).
+setup slack at the slow corner is +0.189 ns in the functional mode and +13.115 ns in shift mode, and
+the worst hold slack at the fast corner is +0.048 ns (run 083).
 
 Pin order
 ---------
@@ -195,7 +195,7 @@ over the die, so no chip wiring can cross the block.
 
 The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical corner.
 The sign-off IR check of the routed base, with the workload run's activity and 5 mW for each macro,
-gives 275.7 mW and a drop of 0.161% on VDD (2.9 mV) and 0.198% on VSS (3.6 mV) (run 075). That 3% is the
+gives 273.8 mW and a drop of 0.169% on VDD (3.05 mV) and 0.186% on VSS (3.35 mV) (run 083). That 3% is the
 block's share. The drop of the chip's ring and of its supply to the ring adds to it, so the chip budget
 must leave room for both.
 
@@ -216,17 +216,17 @@ typical view and are estimates:
      - value
      - source
    * - worst slack of the block, paths through the macros included
-     - +0.253 ns setup at ss, +0.054 ns hold at ff
-     - run 075
+     - +0.189 ns setup at ss, +0.048 ns hold at ff
+     - run 083
    * - power of the block
-     - 275.7 mW, with 5 mW assumed for each macro
-     - run 075
+     - 273.8 mW, with 5 mW assumed for each macro
+     - run 083
    * - static IR drop
-     - 0.161% VDD, 0.198% VSS
-     - run 075
+     - 0.169% VDD, 0.186% VSS
+     - run 083
    * - ``link_clk`` arrival at the macros' clock pins, late-derated
-     - 4.374 to 4.709 ns
-     - run 075
+     - 3.752 to 3.940 ns
+     - run 083
    * - read data after the falling edge of ``clk1``
      - about 0.4 ns, against half a pixel period
      - implementation plan, section Memories
@@ -245,7 +245,7 @@ enable. The reset pins take 10 ns from the tester in shift mode.
 The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
 are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
 The routed base has these chains, and the scan shift simulation of its routed netlist passes through
-all of them in 555 shift cycles (run 075):
+all of them in 555 shift cycles (run 083):
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +321,12 @@ same file names in both:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``
-     - runs 075 and 079, SIGNOFF PASS, and PASS at the release bars (run 077), with the link_clk
-       insertion open
+     - run 083, SIGNOFF PASS, and PASS at the release bars (run 085)
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
-     - run 079, SIGNOFF OPEN: every group but one RTL check item, which is listed as a fault of
-       the command
+     - run 086, PASS at the release bars, rebuilt on the base of run 083 after the DRC fault of
+       run 083
 
 .. list-table::
    :header-rows: 1
@@ -408,15 +407,14 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 ``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
 the chip's timing must be run again with the second revision's views.
 
-The second revision was built by ``make eco-route`` in the same ``make signoff`` as the base (run 075).
-The ECO added 123 cells, removed 18 and resized 52, and 11 of the new buffers stand beside their base
+The second revision was built by ``make eco-route`` on the base of release 1.1 (runs 083 and 086).
+The ECO added 122 cells, removed 17 and resized 37, and 8 of the new buffers stand beside their base
 drivers outside the packer region, on fill cells taken out for them. The frozen check found the ports,
-pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is +0.253 ns at
-ss and hold +0.054 ns at ff, as in the base, since the worst paths are the base's, and the packer loop
-keeps 2.433 ns at ss on the extracted wires. Power is 275.7 mW and the static drop 0.202% on VSS,
-estimates like the base's. Its routed netlist gives the same port traces as its RTL over its twelve
-bench runs. Sign-off passed 29 of its groups and failed one item of its RTL check, which lost the
-names of the engines' product registers on this revision and is listed as a fault of the command,
-so its verdict is SIGNOFF OPEN (run 079). The command's netlist equivalence and ``make equiv-eco``
-stand in for it. Both sets of views were built from the layouts of runs 075 and 079, and the second
-revision's pin order was checked equal to the base's in each. The timing models were not read back into a chip-level run.
+pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is +0.163 ns at
+ss and hold +0.048 ns at ff, and the packer loop keeps 2.250 ns at ss on the extracted wires. The
+``link_clk`` tree reads 4.001 ns and 0.461 ns over its 11,791 sinks, as in the base. Power is 273.8 mW
+and the static drop 0.186% on VSS, estimates like the base's. Its routed netlist gives the same port
+traces as its RTL over its twelve bench runs. In run 083 its sign-off failed DRC on two merged
+contacts that the ECO's routing had made, which the ECO's routing now avoids (run 086). Both sets of
+views were built from those layouts, and the second revision's pin order was checked equal to the
+base's. The timing models were not read back into a chip-level run.

@@ -912,7 +912,7 @@ along it drops I x R / 8 at the middle. Two bar-wide met5 straps per rail over 2
 ohm/sq x 2990 / 1.74 / 2 = 24.5 ohm, which gives 18.75 mA x 24.5 / 8 = 57 mV, 3.6%, over the budget
 on its own. The row straps are therefore tied through the channel straps to the spine grid, which
 shares the current, and the sign-off IR check, which takes the logic's power from the workload run,
-reads 0.161% on VDD and 0.198% on VSS for the whole grid (run 075). That check runs at the typical
+reads 0.169% on VDD and 0.186% on VSS for the whole grid (run 083). That check runs at the typical
 corner. The 5 mW per macro is an assumed load, so these figures are *estimates*.
 
 In the chip the drop of the core ring adds to ours, so the 3% is the block's share of the chip budget.
@@ -1281,23 +1281,25 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - 55.0%, placement of the 1.45:1 outline (runs 071, 075)
    * - ``link_clk`` worst slack, placed
      - >= 0
-     - +0.216 ns with ideal clocks (run 043); +0.253 ns routed at sign-off (run 075)
+     - +0.216 ns with ideal clocks (run 043); +0.189 ns routed at sign-off (run 083)
    * - packer loop slack
      - >= 3.0 ns
-     - 3.525 ns placed (run 043); 2.995 ns routed on the 1.45:1 base, 17 cells (run 075)
+     - 3.525 ns placed (run 043); 2.995 ns routed on the 1.45:1 base, 17 cells (run 075); 2.782 ns,
+       16 cells, with release 1.1's tree (run 083), under the margin and listed
    * - ECO loop slack
      - >= 0
-     - 4.41 ns before placement (run 030); 2.433 ns routed, 19 cells (run 075)
+     - 4.41 ns before placement (run 030); 2.433 ns routed, 19 cells (run 075); 2.250 ns, 18 cells
+       (run 083)
    * - global route overflow
      - 0
-     - no gcell edge short of tracks; 491 edges over the reserve, 2,818 after the repair (runs 071, 075)
+     - no gcell edge short of tracks; 338 edges over the reserve, 1,266 after the repair (runs 082, 083)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - 4.735 / 0.499 ns late-derated, 4.510 / 0.475 ns midway, routed 1.45:1 base on sign-off's
-       extraction (run 075); insertion open
+     - 4.001 / 0.461 ns late-derated, 3.810 / 0.439 ns midway, routed 1.45:1 base on sign-off's
+       extraction (run 083); 4.735 / 0.499 ns with release 1.0's tree (run 075)
    * - static IR drop
      - <= 3% per rail
-     - 0.161% VDD and 0.198% VSS, sign-off IR check (run 075), an estimate
+     - 0.169% VDD and 0.186% VSS, sign-off IR check (run 083), an estimate
 
 
 The ECO
@@ -1352,4 +1354,7 @@ takes into the packer, stays there on fill taken out around it, since the fence 
 removed 16, and the loop kept 1.00 ns against 2.60 ns on the base's extracted wires (run 057). On the
 1.45:1 base the patch adds 102 cells and the repair 21, 70 dead gates are reused and 18 removed, and
 11 of the new buffers stand outside the region. The loop keeps 2.433 ns against the base's 2.995 ns
-on the extracted wires, and the second revision's sign-off counts 123 cells added (run 075).
+on the extracted wires, and the second revision's sign-off counts 123 cells added (run 075). On the
+base of release 1.1 the patch adds 102 cells and the repair 19, 17 dead gates are removed, 8 new
+buffers stand outside the region, the loop keeps 2.250 ns against 2.782 ns, and the sign-off counts
+122 cells added (run 083).
