@@ -94,7 +94,7 @@ $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
 
 # the last slew misses mended on the routed database, and the changed nets routed again
 $(FLOW_DIR)/9_eco.hash: $(FLOW_DIR)/9_repair.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl flow/extract.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl flow/eco_reroute.tcl flow/extract.tcl)
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.hash
 	OPENROAD=$(OPENROAD) $(call STAGE,9_repair,9_eco,routed_eco.tcl)
 

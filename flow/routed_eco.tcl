@@ -11,18 +11,8 @@ set_thread_count $threads
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# state before the changes
-proc note_state {} {
-    set ::pins_before {}
-    foreach net [$::block getNets] {
-        dict set ::pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    }
-    set ::cells_before {}
-    foreach inst [$::block getInsts] {
-        dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-}
-note_state
+source flow/eco_reroute.tcl
+lassign [snapshot] pins_before cells_before
 
 global_route -start_incremental
 
@@ -192,29 +182,9 @@ proc route_changes {} {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 
-    set changed {}
-    set moved 0
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        incr moved
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set changed [[$iterm getNet] getName] 1 }
-        }
-    }
-    set rerouted 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-        if {![dict exists $changed $name] && [dict exists $::pins_before $name] && [dict get $::pins_before $name] eq $pins} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr rerouted
-    }
-    puts "routed eco: $moved new or resized cells, $rerouted nets routed again"
+    puts "routed eco: [reroute_changed $::pins_before $::cells_before] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(OUTPUT).drc -bottom_routing_layer met1 -top_routing_layer met4 \
-        -droute_time_limit $::route_time_limit
+    detailed_route -output_drc $::env(OUTPUT).drc {*}$::route_args
 }
 route_changes
 
@@ -229,7 +199,7 @@ for {set round 1} {$round <= 3} {incr round} {
     exec env CORNER=slow INPUT=$::env(OUTPUT).check $::env(OPENROAD) -no_init -no_splash -threads 1 -exit \
         flow/extract.tcl > $::env(OUTPUT).check.rcx.log 2>@1
     read_spef -corner slow $::env(OUTPUT).check.slow.spef
-    note_state
+    lassign [snapshot] pins_before cells_before
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin 0.0
