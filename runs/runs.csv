@@ -79,3 +79,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 086,7240900,signoff,0.162,0.190,2.082,0.000,0.048,,0,90191,1233548,55.0,"second revision rebuilt on run 083's base with the ECO routing's contact block (a5dfe6b): own checks pass (route checks, scan 556 cycles, traces 12 of 12, pin order, packer testbench, bursts, equiv-eco); signoff run --release: SIGNOFF PASS, 31 groups, DRC, LVS, frozen and RTL check included, record within 2%; 31 min; 122 cells added 17 removed 37 resized"
 087,6b8faba,routed,0.198,0.190,2.155,0.000,0.048,1266,0,,,55.0,"base rebuilt from the tree stage with the routed repair stage's reroute taken from the ECO's routing script: final.def byte for byte that of runs 082 and 083"
 088,6b8faba,ci,0.198,0.190,2.155,0.000,0.048,1266,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the last code commit: both lanes exit 0 in 13 min 33 s with the machine to itself; link_clk 4.001 ns and 0.461 ns routed, route checks PASS, scan 32 chains, routed netlist equivalent; each bad case fails"
+089,e7abd50,signoff,0.198,0.190,2.155,0.000,0.048,1266,0,92703,1232805,55.0,"make signoff from a clean checkout of the final flow, both revisions, 81 min, exit 0: base SIGNOFF PASS (29 groups) and second revision SIGNOFF PASS (30 groups, frozen, DRC and LVS included) with every own check passing; both routed DEFs byte for byte those of runs 083 and 086, hand-off views equal but for date stamps, runs/signoff.csv unchanged; second revision setup +0.163 hold +0.048"
+090,e7abd50,signoff,0.198,0.190,2.155,0.000,0.048,,0,92703,1232805,55.0,"signoff run --release on the base of run 089: SIGNOFF PASS, 30 groups, record within 2%; 31 min"
+091,e7abd50,signoff,0.162,0.190,2.082,0.000,0.048,,0,90191,1233548,55.0,"signoff run -D variant=eco --release on the second revision of run 089: SIGNOFF PASS, 31 groups, frozen, DRC, LVS and RTL check included, record within 2%; 30 min"
