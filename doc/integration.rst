@@ -10,11 +10,12 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout of release 1.1, which ``make signoff`` built and signed off in run 083. Its
-outline, macros, pins and power grid are those of release 1.0, and its ``link_clk`` tree, with a
-trunk of two inverters, meets the specification's 4.5 ns of insertion (4.001 ns at the latest late
-arrival). The second revision adds ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed
-database (see `The second revision`_). These notes collect what the chip has to provide for either of them.
+is the routed layout of release 1.1, first built in run 083. One ``make signoff`` rebuilt and signed
+off both revisions in run 089. The base's outline, macros, pins and power grid are those of release
+1.0, and its ``link_clk`` tree, with a trunk of two inverters, meets the specification's 4.5 ns of
+insertion (4.001 ns at the latest late arrival). The second revision adds ``PACKER_CTRL.SPLIT_ANY``
+by a functional ECO on the base's routed database (see `The second revision`_). These notes collect
+what the chip has to provide for either of them.
 
 Clocks
 ------
