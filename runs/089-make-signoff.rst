@@ -113,6 +113,26 @@ file is the second revision's part of ``signoff/dpb.toml`` and not a configurati
 mutant check caught 28 of 30 and 20 of 20 in control logic on both revisions, with survivors 8 and 29
 as before, which the testbench notes explain.
 
+Repeat (run 093)
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again from a clean checkout of commit cb0f687, which
+differs from e7abd50 only in documents and run records, on a newly installed build host with the same
+tool versions. It took 93 minutes and exited 0 with the same two verdicts::
+
+    SIGNOFF PASS dpb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dpb-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check printed the same lines as above, the ECO stages patched, removed and added the same
+cells, and ``runs/signoff.csv`` came out unchanged (setup +0.189 and +0.163 ns, hold +0.048 ns on
+both). The earlier build was gone, so the DEFs could not be compared byte for byte. Their MD5 sums
+are kept here for the next comparison::
+
+    5a146d8d502d2df810322f2b3b557e16  build/flow/final.def
+    15c725c1c13e9a0046f46c4b731c5d96  build/eco/flow/final.def
+
+The release runs were not repeated.
+
 Not checked here
 ----------------
 

@@ -82,3 +82,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 089,e7abd50,signoff,0.198,0.190,2.155,0.000,0.048,1266,0,92703,1232805,55.0,"make signoff from a clean checkout of the final flow, both revisions, 81 min, exit 0: base SIGNOFF PASS (29 groups) and second revision SIGNOFF PASS (30 groups, frozen, DRC and LVS included) with every own check passing; both routed DEFs byte for byte those of runs 083 and 086, hand-off views equal but for date stamps, runs/signoff.csv unchanged; second revision setup +0.163 hold +0.048"
 090,e7abd50,signoff,0.198,0.190,2.155,0.000,0.048,,0,92703,1232805,55.0,"signoff run --release on the base of run 089: SIGNOFF PASS, 30 groups, record within 2%; 31 min"
 091,e7abd50,signoff,0.162,0.190,2.082,0.000,0.048,,0,90191,1233548,55.0,"signoff run -D variant=eco --release on the second revision of run 089: SIGNOFF PASS, 31 groups, frozen, DRC, LVS and RTL check included, record within 2%; 30 min"
+092,cb0f687,ci,0.198,0.190,2.155,0.000,0.048,1266,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit that records runs 089 to 091: both lanes exit 0 in 14 min 10 s with the machine to itself"
+093,cb0f687,signoff,0.198,0.190,2.155,0.000,0.048,1266,0,92703,1232805,55.0,"make signoff SIGNOFF_FLAGS=--record again from a clean checkout, both revisions, 93 min, exit 0: base SIGNOFF PASS (29 groups), second revision SIGNOFF PASS (30 groups), every own check passing with the outputs of run 089; runs/signoff.csv unchanged; second revision setup +0.163 hold +0.048"
