@@ -72,6 +72,7 @@ include tools/equiv.mk
 include tools/eco.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/handoff.mk
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the

@@ -511,6 +511,31 @@ From CDR, ALN or data the state returns to off when ``vbo_htpdn`` goes high, and
 to CDR when ``vbo_lockn`` goes high, which also sets ``LOCK_LOST``. Both inputs pass through
 two-stage synchronizers. The line timing runs in every state; only data shows it.
 
+LOCKN loss filter (third revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A short high pulse on ``vbo_lockn``, as a panel's receiver can give when its CDR slips for a few
+bits, drops the first two revisions back to CDR training and costs the panel a whole retraining.
+The third revision filters it. A counter in the pixel domain counts the consecutive cycles in
+which ``vbo_lockn``, after its synchronizer, reads high. It counts up to 7 and stays there, returns
+to 0 in every cycle that reads low, in any state, and is 0 while ``pix_rst_n`` holds the pixel
+domain in reset.
+
+In ALN training and in data the state returns to CDR, and ``LOCK_LOST`` is set, only in a cycle
+that reads high with the counter at 7, which is the eighth consecutive high read. A high pulse of
+one to seven cycles therefore changes nothing, and one of eight cycles or more is seen on its
+eighth cycle, seven ``pix_clk`` cycles later than in the first revision. Everything else stays as
+in the first revision: CDR goes to ALN in the first cycle that reads low, ``vbo_htpdn`` and the
+LVDS modes take the state to off as before, and ``LINK_STATE.LOCKN`` shows the synchronized input
+itself, not the filtered one.
+
+For example, in data a pulse that reads high in cycles 100 to 106 leaves the state in data. One
+that reads high from cycle 100 on is taken in cycle 107, so the state is CDR from cycle 108 on,
+where the first revision has it from cycle 101. If ``vbo_htpdn`` rises during a short pulse, the
+state goes to off as in the first revision and ``LOCK_LOST`` stays clear. The filter has no
+register. The third revision is the first revision with the filter added, and it does not have
+SPLIT_ANY.
+
 LVDS lane words
 ~~~~~~~~~~~~~~~
 

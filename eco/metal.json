@@ -1,0 +1,112 @@
+{
+  "top": "dpb_top",
+  "files": [
+    "build/metal/rtl/sync_bit.sv",
+    "build/metal/rtl/reset_sync.sv",
+    "build/metal/rtl/clock_gate.sv",
+    "build/metal/rtl/pulse_sync.sv",
+    "build/metal/rtl/config_load.sv",
+    "build/metal/rtl/gray_sync.sv",
+    "build/metal/rtl/sram_512x32.sv",
+    "build/metal/rtl/link_lane.sv",
+    "build/metal/rtl/link_deskew.sv",
+    "build/metal/rtl/link_parser.sv",
+    "build/metal/rtl/pixel_packer.sv",
+    "build/metal/rtl/pixel_queue.sv",
+    "build/metal/rtl/engine_regs.sv",
+    "build/metal/rtl/pixel_engine.sv",
+    "build/metal/rtl/perf_monitor.sv",
+    "build/metal/rtl/bank_write_steer.sv",
+    "build/metal/rtl/line_buffer.sv",
+    "build/metal/rtl/tx_read_sched.sv",
+    "build/metal/rtl/tx_lane_map.sv",
+    "build/metal/rtl/vbo_lane.sv",
+    "build/metal/rtl/lvds_map.sv",
+    "build/metal/rtl/vbo_training.sv",
+    "build/metal/rtl/clock_steer.sv",
+    "build/metal/rtl/ahb_regs.sv",
+    "build/metal/rtl/dpb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "link_clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpb_tb",
+    "files": [
+      "tb/dpb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=bpp30",
+      "+test=cta422",
+      "+test=ycc422_10",
+      "+test=lvds",
+      "+test=split",
+      "+test=resets",
+      "+test=overflow",
+      "+test=ringwrap",
+      "+test=symbols",
+      "+test=training",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dpb_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dpb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_rate_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Efficient FPGA implementation of CORDIC algorithm for circular and linear coordinates (Angarita et al.), sections 3 and 5"
+    ]
+  }
+}
