@@ -1358,3 +1358,166 @@ on the extracted wires, and the second revision's sign-off counts 123 cells adde
 base of release 1.1 the patch adds 102 cells and the repair 19, 17 dead gates are removed, 8 new
 buffers stand outside the region, the loop keeps 2.250 ns against 2.782 ns, and the sign-off counts
 122 cells added (run 083).
+
+Spare cells
+-----------
+
+Once the base's masks are made, a late fix can change only the metal and via layers, and can use only
+cells that are already on the die. The base therefore carries a pool of spare cells: 54 small modules
+of 18 cells each, 972 cells and 8,716 um2 in all. That is about 1% of the netlist's cells and 0.7% of
+its cell area, and it takes the placed utilization from 55.0% to 55.6% of the placeable core (run
+094), inside the band of 55 to 57%.
+
+.. list-table:: One spare module
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - cell
+     - count
+     - use
+   * - ``inv_1``, ``inv_4``
+     - 1 each
+     - inversion, and a strong inverter for a long or loaded net
+   * - ``buf_2``, ``buf_8``
+     - 1 each
+     - a repeater, and a driver for a net that runs to the next module or beyond
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - general logic
+   * - ``a21oi_1``, ``o21ai_1``
+     - 2 each
+     - and-or and or-and terms in one stage
+   * - ``xor2_1``
+     - 1
+     - compares and counters (with the inverter for XNOR)
+   * - ``mux2_1``
+     - 1
+     - a select, or a load enable in front of a flop
+   * - ``dlygate4sd3_1``
+     - 1
+     - a hold delay on a rewired net
+   * - ``sdfrtp_1``
+     - 2
+     - resettable scan flops
+   * - ``conb_1``
+     - 1
+     - the module's tie cell
+
+The mix follows the gate kinds that the synthesized netlist uses most: NAND2 is 13.8% of its cells,
+OAI21 8.0%, inverters 7.1%, NOR2 5.4%, XOR2 and XNOR2 8.4% together and AOI21 3.9%. The wider
+functions that synthesis also uses, such as ``a22o`` and ``o22ai``, take two or three of these gates.
+A fix needs registers less often than gates, so a module has two flops against fifteen gates.
+
+Where the modules stand
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel holds two modules on its centre line, a quarter and three quarters of the way from the
+spine to the core edge, which is 28 in the fourteen channels. The spine holds two rows of 13, a quarter
+and three quarters of the way across its height, in line with the channels' centre lines and with the
+middle of each macro column, so that the columns stand 238.7 um apart. With the spine 580 um tall
+between the halos, a point on its edge halfway between two columns is 119 + 145 = 264 um from the
+nearest site, measured along the routing directions. In a channel the farthest point is 180 um along
+it and 30 um across, 210 um in all. The corners of the strips along the core edge, above the middle of
+a macro, are the worst case at about 240 + 180 = 420 um. The floorplan check holds every register to
+450 um. On the placement of run 094 the median register is 129 um from a module, 99% are within 254 um
+and the farthest is 324 um.
+
+The stage puts the modules in after global placement, so they do not steer it, and detailed placement
+legalizes them with the rest. Each module's cells stand in three rows around its site.
+
+Clock, reset and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is clocked from its region's clock at the tree stage. The stage connects its clock pin to
+the clock's root net before the tree is built, and the tree builder then hangs it on a leaf like any
+other sink. A fix that uses the flop rewires only D, the reset and Q, so the tree, its insertion delay
+and its skew stay as they are. The first flop of a module takes the clock of most of the twelve nearest
+registers, and the second the next most common clock among the 300 nearest, so that where two domains
+meet, as in the channels (write side on ``link_clk``, read side on ``pix_clk``) or near the register
+file, each of them has a spare flop close by. Of the 108 spare flops, 65 are on ``link_clk``, 29 on
+``pix_clk`` and 14 on ``hclk``.
+
+The flops are ``sdfrtp_1``, with an asynchronous reset, since every register of the design that is
+cleared is cleared that way. RESET_B is tied high through the module's tie cell, and a fix connects it
+to the domain's synchronized reset net.
+
+The spare flops sit on the scan chains, with D tied low. The chains are stitched after the spares are
+placed, so each flop is already scanned, and a fix that puts one to use keeps its SCD and SCE and its
+place in the chain. The scan shift simulation of the changed netlist then covers it with nothing to
+stitch again, which a flop off the chains would not allow in metal alone. The cost is 108 flops on
+the 32 chains, whose longest grows from 491 to 494 flops.
+
+Ties and holds
+~~~~~~~~~~~~~~
+
+Every gate input of a module is tied low through the module's ``conb_1``, and gate outputs are left
+open. The gates and the tie cell are held untouched, so that no repair sizes, moves or removes them and
+``repair_tie_fanout`` does not split the tie net. The flops are left free, because a held flop stops the
+tree builder. Repair may size a spare flop, which the floorplan check accepts, but nothing removes a
+flop with an open output.
+
+What each region can take
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check counts the modules inside the box of the middle 90% of each region's registers,
+grown by 100 um. On the placement of run 094:
+
+.. list-table:: Spare modules by region
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - region
+     - modules
+     - gates
+     - flops
+   * - receiver
+     - 4
+     - 60
+     - 6 ``link_clk``, 1 ``hclk``, 1 ``pix_clk``
+   * - parser
+     - 4
+     - 60
+     - 5 ``link_clk``, 2 ``hclk``, 1 ``pix_clk``
+   * - packer
+     - 4
+     - 60
+     - 6 ``link_clk``, 2 ``hclk``
+   * - engines and queue
+     - 22
+     - 330
+     - 31 ``link_clk``, 8 ``hclk``, 5 ``pix_clk``
+   * - write steering
+     - 17
+     - 255
+     - 23 ``link_clk``, 6 ``pix_clk``, 5 ``hclk``
+   * - transmitter
+     - 30
+     - 450
+     - 15 ``pix_clk``, 36 ``link_clk``, 9 ``hclk``
+   * - registers
+     - 12
+     - 180
+     - 18 ``link_clk``, 4 ``hclk``, 2 ``pix_clk``
+
+The wide regions overlap, so a module can count for several. A change of about twenty gates and two or
+three flops fits in metal anywhere on the die. The packer region is the tightest: four modules, 60
+gates and eight flops. The SPLIT_ANY change of the second revision added 102 cells of about twenty
+kinds, two of them flops, and most of it sits inside the packer's one-cycle loop. It would take more
+gates than the region's spares hold, and a spare 150 to 250 um from the loop's registers would add
+0.3 to 0.5 ns of wire to a loop that keeps 2.8 ns. The second revision therefore stays a change that
+adds cells, and it does not draw on the spares.
+
+Timing of a rewired net
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix can add no buffer, so a spare gate must drive its new net alone. A ``nand2_1`` at the
+slow corner reaches the design's slew limit of 0.75 ns at about 50 fF, which is about 200 um of met2
+and met3 wire with a few loads. That covers a net inside one module's reach. A net that runs farther is driven through the module's ``buf_8`` or ``inv_4``. A rewired net
+that misses hold takes the module's ``dlygate4sd3_1``, which adds about 0.36 ns at the fast corner
+and 1.0 ns at the slow one.
+
+Density and fill
+~~~~~~~~~~~~~~~~
+
+The spares add 0.6 points of utilization to the placed design. Fill and decap cells go in around them
+at the end of the flow as before. A metal-only fix keeps every cell, fill included, where it is.

@@ -44,11 +44,18 @@ $(FLOW_DIR)/3_global.hash: $(FLOW_DIR)/2_scan.odb FORCE
 $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/3_global.hash
 	$(call STAGE,2_scan,3_global,global_place.tcl)
 
+# spare cells
+$(FLOW_DIR)/3_spares.hash: $(FLOW_DIR)/3_global.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/3_global.odb $(FLOW_SETTINGS) flow/spare_cells.tcl)
+$(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/3_spares.hash
+	$(call STAGE,3_global,3_spares,spare_cells.tcl)
+	@grep "^spare cells: [0-9]* modules\|^spare cells: register" $(FLOW_DIR)/3_spares.log
+
 # scan chains
-$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/3_global.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/3_global.odb $(FLOW_SETTINGS) flow/scan_chains.tcl flow/scan_stitch.tcl)
+$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/3_spares.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/3_spares.odb $(FLOW_SETTINGS) flow/scan_chains.tcl flow/scan_stitch.tcl)
 $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_stitch.hash
-	$(call STAGE,3_global,4_stitch,scan_stitch.tcl)
+	$(call STAGE,3_spares,4_stitch,scan_stitch.tcl)
 
 # repair and detailed placement
 $(FLOW_DIR)/5_placed.hash: $(FLOW_DIR)/4_stitch.odb FORCE

@@ -60,6 +60,31 @@ set place_density 0.62
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# spare cells
+# A module of spare gates and flops stands on each channel's centre line at a quarter and three quarters of its
+# length, and in two rows along the spine, in line with the channels and with the macros' middles. The mix
+# follows the gate kinds that the netlist uses most.
+set spare_spine_rows 2
+set spare_gates {
+    sky130_fd_sc_hd__inv_1         1
+    sky130_fd_sc_hd__inv_4         1
+    sky130_fd_sc_hd__buf_2         1
+    sky130_fd_sc_hd__buf_8         1
+    sky130_fd_sc_hd__nand2_1       2
+    sky130_fd_sc_hd__nor2_1        2
+    sky130_fd_sc_hd__a21oi_1       2
+    sky130_fd_sc_hd__o21ai_1       2
+    sky130_fd_sc_hd__xor2_1        1
+    sky130_fd_sc_hd__mux2_1        1
+    sky130_fd_sc_hd__dlygate4sd3_1 1
+}
+set spare_flop sky130_fd_sc_hd__sdfrtp_1
+set spare_tie sky130_fd_sc_hd__conb_1
+# The flops take the clock of most registers near the site. Where a second clock has a group of registers there
+# too, the second flop takes it. A flop of a clock with no registers near would stretch that clock's tree.
+set spare_clock_radius 100.0
+set spare_clock_minimum 10
+
 # scan
 set first_stage_pattern {*.stage\[0\]*}
 set scan_pairs {

@@ -14,6 +14,22 @@ UNCOUNTED = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap")
 UTILIZATION = (0.55, 0.57)
 ASPECT = (1.43, 1.57)
 
+# spare modules: cells in all, and the farthest that a register may stand from a module's site, which the
+# strips along the core edges set (Sweetflag-DPB implementation plan, Spare cells)
+SPARE_CELLS = (900, 1000)
+SPARE_REACH = 450.0
+
+# regions of the plan's spare table, as instance name patterns
+SPARE_REGIONS = {
+    "receiver": r"gen_lane\[\d\]\.u_link_lane\.|u_deskew\.|u_link_reset\.",
+    "parser": r"u_parser\.",
+    "packer": r"u_packer\.",
+    "engines": r"gen_engine\[\d\]\.|u_engine_regs\.|u_queue\.",
+    "write steering": r"u_steer\.|u_line_buffer\.",
+    "transmitter": r"u_read_sched\.|u_lane_map\.|u_training\.|gen_\w+\[\d\]\.u_vbo_lane\.|u_lvds_map\.|u_clock_steer\.|u_pix_reset\.",
+    "registers": r"u_ahb_regs\.|u_perf_monitor\.",
+}
+
 # pins by edge, as name patterns
 PIN_SIDES = {
     "west": [r"dp_symbols\[", r"link_clk$", r"link_rst_n$"],
@@ -54,7 +70,7 @@ def read_pending(path):
 
 def read_settings(path):
     text = open(path).read()
-    settings = {}
+    settings = {"path": path}
     for name, value in re.findall(r"^set (\w+) +(\S+)\s*$", text, re.M):
         settings[name] = value
     chains = re.search(r"set scan_chain_clocks \{([^}]*)\}", open(os.path.join(os.path.dirname(path), "scan_chains.tcl")).read())
@@ -481,6 +497,95 @@ def check_scan(checks, design, masters, settings):
         print(f"scan: {len(stitched)} flops in {len(lengths)} chains of {min(lengths)} to {max(lengths)}")
 
 
+def check_spares(checks, design, masters, settings):
+    """Every spare module is whole and tied off, and every register is within reach of one."""
+    components = design["components"]
+    net_of = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+    gates = re.search(r"set spare_gates \{([^}]*)\}", open(settings["path"]).read()).group(1).split()
+    mix = {master: int(count) for master, count in zip(gates[0::2], gates[1::2])}
+    mix[settings["spare_tie"]] = 1
+
+    modules = defaultdict(list)
+    for name, (master, x, y, orient) in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            modules[int(match.group(1))].append((name, master, x, y))
+    cells = sum(len(members) for members in modules.values())
+    print(f"spares: {len(modules)} modules, {cells} cells")
+    if not checks.expect(modules, "spares: no spare modules"):
+        return
+    checks.expect(SPARE_CELLS[0] <= cells <= SPARE_CELLS[1], f"spares: {cells} cells, not 900 to 1,000")
+
+    # A spare flop is free for repair, which may size it.
+    flop_stem = settings["spare_flop"].rsplit("_", 1)[0]
+    is_flop = lambda master: master.rsplit("_", 1)[0] == flop_stem
+    sites = {}
+    flop_clocks = {}
+    driver_of = drivers(design, masters)
+    for module, members in sorted(modules.items()):
+        kinds = defaultdict(int)
+        for name, master, x, y in members:
+            kinds[master] += 1
+        flops = [m for m in members if is_flop(m[1])]
+        whole = all(kinds[master] == count for master, count in mix.items()) and len(flops) == 2 \
+            and len(members) == sum(mix.values()) + 2
+        checks.expect(whole, f"spares: module {module} is not whole ({dict(kinds)})")
+        low = net_of.get((f"spare_{module}_tie", "LO"))
+        high = net_of.get((f"spare_{module}_tie", "HI"))
+        for name, master, x, y in members:
+            pins = masters[master]["pins"]
+            for pin, direction in pins.items():
+                net = net_of.get((name, pin))
+                if is_flop(master):
+                    expected = {"D": low, "RESET_B": high}.get(pin, net)
+                elif master == settings["spare_tie"]:
+                    expected = net
+                elif direction == "INPUT" and pin != "DIODE":
+                    expected = low
+                else:
+                    expected = None
+                checks.expect(net == expected, f"spares: {name}/{pin} on {net}, not {expected}")
+        for name, master, x, y in flops:
+            net = net_of.get((name, "CLK"))
+            for _ in range(64):
+                source = driver_of.get(net)
+                if source is None or source[0] == "PIN":
+                    break
+                net = net_of.get((source[0], "CLK" if (source[0], "CLK") in net_of else "A"))
+            clock = source[1] if source and source[0] == "PIN" else None
+            checks.expect(clock in ("link_clk", "pix_clk", "hclk"), f"spares: {name} has no clock")
+            flop_clocks[name] = clock
+        placed = [(x, y) for _, _, x, y in members if x is not None]
+        sites[module] = (sum(p[0] for p in placed) / len(placed), sum(p[1] for p in placed) / len(placed))
+
+    registers = {name: (x, y) for name, (master, x, y, orient) in components.items()
+                 if re.search(r"__s?e?df", master) and not name.startswith("spare_") and x is not None}
+    reach = sorted(min(abs(x - sx) + abs(y - sy) for sx, sy in sites.values()) for x, y in registers.values())
+    print(f"spares: register to nearest module, median {reach[len(reach) // 2]:.0f} um, "
+          f"99% {reach[len(reach) * 99 // 100]:.0f} um, farthest {reach[-1]:.0f} um")
+    checks.expect(reach[-1] <= SPARE_REACH, f"spares: a register stands {reach[-1]:.0f} um from the nearest module")
+
+    # spares among each region's registers: modules inside the box of the middle 90% of them, grown by 100 um
+    for region, pattern in SPARE_REGIONS.items():
+        points = [point for name, point in registers.items() if re.match(pattern, name)]
+        if not checks.expect(points, f"spares: no registers in region {region}"):
+            continue
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        box = (xs[len(xs) // 20] - 100, ys[len(ys) // 20] - 100, xs[len(xs) * 19 // 20] + 100, ys[len(ys) * 19 // 20] + 100)
+        near = [m for m, (x, y) in sites.items() if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        clocks = defaultdict(int)
+        for module in near:
+            for name, master, x, y in modules[module]:
+                if name in flop_clocks:
+                    clocks[flop_clocks[name]] += 1
+        flops = ", ".join(f"{count} {clock}" for clock, count in sorted(clocks.items()))
+        print(f"spares: {region}, {len(near)} modules, {len(near) * (sum(mix.values()) - 1)} gates, flops {flops or 'none'}")
+
+
 def check_layers(checks, design):
     routed = design.get("routed_layers", set())
     checks.expect(not (routed - {"met1", "met2", "met3", "met4", "li1"}), f"layers: signal wires on {sorted(routed)}")
@@ -515,6 +620,7 @@ def main():
     check_pins(checks, design, settings)
     check_layers(checks, design)
     check_scan(checks, design, masters, settings)
+    check_spares(checks, design, masters, settings)
 
     for key, failure in checks.listed:
         print(f"listed in signoff/pending as {key}: {failure}")
