@@ -20,7 +20,8 @@ help:
 	@echo "handoff    GDS, abstract LEF, Liberty, netlist, parasitics and SDC of the routed block"
 	@echo "eco-route  the second revision: the ECO patched onto the routed base, to GDS with the routed checks"
 	@echo "handoff-eco, traces-routed, traces-routed-eco, pin-order   hand-off views, trace comparisons, pin order"
-	@echo "signoff    both revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
+	@echo "metal-route, metal-masks, handoff-metal, traces-routed-metal   the third revision: spares rewired in metal"
+	@echo "signoff    the three revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
 lint:
@@ -51,20 +52,24 @@ compare-traces:
 early: $(BUILD)/flow/5_placed.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/5_placed.def --out $(BUILD)/signoff/early
 
-# Both revisions from the sources to GDS, with the own checks, the hand-off views and every check of the
-# sign-off command. The second revision is patched onto the base's routed database, and the two whole
+# The three revisions from the sources to GDS, with the own checks, the hand-off views and every check of the
+# sign-off command. The second and third revisions are patched onto the base's routed database, and the whole
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
+METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal
 
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-metal
 
 signoff-base: $(BASE_CHECKS) handoff
 	signoff run $(CONFIG) --out $(BUILD)/signoff/dpb $(SIGNOFF_FLAGS)
 
 signoff-eco: signoff-base $(ECO_CHECKS) handoff-eco
 	signoff run $(CONFIG) -D variant=eco --out $(BUILD)/signoff/dpb-eco $(SIGNOFF_FLAGS)
+
+signoff-metal: signoff-eco $(METAL_CHECKS) handoff-metal
+	signoff run $(CONFIG) -D variant=metal --out $(BUILD)/signoff/dpb-metal $(SIGNOFF_FLAGS)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -73,6 +78,7 @@ include tools/eco.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
+include tools/metal.mk
 include flow/handoff.mk
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
@@ -99,5 +105,5 @@ test-layout: place
 	  echo "== early sign-off"; cat $(CI_LOG)/early.log; echo "== equivalence, bad case"; cat $(CI_LOG)/equiv_bad.log; \
 	  [ $$layout -eq 0 ] && [ $$early_status -eq 0 ] && [ $$bad_status -eq 0 ]
 
-.PHONY: help lint cases model-test bench function compare-traces early signoff signoff-base signoff-eco test \
+.PHONY: help lint cases model-test bench function compare-traces early signoff signoff-base signoff-eco signoff-metal test \
 	test-function test-layout

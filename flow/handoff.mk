@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, and the pin order that they share
+# Hand-off views of the three revisions, and the pin order that they share
 
 HANDOFF_DIR := build/handoff
 ECO_FLOW_DIR := $(ECO_FLOW)
@@ -38,6 +38,7 @@ endef
 
 $(eval $(call handoff_views,base,$(FLOW_DIR)))
 $(eval $(call handoff_views,eco,$(ECO_FLOW_DIR)))
+$(eval $(call handoff_views,metal,$(METAL_FLOW)))
 
 # The integration notes must show the pin order of the base that is handed off.
 handoff: pin-order-current $(HANDOFF_DIR)/base/SHA256SUMS
@@ -46,6 +47,10 @@ handoff: pin-order-current $(HANDOFF_DIR)/base/SHA256SUMS
 # The second revision must keep every pin of the base where it was.
 handoff-eco: pin-order-eco $(HANDOFF_DIR)/eco/SHA256SUMS
 	@ls -l $(HANDOFF_DIR)/eco
+
+# The third revision must keep every pin of the base where it was.
+handoff-metal: pin-order-metal $(HANDOFF_DIR)/metal/SHA256SUMS
+	@ls -l $(HANDOFF_DIR)/metal
 
 # pin order of the routed base, for the integration notes
 pin-order: $(FLOW_DIR)/final.def scripts/pin_order.py
@@ -60,6 +65,9 @@ pin-order-current: $(FLOW_DIR)/final.def scripts/pin_order.py
 
 pin-order-eco: $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --same-as $(ECO_FLOW_DIR)/final.def
+
+pin-order-metal: $(FLOW_DIR)/final.def $(METAL_FLOW)/final.def scripts/pin_order.py
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --same-as $(METAL_FLOW)/final.def
 
 # The script must reject a DEF that it can't read whole: a copy of the routed DEF with dp_symbols[0] unplaced,
 # the shape of dp_symbols[1] cut short and dp_symbols[2] moved to the middle of the die.
@@ -92,4 +100,4 @@ pin-order-bad: $(FLOW_DIR)/final.def scripts/pin_order.py
 	grep "pin order: FAIL doc/pin_order.rst is not the table of $(HANDOFF_DIR)/swapped_pins.def" $(HANDOFF_DIR)/stale_pins.log
 	rm $(HANDOFF_DIR)/bad_pins.def $(HANDOFF_DIR)/swapped_pins.def
 
-.PHONY: handoff handoff-eco pin-order pin-order-current pin-order-eco pin-order-bad
+.PHONY: handoff handoff-eco handoff-metal pin-order pin-order-current pin-order-eco pin-order-metal pin-order-bad

@@ -15,3 +15,30 @@ $(METAL_RTL)/.patched: $(METAL_DIR)/rtl.hash
 
 .PHONY: metal-rtl
 metal-rtl: $(METAL_RTL)/.patched
+
+# the filter wired from spare cells on the routed base: no cell added, moved or resized, the changed nets routed
+# again, and the base's extraction, timing, GDS and checks
+METAL_FLOW := $(METAL_DIR)/flow
+METAL_REPORTS = $(METAL_FLOW)/reports
+METAL_GATES := eco/lockn_filter_gates.tcl
+
+$(METAL_FLOW)/final.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call hashed,$@,$(FLOW_DIR)/final.odb $(METAL_GATES) $(ROUTE_SETTINGS) flow/metal_patch.tcl flow/eco_reroute.tcl)
+$(METAL_FLOW)/final.odb $(METAL_FLOW)/final.def $(METAL_FLOW)/final.v &: $(METAL_FLOW)/final.hash
+	@mkdir -p $(METAL_FLOW)
+	GATES=$(METAL_GATES) INPUT=$(FLOW_DIR)/final OUTPUT=$(METAL_FLOW)/final LAYOUT_THREADS=$(LAYOUT_THREADS) \
+		$(LAYOUT) flow/metal_patch.tcl > $(METAL_FLOW)/final.log 2>&1 || { tail -20 $(METAL_FLOW)/final.log; exit 1; }
+	@grep "^metal patch: [0-9]" $(METAL_FLOW)/final.log
+
+$(eval $(call routed_outputs,$(METAL_FLOW)))
+
+# routing, router DRC, macros, supplies, constraints and slack of the third revision
+metal-route: $(METAL_FLOW)/final.gds $(METAL_REPORTS)/routed_timing_func.rpt $(METAL_REPORTS)/routed_timing_shift.rpt
+	INPUT=$(METAL_FLOW)/final DRC_REPORT=$(METAL_FLOW)/final.drc LAYOUT_THREADS=4 $(LAYOUT) flow/route_checks.tcl \
+		> $(METAL_REPORTS)/route_checks.log 2>&1; status=$$?; grep "route check" $(METAL_REPORTS)/route_checks.log; exit $$status
+
+# the GDS layers whose shapes differ from the base's: the masks that the change needs
+metal-masks: $(METAL_FLOW)/final.gds $(FLOW_DIR)/final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
+
+.PHONY: metal-route metal-masks
