@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model commands: python3 model/dpb_model.py occupancy | frequency MVID NVID MODE."""
+"""Reference model commands: python3 model/dpb_model.py occupancy | frequency MVID NVID MODE | lockn READS [--filter]."""
 
 import argparse
 import os
@@ -12,6 +12,7 @@ from dp_receiver import Receiver
 from pixel_path import lane_bytes, BITS_PER_PIXEL
 from queue_model import simulate
 from transmitter import nominal_frequency
+from training import Handshake, DATA
 
 TIMINGS = [
     ("3840x2160 60 Hz reduced blanking", 533.25, 3920),
@@ -60,6 +61,16 @@ def frequency(arguments):
     print("0x%08X (%.6f MHz)" % (word, word / float(1 << 20)))
 
 
+def lockn(arguments):
+    handshake = Handshake(arguments.aln_cycles, lockn_filter=arguments.filter, state=DATA)
+    names = ["off", "CDR", "ALN", "data"]
+    print("LOCKN high for %d reads from cycle 0 in data, filter %s" % (arguments.reads, "on" if arguments.filter else "off"))
+    for cycle in range(arguments.reads + arguments.aln_cycles + 4):
+        state = handshake.state
+        lost = handshake.step(0, 1 if cycle < arguments.reads else 0)
+        print("%4d %-4s%s" % (cycle, names[state], "  LOCK_LOST" if lost else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -73,6 +84,11 @@ def main():
     word.add_argument("nvid", type=lambda text: int(text, 0))
     word.add_argument("mode", type=int, nargs="?", default=1)
     word.set_defaults(run=frequency)
+    pulse = commands.add_parser("lockn")
+    pulse.add_argument("reads", type=int)
+    pulse.add_argument("--filter", action="store_true", help="the third revision's LOCKN loss filter")
+    pulse.add_argument("--aln-cycles", type=int, default=4)
+    pulse.set_defaults(run=lockn)
     arguments = parser.parse_args()
     arguments.run(arguments)
 
