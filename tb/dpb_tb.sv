@@ -26,6 +26,8 @@ module dpb_tb;
   localparam logic [7:0] OP_NOTE        = 8'h0F;
   localparam logic [7:0] OP_WAIT_LINE   = 8'h10;
   localparam logic [7:0] OP_BLANK       = 8'h11;
+  localparam logic [7:0] OP_LOCKN       = 8'h12;
+  localparam logic [7:0] OP_TRACE       = 8'h13;
   localparam logic [7:0] OP_HEADER      = 8'hF0;
 
   localparam logic [39:0] CDR_WORD   = 40'hAAAAAAAAAA;
@@ -271,6 +273,16 @@ module dpb_tb;
     compare_state = (frame_table[table_index][63:56] == 8'h01) ? SEEK : DONE;
   endtask
 
+  // lane word trace from a vbo_lockn change driven on pix_clk
+  int pulse_anchor = -1;
+  bit trace_armed = 1'b0;
+  bit trace_tail_data = 1'b0;
+  bit trace_hold = 1'b0;
+  int trace_offset = 0;
+  int trace_count = 0;
+  int trace_base = 0;
+  int trace_mismatches = 0;
+
   logic [319:0] previous_word = '0;
   int watch_run = 0;
   int watch_wait = 0;
@@ -355,6 +367,23 @@ module dpb_tb;
         end
         default: ;
       endcase
+    end
+
+    // trace against the last anchor
+    if (trace_armed && pulse_anchor >= 0) begin
+      int step;
+      step = pix_count - pulse_anchor - trace_offset;
+      if (step >= 0 && step < trace_count && word !== words[trace_base + step]) begin
+        trace_mismatches++;
+        if (trace_mismatches <= 4)
+          fail($sformatf("trace cycle %0d after the lockn edge: expected %h got %h", step + trace_offset,
+                         words[trace_base + step], word));
+      end
+      if (step == trace_count) begin
+        if (trace_tail_data && classify(word) != 3)
+          fail($sformatf("trace cycle %0d after the lockn edge: data expected, got %h", step + trace_offset, word));
+        trace_armed = 1'b0;
+      end
     end
 
     // training pattern watch
@@ -586,6 +615,63 @@ module dpb_tb;
     end
   endtask
 
+  // Drives vbo_lockn just after a pix_clk rising edge and holds it for a number of pixel cycles, so that
+  // the synchronizer reads exactly that many cycles. The edge is the next one, a given cycle of a
+  // compared line, or a given number of cycles after the last anchor. vbo_htpdn can rise and fall at
+  // set cycles of the pulse.
+  task automatic drive_lockn(input logic [127:0] entry);
+    int mode;
+    int length;
+    int rise;
+    int fall;
+    int last;
+    logic level;
+    level  = entry[96];
+    mode   = int'(entry[98:97]);
+    length = int'(entry[79:64]);
+    rise   = int'(entry[15:0]) - 1;
+    fall   = int'(entry[31:16]) - 1;
+    case (mode)
+      1: begin
+        forever begin
+          @(posedge pix_clk);
+          if (compare_state == RUN && frame_number == int'(entry[119:104]) && line_number == int'(entry[95:80])
+              && line_cycle == int'(entry[47:32]))
+            break;
+          if (frames_done > int'(entry[119:104]) || compare_state == DONE) begin
+            fail($sformatf("op %0d: frame %0d line %0d cycle %0d passed before the lockn edge", pc - 1,
+                           entry[119:104], entry[95:80], entry[47:32]));
+            return;
+          end
+        end
+      end
+      2: begin
+        do @(posedge pix_clk); while (pix_count < pulse_anchor + int'(entry[47:32]));
+        if (pix_count > pulse_anchor + int'(entry[47:32]))
+          fail($sformatf("script late: pixel cycle %0d already past %0d", pix_count,
+                         pulse_anchor + int'(entry[47:32])));
+      end
+      default: @(posedge pix_clk);
+    endcase
+    #1;
+    if (mode != 2) pulse_anchor = pix_count;
+    // the rest of the compared line is left to the trace
+    if (mode == 1 && trace_hold) line_checked = 1'b0;
+    trace_hold = 1'b0;
+    vbo_lockn = level;
+    if (rise == 0) vbo_htpdn = 1'b1;
+    last = length;
+    if (rise > last) last = rise;
+    if (fall > last) last = fall;
+    for (int step = 1; step <= last; step++) begin
+      @(posedge pix_clk);
+      #1;
+      if (step == length) vbo_lockn = ~level;
+      if (step == rise) vbo_htpdn = 1'b1;
+      if (step == fall) vbo_htpdn = 1'b0;
+    end
+  endtask
+
   initial begin
     logic [127:0] entry;
     wait (loaded);
@@ -668,6 +754,20 @@ module dpb_tb;
         OP_BLANK: begin
           blank_left    = int'(entry[95:64]);
           blank_allowed = {240'd0, 8'd0, entry[63:32], 8'd0, entry[63:32]};
+        end
+        OP_LOCKN: drive_lockn(entry);
+        OP_TRACE: begin
+          // a count of zero only waits for the armed trace to end
+          while (trace_armed) next_cycle();
+          if (entry[63:32] == 0) continue;
+          trace_offset    = int'(entry[95:64]);
+          trace_count     = int'(entry[63:32]);
+          trace_base      = int'(entry[31:0]);
+          trace_tail_data = entry[96];
+          trace_hold      = entry[97];
+          trace_mismatches = 0;
+          pulse_anchor = -1;
+          trace_armed = 1'b1;
         end
         OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
         OP_WAIT_LINE: begin
