@@ -31,6 +31,7 @@ lint:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 	$(PYTHON) model/gen_eco_cases.py --out tests/cases
+	$(PYTHON) model/gen_metal_cases.py --out tests/cases
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . 2>&1 | tail -3

@@ -83,7 +83,7 @@
       "+test=overflow",
       "+test=ringwrap",
       "+test=symbols",
-      "+test=training",
+      "+test=metal_lockn",
       "+test=ahb"
     ]
   },
