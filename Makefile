@@ -75,6 +75,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/handoff.mk
+include tests/metal/Makefile
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
 # layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
