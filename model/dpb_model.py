@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model commands: python3 model/dpb_model.py occupancy | frequency MVID NVID MODE | lockn READS [--filter]."""
+"""Reference model commands: python3 model/dpb_model.py occupancy | frequency MVID NVID MODE | lockn READS."""
 
 import argparse
 import os
@@ -64,7 +64,8 @@ def frequency(arguments):
 def lockn(arguments):
     handshake = Handshake(arguments.aln_cycles, lockn_filter=arguments.filter, state=DATA)
     names = ["off", "CDR", "ALN", "data"]
-    print("LOCKN high for %d reads from cycle 0 in data, filter %s" % (arguments.reads, "on" if arguments.filter else "off"))
+    print("LOCKN high for %d reads from cycle 0 in data, filter %s"
+          % (arguments.reads, "on" if arguments.filter else "off"))
     for cycle in range(arguments.reads + arguments.aln_cycles + 4):
         state = handshake.state
         lost = handshake.step(0, 1 if cycle < arguments.reads else 0)

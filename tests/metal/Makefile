@@ -21,7 +21,8 @@ METAL_EQUIVALENT := wrapping reset_seven no_reset
 # A run passes on BENCH PASS alone. A failed run must show a wrong lane word, a wrong register value
 # or a frame never found, not only a crash or a bad script.
 METAL_RUN = $(METAL_SIMULATE) -f $1 --top dpb_tb +test=$2 +period_ns=9.259 > $3 2>&1
-METAL_FAULT := ERROR frame [0-9]+ line [0-9]+ cycle [0-9]+ lane|ERROR trace cycle|ERROR op [0-9]+ read|^watchdog: .* not found
+METAL_WORD_FAULT := ERROR frame [0-9]+ line [0-9]+ cycle [0-9]+ lane|ERROR trace cycle
+METAL_FAULT := $(METAL_WORD_FAULT)|ERROR op [0-9]+ read|^watchdog: .* not found
 
 .PHONY: metal-base-bad metal-mutants metal-good
 
@@ -64,7 +65,7 @@ metal-mutants: metal-good
 	      caught="$$caught $$run"; fi; \
 	  done; \
 	  case " $(METAL_EQUIVALENT) " in \
-	    *" $$mutant "*) if [ -n "$$caught" ]; then echo "$$mutant: caught by$$caught, so it is no equivalent"; exit 1; fi; \
+	    *" $$mutant "*) if [ -n "$$caught" ]; then echo "$$mutant: caught by$$caught, not equivalent"; exit 1; fi; \
 	       echo "$$mutant: survives, as an equivalent must";; \
 	    *) if [ -z "$$caught" ]; then echo "$$mutant: SURVIVES"; exit 1; fi; \
 	       echo "$$mutant: caught by$$caught"; grep -m 1 -E "$(METAL_FAULT)" $$folder/*.log;; \
