@@ -7,9 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from case_builder import (Case, Timeline, OP, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
-                          engine_settings, output_timing, line_symbols_for, data_ratio, tx_htotal_for)
-from gen_cases import ALL_STATUS, clock_ratio, start_stream, status_check, begin_checks, ns_to_link
+from case_builder import (Case, Timeline, OP, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS, engine_settings,
+                          output_timing, line_symbols_for, data_ratio, tx_htotal_for)
+from gen_cases import clock_ratio, start_stream, status_check, begin_checks, ns_to_link
 from dp_source import SR
 from pixel_path import engine
 from registers import STATUS_BITS
@@ -29,6 +29,7 @@ class MetalCase(Case):
         super().__init__(name, seed)
         self.generated = GENERATED
         self.traces = []
+        self.placed = False
 
     def trace(self, words, tail_data=True, hold_line=False):
         self.script.trace(0, len(words), len(self.traces), tail_data=tail_data, hold_line=hold_line)
@@ -46,7 +47,7 @@ class MetalCase(Case):
         offsets = offsets + places
         for position, entry in enumerate(self.script.entries):
             op, a, b, c, d = entry
-            if op == OP["trace"] and c and not getattr(self, "placed", False):
+            if op == OP["trace"] and c and not self.placed:
                 self.script.entries[position] = (op, a, b, c, places[d])
         self.placed = True
         return order, offsets, table
