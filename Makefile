@@ -32,6 +32,7 @@ lint:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 	$(PYTHON) model/gen_eco_cases.py --out tests/cases
+	$(PYTHON) model/gen_metal_cases.py --out tests/cases
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . 2>&1 | tail -3
@@ -80,6 +81,7 @@ include flow/eco.mk
 include flow/metal.mk
 include tools/metal.mk
 include flow/handoff.mk
+include tests/metal/Makefile
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
 # layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
