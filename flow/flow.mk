@@ -193,7 +193,19 @@ check-floorplan-bad: $(FLOW_DIR)/5_placed.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/moved_pin.def > $(FLOW_DIR)/moved_pin.log
 	grep "FAIL pins: dp_symbols\[0\] on the east edge" $(FLOW_DIR)/moved_pin.log
 
-.PHONY: floorplan place placed-timing route-probe picture routed-picture check-floorplan check-floorplan-bad clock-tree clock-report \
+# ... and a copy with spare module 0's first NAND2 taken out and its second NAND2's input moved off the tie.
+DROP_SPARE := import re, sys; text = open(sys.argv[1]).read(); \
+	text = re.sub(r"\n    - spare_0_nand2_2_0 [^;]*;", "", text, 1); \
+	text = re.sub(r"\( spare_0_nand2_2_1 A \) ", "", text, 1); \
+	open(sys.argv[2], "w").write(text)
+check-floorplan-bad: check-floorplan-bad-spares
+check-floorplan-bad-spares: $(FLOW_DIR)/5_placed.odb
+	python3 -c '$(DROP_SPARE)' $(FLOW_DIR)/5_placed.def $(FLOW_DIR)/dropped_spare.def
+	! python3 scripts/check_floorplan.py $(FLOW_DIR)/dropped_spare.def > $(FLOW_DIR)/dropped_spare.log
+	grep "FAIL spares: module 0 is not whole" $(FLOW_DIR)/dropped_spare.log
+	grep "FAIL spares: spare_0_nand2_2_1/A on None, not spare_0_low" $(FLOW_DIR)/dropped_spare.log
+
+.PHONY: floorplan place placed-timing route-probe picture routed-picture check-floorplan check-floorplan-bad check-floorplan-bad-spares clock-tree clock-report \
 	clock-report-bad clock-report-routed global-route route FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_placed.odb

@@ -63,21 +63,28 @@ set clock_layers met3-met4
 # spare cells
 # A module of spare gates and flops stands on each channel's centre line at a quarter and three quarters of its
 # length, and in two rows along the spine, in line with the channels and with the macros' middles. The mix
-# follows the gate kinds that the netlist uses most.
+# follows the gate kinds that the netlist uses most, in the second size where the first drives under 25 fF at
+# the slew limit, and a diode for the antenna rule of a net that a metal-only change routes.
 set spare_spine_rows 2
 set spare_gates {
     sky130_fd_sc_hd__inv_1         1
     sky130_fd_sc_hd__inv_4         1
-    sky130_fd_sc_hd__buf_2         1
+    sky130_fd_sc_hd__buf_4         1
     sky130_fd_sc_hd__buf_8         1
-    sky130_fd_sc_hd__nand2_1       2
-    sky130_fd_sc_hd__nor2_1        2
-    sky130_fd_sc_hd__a21oi_1       2
-    sky130_fd_sc_hd__o21ai_1       2
-    sky130_fd_sc_hd__xor2_1        1
-    sky130_fd_sc_hd__mux2_1        1
+    sky130_fd_sc_hd__nand2_2       2
+    sky130_fd_sc_hd__nor2_2        2
+    sky130_fd_sc_hd__a21oi_2       2
+    sky130_fd_sc_hd__o21ai_2       2
+    sky130_fd_sc_hd__xor2_2        1
+    sky130_fd_sc_hd__mux2_2        1
     sky130_fd_sc_hd__dlygate4sd3_1 1
+    sky130_fd_sc_hd__diode_2       1
 }
+# Each site moves to the emptiest box of a module's size within the window around its grid point.
+set spare_window 40.0
+set spare_bin 10.0
+set spare_box_x 40.0
+set spare_box_y 20.0
 set spare_flop sky130_fd_sc_hd__sdfrtp_1
 set spare_tie sky130_fd_sc_hd__conb_1
 # The flops take the clock of most registers near the site. Where a second clock has a group of registers there

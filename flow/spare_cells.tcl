@@ -51,6 +51,60 @@ foreach x [lsort -integer $columns] {
     }
 }
 
+# A module pushes aside whatever the legalizer finds under it, and on the grid points themselves that was the
+# engines' product logic, whose paths then missed setup (run 097). Each site therefore moves to the emptiest
+# module-sized box within a window around its grid point, clear of the macros' halos, with the grid point's
+# own distance breaking ties.
+set bin [expr {round($spare_bin * $units)}]
+set used {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} continue
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    dict incr used $key [expr {[$box dx] / 1000 * [$box dy] / 1000}]
+}
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set half_x [expr {round($spare_box_x * $units / 2)}]
+set half_y [expr {round($spare_box_y * $units / 2)}]
+set window [expr {round($spare_window * $units)}]
+set moved_sites {}
+foreach site $sites {
+    lassign $site grid_x grid_y
+    set best ""
+    for {set dx -$window} {$dx <= $window} {incr dx $bin} {
+        for {set dy -$window} {$dy <= $window} {incr dy $bin} {
+            set x [expr {$grid_x + $dx}]
+            set y [expr {$grid_y + $dy}]
+            set box [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+            if {[lindex $box 0] < [$core xMin] || [lindex $box 2] > [$core xMax] || [lindex $box 1] < [$core yMin] || [lindex $box 3] > [$core yMax]} continue
+            set clear 1
+            foreach macro $blocked {
+                if {[lindex $box 0] < [lindex $macro 2] && [lindex $macro 0] < [lindex $box 2] && [lindex $box 1] < [lindex $macro 3] && [lindex $macro 1] < [lindex $box 3]} { set clear 0 }
+            }
+            if {!$clear} continue
+            set area 0
+            for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+                for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+                    if {[dict exists $used $bx,$by]} { incr area [dict get $used $bx,$by] }
+                }
+            }
+            set cost [list $area [expr {abs($dx) + abs($dy)}]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+                set best [list $x $y]
+                set best_cost $cost
+            }
+        }
+    }
+    if {$best eq ""} { error "spare cells: no room near ([expr {$grid_x / 1000.0}], [expr {$grid_y / 1000.0}]) um" }
+    lappend moved_sites $best
+}
+set sites $moved_sites
+
 # registers and their clocks
 # A register's clock is the port reached back through buffers, inverters and clock gates.
 set clock_of_net {}

@@ -16,7 +16,7 @@ ASPECT = (1.43, 1.57)
 
 # spare modules: cells in all, and the farthest that a register may stand from a module's site, which the
 # strips along the core edges set (Sweetflag-DPB implementation plan, Spare cells)
-SPARE_CELLS = (900, 1000)
+SPARE_CELLS = (900, 1100)
 SPARE_REACH = 450.0
 
 # regions of the plan's spare table, as instance name patterns
@@ -517,7 +517,7 @@ def check_spares(checks, design, masters, settings):
     print(f"spares: {len(modules)} modules, {cells} cells")
     if not checks.expect(modules, "spares: no spare modules"):
         return
-    checks.expect(SPARE_CELLS[0] <= cells <= SPARE_CELLS[1], f"spares: {cells} cells, not 900 to 1,000")
+    checks.expect(SPARE_CELLS[0] <= cells <= SPARE_CELLS[1], f"spares: {cells} cells, not 900 to 1,100")
 
     # A spare flop is free for repair, which may size it.
     flop_stem = settings["spare_flop"].rsplit("_", 1)[0]
@@ -568,22 +568,21 @@ def check_spares(checks, design, masters, settings):
           f"99% {reach[len(reach) * 99 // 100]:.0f} um, farthest {reach[-1]:.0f} um")
     checks.expect(reach[-1] <= SPARE_REACH, f"spares: a register stands {reach[-1]:.0f} um from the nearest module")
 
-    # spares among each region's registers: modules inside the box of the middle 90% of them, grown by 100 um
+    # spares among each region's registers: modules with at least ten of them within 200 um of the site
     for region, pattern in SPARE_REGIONS.items():
         points = [point for name, point in registers.items() if re.match(pattern, name)]
         if not checks.expect(points, f"spares: no registers in region {region}"):
             continue
-        xs = sorted(p[0] for p in points)
-        ys = sorted(p[1] for p in points)
-        box = (xs[len(xs) // 20] - 100, ys[len(ys) // 20] - 100, xs[len(xs) * 19 // 20] + 100, ys[len(ys) * 19 // 20] + 100)
-        near = [m for m, (x, y) in sites.items() if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        near = [m for m, (x, y) in sites.items()
+                if sum(1 for px, py in points if abs(px - x) + abs(py - y) <= 200.0) >= 10]
         clocks = defaultdict(int)
         for module in near:
             for name, master, x, y in modules[module]:
                 if name in flop_clocks:
                     clocks[flop_clocks[name]] += 1
         flops = ", ".join(f"{count} {clock}" for clock, count in sorted(clocks.items()))
-        print(f"spares: {region}, {len(near)} modules, {len(near) * (sum(mix.values()) - 1)} gates, flops {flops or 'none'}")
+        gates = sum(count for master, count in mix.items() if master != settings["spare_tie"] and "diode" not in master)
+        print(f"spares: {region}, {len(near)} modules, {len(near) * gates} gates, flops {flops or 'none'}")
 
 
 def check_layers(checks, design):
