@@ -420,9 +420,11 @@ puts "clock tree: [llength $write_stages] write stages on a link reset branch fr
 
 # repair on the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again, in both modes. Setup
-# and hold are repaired at both corners, hold with a margin.
+# and hold are repaired at both corners, hold with a margin. The packer loop keeps its aim, since the tree's
+# skew inside the packer takes about 0.36 ns from it (run 094).
 set ::clock_tree_built 1
 read_modes
+source flow/packer_loop.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

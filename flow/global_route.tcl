@@ -36,6 +36,8 @@ global_route -congestion_report_file $::env(OUTPUT).congestion -allow_congestion
 puts "global route: [overflow_edges $::env(OUTPUT).congestion] gcell edges over the reserve"
 
 # repair on the global routes
+# The packer loop keeps its aim here too.
+source flow/packer_loop.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
