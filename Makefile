@@ -102,7 +102,7 @@ test-layout: place
 	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/5_placed.odb early > $(CI_LOG)/early.log 2>&1 & early=$$!; \
 	  $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) EQUIV_THREADS=2 equiv-bad > $(CI_LOG)/equiv_bad.log 2>&1 & bad=$$!; \
 	  $(MAKE) --no-print-directory placed-timing check-floorplan check-floorplan-bad clock-report clock-report-bad \
-	    route scan-sim scan-sim-bad equiv-routed; layout=$$?; \
+	    route scan-sim scan-sim-bad equiv-routed metal-route; layout=$$?; \
 	  wait $$early; early_status=$$?; wait $$bad; bad_status=$$?; \
 	  echo "== early sign-off"; cat $(CI_LOG)/early.log; echo "== equivalence, bad case"; cat $(CI_LOG)/equiv_bad.log; \
 	  [ $$layout -eq 0 ] && [ $$early_status -eq 0 ] && [ $$bad_status -eq 0 ]

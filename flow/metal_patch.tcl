@@ -34,6 +34,60 @@ set nets [dict create \
     pix_reset [[$state_flop findITerm RESET_B] getNet]]
 lassign [center $lockn_flop] anchor_x anchor_y
 
+# taps of a base signal
+# Repair spreads a signal over a tree of buffers and inverters. A new load joins the tree's net nearest it that
+# carries the signal with the same polarity, found from the tree's root, the first driver that is no repeater.
+proc is_repeater {inst} {
+    set inputs [lsearch -all -inline [lmap term [[$inst getMaster] getMTerms] {$term getIoType}] INPUT]
+    expr {[llength $inputs] == 1 && [$inst findITerm A] ne "NULL" && ([$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL")}
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc signal_taps {net} {
+    set parity 0
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+        set parity [expr {$parity ^ ([[$driver getMTerm] getName] eq "Y")}]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set taps {}
+    set frontier [list $net $parity]
+    while {[llength $frontier]} {
+        lassign $frontier net inverted
+        set frontier [lrange $frontier 2 end]
+        set driver [driver_of $net]
+        if {$driver ne "" && !$inverted} { lappend taps [list $net {*}[center [$driver getInst]]] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]] || ![is_repeater $inst]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm Y] }
+            lappend frontier [$output getNet] [expr {$inverted ^ ([[$output getMTerm] getName] eq "Y")}]
+        }
+    }
+    return $taps
+}
+set taps {}
+foreach name {lockn aligning pix_reset} { dict set taps $name [signal_taps [dict get $nets $name]] }
+proc nearest_tap {name inst} {
+    lassign [center $inst] x y
+    set best ""
+    foreach tap [dict get $::taps $name] {
+        lassign $tap net tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # spare cells by kind, nearest to the training flops first
 # A spare gate is one whose inputs are all on its module's low tie net. A spare flop is one whose D is.
 proc clock_port {net} {
@@ -122,52 +176,14 @@ proc attach {inst pin net} {
     $inst setDoNotTouch $held
 }
 
-global_route -start_incremental
-set used {}
-
-# flops
-# Each keeps its clock leaf, its scan enable and its place in the scan chain, and takes D and the reset. Its
-# output net, which the chain already uses, becomes the count bit, so the flops go in before the gates.
-foreach {name data} $metal_flops {
-    set inst [take_spare flop {}]
-    add_place $inst [list $name $data]
-    attach $inst D [net_of $data]
-    attach $inst RESET_B [net_of pix_reset]
-    set output [[$inst findITerm Q] getNet]
-    if {$output eq "NULL"} {
-        attach $inst Q [net_of $name]
-    } else {
-        dict set nets $name $output
-    }
-    lassign [center $inst] x y
-    lappend used [format "metal patch: %-15s flop   on %s at (%.1f, %.1f) um" $name [$inst getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-
-# gates
-foreach {name kind inputs output} $metal_gates {
-    set names [concat [lmap {pin net} $inputs { set net }] $name]
-    set inst [take_spare $kind [places_of $names]]
-    add_place $inst $names
-    foreach {pin net} $inputs { attach $inst $pin [net_of $net] }
-    attach $inst $output [net_of $name]
-    lassign [center $inst] x y
-    lappend used [format "metal patch: %-15s %-6s on %s at (%.1f, %.1f) um" $name $kind [$inst getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-
 # loads moved to the filtered nets
 # Every logic load of the base net moves, and the registers that sample it (the status synchronizer and the next
 # flop of a scan chain) keep it. Repair may have put buffers and inverters on the net and restructured the
 # logic behind them, so the loads are found through the repeaters, and each moves from its repeater's output to
 # the near or the far copy of the filtered net by its distance from the patch. A load must see the base net
-# with even polarity.
+# with even polarity. The loads are found first, so that the gates that drive them can be placed toward them.
 lassign $metal_rewire from near far reach
 set reach [expr {round($reach * 1000)}]
-proc is_repeater {inst} {
-    set inputs [lsearch -all -inline [lmap term [[$inst getMaster] getMTerms] {$term getIoType}] INPUT]
-    expr {[llength $inputs] == 1 && [$inst findITerm A] ne "NULL" && ([$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL")}
-}
 set loads {}
 set frontier [list [net_of $from] 0]
 while {[llength $frontier]} {
@@ -187,12 +203,79 @@ while {[llength $frontier]} {
         lappend loads $iterm
     }
 }
-set moved 0
+set targets {}
 foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    set target [expr {abs($x - $anchor_x) + abs($y - $anchor_y) <= $reach ? $near : $far}]
+    lappend targets $target
+    dict lappend places $target [list $x $y]
+}
+
+global_route -start_incremental
+set used {}
+
+# flops
+# Each keeps its clock leaf, its scan enable and its place in the scan chain, and takes D and the reset. Its
+# output net, which the chain already uses, becomes the count bit, so the flops go in before the gates.
+foreach {name data} $metal_flops {
+    set inst [take_spare flop {}]
+    add_place $inst [list $name $data]
+    attach $inst D [net_of $data]
+    attach $inst RESET_B [nearest_tap pix_reset $inst]
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        attach $inst Q [net_of $name]
+    } else {
+        dict set nets $name $output
+    }
+    lassign [center $inst] x y
+    lappend used [format "metal patch: %-15s flop   on %s at (%.1f, %.1f) um" $name [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# gates
+# A gate goes nearest the cells on its nets, or where its entry says: nearest the cells of one net, or a fraction
+# of the way from the cells of one net to those of another, as for a repeater on a long new net.
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
+        [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double($count))}]
+}
+foreach {name kind inputs output place} $metal_gates {
+    set names [concat [lmap {pin net} $inputs { set net }] $name]
+    if {$place eq "-"} {
+        set points [places_of $names]
+    } elseif {[llength $place] == 1} {
+        set points [places_of $place]
+    } else {
+        lassign $place from_net to_net fraction
+        lassign [centroid [places_of $from_net]] from_x from_y
+        lassign [centroid [places_of $to_net]] to_x to_y
+        set points [list [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] [expr {round($from_y + $fraction * ($to_y - $from_y))}]]]
+    }
+    set inst [take_spare $kind $points]
+    add_place $inst $names
+    foreach {pin net} $inputs {
+        if {$net in {low high}} {
+            regexp {^spare_(\d+)_} [$inst getName] -> module
+            attach $inst $pin [$block findNet spare_${module}_$net]
+        } elseif {[dict exists $taps $net]} {
+            attach $inst $pin [nearest_tap $net $inst]
+        } else {
+            attach $inst $pin [net_of $net]
+        }
+    }
+    attach $inst $output [net_of $name]
+    lassign [center $inst] x y
+    lappend used [format "metal patch: %-15s %-6s on %s at (%.1f, %.1f) um" $name $kind [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# loads moved
+set moved 0
+foreach iterm $loads target $targets {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    lassign [center $inst] x y
-    set target [expr {abs($x - $anchor_x) + abs($y - $anchor_y) <= $reach ? $near : $far}]
     attach $inst $pin [net_of $target]
     lappend used "metal patch: [plain [$inst getName]]/$pin moved to $target"
     incr moved
@@ -214,7 +297,7 @@ if {$count != [dict size $cells_before]} { error "metal patch: [expr {[dict size
 set rerouted [reroute_changed $pins_before $cells_before]
 global_route -end_incremental
 route_eco
-puts "metal patch: [expr {[llength $metal_gates] / 4}] spare gates and [expr {[llength $metal_flops] / 2}] spare flops wired, $moved loads moved, $rerouted nets routed again, $count cells as in the base"
+puts "metal patch: [expr {[llength $metal_gates] / 5}] spare gates and [expr {[llength $metal_flops] / 2}] spare flops wired, $moved loads moved, $rerouted nets routed again, $count cells as in the base"
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

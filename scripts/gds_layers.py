@@ -39,6 +39,14 @@ def drawn(layout, top, layer_index):
     return region
 
 
+def masked(layout, top, layer_index, window):
+    """Every shape of one layer, library cells included, inside a window, merged."""
+    iterator = db.RecursiveShapeIterator(layout, top, layer_index, window)
+    region = db.Region(iterator)
+    region.merge()
+    return region & window
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
@@ -71,9 +79,16 @@ def main():
         before = drawn(base, base_top, base_index) if base_index is not None else db.Region()
         after = drawn(changed, changed_top, changed_index) if changed_index is not None else db.Region()
         difference = before ^ after
+        # A changed wire or via that lies inside a cell's own shape of the same layer leaves the mask as it was,
+        # so the whole layer is compared where the wiring differs.
+        if not difference.is_empty():
+            window = difference.sized(1)
+            full_before = masked(base, base_top, base_index, window) if base_index is not None else db.Region()
+            full_after = masked(changed, changed_top, changed_index, window) if changed_index is not None else db.Region()
+            difference = full_before ^ full_after
         area = difference.area() * base.dbu * base.dbu
         shapes = len(before), len(after)
-        print(f"layer {key[0]}/{key[1]}: {shapes[0]} and {shapes[1]} merged shapes, {area:.3f} um2 differ")
+        print(f"layer {key[0]}/{key[1]}: {shapes[0]} and {shapes[1]} merged wiring shapes, {area:.3f} um2 of the mask differ")
         if not difference.is_empty():
             differing.append(key)
 
