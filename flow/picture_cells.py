@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed cells by unit, with the link_clk trunk and arms: INPUT=DEF OUTPUT=PNG picture_cells.py"""
+"""Routed cells by unit, the link_clk trunk and arms and the spare modules: INPUT=DEF OUTPUT=PNG picture_cells.py"""
 import os
 import re
 import struct
@@ -11,7 +11,8 @@ WIDTH = 1000  # pixels across
 FINE = 4  # cells are drawn at four times the size and averaged down, so that sparse places look dim
 LEFS = (os.environ.get("FLOW_HOME", "") + "/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",
         "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef")
-BACKGROUND, MACRO, OTHER, CLOCK = (16, 16, 24), (70, 80, 100), (95, 95, 95), (255, 40, 40)
+BACKGROUND, MACRO, OTHER, CLOCK, SPARE = (16, 16, 24), (70, 80, 100), (95, 95, 95), (255, 40, 40), (255, 0, 255)
+SPARE_CELL = re.compile(r"spare_(\d+)_")
 # instance name prefixes of each unit; cells of none (repair buffers, clock tree, diodes) are OTHER
 UNITS = ((("gen_lane", "u_deskew", "u_training", "u_link"), (230, 160, 40)),  # receive: orange
          (("u_parser",), (240, 230, 80)),  # yellow
@@ -72,6 +73,7 @@ def main():
 
     fine = numpy.full((height * FINE, WIDTH * FINE, 3), BACKGROUND, numpy.uint8)
     clock_cells = []
+    spares = {}
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
     for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\S+)",
                                                  components):
@@ -81,6 +83,8 @@ def main():
         x, y = int(x), int(y)
         if CLOCK_CELL.match(name):
             clock_cells.append((x + w / 2, y + h / 2))
+        elif SPARE_CELL.match(name):
+            spares.setdefault(SPARE_CELL.match(name).group(1), []).append((x + w / 2, y + h / 2))
         elif not master.startswith("sky130_fd_sc_hd__"):
             fine[box(x, y, w, h)] = MACRO
         else:
@@ -96,8 +100,14 @@ def main():
     for half, colour in ((5, (255, 255, 255)), (3, CLOCK)):
         for x, y in clock_cells:
             image[box(x - half / scale, y - half / scale, (2 * half + 1) / scale, (2 * half + 1) / scale)] = colour
+    # a black-edged magenta square on each spare module
+    for half, colour in ((5, (0, 0, 0)), (3, SPARE)):
+        for cells in spares.values():
+            x = sum(point[0] for point in cells) / len(cells)
+            y = sum(point[1] for point in cells) / len(cells)
+            image[box(x - half / scale, y - half / scale, (2 * half + 1) / scale, (2 * half + 1) / scale)] = colour
     write_png(os.environ["OUTPUT"], image)
-    print(f"{len(clock_cells)} clock cells, {len(segments)} clock wire segments")
+    print(f"{len(clock_cells)} clock cells, {len(segments)} clock wire segments, {len(spares)} spare modules")
 
 
 if __name__ == "__main__":
