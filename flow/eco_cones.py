@@ -259,7 +259,8 @@ def main():
             added.append(name)
         elif eco_simulation.register(instance) != base_simulation.register(base.registers[name]):
             changed.add(name)
-    dropped = sorted(set(base.registers) - set(eco.registers))
+    # The base's spare flops have no register in the RTL.
+    dropped = sorted(name for name in set(base.registers) - set(eco.registers) if not name.startswith("spare_"))
     if dropped:
         sys.exit(f"eco cones: the second revision lacks {len(dropped)} base registers, such as {dropped[0]}")
 

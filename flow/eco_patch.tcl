@@ -35,8 +35,8 @@ puts "eco patch: $fillers fill cells taken out of the packer region"
 global_route -start_incremental
 
 # logic patch, from flow/eco_cones.py
-# A dead base gate that the patch reuses keeps its name and master, takes the new gate's pins, and is placed again
-# like a new cell, because where it stood has nothing to do with its new pins.
+# A dead base gate that the patch reuses keeps its name and master, takes the new gate's pins, joins the packer's
+# group, and is placed again like a new cell, because where it stood has nothing to do with its new pins.
 proc patch_net {where name} {
     if {$where eq "base"} {
         if {![dict exists $::nets $name]} { error "eco patch: no base net $name" }
@@ -120,6 +120,7 @@ foreach line [split [read $file] \n] {
                 if {![$iterm isOutputSignal]} continue
                 attach $inst [[$iterm getMTerm] getName] [patch_net new $name/[[$iterm getMTerm] getName]]
             }
+            if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
             lappend reused $inst
         }
         move {

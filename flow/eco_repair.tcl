@@ -32,7 +32,9 @@ report_check_types -max_slew -max_capacitance -violators >> $::env(OUTPUT).befor
 # and their nets may change here: every other cell and net is held, the base's repair buffers in the packer region
 # too, and new buffers in the region join it. A base net near its slew limit outside the packer, such as a branch of the
 # hresetn tree, would otherwise take a buffer that costs its recovery path more than the path has.
-proc packer_cell {inst} { string match $::packer_pattern [$inst getName] }
+# A reused base gate keeps its base name but stands in the packer's group, and its nets are the packer's too: held,
+# one read 2.41 ns of slew (run 099).
+proc packer_cell {inst} { expr {[string match $::packer_pattern [$inst getName]] || [$inst getGroup] eq $::group} }
 lassign [snapshot] pins_before cells_before
 set held {}
 foreach inst [$block getInsts] {
