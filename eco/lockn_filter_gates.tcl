@@ -11,8 +11,9 @@
 # gate  kind  inputs  output pin  place
 # Each gate stands in the module of the first two count flops. The third flop is in the next module, so its
 # output and input travel through that module's and this module's buf_4. The filtered net's loads stand up to
-# 1.6 mm away, so its far copy is driven through three buf_8, beside the filter and a third and two thirds of the
-# way to them, since one 900 um stage read 0.81 ns of slew against the limit of 0.75.
+# 2 mm away along the routes, so its far copy is driven through four buf_8, beside the filter and a quarter,
+# half and three quarters of the way to them. With three, a 1.1 mm stage read 0.91 ns of slew against the
+# limit of 0.75.
 set metal_gates {
     lockn_low            inv_1  {A lockn}                                     Y  count0
     count01_low          nand2  {A count0 B count1}                           Y  count0
@@ -29,8 +30,9 @@ set metal_gates {
     lost                 nor2   {A lockn_low B unsaturated}                   Y  count0
     lockn_filtered       mux2   {A0 lockn A1 lost S aligning}                 X  count0
     lockn_filtered_drive buf_8  {A lockn_filtered}                            X  lockn_filtered
-    lockn_filtered_hop   buf_8  {A lockn_filtered_drive}                      X  {lockn_filtered lockn_filtered_far 0.35}
-    lockn_filtered_far   buf_8  {A lockn_filtered_hop}                        X  {lockn_filtered lockn_filtered_far 0.7}
+    lockn_filtered_hop1  buf_8  {A lockn_filtered_drive}                      X  {lockn_filtered lockn_filtered_far 0.25}
+    lockn_filtered_hop2  buf_8  {A lockn_filtered_hop1}                       X  {lockn_filtered lockn_filtered_far 0.5}
+    lockn_filtered_far   buf_8  {A lockn_filtered_hop2}                       X  {lockn_filtered lockn_filtered_far 0.75}
 }
 
 # flop  D
