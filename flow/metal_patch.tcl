@@ -283,20 +283,28 @@ foreach iterm $loads target $targets {
 if {$moved == 0} { error "metal patch: no logic load on $from" }
 puts [join $used \n]
 
-# The patch may change no cell: every instance keeps its name, master and place.
-set count 0
-foreach inst [$block getInsts] {
-    incr count
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        error "metal patch: cell $name is new or changed"
+# The patch may change no cell: every instance keeps its name, master and place, after the wiring and again
+# after the route.
+proc same_cells {when} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        incr count
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            error "metal patch: cell $name is new or changed $when"
+        }
     }
+    if {$count != [dict size $::cells_before]} { error "metal patch: [expr {[dict size $::cells_before] - $count}] cells gone $when" }
+    return $count
 }
-if {$count != [dict size $cells_before]} { error "metal patch: [expr {[dict size $cells_before] - $count}] cells gone" }
+same_cells "by the wiring"
 
 set rerouted [reroute_changed $pins_before $cells_before]
 global_route -end_incremental
+# The router's antenna cure would put in a diode for a filler cell, so it may only bridge in metal here.
+lappend route_args -bridge_antennas
 route_eco
+set count [same_cells "by the route"]
 puts "metal patch: [expr {[llength $metal_gates] / 5}] spare gates and [expr {[llength $metal_flops] / 2}] spare flops wired, $moved loads moved, $rerouted nets routed again, $count cells as in the base"
 
 write_db $::env(OUTPUT).odb
