@@ -59,7 +59,8 @@ early: $(BUILD)/flow/5_placed.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
-METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal
+METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal metal-base-bad \
+	metal-mutants
 
 signoff: signoff-base signoff-eco signoff-metal
 
