@@ -39,6 +39,6 @@ metal-route: $(METAL_FLOW)/final.gds $(METAL_REPORTS)/routed_timing_func.rpt $(M
 
 # the GDS layers whose shapes differ from the base's: the masks that the change needs
 metal-masks: $(METAL_FLOW)/final.gds $(FLOW_DIR)/final.gds scripts/gds_layers.py
-	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
+	python3 scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
 
 .PHONY: metal-route metal-masks
