@@ -39,6 +39,12 @@ metal-route: $(METAL_FLOW)/final.gds $(METAL_REPORTS)/routed_timing_func.rpt $(M
 
 # the GDS layers whose shapes differ from the base's: the masks that the change needs
 metal-masks: $(METAL_FLOW)/final.gds $(FLOW_DIR)/final.gds scripts/gds_layers.py
-	python3 scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
+	@set -o pipefail; python3 scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
 
-.PHONY: metal-route metal-masks
+# The comparison must reject a change that adds cells: the second revision against the base.
+metal-masks-bad: $(ECO_FLOW)/final.gds $(FLOW_DIR)/final.gds scripts/gds_layers.py
+	@mkdir -p $(METAL_REPORTS)
+	! python3 scripts/gds_layers.py $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds > $(METAL_REPORTS)/masks_bad.txt
+	grep "^cells: .* DIFFERENT" $(METAL_REPORTS)/masks_bad.txt
+
+.PHONY: metal-route metal-masks metal-masks-bad
