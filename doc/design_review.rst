@@ -346,3 +346,81 @@ from the slow corner's tables.
      - low
      - the plan marks their part of the figures as an estimate
      - plan text
+
+Review of the spare-cell pool
+-----------------------------
+
+The plan's section on spare cells was reviewed from the requirements and that section alone, in its
+first form: eighteen cells a module with the smallest gate sizes and no diode, and the second flop of a
+module on the next most common clock among the 300 nearest registers. Each case below was worked out
+from the Liberty tables at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At the 0.75 ns slew limit a ``nor2_1``, ``a21oi_1``, ``o21ai_1`` or ``xor2_1`` drives 21 to
+       25 fF, about 90 to 100 um of wire, while the plan quoted reach of 264 to 420 um. A net from a
+       module to a register at the median distance of 129 um already reads 1.0 ns.
+     - high
+     - those four kinds come in the second size (38 to 42 fF), the buffers are ``buf_4`` and
+       ``buf_8``, and the plan gives each kind's reach and says which gates may drive a net that
+       leaves the module
+     - the third revision's routed timing, slew and capacitance at sign-off (run 101)
+   * - P2
+     - If the chains were stitched before the spare flops had a clock, a chain could cross domains at
+       a module, and shift hold fails for a tree difference over 0.29 ns.
+     - medium
+     - none needed: the spare stage connects each flop's clock before the chains are stitched by
+       clock; the plan now says so
+     - ``make check-floorplan`` (each chain one clock) and ``make scan-sim`` (run 098)
+   * - P3
+     - The flop counts (65 on ``link_clk`` in 54 modules) contradicted the stated rule, and the
+       region table counted modules in a box that left out the east-edge registers, so "two or
+       three flops anywhere" did not hold.
+     - medium
+     - the rule is now a count of registers within 100 um of the site, stated with its counts; the
+       table counts modules with ten of a region's registers within 200 um, and the plan says which
+       regions lack a flop of a clock; the LOCKN filter is worked through by module
+     - ``make check-floorplan`` region lines (run 098)
+   * - P4
+     - A new net on met3 into a flop's D pin and a buffer's small diffusion can break the antenna
+       rule after 36 um, and a metal-only change can add no diode.
+     - medium
+     - each module has a ``diode_2`` that a fix can connect; the router changes layers first
+     - sign-off's antenna check on the third revision (run 101)
+   * - P5
+     - A spare flop reset from the synchronizer's own output fails removal by about 0.1 ns.
+     - low
+     - a fix takes the nearest net of the domain's reset tree, a leaf that already meets removal
+     - the third revision's routed recovery and removal (run 101)
+   * - P6
+     - The delay cell takes 1.0 to 1.5 ns at the slow corner, not 1.0 ns.
+     - low
+     - the plan gives the range
+     - plan text
+   * - P7
+     - The utilization figures disagreed: 8,716 um2 was given as 0.6 points and as 0.7% of the cell
+       area.
+     - low
+     - the plan now gives the spares' own share and the placed total separately, each from its run
+     - ``make check-floorplan`` (run 098)
+   * - P8
+     - The pool changes the placement, the trees and the chains of both released revisions, which
+       must be rebuilt and signed off again.
+     - medium
+     - none needed: release 1.2 rebuilds and signs off all three revisions
+     - ``make signoff`` (run 101)
+   * - P9
+     - A tie net of 32 loads would fail a fanout limit below 32, and metal fill on the changed
+       layers would have to be made again.
+     - low
+     - none needed: the design sets no fanout limit on these cells and the flow places no metal
+       fill; the plan says so
+     - sign-off's fanout check (run 101)

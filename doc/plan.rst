@@ -1364,9 +1364,8 @@ Spare cells
 
 Once the base's masks are made, a late fix can change only the metal and via layers, and can use only
 cells that are already on the die. The base therefore carries a pool of spare cells: 54 small modules
-of 18 cells each, 972 cells and 8,716 um2 in all. That is about 1% of the netlist's cells and 0.7% of
-its cell area, and it takes the placed utilization from 55.0% to 55.6% of the placeable core (run
-094), inside the band of 55 to 57%.
+of 19 cells each, 1,026 cells and 10,743 um2 in all. That is 1.1% of the netlist's cells and
+0.9% of its cell area, or 0.5 points of utilization of the placeable core.
 
 .. list-table:: One spare module
    :header-rows: 1
@@ -1378,24 +1377,27 @@ its cell area, and it takes the placed utilization from 55.0% to 55.6% of the pl
    * - ``inv_1``, ``inv_4``
      - 1 each
      - inversion, and a strong inverter for a long or loaded net
-   * - ``buf_2``, ``buf_8``
+   * - ``buf_4``, ``buf_8``
      - 1 each
-     - a repeater, and a driver for a net that runs to the next module or beyond
-   * - ``nand2_1``, ``nor2_1``
+     - drivers for a net that leaves the module or crosses to the next one
+   * - ``nand2_2``, ``nor2_2``
      - 2 each
-     - general logic
-   * - ``a21oi_1``, ``o21ai_1``
+     - general logic, and an inverter with one input tied
+   * - ``a21oi_2``, ``o21ai_2``
      - 2 each
      - and-or and or-and terms in one stage
-   * - ``xor2_1``
+   * - ``xor2_2``
      - 1
-     - compares and counters (with the inverter for XNOR)
-   * - ``mux2_1``
+     - compares and counters
+   * - ``mux2_2``
      - 1
      - a select, or a load enable in front of a flop
    * - ``dlygate4sd3_1``
      - 1
      - a hold delay on a rewired net
+   * - ``diode_2``
+     - 1
+     - an antenna diode for a net that a metal-only fix routes
    * - ``sdfrtp_1``
      - 2
      - resettable scan flops
@@ -1403,10 +1405,13 @@ its cell area, and it takes the placed utilization from 55.0% to 55.6% of the pl
      - 1
      - the module's tie cell
 
-The mix follows the gate kinds that the synthesized netlist uses most: NAND2 is 13.8% of its cells,
-OAI21 8.0%, inverters 7.1%, NOR2 5.4%, XOR2 and XNOR2 8.4% together and AOI21 3.9%. The wider
-functions that synthesis also uses, such as ``a22o`` and ``o22ai``, take two or three of these gates.
-A fix needs registers less often than gates, so a module has two flops against fifteen gates.
+The kinds follow what the synthesized netlist uses most: NAND2 is 13.8% of its cells, OAI21 8.0%,
+inverters 7.1%, NOR2 5.4%, XOR2 and XNOR2 8.4% together and AOI21 3.9%. The wider functions that
+synthesis also uses, such as ``a22o`` and ``o22ai``, take two or three of these gates, and XNOR is an
+XOR and an inverter. The netlist mostly uses the smallest size, but a spare must often drive a longer net
+than the gate it stands in for, so the gates whose smallest size drives under 25 fF at the slew limit
+(NOR2, AOI21, OAI21 and XOR2) come in the second size. A fix needs registers less often than gates, so
+a module has two flops against sixteen gates.
 
 Where the modules stand
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1419,50 +1424,57 @@ between the halos, a point on its edge halfway between two columns is 119 + 145 
 nearest site, measured along the routing directions. In a channel the farthest point is 180 um along
 it and 30 um across, 210 um in all. The corners of the strips along the core edge, above the middle of
 a macro, are the worst case at about 240 + 180 = 420 um. The floorplan check holds every register to
-450 um. On the placement of run 094 the median register is 129 um from a module, 99% are within 254 um
-and the farthest is 324 um.
+450 um. On the placement of run 098 the median register is 134 um from a module, 99%
+are within 268 um and the farthest is 338 um.
 
-The stage puts the modules in after global placement, so they do not steer it, and detailed placement
-legalizes them with the rest. Each module's cells stand in three rows around its site.
+The stage puts the modules in after global placement, so that they do not steer it, and detailed
+placement legalizes them with the rest. Each module's cells stand in three rows around its site.
 
 Clock, reset and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A spare flop is clocked from its region's clock at the tree stage. The stage connects its clock pin to
-the clock's root net before the tree is built, and the tree builder then hangs it on a leaf like any
-other sink. A fix that uses the flop rewires only D, the reset and Q, so the tree, its insertion delay
-and its skew stay as they are. The first flop of a module takes the clock of most of the twelve nearest
-registers, and the second the next most common clock among the 300 nearest, so that where two domains
-meet, as in the channels (write side on ``link_clk``, read side on ``pix_clk``) or near the register
-file, each of them has a spare flop close by. Of the 108 spare flops, 65 are on ``link_clk``, 29 on
-``pix_clk`` and 14 on ``hclk``.
+A spare flop is clocked from its region's clock at the tree stage. The spare stage connects its clock
+pin to the clock's root net, before the scan chains are stitched and before the tree is built, and the
+tree builder then hangs it on a leaf like any other sink. A fix that uses the flop rewires only D, the
+reset and Q, so the tree, its insertion delay and its skew stay as they are.
+
+Both flops of a module take the clock of most registers within 100 um of its site. Where a second clock
+has at least ten registers there too, the second flop takes that clock instead, so that where two
+domains meet, as in the channels (write side on ``link_clk``, read side on ``pix_clk``), each has a spare
+flop close by. A first version gave the second flop the next most common clock among the 300 nearest
+registers. It put ``hclk`` and ``pix_clk`` flops far from any register of their clock, which stretched
+those trees, and the mean ``pix_clk`` arrival rose by 0.55 ns, the ``hclk`` arrival moved the AHB port
+budgets and the ``hresetn`` bound missed by 1.1 ns at global route (run 094). With the rule above the
+mean arrivals stay within 0.05 ns of release 1.1's. Of the 108 spare flops, 79 are on
+``link_clk``, 25 on ``pix_clk`` and 4 on ``hclk``.
 
 The flops are ``sdfrtp_1``, with an asynchronous reset, since every register of the design that is
-cleared is cleared that way. RESET_B is tied high through the module's tie cell, and a fix connects it
-to the domain's synchronized reset net.
+cleared is cleared that way. RESET_B is tied high through the module's tie cell. A fix connects it to
+the nearest net of the domain's reset tree, a leaf that already resets other flops and meets removal
+there, and never to the synchronizer's own output.
 
-The spare flops sit on the scan chains, with D tied low. The chains are stitched after the spares are
-placed, so each flop is already scanned, and a fix that puts one to use keeps its SCD and SCE and its
-place in the chain. The scan shift simulation of the changed netlist then covers it with nothing to
-stitch again, which a flop off the chains would not allow in metal alone. The cost is 108 flops on
-the 32 chains, whose longest grows from 491 to 494 flops.
+The spare flops sit on the scan chains, with D tied low. The chains are stitched by clock after the
+spares are placed and clocked, so each flop is in a chain of its own clock, and a fix that puts one to
+use keeps its SCD and SCE and its place in the chain. The scan shift simulation of the changed netlist
+then covers it with nothing to stitch again, which a flop off the chains would not allow in metal alone.
+The cost is 108 flops on the 32 chains, whose longest grows from 491 to 494 flops.
 
 Ties and holds
 ~~~~~~~~~~~~~~
 
 Every gate input of a module is tied low through the module's ``conb_1``, and gate outputs are left
-open. The gates and the tie cell are held untouched, so that no repair sizes, moves or removes them and
-``repair_tie_fanout`` does not split the tie net. The flops are left free, because a held flop stops the
-tree builder. Repair may size a spare flop, which the floorplan check accepts, but nothing removes a
-flop with an open output.
+open. A fix can tie an input high or low again from the same cell. The gates and the tie cell are held
+untouched, so that no repair sizes, moves or removes them and ``repair_tie_fanout`` does not split the
+tie net. The flops are left free, because a held flop stops the tree builder. Repair may size a spare
+flop, which the floorplan check accepts, but nothing removes a flop with an open output.
 
 What each region can take
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan check counts the modules inside the box of the middle 90% of each region's registers,
-grown by 100 um. On the placement of run 094:
+The floorplan check counts, for each region, the modules that have at least ten of the region's
+registers within 200 um of their site. On the placement of run 098:
 
-.. list-table:: Spare modules by region
+.. list-table:: Spare modules by region, run 098
    :header-rows: 1
    :widths: 22 12 12 54
 
@@ -1471,53 +1483,134 @@ grown by 100 um. On the placement of run 094:
      - gates
      - flops
    * - receiver
-     - 4
-     - 60
-     - 6 ``link_clk``, 1 ``hclk``, 1 ``pix_clk``
+     - 8
+     - 120
+     - 14 ``link_clk``, 1 ``hclk``, 1 ``pix_clk``
    * - parser
-     - 4
-     - 60
-     - 5 ``link_clk``, 2 ``hclk``, 1 ``pix_clk``
+     - 6
+     - 90
+     - 10 ``link_clk``, 1 ``hclk``, 1 ``pix_clk``
    * - packer
-     - 4
-     - 60
-     - 6 ``link_clk``, 2 ``hclk``
+     - 6
+     - 90
+     - 12 ``link_clk``
    * - engines and queue
-     - 22
-     - 330
-     - 31 ``link_clk``, 8 ``hclk``, 5 ``pix_clk``
+     - 29
+     - 435
+     - 50 ``link_clk``, 4 ``hclk``, 4 ``pix_clk``
    * - write steering
-     - 17
-     - 255
-     - 23 ``link_clk``, 6 ``pix_clk``, 5 ``hclk``
+     - 19
+     - 285
+     - 28 ``link_clk``, 10 ``pix_clk``
    * - transmitter
-     - 30
-     - 450
-     - 15 ``pix_clk``, 36 ``link_clk``, 9 ``hclk``
+     - 15
+     - 225
+     - 21 ``pix_clk``, 8 ``link_clk``, 1 ``hclk``
    * - registers
-     - 12
-     - 180
-     - 18 ``link_clk``, 4 ``hclk``, 2 ``pix_clk``
+     - 3
+     - 45
+     - 4 ``link_clk``, 1 ``hclk``, 1 ``pix_clk``
 
-The wide regions overlap, so a module can count for several. A change of about twenty gates and two or
-three flops fits in metal anywhere on the die. The packer region is the tightest: four modules, 60
-gates and eight flops. The SPLIT_ANY change of the second revision added 102 cells of about twenty
-kinds, two of them flops, and most of it sits inside the packer's one-cycle loop. It would take more
-gates than the region's spares hold, and a spare 150 to 250 um from the loop's registers would add
-0.3 to 0.5 ns of wire to a loop that keeps 2.8 ns. The second revision therefore stays a change that
-adds cells, and it does not draw on the spares.
+A module serves the regions around it, so one can count for several. Every region but the register
+block has six or more modules near it, so a change of about twenty gates and two flops of the region's
+main clock fits in metal there. The register block, under the middle of the north row, has three modules
+and one ``hclk`` flop near it, since most of the design's hclk registers sit in the units that they
+configure. A flop of a clock that a region hardly uses is rare too: the packer, for example, has no
+``pix_clk`` flop near it, and a change there that needs one must take a flop farther away, with its
+nets driven through the modules' buffers. The packer region is also the tightest for gates. The SPLIT_ANY change of the
+second revision added 102 cells of about twenty kinds, two of them flops, and most of it sits inside the
+packer's one-cycle loop. It would take more gates than the region's spares hold, and a spare 150 to 250
+um from the loop's registers would add 0.3 to 0.5 ns of wire to the loop. The second revision therefore
+stays a change that adds cells, and it does not draw on the spares.
 
 Timing of a rewired net
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only fix can add no buffer, so a spare gate must drive its new net alone. A ``nand2_1`` at the
-slow corner reaches the design's slew limit of 0.75 ns at about 50 fF, which is about 200 um of met2
-and met3 wire with a few loads. That covers a net inside one module's reach. A net that runs farther is driven through the module's ``buf_8`` or ``inv_4``. A rewired net
-that misses hold takes the module's ``dlygate4sd3_1``, which adds about 0.36 ns at the fast corner
-and 1.0 ns at the slow one.
+A metal-only fix can add no buffer, so a spare gate must drive its new net alone. At the slow corner and
+the design's slew limit of 0.75 ns, with a 0.3 ns input edge, the gates drive about this much, which at
+0.215 fF/um of met2 and met3 wire and three loads is the distance shown:
+
+.. list-table:: Drive of the spare gates at the slew limit, slow corner
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell
+     - load
+     - wire
+   * - ``buf_8``
+     - 307 fF
+     - 1,390 um
+   * - ``inv_4``, ``buf_4``
+     - 173 to 180 fF
+     - 770 to 800 um
+   * - ``nand2_2``, ``mux2_2``
+     - 91 fF
+     - 390 um
+   * - ``inv_1``
+     - 61 fF
+     - 250 um
+   * - ``sdfrtp_1`` (Q, with its chain load)
+     - about 50 fF
+     - 200 um
+   * - ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``
+     - 38 to 42 fF
+     - 140 to 160 um
+
+Inside a module every gate drives its neighbours. A net that leaves the module is driven by a
+``nand2_2``, ``mux2_2``, ``inv_4``, ``buf_4`` or ``buf_8``, and a net longer than about a millimetre goes
+through more than one module's ``buf_8``. A base signal is taken from the net of its repeater tree that
+lies nearest the spare, with the same polarity, so that no base driver gets a long new branch. A rewired
+net that misses hold takes the module's ``dlygate4sd3_1``, which adds 0.37 to 0.47 ns at the fast corner
+and 1.0 to 1.5 ns at the slow one, depending on the input edge.
+
+A newly routed net can break the antenna rule with no diode to add. The router changes layers to keep
+each piece short, and where that is not enough a fix connects the module's ``diode_2`` to the net.
 
 Density and fill
 ~~~~~~~~~~~~~~~~
 
-The spares add 0.6 points of utilization to the placed design. Fill and decap cells go in around them
-at the end of the flow as before. A metal-only fix keeps every cell, fill included, where it is.
+The spares add 0.5 points of utilization, and the placed design stands at 55.2% of the
+placeable core (run 098) against 55.0% for release 1.1 on the same count, inside the band of 55
+to 57%. Filler and decap cells go in around them at the end of the flow as before. The flow places no
+metal density fill. A metal-only fix keeps every cell, filler cells included, where it is.
+
+The metal-only change
+---------------------
+
+The third revision adds the LOCKN loss filter of the specification (Sweetflag-DPB interface
+specification, LOCKN loss filter) to the routed base by rewiring spares alone. Its RTL change is a patch
+that the build applies to a copy of the RTL, like the second revision's, and the netlist change is a
+list of spare gates and flops with their connections (``eco/lockn_filter_gates.tcl``), which a stage
+wires on the base's routed database.
+
+The filter needs a three-bit count and a filtered LOCKN that the training logic reads in place of the
+synchronized input. In off and CDR the filtered signal is the input itself, and in ALN and data it is
+high only on a high read with the count at 7. That is ``lockn_filtered = aligning ? lost : lockn``, with
+``aligning`` the state's upper bit (set in ALN and data) and ``lost = lockn & count == 7``. Every logic
+load of the synchronized LOCKN then takes the filtered net, while the status synchronizer of
+LINK_STATE and the next flop of the scan chain keep the input. The result equals the patched RTL,
+which tests the count in ALN and data only, and sign-off's equivalence check proves it against a
+synthesis of that RTL. The count and the select take twelve gates of one module, with a NOR2 and an
+OAI21 whose other inputs are tied serving as inverters: the ``inv_1`` makes the input's complement, the
+NAND2 pair and the ``inv_4`` the count's carry and its saturation at 7, the AOI21 pair the next values of
+the two low bits, the XOR2 and a NOR2 their compare, the OAI21 pair the top bit, the other NOR2 ``lost``
+and the MUX2 the select.
+
+The stage takes the two ``pix_clk`` spare flops nearest the LOCKN synchronizer and a third from the next
+module, and puts every gate in the first two flops' module. On the base of run 098 that is module 12, in
+the southeast channel 110 um from the synchronizer, and module 52 at the east end of the spine. The
+third flop's output and input pass through a ``buf_4`` at each end. Repair has spread the synchronized
+input and the state bit over trees of buffers and inverters, so each gate input takes the net of its
+signal's tree nearest the gate with the same polarity, and each flop's reset takes the nearest net of
+the pixel reset tree. The loads of the input are found through its repeaters. On that base there are
+three: one gate of the state logic beside the synchronizer, and two of the LOCK_LOST logic 1.6 mm west,
+beside the register block. The near one takes the filtered net through the module's ``buf_8``, and the
+far ones a copy of it through three more ``buf_8``, a quarter, half and three quarters of the way, since
+trials with one and two stages read 0.81 and 0.91 ns of slew at their far ends (run 100).
+
+The stage checks, after the wiring and again after the route, that every cell keeps its name, master
+and place, takes the wires off each net whose pins changed, and routes those nets again on met1 to met4
+with the rest in place. The router's antenna cure may only bridge in metal there, since by default it
+puts a diode in for a filler cell. On the base of run 098, 18 spare gates and 3 spare flops are wired,
+3 loads move and 34 nets are routed again. The masks that change are those of mcon, met1, via, met2,
+via2, met3, via3 and met4. Diffusion, poly, the contacts under the cells and li1 stay as they were.
