@@ -1,7 +1,7 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 083) its core is
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 101) its core is
 2925 x 1964 um and its die 2945 x 2037 um, 6.00 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
@@ -9,13 +9,14 @@ Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One sp
 registers are defined in the Sweetflag-DPB interface specification, and its floorplan and budgets are
 derived in the Sweetflag-DPB implementation plan.
 
-The block comes in two revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout of release 1.1, first built in run 083. One ``make signoff`` rebuilt and signed
-off both revisions in run 089. The base's outline, macros, pins and power grid are those of release
-1.0, and its ``link_clk`` tree, with a trunk of two inverters, meets the specification's 4.5 ns of
-insertion (4.001 ns at the latest late arrival). The second revision adds ``PACKER_CTRL.SPLIT_ANY``
-by a functional ECO on the base's routed database (see `The second revision`_). These notes collect
-what the chip has to provide for either of them.
+The block comes in three revisions with the same ports, pins, clocks, constraints and budgets. The base
+is the routed layout of release 1.2, which adds a pool of spare cells to release 1.1 (see `Spare
+cells`_), and one ``make signoff`` built the three revisions in run 101. The base's outline, macros,
+pins and power grid are those of release 1.0, and its ``link_clk`` tree meets the specification's
+4.5 ns of insertion (4.234 ns at the latest late arrival). The second revision adds
+``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
+revision`_), and the third a LOCKN loss filter in metal alone (see `The third revision`_). These notes
+collect what the chip has to provide for any of them.
 
 Clocks
 ------
@@ -245,8 +246,8 @@ enable. The reset pins take 10 ns from the tester in shift mode.
 
 The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
 are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
-The routed base has these chains, and the scan shift simulation of its routed netlist passes through
-all of them in 555 shift cycles (run 083):
+The routed base of release 1.2 has these chains, the spare flops included, and the scan shift
+simulation of its routed netlist passes through all of them (run 101):
 
 .. list-table::
    :header-rows: 1
@@ -258,16 +259,16 @@ all of them in 555 shift cycles (run 083):
      - flops
    * - 0 to 23
      - ``link_clk``
-     - 490 or 491
-     - 11,778
+     - 494 or 495
+     - 11,857
    * - 24 to 29
      - ``pix_clk``
-     - 422
-     - 2,532
+     - 426 or 427
+     - 2,557
    * - 30 and 31
      - ``hclk``
-     - 469 or 470
-     - 939
+     - 471 or 472
+     - 943
 
 Each chain's ``scan_in`` and ``scan_out`` are on the south edge in the channel under the middle of the
 chain's flops, and ``scan_en`` and ``test_mode`` in the middle channel.
@@ -309,7 +310,7 @@ Hand-off views
 --------------
 
 Each revision's views are written from its own routed database into a folder of their own, with the
-same file names in both:
+same file names in all three:
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +323,15 @@ same file names in both:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``
-     - run 083, SIGNOFF PASS, and PASS at the release bars (run 085)
+     - run 101
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
-     - run 086, PASS at the release bars, rebuilt on the base of run 083 after the DRC fault of
-       run 083
+     - run 101
+   * - third
+     - ``make handoff-metal``, ``build/handoff/metal/``
+     - ``build/metal/flow/final.*``, written by the metal patch on the base's database
+     - run 101
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +423,53 @@ traces as its RTL over its twelve bench runs. In run 083 its sign-off failed DRC
 contacts that the ECO's routing had made, which the ECO's routing now avoids (run 086). Both sets of
 views were built from those layouts, and the second revision's pin order was checked equal to the
 base's. The timing models were not read back into a chip-level run.
+
+Spare cells
+-----------
+
+The base of release 1.2 carries 54 modules of spare cells for changes in metal alone, two in each
+channel and two rows of 13 along the spine (Sweetflag-DPB implementation plan, Spare cells). Each
+module holds an ``inv_1`` and an ``inv_4``, a ``buf_4`` and a ``buf_8``, two each of ``nand2_2``,
+``nor2_2``, ``a21oi_2`` and ``o21ai_2``, an ``xor2_2``, a ``mux2_2``, a ``dlygate4sd3_1``, a
+``diode_2``, two ``sdfrtp_1`` scan flops and a ``conb_1`` tie cell. The instances are named
+``spare_M_KIND_N``, for module M, and the tie nets ``spare_M_low`` and ``spare_M_high``. The layout
+picture of the README marks each module.
+
+A spare gate has every input on its module's low tie net and its output open. A spare flop has D on
+the low net, RESET_B on the high net, its clock on a leaf of its region's clock tree, its scan enable on
+``scan_en`` and its place in a scan chain. To use spares in a later change:
+
+* take gates whose inputs are all still on their module's low net, and flops whose D is, the nearest
+  first, and keep a net that leaves its module to a ``nand2_2``, ``mux2_2``, ``inv_4``, ``buf_4`` or
+  ``buf_8`` driver; the plan gives each kind's reach at the slew limit;
+* take each base signal from the net of its repeater tree nearest the spare, with the same polarity,
+  and a flop's reset from the nearest net of its domain's reset tree;
+* leave a used flop's clock, SCE, SCD and Q as they are, so that the tree and the chains stay whole;
+* tie unused inputs of a used gate to the module's own low or high net;
+* route only the changed nets, with the router's antenna cure limited to metal bridges, and connect the
+  module's diode where a bridge is not enough.
+
+``flow/metal_patch.tcl`` does all of this for a list of gates, flops and moved loads like
+``eco/lockn_filter_gates.tcl``, and checks that no cell was added, moved or resized.
+
+The third revision
+------------------
+
+The third revision adds the LOCKN loss filter (the specification's section LOCKN loss filter) to the
+base of release 1.2 in metal alone. A high pulse on ``vbo_lockn`` shorter than eight ``pix_clk`` reads
+no longer takes the V-by-One link from ALN or data back to CDR training. There is no new register, and
+``LINK_STATE.LOCKN`` still shows the synchronized input. The change uses 18 spare gates and 3 spare
+flops, most of them in the module in the southeast channel beside the LOCKN synchronizer, and a chain
+of ``buf_8`` along the spine to the LOCK_LOST logic beside the register block. Every cell of the base,
+filler cells included, stays where it was, and sign-off's frozen check keeps the base layers, the ports,
+pins, pin order, outline and clock tree.
+
+The change needs new masks for the contact layer above li1 and the metal and via layers up to met4:
+mcon, met1, via, met2, via2, met3, via3 and met4 (``make metal-masks``). Diffusion, wells, poly, the
+contacts under the cells, li1 and met5 stay as they are, so a wafer held before mcon can take it.
+
+For the chip the third revision is a drop-in replacement like the second. Its ports, pins, outline,
+clocks and budgets are the base's, and its views have the same files under ``build/handoff/metal/``
+(``make handoff-metal``). The timing of the training state's paths changes, so the chip's timing must
+be run again with its views.
+

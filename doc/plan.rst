@@ -957,7 +957,10 @@ The slack is measured on the placed design, from the packer's state registers to
 full period. It went from 1.34 ns with no aim to 2.39 ns with the synthesis aim and 3.60 ns with the
 placement aim too (run 012 record), and the later runs keep it between 3.4 and 3.7 ns. Before
 placement, the rebuilt base loop keeps 4.36 ns and the ECO's loop 4.41 ns (run 030), so the ECO does
-not lengthen the loop's worst path.
+not lengthen the loop's worst path. Routed, the loop lost up to 0.8 ns to the clock tree, whose skew
+between the loop's registers is about 0.36 ns, and to repairs that no longer saw the aim. Release 1.2
+keeps the aim through the repairs after the tree and on the global routes, and the routed loop keeps
+3.687 ns (run 098).
 
 link_clk tree
 ~~~~~~~~~~~~~
@@ -1278,25 +1281,27 @@ the placement of run 020 (run 021). The locked limits themselves still lack thos
      - 92,703, synthesis of the rebuilt packer (runs 046, 075)
    * - utilization of the placeable core
      - 56%
-     - 55.0%, placement of the 1.45:1 outline (runs 071, 075)
+     - 55.2% with the spare cells, release 1.2 (run 098); 55.0% in release 1.1 (runs 071, 075)
    * - ``link_clk`` worst slack, placed
      - >= 0
      - +0.216 ns with ideal clocks (run 043); +0.189 ns routed at sign-off (run 083)
    * - packer loop slack
      - >= 3.0 ns
      - 3.525 ns placed (run 043); 2.995 ns routed on the 1.45:1 base, 17 cells (run 075); 2.782 ns,
-       16 cells, with release 1.1's tree (run 083), under the margin and listed
+       16 cells, with release 1.1's tree (run 083); 3.687 ns, 18 cells, with the aim kept after the
+       tree (run 098), the depth listed
    * - ECO loop slack
      - >= 0
      - 4.41 ns before placement (run 030); 2.433 ns routed, 19 cells (run 075); 2.250 ns, 18 cells
-       (run 083)
+       (run 083); 2.443 ns, 12 cells, on release 1.2's base (run 099)
    * - global route overflow
      - 0
-     - no gcell edge short of tracks; 338 edges over the reserve, 1,266 after the repair (runs 082, 083)
+     - no gcell edge short of tracks; 338 edges over the reserve, 1,266 after the repair (runs 082, 083);
+       462 and 3,652 with the spares (run 098)
    * - ``link_clk`` insertion / skew
      - <= 4.5 / 0.6 ns
-     - 4.001 / 0.461 ns late-derated, 3.810 / 0.439 ns midway, routed 1.45:1 base on sign-off's
-       extraction (run 083); 4.735 / 0.499 ns with release 1.0's tree (run 075)
+     - 4.234 / 0.454 ns late-derated, 4.033 / 0.432 ns midway, with the spare flops (run 098);
+       4.001 / 0.461 ns in release 1.1 (run 083); 4.735 / 0.499 ns with release 1.0's tree (run 075)
    * - static IR drop
      - <= 3% per rail
      - 0.169% VDD and 0.186% VSS, sign-off IR check (run 083), an estimate
@@ -1357,7 +1362,10 @@ removed 16, and the loop kept 1.00 ns against 2.60 ns on the base's extracted wi
 on the extracted wires, and the second revision's sign-off counts 123 cells added (run 075). On the
 base of release 1.1 the patch adds 102 cells and the repair 19, 17 dead gates are removed, 8 new
 buffers stand outside the region, the loop keeps 2.250 ns against 2.782 ns, and the sign-off counts
-122 cells added (run 083).
+122 cells added (run 083). On the base of release 1.2, which has spare cells, the patch adds 84 cells
+and the repair 22, 79 dead gates are reused and 22 removed, the loop keeps 2.443 ns against 3.687 ns, and
+the base's gates that the patch reuses or removes outside the packer's names are listed in the frozen
+check (run 099). The ECO does not draw on the spares.
 
 Spare cells
 -----------

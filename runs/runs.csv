@@ -84,3 +84,10 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 091,e7abd50,signoff,0.162,0.190,2.082,0.000,0.048,,0,90191,1233548,55.0,"signoff run -D variant=eco --release on the second revision of run 089: SIGNOFF PASS, 31 groups, frozen, DRC, LVS and RTL check included, record within 2%; 30 min"
 092,cb0f687,ci,0.198,0.190,2.155,0.000,0.048,1266,0,,,55.0,"make test from a clean clone with an empty HOME (.ci/run) on the commit that records runs 089 to 091: both lanes exit 0 in 14 min 10 s with the machine to itself"
 093,cb0f687,signoff,0.198,0.190,2.155,0.000,0.048,1266,0,92703,1232805,55.0,"make signoff SIGNOFF_FLAGS=--record again from a clean checkout, both revisions, 93 min, exit 0: base SIGNOFF PASS (29 groups), second revision SIGNOFF PASS (30 groups), every own check passing with the outputs of run 089; runs/signoff.csv unchanged; second revision setup +0.163 hold +0.048"
+094,ccd447f,routed,-0.204,0.738,1.470,-3.784,0.087,,0,,,55.6,"first base with spare cells, 54 modules of 18 cells; second flops on the next clock among the 300 nearest registers stretched the pix_clk and hclk trees, hresetn bound -1.130 ns at global route, link_clk 4.394 / 0.562 ns; route checks FAIL; the spare stage in its first form, never committed"
+095,fb17c55,routed,0.032,0.570,2.230,0.000,0.078,,0,,,55.6,"spare flops on the clock of the registers within 100 um: mean arrivals within 0.05 ns of release 1.1, link_clk 4.184 / 0.592 ns; packer loop 2.647 ns, under release 1.1's 2.782"
+096,fb17c55,routed,-0.263,0.898,1.264,-0.857,0.077,,0,,,55.6,"packer loop aim kept through the repairs after the tree: loop 3.697 ns, link_clk 4.094 / 0.498 ns; engine 6 product paths -0.263 ns; the aim is committed in 7623eba"
+097,7623eba,routed,-2.904,0.485,1.989,-231.488,0.047,,0,,,55.2,"the reviewed module mix, 1,026 spare cells: modules on the engines' product logic, global route -0.329 ns, the routed repair's third round changed 4,159 cells and ended -2.904 ns; run without the site search that ec44f27 also holds"
+098,7623eba,routed,0.257,0.146,2.394,0.000,0.086,3652,0,,,55.2,"module sites moved to the emptiest box within 40 um: route checks PASS, link_clk 4.234 / 0.454 ns over 11,869 sinks, packer loop 3.687 ns over 18 cells, farthest register 338 um from a module"
+099,de4f6f4,routed,0.255,0.144,2.083,0.000,0.086,,0,,,55.2,"second revision on run 098's base: spare flops left out of the cone matching, reused base gates in the packer group (one input had read 2.41 ns of slew); 108 cells added; loop 2.443 ns; frozen PASS with the base's renamed old-cone gates listed"
+100,74cdf81,routed,0.256,0.145,2.394,0.000,0.086,,0,,,55.2,"third revision on run 098's base: 18 spare gates and 3 spare flops, far copy through four buf_8 (0.81 and 0.91 ns of slew with two and three), antenna cure by bridges alone after a diode replaced a filler; frozen and antenna PASS; masks mcon to met4"
