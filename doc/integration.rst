@@ -412,17 +412,14 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 ``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
 the chip's timing must be run again with the second revision's views.
 
-The second revision was built by ``make eco-route`` on the base of release 1.1 (runs 083 and 086).
-The ECO added 122 cells, removed 17 and resized 37, and 8 of the new buffers stand beside their base
-drivers outside the packer region, on fill cells taken out for them. The frozen check found the ports,
-pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is +0.163 ns at
-ss and hold +0.048 ns at ff, and the packer loop keeps 2.250 ns at ss on the extracted wires. The
-``link_clk`` tree reads 4.001 ns and 0.461 ns over its 11,791 sinks, as in the base. Power is 273.8 mW
-and the static drop 0.186% on VSS, estimates like the base's. Its routed netlist gives the same port
-traces as its RTL over its twelve bench runs. In run 083 its sign-off failed DRC on two merged
-contacts that the ECO's routing had made, which the ECO's routing now avoids (run 086). Both sets of
-views were built from those layouts, and the second revision's pin order was checked equal to the
-base's. The timing models were not read back into a chip-level run.
+The second revision of release 1.2 was built by ``make eco-route`` on the base with spare cells (runs
+099 and 101). The ECO added 84 cells and its repair 22, it reused 79 dead base gates in the packer
+region and removed 22, and 9 of the repair's buffers stand beside their base drivers outside the
+packer region, on fill cells taken out for them. It does not use the spare cells. The frozen check
+found the ports, pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is
++0.146 ns at ss and hold +0.086 ns at ff, and the packer loop keeps 2.443 ns at ss on the extracted
+wires. Its routed netlist gives the same port traces as its RTL over its twelve bench runs, and its pin
+order was checked equal to the base's. The timing models were not read back into a chip-level run.
 
 Spare cells
 -----------

@@ -74,25 +74,25 @@ separates them.
 Results
 -------
 
-====================================  =================  =================
-functional mode unless named          run 050            run 070
-====================================  =================  =================
-utilization, placed                   55.2%              55.0%
-setup after the tree repair           +0.40 ns           +0.37 ns
-edges over the reserve                176                491
-after the repair on the global routes 173                2,818
-setup / total at global route         -0.26 / -0.39 ns   +0.00 / 0.00 ns
-routed setup, link / pix / hclk (ss)  +0.077 / +0.753    +0.064 / +0.661
-                                      / +1.858 ns        / +2.420 ns
-routed hold, link / pix / hclk (ff)   +0.016 / +0.111    +0.107 / +0.076
-                                      / +0.177 ns        / +0.146 ns
-shift mode hold, both corners         -0.202 ns (ff)     +0.076 ns
-worst slew in the flow's report       1.27 ns            0.69 ns
-router violations, unrouted nets      0, 0               0, 0
-link_clk insertion, latest / late     4.314 / 4.529 ns   4.393 / 4.612 ns
-link_clk skew                         0.452 ns           0.430 ns
-route checks (``make route``)         fail (shift hold)  pass
-====================================  =================  =================
+=====================================  =================  =================
+functional mode unless named           run 050            run 070
+=====================================  =================  =================
+utilization, placed                    55.2%              55.0%
+setup after the tree repair            +0.40 ns           +0.37 ns
+edges over the reserve                 176                491
+after the repair on the global routes  173                2,818
+setup / total at global route          -0.26 / -0.39 ns   +0.00 / 0.00 ns
+routed setup, link / pix / hclk (ss)   +0.077 / +0.753    +0.064 / +0.661
+                                       / +1.858 ns        / +2.420 ns
+routed hold, link / pix / hclk (ff)    +0.016 / +0.111    +0.107 / +0.076
+                                       / +0.177 ns        / +0.146 ns
+shift mode hold, both corners          -0.202 ns (ff)     +0.076 ns
+worst slew in the flow's report        1.27 ns            0.69 ns
+router violations, unrouted nets       0, 0               0, 0
+link_clk insertion, latest / late      4.314 / 4.529 ns   4.393 / 4.612 ns
+link_clk skew                          0.452 ns           0.430 ns
+route checks (``make route``)          fail (shift hold)  pass
+=====================================  =================  =================
 
 The global route started far worse than in run 050. Its first timing had ``hresetn`` into
 ``u_parser``'s ``alive_sync`` at -3.96 ns, where the flop stands within 5 um of its place in run 050,

@@ -28,12 +28,12 @@ of the second revision is the base's own (0.71 ns, met), and the route checks pa
    * - figure
      - release 1.1 (run 086)
      - run 099
-   * - cells added by the patch and its repair
+   * - cells added by the patch and its repair, by sign-off's count
      - 122
-     - 108 (84, 22 and 2 antenna diodes)
-   * - setup, functional, routed
-     - +0.162 ns
-     - +0.144 ns
+     - 106 (84 and 22), and 2 antenna diodes
+   * - setup, functional, routed (sign-off)
+     - +0.163 ns
+     - +0.146 ns
    * - hold
      - +0.048 ns
      - +0.086 ns

@@ -89,5 +89,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 096,fb17c55,routed,-0.263,0.898,1.264,-0.857,0.077,,0,,,55.6,"packer loop aim kept through the repairs after the tree: loop 3.697 ns, link_clk 4.094 / 0.498 ns; engine 6 product paths -0.263 ns; the aim is committed in 7623eba"
 097,7623eba,routed,-2.904,0.485,1.989,-231.488,0.047,,0,,,55.2,"the reviewed module mix, 1,026 spare cells: modules on the engines' product logic, global route -0.329 ns, the routed repair's third round changed 4,159 cells and ended -2.904 ns; run without the site search that ec44f27 also holds"
 098,7623eba,routed,0.257,0.146,2.394,0.000,0.086,3652,0,,,55.2,"module sites moved to the emptiest box within 40 um: route checks PASS, link_clk 4.234 / 0.454 ns over 11,869 sinks, packer loop 3.687 ns over 18 cells, farthest register 338 um from a module"
-099,de4f6f4,routed,0.255,0.144,2.083,0.000,0.086,,0,,,55.2,"second revision on run 098's base: spare flops left out of the cone matching, reused base gates in the packer group (one input had read 2.41 ns of slew); 108 cells added; loop 2.443 ns; frozen PASS with the base's renamed old-cone gates listed"
+099,de4f6f4,routed,0.255,0.144,2.083,0.000,0.086,,0,,,55.2,"second revision on run 098's base: spare flops left out of the cone matching, reused base gates in the packer group (one input had read 2.41 ns of slew); 106 cells added by sign-off's count; loop 2.443 ns; frozen PASS with the base's renamed old-cone gates listed"
 100,74cdf81,routed,0.256,0.145,2.394,0.000,0.086,,0,,,55.2,"third revision on run 098's base: 18 spare gates and 3 spare flops, far copy through four buf_8 (0.81 and 0.91 ns of slew with two and three), antenna cure by bridges alone after a diode replaced a filler; frozen and antenna PASS; masks mcon to met4"
+102,af0567d,ci,0.257,0.146,2.394,0.000,0.086,3652,0,,,55.2,"make test from a clean clone with an empty HOME (.ci/run) on release 1.2's code with the third revision's stage in the layout lane: both lanes exit 0 in 19 min 52 s while run 101's base sign-off and second revision ran beside it; link_clk 4.234 / 0.454 ns, route checks PASS for the base and the third revision, scan 32 chains, routed netlist equivalent; each bad case fails"
