@@ -171,5 +171,21 @@ all of them stay on met1 to met4. Setup is +0.147 ns and hold +0.086 ns, the bas
 mutant check's one survivor in the filter is the equivalent that the testbench notes explain (bit 1 of
 the count inverted).
 
-Not run: the release bars on the three revisions, which follow in their own runs as time allows. The
-``runs/signoff.csv`` that ``--record`` wrote holds the three revisions' figures.
+The ``runs/signoff.csv`` that ``--record`` wrote holds the three revisions' figures.
+
+Release bars
+------------
+
+``signoff run signoff/dpb.toml --release`` on the same build of the base (run 103) passed in 36
+minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The same with ``-D variant=metal`` on the third revision (run 104) passed in 36 minutes::
+
+    PASS  frozen       6 of 6 items passed, 514 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpb-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The second revision's release bars were not run.

@@ -93,3 +93,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 100,74cdf81,routed,0.256,0.145,2.394,0.000,0.086,,0,,,55.2,"third revision on run 098's base: 18 spare gates and 3 spare flops, far copy through four buf_8 (0.81 and 0.91 ns of slew with two and three), antenna cure by bridges alone after a diode replaced a filler; frozen and antenna PASS; masks mcon to met4"
 102,af0567d,ci,0.257,0.146,2.394,0.000,0.086,3652,0,,,55.2,"make test from a clean clone with an empty HOME (.ci/run) on release 1.2's code with the third revision's stage in the layout lane: both lanes exit 0 in 19 min 52 s while run 101's base sign-off and second revision ran beside it; link_clk 4.234 / 0.454 ns, route checks PASS for the base and the third revision, scan 32 chains, routed netlist equivalent; each bad case fails"
 101,69c65f3,signoff,0.257,0.146,2.394,0.000,0.086,3652,0,92703,1259233,55.2,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, three revisions, 145 min, exit 0: base SIGNOFF PASS (29 groups), second revision SIGNOFF PASS (30), third revision SIGNOFF PASS (30, frozen base layers kept, 0 cells changed, 860 nets rerouted, masks mcon to met4); every own check passing; layouts byte for byte those of runs 098 to 100; setup +0.148 / +0.146 / +0.147 ns, hold +0.086 ns"
+103,69c65f3,signoff,0.257,0.146,2.394,0.000,0.086,3652,0,92703,1259233,55.2,"signoff run --release on the base of run 101: SIGNOFF PASS, 30 groups, record within 2% of the renewed runs/signoff.csv; 36 min"
+104,69c65f3,signoff,0.256,0.145,2.394,0.000,0.086,,0,91320,1259233,55.2,"signoff run -D variant=metal --release on the third revision of run 101: SIGNOFF PASS, 31 groups, frozen base layers and record included; 36 min; the second revision's release bars not run"
