@@ -164,7 +164,9 @@ cleared, and everything up to the next BS or SR seen on all lanes is discarded. 
 is then ended as if its data had stopped, and keeps the slots it has filled. Lines discarded
 while the receiver hunts take no slots and no line number. A failure is reported once: markers
 that cannot be aligned while the receiver hunts are dropped without setting ``DESKEW_FAIL``
-again.
+again. A link reset starts a hunt with nothing reported, so the first group of markers after it
+that cannot be aligned sets ``DESKEW_FAIL``, and later ones set it only after the lanes have
+aligned again.
 
 Main stream framing
 ~~~~~~~~~~~~~~~~~~~
