@@ -99,6 +99,8 @@ module pixel_packer (
   logic [12:0]          split_start;
   logic [12:0]          last_position;
   logic [11:0]          left_last_group;
+  logic [8:0]           line_dozens;
+  logic                 left_gap;
 
   // Loop state
   logic [3:0]           phase;
@@ -125,6 +127,8 @@ module pixel_packer (
   // Line bookkeeping
   logic                 in_line;
   logic                 line_close;
+  logic                 between_lines;
+  logic                 reload;
   logic                 overrun;
   logic [1:0]           line_y;
   logic [1:0]           line_y_now;
@@ -132,6 +136,12 @@ module pixel_packer (
   logic [8:0]           line_base_right;
   logic [8:0]           next_base_left;
   logic [8:0]           next_base_right;
+  logic [8:0]           start_left;
+  logic [8:0]           start_right;
+  logic                 base_split;
+  logic                 base_gap;
+  logic                 relayout;
+  logic [8:0]           relayout_base;
 
   // Shift stage
   logic [3:0][3:0]      lane_phase;
@@ -289,12 +299,32 @@ module pixel_packer (
     left_last_group <= split_mode ? 12'(split_groups - 13'd1) : 12'hfff;
   end
 
+  // A left half-line fills ceil(HACTIVE / 12) rows, line_groups in dozens. When that count is odd,
+  // the second row of its last dozen stays empty.
+  assign line_dozens = to_dozens(line_groups);
+
+  always_ff @(posedge link_clk) begin
+    left_gap <= split_mode && line_dozens[0];
+  end
+
   // Line bookkeeping
   assign line_close = line_end & (in_line | line_start);
+  assign between_lines = !in_line && !line_start;
+  assign reload = line_close || between_lines;
   assign line_y_now = !line_start ? line_y : frame_start ? 2'd0 : line_y + 2'd1;
 
   assign next_base_left = line_base_left + advance_left;
   assign next_base_right = line_base_right + advance_right;
+
+  // Change of layout
+  // The line bases count rows in normal mode and dozens of half slots, two rows, in split mode.
+  // base_split tells which, and base_gap that the row below the left base is still empty. On a
+  // change both halves move to the first row past every row written so far, rounded up to a dozen
+  // in split mode. The left base is the one to take, because a left half-line never takes fewer
+  // dozens than the right one.
+  assign relayout = split_mode != base_split;
+  assign relayout_base = split_mode ? 9'(line_base_left[8:1]) + 9'(line_base_left[0])
+                                    : {line_base_left[7:0], 1'b0} - 9'(base_gap);
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -303,6 +333,8 @@ module pixel_packer (
       line_y <= 2'd0;
       line_base_left <= '0;
       line_base_right <= '0;
+      base_split <= 1'b0;
+      base_gap <= 1'b0;
     end else begin
       in_line <= (in_line | line_start) & !line_end;
       overrun <= !line_close & (overrun | position[10]);
@@ -310,6 +342,12 @@ module pixel_packer (
       if (line_close) begin
         line_base_left <= next_base_left;
         line_base_right <= next_base_right;
+        base_gap <= left_gap;
+      end else if (relayout) begin
+        line_base_left <= relayout_base;
+        line_base_right <= relayout_base;
+        base_split <= split_mode;
+        base_gap <= split_mode && line_base_left[0];
       end
     end
   end
@@ -393,17 +431,22 @@ module pixel_packer (
   end
 
   // Loop registers
+  // Between lines the slot counters follow the line bases, so that they take up a change of layout.
+  // The reload shares one select with the line end to keep the loop at a single multiplexer.
+  assign start_left = line_close ? next_base_left : line_base_left;
+  assign start_right = line_close ? next_base_right : line_base_right;
+
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       phase <= '0;
       position <= '0;
       slot_left <= '0;
       slot_right <= '0;
-    end else if (line_close) begin
+    end else if (reload) begin
       phase <= '0;
       position <= '0;
-      slot_left <= '{dozen: next_base_left, quad: 2'd0};
-      slot_right <= '{dozen: next_base_right, quad: 2'd0};
+      slot_left <= '{dozen: start_left, quad: 2'd0};
+      slot_right <= '{dozen: start_right, quad: 2'd0};
     end else begin
       phase <= phase_next;
       position <= position_step[groups];
@@ -416,7 +459,7 @@ module pixel_packer (
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       left_remaining <= 13'h0fff;
-    end else if (line_close || !in_line && !line_start) begin
+    end else if (reload) begin
       left_remaining <= split_start;
     end else begin
       left_remaining <= remaining_step[groups];
