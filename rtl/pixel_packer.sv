@@ -99,7 +99,10 @@ module pixel_packer (
   logic [12:0]          split_start;
   logic [12:0]          last_position;
   logic [11:0]          left_last_group;
+  // Only the parity of the row count is needed
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]           line_dozens;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 left_gap;
 
   // Loop state
