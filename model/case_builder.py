@@ -227,7 +227,7 @@ class Case:
         return packet
 
     def period(self, vertical_blank, pixels=None, start=BS, packets=(), units=None, stray_control=None,
-               ratio=None, length=None, min_dummy=4):
+               ratio=None, length=None, min_dummy=4, header_control=None):
         active = None
         if pixels is not None:
             active = lane_bytes(pixels, self.packing)
@@ -235,7 +235,7 @@ class Case:
                                          start=start, mvid=self.mvid & 0xFF, maud=0x5A, packets=packets,
                                          active=active, ratio=self.ratio if ratio is None else ratio,
                                          tu_size=self.tu_size, stray_control=stray_control, units=units,
-                                         min_dummy=min_dummy)
+                                         min_dummy=min_dummy, header_control=header_control)
         for packet in packets:
             if packet["kind"] == "msa":
                 self.msa_list.append((record["start"], packet))

@@ -23,6 +23,7 @@ class Receiver:
         self.descramble = descramble
         self.errors = [False] * LANES
         self.deskew_fail = False
+        self.deskew_reports = []
         self.msa = []
         self.frames = []
         self.lines = []
@@ -50,6 +51,11 @@ class Receiver:
             if any(entry[2] for entry in decoded[lane]):
                 self.errors[lane] = True
         groups = self._align(decoded)
+        # DESKEW_FAIL is set by the first group that fails after a reset or an alignment
+        for group in groups:
+            if group.get("reported"):
+                self.deskew_reports.append(origin + min(position for position in group["positions"]
+                                                        if position is not None))
         self._parse(decoded, groups, origin)
         return self
 
@@ -60,6 +66,7 @@ class Receiver:
                           if control and byte in (BS, SR)])
         pointers = [0] * LANES
         groups = []
+        hunting_reported = False
         while True:
             heads = [marks[lane][pointers[lane]] if pointers[lane] < len(marks[lane]) else None
                      for lane in range(LANES)]
@@ -75,14 +82,16 @@ class Receiver:
                 kinds = {decoded[lane][found[lane]][0] for lane in range(LANES)}
                 spread = max(found) - min(found)
                 good = len(kinds) == 1 and spread <= ALIGN_WINDOW
-                groups.append({"positions": found, "good": good})
+                groups.append({"positions": found, "good": good, "reported": not good and not hunting_reported})
+                hunting_reported = not good
                 if not good:
                     self.deskew_fail = True
                 for lane in range(LANES):
                     pointers[lane] += 1
             else:
                 self.deskew_fail = True
-                groups.append({"positions": found, "good": False})
+                groups.append({"positions": found, "good": False, "reported": not hunting_reported})
+                hunting_reported = True
                 for lane in range(LANES):
                     if found[lane] is not None:
                         pointers[lane] += 1
@@ -110,23 +119,43 @@ class Receiver:
             def column(offset):
                 return [decoded[lane][positions[lane] + offset] for lane in range(LANES)]
 
+            def ignored(offset):
+                byte, control, _ = column(offset)[0]
+                return control and byte not in KNOWN_CONTROL
+
+            def data_columns(offset, count):
+                """Offsets of the next `count` symbols from `offset` on that are not ignored K codes."""
+                found = []
+                while len(found) < count and offset < length:
+                    if not ignored(offset):
+                        found.append(offset)
+                    offset += 1
+                return found
+
             if length < 4:
                 continue
-            vertical_blank = column(1)[0][0] & 1
+            header = data_columns(1, 3)
+            if len(header) < 3:
+                continue
+            vertical_blank = column(header[0])[0][0] & 1
             previous = history[-1] if history else None
             history.append(vertical_blank)
-            offset = 4
+            offset = header[2] + 1
             active_start = None
             while offset < length:
                 byte, control, _ = column(offset)[0]
                 if control and byte == SS:
                     second = column(offset + 1)[0] if offset + 1 < length else (0, False, False)
                     if second[1] and second[0] == SS:
-                        values = [column(offset + 2 + index) for index in range(9)]
-                        end = column(offset + 11)[0] if offset + 11 < length else (0, False, False)
-                        if end[1] and end[0] == SE:
-                            self.msa.append(self._msa(values, origin + positions[0] + offset))
-                        offset += 12
+                        places = data_columns(offset + 2, 10)
+                        if len(places) == 10:
+                            end = column(places[9])[0]
+                            if end[1] and end[0] == SE:
+                                values = [column(place) for place in places[:9]]
+                                self.msa.append(self._msa(values, origin + positions[0] + offset))
+                            offset = places[9] + 1
+                        else:
+                            offset += 12
                         continue
                     offset += 1
                     while offset < length and not (column(offset)[0][1] and column(offset)[0][0] == SE):

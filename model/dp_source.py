@@ -83,11 +83,14 @@ class Source:
         self._dummy(count)
 
     def line_period(self, length, vertical_blank, start=BS, mvid=0, maud=0, packets=(), active=None,
-                    ratio=1.0, tu_size=64, stray_control=None, units=None, min_dummy=4):
+                    ratio=1.0, tu_size=64, stray_control=None, units=None, min_dummy=4, header_control=None):
         """One line period of `length` symbols: blanking, then an active line if `active` holds lane bytes.
 
         Each one-symbol fill takes the next code of `stray_control`, if any are left, instead of FE. The
-        blanking holds at least `min_dummy` ignored bytes after its header and packets.
+        blanking holds at least `min_dummy` ignored bytes after its header and packets. A `header_control`
+        code goes on every lane between the marker and VB-ID. A packet's `gap` is the number of ignored
+        bytes before it, and an MSA packet's `controls` maps a byte index (9 for SE) to a code sent on
+        every lane before that byte.
         """
         begin = self.position
         record = {"start": begin, "fill": [], "packets": []}
@@ -99,18 +102,25 @@ class Source:
             active_length = sum(data + fill for data, fill in units)
 
         self._same(start, True)
+        if header_control is not None:
+            self._same(header_control, True)
         self._same(vertical_blank & 1, False)
         self._same(mvid & 0xFF, False)
         self._same(maud & 0xFF, False)
 
         for packet in packets:
-            self._dummy(2)
+            self._dummy(packet.get("gap", 2))
             packet_start = self.position
             if packet["kind"] == "msa":
+                controls = packet.get("controls", {})
                 self._same(SS, True)
                 self._same(SS, True)
-                for values in zip(*msa_lanes(packet)):
+                for index, values in enumerate(zip(*msa_lanes(packet))):
+                    if index in controls:
+                        self._same(controls[index], True)
                     self._per_lane(values)
+                if 9 in controls:
+                    self._same(controls[9], True)
             else:
                 self._same(SS, True)
                 self._dummy(packet.get("length", 6))
