@@ -7,9 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, PIX_RELEASE_NS, RESET_ASSERT_ONLY,
-                          RESET_RELEASE_ONLY, line_symbols_for, data_ratio,
-                          tx_htotal_for)
+from case_builder import (Case, LINK_PERIOD, PIX_PERIOD, PIX_RELEASE_NS, RESET_ASSERT_ONLY, RESET_RELEASE_ONLY,
+                          line_symbols_for, data_ratio, tx_htotal_for)
 from gen_cases import (clock_ratio, start_stream, status_check, vbo_link_up, verify_timeline, expect_msa,
                        ALL_STATUS)
 from dp_source import SR, BS
@@ -54,10 +53,10 @@ def small_vbo(case, width, htotal, pixel_clock, output, shift=0):
     case.lead_in(shift)
 
 
-def after_packet(case, record, index=0, pix_period=PIX_PERIOD, margin_ns=150.0):
+def after_packet(case, record, index=0, pix_period=PIX_PERIOD, cycles=FREQUENCY_CYCLES, margin_ns=150.0):
     """Link cycle by which the frequency word of a period's packet is in force, with a margin."""
     end = record["packets"][index][1] - 1
-    settle_ns = FREQUENCY_CYCLES * pix_period + margin_ns
+    settle_ns = cycles * pix_period + margin_ns
     return case.symbol_cycle(end) + max(case.skew) + int(settle_ns / LINK_PERIOD) + 1
 
 
@@ -293,7 +292,95 @@ def deskew_hunt():
     return case, list(range(4))
 
 
-CASES = [blanking_kcodes, deskew_mixed_marker, deskew_hunt]
+# pairs of MSA packets, the second's SS SS right after the first's SE, each pair alone in its blanking
+
+PAIR_PIX_PERIOD = 30.0
+PAIR_COUNT = 12
+PAIR_GAP_CYCLES = 170
+# the second packet's word may wait for the first one's, so it is checked after both settling times
+PAIR_SETTLE_CYCLES = 2 * FREQUENCY_CYCLES + 12
+PAIR_NVID = 0x8000
+PIX_START_NS = 3.0
+
+
+def pair_gap(start, number):
+    """Ignored bytes before a pair's first packet, so that the pairs sweep the pixel clock's phase.
+
+    Even pairs have their SEs two link cycles apart and odd pairs three, and each kind steps through the
+    pixel period evenly.
+    """
+    steps = PAIR_COUNT // 2
+    target = ((number // 2) + 0.5) * PAIR_PIX_PERIOD / steps
+    best = None
+    for gap in range(2, 2 + int(PAIR_PIX_PERIOD / (LINK_PERIOD / 5)) + 12):
+        first_end = start + 4 + gap + 11
+        apart = (first_end + 12) // 5 - first_end // 5
+        if apart != 2 + number % 2:
+            continue
+        arrival = Case.cycle_ns((first_end + 12) // 5) + LINK_PERIOD
+        phase = (arrival - PIX_START_NS) % PAIR_PIX_PERIOD
+        distance = min(abs(phase - target), PAIR_PIX_PERIOD - abs(phase - target))
+        if best is None or distance < best[0]:
+            best = (distance, gap, phase)
+    return best[1:]
+
+
+def msa_pair():
+    case = LinkCase("msa_pair", seed=3103)
+    case.plusargs = "+pix_period_ns=%.1f" % PAIR_PIX_PERIOD
+    case.mvid, case.nvid = 0x4800, PAIR_NVID
+    # a blanking period lasts the settling time, so that the next pair comes only after the check
+    line_ns = PAIR_GAP_CYCLES * PAIR_PIX_PERIOD
+    case.video(64, 0, int(line_ns / (LINK_PERIOD / 5)), 0.5)
+    case.configure({"IRQ_EN": MSA_NEW})
+    start_stream(case)
+    first = case.period(1, None, start=SR, packets=[case.msa()])
+    pairs = []
+    phases = []
+    for number in range(PAIR_COUNT):
+        gap, phase = pair_gap(case.source.position, number)
+        phases.append("%d:%.0f" % (2 + number % 2, phase))
+        older = case.msa(mvid=0x4000 + 0x111 * number, gap=gap)
+        newer = case.msa(mvid=0x5000 + 0x123 * number, gap=0, hstart=200 + number, misc1=number)
+        record = case.period(1, None, start=SR if number % 4 == 3 else BS, packets=[older, newer])
+        pairs.append((record, older, newer))
+    case.period(1, None)
+    case.lead_in(4)
+    case.build()
+
+    taken = [packet["mvid"] for packet in case.receivers[0].msa]
+    if taken != [case.mvid] + [mvid for _, older, newer in pairs for mvid in (older["mvid"], newer["mvid"])]:
+        raise ValueError("msa_pair: the model takes %s" % taken)
+
+    script = case.script
+    script.wait_link(after_packet(case, first, pix_period=PAIR_PIX_PERIOD))
+    expect_msa(case, case.msa_list[0][1])
+    script.freq(nominal_frequency(case.mvid, case.nvid, 1))
+    script.irq(1)
+    script.write("STATUS", ALL_STATUS)
+    script.irq(0)
+    following = [record for record, _, _ in pairs[1:]] + [None]
+    for (record, older, newer), later in zip(pairs, following):
+        ends = [case.symbol_cycle(end - 1) for _, end, _ in record["packets"]]
+        if ends[1] - ends[0] not in (2, 3):
+            raise ValueError("msa_pair: SEs %d link cycles apart" % (ends[1] - ends[0]))
+        check = after_packet(case, record, 1, pix_period=PAIR_PIX_PERIOD, cycles=PAIR_SETTLE_CYCLES)
+        if later is not None and case.symbol_cycle(later["packets"][0][0]) - check < 40:
+            raise ValueError("msa_pair: the next pair comes before the check")
+        script.wait_link(check)
+        script.freq(nominal_frequency(newer["mvid"], newer["nvid"], 1))
+        expect_msa(case, newer)
+        status_check(case, MSA_NEW, DESKEW_FAIL | STATUS_BITS["SYMBOL_ERR"])
+        script.irq(1)
+        script.write("STATUS", MSA_NEW)
+        script.irq(0)
+    case.notes.append("pairs as link cycles between the SEs:phase of the second (ns) %s" % " ".join(phases))
+    script.end()
+    case.watchdog_us = int(case.cycle_ns(len(case.words)) / 1000) + 20
+    return case, []
+
+
+CASES = [msa_pair, deskew_mixed_marker, deskew_hunt, blanking_kcodes]
 
 
 def main(cases=CASES):
