@@ -60,8 +60,7 @@ def after_packet(case, record, index=0, pix_period=PIX_PERIOD, cycles=FREQUENCY_
     return case.symbol_cycle(end) + max(case.skew) + int(settle_ns / LINK_PERIOD) + 1
 
 
-# K codes other than the framing ones in blanking: between the marker and VB-ID in every blanking of
-# four frames, then inside the MSA packets of four more
+# ignored K codes in the blanking header, then inside MSA packets
 
 MSA_CODES = [{4: K28_1}, {0: K28_3, 8: K28_4}, {9: K28_6}, {2: K28_7, 5: K28_1, 9: K28_3}]
 
@@ -126,7 +125,7 @@ def blanking_kcodes():
 
 MIXED_WIDTH = 33
 MIXED_LINES = 6
-# (frame, line whose ending marker is mixed, lane with SR)
+# frame, line whose ending marker is mixed, lane with SR
 MIXED_MARKERS = [(1, 2, 3), (2, 4, 0), (3, 1, 2)]
 
 
@@ -188,8 +187,7 @@ def deskew_mixed_marker():
     return case, list(range(5))
 
 
-# one lane's skew grows by 13 symbols for good; the lanes align again, then the skew grows by 15, and a
-# link reset follows while the receiver hunts
+# a lane falling behind for good, twice, and a link reset while the receiver hunts
 
 HUNT_SLIPS = [(1, 4, 13), (4, 3, -13), (6, 4, 15)]
 HUNT_LANE = 2
@@ -249,7 +247,7 @@ def deskew_hunt():
     script.irq(0)
 
     def hunt(failure):
-        # set once at the failure, then never again while the lanes stay apart, clear after clear
+        # set once per hunt, however often it is cleared
         script.wait_link(case.record_cycle(periods[failure], 0.5))
         status_check(case, DESKEW_FAIL, 0)
         script.irq(1)
@@ -275,7 +273,7 @@ def deskew_hunt():
 
     hunt(failures[1])
 
-    # a link reset while the lanes are apart: the first group after it sets DESKEW_FAIL again
+    # link reset while the lanes are apart
     script.wait_link(reset_cycle)
     script.reset("link", mode=RESET_ASSERT_ONLY)
     script.write("STATUS", ALL_STATUS)
@@ -292,7 +290,7 @@ def deskew_hunt():
     return case, list(range(4))
 
 
-# pairs of MSA packets, the second's SS SS right after the first's SE, each pair alone in its blanking
+# MSA packets in pairs, the second right after the first
 
 PAIR_PIX_PERIOD = 30.0
 PAIR_COUNT = 12
