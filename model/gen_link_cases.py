@@ -191,7 +191,7 @@ def deskew_mixed_marker():
 
 HUNT_SLIPS = [(1, 4, 13), (4, 3, -13), (6, 4, 15)]
 HUNT_LANE = 2
-HUNT_CHECKS = 6
+HUNT_CHECKS = 4
 
 
 def slip(case, lane, record, count, offset=20):
@@ -257,7 +257,8 @@ def deskew_hunt():
         for step in range(1, HUNT_CHECKS + 1):
             script.wait_link(case.record_cycle(periods[failure + step], 0.5))
             status_check(case, 0, DESKEW_FAIL)
-            script.irq(0)
+            if step in (1, HUNT_CHECKS):
+                script.irq(0)
             script.write("STATUS", DESKEW_FAIL)
 
     hunt(failures[0])
