@@ -108,11 +108,14 @@ def blanking_kcodes():
 
     # every packet is taken as if its codes were absent
     for packet, records in zip(packets, packet_frames):
+        script.wait_link(case.record_cycle(records[1], 0.5))
+        status_check(case, FRAME_START, DESKEW_FAIL | STATUS_BITS["SYMBOL_ERR"])
+        script.write("STATUS", ALL_STATUS)
         script.wait_link(after_packet(case, records[4]))
-        status_check(case, MSA_NEW | FRAME_START, DESKEW_FAIL | STATUS_BITS["SYMBOL_ERR"])
+        status_check(case, MSA_NEW, DESKEW_FAIL | STATUS_BITS["SYMBOL_ERR"])
         expect_msa(case, packet)
         script.freq(nominal_frequency(packet["mvid"], packet["nvid"], 1))
-        script.write("STATUS", ALL_STATUS)
+        script.write("STATUS", MSA_NEW)
     script.end()
 
     for index in range(8):
@@ -166,13 +169,13 @@ def deskew_mixed_marker():
 
     for frame, line, lane in MIXED_MARKERS:
         # ALIGNED again from the next marker on, and the frame's pixels all counted
-        script.wait_link(case.record_cycle(frames[frame][line + 1], 0.5))
+        script.wait_link(case.record_cycle(frames[frame][line + 1], 0.75))
         status_check(case, DESKEW_FAIL, STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["QUEUE_OVERFLOW"])
         script.irq(1)
         script.read("LINK_STATE", 0x0, 0x1)
         script.write("STATUS", ALL_STATUS)
         script.irq(0)
-        script.wait_link(case.record_cycle(frames[frame][line + 2], 0.5))
+        script.wait_link(case.record_cycle(frames[frame][line + 2], 0.75))
         script.read("LINK_STATE", 0x1, 0x1)
         status_check(case, 0, DESKEW_FAIL)
         script.wait_link(case.record_cycle(frames[frame + 1][1], 0.5))
@@ -225,7 +228,7 @@ def deskew_hunt():
             case.source.lanes[lane][position:position] = filler
         else:
             del case.source.lanes[lane][position:position - count]
-    reset_cycle = case.record_cycle(frames[8][1], 0.3)
+    reset_cycle = case.record_cycle(frames[8][1], 0.2)
     case.link_resets = [(reset_cycle, reset_cycle + 12)]
     case.build()
 
@@ -248,7 +251,7 @@ def deskew_hunt():
 
     def hunt(failure):
         # set once per hunt, however often it is cleared
-        script.wait_link(case.record_cycle(periods[failure], 0.5))
+        script.wait_link(case.record_cycle(periods[failure], 0.7))
         status_check(case, DESKEW_FAIL, 0)
         script.irq(1)
         script.read("LINK_STATE", 0x0, 0x1)
