@@ -207,7 +207,86 @@ def split_early_read():
     return case, []
 
 
-CASES = [hstart_midline, split_early_read]
+# defect 7: the right half trails the next frame's first row by more than half its ring
+
+HALF_WIDTH_BEHIND = 4096
+RIGHT_PIXELS_LEFT = (37, 1, 100)
+TARGET_DELAY_NS = 10700.0
+
+
+def half_ready(timeline, frame_index, half):
+    """Time at which one half's write row first reaches START_ROWS past an input frame's first row."""
+    case = timeline.case
+    settings = case.settings
+    ring = case_builder.RING_SLOTS // 2
+    info = timeline.info[frame_index]
+    first = info["frame"]["lines"][0]
+    start = timeline.starts[id(first)][half]
+    reach = settings["START_ROWS"] * 6 - start % 6
+    found = [moment for moment, write_half, slot, _, _ in timeline.writes
+             if write_half == half and moment >= info["start"] and reach <= (slot - start) % ring < ring // 2]
+    return min(found) if found else float("inf")
+
+
+def split_half_behind(shift_cycles=None):
+    period = 13.4
+    case = OutputCase("split_half_behind", seed=2301, pix_period=period)
+    case.skew = [2, 0, 3, 1]
+    width, packing = HALF_WIDTH_BEHIND, 1
+    line_symbols = 6480
+    video_at(case, width, packing, line_symbols, 1.0, 4 * 2000.0 / period)
+    htotal = htotal_for(line_symbols, period, 0.75)
+    case.configure({"PACKER_CTRL": packing, "HACTIVE": width, "OUT_CTRL": 0xA, "TX_HTOTAL": htotal,
+                    "TX_HSYNC": 8, "TX_HSTART": 20, "TX_VTOTAL": 3, "TX_VSYNC": 1, "TX_VSYNC_START": 2,
+                    "VACTIVE": 2, "START_ROWS": 9})
+    vbo_link_up(case)
+    start_stream(case)
+    if shift_cycles:
+        case.lead_in(shift_cycles)
+    lead = case.vertical_blank(2)
+    left, _ = half_widths(width)
+    records = []
+    for extra in RIGHT_PIXELS_LEFT:
+        short = case.random_pixels(left + extra, 10)
+        records.append(case.frame(2, 1, content=[case.random_pixels(width, 10), short]))
+    case.lead_in(4)
+    case.build()
+
+    # Three frames repeat at the same phase of the output lines, since the input frame lasts four of
+    # them. The lead-in puts a line boundary about 10.7 us after each frame's first pixel: after the
+    # left half has its start rows, before the right half has them, and one line early enough that
+    # the left half of line 0 is read before the next line overwrites it.
+    timeline = Timeline(case).run()
+    begin = timeline.info[0]["start"]
+    origin = case_builder.PIX_RELEASE_NS + 3 * period
+    line_ns = htotal * period
+    if shift_cycles is None:
+        offset = (begin + TARGET_DELAY_NS - origin) % line_ns
+        return split_half_behind(int(round((line_ns - offset) / LINK_NS)))
+    for index in range(len(RIGHT_PIXELS_LEFT)):
+        start = timeline.info[index]["start"]
+        step = round((start + TARGET_DELAY_NS - origin) / line_ns)
+        boundary = origin + step * line_ns
+        left_ready = half_ready(timeline, index, 0)
+        right_ready = half_ready(timeline, index, 1)
+        case.notes.append("frame %d: boundary %.0f ns after its start, left half ready %.0f ns and right half %.0f ns "
+                          "after it, the earlier boundary %.0f ns after the left" % (
+                              index, boundary - start, left_ready - start, right_ready - start,
+                              boundary - line_ns - left_ready))
+
+    script = case.script
+    begin_checks(case, lead)
+    script.wait_frames(len(RIGHT_PIXELS_LEFT))
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"]
+                 | STATUS_BITS["DESKEW_FAIL"])
+    script.end()
+    for index in range(len(RIGHT_PIXELS_LEFT)):
+        case.expect_frame(index, masked=(1,))
+    case.watchdog_us = 200
+    return case, list(range(len(RIGHT_PIXELS_LEFT)))
+
+
+CASES = [hstart_midline, split_early_read, split_half_behind]
 
 
 def main():
