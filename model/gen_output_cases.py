@@ -125,7 +125,7 @@ HSTART_LANDING = 34
 
 
 def hstart_midline():
-    period = 12.7
+    period = PIXEL_PERIODS["hstart_midline"]
     case = OutputCase("hstart_midline", seed=2101, pix_period=period)
     case.skew = [1, 4, 0, 2]
     width, packing = 159, 0
@@ -229,7 +229,7 @@ def half_ready(timeline, frame_index, half):
 
 
 def split_half_behind(shift_cycles=None):
-    period = 13.4
+    period = PIXEL_PERIODS["split_half_behind"]
     case = OutputCase("split_half_behind", seed=2301, pix_period=period)
     case.skew = [2, 0, 3, 1]
     width, packing = HALF_WIDTH_BEHIND, 1
@@ -286,7 +286,134 @@ def split_half_behind(shift_cycles=None):
     return case, list(range(len(RIGHT_PIXELS_LEFT)))
 
 
-CASES = [hstart_midline, split_early_read, split_half_behind]
+# defect 6: normal, split and LVDS streams one after the other, without a link reset
+
+class SegmentView:
+    """One stream of a case that changes mode, seen alone by the rough timing.
+
+    Line positions are counted from slot 0 for the stream's own lines, since only their distances
+    matter, and the stream before it has drained when it starts.
+    """
+
+    def __init__(self, case, first, count, settings):
+        self.name = "%s frames %d to %d" % (case.name, first, first + count - 1)
+        self.settings = settings
+        self.words = case.words
+        self.cycle_ns = case.cycle_ns
+        self.received_frames = case.received_frames[first:first + count]
+        lines = [line for frame in self.received_frames for line in frame["lines"]]
+        self.receivers = [type("Lines", (), {"lines": lines})()]
+        self.expected = [dict(expected, frame=expected["frame"] - first) for expected in case.expected
+                         if first <= expected["frame"] < first + count]
+
+
+MODE_LINE_SYMBOLS = 1000
+MODE_STREAMS = [
+    ("V-by-One", {"HACTIVE": 175, "OUT_CTRL": 0x5, "VACTIVE": 3, "TX_VTOTAL": 4, "TX_VSYNC_START": 3,
+                  "START_ROWS": 20, "TX_HSTART": 12, "TX_HTOTAL": htotal_for(MODE_LINE_SYMBOLS, 12.5)}, 2, 3),
+    ("split", {"HACTIVE": 71, "OUT_CTRL": 0x6, "VACTIVE": 3, "TX_VTOTAL": 4, "TX_VSYNC_START": 3,
+               "START_ROWS": 14, "TX_HSTART": 12, "TX_HTOTAL": htotal_for(MODE_LINE_SYMBOLS, 12.5)}, 3, 3),
+    # output lines of 0.7 of the input's, so that a frame begun before its start rows overtakes the
+    # writer within its five lines, where one begun after them does not
+    ("LVDS", {"HACTIVE": 136, "OUT_CTRL": 0x8, "VACTIVE": 5, "TX_VTOTAL": 6, "TX_VSYNC_START": 5,
+              "START_ROWS": 32, "TX_HSTART": 20, "TX_HTOTAL": htotal_for(MODE_LINE_SYMBOLS, 12.5, 0.7)}, 4, 5),
+]
+MODE_GAP_LINES = 7
+MODE_SHIFTS = [115, 0, 0]
+
+
+def mode_change():
+    case = OutputCase("mode_change", seed=2201)
+    case.skew = [3, 1, 0, 2]
+    packing = 0
+    line_symbols = MODE_LINE_SYMBOLS
+    name, values, _, _ = MODE_STREAMS[0]
+    video_at(case, values["HACTIVE"], packing, line_symbols, 0.5, 400.0)
+    case.configure({"TX_HSYNC": 6, "TX_VSYNC": 1})
+    case.configure(values)
+    vbo_link_up(case)
+    start_stream(case)
+    case.lead_in(MODE_SHIFTS[0])
+    lead = case.vertical_blank(2)
+
+    # Between streams the link carries blanking long enough for the last output frame to end, and
+    # the new configuration is written in the middle of it.
+    streams = []
+    first = 0
+    for number, (name, values, frames, lines) in enumerate(MODE_STREAMS):
+        case.video(values["HACTIVE"], packing, line_symbols, 0.5)
+        gap_start = case.source.position
+        if number:
+            case.source.idle(MODE_GAP_LINES * line_symbols + MODE_SHIFTS[number] * case_builder.SYMBOLS_PER_CYCLE)
+        # the LVDS frames share their first line, so that a frame shown too early still finds its
+        # successors and the run ends on wrong words
+        shared = [case.random_pixels(values["HACTIVE"], 8)] if name == "LVDS" else None
+        for _ in range(frames):
+            content = None
+            if shared:
+                content = shared + [case.random_pixels(values["HACTIVE"], 8) for _ in range(lines - 1)]
+            case.frame(lines, 2, content=content)
+        streams.append((name, values, first, frames, gap_start))
+        first += frames
+    case.lead_in(4)
+    case.build()
+
+    script = case.script
+    begin_checks(case, lead)
+    settings = dict(case.settings)
+    expected_frames = 0
+    configured = []
+    for name, values, first, frames, gap_start in streams:
+        write_cycle = None
+        if first:
+            write_cycle = case.symbol_cycle(gap_start + MODE_GAP_LINES * line_symbols // 2) + max(case.skew)
+            script.wait_link(write_cycle, strict=True)
+            status_check(case, 0, STATUS_BITS["UNDERFLOW"] | STATUS_BITS["QUEUE_OVERFLOW"])
+            case.configure(values)
+            settings = dict(case.settings)
+        shown = frames - 1 if name == "LVDS" else frames
+        for index in range(shown):
+            case.expect_frame(first + index, settings=settings)
+        expected_frames += shown
+        script.wait_frames(expected_frames)
+        configured.append((name, values, first, frames, write_cycle))
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["UNDERFLOW"] | STATUS_BITS["QUEUE_OVERFLOW"]
+                 | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
+    script.end()
+    case.streams = configured
+    case.watchdog_us = 160
+    return case, None
+
+
+CASES = [mode_change, hstart_midline, split_early_read, split_half_behind]
+
+
+def verify_streams(case):
+    """Timing of each stream of mode_change alone, and the quiet gaps in which it is reconfigured."""
+    problems = []
+    previous_end = None
+    for name, values, first, frames, write_cycle in case.streams:
+        settings = [expected["settings"] for expected in case.expected if expected["frame"] == first][0]
+        view = SegmentView(case, first, frames, settings)
+        order = [index for index in range(frames) if any(expected["frame"] == first + index
+                                                         for expected in case.expected)]
+        print("  %s stream:" % name)
+        found, shown = verify_timeline(view, order)
+        problems += found
+        if write_cycle is not None:
+            write_ns = case.cycle_ns(write_cycle)
+            start_ns = Timeline(view).run().info[0]["start"]
+            if write_ns < previous_end + 1000 or write_ns > start_ns - 2000:
+                problems.append("%s stream configured at %.0f ns, the previous output ends at %.0f ns and "
+                                "the stream starts at %.0f ns" % (name, write_ns, previous_end, start_ns))
+            print("  configured %.0f ns after the last output frame, %.0f ns before the first input frame"
+                  % (write_ns - previous_end, start_ns - write_ns))
+        begin = shown[len(order) - 1][1]
+        previous_end = begin + settings["TX_VTOTAL"] * settings["TX_HTOTAL"] * case_builder.PIX_PERIOD
+    return problems
+
+
+PIXEL_PERIODS = {"hstart_midline": 12.7, "split_half_behind": 13.4}
 
 
 def main():
@@ -298,17 +425,18 @@ def main():
     for builder in CASES:
         if arguments.only and builder.__name__ not in arguments.only:
             continue
-        period = {"hstart_midline": 12.7, "split_half_behind": 13.4}.get(builder.__name__, 12.5)
-        with pixel_period(period):
+        with pixel_period(PIXEL_PERIODS.get(builder.__name__, case_builder.PIX_PERIOD)):
             case, order = builder()
             print("%s:" % case.name)
-            problems = []
-            for settings in getattr(case, "checked_settings", [case.settings]):
-                saved = case.settings
-                case.settings = settings
-                found, _ = verify_timeline(case, order, getattr(case, "pix_releases", (case_builder.PIX_RELEASE_NS,)))
-                case.settings = saved
-                problems += found
+            if order is None:
+                problems = verify_streams(case)
+            else:
+                problems = []
+                final = case.settings
+                for settings in getattr(case, "checked_settings", [final]):
+                    case.settings = settings
+                    problems += verify_timeline(case, order)[0]
+                case.settings = final
             sizes = case.write(arguments.out)
         print("  %(symbols)d link cycles, %(words)d expected words, %(frames)d frames, %(script)d script entries"
               % sizes)
