@@ -1,0 +1,168 @@
+"""Self-checks of the model's additions for the output timing and line buffer cases."""
+
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import case_builder
+import gen_cases
+import gen_output_cases
+from case_builder import Case, output_timing, engine_settings
+from gen_output_cases import OutputCase, SegmentView, pixel_period, htotal_for
+from pixel_path import engine
+from transmitter import output_line, active_cycles, MODE_LVDS
+
+
+def small_case(case_type, name="small", **options):
+    case = case_type(name, seed=5, **options)
+    gen_cases.clock_ratio(case, 150.0)
+    case.video(32, 0, 400, 0.5)
+    case.configure({"HACTIVE": 32, "OUT_CTRL": 0x8, "TX_HTOTAL": 60, "TX_HSYNC": 4, "TX_HSTART": 20,
+                    "TX_VTOTAL": 4, "TX_VSYNC": 1, "TX_VSYNC_START": 3, "VACTIVE": 3, "START_ROWS": 4})
+    case.lead_in(100)
+    case.vertical_blank(2)
+    case.frame(3, 2)
+    case.frame(3, 2)
+    case.lead_in(4)
+    return case.build()
+
+
+class PixelPeriod(unittest.TestCase):
+    def test_period_and_derived_figures_follow_and_come_back(self):
+        with pixel_period(13.4):
+            self.assertEqual(case_builder.PIX_PERIOD, 13.4)
+            self.assertEqual(gen_cases.PIX_PERIOD, 13.4)
+            self.assertAlmostEqual(case_builder.READ_AHEAD_NS, 8 * 13.4)
+            self.assertAlmostEqual(case_builder.SYNC_NS, 4 * 13.4)
+            self.assertEqual(case_builder.tx_htotal_for(1000), int(round(1000 * 9.259 / 5 / 13.4)))
+        self.assertEqual(case_builder.PIX_PERIOD, 12.5)
+        self.assertEqual(gen_cases.PIX_PERIOD, 12.5)
+        self.assertEqual(case_builder.READ_AHEAD_NS, 8 * 12.5)
+        self.assertEqual(case_builder.SYNC_NS, 4 * 12.5)
+
+    def test_output_line_matches_input_line_at_fraction_one(self):
+        self.assertEqual(htotal_for(6480, 13.4, 0.75), int(round(0.75 * 6480 * 9.259 / 5 / 13.4)))
+        self.assertEqual(htotal_for(1000, 12.5), case_builder.tx_htotal_for(1000))
+
+    def test_plusargs(self):
+        self.assertEqual(OutputCase("a", 1).plusargs, "")
+        self.assertEqual(OutputCase("a", 1, pix_period=12.7).plusargs, "+pix_period_ns=12.7")
+        self.assertEqual(OutputCase("a", 1, pix_period=13.4).plusargs, "+pix_period_ns=13.4")
+        self.assertEqual(OutputCase("a", 1, pix_period=20.0).plusargs, "+pix_period_ns=20")
+
+
+class LineSettings(unittest.TestCase):
+    def test_without_line_settings_the_frames_are_those_of_the_builder(self):
+        plain = small_case(Case)
+        plain.expect_frame(0)
+        plain.expect_frame(1, masked=(0,))
+        ours = small_case(OutputCase)
+        ours.expect_frame(0)
+        ours.expect_frame(1, masked=(0,))
+        self.assertEqual(plain.output_frames(), ours.output_frames())
+
+    def test_later_lines_take_their_own_start(self):
+        case = small_case(OutputCase)
+        early = dict(case.settings, TX_HSTART=6)
+        case.expect_frame(0, masked=(1,), lines={2: early, 3: early})
+        order, offsets, table = case.output_frames()
+        sync_line, sync_cycle, entries = table[0]
+        self.assertEqual((sync_line, sync_cycle), (0, 20))
+        self.assertFalse(entries[1][1])
+        self.assertTrue(entries[2][1])
+        words = order[entries[2][0]]
+        self.assertEqual(list(words), output_line(output_timing(early), 2, self._converted(case, 2)))
+        # cycle 6 is active at the new start and blanking at the old one
+        old = output_line(output_timing(case.settings), 2, self._converted(case, 2))
+        self.assertNotEqual(words[6], old[6])
+        self.assertEqual(words[6 + active_cycles(MODE_LVDS, 32)], old[20 + active_cycles(MODE_LVDS, 32)])
+
+    def test_sync_cycle_follows_the_first_checked_line(self):
+        case = small_case(OutputCase)
+        early = dict(case.settings, TX_HSTART=6)
+        case.expect_frame(0, masked=(0, 1), lines={2: early})
+        _, _, table = case.output_frames()
+        self.assertEqual(table[0][:2], (2, 6))
+
+    def test_files_hold_the_plusargs(self):
+        case = small_case(OutputCase, pix_period=12.7)
+        case.expect_frame(0)
+        with tempfile.TemporaryDirectory() as folder:
+            case.write(folder)
+            with open(os.path.join(folder, "small", "plusargs.txt")) as handle:
+                self.assertEqual(handle.read(), "+pix_period_ns=12.7\n")
+            self.assertTrue(os.path.exists(os.path.join(folder, "small", "frames.hex")))
+
+    @staticmethod
+    def _converted(case, line):
+        pixels = case.unpacked(0, case.settings)[line]
+        return engine(pixels, line, engine_settings(case.settings))
+
+
+class Segments(unittest.TestCase):
+    def test_view_holds_its_own_lines_and_frames(self):
+        case = small_case(OutputCase)
+        case.expect_frame(0)
+        case.expect_frame(1, masked=(2,))
+        view = SegmentView(case, 1, 1, case.settings)
+        self.assertEqual(len(view.received_frames), 1)
+        self.assertIs(view.received_frames[0], case.received_frames[1])
+        self.assertEqual(view.receivers[0].lines, case.received_frames[1]["lines"])
+        self.assertEqual([(expected["frame"], expected["masked"]) for expected in view.expected], [(0, {2})])
+
+    def test_view_timing_counts_slots_from_its_first_line(self):
+        case = small_case(OutputCase)
+        view = SegmentView(case, 1, 1, case.settings)
+        timeline = case_builder.Timeline(view).run()
+        first = case.received_frames[1]["lines"][0]
+        self.assertEqual(timeline.starts[id(first)], (0, None))
+        self.assertEqual(len(timeline.info), 1)
+
+
+class Cases(unittest.TestCase):
+    def test_hstart_steps_land_in_masked_lines(self):
+        with pixel_period(gen_output_cases.PIXEL_PERIODS["hstart_midline"]):
+            case, order = gen_output_cases.hstart_midline()
+        self.assertEqual(order, [0, 1, 2, 3, 4])
+        starts = [gen_output_cases.HSTART_FIRST] + list(gen_output_cases.HSTART_STEPS)
+        for number, expected in enumerate(case.expected):
+            step = number // 2
+            self.assertEqual(expected["settings"]["TX_HSTART"], starts[step])
+            if number % 2:
+                self.assertEqual(expected["masked"], {1})
+                self.assertEqual({values["TX_HSTART"] for values in expected["lines"].values()}, {starts[step + 1]})
+                self.assertEqual(min(expected["lines"]), 2)
+            else:
+                self.assertEqual(expected["lines"], {})
+
+    def test_short_last_lines_leave_the_right_half_far_behind(self):
+        with pixel_period(gen_output_cases.PIXEL_PERIODS["split_half_behind"]):
+            case, order = gen_output_cases.split_half_behind()
+            timeline = case_builder.Timeline(case).run()
+        left, right = 2048, 2048
+        for index in order[:-1]:
+            short = case.received_frames[index]["lines"][-1]
+            following = case.received_frames[index + 1]["lines"][0]
+            pixels = len(case_builder.completions(short, 1, 4096))
+            self.assertGreater(pixels, left)
+            self.assertLessEqual(pixels, left + 100)
+            write_row = (timeline.starts[id(short)][1] + pixels - left - 1) // 6
+            first_row = timeline.starts[id(following)][1] // 6
+            self.assertGreater((first_row - write_row) % 512, 256)
+            self.assertLess(gen_output_cases.half_ready(timeline, index + 1, 0) + 500,
+                            gen_output_cases.half_ready(timeline, index + 1, 1))
+        self.assertEqual(right, 4096 - left)
+
+    def test_early_read_case_expects_no_frame(self):
+        case, order = gen_output_cases.split_early_read()
+        self.assertEqual(order, [])
+        self.assertEqual(case.expected, [])
+        self.assertEqual(case.settings["START_ROWS"], 0)
+        self.assertLess(case.settings["TX_HTOTAL"] * 12.5, 0.35 * 400 * 9.259 / 5)
+
+
+if __name__ == "__main__":
+    unittest.main()
