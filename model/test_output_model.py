@@ -109,7 +109,7 @@ class Segments(unittest.TestCase):
         case.expect_frame(1, masked=(2,))
         view = SegmentView(case, 1, 1, case.settings)
         self.assertEqual(len(view.received_frames), 1)
-        self.assertIs(view.received_frames[0], case.received_frames[1])
+        self.assertEqual(view.received_frames[0], case.received_frames[1])
         self.assertEqual(view.receivers[0].lines, case.received_frames[1]["lines"])
         self.assertEqual([(expected["frame"], expected["masked"]) for expected in view.expected], [(0, {2})])
 
@@ -141,9 +141,12 @@ class Cases(unittest.TestCase):
     def test_short_last_lines_leave_the_right_half_far_behind(self):
         with pixel_period(gen_output_cases.PIXEL_PERIODS["split_half_behind"]):
             case, order = gen_output_cases.split_half_behind()
-            timeline = case_builder.Timeline(case).run()
+            settings = case.streams[0][1]
+            timeline = case_builder.Timeline(SegmentView(case, 0, 3, settings)).run()
+        self.assertIsNone(order)
+        self.assertEqual(settings["HACTIVE"], 4096)
         left, right = 2048, 2048
-        for index in order[:-1]:
+        for index in range(len(gen_output_cases.RIGHT_PIXELS_LEFT) - 1):
             short = case.received_frames[index]["lines"][-1]
             following = case.received_frames[index + 1]["lines"][0]
             pixels = len(case_builder.completions(short, 1, 4096))
@@ -155,6 +158,28 @@ class Cases(unittest.TestCase):
             self.assertLess(gen_output_cases.half_ready(timeline, index + 1, 0) + 500,
                             gen_output_cases.half_ready(timeline, index + 1, 1))
         self.assertEqual(right, 4096 - left)
+
+    def test_overflowing_lines_keep_only_their_left_half(self):
+        with pixel_period(gen_output_cases.PIXEL_PERIODS["split_half_behind"]):
+            case, _ = gen_output_cases.split_half_behind()
+        count = len(gen_output_cases.RIGHT_PIXELS_LEFT)
+        width = gen_output_cases.OVERFLOW_WIDTH
+        view = SegmentView(case, count, 3, case.settings)
+        for index, frame in enumerate(view.received_frames):
+            kept = [len(case_builder.completions(line, 0, width)) for line in frame["lines"]]
+            if index < 2:
+                self.assertTrue(all(300 < pixels < width // 2 for pixels in kept), kept)
+            else:
+                self.assertEqual(kept, [width, width])
+        # the overflowing frames become ready only once the last one writes its right half, and the
+        # last one, being newer, is taken
+        timeline = case_builder.Timeline(view).run()
+        for entry in timeline.info[:2]:
+            self.assertGreater(entry["condition"], timeline.info[2]["start"])
+        self.assertLess(timeline.info[2]["condition"], float("inf"))
+        shown = timeline.sequence(case.cycle_ns(len(case.words)))
+        self.assertEqual([entry[0] for entry in shown], [2])
+        self.assertEqual([expected["frame"] for expected in case.expected], list(range(count)) + [count + 2])
 
     def test_early_read_case_expects_no_frame(self):
         case, order = gen_output_cases.split_early_read()
