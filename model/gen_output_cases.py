@@ -171,41 +171,70 @@ def hstart_midline():
     return case, [0, 1, 2, 3, 4]
 
 
-# defect 8: split half-lines of four pixels, read ahead of a slow writer
+# defect 8: split half-lines that skip a row, read ahead of a slow writer
+
+# width, input lines and the lines at which STATUS is read; the reader stays less than 200 rows
+# ahead of the writer up to the last read
+EARLY_STREAMS = ((8, 30, (8, 16, 24)), (31, 16, (4, 8, 12)))
+
 
 def split_early_read():
     case = OutputCase("split_early_read", seed=2401)
     case.skew = [0, 2, 1, 3]
-    width, packing = 8, 0
+    packing = 0
     line_symbols = 400
-    video_at(case, width, packing, line_symbols, 6.0 / 64, 100.0)
+    video_at(case, EARLY_STREAMS[0][0], packing, line_symbols, 6.0 / 64, 100.0)
     htotal = htotal_for(line_symbols, case.pix_period, 0.3)
-    case.configure({"HACTIVE": width, "OUT_CTRL": 0x6, "TX_HTOTAL": htotal, "TX_HSYNC": 1, "TX_HSTART": 2,
-                    "TX_VTOTAL": 310, "TX_VSYNC": 2, "TX_VSYNC_START": 302, "VACTIVE": 300, "START_ROWS": 0,
-                    "IRQ_EN": STATUS_BITS["UNDERFLOW"]})
+    case.configure({"HACTIVE": EARLY_STREAMS[0][0], "OUT_CTRL": 0x6, "TX_HTOTAL": htotal, "TX_HSYNC": 1,
+                    "TX_HSTART": 2, "TX_VTOTAL": 310, "TX_VSYNC": 2, "TX_VSYNC_START": 302, "VACTIVE": 300,
+                    "START_ROWS": 0, "IRQ_EN": STATUS_BITS["UNDERFLOW"]})
     vbo_link_up(case)
     start_stream(case)
     lead = case.vertical_blank(2)
-    records = case.frame(30, 2)
+
+    # A half-line of 4 pixels fills one row and skips the next, and one of 16 fills two and a
+    # third in part and skips the fourth. The second width is set once the first output frame of
+    # 310 short lines has ended, with the link in blanking.
+    output_ns = 310 * htotal * case.pix_period
+    line_ns = line_symbols * LINK_NS / case_builder.SYMBOLS_PER_CYCLE
+    streams = []
+    for number, (width, lines, _) in enumerate(EARLY_STREAMS):
+        case.video(width, packing, line_symbols, 6.0 / 64)
+        if number:
+            case.source.idle(int((output_ns - (EARLY_STREAMS[0][1] + 2) * line_ns + 6000) / LINK_NS)
+                             * case_builder.SYMBOLS_PER_CYCLE)
+        streams.append(case.frame(lines, 2))
     case.lead_in(4)
     case.build()
 
     script = case.script
     begin_checks(case, lead)
-    status_check(case, 0, STATUS_BITS["UNDERFLOW"])
-    script.irq(0)
+    first_settings = dict(case.settings)
+    for number, ((width, _, checks), records) in enumerate(zip(EARLY_STREAMS, streams)):
+        if number:
+            begin = Timeline(SegmentView(case, 0, 1, first_settings)).run().sequence(case.cycle_ns(len(case.words)))[0][1]
+            start = Timeline(SegmentView(case, number, 1, case.settings)).run().info[0]["start"]
+            quiet = begin + output_ns + 1500
+            if quiet > start - 2000:
+                raise ValueError("split_early_read: no quiet time before the second width")
+            case.notes.append("second width set %.0f ns after the first output frame and %.0f ns before its frame"
+                              % (quiet - begin - output_ns, start - quiet))
+            script.wait_link(int(quiet / LINK_NS), strict=True)
+            case.configure({"HACTIVE": width})
+            script.write("STATUS", ALL_STATUS)
+        status_check(case, 0, STATUS_BITS["UNDERFLOW"])
+        script.irq(0)
 
-    # By input line 8 the reader has shown some 26 output lines, so it has read rows of lines that
-    # have not arrived, yet it is far less than half the ring ahead.
-    for line in (8, 16, 24):
-        script.wait_link(case.record_cycle(records[line], 0.5))
-        status_check(case, STATUS_BITS["UNDERFLOW"], 0)
-        script.irq(1)
-        script.write("STATUS", STATUS_BITS["UNDERFLOW"])
+        # By input line 4 the reader has shown some 15 output lines, so it has read rows of lines
+        # that have not arrived
+        for line in checks:
+            script.wait_link(case.record_cycle(records[line], 0.5))
+            status_check(case, STATUS_BITS["UNDERFLOW"], 0)
+            script.irq(1)
+            script.write("STATUS", STATUS_BITS["UNDERFLOW"])
     script.end()
-    case.notes.append("output lines of %d cycles against input lines of %.0f ns"
-                      % (htotal, line_symbols * LINK_NS / case_builder.SYMBOLS_PER_CYCLE))
-    case.watchdog_us = 60
+    case.notes.append("output lines of %d cycles against input lines of %.0f ns" % (htotal, line_ns))
+    case.watchdog_us = 150
     return case, []
 
 

@@ -188,6 +188,15 @@ class Cases(unittest.TestCase):
         self.assertEqual(case.settings["START_ROWS"], 0)
         self.assertLess(case.settings["TX_HTOTAL"] * 12.5, 0.35 * 400 * 9.259 / 5)
 
+    def test_early_read_widths_skip_a_row_after_every_half_line(self):
+        for width, _, _ in gen_output_cases.EARLY_STREAMS:
+            left, right = (width + 1) // 2, width // 2
+            self.assertIn(width % 8, (0, 7))
+            for half in (left, right):
+                used_rows = (half + 5) // 6
+                next_row = (half + 11) // 12 * 12 // 6
+                self.assertEqual(next_row, used_rows + 1)
+
 
 if __name__ == "__main__":
     unittest.main()
