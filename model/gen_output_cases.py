@@ -10,11 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_builder
 import gen_cases
-from case_builder import Case, Timeline, HCLK_PERIOD, output_timing, engine_settings
+from case_builder import Case, Timeline, output_timing, engine_settings
 from gen_eco_cases import group_queue
 from gen_cases import (ALL_STATUS, clock_ratio, vbo_link_up, start_stream, status_check, begin_checks,
                        verify_timeline)
-from pixel_path import engine, BITS_PER_PIXEL
+from pixel_path import engine
 from registers import STATUS_BITS
 from transmitter import output_line, half_widths
 
@@ -119,7 +119,7 @@ def video_at(case, width, packing, line_symbols, ratio, pixel_clock_mhz):
     case.video(width, packing, line_symbols, ratio)
 
 
-# defect 5: TX_HSTART lowered while output line 1 is active
+# TX_HSTART lowered while output line 1 is active
 
 HSTART_FIRST = 27
 HSTART_STEPS = (16, 4)
@@ -171,7 +171,7 @@ def hstart_midline():
     return case, [0, 1, 2, 3, 4]
 
 
-# defect 8: split half-lines that skip a row, read ahead of a slow writer
+# split half-lines that skip a row, read ahead of a slow writer
 
 # width, input lines and the lines at which STATUS is read; the reader stays less than 200 rows
 # ahead of the writer up to the last read
@@ -238,7 +238,7 @@ def split_early_read():
     return case, []
 
 
-# defect 7: the right half trails the next frame's first row by more than half its ring
+# a right half that trails the next frame's first row by more than half its ring
 
 HALF_WIDTH_BEHIND = 4096
 RIGHT_PIXELS_LEFT = (37, 1, 100)
@@ -337,33 +337,14 @@ def split_half_behind(shift_cycles=None):
 
     # No right half-line is ever written in the overflowing frames, so none of them may start an
     # output frame, and nothing is read until the last frame is shown. The new configuration is
-    # written as the last output frame ends, in the input's blanking, so that the TX_HTOTAL copy
-    # lands early in an output line.
-    shown = timeline.sequence(case.cycle_ns(len(case.words)))
-    output_end = shown[count - 1][1] + first_settings["TX_VTOTAL"] * line_ns
-    last_line = case.received_frames[count - 1]["lines"][-1]
-    input_end = case.cycle_ns(last_line["arrivals"][-1] // case_builder.SYMBOLS_PER_CYCLE)
-    next_start = case.cycle_ns(case.received_frames[count]["lines"][0]["arrivals"][0] // case_builder.SYMBOLS_PER_CYCLE)
-    if not input_end + 2000 < output_end < next_start - 4000:
-        raise ValueError("split_half_behind: the configuration does not fall in blanking")
-    case.notes.append("reconfigured %.0f ns after the last 30 bpp pixel and %.0f ns before the first 24 bpp line"
-                      % (output_end - input_end, next_start - output_end))
+    # written as the last output frame ends, in the input's blanking, TX_HTOTAL first so that its
+    # copy lands early in an output line.
     case.configure({"TX_HTOTAL": OVERFLOW_HTOTAL, "TX_HSTART": 40, "PACKER_CTRL": 0, "HACTIVE": OVERFLOW_WIDTH},
                    spaced=False)
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["SYMBOL_ERR"]
                  | STATUS_BITS["DESKEW_FAIL"])
     script.write("STATUS", ALL_STATUS)
-    later = Timeline(SegmentView(case, count, 3, case.settings)).run()
-    last_start = later.info[2]["start"]
-
-    # TX_HTOTAL changes in blanking, so the phase of the output lines is not known from here on:
-    # the last frame must work from whichever line boundary follows its start rows.
-    condition = later.info[2]["condition"] + case_builder.SYNC_NS
-    worst = min(min(later.margins(2, condition + step * OVERFLOW_HTOTAL * period / 10.0))
-                for step in range(11))
-    if worst < 300:
-        raise ValueError("split_half_behind: the last frame has %.0f ns of margin at some phase" % worst)
-    case.notes.append("last frame: smallest buffer margin %.0f ns over every phase of the output lines" % worst)
+    last_start = Timeline(SegmentView(case, count, 3, case.settings)).run().info[2]["start"]
     script.wait_link(int((last_start - 1.0) / LINK_NS) - 40)
     status_check(case, STATUS_BITS["QUEUE_OVERFLOW"] | STATUS_BITS["FRAME_START"], STATUS_BITS["UNDERFLOW"])
     script.write("STATUS", ALL_STATUS)
@@ -372,7 +353,7 @@ def split_half_behind(shift_cycles=None):
                  | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
     script.end()
     case.expect_frame(count + 2)
-    case.streams = [("30 bpp", first_settings, 0, count, None), ("24 bpp", case.settings, count, 3, None)]
+    case.streams = [("30 bpp", first_settings, 0, count, False), ("24 bpp", case.settings, count, 3, True)]
     case.watchdog_us = 260
     return case, None
 
@@ -383,7 +364,7 @@ OVERFLOW_HTOTAL = htotal_for(OVERFLOW_LINE_SYMBOLS, PIXEL_PERIODS["split_half_be
 OVERFLOW_GAP_SYMBOLS = 6480
 
 
-# defect 6: normal, split and LVDS streams one after the other, without a link reset
+# normal, split and LVDS streams one after the other, without a link reset
 
 class SegmentView:
     """One stream of a case that changes mode, seen alone by the rough timing.
@@ -444,13 +425,13 @@ def mode_change():
     case.lead_in(MODE_SHIFTS[0])
     lead = case.vertical_blank(2)
 
-    # Between streams the link carries blanking long enough for the last output frame to end, and
-    # the new configuration is written in the middle of it.
+    # Between streams the link carries blanking long enough for the last output frame to end. The
+    # new configuration is written as that frame ends, TX_HTOTAL first, so that its copy lands
+    # early in a blanking line.
     streams = []
     first = 0
     for number, (name, values, frames, lines) in enumerate(MODE_STREAMS):
         case.video(values["HACTIVE"], packing, line_symbols, 0.5)
-        gap_start = case.source.position
         if number:
             case.source.idle(MODE_GAP_LINES * line_symbols + MODE_SHIFTS[number] * case_builder.SYMBOLS_PER_CYCLE)
         # the LVDS frames share their first line, so that a frame shown too early still finds its
@@ -461,7 +442,7 @@ def mode_change():
             if shared:
                 content = shared + [case.random_pixels(values["HACTIVE"], 8) for _ in range(lines - 1)]
             case.frame(lines, 2, content=content)
-        streams.append((name, values, first, frames, gap_start))
+        streams.append((name, values, first, frames))
         first += frames
     case.lead_in(4)
     case.build()
@@ -471,20 +452,19 @@ def mode_change():
     settings = dict(case.settings)
     expected_frames = 0
     configured = []
-    for name, values, first, frames, gap_start in streams:
-        write_cycle = None
+    for name, values, first, frames in streams:
         if first:
-            write_cycle = case.symbol_cycle(gap_start + MODE_GAP_LINES * line_symbols // 2) + max(case.skew)
-            script.wait_link(write_cycle, strict=True)
+            ordered = [("TX_HTOTAL", values["TX_HTOTAL"])] + [item for item in values.items() if item[0] != "TX_HTOTAL"]
+            case.configure(dict(ordered), spaced=False)
             status_check(case, 0, STATUS_BITS["UNDERFLOW"] | STATUS_BITS["QUEUE_OVERFLOW"])
-            case.configure(values)
+            script.write("STATUS", ALL_STATUS)
             settings = dict(case.settings)
         shown = frames - 1 if name == "LVDS" else frames
         for index in range(shown):
             case.expect_frame(first + index, settings=settings)
         expected_frames += shown
         script.wait_frames(expected_frames)
-        configured.append((name, settings, first, frames, write_cycle))
+        configured.append((name, settings, first, frames, bool(first)))
     status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["UNDERFLOW"] | STATUS_BITS["QUEUE_OVERFLOW"]
                  | STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["DESKEW_FAIL"])
     script.end()
@@ -496,27 +476,44 @@ def mode_change():
 CASES = [mode_change, hstart_midline, split_early_read, split_half_behind]
 
 
+def phase_margin(timeline, index, line_ns):
+    """Smallest buffer margin of a frame over every line boundary that can follow its start rows."""
+    condition = timeline.info[index]["condition"] + case_builder.SYNC_NS
+    return min(min(timeline.margins(index, condition + step * line_ns / 10.0)) for step in range(11))
+
+
 def verify_streams(case):
-    """Timing of each stream of mode_change alone, and the quiet gaps in which it is reconfigured."""
+    """Timing of each stream of a case alone, and the blanking in which the next one is configured.
+
+    A stream configured after another starts its output lines at an unknown phase, so its frames
+    must keep their margins from every line boundary after their start rows.
+    """
     problems = []
     previous_end = None
-    for name, settings, first, frames, write_cycle in case.streams:
+    previous_pixel = None
+    for name, settings, first, frames, reconfigured in case.streams:
         view = SegmentView(case, first, frames, settings)
         order = [index for index in range(frames) if any(expected["frame"] == first + index
                                                          for expected in case.expected)]
         print("  %s stream:" % name)
         found, shown = verify_timeline(view, order)
         problems += found
-        if write_cycle is not None:
-            write_ns = case.cycle_ns(write_cycle)
-            start_ns = Timeline(view).run().info[0]["start"]
-            if write_ns < previous_end + 1000 or write_ns > start_ns - 2000:
-                problems.append("%s stream configured at %.0f ns, the previous output ends at %.0f ns and "
-                                "the stream starts at %.0f ns" % (name, write_ns, previous_end, start_ns))
-            print("  configured %.0f ns after the last output frame, %.0f ns before the first input frame"
-                  % (write_ns - previous_end, start_ns - write_ns))
+        timeline = Timeline(view).run()
+        line_ns = settings["TX_HTOTAL"] * case_builder.PIX_PERIOD
+        if reconfigured:
+            start_ns = timeline.info[0]["start"]
+            if not previous_pixel + 1000 < previous_end < start_ns - 2000:
+                problems.append("%s stream configured at %.0f ns, the previous stream's last pixel is at %.0f ns "
+                                "and its first line starts at %.0f ns" % (name, previous_end, previous_pixel, start_ns))
+            worst = min(phase_margin(timeline, index, line_ns) for index in order)
+            if worst < 300:
+                problems.append("%s stream buffer margin %.0f ns at some phase" % (name, worst))
+            print("  configured %.0f ns after the last pixel and %.0f ns before the first line, margins %.0f ns "
+                  "or more at every phase" % (previous_end - previous_pixel, start_ns - previous_end, worst))
         begin = shown[len(order) - 1][1]
-        previous_end = begin + settings["TX_VTOTAL"] * settings["TX_HTOTAL"] * case_builder.PIX_PERIOD
+        previous_end = begin + settings["TX_VTOTAL"] * line_ns
+        last_line = view.received_frames[-1]["lines"][-1]
+        previous_pixel = case.cycle_ns(last_line["arrivals"][-1] // case_builder.SYMBOLS_PER_CYCLE)
     return problems
 
 
