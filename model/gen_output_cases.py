@@ -275,7 +275,9 @@ def split_half_behind(shift_cycles=None):
     start_stream(case)
     if shift_cycles:
         case.lead_in(shift_cycles)
+    case.line_symbols = LEAD_LINE_SYMBOLS
     lead = case.vertical_blank(2)
+    case.line_symbols = line_symbols
     left, _ = half_widths(width)
     for extra in RIGHT_PIXELS_LEFT:
         short = case.random_pixels(left + extra, 10)
@@ -362,6 +364,7 @@ OVERFLOW_WIDTH = 1200
 OVERFLOW_LINE_SYMBOLS = 1500
 OVERFLOW_HTOTAL = htotal_for(OVERFLOW_LINE_SYMBOLS, PIXEL_PERIODS["split_half_behind"])
 OVERFLOW_GAP_SYMBOLS = 6480
+LEAD_LINE_SYMBOLS = 1000
 
 
 # normal, split and LVDS streams one after the other, without a link reset
