@@ -110,6 +110,36 @@ class OutputCase(Case):
         return sizes
 
 
+class SegmentView:
+    """One stream of a case that changes its configuration, seen alone by the rough timing.
+
+    Line positions are counted from slot 0 for the stream's own lines, since only their distances
+    matter, and the stream before it has drained when it starts. In split mode a line that
+    overflows the queue keeps only the pixels that entered it.
+    """
+
+    def __init__(self, case, first, count, settings):
+        self.name = "%s frames %d to %d" % (case.name, first, first + count - 1)
+        self.settings = settings
+        self.words = case.words
+        self.cycle_ns = case.cycle_ns
+        self.received_frames = [{"lines": [self._stored(line) for line in frame["lines"]]}
+                                for frame in case.received_frames[first:first + count]]
+        lines = [line for frame in self.received_frames for line in frame["lines"]]
+        self.receivers = [type("Lines", (), {"lines": lines})()]
+        self.expected = [dict(expected, frame=expected["frame"] - first) for expected in case.expected
+                         if first <= expected["frame"] < first + count]
+
+    def _stored(self, line):
+        if self.settings["OUT_CTRL"] & 3 != 2:
+            return line
+        _, overflowed = group_queue([line], self.settings["PACKER_CTRL"] & 3, self.settings["HACTIVE"])
+        if not overflowed:
+            return line
+        cycle = overflowed[0]
+        return dict(line, arrivals=[symbol for symbol in line["arrivals"] if symbol // case_builder.SYMBOLS_PER_CYCLE < cycle])
+
+
 def htotal_for(line_symbols, pix_period, fraction=1.0):
     return int(round(fraction * line_symbols * LINK_NS / case_builder.SYMBOLS_PER_CYCLE / pix_period))
 
@@ -243,6 +273,11 @@ def split_early_read():
 HALF_WIDTH_BEHIND = 4096
 RIGHT_PIXELS_LEFT = (37, 1, 100)
 TARGET_DELAY_NS = 10700.0
+LEAD_LINE_SYMBOLS = 1000
+OVERFLOW_WIDTH = 1200
+OVERFLOW_LINE_SYMBOLS = 1500
+OVERFLOW_HTOTAL = htotal_for(OVERFLOW_LINE_SYMBOLS, PIXEL_PERIODS["split_half_behind"])
+OVERFLOW_GAP_SYMBOLS = 6480
 
 
 def half_ready(timeline, frame_index, half):
@@ -312,6 +347,8 @@ def split_half_behind(shift_cycles=None):
         boundary = origin + step * line_ns
         left_ready = half_ready(timeline, index, 0)
         right_ready = half_ready(timeline, index, 1)
+        if not left_ready + 500 < boundary - line_ns < right_ready - 1000:
+            raise ValueError("split_half_behind: frame %d has no line boundary between its halves' start rows" % index)
         case.notes.append("frame %d: boundary %.0f ns after its start, left half ready %.0f ns and right half %.0f ns "
                           "after it, the earlier boundary %.0f ns after the left" % (
                               index, boundary - start, left_ready - start, right_ready - start,
@@ -360,44 +397,7 @@ def split_half_behind(shift_cycles=None):
     return case, None
 
 
-OVERFLOW_WIDTH = 1200
-OVERFLOW_LINE_SYMBOLS = 1500
-OVERFLOW_HTOTAL = htotal_for(OVERFLOW_LINE_SYMBOLS, PIXEL_PERIODS["split_half_behind"])
-OVERFLOW_GAP_SYMBOLS = 6480
-LEAD_LINE_SYMBOLS = 1000
-
-
 # normal, split and LVDS streams one after the other, without a link reset
-
-class SegmentView:
-    """One stream of a case that changes mode, seen alone by the rough timing.
-
-    Line positions are counted from slot 0 for the stream's own lines, since only their distances
-    matter, and the stream before it has drained when it starts. In split mode a line that
-    overflows the queue keeps only the pixels that entered it.
-    """
-
-    def __init__(self, case, first, count, settings):
-        self.name = "%s frames %d to %d" % (case.name, first, first + count - 1)
-        self.settings = settings
-        self.words = case.words
-        self.cycle_ns = case.cycle_ns
-        self.received_frames = [{"lines": [self._stored(line) for line in frame["lines"]]}
-                                for frame in case.received_frames[first:first + count]]
-        lines = [line for frame in self.received_frames for line in frame["lines"]]
-        self.receivers = [type("Lines", (), {"lines": lines})()]
-        self.expected = [dict(expected, frame=expected["frame"] - first) for expected in case.expected
-                         if first <= expected["frame"] < first + count]
-
-    def _stored(self, line):
-        if self.settings["OUT_CTRL"] & 3 != 2:
-            return line
-        _, overflowed = group_queue([line], self.settings["PACKER_CTRL"] & 3, self.settings["HACTIVE"])
-        if not overflowed:
-            return line
-        cycle = overflowed[0]
-        return dict(line, arrivals=[symbol for symbol in line["arrivals"] if symbol // case_builder.SYMBOLS_PER_CYCLE < cycle])
-
 
 MODE_LINE_SYMBOLS = 1000
 MODE_STREAMS = [
