@@ -1,10 +1,10 @@
 // Load pulse for a domain's copy of configuration held in hclk registers.
-// Each register write flips a toggle that the destination synchronizes; the copy is taken on the
-// change, and once more right after the destination's own reset ends. While the register domain
-// is in reset the toggle is not followed, so the destination keeps its copy.
+// Each register write flips a toggle that the destination synchronizes, and the copy is taken on
+// every change of it and once more right after the destination's own reset ends. The toggle is
+// cleared by the destination's reset together with its synchronizer, never by hresetn, so a
+// register reset alone shows the destination no change and it keeps its copy.
 module config_load (
   input  logic hclk,
-  input  logic hresetn,
   input  logic write,
   input  logic dst_clk,
   input  logic dst_rst_n,
@@ -14,11 +14,13 @@ module config_load (
   logic toggle;
   logic toggle_synced;
   logic toggle_seen;
-  logic register_alive;
   logic reload;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // The destination's reset is released on its own clock, so this flop may leave reset close to an
+  // hclk edge. A write on that edge is copied either way, by the toggle or by the reload a
+  // destination cycle later, which takes the written register.
+  always_ff @(posedge hclk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
       toggle <= 1'b0;
     end else if (write) begin
       toggle <= !toggle;
@@ -32,15 +34,6 @@ module config_load (
     .q    (toggle_synced)
   );
 
-  // The register reset is sampled as data here
-  sync_bit u_alive_sync (
-    .clk  (dst_clk),
-    .rst_n(dst_rst_n),
-    .d    (hresetn),
-    .q    (register_alive)
-  );
-
-  // Follow the toggle silently while hclk is in reset
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       toggle_seen <= 1'b0;
@@ -57,6 +50,6 @@ module config_load (
     end
   end
 
-  assign load = reload | (register_alive & (toggle_synced ^ toggle_seen));
+  assign load = reload | (toggle_synced ^ toggle_seen);
 
 endmodule

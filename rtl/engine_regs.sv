@@ -1,10 +1,7 @@
 // Colour matrix and offset registers, with their link-domain copies for the pixel engines
 module engine_regs (
   input  logic                   hclk,
-  // config_load also samples hresetn as data, to hold the copies while the registers are in reset
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                   hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                   bus_read,
   input  logic [11:2]            bus_addr,
   input  logic                   bus_write,
@@ -109,7 +106,6 @@ module engine_regs (
 
   config_load u_config_load (
     .hclk     (hclk),
-    .hresetn  (hresetn),
     .write    (copy_write),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),

@@ -474,7 +474,6 @@ module link_parser (
 
   config_load u_config_load (
     .hclk     (hclk),
-    .hresetn  (hresetn),
     .write    (control_write),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),

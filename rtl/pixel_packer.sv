@@ -225,7 +225,6 @@ module pixel_packer (
   // Link copies
   config_load u_config_load (
     .hclk     (hclk),
-    .hresetn  (hresetn),
     .write    (bus_write & (packer_ctrl_hit | hactive_hit | out_ctrl_hit)),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),

@@ -240,7 +240,6 @@ module tx_read_sched (
   // Pixel-domain copies
   config_load u_config_load (
     .hclk     (hclk),
-    .hresetn  (hresetn),
     .write    (config_write),
     .dst_clk  (pix_clk),
     .dst_rst_n(pix_reset_n),
