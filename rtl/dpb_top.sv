@@ -209,6 +209,7 @@ module dpb_top #(
     .bus_write   (bus_write),
     .bus_waddr   (bus_waddr),
     .bus_wdata   (bus_wdata),
+    .config_write(config_write),
     .rdata       (unit_rdata[0]),
     .msa_new     (msa_new)
   );
@@ -222,6 +223,7 @@ module dpb_top #(
     .bus_write       (bus_write),
     .bus_waddr       (bus_waddr),
     .bus_wdata       (bus_wdata),
+    .config_write    (config_write),
     .rdata           (unit_rdata[1]),
     .held_hactive    (held_hactive),
     .held_out_ctrl   (held_out_ctrl),
@@ -278,6 +280,7 @@ module dpb_top #(
     .bus_waddr    (bus_waddr),
     .bus_wdata    (bus_wdata),
     .held_out_ctrl(held_out_ctrl),
+    .config_write (config_write),
     .rdata        (unit_rdata[2]),
     .link_clk     (link_clk),
     .link_reset_n (link_reset_n),

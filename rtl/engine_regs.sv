@@ -11,6 +11,7 @@ module engine_regs (
   input  logic [31:0]            bus_wdata,
   input  logic [3:0]             held_out_ctrl,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   config_write,
   output logic [31:0]            rdata,
 
   input  logic                   link_clk,
@@ -21,7 +22,6 @@ module engine_regs (
   output logic [1:0]             depth
 );
 
-  localparam logic [11:2] OUT_CTRL_ADDR   = 10'h005;
   localparam logic [11:2] MATRIX_ADDR     = 10'h008;
   localparam logic [11:2] IN_OFFSET_ADDR  = 10'h011;
   localparam logic [11:2] OUT_OFFSET_ADDR = 10'h014;
@@ -33,7 +33,6 @@ module engine_regs (
   logic [8:0]       matrix_hit;
   logic [2:0]       in_offset_hit;
   logic [2:0]       out_offset_hit;
-  logic             copy_write;
   logic [31:0]      read_word;
   logic             load;
 
@@ -100,13 +99,9 @@ module engine_regs (
   end
 
   // Link copies
-  // OUT_CTRL belongs to the packer, but its DEPTH field is copied here too, so a write to it
-  // also starts our load.
-  assign copy_write = bus_write & ((|matrix_hit) | (|in_offset_hit) | (|out_offset_hit) | (bus_waddr == OUT_CTRL_ADDR));
-
   config_load u_config_load (
     .hclk     (hclk),
-    .write    (copy_write),
+    .write    (config_write),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)

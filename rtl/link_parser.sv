@@ -38,6 +38,7 @@ module link_parser (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  bus_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         config_write,
   output logic [31:0]  rdata,
   output logic         msa_new
 );
@@ -474,7 +475,7 @@ module link_parser (
 
   config_load u_config_load (
     .hclk     (hclk),
-    .write    (control_write),
+    .write    (config_write),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)

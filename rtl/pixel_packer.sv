@@ -18,6 +18,7 @@ module pixel_packer (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]         bus_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                config_write,
   output logic [31:0]         rdata,
   output logic [12:0]         held_hactive,
   output logic [3:0]          held_out_ctrl,
@@ -225,7 +226,7 @@ module pixel_packer (
   // Link copies
   config_load u_config_load (
     .hclk     (hclk),
-    .write    (bus_write & (packer_ctrl_hit | hactive_hit | out_ctrl_hit)),
+    .write    (config_write),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)
