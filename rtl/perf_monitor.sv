@@ -1,4 +1,7 @@
-// Engine throughput counters, taken per input frame and read over the register bus
+// Engine throughput counters, taken per input frame and read over the register bus.
+// The link domain counts from one input frame start to the next and holds the totals for the
+// whole following frame, and a request and acknowledge handshake tells hclk when to copy them.
+// hclk copies only on a rise of the request, and a reset of either end alone never makes one.
 module perf_monitor #(
   parameter int NUM_ENGINES = 7
 ) (
@@ -22,6 +25,12 @@ module perf_monitor #(
   logic [31:0] held_pixels;
   logic [31:0] held_busy;
   logic [3:0]  taken;
+  logic        frame_pending;
+  logic        frame_request;
+  logic        frame_send;
+  logic        frame_acknowledge;
+  logic        request_synced;
+  logic        request_seen;
   logic        frame_seen;
   logic [31:0] perf_pixels;
   logic [31:0] perf_busy;
@@ -51,14 +60,46 @@ module perf_monitor #(
     end
   end
 
-  pulse_sync u_frame_sync (
-    .src_clk    (link_clk),
-    .src_rst_n  (link_reset_n),
-    .pulse      (frame_event),
-    .dst_clk    (hclk),
-    .dst_rst_n  (hresetn),
-    .event_pulse(frame_seen)
+  // Frame handshake
+  assign frame_send = (frame_pending | frame_event) & ~frame_request & ~frame_acknowledge;
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      frame_pending <= 1'b0;
+      frame_request <= 1'b0;
+    end else begin
+      frame_pending <= (frame_pending | frame_event) & ~frame_send;
+      frame_request <= frame_send | (frame_request & ~frame_acknowledge);
+    end
+  end
+
+  // The hclk side starts from a seen request, so a request that is still up when hresetn ends
+  // copies nothing.
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
+    .clk  (hclk),
+    .rst_n(hresetn),
+    .d    (frame_request),
+    .q    (request_synced)
   );
+
+  sync_bit u_acknowledge_sync (
+    .clk  (link_clk),
+    .rst_n(link_reset_n),
+    .d    (request_synced),
+    .q    (frame_acknowledge)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      request_seen <= 1'b1;
+    end else begin
+      request_seen <= request_synced;
+    end
+  end
+
+  assign frame_seen = request_synced & ~request_seen;
 
   // Register side copies; the held values stay put for a whole frame
   always_ff @(posedge hclk or negedge hresetn) begin
