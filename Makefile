@@ -21,6 +21,7 @@ help:
 	@echo "eco-route  the second revision: the ECO patched onto the routed base, to GDS with the routed checks"
 	@echo "handoff-eco, traces-routed, traces-routed-eco, pin-order   hand-off views, trace comparisons, pin order"
 	@echo "metal-route, metal-masks, handoff-metal, traces-routed-metal   the third revision: spares rewired in metal"
+	@echo "repairs    release 1.3's port defect runs on the three revisions; repairs-1.2-bad the same on release 1.2, which must fail"
 	@echo "signoff    the three revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
@@ -33,6 +34,9 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 	$(PYTHON) model/gen_eco_cases.py --out tests/cases
 	$(PYTHON) model/gen_metal_cases.py --out tests/cases
+	$(PYTHON) model/gen_reset_cases.py --out tests/cases
+	$(PYTHON) model/gen_output_cases.py --out tests/cases
+	$(PYTHON) model/gen_link_cases.py --out tests/cases
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . 2>&1 | tail -3
@@ -83,6 +87,7 @@ include flow/metal.mk
 include tools/metal.mk
 include flow/handoff.mk
 include tests/metal/Makefile
+include tests/repairs/Makefile
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
 # layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
