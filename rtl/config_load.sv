@@ -1,8 +1,8 @@
 // Load pulse for a domain's copy of configuration held in hclk registers.
-// Each register write flips a toggle that the destination synchronizes, and the copy is taken on
-// every change of it and once more right after the destination's own reset ends. The toggle is
-// cleared by the destination's reset together with its synchronizer, never by hresetn, so a
-// register reset alone shows the destination no change and it keeps its copy.
+// Each register write steps a Gray count that the destination synchronizes bit by bit, and the
+// copy is taken on every change of it and once more right after the destination's own reset ends.
+// The count is cleared by the destination's reset together with its synchronizers, never by
+// hresetn, so a register reset alone shows the destination no change and it keeps its copy.
 module config_load (
   input  logic hclk,
   input  logic write,
@@ -11,34 +11,44 @@ module config_load (
   output logic load
 );
 
-  logic toggle;
-  logic toggle_synced;
-  logic toggle_seen;
-  logic reload;
+  logic [2:0] write_count;
+  logic [2:0] count_binary;
+  logic [2:0] next_binary;
+  logic [2:0] count_synced;
+  logic [2:0] count_seen;
+  logic       reload;
 
-  // The destination's reset is released on its own clock, so this flop may leave reset close to an
-  // hclk edge. A write on that edge is copied either way, by the toggle or by the reload a
+  // Copied writes are at least three hclk cycles apart, so one bit of the count changes at a time.
+  // A count rather than a toggle keeps two writes within one destination cycle from cancelling;
+  // a destination cycle of up to seven writes (420 ns) still sees a change.
+  assign count_binary = {write_count[2], write_count[2] ^ write_count[1], ^write_count};
+  assign next_binary = count_binary + 3'd1;
+
+  // The destination's reset is released on its own clock, so these flops may leave reset close to
+  // an hclk edge. A write on that edge is copied either way, by the count or by the reload a
   // destination cycle later, which takes the written register.
   always_ff @(posedge hclk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      toggle <= 1'b0;
+      write_count <= '0;
     end else if (write) begin
-      toggle <= !toggle;
+      write_count <= next_binary ^ (next_binary >> 1);
     end
   end
 
-  sync_bit u_toggle_sync (
-    .clk  (dst_clk),
-    .rst_n(dst_rst_n),
-    .d    (toggle),
-    .q    (toggle_synced)
-  );
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_count_sync
+    sync_bit u_count_sync (
+      .clk  (dst_clk),
+      .rst_n(dst_rst_n),
+      .d    (write_count[bit_index]),
+      .q    (count_synced[bit_index])
+    );
+  end
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      toggle_seen <= 1'b0;
+      count_seen <= '0;
     end else begin
-      toggle_seen <= toggle_synced;
+      count_seen <= count_synced;
     end
   end
 
@@ -50,6 +60,6 @@ module config_load (
     end
   end
 
-  assign load = reload | (toggle_synced ^ toggle_seen);
+  assign load = reload | (count_synced != count_seen);
 
 endmodule
