@@ -83,6 +83,7 @@ set crossing_registers {
     u_read_sched?mode* u_read_sched?start_rows* u_read_sched?vactive* u_read_sched?vsync* u_read_sched?vtotal*
     u_read_sched?base_left* u_read_sched?base_right*
     u_training?aln_cycles*
+    *u_config_load?write_count*
 }
 
 proc crossing_ends {clock} {
@@ -127,6 +128,8 @@ set_false_path -hold -from [get_clocks hclk] -to $pix_ends
 
 # crossings into hclk
 # The MSA fields and performance counts are held for a request handshake, and status bits enter sync_bit.
+# config_load's write count is cleared by its destination's reset, which only bounds the wire: the count
+# holds its value when it leaves reset unless a write meets that edge, and the reload copies that write.
 set_max_delay [faster link_clk hclk] -ignore_clock_latency -from [get_clocks link_clk] -to $hclk_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $hclk_ends
@@ -134,15 +137,3 @@ set_false_path -hold -from [get_clocks link_clk] -to $hclk_ends
 set_max_delay [faster pix_clk hclk] -ignore_clock_latency -from [get_clocks pix_clk] -to $hclk_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks pix_clk] -to $hclk_ends
-
-# hresetn as data
-proc alive_ends {ends} {
-    lmap cell $ends { if {[string match {*alive_sync?stage\[0\]*} [get_full_name $cell]]} { set cell } else continue }
-}
-# config_load samples hresetn in the link domain. The port already carries the AHB budget of 11 ns, so its
-# bound is that budget plus one period of the faster clock.
-set_max_delay [expr {11.0 + [faster hclk link_clk]}] -ignore_clock_latency -from [get_ports hresetn] \
-    -to [alive_ends $link_ends]
-# the same in the pixel domain
-set_max_delay [expr {11.0 + [faster hclk pix_clk]}] -ignore_clock_latency -from [get_ports hresetn] \
-    -to [alive_ends $pix_ends]

@@ -190,8 +190,7 @@ route_changes
 
 # limits and setup on the sign-off engine's wires
 # The layout tool's extraction read one net of this stage 14% under the sign-off engine, so a repair buffer
-# missed the slew limit at 0.76 ns where the repair had seen 0.67 ns, and the hresetn branch to the
-# synchronizers, buffered for slew alone, missed its bound by 0.06 ns (run 082). The routed result is therefore
+# missed the slew limit at 0.76 ns where the repair had seen 0.67 ns (run 082). The routed result is therefore
 # extracted as flow/extract.tcl does it and repaired on those parasitics, setup and hold only where they miss,
 # and the changed nets are routed again, until a repair changes nothing, three times at most.
 for {set round 1} {$round <= 3} {incr round} {

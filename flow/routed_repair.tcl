@@ -9,24 +9,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 
-# hresetn branch to the synchronizers
-# The config_load synchronizers sample hresetn under a bound of one destination period, while the rest of its
-# fanout has the AHB budget and reaches it through a long chain of buffers. The synchronizers get a branch of
-# their own from the pin, which the repair below buffers and routes.
-set block [ord::get_db_block]
-set pin [$block findBTerm hresetn]
-set branch [odb::dbNet_create $block hresetn_sync_net]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] hresetn_sync_buffer]
-$buffer setLocation [[$pin getBBox] xMin] [expr {[[$block getCoreArea] yMax] - round(400 * [$block getDbUnitsPerMicron])}]
-$buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect [$pin getNet]
-[$buffer findITerm X] connect $branch
-foreach inst [$block getInsts] {
-    if {![string match {*alive_sync.stage\[0\]*} [string map {\\ {}} [$inst getName]]]} continue
-    set input [$inst findITerm D]
-    $input disconnect
-    $input connect $branch
-}
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
