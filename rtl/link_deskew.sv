@@ -62,6 +62,10 @@ module link_deskew (
   logic    [3:0][4:0] lane_age;
   logic    [3:0][3:0] delay;
   logic               aligned_state;
+  logic               group_good;
+  logic               group_aligns;
+  logic               group_failed;
+  logic               drop_at_marker;
 
   logic    [3:0]      arriving;
   logic    [3:0][2:0] arrival_slot;
@@ -178,27 +182,39 @@ module link_deskew (
 
   // Alignment state
   // A complete group spread over more than 8 symbols, or mixing BS and SR, fails like a group
-  // with a lane missing. The alignment is also cleared as soon as the output shows a marker on
-  // some lanes only, so that nothing after a missing marker is passed while the group waits for
-  // its deadline.
+  // with a lane missing. Its markers can still coincide at the output, so the alignment is held
+  // until the first of them leaves the window, and the line before it is passed whole. A marker
+  // shown on some lanes only clears the alignment as soon as it reaches the output, so that nothing
+  // after a missing marker is passed while the group waits for its deadline.
+  assign group_good = same_kind && spread <= 5'(MAX_SKEW);
+  assign group_aligns = complete && group_good && !timeout;
+  assign group_failed = timeout || (complete && !group_good);
+
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       delay <= '0;
       aligned_state <= 1'b0;
+      drop_at_marker <= 1'b0;
       deskew_fail <= 1'b0;
     end else begin
-      deskew_fail <= timeout || (complete && !(same_kind && spread <= 5'(MAX_SKEW)));
+      deskew_fail <= group_failed;
       if (timeout) begin
         aligned_state <= 1'b0;
-      end else if (complete) begin
-        aligned_state <= same_kind && spread <= 5'(MAX_SKEW);
-        if (same_kind && spread <= 5'(MAX_SKEW)) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            delay[lane] <= distance[lane][3:0];
-          end
+        drop_at_marker <= 1'b0;
+      end else if (group_aligns) begin
+        aligned_state <= 1'b1;
+        drop_at_marker <= 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          delay[lane] <= distance[lane][3:0];
         end
-      end else if (partial_marker) begin
+      end else if (complete) begin
+        drop_at_marker <= 1'b1;
+        if (partial_marker) begin
+          aligned_state <= 1'b0;
+        end
+      end else if (partial_marker || (drop_at_marker && (|output_marker))) begin
         aligned_state <= 1'b0;
+        drop_at_marker <= 1'b0;
       end
     end
   end
