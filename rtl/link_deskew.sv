@@ -3,7 +3,8 @@
 // symbols from a 13-symbol window at its own delay of 0 to 8 symbols. The delays are set when
 // all four lanes have shown BS, or all SR, within 8 symbols, the last lane getting no delay.
 // A marker that reaches the output on some lanes only drops the alignment at once, and the group
-// fails when a lane is still without one 16 symbols after the first marker.
+// fails when a lane is still without one 16 symbols after the first marker. A failure is reported
+// once, and not again until a group has aligned the lanes.
 module link_deskew (
   input  logic         link_clk,
   // The assertion samples this reset as well
@@ -65,6 +66,7 @@ module link_deskew (
   logic               group_good;
   logic               group_aligns;
   logic               group_failed;
+  logic               fail_reported;
   logic               drop_at_marker;
 
   logic    [3:0]      arriving;
@@ -195,9 +197,16 @@ module link_deskew (
       delay <= '0;
       aligned_state <= 1'b0;
       drop_at_marker <= 1'b0;
+      fail_reported <= 1'b0;
       deskew_fail <= 1'b0;
     end else begin
-      deskew_fail <= group_failed;
+      deskew_fail <= group_failed && !fail_reported;
+      if (group_aligns) begin
+        fail_reported <= 1'b0;
+      end else if (group_failed) begin
+        fail_reported <= 1'b1;
+      end
+
       if (timeout) begin
         aligned_state <= 1'b0;
         drop_at_marker <= 1'b0;
