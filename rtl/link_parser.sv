@@ -3,6 +3,7 @@
 // and marks the slots that carry line data, and the next stage left-justifies every lane's bytes
 // under that mask. A second machine finds the MSA packet (SS SS, nine bytes a lane, SE on all
 // lanes), and its values go to the clock steering by toggle and to the registers by handshake.
+// K codes outside the framing set are passed over in blanking, header and MSA packet included.
 module link_parser (
   input  logic         link_clk,
   // The assertions sample this reset as well
@@ -87,10 +88,13 @@ module link_parser (
 
   logic [4:0][7:0]     symbol;
   logic [4:0]          is_k;
+  logic [4:0]          is_other;
   logic [4:0]          blank_start;
   logic [4:0]          end_on_all;
-  logic [7:0]          blank_history;
-  logic [2:0]          blank_tail;
+  logic [1:0]          header_left;
+  logic [1:0]          header_walk;
+  logic [4:0]          in_header;
+  logic [4:0]          vertical_id;
 
   line_state_t         line_state;
   line_state_t         line_walk;
@@ -130,6 +134,7 @@ module link_parser (
   logic [2:0]          kept_count;
 
   logic [5:0][3:0]     msa_position;
+  logic [3:0]          position_walk;
   logic [3:0]          msa_count;
   logic                msa_complete;
   logic [KEPT-1:0][7:0] msa_staging;
@@ -154,6 +159,8 @@ module link_parser (
     for (int slot = 0; slot < 5; slot++) begin
       symbol[slot] = lane_data[8 * slot +: 8];
       is_k[slot] = lane_control[slot];
+      is_other[slot] = lane_control[slot] && symbol[slot] != BS && symbol[slot] != SR && symbol[slot] != BE
+                       && symbol[slot] != FS && symbol[slot] != FE && symbol[slot] != SS && symbol[slot] != SE;
       blank_start[slot] = 1'b0;
       end_on_all[slot] = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
@@ -167,16 +174,31 @@ module link_parser (
     end
   end
 
-  // BS or SR in the last three slots, counting the previous cycle's slots 2 to 4, marks the
-  // header bytes (VB-ID, Mvid7:0, Maud7:0). A BE there is ignored, which keeps a line end and
-  // the next line start out of one cycle except when BE lands in slot 4.
-  assign blank_history = {blank_start, blank_tail};
+  // Blanking header
+  // The three data bytes after BS or SR are VB-ID, Mvid7:0 and Maud7:0, and every K code before
+  // them is passed over, BE included. The count runs on into the next cycle.
+  always_comb begin
+    header_walk = header_left;
+    in_header = '0;
+    vertical_id = '0;
+    for (int slot = 0; slot < 5; slot++) begin
+      if (blank_start[slot]) begin
+        header_walk = 2'd3;
+      end else if (header_walk != 2'd0) begin
+        in_header[slot] = 1'b1;
+        if (!is_k[slot]) begin
+          vertical_id[slot] = header_walk == 2'd3;
+          header_walk = header_walk - 2'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      blank_tail <= '0;
+      header_left <= '0;
     end else begin
-      blank_tail <= blank_start[4:2];
+      header_left <= aligned ? header_walk : 2'd0;
     end
   end
 
@@ -192,7 +214,7 @@ module link_parser (
     ends = 1'b0;
     restart_early = 1'b0;
     for (int slot = 0; slot < 5; slot++) begin
-      if (blank_history[slot + 2]) begin
+      if (vertical_id[slot]) begin
         vblank_prev_walk = vblank_last_walk;
         vblank_last_walk = symbol[slot][0];
       end
@@ -201,7 +223,7 @@ module link_parser (
           ends = 1'b1;
         end
         line_walk = LINE_BLANK;
-      end else if (!(|blank_history[slot +: 3])) begin
+      end else if (!in_header[slot]) begin
         case (line_walk)
           LINE_BLANK: begin
             if (is_k[slot] && symbol[slot] == BE && config_link_rx_enable) begin
@@ -271,7 +293,8 @@ module link_parser (
   end
 
   // MSA packet framing
-  // SS symbols in an active line, fill included, are not packet starts.
+  // SS symbols in an active line, fill included, are not packet starts. K codes outside the
+  // framing set leave the state as it is, also between the two SS and inside the body.
   always_comb begin
     packet_walk = packet_state;
     msa_byte = '0;
@@ -280,7 +303,7 @@ module link_parser (
     for (int slot = 0; slot < 5; slot++) begin
       if (blank_start[slot]) begin
         packet_walk = PACKET_BLANK;
-      end else begin
+      end else if (!is_other[slot]) begin
         case (packet_walk)
           PACKET_BLANK: begin
             if (is_k[slot] && symbol[slot] == SS) begin
@@ -386,17 +409,19 @@ module link_parser (
   assign frame_event = line_start & frame_start;
 
   // MSA byte positions
-  // Body bytes run without a gap from the second SS, so a byte's position follows from its slot
-  // and the latest begin; slot 5 gives the count carried into the next cycle.
+  // A byte's position counts the body bytes since the latest begin; slot 5 gives the count
+  // carried into the next cycle.
   always_comb begin
-    for (int slot = 0; slot < 6; slot++) begin
-      msa_position[slot] = msa_count + 4'(slot);
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (framed_msa_begin[earlier]) begin
-          msa_position[slot] = 4'(slot - 1 - earlier);
-        end
+    position_walk = msa_count;
+    for (int slot = 0; slot < 5; slot++) begin
+      msa_position[slot] = position_walk;
+      if (framed_msa_begin[slot]) begin
+        position_walk = 4'd0;
+      end else if (framed_msa_byte[slot]) begin
+        position_walk = position_walk + 4'd1;
       end
     end
+    msa_position[5] = position_walk;
   end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
