@@ -61,6 +61,7 @@ module link_parser (
   localparam logic [11:2] MSA_MISC_ADDR  = 10'h04A;
 
   localparam int MSA_BYTES = 9;
+  localparam int STEER_SPACING = 48;
 
   // MSA bytes kept, least significant first: MVID, NVID, TOTAL, START, SYNC, SIZE, MISC.
   // Each is taken from one lane at one position of the packet body.
@@ -139,6 +140,9 @@ module link_parser (
   logic                msa_complete;
   logic [KEPT-1:0][7:0] msa_staging;
   logic [KEPT-1:0][7:0] msa_held;
+  logic                steer_flip;
+  logic                steer_pending;
+  logic [5:0]          steer_wait;
   logic                report_pending;
   logic                msa_request;
   logic                report_start;
@@ -459,21 +463,38 @@ module link_parser (
   assign msa_mvid = {msa_held[2], msa_held[1], msa_held[0]};
   assign msa_nvid = {msa_held[5], msa_held[4], msa_held[3]};
 
-  // Report to the clock steering and the registers
+  // Report to the clock steering
+  // Flips of the toggle are kept at least 48 link cycles (444 ns) apart, so that two packets
+  // close together cannot cancel in the pixel side's synchronizer. A packet that completes sooner
+  // waits for the next flip, which is then read with the held values settled. At 80 MHz that flip
+  // still comes while the division of the earlier packet runs.
   // A link reset clears the toggle, which the steering may take for a new packet; it then
-  // reads the same held values again. The registers use a request that is acted on only when
-  // it rises, so a link reset never sets MSA_NEW.
-  assign report_start = report_pending && !msa_request && !acknowledge_synced;
+  // reads the same held values again.
+  assign steer_flip = (msa_complete || steer_pending) && steer_wait == 6'd0;
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       msa_toggle <= 1'b0;
+      steer_pending <= 1'b0;
+      steer_wait <= '0;
+    end else begin
+      if (steer_flip) begin
+        msa_toggle <= !msa_toggle;
+      end
+      steer_pending <= (msa_complete || steer_pending) && !steer_flip;
+      steer_wait <= steer_flip ? 6'(STEER_SPACING - 1) : steer_wait - 6'(steer_wait != 6'd0);
+    end
+  end
+
+  // Report to the registers
+  // The request is acted on only when it rises, so a link reset never sets MSA_NEW.
+  assign report_start = report_pending && !msa_request && !acknowledge_synced;
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
       report_pending <= 1'b0;
       msa_request <= 1'b0;
     end else begin
-      if (msa_complete) begin
-        msa_toggle <= !msa_toggle;
-      end
       report_pending <= msa_complete || (report_pending && !report_start);
       msa_request <= report_start || (msa_request && !acknowledge_synced);
     end
