@@ -115,8 +115,10 @@ module link_parser (
   packet_state_t       packet_state;
   packet_state_t       packet_walk;
   logic [4:0]          msa_byte;
-  logic [4:0]          msa_begin;
   logic [4:0]          msa_close;
+  logic [4:0][3:0]     msa_position;
+  logic [3:0]          position_walk;
+  logic [3:0]          msa_count;
 
   logic                config_link_rx_enable;
   logic                config_link_descramble;
@@ -127,16 +129,13 @@ module link_parser (
   logic                framed_end;
   logic                framed_frame;
   logic [4:0]          framed_msa_byte;
-  logic [4:0]          framed_msa_begin;
   logic [4:0]          framed_msa_close;
+  logic [4:0][3:0]     framed_msa_position;
 
   logic [4:0][4:0]     take;
   logic [159:0]        packed_data;
   logic [2:0]          kept_count;
 
-  logic [5:0][3:0]     msa_position;
-  logic [3:0]          position_walk;
-  logic [3:0]          msa_count;
   logic                msa_complete;
   logic [KEPT-1:0][7:0] msa_staging;
   logic [KEPT-1:0][7:0] msa_held;
@@ -302,7 +301,6 @@ module link_parser (
   always_comb begin
     packet_walk = packet_state;
     msa_byte = '0;
-    msa_begin = '0;
     msa_close = '0;
     for (int slot = 0; slot < 5; slot++) begin
       if (blank_start[slot]) begin
@@ -319,7 +317,6 @@ module link_parser (
           PACKET_FIRST_SS: begin
             if (is_k[slot] && symbol[slot] == SS) begin
               packet_walk = PACKET_BODY;
-              msa_begin[slot] = 1'b1;
             end else if (is_k[slot] && symbol[slot] == SE) begin
               packet_walk = PACKET_BLANK;
             end else begin
@@ -350,22 +347,38 @@ module link_parser (
     if (!aligned) begin
       packet_walk = PACKET_HUNT;
       msa_byte = '0;
-      msa_begin = '0;
       msa_close = '0;
+    end
+  end
+
+  // MSA byte positions
+  // A body byte's position is the count of data bytes since the latest SS, which in the body is
+  // the second SS. The count is kept outside the packet machine to leave its path short.
+  always_comb begin
+    position_walk = msa_count;
+    for (int slot = 0; slot < 5; slot++) begin
+      msa_position[slot] = position_walk;
+      if (is_k[slot] && symbol[slot] == SS) begin
+        position_walk = 4'd0;
+      end else if (!is_k[slot] && position_walk <= 4'(MSA_BYTES)) begin
+        position_walk = position_walk + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       packet_state <= PACKET_HUNT;
+      msa_count <= '0;
       framed_msa_byte <= '0;
-      framed_msa_begin <= '0;
       framed_msa_close <= '0;
+      framed_msa_position <= '0;
     end else begin
       packet_state <= packet_walk;
+      msa_count <= position_walk;
       framed_msa_byte <= msa_byte;
-      framed_msa_begin <= msa_begin;
       framed_msa_close <= msa_close;
+      framed_msa_position <= msa_position;
     end
   end
 
@@ -412,31 +425,13 @@ module link_parser (
 
   assign frame_event = line_start & frame_start;
 
-  // MSA byte positions
-  // A byte's position counts the body bytes since the latest begin; slot 5 gives the count
-  // carried into the next cycle.
-  always_comb begin
-    position_walk = msa_count;
-    for (int slot = 0; slot < 5; slot++) begin
-      msa_position[slot] = position_walk;
-      if (framed_msa_begin[slot]) begin
-        position_walk = 4'd0;
-      end else if (framed_msa_byte[slot]) begin
-        position_walk = position_walk + 4'd1;
-      end
-    end
-    msa_position[5] = position_walk;
-  end
-
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      msa_count <= '0;
       msa_complete <= 1'b0;
     end else begin
-      msa_count <= msa_position[5] > 4'(MSA_BYTES) ? 4'(MSA_BYTES + 1) : msa_position[5];
       msa_complete <= 1'b0;
       for (int slot = 0; slot < 5; slot++) begin
-        if (framed_msa_close[slot] && msa_position[slot] == 4'(MSA_BYTES)) begin
+        if (framed_msa_close[slot] && framed_msa_position[slot] == 4'(MSA_BYTES)) begin
           msa_complete <= 1'b1;
         end
       end
@@ -447,7 +442,7 @@ module link_parser (
   always_ff @(posedge link_clk) begin
     for (int index = 0; index < KEPT; index++) begin
       for (int slot = 0; slot < 5; slot++) begin
-        if (framed_msa_byte[slot] && msa_position[slot] == 4'(KEPT_POSITION[index])) begin
+        if (framed_msa_byte[slot] && framed_msa_position[slot] == 4'(KEPT_POSITION[index])) begin
           msa_staging[index] <= framed_data[8 * (5 * KEPT_LANE[index] + slot) +: 8];
         end
       end
