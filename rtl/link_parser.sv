@@ -3,6 +3,7 @@
 // and marks the slots that carry line data, and the next stage left-justifies every lane's bytes
 // under that mask. A second machine finds the MSA packet (SS SS, nine bytes a lane, SE on all
 // lanes), and its values go to the clock steering by toggle and to the registers by handshake.
+// K codes outside the framing set are passed over in blanking, header and MSA packet included.
 module link_parser (
   input  logic         link_clk,
   // The assertions sample this reset as well
@@ -61,6 +62,7 @@ module link_parser (
   localparam logic [11:2] MSA_MISC_ADDR  = 10'h04A;
 
   localparam int MSA_BYTES = 9;
+  localparam int STEER_SPACING = 48;
 
   // MSA bytes kept, least significant first: MVID, NVID, TOTAL, START, SYNC, SIZE, MISC.
   // Each is taken from one lane at one position of the packet body.
@@ -88,10 +90,13 @@ module link_parser (
 
   logic [4:0][7:0]     symbol;
   logic [4:0]          is_k;
+  logic [4:0]          is_other;
   logic [4:0]          blank_start;
   logic [4:0]          end_on_all;
-  logic [7:0]          blank_history;
-  logic [2:0]          blank_tail;
+  logic [1:0]          header_left;
+  logic [1:0]          header_walk;
+  logic [4:0]          in_header;
+  logic [4:0]          vertical_id;
 
   line_state_t         line_state;
   line_state_t         line_walk;
@@ -111,8 +116,10 @@ module link_parser (
   packet_state_t       packet_state;
   packet_state_t       packet_walk;
   logic [4:0]          msa_byte;
-  logic [4:0]          msa_begin;
   logic [4:0]          msa_close;
+  logic [4:0][3:0]     msa_position;
+  logic [3:0]          position_walk;
+  logic [3:0]          msa_count;
 
   logic                config_link_rx_enable;
   logic                config_link_descramble;
@@ -123,18 +130,19 @@ module link_parser (
   logic                framed_end;
   logic                framed_frame;
   logic [4:0]          framed_msa_byte;
-  logic [4:0]          framed_msa_begin;
   logic [4:0]          framed_msa_close;
+  logic [4:0][3:0]     framed_msa_position;
 
   logic [4:0][4:0]     take;
   logic [159:0]        packed_data;
   logic [2:0]          kept_count;
 
-  logic [5:0][3:0]     msa_position;
-  logic [3:0]          msa_count;
   logic                msa_complete;
   logic [KEPT-1:0][7:0] msa_staging;
   logic [KEPT-1:0][7:0] msa_held;
+  logic                steer_flip;
+  logic                steer_pending;
+  logic [5:0]          steer_wait;
   logic                report_pending;
   logic                msa_request;
   logic                report_start;
@@ -155,6 +163,8 @@ module link_parser (
     for (int slot = 0; slot < 5; slot++) begin
       symbol[slot] = lane_data[8 * slot +: 8];
       is_k[slot] = lane_control[slot];
+      is_other[slot] = lane_control[slot] && symbol[slot] != BS && symbol[slot] != SR && symbol[slot] != BE
+                       && symbol[slot] != FS && symbol[slot] != FE && symbol[slot] != SS && symbol[slot] != SE;
       blank_start[slot] = 1'b0;
       end_on_all[slot] = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
@@ -168,16 +178,31 @@ module link_parser (
     end
   end
 
-  // BS or SR in the last three slots, counting the previous cycle's slots 2 to 4, marks the
-  // header bytes (VB-ID, Mvid7:0, Maud7:0). A BE there is ignored, which keeps a line end and
-  // the next line start out of one cycle except when BE lands in slot 4.
-  assign blank_history = {blank_start, blank_tail};
+  // Blanking header
+  // The three data bytes after BS or SR are VB-ID, Mvid7:0 and Maud7:0, and every K code before
+  // them is passed over, BE included. The count runs on into the next cycle.
+  always_comb begin
+    header_walk = header_left;
+    in_header = '0;
+    vertical_id = '0;
+    for (int slot = 0; slot < 5; slot++) begin
+      if (blank_start[slot]) begin
+        header_walk = 2'd3;
+      end else if (header_walk != 2'd0) begin
+        in_header[slot] = 1'b1;
+        if (!is_k[slot]) begin
+          vertical_id[slot] = header_walk == 2'd3;
+          header_walk = header_walk - 2'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      blank_tail <= '0;
+      header_left <= '0;
     end else begin
-      blank_tail <= blank_start[4:2];
+      header_left <= aligned ? header_walk : 2'd0;
     end
   end
 
@@ -193,7 +218,7 @@ module link_parser (
     ends = 1'b0;
     restart_early = 1'b0;
     for (int slot = 0; slot < 5; slot++) begin
-      if (blank_history[slot + 2]) begin
+      if (vertical_id[slot]) begin
         vblank_prev_walk = vblank_last_walk;
         vblank_last_walk = symbol[slot][0];
       end
@@ -202,7 +227,7 @@ module link_parser (
           ends = 1'b1;
         end
         line_walk = LINE_BLANK;
-      end else if (!(|blank_history[slot +: 3])) begin
+      end else if (!in_header[slot]) begin
         case (line_walk)
           LINE_BLANK: begin
             if (is_k[slot] && symbol[slot] == BE && config_link_rx_enable) begin
@@ -272,16 +297,16 @@ module link_parser (
   end
 
   // MSA packet framing
-  // SS symbols in an active line, fill included, are not packet starts.
+  // SS symbols in an active line, fill included, are not packet starts. K codes outside the
+  // framing set leave the state as it is, also between the two SS and inside the body.
   always_comb begin
     packet_walk = packet_state;
     msa_byte = '0;
-    msa_begin = '0;
     msa_close = '0;
     for (int slot = 0; slot < 5; slot++) begin
       if (blank_start[slot]) begin
         packet_walk = PACKET_BLANK;
-      end else begin
+      end else if (!is_other[slot]) begin
         case (packet_walk)
           PACKET_BLANK: begin
             if (is_k[slot] && symbol[slot] == SS) begin
@@ -293,7 +318,6 @@ module link_parser (
           PACKET_FIRST_SS: begin
             if (is_k[slot] && symbol[slot] == SS) begin
               packet_walk = PACKET_BODY;
-              msa_begin[slot] = 1'b1;
             end else if (is_k[slot] && symbol[slot] == SE) begin
               packet_walk = PACKET_BLANK;
             end else begin
@@ -324,22 +348,38 @@ module link_parser (
     if (!aligned) begin
       packet_walk = PACKET_HUNT;
       msa_byte = '0;
-      msa_begin = '0;
       msa_close = '0;
+    end
+  end
+
+  // MSA byte positions
+  // A body byte's position is the count of data bytes since the latest SS, which in the body is
+  // the second SS. The count is kept outside the packet machine to leave its path short.
+  always_comb begin
+    position_walk = msa_count;
+    for (int slot = 0; slot < 5; slot++) begin
+      msa_position[slot] = position_walk;
+      if (is_k[slot] && symbol[slot] == SS) begin
+        position_walk = 4'd0;
+      end else if (!is_k[slot] && position_walk <= 4'(MSA_BYTES)) begin
+        position_walk = position_walk + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       packet_state <= PACKET_HUNT;
+      msa_count <= '0;
       framed_msa_byte <= '0;
-      framed_msa_begin <= '0;
       framed_msa_close <= '0;
+      framed_msa_position <= '0;
     end else begin
       packet_state <= packet_walk;
+      msa_count <= position_walk;
       framed_msa_byte <= msa_byte;
-      framed_msa_begin <= msa_begin;
       framed_msa_close <= msa_close;
+      framed_msa_position <= msa_position;
     end
   end
 
@@ -386,29 +426,13 @@ module link_parser (
 
   assign frame_event = line_start & frame_start;
 
-  // MSA byte positions
-  // Body bytes run without a gap from the second SS, so a byte's position follows from its slot
-  // and the latest begin; slot 5 gives the count carried into the next cycle.
-  always_comb begin
-    for (int slot = 0; slot < 6; slot++) begin
-      msa_position[slot] = msa_count + 4'(slot);
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (framed_msa_begin[earlier]) begin
-          msa_position[slot] = 4'(slot - 1 - earlier);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      msa_count <= '0;
       msa_complete <= 1'b0;
     end else begin
-      msa_count <= msa_position[5] > 4'(MSA_BYTES) ? 4'(MSA_BYTES + 1) : msa_position[5];
       msa_complete <= 1'b0;
       for (int slot = 0; slot < 5; slot++) begin
-        if (framed_msa_close[slot] && msa_position[slot] == 4'(MSA_BYTES)) begin
+        if (framed_msa_close[slot] && framed_msa_position[slot] == 4'(MSA_BYTES)) begin
           msa_complete <= 1'b1;
         end
       end
@@ -419,7 +443,7 @@ module link_parser (
   always_ff @(posedge link_clk) begin
     for (int index = 0; index < KEPT; index++) begin
       for (int slot = 0; slot < 5; slot++) begin
-        if (framed_msa_byte[slot] && msa_position[slot] == 4'(KEPT_POSITION[index])) begin
+        if (framed_msa_byte[slot] && framed_msa_position[slot] == 4'(KEPT_POSITION[index])) begin
           msa_staging[index] <= framed_data[8 * (5 * KEPT_LANE[index] + slot) +: 8];
         end
       end
@@ -435,21 +459,38 @@ module link_parser (
   assign msa_mvid = {msa_held[2], msa_held[1], msa_held[0]};
   assign msa_nvid = {msa_held[5], msa_held[4], msa_held[3]};
 
-  // Report to the clock steering and the registers
+  // Report to the clock steering
+  // Flips of the toggle are kept at least 48 link cycles (444 ns) apart, so that two packets
+  // close together cannot cancel in the pixel side's synchronizer. A packet that completes sooner
+  // waits for the next flip, which is then read with the held values settled. At 80 MHz that flip
+  // still comes while the division of the earlier packet runs.
   // A link reset clears the toggle, which the steering may take for a new packet; it then
-  // reads the same held values again. The registers use a request that is acted on only when
-  // it rises, so a link reset never sets MSA_NEW.
-  assign report_start = report_pending && !msa_request && !acknowledge_synced;
+  // reads the same held values again.
+  assign steer_flip = (msa_complete || steer_pending) && steer_wait == 6'd0;
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       msa_toggle <= 1'b0;
+      steer_pending <= 1'b0;
+      steer_wait <= '0;
+    end else begin
+      if (steer_flip) begin
+        msa_toggle <= !msa_toggle;
+      end
+      steer_pending <= (msa_complete || steer_pending) && !steer_flip;
+      steer_wait <= steer_flip ? 6'(STEER_SPACING - 1) : steer_wait - 6'(steer_wait != 6'd0);
+    end
+  end
+
+  // Report to the registers
+  // The request is acted on only when it rises, so a link reset never sets MSA_NEW.
+  assign report_start = report_pending && !msa_request && !acknowledge_synced;
+
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
       report_pending <= 1'b0;
       msa_request <= 1'b0;
     end else begin
-      if (msa_complete) begin
-        msa_toggle <= !msa_toggle;
-      end
       report_pending <= msa_complete || (report_pending && !report_start);
       msa_request <= report_start || (msa_request && !acknowledge_synced);
     end
