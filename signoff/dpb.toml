@@ -130,16 +130,9 @@ reason = "test_mode hands the reset pins straight to the flops, so the tester co
 # configuration loads
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine_regs.u_config_load.toggle", "u_packer.u_config_load.toggle", "u_parser.u_config_load.toggle",
-        "u_read_sched.u_config_load.toggle"]
-reason = "config_load flips a toggle on each register write and takes it into the destination through sync_bit"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_engine_regs.u_config_load.u_alive_sync.stage", "u_packer.u_config_load.u_alive_sync.stage",
-      "u_parser.u_config_load.u_alive_sync.stage", "u_read_sched.u_config_load.u_alive_sync.stage"]
-reason = "config_load samples the register reset as data through sync_bit, so the copies hold while hclk is in reset"
+from = ["u_engine_regs.u_config_load.write_count", "u_packer.u_config_load.write_count",
+        "u_parser.u_config_load.write_count", "u_read_sched.u_config_load.write_count"]
+reason = "config_load steps a Gray count on each register write, one bit at a time, and takes each bit into the destination through sync_bit"
 
 [[crossing]]
 scheme = "qualified"
@@ -160,8 +153,8 @@ reason = "the link domain's synchronized reset, taken as data by sync_bit; the p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_packer.frame_toggle", "u_parser.msa_toggle", "u_perf_monitor.u_frame_sync.toggle"]
-reason = "one toggle per frame start or per MSA packet, taken through sync_bit and turned into a pulse by edge detection"
+from = ["u_packer.frame_toggle", "u_parser.msa_toggle"]
+reason = "one toggle per frame start, or per MSA packet with flips at least 48 link cycles apart and the last after the newest packet, taken through sync_bit and turned into a pulse by edge detection"
 
 [[crossing]]
 scheme = "qualified"
@@ -179,13 +172,14 @@ reason = "MSA values, held from one complete packet to the next; the clock steer
 scheme = "qualified"
 from = ["u_perf_monitor.held_pixels", "u_perf_monitor.held_busy"]
 to = ["u_perf_monitor.perf_pixels", "u_perf_monitor.perf_busy"]
-reason = "frame counts, held for a whole frame and copied into hclk on the pulse of u_frame_sync"
+reason = "frame counts, held for a whole frame and copied into hclk on the rise of frame_request through u_request_sync"
 
 # event handshakes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.link_request", "u_ahb_regs.pix_request", "u_ahb_regs.gen_link_event[*].u_request_sync.stage",
-        "u_ahb_regs.gen_pix_event[*].u_request_sync.stage", "u_parser.msa_request", "u_parser.request_seen"]
+        "u_ahb_regs.gen_pix_event[*].u_request_sync.stage", "u_parser.msa_request", "u_parser.request_seen",
+        "u_perf_monitor.frame_request", "u_perf_monitor.u_request_sync.stage"]
 reason = "four-phase request and acknowledge levels, each through sync_bit; a request is held until its acknowledge returns"
 
 # row counts
