@@ -28,6 +28,8 @@ module dpb_tb;
   localparam logic [7:0] OP_BLANK       = 8'h11;
   localparam logic [7:0] OP_LOCKN       = 8'h12;
   localparam logic [7:0] OP_TRACE       = 8'h13;
+  localparam logic [7:0] OP_RESET_AT    = 8'h14;
+  localparam logic [7:0] OP_FRAMES_BY   = 8'h15;
   localparam logic [7:0] OP_HEADER      = 8'hF0;
 
   localparam logic [39:0] CDR_WORD   = 40'hAAAAAAAAAA;
@@ -615,6 +617,50 @@ module dpb_tb;
     end
   endtask
 
+  // A reset pulse at an exact time, in picoseconds from the start of the run. The link and pixel resets
+  // rise again after exactly the given width. hresetn rises just after the first hclk rising edge at or
+  // past the width, as when a flop of the fabric releases it.
+  task automatic reset_at(input logic [127:0] entry);
+    int domain;
+    realtime assert_ns;
+    realtime width_ns;
+    realtime release_ns;
+    domain    = int'(entry[97:96]);
+    assert_ns = real'(entry[95:64]) / 1000.0;
+    width_ns  = real'(entry[63:32]) / 1000.0;
+    if ($realtime > assert_ns) begin
+      fail($sformatf("script late: reset due at %0.3f ns", assert_ns));
+      return;
+    end
+    #(assert_ns - $realtime);
+    case (domain)
+      0: link_rst_n = 1'b0;
+      1: pix_rst_n = 1'b0;
+      default: hresetn = 1'b0;
+    endcase
+    release_ns = assert_ns + width_ns;
+    if (domain == 2 && entry[0]) begin
+      forever begin
+        @(hclk);
+        if (hclk === 1'b0 && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0 || irq !== 1'b0))
+          fail($sformatf("AHB outputs not idle in reset: readyout %b resp %b rdata %h irq %b", ahb_readyout,
+                         ahb_resp, ahb_rdata, irq));
+        if (hclk === 1'b1 && $realtime >= release_ns) break;
+      end
+      #1;
+    end else begin
+      #(release_ns - $realtime);
+    end
+    case (domain)
+      0: link_rst_n = 1'b1;
+      1: pix_rst_n = 1'b1;
+      default: hresetn = 1'b1;
+    endcase
+    $display("[%0.3f ns] %s released after %0.3f ns", $realtime,
+             domain == 0 ? "link_rst_n" : (domain == 1 ? "pix_rst_n" : "hresetn"), $realtime - assert_ns);
+    next_cycle();
+  endtask
+
   // Drives vbo_lockn just after a pix_clk rising edge and holds it for a number of pixel cycles, so that
   // the synchronizer reads exactly that many cycles. The edge is the next one, a given cycle of a
   // compared line, or a given number of cycles after the last anchor. vbo_htpdn can rise and fall at
@@ -768,6 +814,21 @@ module dpb_tb;
           trace_mismatches = 0;
           pulse_anchor = -1;
           trace_armed = 1'b1;
+        end
+        OP_RESET_AT: begin
+          reset_at(entry);
+          if (is_bus(pc)) run_bus();
+        end
+        OP_FRAMES_BY: begin
+          // a frame that never comes would otherwise hold the run until the watchdog
+          while (pix_count < int'(entry[95:64])) next_cycle();
+          if (frames_done < int'(entry[63:32])) begin
+            fail($sformatf("output frame %0d %s by pixel cycle %0d, %0d frames checked", frame_number,
+                           compare_state == SEEK ? "not found" : "not finished", entry[95:64], frames_done));
+            if (mismatches > 0) fail($sformatf("%0d output words mismatched", mismatches));
+            $display("BENCH FAIL %s: %0d errors", test_name, errors);
+            $finish;
+          end
         end
         OP_NOTE: $display("[%0.3f ns] step %0d", $realtime, entry[95:64]);
         OP_WAIT_LINE: begin
