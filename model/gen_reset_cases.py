@@ -246,7 +246,7 @@ def perf_resets():
 
     # link resets inside frames 2, 4 and 6; each is followed by a frame start whose counts the
     # specification leaves open, so the next reset waits for the one after it
-    link_plan = [(2, 1, 0.35, 900.0), (4, 1, 0.1, 1150.0), (6, 0, 0.55, 150.0)]
+    link_plan = [(2, 1, 0.35, 900.0), (4, 1, 0.1, 1150.0), (6, 1, 0.55, 150.0)]
     resets = []
     for frame, line, fraction, hold_ns in link_plan:
         start = case.record_cycle(frames[frame][line], fraction)
