@@ -4,7 +4,6 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
-    "rtl/pulse_sync.sv",
     "rtl/config_load.sv",
     "rtl/gray_sync.sv",
     "rtl/sram_512x32.sv",

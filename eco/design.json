@@ -4,7 +4,6 @@
     "build/eco/rtl/sync_bit.sv",
     "build/eco/rtl/reset_sync.sv",
     "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/pulse_sync.sv",
     "build/eco/rtl/config_load.sv",
     "build/eco/rtl/gray_sync.sv",
     "build/eco/rtl/sram_512x32.sv",

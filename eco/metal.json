@@ -4,7 +4,6 @@
     "build/metal/rtl/sync_bit.sv",
     "build/metal/rtl/reset_sync.sv",
     "build/metal/rtl/clock_gate.sv",
-    "build/metal/rtl/pulse_sync.sv",
     "build/metal/rtl/config_load.sv",
     "build/metal/rtl/gray_sync.sv",
     "build/metal/rtl/sram_512x32.sv",
