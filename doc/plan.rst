@@ -97,7 +97,7 @@ loop`_) later brought seven engines to 90,257 cells.
 
 The SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_512x32``, ``clock_gate``
 (``sky130_fd_sc_hd__sdlclkp_1``), ``sync_bit``, ``reset_sync`` (``u_link_reset``, ``u_pix_reset``),
-``pulse_sync``, ``config_load`` and ``gray_sync``. Each unit holds its registers in the hclk domain,
+``config_load`` and ``gray_sync``. Each unit holds its registers in the hclk domain,
 inside its module, and keeps copies of them in the domain that uses them. The packer's registers
 therefore lie in the packer's placement region, which keeps the ECO inside it.
 
@@ -561,13 +561,14 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - ``frame_toggle`` through a ``sync_bit``, with the frame bases held until the next toggle
    * - Mvid and Nvid
      - link to pix
-     - ``msa_toggle`` with the values held, captured by ``clock_steer``
+     - ``msa_toggle`` with the values held, captured by ``clock_steer``; flips at least 48 link
+       cycles apart, the last one after the newest packet
    * - MSA registers
      - link to hclk
      - request and acknowledge, the values held in the link domain
    * - throughput registers
      - link to hclk
-     - ``pulse_sync`` of the frame event, the counts held in the link domain for a frame
+     - request and acknowledge of the frame event, the counts held in the link domain for a frame
    * - link reset
      - link to pix
      - ``sync_bit`` of the link reset, to ignore the write rows
@@ -576,15 +577,22 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - ``sync_bit``
 
 The link domain has three ``config_load`` instances, in ``link_parser``, ``pixel_packer`` and
-``engine_regs``. The pixel domain has one, in ``tx_read_sched``, which reloads on any write to a copied
-register, and its load pulse also copies the registers held in ``vbo_training`` and ``clock_steer``.
-Each ``config_load`` also samples ``hresetn`` through a ``sync_bit`` and ignores the write toggle while
-the registers are in reset, so that the domains keep their copies, as the specification asks.
+``engine_regs``, and the pixel domain one, in ``tx_read_sched``, whose load pulse also copies the
+registers held in ``vbo_training`` and ``clock_steer``. Every instance loads on any write to a copied
+register, so a domain copies all of its registers after each such write.
+Each ``config_load`` steps a three-bit Gray count on every copied write and the destination takes each
+bit through a ``sync_bit``, so writes that come closer together than a destination cycle still show a
+change. The count and its synchronizers are cleared by the destination's reset and never by
+``hresetn``, so a register reset alone shows no change and the domains keep their copies, as the
+specification asks. Since copied writes are at least three hclk cycles apart, a destination cycle
+of up to 420 ns still sees every burst of writes.
 
 A status event holds its request until the hclk side's synchronized copy comes back as the
 acknowledge, and events that arrive meanwhile wait as pending. STATUS is set on the request's rising
 edge in hclk. Neither a burst of events nor a reset of the source domain can therefore lose or invent
-a STATUS bit, and a request that is already up when ``hresetn`` ends sets nothing.
+a STATUS bit, and a request that is already up when ``hresetn`` ends sets nothing. The throughput
+registers take the frame event through the same kind of handshake, so a reset of either end alone
+neither copies the counts nor clears them.
 
 The write row of each half crosses as its row index, which is slot div 12 in normal mode and u div 6
 in split mode. A pointer in slots would not do. A cycle writes up to seven slots and would change
