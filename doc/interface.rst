@@ -131,7 +131,9 @@ The control symbols in use are:
      - K29.7 (0xFD)
      - secondary data end
 
-Any other K code is ignored in blanking and treated as fill in an active line.
+Any other K code is ignored in blanking and treated as fill in an active line. In blanking it is
+passed over also between BS or SR and the header bytes and inside an MSA packet, so the header is
+the first three data bytes after BS or SR.
 
 Scrambling
 ~~~~~~~~~~
@@ -344,7 +346,9 @@ Each half has a write row: the row of the slot written last, or the next row whe
 the last of its row or holds the last pixel of its line or half-line. The write row never moves
 back, except to 0 at a link reset. Every row below it holds all that the lines stored so far put
 there, so a line's last row counts as complete once its last pixel is written. In normal mode both
-halves report the same write row.
+halves report the same write row. When ``OUT_CTRL.MODE`` changes between split mode and the other
+modes without a link reset, the next line starts in each half at the first row past every row
+written so far, rounded up to an even row in split mode.
 
 .. note::
 
@@ -794,7 +798,9 @@ ignored.
 
 The engines take pixels whenever the queue holds any, so PERF_PIXELS / (PERF_BUSY * link period)
 is the rate that they sustain while the queue holds work. The link domain counts both from one
-input frame start to the next, then passes them to the registers and starts again from zero.
+input frame start to the next, then passes them to the registers and starts again from zero. A
+link reset leaves the registers as they are, and the first frame start after it passes the counts
+taken since the release.
 
 Type L is copied into the link domain, P into the pixel domain, LP into both. Unused bits read 0.
 STATUS bits are set by events in any domain (FRAME_START at each input frame start) and cleared by
@@ -856,7 +862,10 @@ When requests meet
    * - register write and a domain's reload in the same cycle
      - the domain copies again after the write and ends with the written value
    * - two writes to configuration registers back to back
-     - both are copied, in order; the wait states keep them apart
+     - both are copied, in order, since the wait states keep them apart; a domain whose clock
+       period is longer than that gap can copy them together
+   * - register write and ``hresetn`` asserted less than four destination cycles after it
+     - the domain can copy the reset values of its registers
    * - STATUS bit set by an event and cleared by a write in the same cycle
      - the bit stays set
    * - events of one kind closer than the synchronizer can pass
