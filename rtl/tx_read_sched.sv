@@ -115,6 +115,9 @@ module tx_read_sched (
   // Link side
   logic        link_synced;
   logic [1:0]  link_history;
+  logic        link_caught_n;
+  logic        caught_synced;
+  logic        caught_seen;
   logic        link_alive;
   logic        toggle_synced;
   logic        toggle_seen;
@@ -312,6 +315,23 @@ module tx_read_sched (
     .q    (link_synced)
   );
 
+  // A link reset can end before the next pix_clk edge. This chain is cleared at once by the reset
+  // and released on pix_clk, so every reset shows here for at least two cycles. Its output is only
+  // data, which is why test mode is held off.
+  reset_sync u_link_catch (
+    .clk      (pix_clk),
+    .rst_n_in (link_reset_n),
+    .test_mode(1'b0),
+    .rst_n_out(link_caught_n)
+  );
+
+  sync_bit u_caught_sync (
+    .clk  (pix_clk),
+    .rst_n(pix_reset_n),
+    .d    (link_caught_n),
+    .q    (caught_synced)
+  );
+
   sync_bit u_frame_sync (
     .clk  (pix_clk),
     .rst_n(pix_reset_n),
@@ -322,24 +342,27 @@ module tx_read_sched (
   // The toggle and the write rows jump when the link domain resets, and their synchronizers can
   // show it a cycle before the reset's own. Taking the link as up only after three synchronized
   // cycles, and the toggle edge a cycle late, keeps that jump out. It also hides the toggle's
-  // first sample after a pixel reset.
+  // first sample after a pixel reset. After a reset too short for u_link_sync, the caught chain
+  // rises about when the toggle's jump is seen, so toggle edges need it up for a second cycle.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       link_history <= 2'b00;
+      caught_seen <= 1'b0;
       toggle_seen <= 1'b0;
       toggle_edge <= 1'b0;
     end else begin
       link_history <= {link_history[0], link_synced};
+      caught_seen <= caught_synced;
       toggle_seen <= toggle_synced;
       toggle_edge <= toggle_synced ^ toggle_seen;
     end
   end
 
-  assign link_alive = link_synced && link_history[0] && link_history[1];
+  assign link_alive = link_synced && link_history[0] && link_history[1] && caught_synced;
 
   // Left unregistered, so that the clock steering judges its delayed toggle edge by the same cycle
-  assign link_up = link_alive;
-  assign frame_event = toggle_edge && link_alive;
+  assign link_up = link_alive && caught_seen;
+  assign frame_event = toggle_edge && link_up;
 
   // A newer frame start replaces one that is still waiting
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
