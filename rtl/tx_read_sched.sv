@@ -59,6 +59,9 @@ module tx_read_sched (
   // Rising edges from read to rdata in sram_512x32
   localparam int READ_LATENCY = 3;
 
+  // Rows that a writer can be past the frame's first row when the frame start is seen
+  localparam logic [8:0] START_LEAD = 9'd16;
+
   localparam logic [11:2] ADDR_VACTIVE        = 10'h004;
   localparam logic [11:2] ADDR_TX_HTOTAL      = 10'h018;
   localparam logic [11:2] ADDR_TX_HSYNC       = 10'h019;
@@ -132,6 +135,13 @@ module tx_read_sched (
   logic [8:0]  write_row_right;
   logic [8:0]  start_distance_left;
   logic [8:0]  start_distance_right;
+  logic        start_fresh;
+  logic        trail_left;
+  logic        trail_right;
+  logic        near_left;
+  logic        near_right;
+  logic        moving_left;
+  logic        moving_right;
   logic        reached_left;
   logic        reached_right;
   logic        fill_ready;
@@ -396,22 +406,48 @@ module tx_read_sched (
     end
   end
 
-  // Start rule. When the frame start is seen, the write row can still trail the frame's first
-  // row by a few rows, which the ring arithmetic would take for a full ring. The distance counts
-  // only once the writer has reached the first row, shown by a distance below half the ring.
+  // Start rule. The distance from the frame's first row cannot tell a writer that trails it by
+  // more than half the ring from one that is past it. A half counts as reached when the writer is
+  // on the first row in the cycle after the frame start, when its distance wraps from the upper
+  // half of the ring to the lower, or when the writer moves while it is within a few rows past
+  // the first row, where it can be when the frame start is seen. A writer that stands still past
+  // the first row has written nothing of the frame and does not count.
   assign start_distance_left = write_row_left - base_left[12:4];
   assign start_distance_right = write_row_right - base_right[12:4];
+  assign moving_left = link_alive && (fill_sampled_left != write_row_left);
+  assign moving_right = link_alive && (fill_sampled_right != write_row_right);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
-      reached_left <= 1'b0;
-      reached_right <= 1'b0;
-    end else if (frame_event) begin
+      start_fresh <= 1'b0;
+      trail_left <= 1'b0;
+      trail_right <= 1'b0;
+      near_left <= 1'b0;
+      near_right <= 1'b0;
       reached_left <= 1'b0;
       reached_right <= 1'b0;
     end else begin
-      reached_left <= reached_left || !start_distance_left[8];
-      reached_right <= reached_right || !start_distance_right[8];
+      start_fresh <= frame_event;
+      trail_left <= start_distance_left[8];
+      trail_right <= start_distance_right[8];
+      if (frame_event) begin
+        near_left <= 1'b0;
+        near_right <= 1'b0;
+      end else if (start_fresh) begin
+        near_left <= start_distance_left < START_LEAD;
+        near_right <= start_distance_right < START_LEAD;
+      end
+      // The trail flags still hold the previous frame's distances in the first cycle
+      if (frame_event) begin
+        reached_left <= 1'b0;
+        reached_right <= 1'b0;
+      end else if (start_fresh) begin
+        reached_left <= start_distance_left == 9'd0;
+        reached_right <= start_distance_right == 9'd0;
+      end else begin
+        reached_left <= reached_left || (trail_left && !start_distance_left[8]) || (near_left && moving_left);
+        reached_right <= reached_right || (trail_right && !start_distance_right[8]) || (near_right && moving_right);
+      end
     end
   end
 
