@@ -2,9 +2,9 @@
 // An input frame start arrives from the packer as a toggle with the frame's first slot in each
 // half. The output frame begins at a line boundary once both halves' write rows are START_ROWS
 // past that slot's row. In active cycles a read pointer per half (row and bank) steps through the
-// line and moves on to the next row boundary at the next line start. Every bank gets its read
-// enable and row, and a short record of the step follows the macros' read latency to give each
-// lane its bank and blank flag.
+// line, and each line starts a whole number of line strides past the frame's first row. Every
+// bank gets its read enable and row, and a short record of the step follows the macros' read
+// latency to give each lane its bank and blank flag.
 module tx_read_sched (
   input  logic             pix_clk,
   // The assertions sample this reset as well
@@ -114,6 +114,8 @@ module tx_read_sched (
   logic [12:0] vsync_end;
   logic [12:0] width_left;
   logic [12:0] width_right;
+  logic [8:0]  stride_left;
+  logic [7:0]  dozens_right;
 
   // Link side
   logic        link_synced;
@@ -171,10 +173,9 @@ module tx_read_sched (
   logic [4:0]  bank_sum_left;
   logic [3:0]  bank_sum_right;
   logic [4:0]  ring_left;
-  logic        open_row_left;
-  logic        open_row_right;
-  logic [8:0]  start_row_left;
-  logic [8:0]  start_row_right;
+  logic        line_active;
+  logic [8:0]  line_row_left;
+  logic [8:0]  line_row_right;
   logic [11:0] read_next;
   logic [11:0][8:0] row_next;
   logic [4:0]  last_left;
@@ -288,6 +289,23 @@ module tx_read_sched (
     end
   end
 
+  // Dozens of slots that a line or half-line of the given width takes, rounded up. A long division
+  // by three, for configuration values only.
+  function automatic logic [8:0] to_dozens(input logic [12:0] width);
+    logic [10:0] dividend;
+    logic [2:0]  partial;
+    logic [10:0] quotient;
+    logic [1:0]  remainder;
+    dividend = 11'(({1'b0, width} + 14'd11) >> 2);
+    remainder = 2'd0;
+    for (int bit_index = 10; bit_index >= 0; bit_index--) begin
+      partial = {remainder, dividend[bit_index]};
+      quotient[bit_index] = partial >= 3'd3;
+      remainder = quotient[bit_index] ? 2'(partial - 3'd3) : partial[1:0];
+    end
+    return quotient[8:0];
+  endfunction
+
   // Derived settings, a few cycles behind a copy
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -300,6 +318,8 @@ module tx_read_sched (
       vsync_end <= 13'd2178;
       width_left <= 13'd3840;
       width_right <= 13'd1920;
+      stride_left <= 9'd320;
+      dozens_right <= 8'd160;
     end else begin
       lvds <= mode == 2'd0;
       split <= mode == 2'd2;
@@ -314,6 +334,8 @@ module tx_read_sched (
       vsync_end <= {1'b0, vsync_start} + {1'b0, vsync};
       width_left <= (mode == 2'd2) ? (hactive + 13'd1) >> 1 : hactive;
       width_right <= hactive >> 1;
+      stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
+      dozens_right <= 8'(to_dozens(width_right));
     end
   end
 
@@ -525,12 +547,22 @@ module tx_read_sched (
   assign bank_sum_left = {1'b0, bank_left} + {1'b0, count_left};
   assign bank_sum_right = {1'b0, bank_right} + {1'b0, count_right};
 
-  // Next line start. Lines start on a row, and in split mode on an even row, because every line
-  // starts at a multiple of twelve slots.
-  assign open_row_left = bank_left != 4'd0;
-  assign open_row_right = bank_right != 3'd0;
-  assign start_row_left = row_left + 9'(open_row_left) + 9'(split && (row_left[0] ^ open_row_left));
-  assign start_row_right = row_right + 9'(open_row_right) + 9'(row_right[0] ^ open_row_right);
+  // Line starts. Every line of a frame starts a whole number of strides past the frame's first
+  // row, however much of the line before it was read.
+  assign line_active = running && (v < vactive);
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      line_row_left <= '0;
+      line_row_right <= '0;
+    end else if (begin_frame) begin
+      line_row_left <= base_left[12:4];
+      line_row_right <= base_right[12:4];
+    end else if (line_start_b && line_active) begin
+      line_row_left <= line_row_left + stride_left;
+      line_row_right <= line_row_right + {dozens_right, 1'b0};
+    end
+  end
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -547,9 +579,9 @@ module tx_read_sched (
         row_right <= base_right[12:4];
         bank_right <= 3'(base_right[3:0] - 4'd6);
       end else if (line_start_b) begin
-        row_left <= start_row_left;
+        row_left <= line_row_left;
         bank_left <= '0;
-        row_right <= start_row_right;
+        row_right <= line_row_right;
         bank_right <= '0;
       end else begin
         if (bank_sum_left >= ring_left) begin
