@@ -182,6 +182,8 @@ module tx_read_sched (
   logic [3:0]  last_right;
   logic [8:0]  last_row_left;
   logic [8:0]  last_row_right;
+  logic [8:0]  read_step_left;
+  logic [8:0]  read_step_right;
   logic        met_left;
   logic        met_right;
   logic        passed_left;
@@ -649,15 +651,22 @@ module tx_read_sched (
 
   // Underflow. The ring arithmetic cannot tell a reader ahead of the writer from one a ring behind,
   // so the reader is marked ahead from the read that meets the write row until the writer is a row
-  // past the pointer, and every read in between is early. Both the first and the last row of a step
-  // are compared, because a step can span two rows and the reader could otherwise pass unseen.
+  // past the pointer, and every read in between is early. A read meets the write row when that row
+  // is the last row of the step, or lies past the row of the last slot read before it and not past
+  // the row read. This also catches a pointer that jumps over the write row, as it does at a line
+  // start over the unused row of a split half-line. The jump is taken from the pointer alone, so
+  // that it stays off the path through the step's pixel count.
   assign last_left = {1'b0, bank_left} + {1'b0, count_left} - 5'd1;
   assign last_right = {1'b0, bank_right} + {1'b0, count_right} - 4'd1;
   assign last_row_left = (last_left >= ring_left) ? row_left + 9'd1 : row_left;
   assign last_row_right = (last_right >= 4'd6) ? row_right + 9'd1 : row_right;
+  assign read_step_left = row_left - read_row_left;
+  assign read_step_right = row_right - read_row_right;
 
-  assign met_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
-  assign met_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
+  assign met_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left)
+                    || ((fill_left != 9'd0) && (fill_left <= read_step_left)));
+  assign met_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right)
+                     || ((fill_right != 9'd0) && (fill_right <= read_step_right)));
   assign passed_left = write_row_left == row_left + 9'd1;
   assign passed_right = write_row_right == row_right + 9'd1;
   assign early_left = met_left || ((count_left != 4'd0) && ahead_left && !passed_left);
@@ -676,9 +685,9 @@ module tx_read_sched (
     end
   end
 
-  // Fill for the clock steering, in rows past the row of the last slot read. The pointer itself
-  // would not do: after a line that ends on a row boundary it is a row ahead of an idle writer, and
-  // the ring arithmetic would read that as a full buffer.
+  // Fill for the clock steering and the underflow check, in rows past the row of the last slot
+  // read. The pointer itself would not do: after a line that ends on a row boundary it is a row
+  // ahead of an idle writer, and the ring arithmetic would read that as a full buffer.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       read_row_left <= '0;
