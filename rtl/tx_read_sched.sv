@@ -2,9 +2,9 @@
 // An input frame start arrives from the packer as a toggle with the frame's first slot in each
 // half. The output frame begins at a line boundary once both halves' write rows are START_ROWS
 // past that slot's row. In active cycles a read pointer per half (row and bank) steps through the
-// line and moves on to the next row boundary at the next line start. Every bank gets its read
-// enable and row, and a short record of the step follows the macros' read latency to give each
-// lane its bank and blank flag.
+// line, and each line starts a whole number of line strides past the frame's first row. Every
+// bank gets its read enable and row, and a short record of the step follows the macros' read
+// latency to give each lane its bank and blank flag.
 module tx_read_sched (
   input  logic             pix_clk,
   // The assertions sample this reset as well
@@ -59,6 +59,9 @@ module tx_read_sched (
   // Rising edges from read to rdata in sram_512x32
   localparam int READ_LATENCY = 3;
 
+  // Rows that a writer can be past the frame's first row when the frame start is seen
+  localparam logic [8:0] START_LEAD = 9'd16;
+
   localparam logic [11:2] ADDR_VACTIVE        = 10'h004;
   localparam logic [11:2] ADDR_TX_HTOTAL      = 10'h018;
   localparam logic [11:2] ADDR_TX_HSYNC       = 10'h019;
@@ -111,10 +114,15 @@ module tx_read_sched (
   logic [12:0] vsync_end;
   logic [12:0] width_left;
   logic [12:0] width_right;
+  logic [8:0]  stride_left;
+  logic [7:0]  dozens_right;
 
   // Link side
   logic        link_synced;
   logic [1:0]  link_history;
+  logic        link_caught_n;
+  logic        caught_synced;
+  logic        caught_seen;
   logic        link_alive;
   logic        toggle_synced;
   logic        toggle_seen;
@@ -129,6 +137,13 @@ module tx_read_sched (
   logic [8:0]  write_row_right;
   logic [8:0]  start_distance_left;
   logic [8:0]  start_distance_right;
+  logic        start_fresh;
+  logic        trail_left;
+  logic        trail_right;
+  logic        near_left;
+  logic        near_right;
+  logic        moving_left;
+  logic        moving_right;
   logic        reached_left;
   logic        reached_right;
   logic        fill_ready;
@@ -158,16 +173,17 @@ module tx_read_sched (
   logic [4:0]  bank_sum_left;
   logic [3:0]  bank_sum_right;
   logic [4:0]  ring_left;
-  logic        open_row_left;
-  logic        open_row_right;
-  logic [8:0]  start_row_left;
-  logic [8:0]  start_row_right;
+  logic        line_active;
+  logic [8:0]  line_row_left;
+  logic [8:0]  line_row_right;
   logic [11:0] read_next;
   logic [11:0][8:0] row_next;
   logic [4:0]  last_left;
   logic [3:0]  last_right;
   logic [8:0]  last_row_left;
   logic [8:0]  last_row_right;
+  logic [8:0]  read_step_left;
+  logic [8:0]  read_step_right;
   logic        met_left;
   logic        met_right;
   logic        passed_left;
@@ -274,6 +290,23 @@ module tx_read_sched (
     end
   end
 
+  // Dozens of slots that a line or half-line of the given width takes, rounded up. A long division
+  // by three, for configuration values only.
+  function automatic logic [8:0] to_dozens(input logic [12:0] width);
+    logic [10:0] dividend;
+    logic [2:0]  partial;
+    logic [10:0] quotient;
+    logic [1:0]  remainder;
+    dividend = 11'(({1'b0, width} + 14'd11) >> 2);
+    remainder = 2'd0;
+    for (int bit_index = 10; bit_index >= 0; bit_index--) begin
+      partial = {remainder, dividend[bit_index]};
+      quotient[bit_index] = partial >= 3'd3;
+      remainder = quotient[bit_index] ? 2'(partial - 3'd3) : partial[1:0];
+    end
+    return quotient[8:0];
+  endfunction
+
   // Derived settings, a few cycles behind a copy
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -286,6 +319,8 @@ module tx_read_sched (
       vsync_end <= 13'd2178;
       width_left <= 13'd3840;
       width_right <= 13'd1920;
+      stride_left <= 9'd320;
+      dozens_right <= 8'd160;
     end else begin
       lvds <= mode == 2'd0;
       split <= mode == 2'd2;
@@ -300,6 +335,8 @@ module tx_read_sched (
       vsync_end <= {1'b0, vsync_start} + {1'b0, vsync};
       width_left <= (mode == 2'd2) ? (hactive + 13'd1) >> 1 : hactive;
       width_right <= hactive >> 1;
+      stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
+      dozens_right <= 8'(to_dozens(width_right));
     end
   end
 
@@ -309,6 +346,23 @@ module tx_read_sched (
     .rst_n(pix_reset_n),
     .d    (link_reset_n),
     .q    (link_synced)
+  );
+
+  // A link reset can end before the next pix_clk edge. This chain is cleared at once by the reset
+  // and released on pix_clk, so every reset shows here for at least two cycles. Its output is only
+  // data, which is why test mode is held off.
+  reset_sync u_link_catch (
+    .clk      (pix_clk),
+    .rst_n_in (link_reset_n),
+    .test_mode(1'b0),
+    .rst_n_out(link_caught_n)
+  );
+
+  sync_bit u_caught_sync (
+    .clk  (pix_clk),
+    .rst_n(pix_reset_n),
+    .d    (link_caught_n),
+    .q    (caught_synced)
   );
 
   sync_bit u_frame_sync (
@@ -321,24 +375,27 @@ module tx_read_sched (
   // The toggle and the write rows jump when the link domain resets, and their synchronizers can
   // show it a cycle before the reset's own. Taking the link as up only after three synchronized
   // cycles, and the toggle edge a cycle late, keeps that jump out. It also hides the toggle's
-  // first sample after a pixel reset.
+  // first sample after a pixel reset. After a reset too short for u_link_sync, the caught chain
+  // rises about when the toggle's jump is seen, so toggle edges need it up for a second cycle.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       link_history <= 2'b00;
+      caught_seen <= 1'b0;
       toggle_seen <= 1'b0;
       toggle_edge <= 1'b0;
     end else begin
       link_history <= {link_history[0], link_synced};
+      caught_seen <= caught_synced;
       toggle_seen <= toggle_synced;
       toggle_edge <= toggle_synced ^ toggle_seen;
     end
   end
 
-  assign link_alive = link_synced && link_history[0] && link_history[1];
+  assign link_alive = link_synced && link_history[0] && link_history[1] && caught_synced;
 
   // Left unregistered, so that the clock steering judges its delayed toggle edge by the same cycle
-  assign link_up = link_alive;
-  assign frame_event = toggle_edge && link_alive;
+  assign link_up = link_alive && caught_seen;
+  assign frame_event = toggle_edge && link_up;
 
   // A newer frame start replaces one that is still waiting
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
@@ -372,22 +429,48 @@ module tx_read_sched (
     end
   end
 
-  // Start rule. When the frame start is seen, the write row can still trail the frame's first
-  // row by a few rows, which the ring arithmetic would take for a full ring. The distance counts
-  // only once the writer has reached the first row, shown by a distance below half the ring.
+  // Start rule. The distance from the frame's first row cannot tell a writer that trails it by
+  // more than half the ring from one that is past it. A half counts as reached when the writer is
+  // on the first row in the cycle after the frame start, when its distance wraps from the upper
+  // half of the ring to the lower, or when the writer moves while it is within a few rows past
+  // the first row, where it can be when the frame start is seen. A writer that stands still past
+  // the first row has written nothing of the frame and does not count.
   assign start_distance_left = write_row_left - base_left[12:4];
   assign start_distance_right = write_row_right - base_right[12:4];
+  assign moving_left = link_alive && (fill_sampled_left != write_row_left);
+  assign moving_right = link_alive && (fill_sampled_right != write_row_right);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
-      reached_left <= 1'b0;
-      reached_right <= 1'b0;
-    end else if (frame_event) begin
+      start_fresh <= 1'b0;
+      trail_left <= 1'b0;
+      trail_right <= 1'b0;
+      near_left <= 1'b0;
+      near_right <= 1'b0;
       reached_left <= 1'b0;
       reached_right <= 1'b0;
     end else begin
-      reached_left <= reached_left || !start_distance_left[8];
-      reached_right <= reached_right || !start_distance_right[8];
+      start_fresh <= frame_event;
+      trail_left <= start_distance_left[8];
+      trail_right <= start_distance_right[8];
+      if (frame_event) begin
+        near_left <= 1'b0;
+        near_right <= 1'b0;
+      end else if (start_fresh) begin
+        near_left <= start_distance_left < START_LEAD;
+        near_right <= start_distance_right < START_LEAD;
+      end
+      // The trail flags still hold the previous frame's distances in the first cycle
+      if (frame_event) begin
+        reached_left <= 1'b0;
+        reached_right <= 1'b0;
+      end else if (start_fresh) begin
+        reached_left <= start_distance_left == 9'd0;
+        reached_right <= start_distance_right == 9'd0;
+      end else begin
+        reached_left <= reached_left || (trail_left && !start_distance_left[8]) || (near_left && moving_left);
+        reached_right <= reached_right || (trail_right && !start_distance_right[8]) || (near_right && moving_right);
+      end
     end
   end
 
@@ -465,12 +548,22 @@ module tx_read_sched (
   assign bank_sum_left = {1'b0, bank_left} + {1'b0, count_left};
   assign bank_sum_right = {1'b0, bank_right} + {1'b0, count_right};
 
-  // Next line start. Lines start on a row, and in split mode on an even row, because every line
-  // starts at a multiple of twelve slots.
-  assign open_row_left = bank_left != 4'd0;
-  assign open_row_right = bank_right != 3'd0;
-  assign start_row_left = row_left + 9'(open_row_left) + 9'(split && (row_left[0] ^ open_row_left));
-  assign start_row_right = row_right + 9'(open_row_right) + 9'(row_right[0] ^ open_row_right);
+  // Line starts. Every line of a frame starts a whole number of strides past the frame's first
+  // row, however much of the line before it was read.
+  assign line_active = running && (v < vactive);
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      line_row_left <= '0;
+      line_row_right <= '0;
+    end else if (begin_frame) begin
+      line_row_left <= base_left[12:4];
+      line_row_right <= base_right[12:4];
+    end else if (line_start_b && line_active) begin
+      line_row_left <= line_row_left + stride_left;
+      line_row_right <= line_row_right + {dozens_right, 1'b0};
+    end
+  end
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -487,9 +580,9 @@ module tx_read_sched (
         row_right <= base_right[12:4];
         bank_right <= 3'(base_right[3:0] - 4'd6);
       end else if (line_start_b) begin
-        row_left <= start_row_left;
+        row_left <= line_row_left;
         bank_left <= '0;
-        row_right <= start_row_right;
+        row_right <= line_row_right;
         bank_right <= '0;
       end else begin
         if (bank_sum_left >= ring_left) begin
@@ -557,15 +650,22 @@ module tx_read_sched (
 
   // Underflow. The ring arithmetic cannot tell a reader ahead of the writer from one a ring behind,
   // so the reader is marked ahead from the read that meets the write row until the writer is a row
-  // past the pointer, and every read in between is early. Both the first and the last row of a step
-  // are compared, because a step can span two rows and the reader could otherwise pass unseen.
+  // past the pointer, and every read in between is early. A read meets the write row when that row
+  // is the last row of the step, or lies past the row of the last slot read before it and not past
+  // the row read. This also catches a pointer that jumps over the write row, as it does at a line
+  // start over the unused row of a split half-line. The jump is taken from the pointer alone, so
+  // that it stays off the path through the step's pixel count.
   assign last_left = {1'b0, bank_left} + {1'b0, count_left} - 5'd1;
   assign last_right = {1'b0, bank_right} + {1'b0, count_right} - 4'd1;
   assign last_row_left = (last_left >= ring_left) ? row_left + 9'd1 : row_left;
   assign last_row_right = (last_right >= 4'd6) ? row_right + 9'd1 : row_right;
+  assign read_step_left = row_left - read_row_left;
+  assign read_step_right = row_right - read_row_right;
 
-  assign met_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left));
-  assign met_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right));
+  assign met_left = (count_left != 4'd0) && ((row_left == write_row_left) || (last_row_left == write_row_left)
+                    || ((fill_left != 9'd0) && (fill_left <= read_step_left)));
+  assign met_right = (count_right != 3'd0) && ((row_right == write_row_right) || (last_row_right == write_row_right)
+                     || ((fill_right != 9'd0) && (fill_right <= read_step_right)));
   assign passed_left = write_row_left == row_left + 9'd1;
   assign passed_right = write_row_right == row_right + 9'd1;
   assign early_left = met_left || ((count_left != 4'd0) && ahead_left && !passed_left);
@@ -584,9 +684,9 @@ module tx_read_sched (
     end
   end
 
-  // Fill for the clock steering, in rows past the row of the last slot read. The pointer itself
-  // would not do: after a line that ends on a row boundary it is a row ahead of an idle writer, and
-  // the ring arithmetic would read that as a full buffer.
+  // Fill for the clock steering and the underflow check, in rows past the row of the last slot
+  // read. The pointer itself would not do: after a line that ends on a row boundary it is a row
+  // ahead of an idle writer, and the ring arithmetic would read that as a full buffer.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       read_row_left <= '0;
