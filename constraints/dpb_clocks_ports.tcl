@@ -84,6 +84,7 @@ set crossing_registers {
     u_read_sched?base_left* u_read_sched?base_right*
     u_training?aln_cycles*
     *u_config_load?write_count*
+    u_read_sched?u_link_catch?stage*
 }
 
 proc crossing_ends {clock} {
@@ -117,7 +118,8 @@ set_false_path -hold -from [get_clocks hclk] -to $link_ends
 
 # crossings into pix_clk
 # The frame base and the Mvid/Nvid mailbox are held until their toggle has passed a sync_bit, and the Gray
-# row count moves one bit a cycle.
+# row count moves one bit a cycle. The link reset clears the pixel side's catch of it at once, which is
+# released on pix_clk, so that path only bounds the wire.
 set_max_delay [faster link_clk pix_clk] -ignore_clock_latency -from [get_clocks link_clk] -to $pix_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $pix_ends
