@@ -571,7 +571,8 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - request and acknowledge of the frame event, the counts held in the link domain for a frame
    * - link reset
      - link to pix
-     - ``sync_bit`` of the link reset, to ignore the write rows
+     - ``sync_bit`` of the link reset, to ignore the write rows, beside a ``reset_sync`` on pix_clk
+       that the link reset clears at once, so that a reset shorter than a pixel cycle is seen too
    * - ``vbo_lockn``, ``vbo_htpdn``
      - pins to pix
      - ``sync_bit``
