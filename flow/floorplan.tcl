@@ -47,10 +47,13 @@ if {$channel_width < $minimum_channel} {
     set core_width [expr {$banks_per_row * $macro_width + ($banks_per_row + 1) * $channel_width}]
     set core_height [expr {$needed / $core_width + 2 * $routing_strip}]
 }
+puts [format "floorplan: the sizing gives channels of %.1f um and a core %.2f um tall" $channel_width $core_height]
+if {[info exists outline_channel]} { set channel_width $outline_channel }
 set channel_width [expr {round($channel_width / $site_width) * $site_width}]
 set core_width [expr {$banks_per_row * $macro_width + ($banks_per_row + 1) * $channel_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
+if {[info exists outline_core_rows]} { set core_height [expr {$outline_core_rows * $row_height}] }
 set spine [expr {$core_height - 2 * ($routing_strip + $macro_height)}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]

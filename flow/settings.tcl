@@ -19,6 +19,11 @@ set threads $::env(LAYOUT_THREADS)
 # crosses it. At 1.5:1 its 552 um overflowed by 19,802 tracks even with split strap pairs (run 047).
 set target_utilization 0.56
 set aspect_ratio 1.45
+# The outline stays that of release 1.2, which the sizing below gave from that release's netlist, so that
+# the chip takes each later release with the same footprint, macros and pins. Its channels and core
+# rows are therefore set here, and the sizing only reports what it would give.
+set outline_channel 60.72
+set outline_core_rows 741
 set growth 0.167
 set site unithd
 set core_margin 10.0
