@@ -149,16 +149,16 @@ def write_all(case, values):
 # defect 1: hresetn alone, in LVDS at HACTIVE 2 with a slow pixel clock; the output must keep its
 # configuration, and no write follows the resets
 
-def hreset_copies():
-    period = 53.7
-    case = ResetCase("hreset_copies", seed=2101, pix_period=period)
+def hreset_copies(name="hreset_copies", period=53.7, pixel_mhz=40.0, widths=(25, 32, 37, 44, 49, 120, 300),
+                  seed=2101, watchdog_us=120, start_rows=2):
+    case = ResetCase(name, seed=seed, pix_period=period)
     case.skew = [1, 3, 0, 2]
     width, packing = 2, 0
-    clock_ratio(case, 40.0)
-    line_symbols = line_symbols_for(40, 40.0)
-    case.video(width, packing, line_symbols, data_ratio(40.0, packing))
+    clock_ratio(case, pixel_mhz)
+    line_symbols = line_symbols_for(40, pixel_mhz)
+    case.video(width, packing, line_symbols, data_ratio(pixel_mhz, packing))
     values = {"HACTIVE": width, "OUT_CTRL": 0x4, "TX_HTOTAL": 18, "TX_HSYNC": 3, "TX_HSTART": 4, "TX_VTOTAL": 5,
-              "TX_VSYNC": 1, "TX_VSYNC_START": 4, "VACTIVE": 4, "START_ROWS": 2, "IN_OFFSET_1": 24,
+              "TX_VSYNC": 1, "TX_VSYNC_START": 4, "VACTIVE": 4, "START_ROWS": start_rows, "IN_OFFSET_1": 24,
               "OUT_OFFSET_2": (-6) & 0xFFF, "ALN_CYCLES": 300, "STEER_CTRL": 0x00180000}
     values.update(matrix_registers([[0.875, 0.125, 0.0], [0.0, 1.0, 0.0], [0.25, 0.0, 0.75]]))
     write_all(case, values)
@@ -183,13 +183,6 @@ def hreset_copies():
     # Every register is written again with its value, and OUT_CTRL once more, two to five microseconds
     # before the first reset. That makes the number of writes odd in total and for each domain, since
     # a count of writes that hresetn returns to zero must not hide a copy.
-    rewrite_ns = case.cycle_ns(case.record_cycle(frames[0][5], 0.4))
-    script.wait_link(link_cycle_at(rewrite_ns))
-    case.configure({name: case.settings[name] for name in case.settings if name != "STATUS"}, spaced=False)
-    script.write("OUT_CTRL", case.settings["OUT_CTRL"])
-    last_write_ns = rewrite_ns + 31 * 3 * HCLK_PERIOD
-
-    widths = [25, 32, 37, 44, 49, 120, 300]
     pulses = []
     events = []
     for number, hold in enumerate(widths):
@@ -200,6 +193,17 @@ def hreset_copies():
         pulses.append((output, assert_ns, hold))
         events.append((assert_ns, "reset", requested))
         events.append((begin + frame_ns + 3 * line_ns, "frames", output + 1))
+
+    # At a slow pixel clock the first frame ends later, so the rewrite moves up to 3.5 us before the
+    # first reset.
+    writes_ns = 31 * 3 * HCLK_PERIOD
+    rewrite_ns = case.cycle_ns(case.record_cycle(frames[0][5], 0.4))
+    if pulses[0][1] - rewrite_ns - writes_ns > 5000:
+        rewrite_ns = pulses[0][1] - writes_ns - 3500
+    script.wait_link(link_cycle_at(rewrite_ns))
+    case.configure({name: case.settings[name] for name in case.settings if name != "STATUS"}, spaced=False)
+    script.write("OUT_CTRL", case.settings["OUT_CTRL"])
+    last_write_ns = rewrite_ns + writes_ns
     for moment, kind, value in sorted(events):
         if kind == "reset":
             script.reset_at("ahb", moment, value, on_hclk=True)
@@ -210,7 +214,7 @@ def hreset_copies():
         else:
             script.frames_by(case.pix_cycle(moment), value)
     if not 2000 <= pulses[0][1] - last_write_ns <= 5000:
-        raise ValueError("hreset_copies: first reset %.0f ns after the last write" % (pulses[0][1] - last_write_ns))
+        raise ValueError("%s: first reset %.0f ns after the last write" % (name, pulses[0][1] - last_write_ns))
     case.notes.append("hresetn pulses (output frame, assertion ns, width ns): %s"
                       % ", ".join("(%d, %.3f, %d)" % pulse for pulse in pulses))
     script.wait_frames(len(frames))
@@ -218,8 +222,15 @@ def hreset_copies():
 
     for index in range(len(frames)):
         case.expect_frame(index)
-    case.watchdog_us = 120
+    case.watchdog_us = watchdog_us
     return case, list(range(len(frames)))
+
+
+# The same at a pixel clock of 135 ns, slower than the back-to-back writes of the rewrite, which must
+# all be copied, with register resets of 40 to 400 ns
+def hreset_copies_slow():
+    return hreset_copies("hreset_copies_slow", period=135.0, pixel_mhz=16.8, widths=(40, 55, 90, 150, 250, 400, 45),
+                         seed=2105, watchdog_us=320, start_rows=3)
 
 
 # defect 2: PERF_PIXELS and PERF_BUSY across link resets (they keep their values) and register resets
@@ -491,7 +502,7 @@ def link_copies():
     return case, [0, 1, 2, 3, 4]
 
 
-CASES = [hreset_copies, perf_resets, short_link_reset, link_copies]
+CASES = [hreset_copies, hreset_copies_slow, perf_resets, short_link_reset, link_copies]
 PERIODS = {"hreset_copies": 53.7, "short_link_reset": 70.0}
 
 
