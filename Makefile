@@ -65,7 +65,8 @@ early: $(BUILD)/flow/5_placed.odb
 # sign-off command. The second and third revisions are patched onto the base's routed database, and the whole
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order
+BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order repairs \
+	repairs-1.2-bad
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
 METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal metal-base-bad \
 	metal-mutants
@@ -106,7 +107,7 @@ test: lint model-test
 	  echo "test: layout lane exit $$layout, function lane exit $$function_status"; \
 	  [ $$layout -eq 0 ] && [ $$function_status -eq 0 ]
 
-test-function: function test-engines xcheck xcheck-bad
+test-function: function test-engines xcheck xcheck-bad repairs
 
 test-layout: place
 	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/5_placed.odb early > $(CI_LOG)/early.log 2>&1 & early=$$!; \
