@@ -9,7 +9,7 @@
 
 REPAIR_SIMULATE ?= $(ECO_SIMULATE)
 REPAIR_RUNS := hreset_copies hreset_copies_slow perf_resets msa_pair short_link_reset hstart_midline mode_change split_half_behind \
-	split_early_read deskew_mixed_marker deskew_hunt blanking_kcodes link_copies
+	split_early_read copies_slow deskew_mixed_marker deskew_hunt blanking_kcodes link_copies
 REPAIR_DIR := build/repairs
 REPAIR_BENCH := tests/models/sky130_fd_sc_hd__sdlclkp_1.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/dpb_tb.sv
 REPAIR_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$1"))["files"]))')
