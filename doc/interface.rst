@@ -35,7 +35,7 @@ All inputs are sampled on the rising edge of their clock. Bus bit 0 is the least
    * - ``pix_clk``
      - in
      -
-     - pixel clock from the transmit PLL, up to 80 MHz
+     - pixel clock from the transmit PLL, 2.5 to 80 MHz
    * - ``pix_rst_n``
      - in
      - async
