@@ -34,6 +34,7 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
 # synchronizer first stages
 # Their output nets have been held untouched since global placement. A repair that still put a cell or a scan
 # output on one would fail the crossing check at sign-off, so the stage stops here instead.
+set block [ord::get_db_block]
 set touched {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
