@@ -79,4 +79,34 @@ foreach inst [$block getInsts] {
 }
 puts "global placement: $moved synchronizer second stages moved beside their first stages"
 
+# link reset synchronizer beside its pin
+# The link reset's assertion is bounded to one link clock from the pin to every register of the domain. The
+# placer put its synchronizer and test-mode select at the die's middle, 1.9 mm from the pin in the southwest
+# corner, and the way there took 4.8 ns of the bound, so the write stages at the far channel mouths missed it by
+# 0.64 ns. The synchronizer's two stages and the select that drives the domain's reset therefore stand just inside
+# the core beside the pin.
+set pin_box [[lindex [[$block findBTerm link_rst_n] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set reset_x [expr {[$core xMin] + round(20 * [$block getDbUnitsPerMicron])}]
+set reset_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set reset_cells {}
+foreach name {u_link_reset.stage[0] u_link_reset.stage[1]} {
+    foreach inst [$block getInsts] {
+        if {[string match "$name*" [string map {\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+            lappend reset_cells $inst
+        }
+    }
+}
+set select [[lindex $reset_cells end] findITerm Q]
+foreach iterm [[$select getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] && [string match {*mux2*} [[$inst getMaster] getName]]} { lappend reset_cells $inst }
+}
+if {[llength $reset_cells] != 3} { error "global placement: link reset synchronizer not found ([llength $reset_cells] cells)" }
+foreach inst $reset_cells {
+    $inst setLocation $reset_x $reset_y
+    incr reset_x [[$inst getMaster] getWidth]
+}
+puts "global placement: link reset synchronizer and select moved beside link_rst_n"
+
 write_db $::env(OUTPUT).odb
