@@ -90,9 +90,9 @@ set core [$block getCoreArea]
 set reset_x [expr {[$core xMin] + round(20 * [$block getDbUnitsPerMicron])}]
 set reset_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set reset_cells {}
-foreach name {u_link_reset.stage[0] u_link_reset.stage[1]} {
+foreach pattern {{u_link_reset.stage\[0\]*} {u_link_reset.stage\[1\]*}} {
     foreach inst [$block getInsts] {
-        if {[string match "$name*" [string map {\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
             lappend reset_cells $inst
         }
     }
