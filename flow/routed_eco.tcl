@@ -192,7 +192,9 @@ route_changes
 # The layout tool's extraction read one net of this stage 14% under the sign-off engine, so a repair buffer
 # missed the slew limit at 0.76 ns where the repair had seen 0.67 ns (run 082). The routed result is therefore
 # extracted as flow/extract.tcl does it and repaired on those parasitics, setup and hold only where they miss,
-# and the changed nets are routed again, until a repair changes nothing, three times at most.
+# and the changed nets are routed again, until a repair changes nothing, three times at most. The setup repair
+# changes cells of failing paths alone: sizing every cell together resized 8,726 cells in one round of run 108
+# and its reroute of 20,178 nets brought new misses in each round.
 for {set round 1} {$round <= 3} {incr round} {
     write_def $::env(OUTPUT).check.def
     exec env CORNER=slow INPUT=$::env(OUTPUT).check $::env(OPENROAD) -no_init -no_splash -threads 1 -exit \
@@ -201,7 +203,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [snapshot] pins_before cells_before
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin 0.0 -few_cells
     repair_timing -hold -hold_margin 0.0
     set resized 0
     foreach inst [$block getInsts] {
