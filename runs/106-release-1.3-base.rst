@@ -99,5 +99,9 @@ What was not tried
 
 A placement that spreads the engines' column, a repair that takes back a round that loses after its
 reroute, and keeping release 1.2's pins (a table of them was written and reached global route with
--0.745 ns, within the noise of these runs) were not run to the end. The second and third revisions, the
-hand-off views and the sign-off command were not run on any of these bases.
+-0.745 ns, within the noise of these runs) were not run to the end. The third revision's metal patch
+was started on run 109's base and stopped before wiring: every load of the filtered LOCKN now stands
+within 400 um of the patch, so its far copy has no load, and the place of
+the buffers between the two copies is undefined. CI's layout lane leaves the patch out until it is
+redone. The second revision, the hand-off views and the sign-off command were not run on any of these
+bases.

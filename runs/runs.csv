@@ -95,3 +95,8 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 101,69c65f3,signoff,0.257,0.146,2.394,0.000,0.086,3652,0,92703,1259233,55.2,"make signoff SIGNOFF_FLAGS=--record from a clean checkout, three revisions, 145 min, exit 0: base SIGNOFF PASS (29 groups), second revision SIGNOFF PASS (30), third revision SIGNOFF PASS (30, frozen base layers kept, 0 cells changed, 860 nets rerouted, masks mcon to met4); every own check passing; layouts byte for byte those of runs 098 to 100; setup +0.148 / +0.146 / +0.147 ns, hold +0.086 ns"
 103,69c65f3,signoff,0.257,0.146,2.394,0.000,0.086,3652,0,92703,1259233,55.2,"signoff run --release on the base of run 101: SIGNOFF PASS, 30 groups, record within 2% of the renewed runs/signoff.csv; 36 min"
 104,69c65f3,signoff,0.256,0.145,2.394,0.000,0.086,,0,91320,1259233,55.2,"signoff run -D variant=metal --release on the third revision of run 101: SIGNOFF PASS, 31 groups, frozen base layers and record included; 36 min; the second revision's release bars not run"
+105,9fe78be,bench,,,,,,,,,,,"release 1.3's RTL: twelve port defects mended, fourteen repair runs from the model; each fails on release 1.2's base RTL and passes on the three revisions' RTL; the 12 sign-off runs pass, port traces identical to the reference (symbols with the mixed-marker mend taken out), four-state check pass, mutants 27 of 30 and 19 of 20"
+106,83fb151,floorplan,,,,,,,,91274,,,"release 1.3's base: the netlist sized the core 3.2 um narrower and the spare cells found no room in the east channel; stopped"
+107,7d3b346,routed,-0.675,,,,,4196,,91274,,,"outline held at release 1.2's: global route -1.122 ns, the link reset's assertion worst (its synchronizer placed at the die's middle); the repair on the sign-off engine's wires resized 9,894 cells in its second round; stopped"
+108,d648315,routed,-23.658,-0.484,0.521,-4879.932,0.085,2719,0,91274,,55.8,"link reset synchronizer beside its pin: global route -0.548 ns, routed repair -0.766 ns; the repair on the sign-off engine's wires sized every cell together (246, 9,787 and 16,782 cells) and its reroutes broke setup"
+109,3abe2cc,routed,-4.275,0.000,0.553,-267.164,0.093,2719,0,91274,,55.8,"that repair on the failing paths' cells alone: each reroute through the congested fourth spine column lost more than the repair won; link_clk 4.505 / 0.802 ns routed (3.491 / 0.372 at the tree); route checks pass with the misses in signoff/pending; the third revision's patch stops, its far LOCKN copy without a load"
