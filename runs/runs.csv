@@ -100,3 +100,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 107,7d3b346,routed,-0.675,,,,,4196,,91274,,,"outline held at release 1.2's: global route -1.122 ns, the link reset's assertion worst (its synchronizer placed at the die's middle); the repair on the sign-off engine's wires resized 9,894 cells in its second round; stopped"
 108,d648315,routed,-23.658,-0.484,0.521,-4879.932,0.085,2719,0,91274,,55.8,"link reset synchronizer beside its pin: global route -0.548 ns, routed repair -0.766 ns; the repair on the sign-off engine's wires sized every cell together (246, 9,787 and 16,782 cells) and its reroutes broke setup"
 109,3abe2cc,routed,-4.275,0.000,0.553,-267.164,0.093,2719,0,91274,,55.8,"that repair on the failing paths' cells alone: each reroute through the congested fourth spine column lost more than the repair won; link_clk 4.505 / 0.802 ns routed (3.491 / 0.372 at the tree); route checks pass with the misses in signoff/pending; the third revision's patch stops, its far LOCKN copy without a load"
+110,735224a,ci,-4.275,0.000,0.553,-267.164,0.093,2719,0,91274,,55.8,"make test from a clean clone with an empty HOME (.ci/run) on release 1.3's RTL: both lanes exit 0 in 61 min, the function lane with the repair runs on the three revisions; the routed base is run 109's, its setup and link_clk misses listed in signoff/pending; the third revision's patch left out of the layout lane"
