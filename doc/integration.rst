@@ -37,7 +37,7 @@ Clocks
        is launched on
      - 3.21 to 3.65 ns
    * - ``pix_clk``
-     - 2.5 to 80 MHz
+     - 19 to 80 MHz
      - east edge, at y = 805.46 um
      - the transmit PLL, whose frequency follows ``pll_freq_word``
      - 3.47 to 4.45 ns
@@ -63,10 +63,12 @@ and 0.461 ns of skew (run 083). Midway between early and late arrival, which is 
 count, the latest is 3.810 ns and the spread 0.439 ns.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
-so the PLL should start there. The pixel clock must not fall below 2.5 MHz, since the pixel side sees
-a burst of register writes, and the MSA packets, only if at most seven writes (420 ns) or one packet
-hand-over (444 ns) fall within one of its cycles. It moves to the stream's nominal rate when the first MSA arrives and,
-with trimming on, changes slightly at each output line start.
+so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
+with trimming on, changes slightly at each output line start. The PLL must hold the clock within the
+range in the table whatever the word requests. The lower end comes from the slowest stream that the
+block is built for, 1920x1200 at 60 Hz with reduced blanking on V-by-One, which needs 19.25 MHz, and
+there a pixel cycle is still shorter than the gap between two copied register writes (see the
+specification's section When requests meet).
 
 Resets
 ------

@@ -35,7 +35,7 @@ All inputs are sampled on the rising edge of their clock. Bus bit 0 is the least
    * - ``pix_clk``
      - in
      -
-     - pixel clock from the transmit PLL, 2.5 to 80 MHz
+     - pixel clock from the transmit PLL, 19 to 80 MHz
    * - ``pix_rst_n``
      - in
      - async
@@ -862,8 +862,8 @@ When requests meet
    * - register write and a domain's reload in the same cycle
      - the domain copies again after the write and ends with the written value
    * - two writes to configuration registers back to back
-     - both are copied, in order, since the wait states keep them apart; a domain whose clock
-       period is longer than that gap can copy them together
+     - both are copied, in order, since the wait states keep them three hclk cycles (60 ns)
+       apart, longer than a cycle of either domain
    * - register write and ``hresetn`` asserted less than four destination cycles after it
      - the domain can copy the reset values of its registers
    * - STATUS bit set by an event and cleared by a write in the same cycle
