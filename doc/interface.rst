@@ -166,9 +166,8 @@ cleared, and everything up to the next BS or SR seen on all lanes is discarded. 
 is then ended as if its data had stopped, and keeps the slots it has filled. Lines discarded
 while the receiver hunts take no slots and no line number. A failure is reported once: markers
 that cannot be aligned while the receiver hunts are dropped without setting ``DESKEW_FAIL``
-again. A link reset starts a hunt with nothing reported, so the first group of markers after it
-that cannot be aligned sets ``DESKEW_FAIL``, and later ones set it only after the lanes have
-aligned again.
+again until the lanes have aligned. After a link reset the first group that cannot be aligned
+sets ``DESKEW_FAIL``, and later ones while the receiver hunts do not.
 
 Main stream framing
 ~~~~~~~~~~~~~~~~~~~
@@ -240,7 +239,9 @@ source pads the lanes with zero bytes so that every lane carries the same number
 A line is the first of a frame when the VB-ID of the blanking before it has the vertical blanking
 flag clear and the VB-ID of the blanking before that had it set. Lines are numbered from 0 in each
 frame (the number y is used by the dither). Lines seen before the first frame start after a reset
-are stored but are not the start of a frame.
+are stored but are not the start of a frame. Before the first SR after a link reset, and with
+``DESCRAMBLE`` clear on a scrambled stream, VB-ID bytes are not valid and can start a frame at any
+line.
 
 Pixel packing
 ~~~~~~~~~~~~~
@@ -275,8 +276,9 @@ component most significant bit first. ``PACKER_CTRL.PACKING`` selects the format
 
 For RGB the components are R, G, B. For YCbCr 4:4:4 they are Cr, Y, Cb, carried as 24 or 30 bpp.
 At 4:2:2 the receiver forms both pixels of a pair 2m, 2m+1 as (c0, c1, c2) = (Cr of 2m+1, own Y,
-Cb of 2m), which matches the 4:4:4 order. Components of 8 bits are widened to 10 bits with two
-zero bits below. The byte string restarts at every line start.
+Cb of 2m), which matches the 4:4:4 order. At 4:2:2 with an odd ``HACTIVE`` the last pixel takes
+its Cr from the zero padding. Components of 8 bits are widened to 10 bits with two zero bits below.
+The byte string restarts at every line start.
 
 Pixels at positions at or past ``HACTIVE`` are padding and are dropped.
 
@@ -345,10 +347,12 @@ that is a multiple of twelve, at the first such slot past the previous half-line
 Each half has a write row: the row of the slot written last, or the next row when that slot is
 the last of its row or holds the last pixel of its line or half-line. The write row never moves
 back, except to 0 at a link reset. Every row below it holds all that the lines stored so far put
-there, so a line's last row counts as complete once its last pixel is written. In normal mode both
-halves report the same write row. When ``OUT_CTRL.MODE`` changes between split mode and the other
-modes without a link reset, the next line starts in each half at the first row past every row
-written so far, rounded up to an even row in split mode.
+there, so a line's last row counts as complete once its last pixel is written. A line or half-line
+ended early by a deskew failure or an overflow has no last pixel, so the row of its last stored
+pixel counts as complete only once that pixel ends its row or the next line writes. In normal mode
+both halves report the same write row. After a change between normal and split mode without a
+link reset, the next line starts in each half at the first row past every row written so far,
+rounded up to an even row in split mode.
 
 .. note::
 
