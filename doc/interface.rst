@@ -490,7 +490,8 @@ CTL is {00000, VS, HS, 0}. In the last byte of an active word, R[1:0] are bits 7
 1. At every line start word the encoder is set to negative running disparity before K28.5, and
 the LFSR is set to 0xFFFF after it, so the words of each line depend on that line alone.
 
-The lanes carry the training handshake first. ``LINK_STATE.TRAINING`` shows its state:
+The lanes carry the training handshake first. ``LINK_STATE.TRAINING`` shows its state, and the lane
+words show each state from the second ``pix_clk`` cycle after it is entered:
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +520,8 @@ The lanes carry the training handshake first. ``LINK_STATE.TRAINING`` shows its 
 
 From CDR, ALN or data the state returns to off when ``vbo_htpdn`` goes high, and from ALN or data
 to CDR when ``vbo_lockn`` goes high, which also sets ``LOCK_LOST``. Both inputs pass through
-two-stage synchronizers. The line timing runs in every state; only data shows it.
+two-stage synchronizers. If ``vbo_htpdn`` and ``vbo_lockn`` go high in the same cycle, the state
+goes to off and ``LOCK_LOST`` stays clear. The line timing runs in every state; only data shows it.
 
 LOCKN loss filter (third revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,10 +624,16 @@ where 540 MHz is the HBR2 link symbol clock and P is the number of pixels per cy
 mode, 8 otherwise). With ``STEER_CTRL.TRIM`` set, the word is updated at every output line start
 to nominal + (F - ``TARGET_ROWS``) * 2^``GAIN``, where F is the smaller of the two halves' fill in
 rows (write row minus the row being read, modulo 512). The result saturates at 0 and 2^32 - 1.
-With TRIM clear the word equals the nominal word. A nominal word that does not fit in 32 bits,
-or an Nvid of 0, gives 0xFFFFFFFF. A new nominal word is in force at most 64 pixel clock cycles
-after the SE that ends its MSA packet. It is 0x05000000 (80 MHz) after a pixel domain
-reset and until the first MSA arrives.
+With TRIM clear the word equals the nominal word. A STEER_CTRL copy acts at the next output line
+start, except that clearing TRIM gives the nominal word at once. A nominal word that does not fit
+in 32 bits, or an Nvid of 0, gives 0xFFFFFFFF.
+
+A new nominal word is in force at most 64 ``pix_clk`` cycles after the SE that ends its MSA packet,
+or at most 128 cycles after it if that SE comes while a word is being computed, that is after an
+earlier packet's SE and before its word or a later one is in force. The word is 0x05000000
+(80 MHz) after a pixel domain reset and until the first MSA arrives. An MSA whose SE comes within
+the first three ``pix_clk`` cycles after ``pix_rst_n``'s release can be missed, and the word then
+changes with the next MSA.
 
 Registers
 ---------
@@ -727,12 +735,14 @@ ignored.
      - START_ROWS
      - RW P
      - 16
-     - [8:0]
+     - [8:0] at most 512 minus the rows that one input line fills in normal mode, or one and a
+       half half-lines in split mode (192 and 32 at 3840 pixels), and fewer than the rows an input
+       frame writes
    * - 0x07C
      - ALN_CYCLES
      - RW P
      - 1024
-     - [15:0]
+     - [15:0] words of ALN training; 0 sends one ALN word, as 1 does
    * - 0x080
      - STEER_CTRL
      - RW P
@@ -803,8 +813,8 @@ ignored.
 The engines take pixels whenever the queue holds any, so PERF_PIXELS / (PERF_BUSY * link period)
 is the rate that they sustain while the queue holds work. The link domain counts both from one
 input frame start to the next, then passes them to the registers and starts again from zero. A
-link reset leaves the registers as they are, and the first frame start after it passes the counts
-taken since the release.
+link reset leaves the registers as they are. At the first input frame start after a link reset they
+take the counts since the reset.
 
 Type L is copied into the link domain, P into the pixel domain, LP into both. Unused bits read 0.
 STATUS bits are set by events in any domain (FRAME_START at each input frame start) and cleared by
