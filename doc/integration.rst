@@ -292,8 +292,9 @@ Power-up
 5. Once the receive PHY has trained the link and delivers symbols on a running ``link_clk``, release
    ``link_rst_n``. The receiver hunts for BS and sets ``LINK_STATE.ALIGNED``.
 6. Wait for ``MSA_NEW`` and check the MSA registers against the programmed format and size, since
-   the receiver does not configure itself from the MSA. The frequency word now holds the nominal rate.
-   Once the PLL has settled, set ``STEER_CTRL.TRIM``.
+   the receiver does not configure itself from the MSA. The frequency word takes the nominal rate
+   within the time that the specification's section Frequency word gives. Once the PLL has settled,
+   set ``STEER_CTRL.TRIM``.
 7. For V-by-One, the panel pulls ``vbo_htpdn`` low and the lanes send the CDR pattern. When the
    panel's CDR locks it pulls ``vbo_lockn`` low, the lanes send ``ALN_CYCLES`` alignment words, and
    data follows (``LINK_STATE.TRAINING`` reads 3). A loss of lock returns to CDR training by itself

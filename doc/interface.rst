@@ -813,8 +813,9 @@ ignored.
 The engines take pixels whenever the queue holds any, so PERF_PIXELS / (PERF_BUSY * link period)
 is the rate that they sustain while the queue holds work. The link domain counts both from one
 input frame start to the next, then passes them to the registers and starts again from zero. A
-link reset leaves the registers as they are. At the first input frame start after a link reset they
-take the counts since the reset.
+link reset that comes within the FRAME_START latency after an input frame's BE (see Latencies)
+loses that frame's counts or clears the registers, and any other link reset leaves them as they
+are. At the first input frame start after a link reset they take the counts since the reset.
 
 Type L is copied into the link domain, P into the pixel domain, LP into both. Unused bits read 0.
 STATUS bits are set by events in any domain (FRAME_START at each input frame start) and cleared by
@@ -831,6 +832,56 @@ write's data phase ends. A domain also copies them in the first cycle after its 
 When a write and such a reload meet, the domain copies again after the write, so it always ends
 with the values that the registers hold. Software writes configuration while the stream is
 stopped or at a frame boundary: a copy taken in the middle of a line applies from that cycle on.
+
+Latencies
+---------
+
+Each bound counts from the clock edge that samples the cause, on the lane that arrives last where
+the lanes are skewed, to the edge that registers the effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - cause
+     - effect
+     - at most
+   * - last symbol of a pixel at ``dp_symbols``
+     - the line buffer macro samples its write (it writes on the falling edge after)
+     - 21 link_clk cycles, and one more for each engine group that leaves the queue before it
+   * - code group outside the 8b/10b table
+     - SYMBOL_ERR
+     - 3 link_clk + 3 hclk cycles
+   * - first marker of a group that cannot be aligned, on its own lane
+     - DESKEW_FAIL
+     - 9 link_clk + 3 hclk cycles
+   * - last symbol of a pixel that does not fit the queue
+     - QUEUE_OVERFLOW
+     - 11 link_clk + 3 hclk cycles
+   * - BE that starts an input frame
+     - FRAME_START
+     - 9 link_clk + 3 hclk cycles
+   * - BE that starts an input frame
+     - the start slot of its first line passed to the pixel side
+     - 9 link_clk + 4 pix_clk cycles
+   * - SE of an MSA packet
+     - MSA_NEW and the MSA registers
+     - 9 link_clk + 4 hclk cycles
+   * - step of a write row
+     - the pixel side's copy of the write row
+     - 2 link_clk + 4 pix_clk cycles, and one link_clk cycle more for each further row of a jump
+   * - output cycle 0 of a line, the first line of a frame included
+     - its lane word
+     - 8 pix_clk cycles, 7 in LVDS mode
+   * - read of a line buffer row
+     - the lane word that carries its pixel
+     - 6 pix_clk cycles, 5 in LVDS mode
+   * - early read (UNDERFLOW), or the training state going to CDR (LOCK_LOST)
+     - STATUS
+     - 1 pix_clk + 3 hclk cycles
+   * - any cause of a STATUS bit above while an earlier event of that bit is still crossing
+     - STATUS
+     - 5 cycles of its own domain and 4 hclk cycles more, 6 hclk for MSA_NEW
 
 Resets
 ------
