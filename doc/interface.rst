@@ -828,10 +828,17 @@ Configuration copies
 
 The registers are held in the hclk domain. After a write to an L, P or LP register, the link and
 pixel domains copy every register of their type within four of their own clock cycles after the
-write's data phase ends. A domain also copies them in the first cycle after its own reset ends.
-When a write and such a reload meet, the domain copies again after the write, so it always ends
-with the values that the registers hold. Software writes configuration while the stream is
-stopped or at a frame boundary: a copy taken in the middle of a line applies from that cycle on.
+write's data phase ends. A domain also copies them in the first cycle after its own reset ends, and
+that copy is of the registers as they are then, reset values included if hresetn came first. When
+a write and such a reload meet, the domain copies again after the write, so it always ends with the
+values that the registers hold.
+
+Software writes configuration while the stream is stopped or at a frame boundary. A copy taken in
+the middle of a line applies from that cycle on, and what a domain derives from it, such as the
+line and frame ends, up to three cycles later. A nonzero TX_VTOTAL copied at or below the
+current line ends the frame with that line, or with the next one if the copy comes in that line's
+last cycle. A TX_HTOTAL at or below the current cycle ends the line in the next cycle, and an
+ALN_CYCLES at or below the words sent ends ALN at once.
 
 Latencies
 ---------
@@ -899,7 +906,8 @@ Each domain has its own reset, and a reset of one domain alone clears that domai
      - DP input ignored, queue empty, line position back to slot 0, alignment lost; on release the
        configuration is copied again and the receiver hunts for BS
      - the pixel side ignores the write rows, finishes any output frame in progress and waits for
-       the next input frame; registers and STATUS keep their values; LINK_STATE.ALIGNED reads 0
+       the next input frame; registers and STATUS keep their values, except the PERF registers
+       in the case that Registers gives; LINK_STATE.ALIGNED reads 0
    * - ``pix_rst_n``
      - lane words zero, ``pll_freq_word`` 0x05000000, training off, no frame pending; on release
        the configuration is copied again
@@ -908,12 +916,18 @@ Each domain has its own reset, and a reset of one domain alone clears that domai
      - registers and STATUS to their reset values, ``ahb_readyout`` high, ``ahb_resp`` low,
        ``ahb_rdata`` zero, ``irq`` low, no transfer taken
      - the link and pixel domains keep running on their copies and do not copy the reset values;
-       they copy again at the next register write
+       they copy again at the next write to an L, P or LP register, or when their own reset ends
 
-After a pixel reset the next output frame is the next input frame that starts after the release.
-After a link reset the first frame stored is the first whose start is seen after the release.
-``hresetn`` is released on an hclk edge, and a transfer in the first cycle after the release is
-taken.
+After a pixel reset the next output frame is the next input frame that starts after the release,
+or the one after it if that start comes within the first three ``pix_clk`` cycles after the
+release. After a link reset the first frame stored is the first whose start is seen after the
+release. ``hresetn`` is released on an hclk edge, and a transfer in the first cycle after the
+release is taken.
+
+An event whose cause (see Latencies) comes in the last 11 link_clk + 1 hclk cycles, or the last
+1 pix_clk + 1 hclk cycles, before its domain's reset may be lost. One that waits behind an earlier
+event of its STATUS bit may be lost in the last 16 link_clk + 5 hclk or 6 pix_clk + 5 hclk cycles
+(14 link_clk + 7 hclk cycles for MSA_NEW).
 
 When requests meet
 ------------------
