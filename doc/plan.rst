@@ -4,7 +4,7 @@ Sweetflag-DPB implementation plan
 Sweetflag-DPB is the digital core of a DisplayPort 1.4 to V-by-One HS and dual-link LVDS bridge. Four
 HBR2 lanes come in on the west edge at 108 MHz, their pixels are converted by a row of seven pixel
 engines and stored in a twelve-bank line buffer, and eight 40-bit lane words leave on the east edge at
-up to 80 MHz. The design is built on sky130 (the sky130hd library) and signed off flat as one level
+19 to 80 MHz. The design is built on sky130 (the sky130hd library) and signed off flat as one level
 whose top module is ``dpb_top``.
 
 What is seen at the ports and in the registers is defined in the Sweetflag-DPB interface
@@ -586,7 +586,7 @@ bit through a ``sync_bit``, so writes that come closer together than a destinati
 change. The count and its synchronizers are cleared by the destination's reset and never by
 ``hresetn``, so a register reset alone shows no change and the domains keep their copies, as the
 specification asks. Since copied writes are at least three hclk cycles apart, a destination cycle
-of up to 420 ns still sees every burst of writes.
+of up to 420 ns, far longer than the slowest pixel clock's 52.6 ns, still sees every burst of writes.
 
 A status event holds its request until the hclk side's synchronized copy comes back as the
 acknowledge, and events that arrive meanwhile wait as pending. STATUS is set on the request's rising
