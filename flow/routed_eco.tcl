@@ -46,51 +46,6 @@ $repeater setDoNotTouch 1
 global_connect
 puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
 
-# slew left over
-# Sign-off's extraction reads slews a few percent above the flow's, and the repair after routing left one data
-# net at 0.766 ns (run 043). This repair takes every net to 10% under its limit.
-extract_parasitics -ext_model_file [dict get $corner_rules slow] -for_timing
-repair_design -slew_margin 10 -cap_margin 10
-
-# wires off their tracks
-# Where the spine is full, the router lays some wires across their layer's direction. The flow's extraction
-# reads too little coupling on them: sign-off read 0.165 pF on hresetn_sync_net against the flow's 0.114, with
-# 350 um of such wire, and its load's slew missed the limit there (run 050). Nets with more of it than the
-# threshold are repaired to a wider slew margin, while every other net is held for that call.
-proc wrong_way_length {wire} {
-    set length 0
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {[$shape isVia]} continue
-            set direction [[$shape getTechLayer] getDirection]
-            if {$direction eq "VERTICAL" && [$shape getDX] > [$shape getDY]} { incr length [$shape getDX] }
-            if {$direction eq "HORIZONTAL" && [$shape getDY] > [$shape getDX]} { incr length [$shape getDY] }
-        }
-    }
-    return $length
-}
-set units [$block getDbUnitsPerMicron]
-set off_track {}
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [wrong_way_length $wire] > $off_track_length * $units} {
-        lappend off_track [$net getName]
-    } else {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-puts "routed eco: [llength $off_track] nets with over $off_track_length um of wire off their tracks"
-repair_design -slew_margin $off_track_slew_margin -cap_margin $off_track_slew_margin
-foreach net $held { $net setDoNotTouch 0 }
-
 # hold margin
 # Sign-off read functional hold at the fast corner 12 ps under the flow (+0.004 against +0.016 ns, run 050), so
 # the ends under a small margin get it here, in both modes.
@@ -184,7 +139,7 @@ proc route_changes {} {
 
     puts "routed eco: [reroute_changed $::pins_before $::cells_before] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(OUTPUT).drc {*}$::route_args
+    detailed_route -output_drc $::env(OUTPUT).round.drc {*}$::route_args
 }
 route_changes
 
@@ -192,14 +147,37 @@ route_changes
 # The layout tool's extraction read one net of this stage 14% under the sign-off engine, so a repair buffer
 # missed the slew limit at 0.76 ns where the repair had seen 0.67 ns (run 082). The routed result is therefore
 # extracted as flow/extract.tcl does it and repaired on those parasitics, setup and hold only where they miss,
-# and the changed nets are routed again, until a repair changes nothing, three times at most. The setup repair
-# changes cells of failing paths alone: sizing every cell together resized 8,726 cells in one round of run 108
-# and its reroute of 20,178 nets brought new misses in each round.
-for {set round 1} {$round <= 3} {incr round} {
+# and the changed nets are routed again, three times at most. The setup repair changes cells of failing paths
+# alone: sizing every cell together resized 8,726 cells in one round of run 108.
+# In the crowded spine a reroute can lose far more than its repair won: one round of run 113 took setup from
+# -0.540 to -0.019 ns on its own estimate, and its 490 rerouted nets, some twelve times their span, to -2.247 ns.
+# Each state is therefore judged on the sign-off engine's wires before the next round, and the stage keeps the
+# last state that has no more limit violations and no worse setup than the one before it.
+# These wires also stand in for the wider margins that earlier bases repaired to on the layout tool's wires (10%
+# of every slew limit, 35% on nets with long wire off their tracks). On release 1.3's base those repairs grew the
+# link reset's tree from 33 to 45 buffers in series and took setup from -0.378 to -1.954 ns (run 113).
+proc signoff_wires {} {
     write_def $::env(OUTPUT).check.def
     exec env CORNER=slow INPUT=$::env(OUTPUT).check $::env(OPENROAD) -no_init -no_splash -threads 1 -exit \
         flow/extract.tcl > $::env(OUTPUT).check.rcx.log 2>@1
     read_spef -corner slow $::env(OUTPUT).check.slow.spef
+    list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+        [worst_slack -max -scene slow] [total_negative_slack -max]
+}
+set kept ""
+for {set round 1} {$round <= 4} {incr round} {
+    set state [signoff_wires]
+    lassign $state limits setup total
+    puts [format "routed eco: state %d on the sign-off engine's wires, %d limit violations, setup %.3f ns, total %.3f ns" \
+        $round $limits $setup $total]
+    if {$kept ne "" && ($limits > [lindex $kept 0] || $setup < [lindex $kept 1] - 0.005)} {
+        puts "routed eco: state $round is worse than state [expr {$round - 1}], which the stage keeps"
+        break
+    }
+    set kept $state
+    write_db $::env(OUTPUT).odb
+    file copy -force $::env(OUTPUT).round.drc $::env(OUTPUT).drc
+    if {$round == 4} break
     lassign [snapshot] pins_before cells_before
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -217,6 +195,5 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     route_changes
 }
-file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef
+file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef $::env(OUTPUT).round.drc
 
-write_db $::env(OUTPUT).odb
