@@ -10,10 +10,10 @@
 
 # gate  kind  inputs  output pin  place
 # Each gate stands in the module of the first two count flops. The third flop is in the next module, so its
-# output and input travel through that module's and this module's buf_4. The filtered net's loads stand up to
-# 2 mm away along the routes, so its far copy is driven through four buf_8, beside the filter and a quarter,
-# half and three quarters of the way to them. With three, a 1.1 mm stage read 0.91 ns of slew against the
-# limit of 0.75.
+# output and input travel through that module's and this module's buf_4. Loads of the filtered net over 400 um
+# from the patch take its far copy, driven through four buf_8, beside the filter and a quarter, half and three
+# quarters of the way to them. With three, a 1.1 mm stage read 0.91 ns of slew against the limit of 0.75.
+# Where no load stands that far, the patch leaves the far copy and its hops out.
 set metal_gates {
     lockn_low            inv_1  {A lockn}                                     Y  count0
     count01_low          nand2  {A count0 B count1}                           Y  count0

@@ -211,6 +211,25 @@ foreach iterm $loads {
     dict lappend places $target [list $x $y]
 }
 
+# gates that lead to no load
+# A copy of the filtered net with no load needs no gates, and neither do the repeaters on the way to it, so a
+# gate whose output no kept gate, flop or moved load reads is left out, until none is.
+set read_targets [lsort -unique $targets]
+while {1} {
+    set read [concat $read_targets [lmap {flop data} $metal_flops { set data }]]
+    foreach {name kind inputs output place} $metal_gates { lappend read {*}[lmap {pin net} $inputs { set net }] }
+    set kept {}
+    foreach {name kind inputs output place} $metal_gates {
+        if {$name in $read} {
+            lappend kept $name $kind $inputs $output $place
+        } else {
+            puts "metal patch: $name left out, no load reads it"
+        }
+    }
+    if {[llength $kept] == [llength $metal_gates]} break
+    set metal_gates $kept
+}
+
 global_route -start_incremental
 set used {}
 
