@@ -94,8 +94,7 @@ include flow/handoff.mk
 include tests/metal/Makefile
 include tests/repairs/Makefile
 
-# What CI runs, in two lanes side by side. The third revision's metal patch is left out until it is redone on
-# release 1.3's base, where its far copy of the filtered LOCKN has no load to drive (run 109). The function checks read only the sources and run beside the
+# What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
 # layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
 # those inputs from being remade by a second make.
 CI_LOG := $(BUILD)/ci
@@ -114,7 +113,7 @@ test-layout: place
 	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/5_placed.odb early > $(CI_LOG)/early.log 2>&1 & early=$$!; \
 	  $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) EQUIV_THREADS=2 equiv-bad > $(CI_LOG)/equiv_bad.log 2>&1 & bad=$$!; \
 	  $(MAKE) --no-print-directory placed-timing check-floorplan check-floorplan-bad clock-report clock-report-bad \
-	    route scan-sim scan-sim-bad equiv-routed; layout=$$?; \
+	    route scan-sim scan-sim-bad equiv-routed metal-route; layout=$$?; \
 	  wait $$early; early_status=$$?; wait $$bad; bad_status=$$?; \
 	  echo "== early sign-off"; cat $(CI_LOG)/early.log; echo "== equivalence, bad case"; cat $(CI_LOG)/equiv_bad.log; \
 	  [ $$layout -eq 0 ] && [ $$early_status -eq 0 ] && [ $$bad_status -eq 0 ]
