@@ -144,6 +144,20 @@ from = ["u_engine_regs.held_matrix", "u_engine_regs.held_in_offset", "u_engine_r
         "u_clock_steer.held_target_rows", "u_clock_steer.held_trim", "u_training.held_aln_cycles"]
 reason = "hclk configuration registers, copied into the link or pixel domain only on the load pulse of config_load; a write to them takes two wait states, so successive writes reach the copy apart"
 
+# destination resets into the configuration loads
+[[crossing]]
+scheme = "other"
+from = ["u_link_reset.stage[1]", "u_pix_reset.stage[1]"]
+to = ["u_engine_regs.u_config_load.write_count", "u_packer.u_config_load.write_count",
+      "u_parser.u_config_load.write_count", "u_read_sched.u_config_load.write_count"]
+reason = "each destination's synchronized reset clears its config_load write count in hclk at once, so hresetn gives the destination no edge to copy on; the count is zero when the reset lets it go and stays so unless a write meets that edge, and the destination copies the registers again after its own reset, and again after a write that meets that copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link_reset.stage[1]"]
+to = ["u_read_sched.u_link_catch.stage"]
+reason = "the link domain's synchronized reset clears the pixel side's catch of it at once, and the catch, a reset_sync, lets it go on pix_clk"
+
 # link state into the pixel domain
 [[crossing]]
 scheme = "synchroniser"
