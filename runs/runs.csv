@@ -101,3 +101,8 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 108,d648315,routed,-23.658,-0.484,0.521,-4879.932,0.085,2719,0,91274,,55.8,"link reset synchronizer beside its pin: global route -0.548 ns, routed repair -0.766 ns; the repair on the sign-off engine's wires sized every cell together (246, 9,787 and 16,782 cells) and its reroutes broke setup"
 109,3abe2cc,routed,-4.275,0.000,0.553,-267.164,0.093,2719,0,91274,,55.8,"that repair on the failing paths' cells alone: each reroute through the congested fourth spine column lost more than the repair won; link_clk 4.505 / 0.802 ns routed (3.491 / 0.372 at the tree); route checks pass with the misses in signoff/pending; the third revision's patch stops, its far LOCKN copy without a load"
 110,735224a,ci,-4.275,0.000,0.553,-267.164,0.093,2719,0,91274,,55.8,"make test from a clean clone with an empty HOME (.ci/run) on release 1.3's RTL: both lanes exit 0 in 61 min, the function lane with the repair runs on the three revisions; the routed base is run 109's, its setup and link_clk misses listed in signoff/pending; the third revision's patch left out of the layout lane"
+111,debd7a9,routed,-0.766,,,-48.911,0.080,2282,,91274,,55.8,"run 109 repeated from a clean build: identical up to the repair after routing; trials from its database: the router's own tree repair (skew 0.875 to 0.827 ns, setup -0.580 ns), clock nets routed first (no change at global route), the repair after routing with more kinds of round (-0.596 ns)"
+112,uncommitted,routed,-0.803,,,-149.593,0.077,,,91274,,,"clock subtrees levelled again on the global routes: link_clk subtrees 4.063 to 4.312 ns against 3.88 to 4.60 ns, but global route -0.845 ns and the routed repair -0.803 ns with TNS -150 ns; not kept"
+113,7c9e091,routed,-0.596,,,-39.962,0.080,2282,,91274,,55.8,"routed repair with more kinds of round (-0.596 ns; the sign-off engine reads -0.378 ns); the next stage's blanket slew repairs grew the link reset's tree to 45 buffers and left -1.954 ns before its loop on the sign-off engine's wires and -0.643 ns at its best state"
+114,8bb12ca,routed,-0.378,-0.045,0.811,-9.054,0.091,2282,0,91274,,55.8,"that stage keeps its best state on the sign-off engine's wires and drops the blanket repairs: route checks PASS with setup and link_clk skew listed, link_clk 4.439 / 0.747 ns; third revision's metal patch routes (15 gates, 3 flops), its traces, equivalence, scan, masks and mutants pass; base traces 12 of 12, routed equivalence, scan 32 chains pass; the second revision's cone matching stops on u_packer.left_last_group[9]"
+115,8bb12ca,signoff,-0.377,,,,0.091,,0,91262,1326500,55.8,"signoff run on the base of run 114: SIGNOFF FAIL, 26 groups pass; crossings (the mended resets, listed in 92b0cb3 and then passing alone), setup -0.377 ns, recovery -0.326 ns, one clock pin at 0.7535 ns of slew, record against release 1.2 fail; 43 min"
