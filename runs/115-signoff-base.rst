@@ -26,3 +26,16 @@ too, since the record is renewed only for a signed-off layout.
 
 The sign-off setup figure, -0.3767 ns, agrees with the flow's -0.378 ns on the same wires, and hold
 reads +0.0907 ns.
+
+116: the third revision
+-----------------------
+
+``signoff run signoff/dpb.toml -D variant=metal`` then ran on the third revision of run 114's base, with
+the crossing entries and pending rows of commit e79377c, in 47 minutes::
+
+    SIGNOFF OPEN dpb-metal (not signed off): 28 passed; open: slack, electrical, record; not applicable: rebuilt, levels, faults
+
+Crossings (17 of 17) and the frozen base layers (6 of 6) pass. Slack, electrical and record are open on
+the base's own rows (setup -0.377 ns, the link reset's recovery, the one clock pin's slew). Nothing
+fails that signoff/pending does not list. The second revision has no layout on release 1.3, so it was
+not run.

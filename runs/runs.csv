@@ -106,3 +106,5 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 113,7c9e091,routed,-0.596,,,-39.962,0.080,2282,,91274,,55.8,"routed repair with more kinds of round (-0.596 ns; the sign-off engine reads -0.378 ns); the next stage's blanket slew repairs grew the link reset's tree to 45 buffers and left -1.954 ns before its loop on the sign-off engine's wires and -0.643 ns at its best state"
 114,8bb12ca,routed,-0.378,-0.045,0.811,-9.054,0.091,2282,0,91274,,55.8,"that stage keeps its best state on the sign-off engine's wires and drops the blanket repairs: route checks PASS with setup and link_clk skew listed, link_clk 4.439 / 0.747 ns; third revision's metal patch routes (15 gates, 3 flops), its traces, equivalence, scan, masks and mutants pass; base traces 12 of 12, routed equivalence, scan 32 chains pass; the second revision's cone matching stops on u_packer.left_last_group[9]"
 115,8bb12ca,signoff,-0.377,,,,0.091,,0,91262,1326500,55.8,"signoff run on the base of run 114: SIGNOFF FAIL, 26 groups pass; crossings (the mended resets, listed in 92b0cb3 and then passing alone), setup -0.377 ns, recovery -0.326 ns, one clock pin at 0.7535 ns of slew, record against release 1.2 fail; 43 min"
+116,e79377c,signoff,-0.377,,,,0.091,,0,89954,1326500,55.8,"signoff run -D variant=metal on the third revision of run 114's base: SIGNOFF OPEN, 28 groups pass, crossings 17 of 17 and frozen 6 of 6 among them; slack, electrical and record open on the base's pending rows; 47 min"
+117,e79377c,ci,-0.378,-0.045,0.811,-9.054,0.091,2282,0,91274,,55.8,"make test from a clean clone with an empty HOME (.ci/run) beside run 116: both lanes exit 0 in 38 min, the layout lane with the third revision's metal patch again (route checks PASS), the function lane with the repair runs"
