@@ -64,6 +64,6 @@ eco-cones-bad: $(ECO_NETLIST)
 	@mkdir -p $(ECO_FLOW)
 	! python3 flow/eco_cones.py $(FLOW_DIR)/final.v $(ECO_NETLIST) $(ECO_FLOW)/patch_bad.tcl --liberty $(BASE_LIBERTY) \
 		--def $(FLOW_DIR)/final.def --macro $(notdir $(SRAM_VIEWS)) --leave-out > $(ECO_FLOW)/patch_bad.log 2>&1
-	@grep "left on\|differ on a second seed" $(ECO_FLOW)/patch_bad.log
+	@grep "left on\|differ on a third seed" $(ECO_FLOW)/patch_bad.log
 
 .PHONY: eco-cones-bad

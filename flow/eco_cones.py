@@ -251,13 +251,20 @@ def main():
     base_simulation = Simulation(base, library, arguments.patterns, 1)
     eco_simulation = Simulation(eco, library, arguments.patterns, 1)
     eco_simulation.words = base_simulation.words
+    # Nets are matched by their values on the first seed's patterns, and every match is confirmed on a second
+    # seed's, since two different functions can agree on one set of patterns (run 111). A third seed checks the
+    # patched base at the end.
+    base_confirm = Simulation(base, library, arguments.patterns, 2)
+    eco_confirm = Simulation(eco, library, arguments.patterns, 2)
+    eco_confirm.words = base_confirm.words
 
     # registers whose next state, clear or preset differ, and those that the base lacks
     changed, added = set(), []
     for name, instance in sorted(eco.registers.items()):
         if name not in base.registers:
             added.append(name)
-        elif eco_simulation.register(instance) != base_simulation.register(base.registers[name]):
+        elif (eco_simulation.register(instance) != base_simulation.register(base.registers[name])
+              or eco_confirm.register(instance) != base_confirm.register(base.registers[name])):
             changed.add(name)
     # The base's spare flops have no register in the RTL.
     dropped = sorted(name for name in set(base.registers) - set(eco.registers) if not name.startswith("spare_"))
@@ -294,11 +301,15 @@ def main():
     # is the base net with its values under that condition.
     cleared = Simulation(eco, library, arguments.patterns, 1, {"register:" + name: 0 for name in added})
     cleared.words = base_simulation.words
+    cleared_confirm = Simulation(eco, library, arguments.patterns, 2, {"register:" + name: 0 for name in added})
+    cleared_confirm.words = base_confirm.words
     cofactors = {}
     for name in added:
         for value in (0, 1):
-            cofactors[name, value] = Simulation(eco, library, arguments.patterns, 1, {"register:" + name: value})
-            cofactors[name, value].words = base_simulation.words
+            for seed, simulation in ((1, base_simulation), (2, base_confirm)):
+                cofactors[name, value, seed] = Simulation(eco, library, arguments.patterns, seed,
+                                                          {"register:" + name: value})
+                cofactors[name, value, seed].words = simulation.words
 
     # A net that is one or zero in only a few patterns could match an unrelated net that is as rare, so it is
     # neither offered nor matched and its cone is copied instead.
@@ -353,14 +364,16 @@ def main():
     def refresh(nets):
         for net in nets:
             base_simulation.values.pop(net, None)
+        base_confirm.values.clear()
         for net in sorted(nets):
             changed_nets[net] = base_simulation.net(net)
 
-    def offered(net, value):
+    # a base net for an expression of the second revision, given its values on both seeds
+    def offered(value, confirm):
         if not active(value):
             return None
         for _, candidate in candidates.get(value, []):
-            if candidate not in changed_nets:
+            if candidate not in changed_nets and base_confirm.net(candidate) == confirm:
                 return candidate
         return None
 
@@ -368,17 +381,18 @@ def main():
         if net in mapped:
             return mapped[net]
         value = eco_simulation.net(net)
+        confirm = eco_confirm.net(net)
         if eco.ports.get(net) == "input":
-            mapped[net] = offered(net, value) or net
+            mapped[net] = offered(value, confirm) or net
             return mapped[net]
         if net in level:
             if bin(value ^ cleared.net(net)).count("1") >= arguments.sensitivity and active(value):
                 for candidate, candidate_value in changed_nets.items():
-                    if candidate_value == value and candidate not in new_nets:
+                    if candidate_value == value and candidate not in new_nets and base_confirm.net(candidate) == confirm:
                         mapped[net] = candidate
                         return candidate
         else:
-            candidate = offered(net, value)
+            candidate = offered(value, confirm)
             if candidate is not None:
                 mapped[net] = candidate
                 return candidate
@@ -424,8 +438,9 @@ def main():
         for input, net in connections:
             if input in ("RESET_B", "SET_B") and net not in new_nets:
                 value = base_simulation.net(net)
+                confirm = base_confirm.net(net)
                 nets = [candidate for _, candidate in candidates.get(value, []) if candidate not in changed_nets and
-                        any(pin == input for _, pin in base.loads.get(candidate, []))]
+                        base_confirm.net(candidate) == confirm and any(pin == input for _, pin in base.loads.get(candidate, []))]
                 choices.append((register, input, nets or [net]))
         return register
 
@@ -453,7 +468,8 @@ def main():
                 eco_offered.setdefault(eco_simulation.net(net), net)
 
     def matches(name):
-        return base_simulation.register(base.registers[name]) == eco_simulation.register(eco.registers[name])
+        return (base_simulation.register(base.registers[name]) == eco_simulation.register(eco.registers[name])
+                and base_confirm.register(base.registers[name]) == eco_confirm.register(eco.registers[name]))
 
     for name in added:
         if name not in copies:
@@ -468,7 +484,7 @@ def main():
             continue
         if net in mapped or value in changed_nets.values():
             continue
-        original = offered(net, cleared.net(net))
+        original = offered(cleared.net(net), cleared_confirm.net(net))
         if original is None:
             continue
         touched = {name for name, _ in base.loads.get(original, [])}
@@ -480,9 +496,11 @@ def main():
         control = next(iter(support[net])) if len(support[net]) == 1 else None
         other = None
         if control:
-            value_one = cofactors[control, 1].net(net)
-            other = offered(net, value_one)
-            if other is None and value_one in eco_offered:
+            value_one = cofactors[control, 1, 1].net(net)
+            confirm_one = cofactors[control, 1, 2].net(net)
+            other = offered(value_one, confirm_one)
+            if (other is None and value_one in eco_offered
+                    and eco_confirm.net(eco_offered[value_one]) == confirm_one):
                 other = map_net(eco_offered[value_one])
         if other is not None:
             counter[0] += 1
@@ -517,6 +535,7 @@ def main():
                 del base.driver[name]
         base_simulation.values = {key: value for key, value in base_simulation.values.items()
                                   if key not in reached}
+        base_confirm.values.clear()
         refresh(set(changed_nets))
 
     # registers that the moved loads did not mend take their pins from copied cones
@@ -537,7 +556,8 @@ def main():
                 continue
             if input not in base_pins:
                 sys.exit(f"eco cones: {base_instance} has no pin {input}")
-            if pins[input] not in level and base_simulation.net(base_pins[input]) == eco_simulation.net(pins[input]):
+            if (pins[input] not in level and base_simulation.net(base_pins[input]) == eco_simulation.net(pins[input])
+                    and base_confirm.net(base_pins[input]) == eco_confirm.net(pins[input])):
                 continue
             target = map_net(pins[input])
             if target != base_pins[input]:
@@ -548,6 +568,7 @@ def main():
                 connect(base_instance, input, target)
                 rewired.append(("rewire", base_instance, input, target))
         base_simulation.values.clear()
+        base_confirm.values.clear()
     misses = [name for name in sorted(changed) + added if not matches(name)]
 
     for name in sorted(changed):
@@ -607,9 +628,9 @@ def main():
         connect(instance, input, old)
         print(f"eco cones: {instance}/{input} left on {old} for the check")
 
-    # The patched base and the second revision again, on patterns of another seed, register by register
-    check_base = Simulation(base, library, arguments.patterns, 2)
-    check_eco = Simulation(eco, library, arguments.patterns, 2)
+    # The patched base and the second revision again, on patterns of a third seed, register by register
+    check_base = Simulation(base, library, arguments.patterns, 3)
+    check_eco = Simulation(eco, library, arguments.patterns, 3)
     check_eco.words = check_base.words
     edited = forward([net for net in base.driver if base.driver[net][0] in new_cells] +
                      [net for operation in operations if operation[0] == "move" for net in (operation[3],)])
@@ -617,9 +638,9 @@ def main():
                                              if library.get(base.cells[name][0], {}).get("state")})
     differ = [name for name in judged
               if check_base.register(base.registers[name]) != check_eco.register(eco.registers[name])]
-    print(f"eco cones: {len(judged) - len(differ)} of {len(judged)} registers behind the patch agree on a second seed")
+    print(f"eco cones: {len(judged) - len(differ)} of {len(judged)} registers behind the patch agree on a third seed")
     if differ:
-        sys.exit(f"eco cones: {len(differ)} registers differ on a second seed, such as {differ[0]}")
+        sys.exit(f"eco cones: {len(differ)} registers differ on a third seed, such as {differ[0]}")
 
     def clock_port(register):
         net = eco.cells[register][1]["CLK"]
