@@ -87,8 +87,8 @@ module dpb_top #(
   logic [11:0]                     pixel_last;
   logic [1:0]                      pixel_y;
   logic                            frame_toggle;
-  logic [12:0]                     frame_base_left;
-  logic [12:0]                     frame_base_right;
+  logic [1:0][12:0]                frame_base_left;
+  logic [1:0][12:0]                frame_base_right;
   logic [NUM_ENGINES-1:0]          engine_valid;
   logic [NUM_ENGINES-1:0][29:0]    engine_data;
   logic [NUM_ENGINES-1:0][3:0]     engine_bank;

@@ -43,8 +43,8 @@ module pixel_packer (
   output logic [11:0]         pixel_last,
   output logic [1:0]          pixel_y,
   output logic                frame_toggle,
-  output logic [12:0]         frame_base_left,
-  output logic [12:0]         frame_base_right
+  output logic [1:0][12:0]    frame_base_left,
+  output logic [1:0][12:0]    frame_base_right
 );
 
   localparam logic [11:2] PACKER_CTRL_ADDR = 10'h002;
@@ -56,6 +56,10 @@ module pixel_packer (
   localparam logic [1:0] YCC_422_8  = 2'd2;
   localparam logic [1:0] YCC_422_10 = 2'd3;
   localparam logic [1:0] MODE_SPLIT = 2'd2;
+
+  // Link cycles between flips of the frame toggle (1.19 us). Two flips (2.37 us) then outlast the
+  // five pixel cycles in which the pixel side takes a copy of the bases, even at 400 ns a cycle.
+  localparam int FRAME_SPACING = 128;
 
   // Slot counters count groups of four slots as 12 * dozen + 4 * quad (quad 0 to 2), which gives
   // the bank and row of every pixel without a division by three.
@@ -146,6 +150,17 @@ module pixel_packer (
   logic                 base_gap;
   logic                 relayout;
   logic [8:0]           relayout_base;
+
+  // Frame event
+  logic                 frame_begin;
+  logic [12:0]          start_base_left;
+  logic [12:0]          start_base_right;
+  logic [12:0]          newest_base_left;
+  logic [12:0]          newest_base_right;
+  logic                 frame_flip;
+  logic                 frame_waiting;
+  logic [6:0]           frame_wait;
+  logic                 next_copy;
 
   // Shift stage
   logic [3:0][3:0]      lane_phase;
@@ -358,20 +373,45 @@ module pixel_packer (
   // Frame event
   // {row, bank} of the frame's first slot in each half. A dozen is one row in normal mode and two
   // in split mode.
+  assign frame_begin = line_start & frame_start;
+  assign start_base_left = split_mode ? {line_base_left[7:0], 5'd0} : {line_base_left, 4'd0};
+  assign start_base_right = split_mode ? {line_base_right[7:0], 5'd6} : {line_base_left, 4'd0};
+
+  // Newest frame start
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      newest_base_left <= '0;
+      newest_base_right <= '0;
+    end else if (frame_begin) begin
+      newest_base_left <= start_base_left;
+      newest_base_right <= start_base_right;
+    end
+  end
+
+  // Frame toggle
+  // Flips are kept FRAME_SPACING link cycles apart, so that two frame starts within one slow pixel
+  // cycle cannot cancel in the pixel side's synchronizer. A start that comes sooner waits for the
+  // spacing to end, and several such starts flip once, with the newest bases. Each flip writes the
+  // bases into the copy that the toggle's new value names, so a copy is rewritten two flips later
+  // at the earliest, long after the pixel side has taken it.
+  assign frame_flip = (frame_begin || frame_waiting) && frame_wait == 7'd0;
+  assign next_copy = !frame_toggle;
+
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       frame_toggle <= 1'b0;
+      frame_waiting <= 1'b0;
+      frame_wait <= '0;
       frame_base_left <= '0;
       frame_base_right <= '0;
-    end else if (line_start & frame_start) begin
-      frame_toggle <= !frame_toggle;
-      if (split_mode) begin
-        frame_base_left <= {line_base_left[7:0], 5'd0};
-        frame_base_right <= {line_base_right[7:0], 5'd6};
-      end else begin
-        frame_base_left <= {line_base_left, 4'd0};
-        frame_base_right <= {line_base_left, 4'd0};
+    end else begin
+      if (frame_flip) begin
+        frame_toggle <= next_copy;
+        frame_base_left[next_copy] <= frame_begin ? start_base_left : newest_base_left;
+        frame_base_right[next_copy] <= frame_begin ? start_base_right : newest_base_right;
       end
+      frame_waiting <= (frame_begin || frame_waiting) && !frame_flip;
+      frame_wait <= frame_flip ? 7'(FRAME_SPACING - 1) : frame_wait - 7'(frame_wait != 7'd0);
     end
   end
 

@@ -1,10 +1,10 @@
 // Output line and frame timing and the read side of the line buffer.
-// An input frame start arrives from the packer as a toggle with the frame's first slot in each
-// half. The output frame begins at a line boundary once both halves' write rows are START_ROWS
-// past that slot's row. In active cycles a read pointer per half (row and bank) steps through the
-// line, and each line starts a whole number of line strides past the frame's first row. Every
-// bank gets its read enable and row, and a short record of the step follows the macros' read
-// latency to give each lane its bank and blank flag.
+// An input frame start arrives from the packer as a toggle, with the frame's first slot in each
+// half in the copy that the toggle's new value names. The output frame begins at a line boundary
+// once both halves' write rows are START_ROWS past that slot's row. In active cycles a read
+// pointer per half (row and bank) steps through the line, and each line starts a whole number of
+// line strides past the frame's first row. Every bank gets its read enable and row, and a short
+// record of the step follows the macros' read latency to give each lane its bank and blank flag.
 module tx_read_sched (
   input  logic             pix_clk,
   // The assertions sample this reset as well
@@ -33,8 +33,8 @@ module tx_read_sched (
 
   input  logic             link_reset_n,
   input  logic             frame_toggle,
-  input  logic [12:0]      frame_base_left,
-  input  logic [12:0]      frame_base_right,
+  input  logic [1:0][12:0] frame_base_left,
+  input  logic [1:0][12:0] frame_base_right,
   input  logic [8:0]       fill_row_left,
   input  logic [8:0]       fill_row_right,
 
@@ -397,7 +397,8 @@ module tx_read_sched (
   assign link_up = link_alive && caught_seen;
   assign frame_event = toggle_edge && link_up;
 
-  // A newer frame start replaces one that is still waiting
+  // A newer frame start replaces one that is still waiting. toggle_seen holds the toggle's new
+  // value in the frame event's cycle and names the copy to take.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       base_left <= '0;
@@ -405,8 +406,8 @@ module tx_read_sched (
       pending <= 1'b0;
     end else begin
       if (frame_event) begin
-        base_left <= frame_base_left;
-        base_right <= frame_base_right;
+        base_left <= frame_base_left[toggle_seen];
+        base_right <= frame_base_right[toggle_seen];
       end
       pending <= link_alive && (frame_event || (pending && !begin_frame));
     end
