@@ -17,6 +17,9 @@ module bank_write_steer #(
   input  logic [NUM_ENGINES-1:0][3:0]  engine_bank,
   input  logic [NUM_ENGINES-1:0][8:0]  engine_row,
   input  logic [NUM_ENGINES-1:0]       engine_last,
+  input  logic                         frame_new,
+  input  logic [8:0]                   frame_row_left,
+  input  logic [8:0]                   frame_row_right,
 
   output logic [11:0]                  bank_write,
   output logic [11:0][8:0]             bank_waddr,
@@ -25,7 +28,9 @@ module bank_write_steer #(
   input  logic                         pix_clk,
   input  logic                         pix_reset_n,
   output logic [8:0]                   fill_row_left,
-  output logic [8:0]                   fill_row_right
+  output logic [8:0]                   fill_row_right,
+  output logic                         start_reached_left,
+  output logic                         start_reached_right
 );
 
   logic [NUM_ENGINES-1:0][11:0] request;
@@ -55,6 +60,10 @@ module bank_write_steer #(
   logic                         behind_right;
   logic [8:0]                   write_row_left;
   logic [8:0]                   write_row_right;
+  logic [8:0]                   source_left;
+  logic [8:0]                   source_right;
+  logic                         row_reached_left;
+  logic                         row_reached_right;
 
   // Stage at the engines
   always_ff @(posedge link_clk or negedge link_reset_n) begin
@@ -175,23 +184,54 @@ module bank_write_steer #(
   gray_sync #(
     .WIDTH(9)
   ) u_fill_left (
-    .src_clk  (link_clk),
-    .src_rst_n(link_reset_n),
-    .target   (write_row_left),
-    .dst_clk  (pix_clk),
-    .dst_rst_n(pix_reset_n),
-    .count    (fill_row_left)
+    .src_clk     (link_clk),
+    .src_rst_n   (link_reset_n),
+    .target      (write_row_left),
+    .dst_clk     (pix_clk),
+    .dst_rst_n   (pix_reset_n),
+    .source_count(source_left),
+    .count       (fill_row_left)
   );
 
   gray_sync #(
     .WIDTH(9)
   ) u_fill_right (
-    .src_clk  (link_clk),
-    .src_rst_n(link_reset_n),
-    .target   (write_row_right),
-    .dst_clk  (pix_clk),
-    .dst_rst_n(pix_reset_n),
-    .count    (fill_row_right)
+    .src_clk     (link_clk),
+    .src_rst_n   (link_reset_n),
+    .target      (write_row_right),
+    .dst_clk     (pix_clk),
+    .dst_rst_n   (pix_reset_n),
+    .source_count(source_right),
+    .count       (fill_row_right)
+  );
+
+  // Frame's first row reached
+  // The Gray source count walks through every row on its way to the write row, so it stands on the
+  // newest frame's first row exactly once, when the writer gets there. A frame start clears the flag
+  // unless the count is on that row already, since the writer never passes a frame's first row before
+  // the frame starts.
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      row_reached_left <= 1'b0;
+      row_reached_right <= 1'b0;
+    end else begin
+      row_reached_left <= (row_reached_left && !frame_new) || source_left == frame_row_left;
+      row_reached_right <= (row_reached_right && !frame_new) || source_right == frame_row_right;
+    end
+  end
+
+  sync_bit u_reached_left (
+    .clk  (pix_clk),
+    .rst_n(pix_reset_n),
+    .d    (row_reached_left),
+    .q    (start_reached_left)
+  );
+
+  sync_bit u_reached_right (
+    .clk  (pix_clk),
+    .rst_n(pix_reset_n),
+    .d    (row_reached_right),
+    .q    (start_reached_right)
   );
 
   // Checks

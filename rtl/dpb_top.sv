@@ -89,6 +89,9 @@ module dpb_top #(
   logic                            frame_toggle;
   logic [1:0][12:0]                frame_base_left;
   logic [1:0][12:0]                frame_base_right;
+  logic                            frame_new;
+  logic [8:0]                      frame_row_left;
+  logic [8:0]                      frame_row_right;
   logic [NUM_ENGINES-1:0]          engine_valid;
   logic [NUM_ENGINES-1:0][29:0]    engine_data;
   logic [NUM_ENGINES-1:0][3:0]     engine_bank;
@@ -113,6 +116,8 @@ module dpb_top #(
   logic [11:0][31:0]               bank_wdata;
   logic [8:0]                      fill_row_left;
   logic [8:0]                      fill_row_right;
+  logic                            start_reached_left;
+  logic                            start_reached_right;
   logic [11:0]                     bank_read;
   logic [11:0][8:0]                bank_raddr;
   logic [11:0][31:0]               bank_rdata;
@@ -244,7 +249,10 @@ module dpb_top #(
     .pixel_y         (pixel_y),
     .frame_toggle    (frame_toggle),
     .frame_base_left (frame_base_left),
-    .frame_base_right(frame_base_right)
+    .frame_base_right(frame_base_right),
+    .frame_new       (frame_new),
+    .frame_row_left  (frame_row_left),
+    .frame_row_right (frame_row_right)
   );
 
   pixel_queue #(
@@ -333,21 +341,26 @@ module dpb_top #(
   bank_write_steer #(
     .NUM_ENGINES(NUM_ENGINES)
   ) u_steer (
-    .link_clk      (link_clk),
-    .link_reset_n  (link_reset_n),
-    .split_mode    (split_mode),
-    .engine_valid  (result_valid),
-    .engine_rgb    (result_rgb),
-    .engine_bank   (result_bank),
-    .engine_row    (result_row),
-    .engine_last   (result_last),
-    .bank_write    (bank_write),
-    .bank_waddr    (bank_waddr),
-    .bank_wdata    (bank_wdata),
-    .pix_clk       (pix_clk),
-    .pix_reset_n   (pix_reset_n),
-    .fill_row_left (fill_row_left),
-    .fill_row_right(fill_row_right)
+    .link_clk           (link_clk),
+    .link_reset_n       (link_reset_n),
+    .split_mode         (split_mode),
+    .engine_valid       (result_valid),
+    .engine_rgb         (result_rgb),
+    .engine_bank        (result_bank),
+    .engine_row         (result_row),
+    .engine_last        (result_last),
+    .frame_new          (frame_new),
+    .frame_row_left     (frame_row_left),
+    .frame_row_right    (frame_row_right),
+    .bank_write         (bank_write),
+    .bank_waddr         (bank_waddr),
+    .bank_wdata         (bank_wdata),
+    .pix_clk            (pix_clk),
+    .pix_reset_n        (pix_reset_n),
+    .fill_row_left      (fill_row_left),
+    .fill_row_right     (fill_row_right),
+    .start_reached_left (start_reached_left),
+    .start_reached_right(start_reached_right)
   );
 
   line_buffer u_line_buffer (
@@ -363,40 +376,42 @@ module dpb_top #(
 
   // Transmitter
   tx_read_sched u_read_sched (
-    .pix_clk         (pix_clk),
-    .pix_reset_n     (pix_reset_n),
-    .hclk            (hclk),
-    .hresetn         (hresetn),
-    .bus_read        (bus_read),
-    .bus_addr        (bus_addr),
-    .bus_write       (bus_write),
-    .bus_waddr       (bus_waddr),
-    .bus_wdata       (bus_wdata),
-    .config_write    (config_write),
-    .held_hactive    (held_hactive),
-    .held_out_ctrl   (held_out_ctrl),
-    .rdata           (unit_rdata[4]),
-    .config_load     (config_load),
-    .link_reset_n    (link_reset_n),
-    .frame_toggle    (frame_toggle),
-    .frame_base_left (frame_base_left),
-    .frame_base_right(frame_base_right),
-    .fill_row_left   (fill_row_left),
-    .fill_row_right  (fill_row_right),
-    .bank_read       (bank_read),
-    .bank_raddr      (bank_raddr),
-    .lane_bank       (lane_bank),
-    .lane_blank      (lane_blank),
-    .lane_de         (lane_de),
-    .lane_hs         (lane_hs),
-    .lane_vs         (lane_vs),
-    .lane_line_start (lane_line_start),
-    .mode            (mode),
-    .depth           (depth),
-    .link_up         (link_up),
-    .line_start      (line_start),
-    .fill_rows       (fill_rows),
-    .underflow       (underflow)
+    .pix_clk            (pix_clk),
+    .pix_reset_n        (pix_reset_n),
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .bus_read           (bus_read),
+    .bus_addr           (bus_addr),
+    .bus_write          (bus_write),
+    .bus_waddr          (bus_waddr),
+    .bus_wdata          (bus_wdata),
+    .config_write       (config_write),
+    .held_hactive       (held_hactive),
+    .held_out_ctrl      (held_out_ctrl),
+    .rdata              (unit_rdata[4]),
+    .config_load        (config_load),
+    .link_reset_n       (link_reset_n),
+    .frame_toggle       (frame_toggle),
+    .frame_base_left    (frame_base_left),
+    .frame_base_right   (frame_base_right),
+    .fill_row_left      (fill_row_left),
+    .fill_row_right     (fill_row_right),
+    .start_reached_left (start_reached_left),
+    .start_reached_right(start_reached_right),
+    .bank_read          (bank_read),
+    .bank_raddr         (bank_raddr),
+    .lane_bank          (lane_bank),
+    .lane_blank         (lane_blank),
+    .lane_de            (lane_de),
+    .lane_hs            (lane_hs),
+    .lane_vs            (lane_vs),
+    .lane_line_start    (lane_line_start),
+    .mode               (mode),
+    .depth              (depth),
+    .link_up            (link_up),
+    .line_start         (line_start),
+    .fill_rows          (fill_rows),
+    .underflow          (underflow)
   );
 
   assign lvds = mode == 2'd0;

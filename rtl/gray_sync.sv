@@ -10,6 +10,7 @@ module gray_sync #(
   input  logic [WIDTH-1:0] target,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] source_count,
   output logic [WIDTH-1:0] count
 );
 
@@ -32,6 +33,8 @@ module gray_sync #(
       gray <= binary ^ (binary >> 1);
     end
   end
+
+  assign source_count = binary;
 
   // One bit per cycle
   assert property (@(posedge src_clk) disable iff (!src_rst_n) $countones(gray ^ $past(gray)) <= 1)

@@ -44,7 +44,10 @@ module pixel_packer (
   output logic [1:0]          pixel_y,
   output logic                frame_toggle,
   output logic [1:0][12:0]    frame_base_left,
-  output logic [1:0][12:0]    frame_base_right
+  output logic [1:0][12:0]    frame_base_right,
+  output logic                frame_new,
+  output logic [8:0]          frame_row_left,
+  output logic [8:0]          frame_row_right
 );
 
   localparam logic [11:2] PACKER_CTRL_ADDR = 10'h002;
@@ -377,16 +380,23 @@ module pixel_packer (
   assign start_base_left = split_mode ? {line_base_left[7:0], 5'd0} : {line_base_left, 4'd0};
   assign start_base_right = split_mode ? {line_base_right[7:0], 5'd6} : {line_base_left, 4'd0};
 
-  // Newest frame start
+  // Newest frame start, for the flip and for the steering's first-row flags
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       newest_base_left <= '0;
       newest_base_right <= '0;
-    end else if (frame_begin) begin
-      newest_base_left <= start_base_left;
-      newest_base_right <= start_base_right;
+      frame_new <= 1'b0;
+    end else begin
+      if (frame_begin) begin
+        newest_base_left <= start_base_left;
+        newest_base_right <= start_base_right;
+      end
+      frame_new <= frame_begin;
     end
   end
+
+  assign frame_row_left = newest_base_left[12:4];
+  assign frame_row_right = newest_base_right[12:4];
 
   // Frame toggle
   // Flips are kept FRAME_SPACING link cycles apart, so that two frame starts within one slow pixel

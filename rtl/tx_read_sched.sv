@@ -1,10 +1,11 @@
 // Output line and frame timing and the read side of the line buffer.
 // An input frame start arrives from the packer as a toggle, with the frame's first slot in each
 // half in the copy that the toggle's new value names. The output frame begins at a line boundary
-// once both halves' write rows are START_ROWS past that slot's row. In active cycles a read
-// pointer per half (row and bank) steps through the line, and each line starts a whole number of
-// line strides past the frame's first row. Every bank gets its read enable and row, and a short
-// record of the step follows the macros' read latency to give each lane its bank and blank flag.
+// once each half's writer has reached that slot's row and is START_ROWS past it. In active cycles
+// a read pointer per half (row and bank) steps through the line, and each line starts a whole
+// number of line strides past the frame's first row. Every bank gets its read enable and row, and
+// a short record of the step follows the macros' read latency to give each lane its bank and blank
+// flag.
 module tx_read_sched (
   input  logic             pix_clk,
   // The assertions sample this reset as well
@@ -37,6 +38,8 @@ module tx_read_sched (
   input  logic [1:0][12:0] frame_base_right,
   input  logic [8:0]       fill_row_left,
   input  logic [8:0]       fill_row_right,
+  input  logic             start_reached_left,
+  input  logic             start_reached_right,
 
   output logic [11:0]      bank_read,
   output logic [11:0][8:0] bank_raddr,
@@ -58,9 +61,6 @@ module tx_read_sched (
 
   // Rising edges from read to rdata in sram_512x32
   localparam int READ_LATENCY = 3;
-
-  // Rows that a writer can be past the frame's first row when the frame start is seen
-  localparam logic [8:0] START_LEAD = 9'd16;
 
   localparam logic [11:2] ADDR_VACTIVE        = 10'h004;
   localparam logic [11:2] ADDR_TX_HTOTAL      = 10'h018;
@@ -137,13 +137,8 @@ module tx_read_sched (
   logic [8:0]  write_row_right;
   logic [8:0]  start_distance_left;
   logic [8:0]  start_distance_right;
-  logic        start_fresh;
-  logic        trail_left;
-  logic        trail_right;
-  logic        near_left;
-  logic        near_right;
-  logic        moving_left;
-  logic        moving_right;
+  logic [1:0]  reached_age_left;
+  logic [1:0]  reached_age_right;
   logic        reached_left;
   logic        reached_right;
   logic        fill_ready;
@@ -430,48 +425,34 @@ module tx_read_sched (
     end
   end
 
-  // Start rule. The distance from the frame's first row cannot tell a writer that trails it by
-  // more than half the ring from one that is past it. A half counts as reached when the writer is
-  // on the first row in the cycle after the frame start, when its distance wraps from the upper
-  // half of the ring to the lower, or when the writer moves while it is within a few rows past
-  // the first row, where it can be when the frame start is seen. A writer that stands still past
-  // the first row has written nothing of the frame and does not count.
+  // Start rule
+  // The ring distance from the frame's first row cannot tell a writer that trails by more than half
+  // the ring from one that is past it, so the link side flags each half once its writer has reached
+  // the newest frame's first row. The flag is judged from the cycle after the frame event, by which
+  // it has come through for the new frame. It crosses beside the write row and can be seen up to
+  // three cycles before the row. A distance in the upper half of the ring then means a row still on
+  // its way, and once the flag has been seen for four cycles the row has come, whatever its distance.
   assign start_distance_left = write_row_left - base_left[12:4];
   assign start_distance_right = write_row_right - base_right[12:4];
-  assign moving_left = link_alive && (fill_sampled_left != write_row_left);
-  assign moving_right = link_alive && (fill_sampled_right != write_row_right);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
-      start_fresh <= 1'b0;
-      trail_left <= 1'b0;
-      trail_right <= 1'b0;
-      near_left <= 1'b0;
-      near_right <= 1'b0;
+      reached_age_left <= '0;
+      reached_age_right <= '0;
+      reached_left <= 1'b0;
+      reached_right <= 1'b0;
+    end else if (frame_event) begin
+      reached_age_left <= '0;
+      reached_age_right <= '0;
       reached_left <= 1'b0;
       reached_right <= 1'b0;
     end else begin
-      start_fresh <= frame_event;
-      trail_left <= start_distance_left[8];
-      trail_right <= start_distance_right[8];
-      if (frame_event) begin
-        near_left <= 1'b0;
-        near_right <= 1'b0;
-      end else if (start_fresh) begin
-        near_left <= start_distance_left < START_LEAD;
-        near_right <= start_distance_right < START_LEAD;
-      end
-      // The trail flags still hold the previous frame's distances in the first cycle
-      if (frame_event) begin
-        reached_left <= 1'b0;
-        reached_right <= 1'b0;
-      end else if (start_fresh) begin
-        reached_left <= start_distance_left == 9'd0;
-        reached_right <= start_distance_right == 9'd0;
-      end else begin
-        reached_left <= reached_left || (trail_left && !start_distance_left[8]) || (near_left && moving_left);
-        reached_right <= reached_right || (trail_right && !start_distance_right[8]) || (near_right && moving_right);
-      end
+      reached_age_left <= start_reached_left ? reached_age_left + 2'(reached_age_left != 2'd3) : 2'd0;
+      reached_age_right <= start_reached_right ? reached_age_right + 2'(reached_age_right != 2'd3) : 2'd0;
+      reached_left <= reached_left
+                      || (start_reached_left && (!start_distance_left[8] || reached_age_left == 2'd3));
+      reached_right <= reached_right
+                       || (start_reached_right && (!start_distance_right[8] || reached_age_right == 2'd3));
     end
   end
 
