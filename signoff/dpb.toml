@@ -168,13 +168,18 @@ reason = "the link domain's synchronized reset, taken as data by sync_bit; the p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_packer.frame_toggle", "u_parser.msa_toggle"]
-reason = "one toggle per frame start, or per MSA packet with flips at least 48 link cycles apart and the last after the newest packet, taken through sync_bit and turned into a pulse by edge detection"
+reason = "one toggle per frame start with flips at least 128 link cycles apart and the last with the newest start, or per MSA packet with flips at least 48 link cycles apart and the last after the newest packet, taken through sync_bit and turned into a pulse by edge detection"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_packer.frame_base_left", "u_packer.frame_base_right"]
 to = ["u_read_sched.base_left", "u_read_sched.base_right"]
-reason = "frame base slots, written with frame_toggle and held for the whole frame; the pixel side loads them on the toggle edge from u_frame_sync while the link is up"
+reason = "two copies of the frame base slots, each written by the flip of frame_toggle that sets it to the copy's index and left alone for the next flip, at least 128 link cycles; the pixel side loads the copy that its synchronized toggle names on the toggle edge from u_frame_sync while the link is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_steer.row_reached_left", "u_steer.row_reached_right"]
+reason = "per half, a level that the write row's Gray source count has reached the newest frame's first row, set once and cleared only by the next frame start or a link reset, taken through sync_bit"
 
 [[crossing]]
 scheme = "qualified"
