@@ -424,10 +424,18 @@ frame. An output frame begins at the next line boundary once both hold:
 - an input frame has started (the start slot of its first line has been passed to the pixel side),
 - the write row of each half is at least ``START_ROWS`` rows past the frame's first row.
 
+A write row that has not yet reached the frame's first row is not past it, however many rows it
+trails by.
+
 After ``TX_VTOTAL`` lines the transmitter waits again, so each input frame gives one output frame
 and the output's vertical blanking stretches by whole lines to follow the input. An input frame
 that starts while an output frame is in progress is taken when that frame ends. If an input frame
 starts while the previous one is still waiting, the newer one is taken.
+
+Input frame starts are passed to the pixel side at least 128 link_clk cycles (1.19 us) apart. A
+start that comes sooner is passed when those cycles are over, and of several such starts only the
+newest is passed. An output frame can therefore begin on the earlier frame in the meantime, and the
+newer one then waits for it to end.
 
 Output line L of a frame (0 <= L < ``VACTIVE``) shows input line L of the input frame. In active
 cycle c (c = h - ``TX_HSTART``) the lanes carry these pixels of the line:
@@ -870,7 +878,8 @@ the lanes are skewed, to the edge that registers the effect.
      - 9 link_clk + 3 hclk cycles
    * - BE that starts an input frame
      - the start slot of its first line passed to the pixel side
-     - 9 link_clk + 4 pix_clk cycles
+     - 9 link_clk + 4 pix_clk cycles, and 128 link_clk cycles more for a start that comes within 128
+       link_clk cycles after the previous one was passed (see Output timing)
    * - SE of an MSA packet
      - MSA_NEW and the MSA registers
      - 9 link_clk + 4 hclk cycles

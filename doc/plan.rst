@@ -107,9 +107,10 @@ Internal interfaces
 The interfaces between units are registered at the sender and carry a valid or a count with the data.
 Inside the link domain the pixels move as groups, one group per cycle, and a group never spans a line
 start. Each pixel carries a ``last`` flag from the packer to the steering, set on the last pixel of
-its line or half-line. Besides the configuration, three things cross to the pixel side: the write row
-of each half as a Gray count, the frame start as a toggle with the start slots held beside it, and
-each new Mvid and Nvid as a toggle with the values held. The register bus reaches each unit that holds
+its line or half-line. Besides the configuration, four things cross to the pixel side: the write row
+of each half as a Gray count, a flag per half that its writer has reached the newest frame's first
+row, the frame start as a toggle with the start slots held beside it in two copies, and each new
+Mvid and Nvid as a toggle with the values held. The register bus reaches each unit that holds
 registers. In the address phase ``ahb_regs`` passes ``bus_read`` and ``bus_addr``, and each unit
 registers its read word, or zero, so that the words can simply be ORed. In the data phase
 ``bus_write``, ``bus_waddr`` and ``bus_wdata`` write the register.
@@ -147,10 +148,15 @@ registers its read word, or zero, so that the words can simply be ORed. In the d
      - link
    * - ``pixel_packer``
      - ``tx_read_sched``
-     - ``frame_toggle``, held ``frame_base_left[12:0]`` and ``frame_base_right[12:0]``
-       ({row, bank} of the frame's first slot in each half), held ``held_hactive``,
-       ``held_out_ctrl``
+     - ``frame_toggle``, two held copies ``frame_base_left[1:0][12:0]`` and
+       ``frame_base_right[1:0][12:0]`` ({row, bank} of the frame's first slot in each half, in the
+       copy that the toggle's new value names), held ``held_hactive``, ``held_out_ctrl``
      - link and hclk to pix
+   * - ``pixel_packer``
+     - ``bank_write_steer``
+     - ``frame_new`` (a pulse at each frame start), ``frame_row_left[8:0]``, ``frame_row_right[8:0]``
+       (the newest frame's first row in each half)
+     - link
    * - ``pixel_queue``
      - ``pixel_engine``
      - ``engine_valid`` (thermometer), per engine ``engine_data``, ``engine_bank``,
@@ -170,7 +176,8 @@ registers its read word, or zero, so that the words can simply be ORed. In the d
      - link
    * - ``bank_write_steer``
      - ``tx_read_sched``
-     - ``fill_row_left[8:0]``, ``fill_row_right[8:0]`` (through ``gray_sync``)
+     - ``fill_row_left[8:0]``, ``fill_row_right[8:0]`` (through ``gray_sync``),
+       ``start_reached_left``, ``start_reached_right`` (through ``sync_bit``)
      - link to pix
    * - ``tx_read_sched``
      - ``line_buffer``
@@ -558,7 +565,11 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - ``gray_sync`` per half, see below
    * - frame start
      - link to pix
-     - ``frame_toggle`` through a ``sync_bit``, with the frame bases held until the next toggle
+     - ``frame_toggle`` through a ``sync_bit``, with flips at least 128 link cycles apart and the
+       frame bases in two copies, see below
+   * - first row reached
+     - link to pix
+     - a flag per half in ``bank_write_steer``, through a ``sync_bit``, see below
    * - Mvid and Nvid
      - link to pix
      - ``msa_toggle`` with the values held, captured by ``clock_steer``; flips at least 48 link
@@ -605,6 +616,37 @@ end that moves the row on to the next line's start, an overflow or a link reset)
 row per cycle. While it lags, the pixel side only sees less fill than there is. The 9-bit count wraps
 at 512 with one bit changing, as the ring does. The ``gray_sync``
 assertion checks that the Gray register changes at most one bit per source cycle.
+
+The frame start crosses as a flip of ``frame_toggle``, which the pixel side takes through a
+``sync_bit`` and an edge detector. Two flips within one pixel cycle would cancel there, so the packer
+keeps its flips at least 128 link cycles (1.19 us) apart. A frame start that comes sooner waits until
+the spacing ends, and several such starts flip once, with the newest start's bases. The pixel side
+takes the bases in the cycle after it sees the edge, up to five pixel cycles after the flip. A single
+held register could be rewritten by the next flip while it is taken, so each flip writes the bases
+into the copy that the toggle's new value names, and the pixel side reads the copy that its
+synchronized toggle names. A copy is then rewritten two flips later at the earliest, 2.37 us after it
+was written. That is nine times the five cycles of 52.6 ns at 19 MHz, and still more than five cycles
+of 400 ns. The spacing delays no frame start of a stream, whose frames are milliseconds apart.
+
+The start rule asks each half's writer to be at least ``START_ROWS`` rows past the frame's first row.
+The ring distance of the synchronized write row from that row cannot tell a writer that trails by more
+than half the ring (a right half that ended its last line early, say) from one that is past the row.
+The link side can, because the follower in ``gray_sync`` steps through every row on its way to the
+write row. ``bank_write_steer`` keeps a flag per half that is set when the follower stands on the
+newest frame's first row and cleared by the next frame start, unless the follower stands on that
+row already. The writer never passes a frame's first row before the frame starts, so the follower
+meets it exactly once. The flag follows the frame start itself, not the flip, so a start that waits
+for its spacing still sees its writer get there.
+
+The flag and the write row cross on separate paths. The pixel side judges the flag from the cycle
+after the frame event, by which the new frame's flag has come through. The flag can show up to three
+cycles before the row that set it, and in those cycles the row lies behind the first row, in the
+upper half of the ring. A half is taken as reached when the flag is set and the distance lies in the
+lower half, or when the flag has been seen for four cycles, which covers a writer already more than
+255 rows past when the frame start is seen. From then on the distance is held to ``START_ROWS`` over
+the whole ring. For example, a frame of four rows whose rows are all written before its start reaches
+the pixel side shows the flag set and a distance of 4 in the cycle after the frame event, and with a
+``START_ROWS`` of 1 it begins at the next line boundary.
 
 
 Floorplan
