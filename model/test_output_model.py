@@ -181,6 +181,29 @@ class Cases(unittest.TestCase):
         self.assertEqual([entry[0] for entry in shown], [2])
         self.assertEqual([expected["frame"] for expected in case.expected], list(range(count)) + [count + 2])
 
+    def test_short_frames_are_written_before_their_start_can_be_seen(self):
+        period = gen_output_cases.PIXEL_PERIODS["short_frame_rows"]
+        with pixel_period(period):
+            case, order = gen_output_cases.short_frame_rows()
+            timeline = case_builder.Timeline(case).run()
+        count = len(gen_output_cases.ROWS_START_ROWS)
+        self.assertEqual(order, list(range(count)))
+        self.assertEqual(sorted(set(gen_output_cases.ROWS_START_ROWS)), [1, 2, 3])
+        for number, entry in enumerate(timeline.info):
+            lines = entry["frame"]["lines"]
+            self.assertEqual([len(line["arrivals"]) for line in lines], [18, 18])
+            own = {id(line) for line in lines}
+            written = max(moment for moment, _, _, line, _ in timeline.writes if line in own)
+            self.assertLess(written - case_builder.WRITE_LATENCY_NS - entry["start"], 160)
+            phase = gen_output_cases.start_phase(case, entry["start"])
+            self.assertLess(abs(phase - (number + 0.5) * period / count), 5)
+
+        # START_ROWS for every frame but the first, and a deadline for every frame
+        ops = case.script.entries
+        start_rows = [b for op, a, b, _, _ in ops if op == 0x01 and a & 0xFFF == 0x078]
+        self.assertEqual(start_rows, list(gen_output_cases.ROWS_START_ROWS))
+        self.assertEqual([c for op, _, _, c, _ in ops if op == 0x15], list(range(1, count + 1)))
+
     def test_early_read_case_expects_no_frame(self):
         case, order = gen_output_cases.split_early_read()
         self.assertEqual(order, [])
