@@ -204,6 +204,28 @@ class Cases(unittest.TestCase):
         self.assertEqual(start_rows, list(gen_output_cases.ROWS_START_ROWS))
         self.assertEqual([c for op, _, _, c, _ in ops if op == 0x15], list(range(1, count + 1)))
 
+    def test_frame_start_pairs_fall_within_one_pixel_cycle(self):
+        period = gen_output_cases.PIXEL_PERIODS["frame_start_pair"]
+        with pixel_period(period):
+            case, order = gen_output_cases.frame_start_pair()
+            timeline = case_builder.Timeline(case).run()
+            shown = timeline.sequence(case.cycle_ns(len(case.words)))
+        count = gen_output_cases.PAIR_COUNT
+        self.assertEqual(order, list(range(1, 2 * count, 2)))
+        self.assertEqual([entry[0] for entry in shown], order)
+        self.assertEqual([expected["frame"] for expected in case.expected], order)
+        for number in range(count):
+            first, second = timeline.info[2 * number], timeline.info[2 * number + 1]
+            self.assertEqual(len(first["frame"]["lines"]), 1)
+            self.assertEqual(len(second["frame"]["lines"]), 4)
+            self.assertLess(second["start"] - first["start"], period)
+            arrivals = [line["arrivals"][0] for line in second["frame"]["lines"]]
+            for earlier, later in zip(arrivals[1:], arrivals[2:]):
+                self.assertAlmostEqual((later - earlier) * 9.259 / 5, 4000, delta=10)
+            phase = gen_output_cases.start_phase(case, first["start"])
+            self.assertLess(abs(phase - (number + 0.5) * period / count), 5)
+        self.assertEqual([c for op, _, _, c, _ in case.script.entries if op == 0x15], list(range(1, count + 1)))
+
     def test_early_read_case_expects_no_frame(self):
         case, order = gen_output_cases.split_early_read()
         self.assertEqual(order, [])
