@@ -21,7 +21,8 @@ help:
 	@echo "eco-route  the second revision: the ECO patched onto the routed base, to GDS with the routed checks"
 	@echo "handoff-eco, traces-routed, traces-routed-eco, pin-order   hand-off views, trace comparisons, pin order"
 	@echo "metal-route, metal-masks, handoff-metal, traces-routed-metal   the third revision: spares rewired in metal"
-	@echo "repairs    release 1.3's port defect runs on the three revisions; repairs-1.2-bad the same on release 1.2, which must fail"
+	@echo "repairs    release 1.3's port defect runs on the three revisions; repairs-1.2-bad and repairs-1.3-bad the runs"
+	@echo "           that must fail on release 1.2 and on release 1.3 before its frame start mends"
 	@echo "signoff    the three revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
@@ -66,7 +67,7 @@ early: $(BUILD)/flow/5_placed.odb
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order repairs \
-	repairs-1.2-bad
+	repairs-1.2-bad repairs-1.3-bad
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
 METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal metal-base-bad \
 	metal-mutants
