@@ -46,8 +46,11 @@ module packer_split_tb;
   logic [11:0]         pixel_last;
   logic [1:0]          pixel_y;
   logic                frame_toggle;
-  logic [12:0]         frame_base_left;
-  logic [12:0]         frame_base_right;
+  logic [1:0][12:0]    frame_base_left;
+  logic [1:0][12:0]    frame_base_right;
+  logic                frame_new;
+  logic [8:0]          frame_row_left;
+  logic [8:0]          frame_row_right;
 
   pixel_packer dut (
     .hclk            (hclk),
@@ -77,7 +80,10 @@ module packer_split_tb;
     .pixel_y         (pixel_y),
     .frame_toggle    (frame_toggle),
     .frame_base_left (frame_base_left),
-    .frame_base_right(frame_base_right)
+    .frame_base_right(frame_base_right),
+    .frame_new       (frame_new),
+    .frame_row_left  (frame_row_left),
+    .frame_row_right (frame_row_right)
   );
 
   // Random numbers, the same in every simulator
