@@ -372,34 +372,76 @@ for {set round 0} {$round < 8} {incr round} {
 }
 foreach inst $designed { $inst setDoNotTouch 1 }
 
-# link reset branch to the write stages
-# The write-stage registers stand at the mouths of the twelve channels, and the link reset reached the far ones
-# through the spine's reset tree. Routed, the branch to the sixth south channel went round by the north side of
-# the spine, 8.5 ns of buffers, and its recovery missed by up to 0.23 ns (run 082). The write stages therefore get
-# a branch of their own from the reset's source, which the repair below buffers on the direct way. The old
-# tree's buffers that are left driving nothing go.
-set write_stages {}
+# link reset trunk
+# The placement repair buffered the link reset as one tree from the synchronizer at the southwest corner, and
+# its release reached the engines' write requests through 33 buffers in series, 8.7 ns, so recovery missed by
+# 0.33 ns (run 115). Before that, the branch to the far write stages went round by the north side of the spine
+# (run 082). The reset therefore gets a trunk of its own like the clocks': up the west channel and along the
+# middle of the spine, with a branch at the mouth of every channel that takes the loads nearest that channel.
+# The repair below buffers each branch on its own, and the old tree's buffers, left driving nothing, go.
 foreach inst [$block getInsts] {
-    if {[string match {u_steer.bank_write\[*\]*} [string map {\\ {}} [$inst getName]]]} { lappend write_stages $inst }
+    if {[string match {u_steer.bank_write\[*\]*} [string map {\\ {}} [$inst getName]]]} { set write_stage $inst; break }
 }
-set reset_net [[[lindex $write_stages 0] findITerm RESET_B] getNet]
+set reset_net [[$write_stage findITerm RESET_B] getNet]
 while {1} {
     set driver ""
     foreach iterm [$reset_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} break
     set reset_net [[$driver findITerm A] getNet]
 }
-set reset_branch [odb::dbNet_create $block link_reset_write_net]
-set reset_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] link_reset_write_buffer]
-$reset_buffer setLocation {*}[$driver getLocation]
-$reset_buffer setPlacementStatus PLACED
-[$reset_buffer findITerm A] connect $reset_net
-[$reset_buffer findITerm X] connect $reset_branch
-foreach inst $write_stages {
-    set input [$inst findITerm RESET_B]
-    $input disconnect
-    $input connect $reset_branch
+set reset_loads {}
+set queue [list $reset_net]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {__(clk)?buf_\d+$} [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+            lappend queue [[$load findITerm X] getNet]
+        } else {
+            lappend reset_loads $iterm
+        }
+    }
 }
+proc reset_buffer {name x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $::reset_trunk_cell] $name]
+    set size [$inst getMaster]
+    $inst setLocation [expr {$x - [$size getWidth] / 2}] [expr {$y - [$size getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm X] connect $net
+    lappend ::reset_cells $inst
+    return $inst
+}
+set reset_cells {}
+lassign [$driver getLocation] source_x source_y
+set source [reset_buffer link_reset_source $source_x $source_y]
+[$source findITerm A] connect $reset_net
+set feed [[$source findITerm X] getNet]
+set groups {}
+foreach iterm $reset_loads {
+    dict lappend groups [nearest_column [lindex [center [$iterm getInst]] 0]] $iterm
+}
+set branches 0
+for {set column 0} {$column <= [tcl::mathfunc::max {*}[dict keys $groups]]} {incr column} {
+    set x [lindex $channel_x $column]
+    set trunk [reset_buffer link_reset_trunk_$column $x $spine_y]
+    [$trunk findITerm A] connect $feed
+    set feed [[$trunk findITerm X] getNet]
+    if {![dict exists $groups $column]} continue
+    set branch [reset_buffer link_reset_branch_$column $x $spine_y]
+    [$branch findITerm A] connect $feed
+    foreach iterm [dict get $groups $column] {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect [[$branch findITerm X] getNet]
+        $load setDoNotTouch $held
+    }
+    incr branches
+}
+foreach inst $reset_cells { $inst setDoNotTouch 1 }
 set swept 0
 while {1} {
     set dead {}
@@ -416,7 +458,7 @@ while {1} {
     }
     incr swept [llength $dead]
 }
-puts "clock tree: [llength $write_stages] write stages on a link reset branch from [$driver getName], $swept buffers swept"
+puts "clock tree: link reset trunk from [$driver getName] with $branches branches over [llength $reset_loads] loads, $swept buffers swept"
 
 # repair on the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again, in both modes. Setup
