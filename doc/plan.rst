@@ -513,6 +513,14 @@ hclk domain uses it directly. A two-flop synchronizer there would hold the slave
 cycles after the fabric had already sent a transfer, and that transfer would be lost. Its recovery is
 timed like any AHB input instead.
 
+The link reset reaches about a thousand reset pins spread over the whole spine and all twelve channels.
+Left to the placement repair it became one tree of buffers in series, 33 of them and 8.7 ns from the
+synchronizer at the southwest corner to the engines' write requests, which missed recovery by 0.33 ns
+(run 115). The clock tree stage therefore gives it a trunk of its own, like a clock's: from the
+synchronizer up the west channel and along the spine below the clock arms, with a branch at every
+channel for the pins nearest that channel. Each branch halves its pins along the longer side of
+their box, twice a level, down to groups of at most 48, with a buffer in the middle of every part.
+
 A reset of one domain clears that domain only. What the other domains see is given in the
 specification's section on resets. On the way out of reset each domain copies its configuration again
 from the held hclk registers (``config_load`` raises its load pulse in the first cycle after release),
@@ -1023,9 +1031,11 @@ farthest sinks are the registers and write ports of the east channels, about 4.0
 corner.
 
 Two inverters (``clkinv_16``) carry the clock from the corner up the west channel and along the middle
-of the spine to the middle channel. There a ``clkbuf_16`` drives each arm, west and east, which has a
-tap and the clock-gate copies at the mouth of every channel. A repeater at the mouth of the last
-channel but one drives the outermost channel alone. Every channel section has a tap for each group of
+of the spine to the middle channel. There a ``clkbuf_16`` drives each of three arms, which have a tap
+and the clock-gate copies at the mouth of every channel: the west arm, the east arm and the middle
+channel's own short arm. A repeater at the mouth of the last channel but one drives the outermost
+channel alone. The middle channel had been on the west arm, whose far loads then read 0.80 ns of slew
+against 0.75 ns. Every channel section has a tap for each group of
 at most 1,100 registers, the tree builder makes the trees below the taps and gate copies, and the
 early subtrees get delay cells at their roots until they end within 0.08 ns of the latest one. The
 SRAM clock pins hang on the register tree.
@@ -1165,6 +1175,14 @@ capacitance (run 072), about 0.2 to 0.3 ns more on the gated path, and the level
 spread between the subtrees' routed growth and inside them, up to 0.3 ns routed on the earlier
 trees, so about 0.4 ns against 0.5 ns. The SRAM clock pins' load and the macro's timing come from
 its typical view, so their part of these figures is an *estimate*.
+
+Routing does not grow the arms' subtrees alike. The east channels, where the engines and the write
+steering stand, are the most crowded part of the spine, and the subtrees there go round. In release
+1.3's first routed base the east arm's sinks ended at 3.96 to 4.44 ns and the west arm's at 3.69 to
+3.99 ns, 0.75 ns of skew in all (run 114). The earlier arms therefore get one delay cell at their
+input, chosen after global routing from each arm's window of sink arrivals, so that every window lies
+inside the latest one, and chosen again on the sign-off engine's wires after detailed routing
+(``flow/clock_arms.tcl``).
 
 The clock-gate copies are clocked at their arm, up to 2.2 ns ahead of the registers that drive their
 enables, and their enable paths lose that much of the period. The timer checks them as it checks

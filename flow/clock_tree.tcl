@@ -149,7 +149,8 @@ proc spread_gate {gate clock} {
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
 # wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
 # so a repeater at the mouth of the last channel but one drives the outermost channel alone. The near arm reaches
-# that mouth in any case, so the channel there costs it only pins and saves a stage.
+# that mouth in any case, so the channel there costs it only pins and saves a stage. The middle channel has an arm
+# of its own, since with it the west arm's far loads read 0.80 ns of slew at sign-off (run 119).
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
@@ -177,6 +178,11 @@ proc spine_trunk {clock path} {
         [output_of $repeater] connect $far
         dict set ::arms $clock $side [list $near $far]
     }
+    set arm [clock_cell $::trunk_cell ${clock}_arm_middle $::middle_x $::spine_y]
+    [input_of $arm] connect $net
+    set middle [clock_net ${clock}_arm_middle]
+    [output_of $arm] connect $middle
+    dict set ::arms $clock middle [list $middle $middle]
     set sections {}
     foreach iterm $plain {
         lassign [center [$iterm getInst]] x y
@@ -203,7 +209,8 @@ proc spine_trunk {clock path} {
     foreach gate $gates { spread_gate $gate $clock }
 }
 proc arm_of {clock column} {
-    lassign [dict get $::arms $clock [expr {$column <= $::middle ? "west" : "east"}]] near far
+    if {$column == $::middle} { return [lindex [dict get $::arms $clock middle] 0] }
+    lassign [dict get $::arms $clock [expr {$column < $::middle ? "west" : "east"}]] near far
     expr {$column == 0 || $column == [llength $::channel_x] - 1 ? $far : $near}
 }
 set middle_x [lindex $channel_x $middle]
@@ -377,8 +384,8 @@ foreach inst $designed { $inst setDoNotTouch 1 }
 # its release reached the engines' write requests through 33 buffers in series, 8.7 ns, so recovery missed by
 # 0.33 ns (run 115). Before that, the branch to the far write stages went round by the north side of the spine
 # (run 082). The reset therefore gets a trunk of its own like the clocks': up the west channel and along the
-# middle of the spine, with a branch at the mouth of every channel that takes the loads nearest that channel.
-# The repair below buffers each branch on its own, and the old tree's buffers, left driving nothing, go.
+# spine below the clock arms, with a branch at every channel that takes the loads nearest that channel.
+# The old tree's buffers, left driving nothing, go.
 foreach inst [$block getInsts] {
     if {[string match {u_steer.bank_write\[*\]*} [string map {\\ {}} [$inst getName]]]} { set write_stage $inst; break }
 }
@@ -414,6 +421,8 @@ proc reset_buffer {name x y} {
     return $inst
 }
 set reset_cells {}
+# halfway between the spine's middle, where the clock arms run, and its south edge
+set reset_y [expr {($spine_y + [lindex $south_row 0 2]) / 2}]
 lassign [$driver getLocation] source_x source_y
 set source [reset_buffer link_reset_source $source_x $source_y]
 [$source findITerm A] connect $reset_net
@@ -422,23 +431,59 @@ set groups {}
 foreach iterm $reset_loads {
     dict lappend groups [nearest_column [lindex [center [$iterm getInst]] 0]] $iterm
 }
+# Each branch feeds a tree that halves its loads along the longer side of their box, twice per level, down to
+# groups of at most 48 loads (reset_group), with a buffer at the middle of every part. The repair buffered a branch's
+# loads over a whole channel as a chain of 20 buffers (run 119).
+proc reset_tree {net loads name} {
+    set xs [lmap iterm $loads { lindex [center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $loads { lindex [center [$iterm getInst]] 1 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [reset_buffer $name $x $y]
+    [$buffer findITerm A] connect $net
+    set output [[$buffer findITerm X] getNet]
+    if {[llength $loads] <= $::reset_group} {
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $output
+            $load setDoNotTouch $held
+        }
+        return
+    }
+    set parts [list $loads]
+    for {set cut 0} {$cut < 2} {incr cut} {
+        set halves {}
+        foreach part $parts {
+            set points [lmap iterm $part { list $iterm {*}[center [$iterm getInst]] }]
+            set width [expr {[tcl::mathfunc::max {*}[lmap point $points { lindex $point 1 }]] - \
+                [tcl::mathfunc::min {*}[lmap point $points { lindex $point 1 }]]}]
+            set height [expr {[tcl::mathfunc::max {*}[lmap point $points { lindex $point 2 }]] - \
+                [tcl::mathfunc::min {*}[lmap point $points { lindex $point 2 }]]}]
+            set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+            set middle [expr {[llength $points] / 2}]
+            lappend halves [lmap point [lrange $points 0 [expr {$middle - 1}]] { lindex $point 0 }]
+            lappend halves [lmap point [lrange $points $middle end] { lindex $point 0 }]
+        }
+        set parts $halves
+    }
+    set index 0
+    foreach part $parts {
+        if {[llength $part] > 0} { reset_tree $output $part ${name}_$index }
+        incr index
+    }
+}
+
 set branches 0
 for {set column 0} {$column <= [tcl::mathfunc::max {*}[dict keys $groups]]} {incr column} {
     set x [lindex $channel_x $column]
-    set trunk [reset_buffer link_reset_trunk_$column $x $spine_y]
+    set trunk [reset_buffer link_reset_trunk_$column $x $reset_y]
     [$trunk findITerm A] connect $feed
     set feed [[$trunk findITerm X] getNet]
     if {![dict exists $groups $column]} continue
-    set branch [reset_buffer link_reset_branch_$column $x $spine_y]
-    [$branch findITerm A] connect $feed
-    foreach iterm [dict get $groups $column] {
-        set load [$iterm getInst]
-        set held [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect [[$branch findITerm X] getNet]
-        $load setDoNotTouch $held
-    }
+    reset_tree $feed [dict get $groups $column] link_reset_branch_$column
     incr branches
 }
 foreach inst $reset_cells { $inst setDoNotTouch 1 }

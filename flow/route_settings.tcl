@@ -13,6 +13,7 @@ set clock_max_skew 0.3
 set gate_copy_minimum 8
 set tap_sinks 1100
 set reset_trunk_cell sky130_fd_sc_hd__buf_16
+set reset_group 48
 set sram_reach 60.0
 set level_tolerance 0.08
 set pad_delays {
