@@ -83,7 +83,7 @@ clock-report-bad: $(FLOW_DIR)/6_cts.odb
 # global route and antenna repair; a route short of tracks stops here
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/corners.tcl $(SHIFT_SDC)
 $(FLOW_DIR)/7_groute.hash: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/6_cts.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/global_route.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/6_cts.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/global_route.tcl flow/clock_arms.tcl)
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.hash
 	$(call STAGE,6_cts,7_groute,global_route.tcl)
 
@@ -101,7 +101,7 @@ $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
 
 # the last slew misses mended on the routed database, and the changed nets routed again
 $(FLOW_DIR)/9_eco.hash: $(FLOW_DIR)/9_repair.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl flow/eco_reroute.tcl flow/extract.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_eco.tcl flow/eco_reroute.tcl flow/extract.tcl flow/clock_arms.tcl)
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.hash
 	OPENROAD=$(OPENROAD) $(call STAGE,9_repair,9_eco,routed_eco.tcl)
 

@@ -36,80 +36,12 @@ global_route -congestion_report_file $::env(OUTPUT).congestion -allow_congestion
 puts "global route: [overflow_edges $::env(OUTPUT).congestion] gcell edges over the reserve"
 
 # link_clk arms
-# The tree stage levels the subtrees on placement estimates. On the global routes the subtrees at the east arm's
-# mouths go round the crowded middle of the spine and end later: routed, the east arm's sinks came to 3.96 to 4.44 ns
-# and the west arm's to 3.69 to 3.99 ns, which put 0.75 ns of skew between the gate copies of one engine (run 114).
-# The earlier arm therefore gets one delay cell at its input, the one whose delay comes nearest the middle of the
-# range that puts both arms' sinks in the narrowest window.
 set block [ord::get_db_block]
 set db [ord::get_db]
+source flow/clock_arms.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-set arm_cells [concat $clock_cells $pad_cells [list $trunk_cell $trunk_inverter]]
-set arm_sinks {}
-foreach side {west east} {
-    set queue [list [$block findInst link_clk_arm_$side]]
-    set pins {}
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue inst]
-        foreach iterm [[[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [$iterm getInst]
-            if {[[$load getMaster] getName] in $arm_cells || [$load findITerm GCLK] ne "NULL"} {
-                lappend queue $load
-            } else {
-                lappend pins [get_pins "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    dict set arm_sinks $side $pins
-}
-proc arm_window {side} {
-    set times {}
-    foreach pin [dict get $::arm_sinks $side] {
-        with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-        if {[regexp {\(link_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { lappend times $late }
-    }
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
-}
-foreach side {west east} {
-    lassign [arm_window $side] first last count
-    dict set arm_windows $side [list $first $last]
-    puts [format "global route: link_clk %s arm, %d sinks from %.3f to %.3f ns" $side $count $first $last]
-}
-lassign [dict get $arm_windows west] west_first west_last
-lassign [dict get $arm_windows east] east_first east_last
-if {$west_last < $east_last} {
-    set early west
-    set low [expr {$east_first - $west_first}]
-    set high [expr {$east_last - $west_last}]
-} else {
-    set early east
-    set low [expr {$west_first - $east_first}]
-    set high [expr {$west_last - $east_last}]
-}
-set aim [expr {($low + $high) / 2}]
-set best ""
-dict for {cell delay} $pad_delays {
-    if {$best eq "" || abs($delay - $aim) < abs([dict get $pad_delays $best] - $aim)} { set best $cell }
-}
-if {$aim >= $level_tolerance && $best ne ""} {
-    set arm [$block findInst link_clk_arm_$early]
-    set input [$arm findITerm A]
-    $arm setDoNotTouch 0
-    set pad [odb::dbInst_create $block [$db findMaster $best] link_clk_arm_${early}_pad]
-    $pad setLocation {*}[$arm getLocation]
-    $pad setPlacementStatus PLACED
-    set padded_net [odb::dbNet_create $block link_clk_arm_${early}_pad_net]
-    $padded_net setSigType CLOCK
-    [$pad findITerm A] connect [$input getNet]
-    $input disconnect
-    [$pad findITerm X] connect $padded_net
-    $input connect $padded_net
-    $pad setDoNotTouch 1
-    $arm setDoNotTouch 1
-    puts [format "global route: link_clk %s arm %.3f to %.3f ns early, %s at its input" $early $low $high $best]
-}
+level_arms "global route"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
