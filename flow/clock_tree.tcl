@@ -433,7 +433,7 @@ foreach iterm $reset_loads {
 }
 # Each branch feeds a tree that halves its loads along the longer side of their box, twice per level, down to
 # groups of at most 48 loads (reset_group), with a buffer at the middle of every part. The repair buffered a branch's
-# loads over a whole channel as a chain of 20 buffers (run 119).
+# loads over a whole channel as a chain of 20 buffers (run 120).
 proc reset_tree {net loads name} {
     set xs [lmap iterm $loads { lindex [center [$iterm getInst]] 0 }]
     set ys [lmap iterm $loads { lindex [center [$iterm getInst]] 1 }]
