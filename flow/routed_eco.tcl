@@ -164,6 +164,19 @@ proc signoff_wires {} {
     list [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
         [worst_slack -max -scene slow] [total_negative_slack -max]
 }
+
+# link_clk arms on the sign-off engine's wires
+# The detailed routes differ from the global ones that chose the arms' delay cell, so it is chosen again here.
+source flow/clock_arms.tcl
+signoff_wires
+lassign [snapshot] pins_before cells_before
+global_route -start_incremental
+if {[level_arms "routed eco"] > 0} {
+    route_changes
+} else {
+    global_route -end_incremental
+}
+
 set kept ""
 for {set round 1} {$round <= 4} {incr round} {
     set state [signoff_wires]
