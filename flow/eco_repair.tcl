@@ -57,6 +57,10 @@ foreach net [$block getNets] {
 set repair_margin 0.2
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# Cells that the repair adds count against the change's 150. Release 1.3's patch reads a ripple chain of minimum
+# size base gates that had slack to spare in the base, 3.13 ns late behind the new compare, and buffering it added
+# 164 cells (run 118). The repair therefore sizes and swaps first, and buffers only what that leaves.
+repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_gate_cloning
 repair_timing -setup -setup_margin $repair_margin
 # The setup repair may downsize a gate off the worst path, which left an o21ai_0 at 0.85 ns of slew in sign-off's
 # extraction, so slew is repaired once more after it, with the 10% margin of the base's last routed repair.

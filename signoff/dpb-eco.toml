@@ -13,12 +13,9 @@ gds = "build/eco/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_packer.*", "u_packer.held_split_any*", "u_packer.split_mode_any*",
-          "rebuffer13355", "rebuffer34947", "rebuffer74403", "remap111392", "remap111393", "remap111394",
-          "remap113103", "remap113104", "remap113105", "remap113526", "remap113527", "remap113528", "remap47521",
-          "remap55823", "remap55824", "remap55825", "remap55826", "remap55827", "remap56565", "remap56566",
-          "remap56569", "remap56789", "remap56790", "remap56791", "remap56792", "remap56793", "remap57026",
-          "remap57027", "remap62029", "remap62548"]
-reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; the named cells are base gates and repair buffers of the packer's old cones that repair had renamed, which the patch reuses in the packer region or removes once dead (run 099); held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
+          "rebuffer19075", "rebuffer19076", "remap59698", "remap59699", "remap59700", "remap59701", "remap60021",
+          "remap60022", "remap60023", "remap66900", "remap66901"]
+reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; the named cells are base gates and repair buffers of the packer's old cones that repair had renamed, which the patch reuses in the packer region or removes once dead (run 124); held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
 
 # the SPLIT_ANY enable, copied into the link domain like the rest of PACKER_CTRL
 [[crossing]]
