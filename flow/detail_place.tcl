@@ -14,6 +14,24 @@ set_thread_count $threads
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
+
+# input port buffers
+# The timing repair may take a port's buffer out. On release 1.3's base it took the one of link_rst_n, which then
+# met the reset synchronizer's test select with no buffer between (run 123). Each input port's own buffer is held.
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set held_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {__buf_\d+$} [[$buffer getMaster] getName]]} {
+        $buffer setDoNotTouch 1
+        incr held_ports
+    }
+}
+puts "detail place: $held_ports input port buffers held"
 repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
