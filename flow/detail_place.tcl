@@ -17,21 +17,23 @@ buffer_ports
 
 # input port buffers
 # The timing repair may take a port's buffer out. On release 1.3's base it took the one of link_rst_n, which then
-# met the reset synchronizer's test select with no buffer between (run 123). Each input port's own buffer is held.
+# met the reset synchronizer's test select with no buffer between (run 123). Each input port's own buffer is held
+# through this stage's repairs and let go at its end, so that later repairs can still size it: held for good, the
+# buffers of hresetn and link_rst_n stayed at their first size and their resets missed recovery by 1.59 ns (run 126).
 set block [ord::get_db_block]
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set held_ports 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
     set loads [[$bterm getNet] getITerms]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
-    if {[regexp {__buf_\d+$} [[$buffer getMaster] getName]]} {
+    if {[regexp {__buf_\d+$} [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
         $buffer setDoNotTouch 1
-        incr held_ports
+        lappend port_buffers $buffer
     }
 }
-puts "detail place: $held_ports input port buffers held"
+puts "detail place: [llength $port_buffers] input port buffers held"
 repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
@@ -50,6 +52,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+foreach buffer $port_buffers { $buffer setDoNotTouch 0 }
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
