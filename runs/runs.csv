@@ -108,3 +108,13 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 115,8bb12ca,signoff,-0.377,,,,0.091,,0,91262,1326500,55.8,"signoff run on the base of run 114: SIGNOFF FAIL, 26 groups pass; crossings (the mended resets, listed in 92b0cb3 and then passing alone), setup -0.377 ns, recovery -0.326 ns, one clock pin at 0.7535 ns of slew, record against release 1.2 fail; 43 min"
 116,e79377c,signoff,-0.377,,,,0.091,,0,89954,1326500,55.8,"signoff run -D variant=metal on the third revision of run 114's base: SIGNOFF OPEN, 28 groups pass, crossings 17 of 17 and frozen 6 of 6 among them; slack, electrical and record open on the base's pending rows; 47 min"
 117,e79377c,ci,-0.378,-0.045,0.811,-9.054,0.091,2282,0,91274,,55.8,"make test from a clean clone with an empty HOME (.ci/run) beside run 116: both lanes exit 0 in 38 min, the layout lane with the third revision's metal patch again (route checks PASS), the function lane with the repair runs"
+118,2f3fd5f,routed,-0.378,-0.047,0.802,,0.091,,0,,,55.8,"second revision on run 114's base rebuilt at 0630e01's flow: cone matching confirmed on a second seed, 37 of 37 registers agree on a third; route checks PASS; 239 cells added by sign-off's count (164 from the patch's repair), frozen except list still release 1.2's"
+119,trial,routed,-0.527,,,-14.833,,1514,0,91274,,,"run 114's RTL with a link reset trunk and a delay cell on the early link_clk arm: link_clk 4.258 / 0.447 ns routed, 20 clock pins over the slew limit on the west arm; not kept as it was"
+120,21de4eb,groute,-1.235,,,,0.340,1034,,94805,,,"release 1.3's RTL with the frame start mends: the link reset's branch to the packer chained through 20 buffers, recovery -1.13 ns on the global routes; stopped"
+121,684fa14,routed,-0.353,1.296,1.181,-2.421,0.077,2133,0,94805,,55.9,"a middle link_clk arm, each reset branch as a tree, arm delay cells chosen again on the sign-off engine's wires: link_clk 4.253 / 0.408 ns, recovery and every limit met, about 30 engine product endpoints miss setup; route checks PASS"
+122,684fa14,routed,,,,,,,,94805,,,"run 121's routed stage with repair rounds that size only: the round had added no buffer for setup, so it would repeat run 121; stopped"
+123,684fa14,signoff,-0.353,,,,0.077,,0,94793,1291800,55.9,"signoff run on run 121's base: SIGNOFF FAIL, 27 groups pass; slack open on its row, electrical failed on link_rst_n without a port buffer, record failed on the unlisted synthesized cell count; 43 min"
+124,359fba0,routed,-0.353,1.293,1.137,,0.078,,0,94030,,55.9,"second revision on run 121's base: 77 cells added, 16 removed (goal 150), route checks PASS, --only frozen 7 of 7 with the renewed except list"
+125,684fa14,routed,-0.353,1.296,1.181,,0.077,,0,89966,,55.9,"third revision on run 121's base: 15 spare gates and 3 spare flops wired, route checks PASS"
+126,c162375,groute,,,,,,,,94805,,,"input port buffers held for good from the placement stage: hresetn and link_rst_n buffers kept their first size and the register copies' resets missed recovery by 1.59 ns on the global routes; stopped"
+127,ed7ff47,routed,-0.359,0.618,1.060,-2.596,0.080,1376,0,94805,,,"input port buffers held through the placement repair only: link_rst_n keeps its buffer, link_clk 4.332 / 0.331 ns, route checks PASS, 8 pins over the slew limit on the sign-off engine's wires (pix_clk east arm, one queue net)"
