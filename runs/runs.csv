@@ -118,3 +118,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 125,684fa14,routed,-0.353,1.296,1.181,,0.077,,0,89966,,55.9,"third revision on run 121's base: 15 spare gates and 3 spare flops wired, route checks PASS"
 126,c162375,groute,,,,,,,,94805,,,"input port buffers held for good from the placement stage: hresetn and link_rst_n buffers kept their first size and the register copies' resets missed recovery by 1.59 ns on the global routes; stopped"
 127,ed7ff47,routed,-0.359,0.618,1.060,-2.596,0.080,1376,0,94805,,,"input port buffers held through the placement repair only: link_rst_n keeps its buffer, link_clk 4.332 / 0.331 ns, route checks PASS, 8 pins over the slew limit on the sign-off engine's wires (pix_clk east arm, one queue net)"
+128,ed7ff47,ci,-0.359,0.618,1.060,-2.596,0.080,1376,0,94805,,,"make test from a clean clone with an empty HOME (.ci/run) on ed7ff47: both lanes exit 0 in 42 min beside run 127, the layout lane with the third revision and the function lane with the sixteen repair runs on the three revisions; later commits change documents, records and the pending list"
