@@ -126,7 +126,9 @@ same patch). On run 121's base the second revision adds 77 cells and removes 16 
 Its frozen except list named release 1.2's cells, so it was renewed from run 124's comparison, and
 ``--only frozen`` then passed 7 of 7. The third revision's metal patch wires 15 spare gates and 3
 spare flops on run 121's base (run 125). Both route with their route checks passing, at the base's
-setup.
+setup. Their routed port traces (12 of 12 identical each), equivalence with their RTL, scan shift through
+all 32 chains and pin order pass, and the third revision's masks differ from the base's in metal and via
+layers alone.
 
 The sign-off command on run 121's base
 --------------------------------------
@@ -177,6 +179,6 @@ Not done
 --------
 
 Setup stays listed in signoff/pending, with the port buffer and the record group. Run 127's slew pins are
-not listed. The sign-off command did not run on run 127, nor on the second and third revisions, whose own
-checks beyond the route checks and the frozen check did not run either. No ``make signoff`` from a
+not listed. The sign-off command did not run on run 127, nor on the second and third revisions, and their
+hand-off views, the third revision's mutants and base-bad case did not run. No ``make signoff`` from a
 clean checkout ran on these commits.
