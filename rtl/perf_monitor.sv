@@ -1,6 +1,7 @@
 // Engine throughput counters, taken per input frame and read over the register bus.
-// The link domain counts from one input frame start to the next and holds the totals for the
-// whole following frame, and a request and acknowledge handshake tells hclk when to copy them.
+// The link domain counts from one input frame start to the next, and a request and acknowledge
+// handshake tells hclk when to copy the totals. As the request rises the totals go into a sent
+// pair that stays put until the next request, so hclk never sees them change while it copies.
 // hclk copies only on a rise of the request, and a reset of either end alone never makes one.
 module perf_monitor #(
   parameter int NUM_ENGINES = 7
@@ -24,6 +25,8 @@ module perf_monitor #(
   logic [31:0] busy_count;
   logic [31:0] held_pixels;
   logic [31:0] held_busy;
+  logic [31:0] sent_pixels;
+  logic [31:0] sent_busy;
   logic [3:0]  taken;
   logic        frame_pending;
   logic        frame_request;
@@ -47,16 +50,30 @@ module perf_monitor #(
     if (!link_reset_n) begin
       pixel_count <= '0;
       busy_count  <= '0;
-      held_pixels <= '0;
-      held_busy   <= '0;
     end else if (frame_event) begin
-      held_pixels <= pixel_count;
-      held_busy   <= busy_count;
       pixel_count <= 32'(taken);
       busy_count  <= 32'(engine_valid[0]);
     end else begin
       pixel_count <= pixel_count + 32'(taken);
       busy_count  <= busy_count + 32'(engine_valid[0]);
+    end
+  end
+
+  // Frame totals and the pair sent to hclk
+  // Neither has a reset, so that a request cut short by a link reset, which hclk may still
+  // catch, copies a real frame's totals. The sent pair is loaded at every rise of the request,
+  // so hclk never copies it unset.
+  always_ff @(posedge link_clk) begin
+    if (frame_event) begin
+      held_pixels <= pixel_count;
+      held_busy   <= busy_count;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (frame_send) begin
+      sent_pixels <= frame_event ? pixel_count : held_pixels;
+      sent_busy   <= frame_event ? busy_count : held_busy;
     end
   end
 
@@ -101,14 +118,14 @@ module perf_monitor #(
 
   assign frame_seen = request_synced & ~request_seen;
 
-  // Register side copies; the held values stay put for a whole frame
+  // Register side copies
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       perf_pixels <= '0;
       perf_busy   <= '0;
     end else if (frame_seen) begin
-      perf_pixels <= held_pixels;
-      perf_busy   <= held_busy;
+      perf_pixels <= sent_pixels;
+      perf_busy   <= sent_busy;
     end
   end
 

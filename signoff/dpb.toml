@@ -189,9 +189,9 @@ reason = "MSA values, held from one complete packet to the next; the clock steer
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_perf_monitor.held_pixels", "u_perf_monitor.held_busy"]
+from = ["u_perf_monitor.sent_pixels", "u_perf_monitor.sent_busy"]
 to = ["u_perf_monitor.perf_pixels", "u_perf_monitor.perf_busy"]
-reason = "frame counts, held for a whole frame and copied into hclk on the rise of frame_request through u_request_sync"
+reason = "frame counts, written only as frame_request rises and left alone until its acknowledge has fallen; the registers load them on the rise of frame_request through u_request_sync"
 
 # event handshakes
 [[crossing]]
