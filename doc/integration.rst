@@ -88,8 +88,7 @@ Each domain has its own reset, active low, and a reset of one domain alone clear
      - The DP input is ignored, the queue emptied, the line position set back to slot 0 and the
        alignment lost. On release the configuration is copied again and the receiver hunts for BS.
      - The pixel side ignores the write rows, finishes its output frame and waits for the next input
-       frame. Registers and STATUS keep their values, except the PERF registers in the case that
-       the specification gives, and ``LINK_STATE.ALIGNED`` reads 0.
+       frame. Registers and STATUS keep their values, and ``LINK_STATE.ALIGNED`` reads 0.
    * - ``pix_rst_n``
      - at any time, synchronized inside on two ``pix_clk`` edges
      - Lane words go to zero, ``pll_freq_word`` to 0x05000000 and training to off, and no frame is

@@ -821,9 +821,10 @@ ignored.
 The engines take pixels whenever the queue holds any, so PERF_PIXELS / (PERF_BUSY * link period)
 is the rate that they sustain while the queue holds work. The link domain counts both from one
 input frame start to the next, then passes them to the registers and starts again from zero. A
-link reset that comes within the FRAME_START latency after an input frame's BE (see Latencies)
-loses that frame's counts or clears the registers, and any other link reset leaves them as they
-are. At the first input frame start after a link reset they take the counts since the reset.
+link reset never changes the registers. If it comes so soon after an input frame's BE that
+FRAME_START may be lost (see Resets), that frame's counts may be lost too, and the registers keep
+those of an earlier frame. At the first input frame start after a link reset they take the counts
+since the reset.
 
 Type L is copied into the link domain, P into the pixel domain, LP into both. Unused bits read 0.
 STATUS bits are set by events in any domain (FRAME_START at each input frame start) and cleared by
@@ -915,8 +916,7 @@ Each domain has its own reset, and a reset of one domain alone clears that domai
      - DP input ignored, queue empty, line position back to slot 0, alignment lost; on release the
        configuration is copied again and the receiver hunts for BS
      - the pixel side ignores the write rows, finishes any output frame in progress and waits for
-       the next input frame; registers and STATUS keep their values, except the PERF registers
-       in the case that Registers gives; LINK_STATE.ALIGNED reads 0
+       the next input frame; registers and STATUS keep their values; LINK_STATE.ALIGNED reads 0
    * - ``pix_rst_n``
      - lane words zero, ``pll_freq_word`` 0x05000000, training off, no frame pending; on release
        the configuration is copied again
