@@ -2,7 +2,8 @@
 // One state machine walks lane 0's five symbols a cycle through blanking, active lines and fill
 // and marks the slots that carry line data, and the next stage left-justifies every lane's bytes
 // under that mask. A second machine finds the MSA packet (SS SS, nine bytes a lane, SE on all
-// lanes), and its values go to the clock steering by toggle and to the registers by handshake.
+// lanes), and its values go to the clock steering by toggle and to the registers by handshake,
+// each from its own copy that stays put until the other side has taken it.
 // K codes outside the framing set are passed over in blanking, header and MSA packet included.
 module link_parser (
   input  logic         link_clk,
@@ -140,7 +141,12 @@ module link_parser (
   logic                msa_complete;
   logic [KEPT-1:0][7:0] msa_staging;
   logic [KEPT-1:0][7:0] msa_held;
+  logic [KEPT-1:0][7:0] msa_newest;
+  logic [23:0]         sent_mvid;
+  logic [23:0]         sent_nvid;
+  logic [KEPT-1:0][7:0] msa_report;
   logic                steer_flip;
+  logic                steer_join;
   logic                steer_pending;
   logic [5:0]          steer_wait;
   logic                report_pending;
@@ -439,7 +445,8 @@ module link_parser (
     end
   end
 
-  // Staging and held values need no reset: they are read only after a completed packet.
+  // Staging, held, sent and report values have no reset. Each is read only after a completed
+  // packet has loaded it, and a link reset must leave the sent and report copies as they are.
   always_ff @(posedge link_clk) begin
     for (int index = 0; index < KEPT; index++) begin
       for (int slot = 0; slot < 5; slot++) begin
@@ -456,17 +463,37 @@ module link_parser (
     end
   end
 
-  assign msa_mvid = {msa_held[2], msa_held[1], msa_held[0]};
-  assign msa_nvid = {msa_held[5], msa_held[4], msa_held[3]};
+  // A packet that completes in this cycle is newer than the held values
+  assign msa_newest = msa_complete ? msa_staging : msa_held;
 
   // Report to the clock steering
   // Flips of the toggle are kept at least 48 link cycles (444 ns) apart, so that two packets
   // close together cannot cancel in the pixel side's synchronizer. A packet that completes sooner
-  // waits for the next flip, which is then read with the held values settled. At 80 MHz that flip
-  // still comes while the division of the earlier packet runs.
+  // waits for the next flip. At 80 MHz that flip still comes while the division of the earlier
+  // packet runs.
   // A link reset clears the toggle, which the steering may take for a new packet; it then
-  // reads the same held values again.
+  // reads the last values sent again.
   assign steer_flip = (msa_complete || steer_pending) && steer_wait == 6'd0;
+
+  // Mvid and Nvid are sent at the flip and then kept to the next one, at least 444 ns later. The
+  // steering takes them three to five pixel cycles after the flip (synchronizer, edge register
+  // and mailbox, and a cycle for a late first sample). That is 263 ns at most at 19 MHz, so one
+  // copy covers pixel clocks down to about 11 MHz.
+  // A packet that completes in the two link cycles after a flip still joins it. The copy then
+  // settles within 28 ns of the flip (two cycles and one of wire), before the steering's
+  // earliest sample at 37.5 ns (80 MHz), and two packets back to back give the newer word at
+  // once. The flip that the newer packet waits for still comes.
+  assign steer_join = msa_complete && steer_wait >= 6'(STEER_SPACING - 2);
+
+  always_ff @(posedge link_clk) begin
+    if (steer_flip || steer_join) begin
+      sent_mvid <= {msa_newest[2], msa_newest[1], msa_newest[0]};
+      sent_nvid <= {msa_newest[5], msa_newest[4], msa_newest[3]};
+    end
+  end
+
+  assign msa_mvid = sent_mvid;
+  assign msa_nvid = sent_nvid;
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -483,8 +510,17 @@ module link_parser (
   end
 
   // Report to the registers
-  // The request is acted on only when it rises, so a link reset never sets MSA_NEW.
+  // The request is acted on only when it rises, so a link reset never sets MSA_NEW. The values
+  // go into the report copy as the request rises and stay there until the handshake has ended,
+  // long after hclk has copied them. A packet that completes meanwhile waits in msa_held and is
+  // reported next.
   assign report_start = report_pending && !msa_request && !acknowledge_synced;
+
+  always_ff @(posedge link_clk) begin
+    if (report_start) begin
+      msa_report <= msa_held;
+    end
+  end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
@@ -551,7 +587,7 @@ module link_parser (
       request_seen <= request_synced;
       msa_new <= request_synced && !request_seen;
       if (request_synced && !request_seen) begin
-        msa_copy <= msa_held;
+        msa_copy <= msa_report;
       end
     end
   end

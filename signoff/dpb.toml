@@ -183,9 +183,15 @@ reason = "per half, a level that the write row's Gray source count has reached t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_parser.msa_held"]
-to = ["u_clock_steer.mailbox_mvid", "u_clock_steer.mailbox_nvid", "u_parser.msa_copy"]
-reason = "MSA values, held from one complete packet to the next; the clock steering loads them on the edge of msa_toggle through u_msa_sync, the registers on the rise of msa_request through u_request_sync"
+from = ["u_parser.sent_mvid", "u_parser.sent_nvid"]
+to = ["u_clock_steer.mailbox_mvid", "u_clock_steer.mailbox_nvid"]
+reason = "Mvid and Nvid of the newest packet, written at a flip of msa_toggle or by a packet that completes in the two link cycles after it, and then left alone to the next flip, at least 48 link cycles (444 ns) later; the clock steering loads them on the toggle edge from u_msa_sync while the link is up, three to five pixel cycles after the flip (37.5 ns at 80 MHz to 263 ns at 19 MHz)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_parser.msa_report"]
+to = ["u_parser.msa_copy"]
+reason = "MSA values, written only as msa_request rises and left alone until its acknowledge has fallen; the registers load them on the rise of msa_request through u_request_sync"
 
 [[crossing]]
 scheme = "qualified"
