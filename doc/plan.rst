@@ -580,14 +580,16 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - a flag per half in ``bank_write_steer``, through a ``sync_bit``, see below
    * - Mvid and Nvid
      - link to pix
-     - ``msa_toggle`` with the values held, captured by ``clock_steer``; flips at least 48 link
-       cycles apart, the last one after the newest packet
+     - ``msa_toggle`` with the values sent at each flip and kept to the next, captured by
+       ``clock_steer``; flips at least 48 link cycles apart, the last one after the newest packet
    * - MSA registers
      - link to hclk
-     - request and acknowledge, the values held in the link domain
+     - request and acknowledge, the values copied as the request rises and kept until the
+       handshake ends
    * - throughput registers
      - link to hclk
-     - request and acknowledge of the frame event, the counts held in the link domain for a frame
+     - request and acknowledge of the frame event, the counts copied as the request rises and
+       kept until the handshake ends
    * - link reset
      - link to pix
      - ``sync_bit`` of the link reset, to ignore the write rows, beside a ``reset_sync`` on pix_clk
@@ -613,6 +615,21 @@ edge in hclk. Neither a burst of events nor a reset of the source domain can the
 a STATUS bit, and a request that is already up when ``hresetn`` ends sets nothing. The throughput
 registers take the frame event through the same kind of handshake, so a reset of either end alone
 neither copies the counts nor clears them.
+
+The values that cross beside a toggle or a request must not change until the far side has taken
+them, and a new packet or frame can come at any time. So the link side copies them as the flip or
+the request goes out, into registers that nothing else writes, and the newest packet or frame
+waits behind them in the held registers. ``link_parser`` sends Mvid and Nvid at each flip of
+``msa_toggle``, in ``sent_mvid`` and ``sent_nvid``, and the MSA values at each rise of its request,
+in ``msa_report``. ``perf_monitor`` sends its counts at each rise of its request. The steering takes
+Mvid and Nvid three to five pixel cycles after the flip, at most 263 ns at 19 MHz, and the next flip
+comes 444 ns later at the earliest, so one copy is enough there, unlike the frame bases below. A
+packet that completes in the two link cycles after a flip still joins it, since the copy has
+settled 28 ns after the flip, before the earliest sample at 37.5 ns (three cycles at 80 MHz). Two
+packets back to back, as a source may send them in one blanking, then give the newer word at once.
+A report stays until the acknowledge has fallen, long after hclk has copied it. None of these
+copies has a reset. A link reset can cut a request short that hclk still catches, and hclk then
+copies a real packet or frame, not cleared values.
 
 The write row of each half crosses as its row index, which is slot div 12 in normal mode and u div 6
 in split mode. A pointer in slots would not do. A cycle writes up to seven slots and would change
