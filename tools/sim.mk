@@ -129,3 +129,6 @@ test-eco-bad:
 	@$(MAKE) -s -f tests/eco/Makefile eco-base-bad SIMULATE="$(ECO_SIMULATE)" NO_ASSERT=--no-assert
 
 .PHONY: test-eco test-eco-bad
+
+# the MSA crossing bench, whose wire delays need the default event-driven four-state mode
+MSA_CROSSING_RUN = $(SIMULATE) --threads 1 --build-threads 2 -f $1 --top msa_crossing_tb > $2 2>&1
