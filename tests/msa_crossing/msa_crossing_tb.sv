@@ -337,7 +337,7 @@ module msa_crossing_tb;
 
     $display("captures %0d of %0d planned, mixed %0d, first flips that took the second packet %0d, wrong words %0d",
              captures, planned, mixed, first_taken_second, wrong_words);
-    if (captures == planned && uneven_trials == 0 && mixed == 0 && wrong_words == 0) begin
+    if (captures > 0 && captures == planned && uneven_trials == 0 && mixed == 0 && wrong_words == 0) begin
       $display("MSA CROSSING PASS");
       $finish;
     end
