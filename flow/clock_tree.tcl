@@ -120,26 +120,40 @@ proc spread_gate {gate clock} {
         }
         dict lappend loads $nearest {*}$members
     }
+    # A copy adds its own stage ahead of its tree, so a section with more loads than a two-level tree serves
+    # (gate_sinks) is cut from south to north into groups with a copy each. One copy of the V-by-One lanes' gate
+    # over 768 registers ended so late that the levelling moved it onto the east arm's near net, which then
+    # crossed the last channel and read 0.90 ns of slew at sign-off (run 127).
     dict for {column members} $loads {
         set x [lindex $::channel_x $column]
         set y $::spine_y
-        if {$column == $kept} {
-            set copy $gate
-            $gate swapMaster [$::db findMaster $::gate_cell]
-            $gate setLocation $x $y
-            lappend ::designed $gate
-        } else {
-            set copy [clock_cell $::gate_cell "[$gate getName]_section$column" $x $y]
-            foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set gated [clock_net "[[[output_of $gate] getNet] getName]_section$column"]
-            [output_of $copy] connect $gated
-            foreach iterm $members {
+        set groups [expr {int(ceil([llength $members] / double($::gate_sinks)))}]
+        set members [lsort -integer -index 1 [lmap iterm $members { list $iterm [lindex [center [$iterm getInst]] 1] }]]
+        set count [llength $members]
+        for {set group 0} {$group < $groups} {incr group} {
+            set part [lrange $members [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+            set suffix [expr {$group == 0 ? "section$column" : "section${column}_$group"}]
+            if {$column == $kept && $group == 0} {
+                set copy $gate
+                $gate swapMaster [$::db findMaster $::gate_cell]
+                $gate setLocation $x $y
+                lappend ::designed $gate
+                set gated [[output_of $gate] getNet]
+            } else {
+                set copy [clock_cell $::gate_cell "[$gate getName]_$suffix" $x $y]
+                foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                set gated [clock_net "[[[output_of $gate] getNet] getName]_$suffix"]
+                [output_of $copy] connect $gated
+            }
+            foreach item $part {
+                set iterm [lindex $item 0]
+                if {[$iterm getNet] eq $gated} continue
                 $iterm disconnect
                 $iterm connect $gated
             }
+            [$copy findITerm CLK] connect [arm_of $clock $column]
+            dict lappend ::subtrees $clock $copy
         }
-        [$copy findITerm CLK] connect [arm_of $clock $column]
-        dict lappend ::subtrees $clock $copy
     }
 }
 
@@ -343,6 +357,8 @@ dict for {clock roots} $latest {
         set input [input_of $root]
         set arm ""
         foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set arm [$iterm getInst] } }
+        # The near net of an arm must not reach past the far repeater, which is there to keep its slew in bounds.
+        if {[string match *_arm_*_far [$arm getName]]} continue
         $input disconnect
         $input connect [[input_of $arm] getNet]
         incr promoted
@@ -486,6 +502,56 @@ for {set column 0} {$column <= [tcl::mathfunc::max {*}[dict keys $groups]]} {inc
     reset_tree $feed [dict get $groups $column] link_reset_branch_$column
     incr branches
 }
+# hresetn trunk
+# The placement repair buffered hresetn from its north pin as one chain of 33 buffers to the farthest register
+# file, 8.3 ns, and recovery missed by 0.11 ns (run 127). It gets a trunk as well, in the spine's north half:
+# from its pin's buffer down the nearest channel, then west and east, with a branch tree at every channel.
+set port_net [[$block findBTerm hresetn] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] { set port_buffer [$iterm getInst] }
+if {[llength [$port_net getITerms]] != 1 || ![regexp {__buf_\d+$} [[$port_buffer getMaster] getName]]} {
+    error "clock tree: hresetn does not drive one port buffer"
+}
+set root_net [[$port_buffer findITerm X] getNet]
+set hreset_loads {}
+set queue [list $root_net]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {__(clk)?buf_\d+$} [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+            lappend queue [[$load findITerm X] getNet]
+        } else {
+            lappend hreset_loads $iterm
+        }
+    }
+}
+set hreset_y [expr {($spine_y + [lindex $row_bottoms end]) / 2}]
+lassign [$port_buffer getLocation] source_x source_y
+set source [reset_buffer hresetn_source $source_x $source_y]
+[$source findITerm A] connect $root_net
+set groups {}
+foreach iterm $hreset_loads {
+    dict lappend groups [nearest_column [lindex [center [$iterm getInst]] 0]] $iterm
+}
+set entry [nearest_column $source_x]
+set feeds [dict create $entry [[$source findITerm X] getNet]]
+set order [list $entry]
+for {set column [expr {$entry - 1}]} {$column >= 0} {incr column -1} { lappend order $column }
+for {set column [expr {$entry + 1}]} {$column < [llength $channel_x]} {incr column} { lappend order $column }
+set branches 0
+foreach column $order {
+    set previous [expr {$column == $entry ? $entry : ($column < $entry ? $column + 1 : $column - 1)}]
+    set trunk [reset_buffer hresetn_trunk_$column [lindex $channel_x $column] $hreset_y]
+    [$trunk findITerm A] connect [dict get $feeds $previous]
+    dict set feeds $column [[$trunk findITerm X] getNet]
+    if {![dict exists $groups $column]} continue
+    reset_tree [dict get $feeds $column] [dict get $groups $column] hresetn_branch_$column
+    incr branches
+}
+puts "clock tree: hresetn trunk from [$port_buffer getName] with $branches branches over [llength $hreset_loads] loads"
+
 foreach inst $reset_cells { $inst setDoNotTouch 1 }
 set swept 0
 while {1} {

@@ -12,6 +12,7 @@ set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set clock_max_skew 0.3
 set gate_copy_minimum 8
 set tap_sinks 1100
+set gate_sinks 300
 set reset_trunk_cell sky130_fd_sc_hd__buf_16
 set reset_group 48
 set sram_reach 60.0
