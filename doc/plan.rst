@@ -520,6 +520,9 @@ synchronizer at the southwest corner to the engines' write requests, which misse
 synchronizer up the west channel and along the spine below the clock arms, with a branch at every
 channel for the pins nearest that channel. Each branch halves its pins along the longer side of
 their box, twice a level, down to groups of at most 48, with a buffer in the middle of every part.
+``hresetn`` gets the same kind of trunk in the spine's north half, from its pin's buffer down the
+nearest channel and then west and east, since the repair had buffered it as a chain of 33 to the
+farthest register file, which missed recovery by 0.11 ns (run 127).
 
 A reset of one domain clears that domain only. What the other domains see is given in the
 specification's section on resets. On the way out of reset each domain copies its configuration again
@@ -1053,9 +1056,13 @@ and the clock-gate copies at the mouth of every channel: the west arm, the east 
 channel's own short arm. A repeater at the mouth of the last channel but one drives the outermost
 channel alone. The middle channel had been on the west arm, whose far loads then read 0.80 ns of slew
 against 0.75 ns. Every channel section has a tap for each group of
-at most 1,100 registers, the tree builder makes the trees below the taps and gate copies, and the
-early subtrees get delay cells at their roots until they end within 0.08 ns of the latest one. The
-SRAM clock pins hang on the register tree.
+at most 1,100 registers, and a clock-gate copy for each group of at most 300, since the gate adds a
+stage ahead of its tree. The tree builder makes the trees below the taps and gate copies, and the
+early subtrees get delay cells at their roots until they end within 0.08 ns of the latest one. A
+gate copy that still ends late moves up onto the net ahead of its arm, unless its arm is a far
+repeater's, whose near net would then cross the last channel. That had happened to the V-by-One
+lanes' single gate of 768 registers, and the pix_clk east arm read 0.84 to 0.93 ns of slew at
+sign-off (run 127). The SRAM clock pins hang on the register tree.
 
 A trunk stage is set by the capacitance that it drives. At the slow corner a ``clkbuf_16`` takes
 about 0.27 ns plus 1.05 ns per pF on a rising output, and its output edge grows by 1.42 ns per pF,
