@@ -1,7 +1,8 @@
 // Output line and frame timing and the read side of the line buffer.
 // An input frame start arrives from the packer as a toggle, with the frame's first slot in each
 // half in the copy that the toggle's new value names. The output frame begins at a line boundary
-// once each half's writer has reached that slot's row and is START_ROWS past it. In active cycles
+// once each half's writer has reached that slot's row and is START_ROWS past it, or in split mode
+// as soon as the frame's first right half-line is written. In active cycles
 // a read pointer per half (row and bank) steps through the line, and each line starts a whole
 // number of line strides past the frame's first row. Every bank gets its read enable and row, and
 // a short record of the step follows the macros' read latency to give each lane its bank and blank
@@ -116,6 +117,9 @@ module tx_read_sched (
   logic [12:0] width_right;
   logic [8:0]  stride_left;
   logic [7:0]  dozens_right;
+  logic        cut_enable;
+  logic [8:0]  cut_distance;
+  logic [11:0] cut_limit;
 
   // Link side
   logic        link_synced;
@@ -142,6 +146,9 @@ module tx_read_sched (
   logic        reached_left;
   logic        reached_right;
   logic        fill_ready;
+  logic        right_done_next;
+  logic        right_done;
+  logic        cut_ready;
 
   // Line and frame timing
   logic [11:0] h;
@@ -316,6 +323,9 @@ module tx_read_sched (
       width_right <= 13'd1920;
       stride_left <= 9'd320;
       dozens_right <= 8'd160;
+      cut_enable <= 1'b0;
+      cut_distance <= 9'd319;
+      cut_limit <= 12'd546;
     end else begin
       lvds <= mode == 2'd0;
       split <= mode == 2'd2;
@@ -332,6 +342,9 @@ module tx_read_sched (
       width_right <= hactive >> 1;
       stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
       dozens_right <= 8'(to_dozens(width_right));
+      cut_enable <= (mode == 2'd2) && (vactive > 12'd1);
+      cut_distance <= (dozens_right == 8'd0) ? 9'd0 : {dozens_right, 1'b0} - 9'd1;
+      cut_limit <= (htotal > 12'd4) ? htotal - 12'd4 : 12'd0;
     end
   end
 
@@ -459,10 +472,33 @@ module tx_read_sched (
   assign fill_ready = reached_left && (start_distance_left >= start_rows)
                       && (!split || (reached_right && (start_distance_right >= start_rows)));
 
+  // Early start in split mode
+  // A half-line of more than 256 rows leaves less than a half-line of its ring free, so the next
+  // line's left half-line overwrites the first left rows of a line less than half a line after it
+  // starts. A frame that waits for the next line boundary can lose them, whatever START_ROWS is. So once the right writer is on the last row of the frame's first right
+  // half-line, the blanking line in progress is cut short and the frame begins at once. The input
+  // is then in its horizontal blanking, which outlasts TX_HSTART when the line periods match, so
+  // the first line's reads start before the next left half-line does.
+  // A cut of one or two cycles is left out, so that a frame whose start rows come with the line
+  // boundary, give or take a cycle of the crossing, keeps beginning at the boundary. This also
+  // keeps the cut out of a line's first cycle, whose line start has not been flagged yet.
+  assign right_done_next = cut_enable && pending && !frame_event && !begin_frame
+                           && (right_done || (reached_right && (start_distance_right >= cut_distance)));
+
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      right_done <= 1'b0;
+      cut_ready <= 1'b0;
+    end else begin
+      right_done <= right_done_next;
+      cut_ready <= right_done_next && !line_active && (h < cut_limit);
+    end
+  end
+
   // Line and frame counters
   assign line_last = h >= htotal_last;
   assign frame_last = v >= vtotal_last;
-  assign begin_frame = line_last && pending && fill_ready && (!running || frame_last);
+  assign begin_frame = (line_last || cut_ready) && pending && fill_ready && (!running || frame_last);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -470,7 +506,7 @@ module tx_read_sched (
       v <= '0;
       running <= 1'b0;
     end else begin
-      if (line_last) begin
+      if (line_last || begin_frame) begin
         h <= '0;
       end else begin
         h <= h + 12'd1;
