@@ -419,13 +419,26 @@ HS is asserted for h < ``TX_HSYNC``, and VS for ``TX_VSYNC_START`` <= v < ``TX_V
 active ones. DE is asserted in active cycles.
 
 Between frames the transmitter sends blanking lines (HS as usual, VS low) and waits for an input
-frame. An output frame begins at the next line boundary once both hold:
+frame. An output frame begins at the next line boundary once both hold, or in split mode
+sometimes before it, as described below:
 
 - an input frame has started (the start slot of its first line has been passed to the pixel side),
 - the write row of each half is at least ``START_ROWS`` rows past the frame's first row.
 
 A write row that has not yet reached the frame's first row is not past it, however many rows it
 trails by.
+
+In split mode with ``VACTIVE`` of 2 or more, a frame whose conditions hold does not wait for the
+boundary once the right half's write row is also at least 2 x ceil(WR / 12) - 1 rows past the
+frame's first row, which it reaches about when the frame's first right half-line is complete. The
+blanking line in progress, which can be the last line of the previous output frame, then ends at
+once, and the frame begins in the next cycle exactly as it would after a boundary. A boundary at
+most two cycles away is still awaited. This is needed because a half-line of 3840 pixels fills 320
+of the 512 rows of its half's ring, so the next line's left half-line overwrites a line's first
+left rows less than half a line after it starts. A blanking line cut short in this way is the only
+output line shorter than ``TX_HTOTAL``. With ``TX_HTOTAL`` set for the input line, the rule keeps
+every row at every ``HACTIVE`` up to 4032. Above that ``TX_HTOTAL`` must exceed A + ``TX_HSTART``
+by at least 3 x (``HACTIVE`` - 4032) / 16 + 1 cycles (13 at 4096 pixels).
 
 After ``TX_VTOTAL`` lines the transmitter waits again, so each input frame gives one output frame
 and the output's vertical blanking stretches by whole lines to follow the input. An input frame
@@ -743,9 +756,9 @@ ignored.
      - START_ROWS
      - RW P
      - 16
-     - [8:0] at most 512 minus the rows that one input line fills in normal mode, or one and a
-       half half-lines in split mode (192 and 32 at 3840 pixels), and fewer than the rows an input
-       frame writes
+     - [8:0] at most 512 minus the rows that one input line fills in normal mode, or in split
+       mode the larger of the rows of one right half-line and 512 minus one and a half half-lines
+       (192 and 320 at 3840 pixels), and fewer than the rows an input frame writes
    * - 0x07C
      - ALN_CYCLES
      - RW P
