@@ -119,7 +119,6 @@ module tx_read_sched (
   logic [7:0]  dozens_right;
   logic        cut_enable;
   logic [8:0]  cut_distance;
-  logic [11:0] cut_limit;
 
   // Link side
   logic        link_synced;
@@ -325,7 +324,6 @@ module tx_read_sched (
       dozens_right <= 8'd160;
       cut_enable <= 1'b0;
       cut_distance <= 9'd319;
-      cut_limit <= 12'd546;
     end else begin
       lvds <= mode == 2'd0;
       split <= mode == 2'd2;
@@ -343,8 +341,7 @@ module tx_read_sched (
       stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
       dozens_right <= 8'(to_dozens(width_right));
       cut_enable <= (mode == 2'd2) && (vactive > 12'd1);
-      cut_distance <= (dozens_right == 8'd0) ? 9'd0 : {dozens_right, 1'b0} - 9'd1;
-      cut_limit <= (htotal > 12'd4) ? htotal - 12'd4 : 12'd0;
+      cut_distance <= {dozens_right, 1'b0} - 9'd1;
     end
   end
 
@@ -491,7 +488,7 @@ module tx_read_sched (
       cut_ready <= 1'b0;
     end else begin
       right_done <= right_done_next;
-      cut_ready <= right_done_next && !line_active && (h < cut_limit);
+      cut_ready <= right_done_next && !line_active && ({1'b0, h} + 13'd4 < {1'b0, htotal});
     end
   end
 
