@@ -472,10 +472,11 @@ module tx_read_sched (
   // Early start in split mode
   // A half-line of more than 256 rows leaves less than a half-line of its ring free, so the next
   // line's left half-line overwrites the first left rows of a line less than half a line after it
-  // starts. A frame that waits for the next line boundary can lose them, whatever START_ROWS is. So once the right writer is on the last row of the frame's first right
-  // half-line, the blanking line in progress is cut short and the frame begins at once. The input
-  // is then in its horizontal blanking, which outlasts TX_HSTART when the line periods match, so
-  // the first line's reads start before the next left half-line does.
+  // starts. A frame that waits for the next line boundary can lose them, whatever START_ROWS is.
+  // So once the right writer is on the last row of the frame's first right half-line, the blanking
+  // line in progress is cut short and the frame begins at once. The input is then in its
+  // horizontal blanking, which outlasts TX_HSTART when the line periods match, so the first line's
+  // reads start before the next left half-line does.
   // A cut of one or two cycles is left out, so that a frame whose start rows come with the line
   // boundary, give or take a cycle of the crossing, keeps beginning at the boundary. This also
   // keeps the cut out of a line's first cycle, whose line start has not been flagged yet.
