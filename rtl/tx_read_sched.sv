@@ -2,7 +2,7 @@
 // An input frame start arrives from the packer as a toggle, with the frame's first slot in each
 // half in the copy that the toggle's new value names. The output frame begins at a line boundary
 // once each half's writer has reached that slot's row and is START_ROWS past it, or in split mode
-// as soon as the frame's first right half-line is written. In active cycles
+// between boundaries once the left writer is within a line of coming round to it. In active cycles
 // a read pointer per half (row and bank) steps through the line, and each line starts a whole
 // number of line strides past the frame's first row. Every bank gets its read enable and row, and
 // a short record of the step follows the macros' read latency to give each lane its bank and blank
@@ -118,7 +118,7 @@ module tx_read_sched (
   logic [8:0]  stride_left;
   logic [7:0]  dozens_right;
   logic        cut_enable;
-  logic [8:0]  cut_distance;
+  logic [8:0]  lap_distance;
 
   // Link side
   logic        link_synced;
@@ -145,8 +145,8 @@ module tx_read_sched (
   logic        reached_left;
   logic        reached_right;
   logic        fill_ready;
-  logic        right_done_next;
-  logic        right_done;
+  logic        left_near_next;
+  logic        left_near;
   logic        cut_ready;
 
   // Line and frame timing
@@ -323,7 +323,7 @@ module tx_read_sched (
       stride_left <= 9'd320;
       dozens_right <= 8'd160;
       cut_enable <= 1'b0;
-      cut_distance <= 9'd319;
+      lap_distance <= 9'd192;
     end else begin
       lvds <= mode == 2'd0;
       split <= mode == 2'd2;
@@ -341,7 +341,7 @@ module tx_read_sched (
       stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
       dozens_right <= 8'(to_dozens(width_right));
       cut_enable <= (mode == 2'd2) && (vactive > 12'd1);
-      cut_distance <= {dozens_right, 1'b0} - 9'd1;
+      lap_distance <= (stride_left == 9'd0) ? 9'd511 : 9'(10'd512 - {1'b0, stride_left});
     end
   end
 
@@ -470,26 +470,26 @@ module tx_read_sched (
                       && (!split || (reached_right && (start_distance_right >= start_rows)));
 
   // Early start in split mode
-  // A half-line of more than 256 rows leaves less than a half-line of its ring free, so the next
-  // line's left half-line overwrites the first left rows of a line less than half a line after it
-  // starts. A frame that waits for the next line boundary can lose them, whatever START_ROWS is.
-  // So once the right writer is on the last row of the frame's first right half-line, the blanking
-  // line in progress is cut short and the frame begins at once. The input is then in its
-  // horizontal blanking, which outlasts TX_HSTART when the line periods match, so the first line's
-  // reads start before the next left half-line does.
+  // A half-line of more than 256 rows leaves less than a half-line of its ring free. A frame that
+  // waits for the next line boundary can then lose its first left rows to the next line's left
+  // half-line before they are read, whatever START_ROWS is. So once the left writer is within one
+  // left line stride of coming round to the frame's first row, the blanking line in progress is cut
+  // short and the frame begins at once. At 3840 pixels that holds before the right half has its
+  // START_ROWS, so the frame begins as soon as its conditions do. Narrower half-lines reach it only
+  // in the next line, which the boundary nearly always comes before.
   // A cut of one or two cycles is left out, so that a frame whose start rows come with the line
   // boundary, give or take a cycle of the crossing, keeps beginning at the boundary. This also
   // keeps the cut out of a line's first cycle, whose line start has not been flagged yet.
-  assign right_done_next = cut_enable && pending && !frame_event && !begin_frame
-                           && (right_done || (reached_right && (start_distance_right >= cut_distance)));
+  assign left_near_next = cut_enable && pending && !frame_event && !begin_frame
+                          && (left_near || (reached_left && (start_distance_left >= lap_distance)));
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
-      right_done <= 1'b0;
+      left_near <= 1'b0;
       cut_ready <= 1'b0;
     end else begin
-      right_done <= right_done_next;
-      cut_ready <= right_done_next && !line_active && ({1'b0, h} + 13'd4 < {1'b0, htotal});
+      left_near <= left_near_next;
+      cut_ready <= left_near_next && !line_active && ({1'b0, h} + 13'd4 < {1'b0, htotal});
     end
   end
 
