@@ -402,6 +402,7 @@ class Case:
 
 
 WRITE_LATENCY_NS = 40 * LINK_PERIOD
+NEAR_BOUNDARY_NS = 150
 READ_AHEAD_NS = 8 * PIX_PERIOD
 SYNC_NS = 4 * PIX_PERIOD
 RING_SLOTS = 6144
@@ -472,6 +473,10 @@ class Timeline:
             by_slot.setdefault((half, slot), []).append((moment, line_id, position))
 
         frames = case.received_frames
+        order = {}
+        for number, receiver in enumerate(case.receivers):
+            for place, line in enumerate(receiver.lines):
+                order[id(line)] = (number, place)
         info = []
         for frame in frames:
             first = frame["lines"][0]
@@ -482,15 +487,55 @@ class Timeline:
             ready = []
             ring = RING_SLOTS // (2 if split else 1)
             for half, start in halves:
-                # the first write at or past the target row, which a short first line can skip
-                reach = settings["START_ROWS"] * row_size - start % row_size
-                found = [moment for moment, write_half, slot, _, _ in writes
-                         if write_half == half and moment >= begin and reach <= (slot - start) % ring < ring // 2]
+                # the first write that puts the write row START_ROWS past the first row, by the frame's own
+                # lines and those after them, which alone count as past it
+                receiver, place = order[id(first)]
+                found = [moment for moment, write_half, slot, line_id, position in writes
+                         if write_half == half and moment >= begin and order[line_id][0] == receiver
+                         and order[line_id][1] >= place
+                         and self._rows_past(slot, start, position, row_size) >= settings["START_ROWS"]]
                 ready.append(min(found) if found else float("inf"))
             condition = max(ready)
-            info.append({"start": begin, "condition": condition, "frame": frame})
+            info.append({"start": begin, "condition": condition, "frame": frame,
+                         "wrap": self._left_wrap(first) if split else float("inf")})
         self.info = info
         return self
+
+    def _rows_past(self, slot, start, position, row_size):
+        """Rows by which a half's write row is past the row of slot `start` once `slot` is written.
+
+        A split half-line's last pixel completes its row. In normal mode a row counts as complete only
+        once the next row's first slot is written, a little later than the specification's rule where a
+        line ends inside a row.
+        """
+        width = self.case.settings["HACTIVE"]
+        left, _ = half_widths(width)
+        split = row_size == 6
+        ring = RING_SLOTS // (2 if split else 1)
+        distance = (slot - start) % ring
+        if split and position in (left - 1, width - 1):
+            return distance // row_size + 1
+        return distance // row_size
+
+    def _left_wrap(self, first):
+        """Time at which the left write row comes within one left stride of lapping the first row of `first`."""
+        case = self.case
+        settings = case.settings
+        left, _ = half_widths(settings["HACTIVE"])
+        stride = (left + 11) // 12 * 2
+        rows = RING_SLOTS // 12 - stride
+        for receiver in case.receivers:
+            lines = receiver.lines
+            if not any(line is first for line in lines):
+                continue
+            number = [id(line) for line in lines].index(id(first))
+            for count, line in enumerate(lines[number:]):
+                times = completions(line, settings["PACKER_CTRL"] & 3, settings["HACTIVE"])[:left]
+                for position, symbol in enumerate(times):
+                    written = count * stride + position // 6 + (1 if position % 6 == 5 or position == left - 1 else 0)
+                    if written >= rows:
+                        return case.cycle_ns(symbol // SYMBOLS_PER_CYCLE) + WRITE_LATENCY_NS
+        return float("inf")
 
     def write_row(self, half, time_ns):
         """A half's write row at a time, from the estimated write times (split mode, 6 slots a row)."""
@@ -515,11 +560,19 @@ class Timeline:
         return (start + (left if half == 0 else right) - 1) // 6 % (RING_SLOTS // 12)
 
     def sequence(self, end_ns, vtotals=None):
-        """Output frames in order as (frame index, begin time, closest boundary distance)."""
+        """Output frames in order as (frame index, begin time, closest boundary distance).
+
+        A frame begins at a line boundary. In split mode it can also begin between boundaries, once its
+        start conditions hold and the left write row is within one left line stride of lapping the frame's
+        first row, and the output's lines then count from that begin. `alternatives` keeps, per frame, the
+        begins that a condition close to a boundary could give instead.
+        """
         case = self.case
         settings = case.settings
         line_ns = settings["TX_HTOTAL"] * PIX_PERIOD
+        split = mode_of(settings["OUT_CTRL"] & 3) == MODE_SPLIT
         shown = []
+        self.alternatives = {}
         releases = sorted(self.pix_releases)
         taken = -1
         for number, release in enumerate(releases):
@@ -537,20 +590,54 @@ class Timeline:
                               and entry["start"] + SYNC_NS <= boundary]
                 if not candidates:
                     continue
-                pending = candidates[-1]
-                if self.info[pending]["condition"] + SYNC_NS > boundary:
-                    continue
-                distance = min(abs(self.info[pending]["condition"] - (origin + step * line_ns))
-                               for step in range(line + 2))
-                shown.append((pending, boundary, distance))
+                early = None
+                # a running frame's last line can be cut short only where it is a blanking line
+                last_line = bool(shown) and abs(boundary - busy_until) < 1e-6
+                if split and line > 1 and (not last_line or settings["TX_VTOTAL"] > settings["VACTIVE"]):
+                    early = self._early_begin(candidates, boundary - line_ns, boundary, last_line)
+                if early is not None:
+                    pending, begin = early
+                else:
+                    pending, begin = candidates[-1], boundary
+                    if self.info[pending]["condition"] + SYNC_NS > boundary:
+                        continue
+                condition = self.info[pending]["condition"]
+                distance = min(abs(condition - (origin + step * line_ns)) for step in range(line + 2))
+                if early is not None:
+                    # the previous boundary, had the conditions held a little earlier
+                    close = abs(condition + SYNC_NS - (boundary - line_ns)) < NEAR_BOUNDARY_NS
+                    self.alternatives[pending] = [boundary - line_ns] if close else []
+                    origin, line = begin, 1
+                elif split:
+                    self.alternatives[pending] = [begin - line_ns, min(begin + line_ns, self._held(pending))]
+                else:
+                    self.alternatives[pending] = [begin - line_ns, begin + line_ns]
+                shown.append((pending, begin, distance))
                 taken = pending
                 vtotal = vtotals[len(shown) - 1] if vtotals and len(shown) <= len(vtotals) else settings["TX_VTOTAL"]
-                busy_until = boundary + vtotal * line_ns
+                busy_until = begin + vtotal * line_ns
             if number + 1 < len(releases):
                 taken = max(taken, max([index for index, entry in enumerate(self.info)
                                         if entry["start"] is not None and entry["start"] <= releases[number + 1]],
                                        default=-1))
         return shown
+
+    def _held(self, index):
+        """Earliest time at which a frame's start conditions and the split-mode early begin all hold."""
+        entry = self.info[index]
+        return max(entry["start"], entry["condition"], entry["wrap"]) + SYNC_NS
+
+    def _early_begin(self, candidates, previous, boundary, last_line):
+        """The frame that begins inside the line from `previous` to `boundary`, and when, if any does.
+
+        A frame that could begin at `previous` did so there, unless that line is the last of a running frame.
+        """
+        for number, index in enumerate(candidates):
+            newer = self.info[candidates[number + 1]]["start"] + SYNC_NS if number + 1 < len(candidates) else boundary
+            moment = max(previous + (PIX_PERIOD if last_line else 0), self._held(index))
+            if previous < moment < min(boundary, newer):
+                return index, moment
+        return None
 
     def margins(self, frame_index, begin_ns, masked=()):
         """Smallest margins (ns) between writes and reads of one output frame."""

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
+from case_builder import (Case, Timeline, LINK_PERIOD, PIX_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS, NEAR_BOUNDARY_NS,
                           RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, RESET_STOP_CLOCK, RESET_SPOIL_INPUT,
                           line_symbols_for, data_ratio, tx_htotal_for, matrix_registers)
 from dp_source import SR, BS, transfer_units
@@ -65,13 +65,12 @@ def verify_timeline(case, expected_order, pix_releases=(PIX_RELEASE_NS,), quiet=
         present, overwrite = timeline.margins(frame_index, begin, masked)
         report.append("frame %d: begins %.0f ns, condition %.0f ns from a line boundary, read margin %.0f ns, "
                       "overwrite margin %.0f ns" % (frame_index, begin, distance, present, overwrite))
-        if distance < 150:
-            # a line either way must work as well
-            line_ns = case.settings["TX_HTOTAL"] * PIX_PERIOD
-            late_present, late_overwrite = timeline.margins(frame_index, begin + line_ns, masked)
-            early_present, early_overwrite = timeline.margins(frame_index, begin - line_ns, masked)
-            present = min(present, late_present, early_present)
-            overwrite = min(overwrite, late_overwrite, early_overwrite)
+        if distance < NEAR_BOUNDARY_NS:
+            # a line either way must work as well, or in split mode the begin between boundaries
+            for other in timeline.alternatives[frame_index]:
+                other_present, other_overwrite = timeline.margins(frame_index, other, masked)
+                present = min(present, other_present)
+                overwrite = min(overwrite, other_overwrite)
         if present < 300 or overwrite < 300:
             problems.append("frame %d buffer margins %.0f / %.0f ns" % (frame_index, present, overwrite))
     if not quiet:

@@ -243,5 +243,92 @@ class Cases(unittest.TestCase):
                 self.assertEqual(next_row, used_rows + 1)
 
 
+def steady_split(width, start_rows, out_ctrl=0x6, lines=3):
+    """Two frames at the 4K reduced-blanking line period, with output lines as long as the input's."""
+    case = Case("start_rule", seed=7)
+    gen_cases.clock_ratio(case, 520.0)
+    case.video(width, 0, 4050, min(1.0, (width + 80) * 0.75 / 4050))
+    htotal = (width + 80) // 8
+    case.settings.update({"HACTIVE": width, "OUT_CTRL": out_ctrl, "TX_HTOTAL": htotal, "TX_HSTART": 4,
+                          "TX_VTOTAL": lines + 1, "VACTIVE": lines, "START_ROWS": start_rows})
+    case.lead_in(50)
+    case.vertical_blank(1)
+    case.frame(lines, 1)
+    case.frame(lines, 1)
+    case.lead_in(4)
+    return case.build(), htotal * 4050 * case_builder.LINK_PERIOD / 5 / htotal
+
+
+class SplitStart(unittest.TestCase):
+    """The start rule: a line boundary, or in split mode the left writer within a stride of a lap."""
+
+    def phases(self, case, line_ns, period, steps=12):
+        """Begin and worst margin of the first frame for pixel releases spread over one line."""
+        with pixel_period(period):
+            timeline = case_builder.Timeline(case).run()
+            start = timeline.info[0]["start"]
+            for step in range(steps):
+                release = start - 2 * line_ns + step * line_ns / steps
+                timeline.pix_releases = [release]
+                index, begin, _ = timeline.sequence(start + 8 * line_ns)[0]
+                self.assertEqual(index, 0)
+                yield timeline, release, begin, min(timeline.margins(0, begin))
+
+    def test_wide_split_frame_begins_with_its_start_conditions(self):
+        case, line_ns = steady_split(3840, 31)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        for timeline, release, begin, margin in self.phases(case, line_ns, period):
+            entry = timeline.info[0]
+            self.assertLess(entry["wrap"], entry["condition"])
+            self.assertAlmostEqual(begin, entry["condition"] + 4 * period, delta=1.0)
+            self.assertGreater(margin, 0)
+            # the output's lines count from that begin
+            _, following, _ = timeline.sequence(entry["start"] + 12 * line_ns)[1]
+            self.assertAlmostEqual((following - begin) / line_ns, round((following - begin) / line_ns))
+
+    def test_narrow_split_frame_keeps_the_line_boundary(self):
+        case, line_ns = steady_split(960, 12)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        for timeline, release, begin, _ in self.phases(case, line_ns, period):
+            lines = (begin - release - 3 * period) / line_ns
+            self.assertAlmostEqual(lines, round(lines))
+            self.assertGreater(timeline.info[0]["wrap"], begin)
+
+    def test_normal_mode_keeps_the_line_boundary(self):
+        case, line_ns = steady_split(3840, 31, out_ctrl=0x5)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        for timeline, release, begin, _ in self.phases(case, line_ns, period):
+            self.assertEqual(timeline.info[0]["wrap"], float("inf"))
+            lines = (begin - release - 3 * period) / line_ns
+            self.assertAlmostEqual(lines, round(lines))
+
+    def test_one_half_line_of_start_rows_at_3840(self):
+        case, line_ns = steady_split(3840, 320)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        self.assertTrue(all(margin > 0 for _, _, _, margin in self.phases(case, line_ns, period)))
+        case.settings["START_ROWS"] = 321
+        self.assertTrue(all(margin < 0 for _, _, _, margin in self.phases(case, line_ns, period)))
+
+    def test_only_a_blanking_last_line_is_cut_short(self):
+        # output frames of five lines against input frames of four line periods, so that each frame's
+        # start conditions come in the last line of the output frame before
+        case, line_ns = steady_split(3840, 31)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        case.settings["TX_VTOTAL"] = 5
+        begins = []
+        for vactive in (4, 5):
+            case.settings["VACTIVE"] = vactive
+            with pixel_period(period):
+                timeline = case_builder.Timeline(case).run()
+                timeline.pix_releases = [timeline.info[0]["start"] - 1000.0]
+                shown = timeline.sequence(timeline.info[1]["start"] + 8 * line_ns)
+            self.assertEqual([index for index, _, _ in shown], [0, 1])
+            self.assertLess(shown[0][1] + 3 * line_ns, timeline.info[1]["condition"])
+            self.assertLess(timeline.info[1]["condition"], shown[0][1] + 4 * line_ns)
+            begins.append(shown[1][1] - shown[0][1])
+        self.assertLess(begins[0], 4 * line_ns + 10 * period)
+        self.assertAlmostEqual(begins[1], 5 * line_ns)
+
+
 if __name__ == "__main__":
     unittest.main()
