@@ -329,6 +329,34 @@ class SplitStart(unittest.TestCase):
         self.assertLess(begins[0], 4 * line_ns + 10 * period)
         self.assertAlmostEqual(begins[1], 5 * line_ns)
 
+    def test_release_distance_cases(self):
+        for builder, start_rows, lost in ((gen_output_cases.split_release_distance, 31, 3),
+                                          (gen_output_cases.split_release_start_rows, 320, 5)):
+            period = gen_output_cases.PIXEL_PERIODS[builder.__name__]
+            with pixel_period(period):
+                case, order = builder()
+                timeline = case_builder.Timeline(case, case.pix_releases).run()
+                shown = timeline.sequence(case.cycle_ns(len(case.words)))
+            line_ns = case.settings["TX_HTOTAL"] * period
+            self.assertEqual([index for index, _, _ in shown], order)
+            self.assertEqual(len(order), len(gen_output_cases.RELEASE_DISTANCES))
+            self.assertEqual(case.settings["START_ROWS"], start_rows)
+            resets = [entry for entry in case.script.entries if entry[0] == 0x14]
+            self.assertEqual([entry[1] for entry in resets], [1, 0] * len(order))
+            for number, distance in enumerate(gen_output_cases.RELEASE_DISTANCES):
+                pix, link = resets[2 * number], resets[2 * number + 1]
+                pix_release = (pix[2] + pix[3]) / 1000.0
+                link_release = (link[2] + link[3]) / 1000.0
+                self.assertAlmostEqual((link_release - pix_release) / line_ns, distance, delta=0.001)
+                self.assertAlmostEqual(pix_release, case.pix_releases[number + 1], delta=0.001)
+                start = timeline.info[order[number]]["start"]
+                self.assertAlmostEqual(start - link_release, gen_output_cases.RELEASE_FRAME_NS, delta=150)
+                # the begin follows the start conditions, whatever the distance
+                entry = timeline.info[order[number]]
+                self.assertAlmostEqual(shown[number][1], entry["condition"] + 4 * period, delta=1.0)
+            self.assertEqual([expected["masked"] for expected in case.expected], [{3}] * len(order))
+            self.assertIn("%d of 6 tries lose rows at the next line boundary" % lost, case.notes)
+        self.assertIn(0.42, gen_output_cases.RELEASE_DISTANCES)
 
 if __name__ == "__main__":
     unittest.main()
