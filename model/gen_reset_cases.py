@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_builder
 import gen_cases
-from case_builder import (Case, Script, Timeline, DOMAIN, LINK_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS,
+from case_builder import (Case, Script, Timeline, DOMAIN, LINK_PERIOD, HCLK_PERIOD, PIX_RELEASE_NS, SYMBOLS_PER_CYCLE,
                           RESET_ASSERT_ONLY, RESET_RELEASE_ONLY, line_symbols_for, data_ratio, matrix_registers)
 from dp_source import SR
 from gen_cases import clock_ratio, start_stream, status_check, expect_msa, vbo_link_up, verify_timeline
@@ -502,7 +502,151 @@ def link_copies():
     return case, [0, 1, 2, 3, 4]
 
 
-CASES = [hreset_copies, hreset_copies_slow, perf_resets, short_link_reset, link_copies]
+# PERF_PIXELS and PERF_BUSY across link resets that come while the frame event's copy request is on
+# its way to hclk. Every frame carries the same counts, so any real frame's counts read the same.
+
+FLIGHT_TRIES = 15
+FLIGHT_FIRST_NS = 60.0
+FLIGHT_STEP_NS = 6.0
+FLIGHT_RELEASE_NS = 900.0
+FLIGHT_LINES = (272, 273, 272, 273)
+
+
+def bench_link_edge(number):
+    """Time of a link_clk falling edge in the bench, where the simulator rounds the half period to 1 ps."""
+    return LINK_FIRST_NS + number * 2 * half_period_ps(LINK_PERIOD) / 1000.0
+
+
+def sampled_ns(cycle):
+    """Bench time of the link_clk rising edge that samples the dp_symbols word of a cycle."""
+    return bench_link_edge(cycle + 1) + half_period_ps(LINK_PERIOD) / 1000.0
+
+
+def link_count_at(time_ns):
+    return int((time_ns - LINK_FIRST_NS) / (2 * half_period_ps(LINK_PERIOD) / 1000.0))
+
+
+def assert_after(time_ns):
+    """The wait_link target and the assertion time of a reset asserted on the first hclk rising edge
+    that puts it at or after a time.
+
+    wait_link ends 1 ns after the hclk rising edge at which the count has reached its target, and the
+    reset follows 2 ns after the next rising edge. An edge that meets a link_clk falling edge within
+    half a nanosecond is passed over, since the count would then race the check.
+    """
+    edge = hclk_rise_after(time_ns - 2.0)
+    while True:
+        check = edge - HCLK_PERIOD + 1.0
+        if edge_distance(check, LINK_FIRST_NS, LINK_PERIOD) >= 0.5:
+            return link_count_at(check), edge + 2.0
+        edge += HCLK_PERIOD
+
+
+def perf_reset_in_flight():
+    case = ResetCase("perf_reset_in_flight", seed=2203)
+    case.skew = [0, 2, 5, 1]
+    width, packing = 64, 0
+    clock_ratio(case, 400.0)
+    case.video(width, packing, 270, 0.75)
+    case.scramble = False
+    case.configure({"LINK_CTRL": 0x1, "HACTIVE": width, "OUT_CTRL": 0x5, "TX_HTOTAL": 40, "TX_HSYNC": 4,
+                    "TX_HSTART": 8, "TX_VTOTAL": 5, "TX_VSYNC": 1, "TX_VSYNC_START": 4, "VACTIVE": 4,
+                    "START_ROWS": 12})
+    vbo_link_up(case)
+    start_stream(case)
+    lead = case.vertical_blank(2)
+
+    # Lines of 272 and 273 symbols in a frame of 1630, a whole number of link cycles, so that every
+    # frame takes the same link cycles. A few idle link cycles before each try's frame move its BE
+    # against hclk, so that the reset, asserted on an hclk edge, comes as close as it can to the time
+    # that the try asks for.
+    lines = {number: {"length": length} for number, length in enumerate(FLIGHT_LINES)}
+    frames = []
+    tries = [2 + 3 * number for number in range(FLIGHT_TRIES)]
+    plan = []
+
+    def cycle_of(symbol):
+        return case.symbol_cycle(symbol + max(case.skew))
+
+    for number in range(tries[-1] + 3):
+        if number in tries:
+            wanted = FLIGHT_FIRST_NS + FLIGHT_STEP_NS * tries.index(number)
+            be_offset = frames[0][0]["dummy"][1] - frames[0][0]["start"]
+            choices = []
+            for idle in range(1, 4):
+                begin_ns = sampled_ns(cycle_of(case.source.position + idle * SYMBOLS_PER_CYCLE + be_offset))
+                target, assert_ns = assert_after(begin_ns + wanted)
+                choices.append((assert_ns - begin_ns - wanted, idle, begin_ns, target, assert_ns))
+            _, idle, begin_ns, target, assert_ns = min(choices)
+            case.lead_in(idle)
+            plan.append((number, begin_ns, target, assert_ns, link_count_at(begin_ns + FLIGHT_RELEASE_NS)))
+        frames.append(case.frame(4, 2, line_options=lines))
+        if number in tries and sampled_ns(cycle_of(frames[-1][0]["dummy"][1])) != plan[-1][1]:
+            raise ValueError("perf_reset_in_flight: frame %d begins elsewhere than planned" % number)
+    case.lead_in(4)
+    case.link_resets = [(link_count_at(assert_ns), release_cycle + 3) for _, _, _, assert_ns, release_cycle in plan]
+    case.build()
+
+    def frame_start(index):
+        return cycle_of(frames[index][0]["dummy"][1])
+
+    def counts(lines):
+        return len(lines) * width, busy_cycles(lines, packing, width)
+
+    full = {counts(frame["lines"]) for frame in case.received_frames if len(frame["lines"]) == 4}
+    if len(full) != 1:
+        raise ValueError("perf_reset_in_flight: frames carry counts %s" % sorted(full))
+    pixels, busy = full.pop()
+    case.notes.append("every frame counts %d / %d" % (pixels, busy))
+
+    script = case.script
+
+    def read_perf(values):
+        script.read("PERF_PIXELS", values[0])
+        script.read("PERF_BUSY", values[1])
+
+    script.wait_link(case.record_cycle(lead[1], 0.5))
+    expect_msa(case, case.msa_list[0][1])
+    script.write("STATUS", gen_cases.ALL_STATUS)
+    script.wait_link(case.record_cycle(frames[1][1], 0.5))
+    read_perf((pixels, busy))
+    for number, (index, begin_ns, target, assert_ns, release_cycle) in enumerate(plan):
+        # the lines that the link side stores after the release, up to the next frame start
+        receiver = case.receivers[number + 1]
+        first = receiver.frames[0]["lines"][0]
+        if not 0 <= first["arrivals"][0] - frames[index + 1][0]["start"] < FLIGHT_LINES[0]:
+            raise ValueError("perf_reset_in_flight: the frame after try %d is not the next one sent" % number)
+        place = next(place for place, line in enumerate(receiver.lines) if line is first)
+        since = counts(receiver.lines[:place])
+        case.notes.append("try %d: link_rst_n %.1f ns after the BE of frame %d, released %.0f ns after it; "
+                          "%d / %d at the next frame start" % (number, assert_ns - begin_ns, index,
+                                                               FLIGHT_RELEASE_NS, since[0], since[1]))
+        script.wait_link(target, strict=True)
+        script.reset("link", hold=1, mode=RESET_ASSERT_ONLY)
+        read_perf((pixels, busy))
+        script.idle(15)
+        read_perf((pixels, busy))
+        script.wait_link(release_cycle)
+        script.reset("link", hold=0, mode=RESET_RELEASE_ONLY)
+        read_perf((pixels, busy))
+        script.idle(15)
+        read_perf((pixels, busy))
+        script.wait_link(frame_start(index + 1) - 25, strict=True)
+        read_perf((pixels, busy))
+        script.wait_link(case.record_cycle(frames[index + 1][1], 0.5))
+        read_perf(since)
+        script.wait_link(case.record_cycle(frames[index + 2][1], 0.5))
+        read_perf((pixels, busy))
+    status_check(case, STATUS_BITS["FRAME_START"], STATUS_BITS["SYMBOL_ERR"] | STATUS_BITS["QUEUE_OVERFLOW"])
+    script.end()
+
+    case.expect_frame(0)
+    case.expect_frame(1)
+    case.watchdog_us = int(case.cycle_ns(len(case.words)) / 1000) + 20
+    return case, [0, 1]
+
+
+CASES = [hreset_copies, hreset_copies_slow, perf_resets, short_link_reset, link_copies, perf_reset_in_flight]
 PERIODS = {"hreset_copies": 53.7, "short_link_reset": 70.0}
 
 

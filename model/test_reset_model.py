@@ -8,9 +8,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_builder
 import gen_cases
+import gen_reset_cases
 from gen_reset_cases import (ResetCase, ResetScript, EXTRA_OP, HCLK_FIRST_RISE_NS, HCLK_PERIOD, pixel_period,
                              hreset_pulse, link_pulse, hclk_rise_after, clear_of_edges, edge_distance,
-                             PIX_FIRST_NS, LINK_FIRST_NS)
+                             PIX_FIRST_NS, LINK_FIRST_NS, assert_after, link_count_at, bench_link_edge)
 from case_builder import LINK_PERIOD, OP
 
 
@@ -69,6 +70,44 @@ class Timing(unittest.TestCase):
     def test_edge_distance(self):
         self.assertAlmostEqual(edge_distance(LINK_FIRST_NS + 4.63, LINK_FIRST_NS, LINK_PERIOD), 0.0)
         self.assertAlmostEqual(edge_distance(HCLK_FIRST_RISE_NS + 5.0, HCLK_FIRST_RISE_NS, HCLK_PERIOD), 5.0)
+
+
+class ResetInFlight(unittest.TestCase):
+    def test_assertion_on_an_hclk_edge_after_the_time_asked_for(self):
+        for time_ns in (24528.0, 24530.4, 24547.9, 31000.0):
+            target, assert_ns = assert_after(time_ns)
+            self.assertGreaterEqual(assert_ns, time_ns)
+            self.assertAlmostEqual((assert_ns - 2.0 - HCLK_FIRST_RISE_NS) % HCLK_PERIOD, 0.0)
+            # wait_link looks one hclk cycle before, and the count is then exactly the target
+            check = assert_ns - 2.0 - HCLK_PERIOD + 1.0
+            self.assertEqual(link_count_at(check), target)
+            self.assertLess(link_count_at(check - HCLK_PERIOD), target)
+            self.assertGreaterEqual(edge_distance(check, LINK_FIRST_NS, LINK_PERIOD), 0.5)
+
+    def test_link_edges_on_the_rounded_period(self):
+        self.assertAlmostEqual(bench_link_edge(1), 10.26)
+        self.assertEqual(link_count_at(10.25), 0)
+        self.assertEqual(link_count_at(10.27), 1)
+
+    def test_resets_sweep_the_copy_window(self):
+        case, order = gen_reset_cases.perf_reset_in_flight()
+        self.assertEqual(order, [0, 1])
+        self.assertIn("every frame counts 256 / 42", case.notes)
+        offsets = [float(note.split()[3]) for note in case.notes if note.startswith("try ")]
+        self.assertEqual(len(offsets), gen_reset_cases.FLIGHT_TRIES)
+        self.assertLess(min(offsets), 70)
+        self.assertGreater(max(offsets), 145)
+        self.assertTrue(all(later - earlier < 20 for earlier, later in zip(offsets, offsets[1:])))
+        # PERF reads give a whole frame's counts, or after the first frame start after a reset the counts
+        # of the lines stored since it, never zero
+        reads = [(entry[1] & 0xFFF, entry[2]) for entry in case.script.entries if entry[0] == OP["read"]]
+        values = {address: set() for address in (0x130, 0x134)}
+        for address, value in reads:
+            if address in values:
+                values[address].add(value)
+        self.assertEqual(values[0x130], {256, 64})
+        self.assertNotIn(0, values[0x134])
+        self.assertEqual(len(case.link_resets), gen_reset_cases.FLIGHT_TRIES)
 
 
 if __name__ == "__main__":
