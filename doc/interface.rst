@@ -429,16 +429,18 @@ A write row that has not yet reached the frame's first row is not past it, howev
 trails by.
 
 In split mode with ``VACTIVE`` of 2 or more, a frame whose conditions hold does not wait for the
-boundary once the right half's write row is also at least 2 x ceil(WR / 12) - 1 rows past the
-frame's first row, which it reaches about when the frame's first right half-line is complete. The
-blanking line in progress, which can be the last line of the previous output frame, then ends at
-once, and the frame begins in the next cycle exactly as it would after a boundary. A boundary at
-most two cycles away is still awaited. This is needed because a half-line of 3840 pixels fills 320
-of the 512 rows of its half's ring, so the next line's left half-line overwrites a line's first
-left rows less than half a line after it starts. A blanking line cut short in this way is the only
-output line shorter than ``TX_HTOTAL``. With ``TX_HTOTAL`` set for the input line, the rule keeps
-every row at every ``HACTIVE`` up to 4032. Above that ``TX_HTOTAL`` must exceed A + ``TX_HSTART``
-by at least 3 x (``HACTIVE`` - 4032) / 16 + 1 cycles (13 at 4096 pixels).
+boundary once the left half's write row is also within one left line stride of coming round to the
+frame's first row, that is at least 512 - 2 x ceil(WL / 12) rows past it. The blanking line in
+progress, which can be the last line of the previous output frame, then ends at once, and the frame
+begins in the next cycle exactly as it would after a boundary. A boundary at most two cycles away is
+still awaited. This is needed because a half-line of 3840 pixels fills 320 of the 512 rows of its
+half's ring, so a frame that waited for the boundary could lose a line's first left rows to the next
+line's left half-line before they are read. At 3840 pixels the left write row is that far past the
+first row before the right one is ``START_ROWS`` past it, so the frame begins as soon as both
+conditions hold. A blanking line cut short in this way is the only output line shorter than
+``TX_HTOTAL``. With ``TX_HTOTAL`` set for the input line, the rule keeps every row at every
+``HACTIVE`` up to 4032. Above that ``TX_HTOTAL`` must exceed A + ``TX_HSTART`` by at least 3 x
+(``HACTIVE`` - 4032) / 16 + 1 cycles (13 at 4096 pixels) where ``START_ROWS`` is near its bound.
 
 After ``TX_VTOTAL`` lines the transmitter waits again, so each input frame gives one output frame
 and the output's vertical blanking stretches by whole lines to follow the input. An input frame

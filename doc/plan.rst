@@ -455,11 +455,14 @@ row. The next line's left half-line reaches a line's first left row 144 cycles (
 starts, and row 127, the last one it overwrites, 239 cycles after it starts. A reader that starts
 that line at the same moment needs ``TX_HSTART`` + 190 cycles to read row 127, so it may start only
 a few tens of cycles late, and a frame that waits a line for its boundary loses rows whatever
-``START_ROWS`` is. In split mode we therefore begin the frame at the latest when its first right
-half-line is written, and cut the blanking line short for it. The input is then in its horizontal
-blanking, which outlasts ``TX_HSTART``, and the crossing of the write row, the cut and the macro's
-read take about ten cycles. For a half-line of s rows the margin at the last row at risk comes to
-769 - 2.25 s cycles, plus the blanking past ``TX_HSTART``, less those ten cycles: 40 cycles or more
+``START_ROWS`` is. In split mode we therefore let no frame wait once the left writer is within one
+left line stride of coming round to the frame's first row, and cut the blanking line short for it.
+At 3840 pixels that holds from about a third of the input line on, before the right half has its
+start rows, so the frame begins as soon as its conditions do, and with ``START_ROWS`` of a whole
+half-line at the latest when its first right half-line is written. The input is then in its
+horizontal blanking, which outlasts ``TX_HSTART``, and the crossing of the write row, the cut and the
+macro's read take about ten cycles. For a half-line of s rows and that latest begin, the margin at
+the last row at risk comes to 769 - 2.25 s cycles, plus the blanking past ``TX_HSTART``, less those ten cycles: 40 cycles or more
 at 3840 pixels, and too little above 4032 pixels (s over 336) unless the line ends a few cycles
 after its active cycles. With ``START_ROWS`` up to one right half-line the start rows come within
 that half-line, which gives the split-mode bound of 320 rows at 3840 pixels. A larger value makes
