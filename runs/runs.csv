@@ -119,3 +119,6 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 126,c162375,groute,,,,,,,,94805,,,"input port buffers held for good from the placement stage: hresetn and link_rst_n buffers kept their first size and the register copies' resets missed recovery by 1.59 ns on the global routes; stopped"
 127,ed7ff47,routed,-0.359,0.618,1.060,-2.596,0.080,1376,0,94805,,,"input port buffers held through the placement repair only: link_rst_n keeps its buffer, link_clk 4.332 / 0.331 ns, route checks PASS, 8 pins over the slew limit on the sign-off engine's wires (pix_clk east arm, one queue net)"
 128,ed7ff47,ci,-0.359,0.618,1.060,-2.596,0.080,1376,0,94805,,,"make test from a clean clone with an empty HOME (.ci/run) on ed7ff47: both lanes exit 0 in 42 min beside run 127, the layout lane with the third revision and the function lane with the sixteen repair runs on the three revisions; later commits change documents, records and the pending list"
+129,0a2fb03,routed,-0.206,1.213,1.421,-1.131,0.097,,0,94805,,,"run 127's placement with a clock-gate copy per 300 registers, no subtree moved past a far repeater and an hresetn trunk: no slew or load violation on the sign-off engine's wires, link_clk 4.411 / 0.325 ns, route checks PASS, five engine product ends miss setup"
+130,trial,groute,-7.625,,,-74.04,0.085,783,,90724,,,"synthesis at high effort on run 129's flow: the engines' product paths went round the spine's middle with cells sized for short wires; stopped at the global routes"
+131,trial,routed,-0.245,,,-0.371,,,0,94805,,,"run 129 with the global route stage's setup margin at 0.1 ns: -0.099 ns on the global routes, but the repair's closing steps moved the clock tree and link_clk insertion came to 4.572 ns over the 4.5 ns limit; margin kept at 0.3 ns"
