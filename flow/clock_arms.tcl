@@ -50,7 +50,9 @@ proc arm_pad {side} {
 
 # Chooses the arms' delay cells from their sinks' windows and puts them in; returns the number of arms changed.
 # The arm whose sinks end last takes none, and each other arm takes the cell nearest the middle of the range of
-# delays that puts its sinks inside that arm's window.
+# delays that puts its sinks inside that arm's window, among those that do not take its last sink past that
+# window's end. The cells come in coarse steps, and the nearest one overshot by 0.06 ns and took the routed
+# insertion delay to 4.562 ns, over the limit (run 132).
 proc level_arms {stage} {
     set sinks [arm_sinks]
     set windows {}
@@ -70,9 +72,11 @@ proc level_arms {stage} {
     foreach side $::arm_sides {
         lassign [dict get $windows $side] first last
         set shift [expr {$side eq $latest ? 0.0 : (($latest_first - $first) + ($latest_last - $last)) / 2}]
+        set ceiling [expr {$latest_last - $last}]
         set wanted ""
         set wanted_delay 0.0
         dict for {cell delay} $::pad_delays {
+            if {$delay > $ceiling} continue
             if {abs($delay - $shift) < abs($wanted_delay - $shift)} {
                 set wanted $cell
                 set wanted_delay $delay
