@@ -124,3 +124,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 131,trial,routed,-0.245,,,-0.371,,,0,94805,,,"run 129 with the global route stage's setup margin at 0.1 ns: -0.099 ns on the global routes, but the repair's closing steps moved the clock tree and link_clk insertion came to 4.572 ns over the 4.5 ns limit; margin kept at 0.3 ns"
 132,ee8c9da,ci,-0.679,,,-59.656,0.089,,,93092,,,"make test from a clean clone with an empty HOME (.ci/run) on release 1.3 with the split start, PERF and MSA mends: function lane exit 0 (coverage, mutants, nineteen repair runs, MSA crossing); layout lane exit 2, routed link_clk insertion 4.562 ns over 4.5 (the west arm's delay cell overshot), 28 pins over the slew limit on the sign-off engine's wires"
 133,trial,groute,,,,,,,,94805,,,"run 129's flow with a placement region 200 um wide per engine across the spine: each engine's cells within its column, but recovery -0.825 ns on placement estimates and 14,646 gcell edges short of tracks on the global routes; stopped"
+134,ee52d4b,ci,-0.567,1.153,1.222,-59.693,0.081,,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.484 / 0.399 ns, route checks PASS on the base and the third revision, scan 32 chains, routed equivalence; 28 pins over the slew limit on the sign-off engine's wires; sign-off command not run"
