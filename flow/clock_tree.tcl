@@ -448,17 +448,19 @@ foreach iterm $reset_loads {
     dict lappend groups [nearest_column [lindex [center [$iterm getInst]] 0]] $iterm
 }
 # Each branch feeds a tree that halves its loads along the longer side of their box, twice per level, down to
-# groups of at most 48 loads (reset_group), with a buffer at the middle of every part. The repair buffered a branch's
-# loads over a whole channel as a chain of 20 buffers (run 120).
+# groups of at most 48 loads (reset_group) within a box of 300 um (reset_reach), with a buffer at the middle of
+# every part. The repair buffered a branch's loads over a whole channel as a chain of 20 buffers (run 120).
 proc reset_tree {net loads name} {
     set xs [lmap iterm $loads { lindex [center [$iterm getInst]] 0 }]
     set ys [lmap iterm $loads { lindex [center [$iterm getInst]] 1 }]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set span [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
     set buffer [reset_buffer $name $x $y]
     [$buffer findITerm A] connect $net
     set output [[$buffer findITerm X] getNet]
-    if {[llength $loads] <= $::reset_group} {
+    if {[llength $loads] <= $::reset_group && $span <= [dbu $::reset_reach]} {
         foreach iterm $loads {
             set load [$iterm getInst]
             set held [$load isDoNotTouch]
@@ -552,7 +554,11 @@ foreach column $order {
 }
 puts "clock tree: hresetn trunk from [$port_buffer getName] with $branches branches over [llength $hreset_loads] loads"
 
-foreach inst $reset_cells { $inst setDoNotTouch 1 }
+# The trunks' nets are held as well, so that no later repair strings small buffers between the trunk buffers.
+foreach inst $reset_cells {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+}
 set swept 0
 while {1} {
     set dead {}

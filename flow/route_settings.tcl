@@ -15,6 +15,7 @@ set tap_sinks 1100
 set gate_sinks 300
 set reset_trunk_cell sky130_fd_sc_hd__buf_16
 set reset_group 48
+set reset_reach 300.0
 set sram_reach 60.0
 set level_tolerance 0.08
 set pad_delays {
