@@ -7,11 +7,19 @@
 
 set arm_sides {west middle east}
 
+# the buffers of one arm, which share its input
+proc arm_buffers {side} {
+    set buffers [list [$::block findInst link_clk_arm_$side]]
+    set outer [$::block findInst link_clk_arm_${side}_outer]
+    if {$outer ne "NULL"} { lappend buffers $outer }
+    return $buffers
+}
+
 proc arm_sinks {} {
     set cells [concat $::clock_cells $::pad_cells [list $::trunk_cell $::trunk_inverter]]
     set sinks {}
     foreach side $::arm_sides {
-        set queue [list [$::block findInst link_clk_arm_$side]]
+        set queue [arm_buffers $side]
         set pins {}
         while {[llength $queue] > 0} {
             set queue [lassign $queue inst]
@@ -87,31 +95,31 @@ proc level_arms {stage} {
         lassign [arm_pad $side] pad
         if {$pad eq "" && $wanted eq ""} continue
         if {$pad ne "" && [[$pad getMaster] getName] eq $wanted} continue
-        set arm [$::block findInst link_clk_arm_$side]
-        set input [$arm findITerm A]
-        $arm setDoNotTouch 0
+        set arms [arm_buffers $side]
+        set inputs [lmap arm $arms { $arm findITerm A }]
+        foreach arm $arms { $arm setDoNotTouch 0 }
         if {$pad ne ""} {
             set feed [[$pad findITerm A] getNet]
-            set padded_net [$input getNet]
-            $input disconnect
+            set padded_net [[lindex $inputs 0] getNet]
+            foreach input $inputs { $input disconnect }
             $pad setDoNotTouch 0
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $padded_net
-            $input connect $feed
+            foreach input $inputs { $input connect $feed }
         }
         if {$wanted ne ""} {
             set pad [odb::dbInst_create $::block [$::db findMaster $wanted] link_clk_arm_${side}_pad]
-            $pad setLocation {*}[$arm getLocation]
+            $pad setLocation {*}[[lindex $arms 0] getLocation]
             $pad setPlacementStatus PLACED
             set padded_net [odb::dbNet_create $::block link_clk_arm_${side}_pad_net]
             $padded_net setSigType CLOCK
-            [$pad findITerm A] connect [$input getNet]
-            $input disconnect
+            [$pad findITerm A] connect [[lindex $inputs 0] getNet]
+            foreach input $inputs { $input disconnect }
             [$pad findITerm X] connect $padded_net
-            $input connect $padded_net
+            foreach input $inputs { $input connect $padded_net }
             $pad setDoNotTouch 1
         }
-        $arm setDoNotTouch 1
+        foreach arm $arms { $arm setDoNotTouch 1 }
         incr changes
     }
     return $changes

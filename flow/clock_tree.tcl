@@ -162,9 +162,10 @@ proc spread_gate {gate clock} {
 # west and an east arm, which carry a tap and the gate copies at the mouth of every channel. Every sink goes to
 # the section of the channel nearest it, so each tap is the same few stages from the pin and only the arms'
 # wire sets them apart. One buffer cannot drive a whole arm with an edge inside the slew limit at the slow corner,
-# so a repeater at the mouth of the last channel but one drives the outermost channel alone. The near arm reaches
-# that mouth in any case, so the channel there costs it only pins and saves a stage. The middle channel has an arm
-# of its own, since with it the west arm's far loads read 0.80 ns of slew at sign-off (run 119).
+# so a repeater at the mouth of the last channel but one drives the outermost channel alone. The middle channel
+# has an arm of its own, since with it the west arm's far loads read 0.80 ns of slew at sign-off (run 119).
+# Each side's arm is two buffers at the middle. The inner one drives the channels next to the middle and the
+# outer one the channel with the repeater, since one buffer for both misses the slew limit at the repeater.
 proc spine_trunk {clock path} {
     set net [$::block findNet $clock]
     lassign [take_sinks $net] plain gates
@@ -185,18 +186,22 @@ proc spine_trunk {clock path} {
         [input_of $arm] connect $net
         set near [clock_net ${clock}_arm_$side]
         [output_of $arm] connect $near
+        set arm [clock_cell $::trunk_cell ${clock}_arm_${side}_outer $::middle_x $::spine_y]
+        [input_of $arm] connect $net
+        set outer [clock_net ${clock}_arm_${side}_outer]
+        [output_of $arm] connect $outer
         set repeater [clock_cell $::trunk_cell ${clock}_arm_${side}_far \
-            [lindex $::channel_x [expr {$side eq "west" ? 1 : [llength $::channel_x] - 2}]] $::spine_y]
-        [input_of $repeater] connect $near
+            [lindex $::channel_x [outer_column $side]] $::spine_y]
+        [input_of $repeater] connect $outer
         set far [clock_net ${clock}_arm_${side}_far]
         [output_of $repeater] connect $far
-        dict set ::arms $clock $side [list $near $far]
+        dict set ::arms $clock $side [list $near $outer $far]
     }
     set arm [clock_cell $::trunk_cell ${clock}_arm_middle $::middle_x $::spine_y]
     [input_of $arm] connect $net
     set middle [clock_net ${clock}_arm_middle]
     [output_of $arm] connect $middle
-    dict set ::arms $clock middle [list $middle $middle]
+    dict set ::arms $clock middle [list $middle $middle $middle]
     set sections {}
     foreach iterm $plain {
         lassign [center [$iterm getInst]] x y
@@ -222,10 +227,13 @@ proc spine_trunk {clock path} {
     }
     foreach gate $gates { spread_gate $gate $clock }
 }
+proc outer_column {side} { expr {$side eq "west" ? 1 : [llength $::channel_x] - 2} }
 proc arm_of {clock column} {
     if {$column == $::middle} { return [lindex [dict get $::arms $clock middle] 0] }
-    lassign [dict get $::arms $clock [expr {$column < $::middle ? "west" : "east"}]] near far
-    expr {$column == 0 || $column == [llength $::channel_x] - 1 ? $far : $near}
+    set side [expr {$column < $::middle ? "west" : "east"}]
+    lassign [dict get $::arms $clock $side] near outer far
+    if {$column == 0 || $column == [llength $::channel_x] - 1} { return $far }
+    expr {$column == [outer_column $side] ? $outer : $near}
 }
 set middle_x [lindex $channel_x $middle]
 set arms {}
@@ -357,8 +365,8 @@ dict for {clock roots} $latest {
         set input [input_of $root]
         set arm ""
         foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set arm [$iterm getInst] } }
-        # The near net of an arm must not reach past the far repeater, which is there to keep its slew in bounds.
-        if {[string match *_arm_*_far [$arm getName]]} continue
+        # The trunk's net must not reach out to the outer channels, whose arm and repeater keep its slew in bounds.
+        if {[string match *_arm_*_far [$arm getName]] || [string match *_arm_*_outer [$arm getName]]} continue
         $input disconnect
         $input connect [[input_of $arm] getNet]
         incr promoted
