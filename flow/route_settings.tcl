@@ -57,6 +57,7 @@ set fast_corner_name ff_n40C_1v95
 set eco_setup_margin 0.05
 set eco_slew_margin 5
 set eco_hold_margin 0.03
+set limit_round_loss 0.05
 # Sign-off holds every register on a port path to within 0.5 ns of its clock's mean arrival over those
 # registers. Registers further than this from the mean get a delay cell of their own on the clock pin.
 set port_register_spread 0.35

@@ -152,7 +152,8 @@ route_changes
 # In the crowded spine a reroute can lose far more than its repair won: one round of run 113 took setup from
 # -0.540 to -0.019 ns on its own estimate, and its 490 rerouted nets, some twelve times their span, to -2.247 ns.
 # Each state is therefore judged on the sign-off engine's wires before the next round, and the stage keeps the
-# last state that has no more limit violations and no worse setup than the one before it.
+# last state that has no more limit violations and no worse setup than the one before it. A state with fewer
+# limit violations may lose up to limit_round_loss of setup.
 # These wires also stand in for the wider margins that earlier bases repaired to on the layout tool's wires (10%
 # of every slew limit, 35% on nets with long wire off their tracks). On release 1.3's base those repairs grew the
 # link reset's tree from 33 to 45 buffers in series and took setup from -0.378 to -1.954 ns (run 113).
@@ -177,15 +178,20 @@ if {[level_arms "routed eco"] > 0} {
     global_route -end_incremental
 }
 
+# While limits are missed, a round repairs only those, so that it reroutes few nets.
 set kept ""
 for {set round 1} {$round <= 4} {incr round} {
     set state [signoff_wires]
     lassign $state limits setup total
     puts [format "routed eco: state %d on the sign-off engine's wires, %d limit violations, setup %.3f ns, total %.3f ns" \
         $round $limits $setup $total]
-    if {$kept ne "" && ($limits > [lindex $kept 0] || $setup < [lindex $kept 1] - 0.005)} {
-        puts "routed eco: state $round is worse than state [expr {$round - 1}], which the stage keeps"
-        break
+    if {$kept ne ""} {
+        lassign $kept kept_limits kept_setup
+        set loss [expr {$limits < $kept_limits ? $limit_round_loss : 0.005}]
+        if {$limits > $kept_limits || $setup < $kept_setup - $loss} {
+            puts "routed eco: state $round is worse than state [expr {$round - 1}], which the stage keeps"
+            break
+        }
     }
     set kept $state
     write_db $::env(OUTPUT).odb
@@ -193,9 +199,12 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$round == 4} break
     lassign [snapshot] pins_before cells_before
     global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin 0.0 -few_cells
-    repair_timing -hold -hold_margin 0.0
+    if {$limits > 0} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    } else {
+        repair_timing -setup -setup_margin 0.0 -few_cells
+        repair_timing -hold -hold_margin 0.0
+    }
     set resized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
