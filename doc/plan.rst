@@ -544,7 +544,9 @@ synchronizer at the southwest corner to the engines' write requests, which misse
 (run 115). The clock tree stage therefore gives it a trunk of its own, like a clock's: from the
 synchronizer up the west channel and along the spine below the clock arms, with a branch at every
 channel for the pins nearest that channel. Each branch halves its pins along the longer side of
-their box, twice a level, down to groups of at most 48, with a buffer in the middle of every part.
+their box, twice a level, down to groups of at most 48 within a box of 300 um, with a buffer in the
+middle of every part. The nets of the trunk and its branches are held against the later repairs,
+which would otherwise put small buffers between the trunk's buffers and add several nanoseconds.
 ``hresetn`` gets the same kind of trunk in the spine's north half, from its pin's buffer down the
 nearest channel and then west and east, since the repair had buffered it as a chain of 33 to the
 farthest register file, which missed recovery by 0.11 ns (run 127).
@@ -1075,17 +1077,19 @@ included. We aim at 4.3 ns and 0.5 ns, because the ECO and the repairs after rou
 farthest sinks are the registers and write ports of the east channels, about 4.0 mm of wire from the
 corner.
 
-Two inverters (``clkinv_16``) carry the clock from the corner up the west channel and along the middle
-of the spine to the middle channel. There a ``clkbuf_16`` drives each of three arms, which have a tap
-and the clock-gate copies at the mouth of every channel: the west arm, the east arm and the middle
-channel's own short arm. A repeater at the mouth of the last channel but one drives the outermost
-channel alone. The middle channel had been on the west arm, whose far loads then read 0.80 ns of slew
-against 0.75 ns. Every channel section has a tap for each group of
-at most 1,100 registers, and a clock-gate copy for each group of at most 300, since the gate adds a
-stage ahead of its tree. The tree builder makes the trees below the taps and gate copies, and the
-early subtrees get delay cells at their roots until they end within 0.08 ns of the latest one. A
-gate copy that still ends late moves up onto the net ahead of its arm, unless its arm is a far
-repeater's, whose near net would then cross the last channel. That had happened to the V-by-One
+Two inverters (``clkinv_16``) carry the clock from the corner up the west channel and along the
+middle of the spine to the middle channel. There ``clkbuf_16`` cells drive the arms, which have a
+tap and the clock-gate copies at the mouth of every channel: the middle channel's own short arm, and
+on each side an inner arm for the channel next to the middle and an outer arm for the channel beyond
+it. A repeater at the mouth of that channel, on the outer arm, drives the outermost channel alone.
+The middle channel had been on the west arm, whose far loads then read 0.80 ns of slew against 0.75
+ns. One buffer for both channels of a side misses the limit at its repeater too, so the inner and
+outer arms are apart. Every channel section has a tap for each group of at most 1,100 registers, and
+a clock-gate copy for each group of at most 300, since the gate adds a stage ahead of its tree. The
+tree builder makes the trees below the taps and gate copies, and the early subtrees get delay cells
+at their roots until they end within 0.08 ns of the latest one. A gate copy that still ends late
+moves up onto the net ahead of its arm, unless its arm is an outer arm or a far repeater, whose
+input net would then cross the channels that it does not serve. That had happened to the V-by-One
 lanes' single gate of 768 registers, and the pix_clk east arm read 0.84 to 0.93 ns of slew at
 sign-off (run 127). The SRAM clock pins hang on the register tree.
 
@@ -1104,7 +1108,7 @@ arrivals are their sums. The timer counts the pin's driver from its delay into n
 budget does. ``scripts/clock_budget.py`` computes the table from the Liberty file. The nets below
 the taps and gates are as the tree builder makes them, given by the wire that carries their
 capacitance at 0.20 fF/um. The far path is that of a tap of 1,100 registers in an outer channel, and
-the gated path that of the largest engine's clock-gate copy on a near arm.
+the gated path that of the largest engine's clock-gate copy on an outer arm.
 
 .. list-table:: Budget of the latest paths, slow corner, late-derated (scripts/clock_budget.py)
    :header-rows: 1
@@ -1139,33 +1143,33 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 1,450
      - met3
      - 0.25
-     - 0.381
-     - 0.462
-     - 0.925
-   * - east arm, near channels
+     - 0.404
+     - 0.483
+     - 0.946
+   * - east outer arm
      - clkbuf_16
-     - 1,000
+     - 960
      - met3
      - 0.25
-     - 0.339
-     - 0.776
-     - 1.701
+     - 0.286
+     - 0.721
+     - 1.667
    * - far arm, outer channel
      - clkbuf_16
      - 500
      - met3
      - 0.25
      - 0.140
-     - 0.589
-     - 2.291
+     - 0.556
+     - 2.223
    * - tap of 1,100 registers
      - clkbuf_16
      - 750
      - met4
      - 0.17
      - 0.172
-     - 0.509
-     - 2.799
+     - 0.508
+     - 2.731
    * - tree level
      - clkbuf_16
      - 150
@@ -1173,7 +1177,7 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 0.20
      - 0.061
      - 0.388
-     - 3.188
+     - 3.120
    * - tree leaf, far registers
      - clkbuf_8
      - 120
@@ -1181,15 +1185,15 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 0.20
      - 0.062
      - 0.364
-     - 3.552
-   * - clock gate copy, near arm
+     - 3.483
+   * - clock gate copy, outer arm
      - sdlclkp_4
      - 230
      - tree
      - 0.20
      - 0.053
-     - 0.660
-     - 2.362
+     - 0.632
+     - 2.299
    * - tree level
      - clkbuf_16
      - 1,150
@@ -1197,7 +1201,7 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 0.20
      - 0.267
      - 0.644
-     - 3.005
+     - 2.942
    * - tree level
      - clkbuf_16
      - 550
@@ -1205,7 +1209,7 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 0.20
      - 0.147
      - 0.555
-     - 3.560
+     - 3.497
    * - tree leaf, gated registers
      - clkbuf_8
      - 150
@@ -1213,9 +1217,9 @@ the gated path that of the largest engine's clock-gate copy on a near arm.
      - 0.20
      - 0.042
      - 0.381
-     - 3.941
+     - 3.878
 
-The gated path, one stage deeper, sets the level at about 3.94 ns, and the far taps get delay cells
+The gated path, one stage deeper, sets the level at about 3.88 ns, and the far taps get delay cells
 of 0.12 to 0.45 ns to meet it. A gate copy in an outer channel would end 0.59 ns later still, behind
 the far arm, so the levelling moves every late gate copy up to the net ahead of its arm. The tree is
 levelled on placement estimates. Routed, the trees below the taps and gates carry up to 40% more

@@ -17,8 +17,8 @@ WIRE = {"met3": (0.25e-3, 0.1567), "met4": (0.17e-3, 0.1567), "tree": (0.20e-3, 
 TRUNK = (
     ("pin link_clk", DRIVER, "X", 20, "met4", (("clkinv_16", "A", 1),)),
     ("trunk_0, west channel", "clkinv_16", "Y", 980, "met4", (("clkinv_16", "A", 1),)),
-    ("trunk_1, spine to the middle", "clkinv_16", "Y", 1450, "met3", (("clkbuf_16", "A", 2), ("sdlclkp_4", "CLK", 1))),
-    ("east arm, near channels", "clkbuf_16", "X", 1000, "met3", (("clkbuf_16", "A", 6), ("sdlclkp_4", "CLK", 11))),
+    ("trunk_1, spine to the middle", "clkinv_16", "Y", 1450, "met3", (("clkbuf_16", "A", 5), ("sdlclkp_4", "CLK", 1))),
+    ("east outer arm", "clkbuf_16", "X", 960, "met3", (("clkbuf_16", "A", 3), ("sdlclkp_4", "CLK", 6))),
 )
 CHAINS = {
     "far": (
