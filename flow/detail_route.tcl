@@ -10,7 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 
 # The time limit ends a route that does not converge, with its violations left in the report for the checks.
-detailed_route -output_drc $::env(OUTPUT).drc -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_time_limit -verbose 1
+set block [ord::get_db_block]
+source flow/eco_reroute.tcl
+set blocked [block_hidden_contacts [$block getNets]]
+puts "detailed route: contacts blocked over [llength $blocked] li1 ports"
+detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args -verbose 1
+unblock_contacts $blocked
 
 write_db $::env(OUTPUT).odb

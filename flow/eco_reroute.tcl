@@ -35,13 +35,14 @@ proc reroute_changed {pins_before cells_before} {
 # hidden contacts
 # The kit's LEF gives some pins an li1 port under the pin's own met1 port and leaves out the contact that
 # joins the two in the cell's layout. The router may contact such a port from above, and its contact then
-# merges with the cell's into one longer than the kit's rule allows (ct.1_b, run 083). While the ECO's nets
-# are routed, the contact layer is blocked over those ports of the cells that the nets reach.
-proc route_eco {} {
+# merges with the cell's into one longer than the kit's rule allows (ct.1_b). Every stage that routes blocks
+# the contact layer over those ports of the nets that it routes, and takes the blocks out again before the
+# database is written.
+proc block_hidden_contacts {nets} {
     set contact [[ord::get_db_tech] findLayer mcon]
     set blocked {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    foreach net $nets {
+        if {[$net isSpecial]} continue
         foreach iterm [$net getITerms] {
             set mpins [[$iterm getMTerm] getMPins]
             set tops {}
@@ -70,7 +71,22 @@ proc route_eco {} {
             }
         }
     }
-    puts "eco route: contacts blocked over [llength $blocked] li1 ports"
-    detailed_route -output_drc $::env(OUTPUT).drc {*}$::route_args
+    return $blocked
+}
+
+proc unblock_contacts {blocked} {
     foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
+}
+
+# The ECO's nets are those without wires.
+proc route_eco {{drc ""}} {
+    if {$drc eq ""} { set drc $::env(OUTPUT).drc }
+    set unrouted {}
+    foreach net [$::block getNets] {
+        if {[$net getWire] eq "NULL"} { lappend unrouted $net }
+    }
+    set blocked [block_hidden_contacts $unrouted]
+    puts "eco route: contacts blocked over [llength $blocked] li1 ports"
+    detailed_route -output_drc $drc {*}$::route_args
+    unblock_contacts $blocked
 }

@@ -89,13 +89,14 @@ $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute.hash
 
 # detailed route on met1 to met4
 $(FLOW_DIR)/8_route.hash: $(FLOW_DIR)/7_groute.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/7_groute.odb $(ROUTE_SETTINGS) flow/detail_route.tcl)
+	$(call hashed,$@,$(FLOW_DIR)/7_groute.odb $(ROUTE_SETTINGS) flow/detail_route.tcl flow/eco_reroute.tcl)
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.hash
 	$(call STAGE,7_groute,8_route,detail_route.tcl)
 
 # repair on the extracted wires, and the changed nets routed again
 $(FLOW_DIR)/9_repair.hash: $(FLOW_DIR)/8_route.odb FORCE
-	$(call hashed,$@,$(FLOW_DIR)/8_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_repair.tcl $(ROUTED_REPAIR))
+	$(call hashed,$@,$(FLOW_DIR)/8_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC) flow/routed_repair.tcl flow/eco_reroute.tcl \
+		$(ROUTED_REPAIR))
 $(FLOW_DIR)/9_repair.odb: $(FLOW_DIR)/9_repair.hash
 	ROUTED_REPAIR=$(ROUTED_REPAIR) $(call STAGE,8_route,9_repair,routed_repair.tcl)
 

@@ -139,7 +139,7 @@ proc route_changes {} {
 
     puts "routed eco: [reroute_changed $::pins_before $::cells_before] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(OUTPUT).round.drc {*}$::route_args
+    route_eco $::env(OUTPUT).round.drc
 }
 route_changes
 

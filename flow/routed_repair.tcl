@@ -16,7 +16,9 @@ detailed_placement
 # repair on the extracted wires
 # Hold has its margin from the stages before routing, so this repair only mends hold that misses: padding
 # every narrow end here took over a thousand buffers and their detours cost setup.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+set block [ord::get_db_block]
+source flow/eco_reroute.tcl
+set blocked [block_hidden_contacts [$block getNets]]
 if {[info exists ::env(ROUTED_REPAIR)]} {
     source $::env(ROUTED_REPAIR)
 } else {
@@ -34,7 +36,6 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
 # synchronizer first stages
 # Their output nets have been held untouched since global placement. A repair that still put a cell or a scan
 # output on one would fail the crossing check at sign-off, so the stage stops here instead.
-set block [ord::get_db_block]
 set touched {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
@@ -52,5 +53,6 @@ if {[llength $touched] > 0} {
 
 # The router's report of the repaired design, for the checks.
 detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
+unblock_contacts $blocked
 
 write_db $::env(OUTPUT).odb
