@@ -78,6 +78,43 @@ proc unblock_contacts {blocked} {
     foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
 }
 
+# A net that still contacts a blocked port from above loses its wires and is routed again with the blocks in.
+# The layout tool's routed repair reroutes nets with its own router calls, and left one such contact (run 140).
+proc mend_hidden_contacts {drc} {
+    set blocked [block_hidden_contacts [$::block getNets]]
+    set ports {}
+    foreach obstruction $blocked {
+        set box [$obstruction getBBox]
+        lappend ports [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    unblock_contacts $blocked
+    set reach [expr {[[[ord::get_db_tech] findLayer mcon] getWidth] / 2}]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set contacted {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "li1"} continue
+            lassign [$shape getViaXY] x y
+            foreach port $ports {
+                lassign $port x_min y_min x_max y_max
+                if {$x - $reach < $x_max && $x_min < $x + $reach && $y - $reach < $y_max && $y_min < $y + $reach} {
+                    dict set contacted [$net getName] $net
+                }
+            }
+        }
+    }
+    if {[dict size $contacted] == 0} { return 0 }
+    dict for {name net} $contacted { odb::dbWire_destroy [$net getWire] }
+    route_eco $drc
+    return [dict size $contacted]
+}
+
 # The ECO's nets are those without wires.
 proc route_eco {{drc ""}} {
     if {$drc eq ""} { set drc $::env(OUTPUT).drc }

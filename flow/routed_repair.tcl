@@ -54,5 +54,6 @@ if {[llength $touched] > 0} {
 # The router's report of the repaired design, for the checks.
 detailed_route -output_drc $::env(OUTPUT).drc {*}$route_args
 unblock_contacts $blocked
+puts "routed repair: [mend_hidden_contacts $::env(OUTPUT).drc] nets routed again off hidden li1 ports"
 
 write_db $::env(OUTPUT).odb
