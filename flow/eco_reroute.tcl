@@ -78,8 +78,8 @@ proc unblock_contacts {blocked} {
     foreach obstruction $blocked { odb::dbObstruction_destroy $obstruction }
 }
 
-# A net that still contacts a blocked port from above loses its wires and is routed again with the blocks in.
-# The layout tool's routed repair reroutes nets with its own router calls, and left one such contact (run 140).
+# The routed repair's own router calls can still contact such a port from above. A net that does loses its
+# wires and is routed again with the blocks in.
 proc mend_hidden_contacts {drc} {
     set blocked [block_hidden_contacts [$::block getNets]]
     set ports {}
