@@ -125,3 +125,12 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 132,ee8c9da,ci,-0.679,,,-59.656,0.089,,,93092,,,"make test from a clean clone with an empty HOME (.ci/run) on release 1.3 with the split start, PERF and MSA mends: function lane exit 0 (coverage, mutants, nineteen repair runs, MSA crossing); layout lane exit 2, routed link_clk insertion 4.562 ns over 4.5 (the west arm's delay cell overshot), 28 pins over the slew limit on the sign-off engine's wires"
 133,trial,groute,,,,,,,,94805,,,"run 129's flow with a placement region 200 um wide per engine across the spine: each engine's cells within its column, but recovery -0.825 ns on placement estimates and 14,646 gcell edges short of tracks on the global routes; stopped"
 134,ee52d4b,ci,-0.567,1.153,1.222,-59.693,0.081,,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.484 / 0.399 ns, route checks PASS on the base and the third revision, scan 32 chains, routed equivalence; 28 pins over the slew limit on the sign-off engine's wires; sign-off command not run"
+135,04d5467,routed,-0.567,1.153,1.222,-59.693,0.081,7932,0,93092,,56.3,"make route from a clean build of the commit that sign-off failed on: identical to run 134, 28 pins over the slew limit on the sign-off engine's wires (link_clk east arm near net 0.78 ns, three engine nets up to 1.10 ns); on placement estimates the link reset reached u_steer.bank_write[11] through 21 buffers in series, 14 of them repair buffers between its trunk's buffers"
+136,trial,routed,0.257,,,0.000,,1986,0,93092,,,"run 135's placement with the reset trunks' nets held, 4 threads: recovery at u_steer.bank_write[11] +3.32 ns, setup +0.257 ns, but 31 pins over the slew limit on one held leaf net of 33 packer reset pins spread over 1.3 mm (0.82 ns)"
+137,trial,routed,-1.109,,,-70.580,,,,93092,,,"run 135's routed repair with a routed stage round that mends limits only: 5 cells changed and 10 nets rerouted cleared the five data nets (28 to 23 limit violations, the rest on the east arm), but setup fell from -0.609 to -1.109 ns and the state was not kept"
+138,trial,routed,-0.077,,,-0.382,,1975,0,93092,,,"runs 136 and 137 with reset leaf groups within 300 um and an inner and outer clock arm per side, 4 threads: figures identical to run 139's"
+139,cf69436,signoff,-0.076,0.371,1.419,-0.368,0.022,1975,0,93092,1253000,56.3,"make signoff-base: no pin over a limit, recovery met, link_clk 4.219 / 0.414 ns, setup -0.076 ns at 12 engine and link lane ends (listed); sign-off FAIL on drc (4 merged contacts, ct.1_b, where the detailed route and the routed repair contacted the hidden li1 set port of sdfstp_1 flops), electrical (the stale port_buffers row only) and record (timed_endpoints 79,575 against 76,926, three stale rows)"
+140,0362191,signoff,-0.194,-0.051,1.520,-5.692,0.022,1975,0,93092,1252000,56.3,"make signoff-base with the contact layer blocked over 379 hidden li1 ports in every routing stage: setup -0.194 ns at 87 engine product ends and -0.051 ns at pll_freq_word[21] (listed), no pin over a limit, recovery met, link_clk 4.196 / 0.406 ns; sign-off FAIL on drc (one merged contact left by the routed repair's own routing), electrical (the stale port_buffers row) and record (timed_endpoints and three stale rows)"
+141,0362191,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS, scan 32 chains of 15,837 flops, routed equivalence"
+142,0835c81,signoff,-0.194,-0.051,1.520,-5.692,0.022,1975,0,93092,1252000,56.3,"make signoff-base: every own check of the base passes; SIGNOFF OPEN with 28 groups passed, setup (-0.194 ns at 87 engine product ends, -0.051 ns at pll_freq_word[21]) and the record group open in signoff/pending; DRC clean after the routed repair rerouted the one net left on a hidden li1 port; link_clk 4.196 / 0.406 ns"
+143,0835c81,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS on the base and the third revision, scan 32 chains of 15,837 flops, routed equivalence"
