@@ -132,3 +132,8 @@ test-eco-bad:
 
 # the MSA crossing bench, whose wire delays need the default event-driven four-state mode
 MSA_CROSSING_RUN = $(SIMULATE) --threads 1 --build-threads 2 -f $1 --top msa_crossing_tb > $2 2>&1
+
+# The configuration crossing bench, also event-driven for its wire delays. CONFIG_CROSSING_HELD builds it for a
+# config_load without data ports, whose destination copies the held registers themselves.
+CONFIG_CROSSING_RUN = $(SIMULATE) --threads 1 --build-threads 2 $3 -f $1 --top config_crossing_tb > $2 2>&1
+CONFIG_CROSSING_HELD := -DCOPY_HELD
