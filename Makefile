@@ -24,6 +24,7 @@ help:
 	@echo "repairs    release 1.3's port defect runs on the three revisions; repairs-1.2-bad and repairs-1.3-bad the runs"
 	@echo "           that must fail on release 1.2 and on release 1.3 before its frame start mends"
 	@echo "msa-crossing   Mvid and Nvid into the clock steering over delayed wires; msa-crossing-bad the same on 875b247"
+	@echo "config-crossing   held configuration into a pixel-domain copy over delayed wires; config-crossing-bad the same on 4471120"
 	@echo "signoff    the three revisions to GDS, the own checks, the hand-off views and every check of the sign-off command"
 
 # RTL
@@ -96,6 +97,7 @@ include flow/handoff.mk
 include tests/metal/Makefile
 include tests/repairs/Makefile
 include tests/msa_crossing/Makefile
+include tests/config_crossing/Makefile
 
 # What CI runs, in two lanes side by side. The function checks read only the sources and run beside the
 # layout. Early sign-off and the equivalence checker's bad case start once their inputs exist, and -o keeps
