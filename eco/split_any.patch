@@ -9,8 +9,16 @@
 +// holds the split pixel counts in both halves, so the split may fall at any pixel.
  module pixel_packer (
    input  logic                hclk,
-   // config_load also samples hresetn as data, to hold the copies while the registers are in reset
-@@ -78,6 +79,7 @@
+   input  logic                hresetn,
+@@ -85,12 +86,14 @@
+     logic [1:0]  packing;
+     logic [12:0] hactive;
+     logic [1:0]  mode;
++    logic        split_any;
+   } config_t;
+ 
+-  localparam config_t CONFIG_RESET = '{packing: RGB_24, hactive: 13'd3840, mode: 2'd1};
++  localparam config_t CONFIG_RESET = '{packing: RGB_24, hactive: 13'd3840, mode: 2'd1, split_any: 1'b0};
  
    // Registers, hclk
    logic [1:0]           held_packing;
@@ -18,7 +26,7 @@
    logic                 packer_ctrl_hit;
    logic                 hactive_hit;
    logic                 out_ctrl_hit;
-@@ -91,6 +93,7 @@
+@@ -106,6 +109,7 @@
    logic [13:0]          left_groups;
    logic [13:0]          right_groups;
    logic [12:0]          split_groups;
@@ -26,7 +34,7 @@
    logic [1:0]           split_lane;
    logic                 split_partial;
    logic [1:0]           left_last_lane;
-@@ -115,6 +118,8 @@
+@@ -135,6 +139,8 @@
    logic [2:0]           left_room;
    logic [2:0]           left_seen;
    logic [2:0]           right_seen;
@@ -35,7 +43,7 @@
    logic [1:0]           groups_left;
    logic [1:0]           groups_right;
    logic [3:0][10:0]     position_step;
-@@ -185,11 +190,13 @@
+@@ -224,11 +230,13 @@
    always_ff @(posedge hclk or negedge hresetn) begin
      if (!hresetn) begin
        held_packing <= RGB_24;
@@ -49,7 +57,7 @@
        end
        if (hactive_hit) begin
          held_hactive <= bus_wdata[12:0];
-@@ -205,6 +212,7 @@
+@@ -244,6 +252,7 @@
      read_word = '0;
      if (bus_addr == PACKER_CTRL_ADDR) begin
        read_word[1:0] = held_packing;
@@ -57,20 +65,30 @@
      end
      if (bus_addr == HACTIVE_ADDR) begin
        read_word[12:0] = held_hactive;
-@@ -237,10 +245,12 @@
+@@ -262,7 +271,8 @@
+   end
+ 
+   // Link copies
+-  assign held_config = '{packing: held_packing, hactive: held_hactive, mode: held_out_ctrl[1:0]};
++  assign held_config = '{packing: held_packing, hactive: held_hactive, mode: held_out_ctrl[1:0],
++                        split_any: held_split_any};
+ 
+   config_load #(
+     .WIDTH      ($bits(config_t)),
+@@ -283,10 +293,12 @@
        packing <= RGB_24;
        hactive <= 13'd3840;
        split_mode <= 1'b0;
 +      split_mode_any <= 1'b0;
      end else if (load) begin
-       packing <= held_packing;
-       hactive <= held_hactive;
-       split_mode <= held_out_ctrl[1:0] == MODE_SPLIT;
-+      split_mode_any <= held_split_any;
+       packing <= stable_config.packing;
+       hactive <= stable_config.hactive;
+       split_mode <= stable_config.mode == MODE_SPLIT;
++      split_mode_any <= stable_config.split_any;
      end
    end
  
-@@ -248,7 +258,8 @@
+@@ -294,7 +306,8 @@
    assign line_groups = ({1'b0, hactive} + 14'd3) >> 2;
    assign left_groups = ({1'b0, hactive} + 14'd7) >> 3;
    assign right_groups = ({2'b0, hactive[12:1]} + 14'd3) >> 2;
@@ -80,7 +98,7 @@
  
    // Lane of the split pixel
    // split_lane is WL mod 4 in split mode and 0 in normal mode. It is taken from the width alone,
-@@ -377,7 +388,12 @@
+@@ -483,7 +496,12 @@
  
    assign groups_seen = {groups == 2'd3, groups >= 2'd2, groups != 2'd0};
    assign left_seen = groups_seen & left_room;

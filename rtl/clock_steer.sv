@@ -20,8 +20,8 @@ module clock_steer (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] bus_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        config_write,
   output logic [31:0] rdata,
-  input  logic        config_load,
 
   input  logic        link_up,
   input  logic        msa_toggle,
@@ -42,6 +42,8 @@ module clock_steer (
   logic        held_trim;
   logic [3:0]  held_gain;
   logic [8:0]  held_target_rows;
+  logic [13:0] stable_steer;
+  logic        load;
   logic        trim;
   logic [3:0]  gain;
   logic [8:0]  target_rows;
@@ -103,15 +105,27 @@ module clock_steer (
     end
   end
 
+  config_load #(
+    .WIDTH      (14),
+    .RESET_VALUE({1'b0, 4'd0, 9'd32})
+  ) u_config_load (
+    .hclk     (hclk),
+    .hresetn  (hresetn),
+    .write    (config_write),
+    .held     ({held_trim, held_gain, held_target_rows}),
+    .stable   (stable_steer),
+    .dst_clk  (pix_clk),
+    .dst_rst_n(pix_reset_n),
+    .load     (load)
+  );
+
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       trim <= 1'b0;
       gain <= 4'd0;
       target_rows <= 9'd32;
-    end else if (config_load) begin
-      trim <= held_trim;
-      gain <= held_gain;
-      target_rows <= held_target_rows;
+    end else if (load) begin
+      {trim, gain, target_rows} <= stable_steer;
     end
   end
 

@@ -1,65 +1,89 @@
-// Load pulse for a domain's copy of configuration held in hclk registers.
-// Each register write steps a Gray count that the destination synchronizes bit by bit, and the
-// copy is taken on every change of it and once more right after the destination's own reset ends.
-// The count is cleared by the destination's reset together with its synchronizers, never by
-// hresetn, so a register reset alone shows the destination no change and it keeps its copy.
-module config_load (
-  input  logic hclk,
-  input  logic write,
-  input  logic dst_clk,
-  input  logic dst_rst_n,
-  output logic load
+// Configuration copy into one destination domain.
+// A write marks the held registers dirty. While no copy is crossing, hclk takes them into stable and
+// flips request, and the destination copies stable on the load pulse that the synchronized flip
+// gives. Its seen value comes back through a synchronizer as the acknowledge, and stable stays put
+// until then, so every copy is of one whole set of held values.
+module config_load #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             hclk,
+  input  logic             hresetn,
+  input  logic             write,
+  input  logic [WIDTH-1:0] held,
+  output logic [WIDTH-1:0] stable,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic             load
 );
 
-  logic [2:0] write_count;
-  logic [2:0] count_binary;
-  logic [2:0] next_binary;
-  logic [2:0] count_synced;
-  logic [2:0] count_seen;
-  logic       reload;
+  logic dirty;
+  logic request;
+  logic acknowledge;
+  logic send;
+  logic request_synced;
+  logic seen;
 
-  // Copied writes are at least three hclk cycles apart, so one bit of the count changes at a time.
-  // A count rather than a toggle keeps two writes within one destination cycle from cancelling;
-  // a destination cycle of up to seven writes (420 ns) still sees a change.
-  assign count_binary = {write_count[2], write_count[2] ^ write_count[1], ^write_count};
-  assign next_binary = count_binary + 3'd1;
+  // Stable word, hclk
+  // The held registers change on the write's own edge, so they are taken a cycle later at the
+  // earliest. A write on the edge that takes them leaves the word dirty for the next copy.
+  assign send = dirty && (request == acknowledge);
 
-  // The destination's reset is released on its own clock, so these flops may leave reset close to
-  // an hclk edge. A write on that edge is copied either way, by the count or by the reload a
-  // destination cycle later, which takes the written register.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      dirty <= 1'b0;
+    end else begin
+      dirty <= write || (dirty && !send);
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      stable <= RESET_VALUE;
+    end else if (send) begin
+      stable <= held;
+    end
+  end
+
+  // Request and acknowledge
+  // The destination's reset clears the request and sets the acknowledge's synchronizer, so hclk
+  // holds stable from the reset until the destination has taken its reload and that has come back.
+  // Neither flop can change on the hclk edge at which that reset lets go. A register reset alone
+  // leaves the handshake as it is, so the destination sees no change and keeps its copy.
   always_ff @(posedge hclk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      write_count <= '0;
-    end else if (write) begin
-      write_count <= next_binary ^ (next_binary >> 1);
+      request <= 1'b0;
+    end else if (send) begin
+      request <= !request;
     end
   end
 
-  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_count_sync
-    sync_bit u_count_sync (
-      .clk  (dst_clk),
-      .rst_n(dst_rst_n),
-      .d    (write_count[bit_index]),
-      .q    (count_synced[bit_index])
-    );
-  end
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_acknowledge_sync (
+    .clk  (hclk),
+    .rst_n(dst_rst_n),
+    .d    (seen),
+    .q    (acknowledge)
+  );
+
+  // Destination side
+  // seen leaves reset unequal to the cleared request, which gives the reload in the first cycle.
+  sync_bit u_request_sync (
+    .clk  (dst_clk),
+    .rst_n(dst_rst_n),
+    .d    (request),
+    .q    (request_synced)
+  );
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      count_seen <= '0;
+      seen <= 1'b1;
     end else begin
-      count_seen <= count_synced;
+      seen <= request_synced;
     end
   end
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
-      reload <= 1'b1;
-    end else begin
-      reload <= 1'b0;
-    end
-  end
-
-  assign load = reload | (count_synced != count_seen);
+  assign load = request_synced != seen;
 
 endmodule

@@ -123,7 +123,6 @@ module dpb_top #(
   logic [11:0][31:0]               bank_rdata;
 
   // Transmitter
-  logic                            config_load;
   logic [7:0][3:0]                 lane_bank;
   logic [7:0]                      lane_blank;
   logic                            lane_de;
@@ -389,7 +388,6 @@ module dpb_top #(
     .held_hactive       (held_hactive),
     .held_out_ctrl      (held_out_ctrl),
     .rdata              (unit_rdata[4]),
-    .config_load        (config_load),
     .link_reset_n       (link_reset_n),
     .frame_toggle       (frame_toggle),
     .frame_base_left    (frame_base_left),
@@ -434,24 +432,24 @@ module dpb_top #(
   );
 
   vbo_training u_training (
-    .pix_clk    (pix_clk),
-    .pix_reset_n(pix_reset_n),
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .bus_read   (bus_read),
-    .bus_addr   (bus_addr),
-    .bus_write  (bus_write),
-    .bus_waddr  (bus_waddr),
-    .bus_wdata  (bus_wdata),
-    .rdata      (unit_rdata[5]),
-    .config_load(config_load),
-    .lvds       (lvds),
-    .vbo_htpdn  (vbo_htpdn),
-    .vbo_lockn  (vbo_lockn),
-    .state      (training_state),
-    .htpdn      (htpdn),
-    .lockn      (lockn),
-    .lock_lost  (lock_lost)
+    .pix_clk     (pix_clk),
+    .pix_reset_n (pix_reset_n),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .bus_read    (bus_read),
+    .bus_addr    (bus_addr),
+    .bus_write   (bus_write),
+    .bus_waddr   (bus_waddr),
+    .bus_wdata   (bus_wdata),
+    .config_write(config_write),
+    .rdata       (unit_rdata[5]),
+    .lvds        (lvds),
+    .vbo_htpdn   (vbo_htpdn),
+    .vbo_lockn   (vbo_lockn),
+    .state       (training_state),
+    .htpdn       (htpdn),
+    .lockn       (lockn),
+    .lock_lost   (lock_lost)
   );
 
   // Only one of the two lane encoders runs in each mode
@@ -515,8 +513,8 @@ module dpb_top #(
     .bus_write    (bus_write),
     .bus_waddr    (bus_waddr),
     .bus_wdata    (bus_wdata),
+    .config_write (config_write),
     .rdata        (unit_rdata[6]),
-    .config_load  (config_load),
     .link_up      (link_up),
     .msa_toggle   (msa_toggle),
     .msa_mvid     (msa_mvid),

@@ -27,6 +27,20 @@ module engine_regs (
   localparam logic [11:2] OUT_OFFSET_ADDR = 10'h014;
   localparam logic [13:0] UNITY           = 14'h1000;
 
+  typedef struct packed {
+    logic [8:0][13:0] matrix;
+    logic [2:0][11:0] in_offset;
+    logic [2:0][11:0] out_offset;
+    logic [1:0]       depth;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = '{
+    matrix:     {UNITY, 14'd0, 14'd0, 14'd0, UNITY, 14'd0, 14'd0, 14'd0, UNITY},
+    in_offset:  '0,
+    out_offset: '0,
+    depth:      2'd1
+  };
+
   logic [8:0][13:0] held_matrix;
   logic [2:0][11:0] held_in_offset;
   logic [2:0][11:0] held_out_offset;
@@ -34,6 +48,8 @@ module engine_regs (
   logic [2:0]       in_offset_hit;
   logic [2:0]       out_offset_hit;
   logic [31:0]      read_word;
+  config_t          held_config;
+  config_t          stable_config;
   logic             load;
 
   // Write decode
@@ -99,9 +115,22 @@ module engine_regs (
   end
 
   // Link copies
-  config_load u_config_load (
+  assign held_config = '{
+    matrix:     held_matrix,
+    in_offset:  held_in_offset,
+    out_offset: held_out_offset,
+    depth:      held_out_ctrl[3:2]
+  };
+
+  config_load #(
+    .WIDTH      ($bits(config_t)),
+    .RESET_VALUE(CONFIG_RESET)
+  ) u_config_load (
     .hclk     (hclk),
+    .hresetn  (hresetn),
     .write    (config_write),
+    .held     (held_config),
+    .stable   (stable_config),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)
@@ -111,10 +140,10 @@ module engine_regs (
   // any pixel can reach an engine.
   always_ff @(posedge link_clk) begin
     if (load) begin
-      matrix <= held_matrix;
-      in_offset <= held_in_offset;
-      out_offset <= held_out_offset;
-      depth <= held_out_ctrl[3:2];
+      matrix <= stable_config.matrix;
+      in_offset <= stable_config.in_offset;
+      out_offset <= stable_config.out_offset;
+      depth <= stable_config.depth;
     end
   end
 

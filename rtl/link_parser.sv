@@ -28,10 +28,7 @@ module link_parser (
   output logic         msa_toggle,
 
   input  logic         hclk,
-  // config_load also samples hresetn as data, to hold the copies while the registers are in reset
-  /* verilator lint_off SYNCASYNCNET */
   input  logic         hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic         bus_read,
   input  logic [11:2]  bus_addr,
   input  logic         bus_write,
@@ -156,6 +153,7 @@ module link_parser (
 
   logic [1:0]          link_control;
   logic                control_write;
+  logic [1:0]          stable_control;
   logic                load;
   logic [31:0]         read_word;
   logic                request_synced;
@@ -550,9 +548,15 @@ module link_parser (
     end
   end
 
-  config_load u_config_load (
+  config_load #(
+    .WIDTH      (2),
+    .RESET_VALUE(2'b11)
+  ) u_config_load (
     .hclk     (hclk),
+    .hresetn  (hresetn),
     .write    (config_write),
+    .held     (link_control),
+    .stable   (stable_control),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)
@@ -563,8 +567,8 @@ module link_parser (
       config_link_rx_enable <= 1'b1;
       config_link_descramble <= 1'b1;
     end else if (load) begin
-      config_link_rx_enable <= link_control[0];
-      config_link_descramble <= link_control[1];
+      config_link_rx_enable <= stable_control[0];
+      config_link_descramble <= stable_control[1];
     end
   end
 

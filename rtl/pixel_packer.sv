@@ -6,10 +6,7 @@
 // (WL mod 4), so pixels leave two cycles after their bytes arrive.
 module pixel_packer (
   input  logic                hclk,
-  // config_load also samples hresetn as data, to hold the copies while the registers are in reset
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                bus_read,
   input  logic [11:2]         bus_addr,
   input  logic                bus_write,
@@ -84,12 +81,22 @@ module pixel_packer (
     return sum;
   endfunction
 
+  typedef struct packed {
+    logic [1:0]  packing;
+    logic [12:0] hactive;
+    logic [1:0]  mode;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = '{packing: RGB_24, hactive: 13'd3840, mode: 2'd1};
+
   // Registers, hclk
   logic [1:0]           held_packing;
   logic                 packer_ctrl_hit;
   logic                 hactive_hit;
   logic                 out_ctrl_hit;
   logic [31:0]          read_word;
+  config_t              held_config;
+  config_t              stable_config;
   logic                 load;
 
   // Configuration, link_clk
@@ -255,9 +262,17 @@ module pixel_packer (
   end
 
   // Link copies
-  config_load u_config_load (
+  assign held_config = '{packing: held_packing, hactive: held_hactive, mode: held_out_ctrl[1:0]};
+
+  config_load #(
+    .WIDTH      ($bits(config_t)),
+    .RESET_VALUE(CONFIG_RESET)
+  ) u_config_load (
     .hclk     (hclk),
+    .hresetn  (hresetn),
     .write    (config_write),
+    .held     (held_config),
+    .stable   (stable_config),
     .dst_clk  (link_clk),
     .dst_rst_n(link_reset_n),
     .load     (load)
@@ -269,9 +284,9 @@ module pixel_packer (
       hactive <= 13'd3840;
       split_mode <= 1'b0;
     end else if (load) begin
-      packing <= held_packing;
-      hactive <= held_hactive;
-      split_mode <= held_out_ctrl[1:0] == MODE_SPLIT;
+      packing <= stable_config.packing;
+      hactive <= stable_config.hactive;
+      split_mode <= stable_config.mode == MODE_SPLIT;
     end
   end
 

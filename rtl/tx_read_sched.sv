@@ -15,10 +15,7 @@ module tx_read_sched (
   /* verilator lint_on SYNCASYNCNET */
 
   input  logic             hclk,
-  // config_load also samples hresetn as data
-  /* verilator lint_off SYNCASYNCNET */
   input  logic             hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic             bus_read,
   input  logic [11:2]      bus_addr,
   input  logic             bus_write,
@@ -31,7 +28,6 @@ module tx_read_sched (
   input  logic [12:0]      held_hactive,
   input  logic [3:0]       held_out_ctrl,
   output logic [31:0]      rdata,
-  output logic             config_load,
 
   input  logic             link_reset_n,
   input  logic             frame_toggle,
@@ -83,6 +79,32 @@ module tx_read_sched (
     logic       line_start;
   } read_step_t;
 
+  typedef struct packed {
+    logic [11:0] vactive;
+    logic [11:0] htotal;
+    logic [11:0] hsync;
+    logic [11:0] hstart;
+    logic [11:0] vtotal;
+    logic [11:0] vsync;
+    logic [11:0] vsync_start;
+    logic [8:0]  start_rows;
+    logic [12:0] hactive;
+    logic [3:0]  out_ctrl;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = '{
+    vactive:     12'd2160,
+    htotal:      12'd550,
+    hsync:       12'd11,
+    hstart:      12'd70,
+    vtotal:      12'd2250,
+    vsync:       12'd10,
+    vsync_start: 12'd2168,
+    start_rows:  9'd16,
+    hactive:     13'd3840,
+    out_ctrl:    4'h5
+  };
+
   // Registers, hclk
   logic [11:0] held_vactive;
   logic [11:0] held_htotal;
@@ -93,8 +115,11 @@ module tx_read_sched (
   logic [11:0] held_vsync_start;
   logic [8:0]  held_start_rows;
   logic [31:0] read_value;
+  config_t     held_config;
+  config_t     stable_config;
 
   // Pixel-domain copies
+  logic        load;
   logic [11:0] vactive;
   logic [11:0] htotal;
   logic [11:0] hsync;
@@ -255,12 +280,31 @@ module tx_read_sched (
   end
 
   // Pixel-domain copies
-  config_load u_config_load (
+  assign held_config = '{
+    vactive:     held_vactive,
+    htotal:      held_htotal,
+    hsync:       held_hsync,
+    hstart:      held_hstart,
+    vtotal:      held_vtotal,
+    vsync:       held_vsync,
+    vsync_start: held_vsync_start,
+    start_rows:  held_start_rows,
+    hactive:     held_hactive,
+    out_ctrl:    held_out_ctrl
+  };
+
+  config_load #(
+    .WIDTH      ($bits(config_t)),
+    .RESET_VALUE(CONFIG_RESET)
+  ) u_config_load (
     .hclk     (hclk),
+    .hresetn  (hresetn),
     .write    (config_write),
+    .held     (held_config),
+    .stable   (stable_config),
     .dst_clk  (pix_clk),
     .dst_rst_n(pix_reset_n),
-    .load     (config_load)
+    .load     (load)
   );
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
@@ -276,18 +320,18 @@ module tx_read_sched (
       hactive <= 13'd3840;
       mode <= 2'd1;
       depth <= 2'd1;
-    end else if (config_load) begin
-      vactive <= held_vactive;
-      htotal <= held_htotal;
-      hsync <= held_hsync;
-      hstart <= held_hstart;
-      vtotal <= held_vtotal;
-      vsync <= held_vsync;
-      vsync_start <= held_vsync_start;
-      start_rows <= held_start_rows;
-      hactive <= held_hactive;
-      mode <= held_out_ctrl[1:0];
-      depth <= held_out_ctrl[3:2];
+    end else if (load) begin
+      vactive <= stable_config.vactive;
+      htotal <= stable_config.htotal;
+      hsync <= stable_config.hsync;
+      hstart <= stable_config.hstart;
+      vtotal <= stable_config.vtotal;
+      vsync <= stable_config.vsync;
+      vsync_start <= stable_config.vsync_start;
+      start_rows <= stable_config.start_rows;
+      hactive <= stable_config.hactive;
+      mode <= stable_config.out_ctrl[1:0];
+      depth <= stable_config.out_ctrl[3:2];
     end
   end
 

@@ -16,8 +16,8 @@ module vbo_training (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] bus_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        config_write,
   output logic [31:0] rdata,
-  input  logic        config_load,
 
   input  logic        lvds,
   input  logic        vbo_htpdn,
@@ -37,6 +37,8 @@ module vbo_training (
   localparam logic [1:0] STATE_DATA = 2'd3;
 
   logic [15:0] held_aln_cycles;
+  logic [15:0] stable_aln_cycles;
+  logic        load;
   logic [15:0] aln_cycles;
   logic [15:0] aln_count;
   logic [1:0]  state_next;
@@ -60,11 +62,25 @@ module vbo_training (
     end
   end
 
+  config_load #(
+    .WIDTH      (16),
+    .RESET_VALUE(16'd1024)
+  ) u_config_load (
+    .hclk     (hclk),
+    .hresetn  (hresetn),
+    .write    (config_write),
+    .held     (held_aln_cycles),
+    .stable   (stable_aln_cycles),
+    .dst_clk  (pix_clk),
+    .dst_rst_n(pix_reset_n),
+    .load     (load)
+  );
+
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       aln_cycles <= 16'd1024;
-    end else if (config_load) begin
-      aln_cycles <= held_aln_cycles;
+    end else if (load) begin
+      aln_cycles <= stable_aln_cycles;
     end
   end
 

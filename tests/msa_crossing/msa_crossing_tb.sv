@@ -98,7 +98,11 @@ module msa_crossing_tb;
   always @(parser_toggle) steer_toggle <= #(toggle_delay) parser_toggle;
 
   // clock steering
+  // The configuration input is config_load on 875b247 and config_write on the current RTL, so it
+  // meets the bench signal of its own name through .* and stays low.
   logic [31:0] pll_freq_word;
+  logic        config_load = 1'b0;
+  logic        config_write = 1'b0;
 
   clock_steer u_steer (
     .pix_clk      (pix_clk),
@@ -111,7 +115,6 @@ module msa_crossing_tb;
     .bus_waddr    (10'd0),
     .bus_wdata    (32'd0),
     .rdata        (),
-    .config_load  (1'b0),
     .link_up      (1'b1),
     .msa_toggle   (steer_toggle),
     .msa_mvid     (steer_mvid),
@@ -119,7 +122,8 @@ module msa_crossing_tb;
     .lvds         (1'b0),
     .line_start   (1'b0),
     .fill_rows    (9'd0),
-    .pll_freq_word(pll_freq_word)
+    .pll_freq_word(pll_freq_word),
+    .*
   );
 
   // random draws

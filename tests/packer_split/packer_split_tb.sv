@@ -60,6 +60,7 @@ module packer_split_tb;
     .bus_write       (bus_write),
     .bus_waddr       (bus_waddr),
     .bus_wdata       (bus_wdata),
+    .config_write    (bus_write),
     .rdata           (rdata),
     .held_hactive    (held_hactive),
     .held_out_ctrl   (held_out_ctrl),
@@ -165,7 +166,9 @@ module packer_split_tb;
     bus_write = 1'b0;
   endtask
 
-  // Each configuration starts from a link reset, so the first line is at slot 0 of each half
+  // Each configuration starts from a link reset, so the first line is at slot 0 of each half. Every
+  // register here is copied, so each write is also a configuration write. The writes made in the
+  // reset reach the link copies within five link and four hclk cycles of its release (126 ns).
   task automatic configure(input int packing, input bit split_on);
     link_reset_n = 1'b0;
     write_register(PACKER_CTRL, {27'd0, split_any, 2'd0, 2'(packing)});
@@ -173,7 +176,7 @@ module packer_split_tb;
     write_register(OUT_CTRL, split_on ? 32'h6 : 32'h5);
     repeat (2) @(negedge link_clk);
     link_reset_n = 1'b1;
-    repeat (8) @(negedge link_clk);
+    repeat (16) @(negedge link_clk);
     split = split_on;
     packing_now = packing;
     left_width = (width + 1) / 2;
