@@ -69,7 +69,8 @@ early: $(BUILD)/flow/5_placed.odb
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order repairs \
-	repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad msa-crossing msa-crossing-bad
+	repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad msa-crossing msa-crossing-bad config-crossing \
+	config-crossing-bad
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
 METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal metal-base-bad \
 	metal-mutants
@@ -112,7 +113,7 @@ test: lint model-test
 	  echo "test: layout lane exit $$layout, function lane exit $$function_status"; \
 	  [ $$layout -eq 0 ] && [ $$function_status -eq 0 ]
 
-test-function: function test-engines xcheck xcheck-bad repairs msa-crossing
+test-function: function test-engines xcheck xcheck-bad repairs msa-crossing config-crossing
 
 test-layout: place
 	@$(MAKE) --no-print-directory -o $(FLOW_DIR)/5_placed.odb early > $(CI_LOG)/early.log 2>&1 & early=$$!; \
