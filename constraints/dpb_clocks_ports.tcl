@@ -83,7 +83,7 @@ set crossing_registers {
     u_read_sched?mode* u_read_sched?start_rows* u_read_sched?vactive* u_read_sched?vsync* u_read_sched?vtotal*
     u_read_sched?base_left* u_read_sched?base_right*
     u_training?aln_cycles*
-    *u_config_load?write_count*
+    *u_config_load?request* *u_config_load?u_acknowledge_sync?stage*
     u_read_sched?u_link_catch?stage*
 }
 
@@ -110,8 +110,8 @@ proc faster {clock other} {
 }
 
 # crossings into link_clk
-# Configuration held in hclk is copied when config_load's pulse has passed a sync_bit, so each word has a
-# period of the faster clock to settle.
+# config_load's stable word is copied when its request has passed a sync_bit and held until the
+# acknowledge is back, so each word has a period of the faster clock to settle.
 set_max_delay [faster hclk link_clk] -ignore_clock_latency -from [get_clocks hclk] -to $link_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to $link_ends
@@ -123,19 +123,19 @@ set_false_path -hold -from [get_clocks hclk] -to $link_ends
 set_max_delay [faster link_clk pix_clk] -ignore_clock_latency -from [get_clocks link_clk] -to $pix_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $pix_ends
-# Held configuration is copied when config_load's pulse has passed a sync_bit.
+# config_load's stable word is copied when its request has passed a sync_bit.
 set_max_delay [faster hclk pix_clk] -ignore_clock_latency -from [get_clocks hclk] -to $pix_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to $pix_ends
 
 # crossings into hclk
-# The MSA fields and performance counts are held for a request handshake, and status bits enter sync_bit.
-# config_load's write count is cleared by its destination's reset, which only bounds the wire: the count
-# holds its value when it leaves reset unless a write meets that edge, and the reload copies that write.
+# The MSA fields and performance counts are held for a request handshake, and status bits and config_load's
+# acknowledge enter sync_bit. config_load's request and acknowledge synchronizer are cleared by their
+# destination's reset, which only bounds the wire: neither changes on the hclk edge at which it lets go.
 set_max_delay [faster link_clk hclk] -ignore_clock_latency -from [get_clocks link_clk] -to $hclk_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks link_clk] -to $hclk_ends
-# Training state and the V-by-One pins enter sync_bit.
+# Training state, the V-by-One pins and config_load's acknowledge enter sync_bit.
 set_max_delay [faster pix_clk hclk] -ignore_clock_latency -from [get_clocks pix_clk] -to $hclk_ends
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks pix_clk] -to $hclk_ends

@@ -130,27 +130,33 @@ reason = "test_mode hands the reset pins straight to the flops, so the tester co
 # configuration loads
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine_regs.u_config_load.write_count", "u_packer.u_config_load.write_count",
-        "u_parser.u_config_load.write_count", "u_read_sched.u_config_load.write_count"]
-reason = "config_load steps a Gray count on each register write, one bit at a time, and takes each bit into the destination through sync_bit"
+from = ["u_engine_regs.u_config_load.request", "u_packer.u_config_load.request", "u_parser.u_config_load.request",
+        "u_read_sched.u_config_load.request", "u_training.u_config_load.request",
+        "u_clock_steer.u_config_load.request"]
+reason = "config_load flips its request when hclk takes a new stable word, and not again until the acknowledge has come back, and takes it into the destination through sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine_regs.u_config_load.seen", "u_packer.u_config_load.seen", "u_parser.u_config_load.seen",
+        "u_read_sched.u_config_load.seen", "u_training.u_config_load.seen", "u_clock_steer.u_config_load.seen"]
+reason = "the destination's last seen request, which changes only on the copy's own load, taken back into hclk through sync_bit as config_load's acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_engine_regs.held_matrix", "u_engine_regs.held_in_offset", "u_engine_regs.held_out_offset",
-        "u_packer.held_hactive", "u_packer.held_packing", "u_packer.held_out_ctrl", "u_parser.link_control",
-        "u_read_sched.held_vactive", "u_read_sched.held_htotal", "u_read_sched.held_hsync",
-        "u_read_sched.held_hstart", "u_read_sched.held_vtotal", "u_read_sched.held_vsync",
-        "u_read_sched.held_vsync_start", "u_read_sched.held_start_rows", "u_clock_steer.held_gain",
-        "u_clock_steer.held_target_rows", "u_clock_steer.held_trim", "u_training.held_aln_cycles"]
-reason = "hclk configuration registers, copied into the link or pixel domain only on the load pulse of config_load; a write to them takes two wait states, so successive writes reach the copy apart"
+from = ["u_engine_regs.u_config_load.stable", "u_packer.u_config_load.stable", "u_parser.u_config_load.stable",
+        "u_read_sched.u_config_load.stable", "u_training.u_config_load.stable", "u_clock_steer.u_config_load.stable"]
+reason = "stable configuration words, which hclk takes from the held registers only while its request equals the acknowledge and then leaves alone until the acknowledge has come back; the destination copies them on the load that the request's flip gives through u_request_sync"
 
 # destination resets into the configuration loads
 [[crossing]]
 scheme = "other"
 from = ["u_link_reset.stage[1]", "u_pix_reset.stage[1]"]
-to = ["u_engine_regs.u_config_load.write_count", "u_packer.u_config_load.write_count",
-      "u_parser.u_config_load.write_count", "u_read_sched.u_config_load.write_count"]
-reason = "each destination's synchronized reset clears its config_load write count in hclk at once, so hresetn gives the destination no edge to copy on; the count is zero when the reset lets it go and stays so unless a write meets that edge, and the destination copies the registers again after its own reset, and again after a write that meets that copy"
+to = ["u_engine_regs.u_config_load.request", "u_packer.u_config_load.request", "u_parser.u_config_load.request",
+      "u_read_sched.u_config_load.request", "u_training.u_config_load.request", "u_clock_steer.u_config_load.request",
+      "u_engine_regs.u_config_load.u_acknowledge_sync.stage", "u_packer.u_config_load.u_acknowledge_sync.stage",
+      "u_parser.u_config_load.u_acknowledge_sync.stage", "u_read_sched.u_config_load.u_acknowledge_sync.stage",
+      "u_training.u_config_load.u_acknowledge_sync.stage", "u_clock_steer.u_config_load.u_acknowledge_sync.stage"]
+reason = "each destination's synchronized reset clears its config_load request and sets the acknowledge's sync_bit in hclk at once, so hclk holds the stable word while the destination is in reset and until its reload has come back, and hresetn gives the destination no edge to copy on; neither flop changes on the hclk edge at which the reset lets go"
 
 [[crossing]]
 scheme = "reset"
