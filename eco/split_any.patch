@@ -10,15 +10,18 @@
  module pixel_packer (
    input  logic                hclk,
    input  logic                hresetn,
-@@ -85,12 +86,14 @@
+@@ -82,15 +83,17 @@
+   endfunction
+ 
+   typedef struct packed {
++    logic        split_any;
      logic [1:0]  packing;
      logic [12:0] hactive;
      logic [1:0]  mode;
-+    logic        split_any;
    } config_t;
  
 -  localparam config_t CONFIG_RESET = '{packing: RGB_24, hactive: 13'd3840, mode: 2'd1};
-+  localparam config_t CONFIG_RESET = '{packing: RGB_24, hactive: 13'd3840, mode: 2'd1, split_any: 1'b0};
++  localparam config_t CONFIG_RESET = '{split_any: 1'b0, packing: RGB_24, hactive: 13'd3840, mode: 2'd1};
  
    // Registers, hclk
    logic [1:0]           held_packing;
@@ -70,8 +73,8 @@
  
    // Link copies
 -  assign held_config = '{packing: held_packing, hactive: held_hactive, mode: held_out_ctrl[1:0]};
-+  assign held_config = '{packing: held_packing, hactive: held_hactive, mode: held_out_ctrl[1:0],
-+                        split_any: held_split_any};
++  assign held_config = '{split_any: held_split_any, packing: held_packing, hactive: held_hactive,
++                        mode: held_out_ctrl[1:0]};
  
    config_load #(
      .WIDTH      ($bits(config_t)),

@@ -7,22 +7,22 @@ synth = "build/eco/synth/dpb_top.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
-# The patch may change the packer's own cells, which lie in the packer region, and the two new flops join a leaf
-# net of their clock's tree. Ports, pins, the outline, the tree's buffers and every other cell's place stay.
+# The patch may change the packer's own cells, which lie in the packer region, and the three new flops join a
+# leaf net of their clock's tree. Ports, pins, the outline, the tree's buffers and every other cell's place stay.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_packer.*", "u_packer.held_split_any*", "u_packer.split_mode_any*",
           "rebuffer19075", "rebuffer19076", "remap59698", "remap59699", "remap59700", "remap59701", "remap60021",
           "remap60022", "remap60023", "remap66900", "remap66901"]
-reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; the named cells are base gates and repair buffers of the packer's old cones that repair had renamed, which the patch reuses in the packer region or removes once dead (run 124); held_split_any and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
+reason = "u_packer.* are the packer's own cells, which the patch adds, rewires, reuses, moves within the packer region and removes; the named cells are base gates and repair buffers of the packer's old cones that repair had renamed, which the patch reuses in the packer region or removes once dead (run 124); held_split_any, the word's bit in u_packer.u_config_load.stable and split_mode_any are the new SPLIT_ANY flops, whose clock pins join an existing leaf net of hclk and link_clk"
 
 # the SPLIT_ANY enable, copied into the link domain like the rest of PACKER_CTRL
 [[crossing]]
 scheme = "qualified"
-from = ["u_packer.held_split_any"]
+from = ["u_packer.u_config_load.stable"]
 to = ["u_packer.split_mode_any"]
-reason = "PACKER_CTRL.SPLIT_ANY, an hclk configuration register copied into the link domain only on the load pulse of config_load, like the other packer registers"
+reason = "PACKER_CTRL.SPLIT_ANY in the packer's stable configuration word, copied into the link domain only on the load of config_load, like the other packer registers"
 
 [[goal]]
 figure = "cells_added"
