@@ -66,9 +66,7 @@ count, the latest is 3.810 ns and the spread 0.439 ns.
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
 with trimming on, changes slightly at each output line start. The PLL must hold the clock within the
 range in the table whatever the word requests. The lower end comes from the slowest stream that the
-block is built for, 1920x1200 at 60 Hz with reduced blanking on V-by-One, which needs 19.25 MHz, and
-there a pixel cycle is still shorter than the gap between two copied register writes (see the
-specification's section When requests meet).
+block is built for, 1920x1200 at 60 Hz with reduced blanking on V-by-One, which needs 19.25 MHz.
 
 Resets
 ------
@@ -287,7 +285,8 @@ Power-up
    ``OUT_CTRL`` (it sets the pixels per cycle and the bank map), ``HACTIVE``, ``VACTIVE``,
    ``PACKER_CTRL``, the matrix and offsets for YCbCr input, the output timing ``TX_HTOTAL`` to
    ``TX_VSYNC_START``, ``START_ROWS``, ``ALN_CYCLES``, ``STEER_CTRL`` with ``TRIM`` clear, then ``IRQ_EN``.
-   Clear ``STATUS`` by writing ones. Each domain copies the values when its reset ends.
+   Clear ``STATUS`` by writing ones. Each domain copies the values shortly after its reset ends (see
+   the specification's section Configuration copies).
 4. Start the transmit PLL at 80 MHz and release ``pix_rst_n``. The output line timing starts, and
    in V-by-One mode the lane words stay zero until a panel is attached.
 5. Once the receive PHY has trained the link and delivers symbols on a running ``link_clk``, release
@@ -401,15 +400,15 @@ where the left half is a multiple of four pixels. Software should therefore set 
 power-up whenever split mode is used. ``ID`` is the same in both revisions, so software tells them
 apart by writing 1 to the bit and reading it back.
 
-The change is two flops, the register bit in the hclk domain and its copy in the link domain, and a
-compare and an OR in the packer's loop. Synthesized alone, the patched packer has 20 more cells and the
-two flops, and its loop keeps 4.413 ns of slack before placement (run 030). The ECO is made on the
-base's routed database. It places its cells in the packer's fenced region in the spine, which was
-left with 20% spare room for it, except the repair buffers on base nets that the patch takes into the
-packer, which stand beside their drivers, and it may add at most 150 cells. Every base cell outside
-the packer, the macros, the power grid, the clock trees, the ports and the pins stay as they are. The two new flops
-must sit on scan chains of their own clock domains, so the scan ports and the domain of each chain do
-not change.
+The change is three flops, the register bit and its bit of the packer's stable configuration word in
+the hclk domain and its copy in the link domain, and a compare and an OR in the packer's loop. In run
+030 the patched packer, synthesized alone, had 20 more cells besides its new flops, and its loop kept
+4.413 ns of slack before placement. The ECO is made on the base's routed database. It places its cells
+in the packer's fenced region in the spine, which was left with 20% spare room for it, except the
+repair buffers on base nets that the patch takes into the packer, which stand beside their drivers, and
+it may add at most 150 cells. Every base cell outside the packer, the macros, the power grid, the clock
+trees, the ports and the pins stay as they are. The new flops must sit on scan chains of their own
+clock domains, so the scan ports and the domain of each chain do not change.
 
 For the chip the second revision is a drop-in replacement. The ports, the pin order, the supply pins,
 the outline, the clocks and the port budgets are the same, and its views have the same files and the

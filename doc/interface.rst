@@ -851,11 +851,18 @@ Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The registers are held in the hclk domain. After a write to an L, P or LP register, the link and
-pixel domains copy every register of their type within four of their own clock cycles after the
-write's data phase ends. A domain also copies them in the first cycle after its own reset ends, and
-that copy is of the registers as they are then, reset values included if hresetn came first. When
-a write and such a reload meet, the domain copies again after the write, so it always ends with the
-values that the registers hold.
+pixel domains copy every register of their type. Each copy is taken from values that hold still
+until the domain has taken them, so every copy holds, for each register, a value written to it, and
+the copies follow the writes in order. A domain copies within four of its own clock cycles after the
+write's data phase ends. A write made while the domain is still taking the copy of an earlier write
+waits for that copy and is copied within four hclk cycles and four of the domain's cycles after it.
+Writes that wait together are copied together.
+
+A domain also copies them in the first cycle after its own reset ends. That copy is of the registers
+as they stood when the domain's last copy before the reset began, or of their reset values if
+hresetn came after that. Writes made during the reset are copied within four hclk cycles and four of
+the domain's cycles after that first cycle, so a domain always ends with the values that the
+registers hold.
 
 Software writes configuration while the stream is stopped or at a frame boundary. A copy taken in
 the middle of a line applies from that cycle on, and what a domain derives from it, such as the
@@ -962,13 +969,14 @@ When requests meet
 
    * - case
      - outcome
-   * - register write and a domain's reload in the same cycle
-     - the domain copies again after the write and ends with the written value
+   * - register write during a domain's reset or in the cycle of its reload
+     - the reload keeps the earlier values, and the domain copies again after it and ends with the
+       written value
    * - two writes to configuration registers back to back
-     - both are copied, in order, since the wait states keep them three hclk cycles (60 ns)
-       apart, longer than a cycle of either domain
-   * - register write and ``hresetn`` asserted less than four destination cycles after it
-     - the domain can copy the reset values of its registers
+     - both are copied, in order, and the second waits until the domain has taken the first's copy
+   * - register write and ``hresetn`` asserted before the domain has taken the write's copy
+     - the domain keeps its earlier copy or copies the reset values of its registers, and a copy
+       taken on the edge at which ``hresetn`` falls can hold bits of both
    * - STATUS bit set by an event and cleared by a write in the same cycle
      - the bit stays set
    * - events of one kind closer than the synchronizer can pass

@@ -150,8 +150,9 @@ registers its read word, or zero, so that the words can simply be ORed. In the d
      - ``tx_read_sched``
      - ``frame_toggle``, two held copies ``frame_base_left[1:0][12:0]`` and
        ``frame_base_right[1:0][12:0]`` ({row, bank} of the frame's first slot in each half, in the
-       copy that the toggle's new value names), held ``held_hactive``, ``held_out_ctrl``
-     - link and hclk to pix
+       copy that the toggle's new value names), and in hclk ``held_hactive`` and ``held_out_ctrl``
+       for its stable word
+     - link to pix, hclk
    * - ``pixel_packer``
      - ``bank_write_steer``
      - ``frame_new`` (a pulse at each frame start), ``frame_row_left[8:0]``, ``frame_row_right[8:0]``
@@ -197,12 +198,11 @@ registers its read word, or zero, so that the words can simply be ORed. In the d
      - training ``state[1:0]``
      - pix
    * - ``tx_read_sched``
-     - ``clock_steer``, ``vbo_training``
-     - ``config_load``, and to ``clock_steer`` also ``line_start``, ``fill_rows`` (the smaller of
-       the two halves) and ``link_up``
+     - ``clock_steer``
+     - ``line_start``, ``fill_rows`` (the smaller of the two halves) and ``link_up``
      - pix
    * - ``ahb_regs``
-     - ``tx_read_sched``
+     - units with copied registers
      - ``config_write``, a write to any register that is copied into the link or pixel domain
      - hclk
    * - units with registers
@@ -553,8 +553,8 @@ farthest register file, which missed recovery by 0.11 ns (run 127).
 
 A reset of one domain clears that domain only. What the other domains see is given in the
 specification's section on resets. On the way out of reset each domain copies its configuration again
-from the held hclk registers (``config_load`` raises its load pulse in the first cycle after release),
-so a link reset alone cannot leave the packer in normal mode while the registers say split. The pixel
+from ``config_load``'s stable word (its load pulse is high in the first cycle after release), so a
+link reset alone cannot leave the packer in normal mode while the registers say split. The pixel
 side synchronizes the link reset and ignores the write rows while it is asserted. The frame start
 handshake then restarts the output on the next input frame, so neither side carries on from a stale
 slot.
@@ -590,8 +590,9 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - how
    * - configuration
      - hclk to link, pix
-     - held registers and a ``config_load`` pulse within four destination cycles of the write. The two
-       AHB wait states on L, P and LP registers keep the word stable until it is copied.
+     - a stable word per ``config_load``, taken from the held registers and left alone until the
+       destination's acknowledge is back, and a request toggle through a ``sync_bit`` each way, see
+       below
    * - status events
      - link, pix to hclk
      - request and acknowledge per event, in ``ahb_regs``
@@ -629,15 +630,22 @@ ordinary paths between two clocks (run 001). Every placed run since reports no c
      - ``sync_bit``
 
 The link domain has three ``config_load`` instances, in ``link_parser``, ``pixel_packer`` and
-``engine_regs``, and the pixel domain one, in ``tx_read_sched``, whose load pulse also copies the
-registers held in ``vbo_training`` and ``clock_steer``. Every instance loads on any write to a copied
+``engine_regs``, and the pixel domain three, in ``tx_read_sched``, ``vbo_training`` and
+``clock_steer``. Each takes the held registers that its unit copies (``tx_read_sched`` also the
+packer's ``HACTIVE`` and ``OUT_CTRL``, and ``engine_regs`` its ``OUT_CTRL``) and gives the
+destination a stable word in hclk. Every instance marks its word dirty on any write to a copied
 register, so a domain copies all of its registers after each such write.
-Each ``config_load`` steps a three-bit Gray count on every copied write and the destination takes each
-bit through a ``sync_bit``, so writes that come closer together than a destination cycle still show a
-change. The count and its synchronizers are cleared by the destination's reset and never by
-``hresetn``, so a register reset alone shows no change and the domains keep their copies, as the
-specification asks. Since copied writes are at least three hclk cycles apart, a destination cycle
-of up to 420 ns, far longer than the slowest pixel clock's 52.6 ns, still sees every burst of writes.
+
+While no copy is crossing, a dirty word is taken from the held registers a cycle after the write and
+a request toggle flips. The destination loads the word when the flip has passed a ``sync_bit``, and
+its seen value comes back through another ``sync_bit`` as the acknowledge. The word stays as it is
+until then, so the destination never samples it while it changes, and writes that come meanwhile are
+copied together after it. The bus is never held. The request and both synchronizers are cleared by
+the destination's reset and never by ``hresetn``, so a register reset alone shows no change and the
+domains keep their copies, as the specification asks. The destination's reset also sets the
+acknowledge, so hclk holds the word from the reset until the reload in the destination's first
+cycle has come back. The words take one hclk flop per copied bit, 359 in all, 200 of them for the
+engines.
 
 A status event holds its request until the hclk side's synchronized copy comes back as the
 acknowledge, and events that arrive meanwhile wait as pending. STATUS is set on the request's rising
