@@ -134,3 +134,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 141,0362191,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS, scan 32 chains of 15,837 flops, routed equivalence"
 142,0835c81,signoff,-0.194,-0.051,1.520,-5.692,0.022,1975,0,93092,1252000,56.3,"make signoff-base: every own check of the base passes; SIGNOFF OPEN with 28 groups passed, setup (-0.194 ns at 87 engine product ends, -0.051 ns at pll_freq_word[21]) and the record group open in signoff/pending; DRC clean after the routed repair rerouted the one net left on a hidden li1 port; link_clk 4.196 / 0.406 ns"
 143,0835c81,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS on the base and the third revision, scan 32 chains of 15,837 flops, routed equivalence"
+150,0d7d3b6,synthesis,0.010,,,,,,,93785,,,"config_load's stable word and handshake in every copying domain: make config-crossing 0 of 144,000 copies mixed (337 on 4471120 at 24.3 and 29.1 ns); 349 more flops (16,078 registers, 93,092 cells before); crossing check 22 of 22 on the floorplanned synthesized netlist, 23 of 23 for the second revision; bench, coverage, mutants, 57 repair runs and the own simulations pass; ahb's port traces two pixel cycles behind 4471120's from 9.3 to 29.2 us; no layout"
