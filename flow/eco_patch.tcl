@@ -54,7 +54,13 @@ proc attach {inst pin net} {
     $inst setDoNotTouch 0
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco patch: [$inst getName] has no pin $pin" }
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+        set old_held [$old_net isDoNotTouch]
+        $old_net setDoNotTouch 0
+        $iterm disconnect
+        $old_net setDoNotTouch $old_held
+    }
     set net_held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net

@@ -164,15 +164,24 @@ proc net_of {name} {
     return [dict get $::nets $name]
 }
 
-# Spare gates are held untouched, which the database enforces on connections too, so the hold is lifted for
-# the change and put back.
+# Spare gates and the reset trunks' nets are held untouched, which the database enforces on connections too, so
+# each hold is lifted for the change and put back.
 proc attach {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "metal patch: [$inst getName] has no pin $pin" }
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+        set old_held [$old_net isDoNotTouch]
+        $old_net setDoNotTouch 0
+        $iterm disconnect
+        $old_net setDoNotTouch $old_held
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
 }
 
