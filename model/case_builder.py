@@ -497,7 +497,7 @@ class Timeline:
                 ready.append(min(found) if found else float("inf"))
             condition = max(ready)
             info.append({"start": begin, "condition": condition, "frame": frame,
-                         "wrap": self._left_wrap(first) if split else float("inf")})
+                         "wrap": self._left_wrap(first) if settings["VACTIVE"] > 1 else float("inf")})
         self.info = info
         return self
 
@@ -521,8 +521,13 @@ class Timeline:
         """Time at which the left write row comes within one left stride of lapping the first row of `first`."""
         case = self.case
         settings = case.settings
-        left, _ = half_widths(settings["HACTIVE"])
-        stride = (left + 11) // 12 * 2
+        width = settings["HACTIVE"]
+        if mode_of(settings["OUT_CTRL"] & 3) == MODE_SPLIT:
+            left, _ = half_widths(width)
+            row_size, stride = 6, (left + 11) // 12 * 2
+        else:
+            left = width
+            row_size, stride = 12, (width + 11) // 12
         rows = RING_SLOTS // 12 - stride
         for receiver in case.receivers:
             lines = receiver.lines
@@ -530,9 +535,10 @@ class Timeline:
                 continue
             number = [id(line) for line in lines].index(id(first))
             for count, line in enumerate(lines[number:]):
-                times = completions(line, settings["PACKER_CTRL"] & 3, settings["HACTIVE"])[:left]
+                times = completions(line, settings["PACKER_CTRL"] & 3, width)[:left]
                 for position, symbol in enumerate(times):
-                    written = count * stride + position // 6 + (1 if position % 6 == 5 or position == left - 1 else 0)
+                    complete = position % row_size == row_size - 1 or position == left - 1
+                    written = count * stride + position // row_size + (1 if complete else 0)
                     if written >= rows:
                         return case.cycle_ns(symbol // SYMBOLS_PER_CYCLE) + WRITE_LATENCY_NS
         return float("inf")
@@ -562,15 +568,15 @@ class Timeline:
     def sequence(self, end_ns, vtotals=None):
         """Output frames in order as (frame index, begin time, closest boundary distance).
 
-        A frame begins at a line boundary. In split mode it can also begin between boundaries, once its
-        start conditions hold and the left write row is within one left line stride of lapping the frame's
-        first row, and the output's lines then count from that begin. `alternatives` keeps, per frame, the
-        begins that a condition close to a boundary could give instead.
+        A frame begins at a line boundary. With VACTIVE of 2 or more it can also begin between boundaries,
+        once its start conditions hold and the left write row is within one left line stride of lapping the
+        frame's first row, and the output's lines then count from that begin. `alternatives` keeps, per
+        frame, the begins that a condition close to a boundary could give instead.
         """
         case = self.case
         settings = case.settings
         line_ns = settings["TX_HTOTAL"] * PIX_PERIOD
-        split = mode_of(settings["OUT_CTRL"] & 3) == MODE_SPLIT
+        cut = settings["VACTIVE"] > 1
         shown = []
         self.alternatives = {}
         releases = sorted(self.pix_releases)
@@ -593,7 +599,7 @@ class Timeline:
                 early = None
                 # a running frame's last line can be cut short only where it is a blanking line
                 last_line = bool(shown) and abs(boundary - busy_until) < 1e-6
-                if split and line > 1 and (not last_line or settings["TX_VTOTAL"] > settings["VACTIVE"]):
+                if cut and line > 1 and (not last_line or settings["TX_VTOTAL"] > settings["VACTIVE"]):
                     early = self._early_begin(candidates, boundary - line_ns, boundary, last_line)
                 if early is not None:
                     pending, begin = early
@@ -608,10 +614,8 @@ class Timeline:
                     close = abs(condition + SYNC_NS - (boundary - line_ns)) < NEAR_BOUNDARY_NS
                     self.alternatives[pending] = [boundary - line_ns] if close else []
                     origin, line = begin, 1
-                elif split:
-                    self.alternatives[pending] = [begin - line_ns, min(begin + line_ns, self._held(pending))]
                 else:
-                    self.alternatives[pending] = [begin - line_ns, begin + line_ns]
+                    self.alternatives[pending] = [begin - line_ns, min(begin + line_ns, self._held(pending))]
                 shown.append((pending, begin, distance))
                 taken = pending
                 vtotal = vtotals[len(shown) - 1] if vtotals and len(shown) <= len(vtotals) else settings["TX_VTOTAL"]
@@ -623,7 +627,7 @@ class Timeline:
         return shown
 
     def _held(self, index):
-        """Earliest time at which a frame's start conditions and the split-mode early begin all hold."""
+        """Earliest time at which a frame's start conditions and the early begin all hold."""
         entry = self.info[index]
         return max(entry["start"], entry["condition"], entry["wrap"]) + SYNC_NS
 
@@ -641,6 +645,19 @@ class Timeline:
 
     def margins(self, frame_index, begin_ns, masked=()):
         """Smallest margins (ns) between writes and reads of one output frame."""
+        present = float("inf")
+        overwrite = float("inf")
+        for read_margin, overwrite_margin in self._pixel_margins(frame_index, begin_ns, masked):
+            present = min(present, read_margin)
+            overwrite = min(overwrite, overwrite_margin)
+        return present, overwrite
+
+    def overwritten(self, frame_index, begin_ns, masked=()):
+        """Pixels of one output frame that are read after the writer has put a later line's pixel in their slot."""
+        return sum(1 for _, overwrite in self._pixel_margins(frame_index, begin_ns, masked) if overwrite < 0)
+
+    def _pixel_margins(self, frame_index, begin_ns, masked):
+        """Per pixel read, the margins (ns) from its write to the read and from the read to the next write."""
         case = self.case
         settings = case.settings
         timing = output_timing(settings)
@@ -650,8 +667,6 @@ class Timeline:
         starts, _ = self._slots()
         frame = case.received_frames[frame_index]
         packing = settings["PACKER_CTRL"] & 3
-        present = float("inf")
-        overwrite = float("inf")
         line_ns = timing["htotal"] * PIX_PERIOD
         writes_by_line = {}
         for receiver in case.receivers:
@@ -685,15 +700,15 @@ class Timeline:
                     if position is None or position >= len(times):
                         continue
                     written = case.cycle_ns(times[position] // SYMBOLS_PER_CYCLE) + WRITE_LATENCY_NS
-                    present = min(present, read - written)
                     if split:
                         half = 0 if position < left else 1
                         offset = position if half == 0 else position - left
                         slot = ((start_left if half == 0 else start_right) + offset) % (RING_SLOTS // 2)
                     else:
                         half, slot = 0, (start_left + position) % RING_SLOTS
+                    overwrite = float("inf")
                     for moment in later[(half, slot)]:
                         if moment > written:
-                            overwrite = min(overwrite, moment - read)
+                            overwrite = moment - read
                             break
-        return present, overwrite
+                    yield read - written, overwrite

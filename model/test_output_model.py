@@ -1,5 +1,6 @@
 """Self-checks of the model's additions for the output timing and line buffer cases."""
 
+import math
 import os
 import sys
 import tempfile
@@ -243,12 +244,14 @@ class Cases(unittest.TestCase):
                 self.assertEqual(next_row, used_rows + 1)
 
 
-def steady_split(width, start_rows, out_ctrl=0x6, lines=3):
-    """Two frames at the 4K reduced-blanking line period, with output lines as long as the input's."""
+def steady_split(width, start_rows, out_ctrl=0x6, lines=3, line_symbols=4050, ratio=None):
+    """Two frames, by default at the 4K reduced-blanking line period, with output lines as long as the input's."""
     case = Case("start_rule", seed=7)
     gen_cases.clock_ratio(case, 520.0)
-    case.video(width, 0, 4050, min(1.0, (width + 80) * 0.75 / 4050))
-    htotal = (width + 80) // 8
+    if ratio is None:
+        ratio = min(1.0, (width + 80) * 0.75 / line_symbols)
+    case.video(width, 0, line_symbols, ratio)
+    htotal = (width + 80) // (2 if out_ctrl & 3 == 0 else 8)
     case.settings.update({"HACTIVE": width, "OUT_CTRL": out_ctrl, "TX_HTOTAL": htotal, "TX_HSTART": 4,
                           "TX_VTOTAL": lines + 1, "VACTIVE": lines, "START_ROWS": start_rows})
     case.lead_in(50)
@@ -256,11 +259,11 @@ def steady_split(width, start_rows, out_ctrl=0x6, lines=3):
     case.frame(lines, 1)
     case.frame(lines, 1)
     case.lead_in(4)
-    return case.build(), htotal * 4050 * case_builder.LINK_PERIOD / 5 / htotal
+    return case.build(), line_symbols * case_builder.LINK_PERIOD / 5
 
 
 class SplitStart(unittest.TestCase):
-    """The start rule: a line boundary, or in split mode the left writer within a stride of a lap."""
+    """The start rule: a line boundary, or the left writer within a stride of a lap."""
 
     def phases(self, case, line_ns, period, steps=12):
         """Begin and worst margin of the first frame for pixel releases spread over one line."""
@@ -294,13 +297,45 @@ class SplitStart(unittest.TestCase):
             self.assertAlmostEqual(lines, round(lines))
             self.assertGreater(timeline.info[0]["wrap"], begin)
 
-    def test_normal_mode_keeps_the_line_boundary(self):
+    def test_normal_mode_begins_by_the_time_the_writer_is_a_line_from_coming_round(self):
         case, line_ns = steady_split(3840, 31, out_ctrl=0x5)
+        period = line_ns / case.settings["TX_HTOTAL"]
+        cut = 0
+        for timeline, release, begin, margin in self.phases(case, line_ns, period):
+            entry = timeline.info[0]
+            self.assertLess(entry["condition"], entry["wrap"])
+            self.assertLessEqual(begin, entry["wrap"] + 4 * period + 1.0)
+            lines = (begin - release - 3 * period) / line_ns
+            if abs(lines - round(lines)) > 1e-6:
+                self.assertAlmostEqual(begin, entry["wrap"] + 4 * period, delta=1.0)
+                cut += 1
+            self.assertGreater(margin, 0)
+        self.assertTrue(0 < cut < 12)
+
+    def test_one_line_frame_keeps_the_line_boundary(self):
+        case, line_ns = steady_split(3840, 31, out_ctrl=0x5, lines=1)
         period = line_ns / case.settings["TX_HTOTAL"]
         for timeline, release, begin, _ in self.phases(case, line_ns, period):
             self.assertEqual(timeline.info[0]["wrap"], float("inf"))
             lines = (begin - release - 3 * period) / line_ns
             self.assertAlmostEqual(lines, round(lines))
+
+    def test_start_rows_bound_outside_split_mode(self):
+        # START_ROWS of 512 less one line's rows, at which the writer comes round to the frame's first
+        # row a line period after the start rows. Waiting for the boundary loses rows at some phases.
+        for width, out_ctrl, lines, line_symbols, ratio in ((3840, 0x5, 3, 4050, 0.75), (4096, 0x5, 3, 4050, 0.8),
+                                                             (1920, 0x0, 4, 6750, 0.267)):
+            start_rows = 512 - (width + 11) // 12
+            case, line_ns = steady_split(width, start_rows, out_ctrl, lines, line_symbols, ratio)
+            period = line_ns / case.settings["TX_HTOTAL"]
+            losses = 0
+            for timeline, release, begin, margin in self.phases(case, line_ns, period, steps=96):
+                self.assertGreater(margin, 0, width)
+                origin = release + 3 * period
+                held = timeline.info[0]["condition"] + 4 * period
+                boundary = origin + math.ceil((held - origin) / line_ns) * line_ns
+                losses += timeline.margins(0, boundary)[1] < 0
+            self.assertGreater(losses, 0, width)
 
     def test_one_half_line_of_start_rows_at_3840(self):
         case, line_ns = steady_split(3840, 320)
