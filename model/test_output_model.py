@@ -393,5 +393,25 @@ class SplitStart(unittest.TestCase):
             self.assertIn("%d of 6 tries lose rows at the next line boundary" % lost, case.notes)
         self.assertIn(0.42, gen_output_cases.RELEASE_DISTANCES)
 
+    def test_release_distance_cases_outside_split_mode(self):
+        for builder, width, tries in ((gen_output_cases.normal_release_distance, 3840, 6),
+                                      (gen_output_cases.normal_release_width, 4096, 6),
+                                      (gen_output_cases.lvds_release_distance, 1920, 2)):
+            period = gen_output_cases.PIXEL_PERIODS[builder.__name__]
+            with pixel_period(period):
+                case, order = builder()
+                timeline = case_builder.Timeline(case, case.pix_releases).run()
+                shown = timeline.sequence(case.cycle_ns(len(case.words)))
+                self.assertEqual([index for index, _, _ in shown], order)
+                self.assertEqual(len(order), tries)
+                self.assertEqual(case.settings["HACTIVE"], width)
+                self.assertEqual(case.settings["START_ROWS"], 512 - (width + 11) // 12)
+                # every frame begins with its start rows, and keeps every pixel there
+                for number, index in enumerate(order):
+                    entry = timeline.info[index]
+                    self.assertAlmostEqual(shown[number][1], entry["condition"] + 4 * period, delta=1.0)
+                    self.assertEqual(timeline.overwritten(index, shown[number][1]), 0)
+            self.assertIn("1 of %d tries lose rows at the next line boundary" % tries, case.notes)
+
 if __name__ == "__main__":
     unittest.main()
