@@ -1,8 +1,8 @@
 // Output line and frame timing and the read side of the line buffer.
 // An input frame start arrives from the packer as a toggle, with the frame's first slot in each
 // half in the copy that the toggle's new value names. The output frame begins at a line boundary
-// once each half's writer has reached that slot's row and is START_ROWS past it, or in split mode
-// between boundaries once the left writer is within a line of coming round to it. In active cycles
+// once each half's writer has reached that slot's row and is START_ROWS past it, or between
+// boundaries once the left writer is within a line of coming round to it. In active cycles
 // a read pointer per half (row and bank) steps through the line, and each line starts a whole
 // number of line strides past the frame's first row. Every bank gets its read enable and row, and
 // a short record of the step follows the macros' read latency to give each lane its bank and blank
@@ -340,7 +340,7 @@ module tx_read_sched (
       width_right <= hactive >> 1;
       stride_left <= split ? 9'({to_dozens(width_left), 1'b0}) : to_dozens(width_left);
       dozens_right <= 8'(to_dozens(width_right));
-      cut_enable <= (mode == 2'd2) && (vactive > 12'd1);
+      cut_enable <= vactive > 12'd1;
       lap_distance <= (stride_left == 9'd0) ? 9'd511 : 9'(10'd512 - {1'b0, stride_left});
     end
   end
@@ -469,14 +469,12 @@ module tx_read_sched (
   assign fill_ready = reached_left && (start_distance_left >= start_rows)
                       && (!split || (reached_right && (start_distance_right >= start_rows)));
 
-  // Early start in split mode
-  // A half-line of more than 256 rows leaves less than a half-line of its ring free. A frame that
-  // waits for the next line boundary can then lose its first left rows to the next line's left
-  // half-line before they are read, whatever START_ROWS is. So once the left writer is within one
-  // left line stride of coming round to the frame's first row, the blanking line in progress is cut
-  // short and the frame begins at once. At 3840 pixels that holds before the right half has its
-  // START_ROWS, so the frame begins as soon as its conditions do. Narrower half-lines reach it only
-  // in the next line, which the boundary nearly always comes before.
+  // Early start
+  // Once the left writer is within one left line stride of coming round to the frame's first row, a
+  // frame that waited for the next line boundary could lose its first rows to the next line before
+  // they are read. From then on the blanking line in progress is cut short and the frame begins at
+  // once. A split frame at 3840 pixels gets there before its right half has its START_ROWS, so it
+  // begins as soon as its conditions hold.
   // A cut of one or two cycles is left out, so that a frame whose start rows come with the line
   // boundary, give or take a cycle of the crossing, keeps beginning at the boundary. This also
   // keeps the cut out of a line's first cycle, whose line start has not been flagged yet.
