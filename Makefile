@@ -68,7 +68,7 @@ early: $(BUILD)/flow/5_placed.odb
 # sign-off runs go one after the other, since each takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 BASE_CHECKS := route check-floorplan clock-report-routed scan-sim equiv-routed traces-routed xcheck pin-order repairs \
-	repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad msa-crossing msa-crossing-bad
+	repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad repairs-1.3-normal-bad msa-crossing msa-crossing-bad
 ECO_CHECKS := eco-route eco-scan-sim traces-routed-eco pin-order-eco packer-split-eco test-eco equiv-eco
 METAL_CHECKS := metal-route metal-masks metal-scan-sim traces-routed-metal pin-order-metal equiv-metal metal-base-bad \
 	metal-mutants

@@ -8,6 +8,9 @@
 #   repairs-1.3-split-perf-bad
 #                     the split start and PERF runs on release 1.3's base RTL before their mends, where
 #                     each must fail on a wrong word, a missing frame or a wrong PERF value
+#   repairs-1.3-normal-bad
+#                     the normal-mode and LVDS start runs on release 1.3's base RTL before their mend,
+#                     where each must fail on a wrong word
 # REPAIR_SIMULATE is the simulator's compile-and-run command, with the thread limits of the second
 # revision's runs (tools/sim.mk). A case's plusargs.txt holds the plusargs it needs, such as its pixel
 # clock period.
@@ -17,16 +20,18 @@ RELEASE_12_RUNS := hreset_copies hreset_copies_slow perf_resets msa_pair short_l
 	split_half_behind split_early_read copies_slow deskew_mixed_marker deskew_hunt blanking_kcodes link_copies
 RELEASE_13_RUNS := short_frame_rows frame_start_pair
 SPLIT_PERF_RUNS := split_release_distance split_release_start_rows perf_reset_in_flight
-REPAIR_RUNS := $(RELEASE_12_RUNS) $(RELEASE_13_RUNS) $(SPLIT_PERF_RUNS)
+NORMAL_START_RUNS := normal_release_distance normal_release_width lvds_release_distance
+REPAIR_RUNS := $(RELEASE_12_RUNS) $(RELEASE_13_RUNS) $(SPLIT_PERF_RUNS) $(NORMAL_START_RUNS)
 REPAIR_DIR := build/repairs
 REPAIR_BENCH := tests/models/sky130_fd_sc_hd__sdlclkp_1.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/dpb_tb.sv
 REPAIR_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$1"))["files"]))')
 
-# release 1.2, the last release before these mends, release 1.3's RTL before the frame start mends, and
-# release 1.3's RTL before the split start and PERF mends
+# release 1.2, the last release before these mends, release 1.3's RTL before the frame start mends,
+# before the split start and PERF mends, and before the early start in every mode
 RELEASE_12 := 5b0140d
 RELEASE_13 := debd7a9
 RELEASE_13_SPLIT_PERF := 875b247
+RELEASE_13_NORMAL := 4471120
 
 REPAIR_RUN = $(REPAIR_SIMULATE) -f $1 --top dpb_tb +test=$2 +period_ns=9.259 $$(cat tests/cases/$2/plusargs.txt) > $3 2>&1
 REPAIR_FAULT := ERROR frame [0-9]+ (line|found)|ERROR op [0-9]+ read|ERROR pll_freq_word|ERROR irq|ERROR PERF_PIXELS|ERROR in pixel reset|ERROR blanking expected|output frames checked|ERROR output frame [0-9]+ not (found|finished)|^watchdog: .* not found
@@ -54,19 +59,21 @@ endef
 $(eval $(call RELEASE_RTL_RULE,1.2,$(RELEASE_12)))
 $(eval $(call RELEASE_RTL_RULE,1.3,$(RELEASE_13)))
 $(eval $(call RELEASE_RTL_RULE,1.3-split-perf,$(RELEASE_13_SPLIT_PERF)))
+$(eval $(call RELEASE_RTL_RULE,1.3-normal,$(RELEASE_13_NORMAL)))
 
 REPAIR_PASS_TARGETS := $(foreach revision,base eco metal,$(addprefix repair-$(revision)-,$(REPAIR_RUNS)))
 REPAIR_BAD_TARGETS := $(addprefix repair-1.2-,$(RELEASE_12_RUNS)) $(addprefix repair-1.3-,$(RELEASE_13_RUNS)) \
-	$(addprefix repair-1.3-split-perf-,$(SPLIT_PERF_RUNS))
+	$(addprefix repair-1.3-split-perf-,$(SPLIT_PERF_RUNS)) $(addprefix repair-1.3-normal-,$(NORMAL_START_RUNS))
 
-.PHONY: repairs repairs-base repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad $(REPAIR_PASS_TARGETS) \
-	$(REPAIR_BAD_TARGETS)
+.PHONY: repairs repairs-base repairs-1.2-bad repairs-1.3-bad repairs-1.3-split-perf-bad repairs-1.3-normal-bad \
+	$(REPAIR_PASS_TARGETS) $(REPAIR_BAD_TARGETS)
 
 repairs: $(REPAIR_PASS_TARGETS)
 repairs-base: $(addprefix repair-base-,$(REPAIR_RUNS))
 repairs-1.2-bad: $(addprefix repair-1.2-,$(RELEASE_12_RUNS))
 repairs-1.3-bad: $(addprefix repair-1.3-,$(RELEASE_13_RUNS))
 repairs-1.3-split-perf-bad: $(addprefix repair-1.3-split-perf-,$(SPLIT_PERF_RUNS))
+repairs-1.3-normal-bad: $(addprefix repair-1.3-normal-,$(NORMAL_START_RUNS))
 
 define REPAIR_PASS_RULE
 $(addprefix repair-$1-,$(REPAIR_RUNS)): repair-$1-%: $(REPAIR_DIR)/$1.f
@@ -92,3 +99,4 @@ endef
 $(eval $(call REPAIR_BAD_RULE,1.2,$(RELEASE_12_RUNS)))
 $(eval $(call REPAIR_BAD_RULE,1.3,$(RELEASE_13_RUNS)))
 $(eval $(call REPAIR_BAD_RULE,1.3-split-perf,$(SPLIT_PERF_RUNS)))
+$(eval $(call REPAIR_BAD_RULE,1.3-normal,$(NORMAL_START_RUNS)))
