@@ -419,8 +419,8 @@ HS is asserted for h < ``TX_HSYNC``, and VS for ``TX_VSYNC_START`` <= v < ``TX_V
 active ones. DE is asserted in active cycles.
 
 Between frames the transmitter sends blanking lines (HS as usual, VS low) and waits for an input
-frame. An output frame begins at the next line boundary once both hold, or in split mode
-sometimes before it, as described below:
+frame. An output frame begins at the next line boundary once both hold, or sometimes before it, as
+described below:
 
 - an input frame has started (the start slot of its first line has been passed to the pixel side),
 - the write row of each half is at least ``START_ROWS`` rows past the frame's first row.
@@ -428,19 +428,25 @@ sometimes before it, as described below:
 A write row that has not yet reached the frame's first row is not past it, however many rows it
 trails by.
 
-In split mode with ``VACTIVE`` of 2 or more, a frame whose conditions hold does not wait for the
-boundary once the left half's write row is also within one left line stride of coming round to the
-frame's first row, that is at least 512 - 2 x ceil(WL / 12) rows past it. The blanking line in
-progress, which can be the last line of the previous output frame, then ends at once, and the frame
-begins in the next cycle exactly as it would after a boundary. A boundary at most two cycles away is
-still awaited. This is needed because a half-line of 3840 pixels fills 320 of the 512 rows of its
-half's ring, so a frame that waited for the boundary could lose a line's first left rows to the next
-line's left half-line before they are read. At 3840 pixels the left write row is that far past the
-first row before the right one is ``START_ROWS`` past it, so the frame begins as soon as both
-conditions hold. A blanking line cut short in this way is the only output line shorter than
-``TX_HTOTAL``. With ``TX_HTOTAL`` set for the input line, the rule keeps every row at every
-``HACTIVE`` up to 4032. Above that ``TX_HTOTAL`` must exceed A + ``TX_HSTART`` by at least 3 x
-(``HACTIVE`` - 4032) / 16 + 1 cycles (13 at 4096 pixels) where ``START_ROWS`` is near its bound.
+With ``VACTIVE`` of 2 or more, a frame whose conditions hold does not wait for the boundary once
+the left half's write row is also within one line stride of coming round to the frame's first row,
+that is at least 512 - S rows past it. S is ceil(``HACTIVE`` / 12) in normal and LVDS mode and
+2 x ceil(WL / 12) in split mode. The blanking line in progress, which can be the last line of the
+previous output frame, then ends at once, and the frame begins in the next cycle exactly as it would
+after a boundary. A boundary at most two cycles away is still awaited. A blanking line cut short in
+this way is the only output line shorter than ``TX_HTOTAL``.
+
+This is needed because the next line comes round to the frame's first row one line stride of
+writing after that point, while the boundary can be up to a whole output line away, so a frame that
+waited for it could read rows that are already overwritten. In normal and LVDS mode that risk comes
+with ``START_ROWS`` near its bound of 512 - S, and a frame with ``START_ROWS`` at the bound begins
+as soon as both conditions hold. In split mode a half-line of 3840 pixels fills 320 of the 512 rows
+of its half's ring, and the left write row is that far past the first row before the right one is
+``START_ROWS`` past it, so the frame begins as soon as both conditions hold whatever ``START_ROWS``
+is. With ``TX_HTOTAL`` set for the input line, the rule keeps every row in normal and LVDS mode at
+every ``HACTIVE``, and in split mode at every ``HACTIVE`` up to 4032. Above that ``TX_HTOTAL`` must
+exceed A + ``TX_HSTART`` by at least 3 x (``HACTIVE`` - 4032) / 16 + 1 cycles (13 at 4096 pixels)
+where ``START_ROWS`` is near its bound.
 
 After ``TX_VTOTAL`` lines the transmitter waits again, so each input frame gives one output frame
 and the output's vertical blanking stretches by whole lines to follow the input. An input frame
@@ -758,9 +764,9 @@ ignored.
      - START_ROWS
      - RW P
      - 16
-     - [8:0] at most 512 minus the rows that one input line fills in normal mode, or in split
-       mode the larger of the rows of one right half-line and 512 minus one and a half half-lines
-       (192 and 320 at 3840 pixels), and fewer than the rows an input frame writes
+     - [8:0] at most 512 minus the rows that one input line fills in normal and LVDS mode, or in
+       split mode the larger of the rows of one right half-line and 512 minus one and a half
+       half-lines (192 and 320 at 3840 pixels), and fewer than the rows an input frame writes
    * - 0x07C
      - ALN_CYCLES
      - RW P

@@ -446,30 +446,35 @@ before the next input frame begins. The output then waits for that frame, and it
 stretches by whole lines. An earlier draft put the blanking ahead of the active lines. Its reader
 then trailed the writer by the whole vertical blanking, which a ring of 1.6 lines cannot hold.
 
-Waiting for the next line boundary can add most of a line to that lead. In normal mode the ring
-absorbs it: a 3840-pixel line fills 320 rows, and the reader gets through a line before the writer
-comes round to its rows again as long as ``START_ROWS`` leaves one line free, which gives the bound
-of 512 - 320 = 192. Split mode is tighter. Each half-line of 3840 pixels fills 320 of its half's 512
-rows in about half an input line, at 0.75 output cycles a row, and the reader takes 1.5 cycles a
-row. The next line's left half-line reaches a line's first left row 144 cycles (192 rows) after it
-starts, and row 127, the last one it overwrites, 239 cycles after it starts. A reader that starts
-that line at the same moment needs ``TX_HSTART`` + 190 cycles to read row 127, so it may start only
-a few tens of cycles late, and a frame that waits a line for its boundary loses rows whatever
-``START_ROWS`` is. In split mode we therefore let no frame wait once the left writer is within one
-left line stride of coming round to the frame's first row, and cut the blanking line short for it.
-At 3840 pixels that holds from about a third of the input line on, before the right half has its
-start rows, so the frame begins as soon as its conditions do, and with ``START_ROWS`` of a whole
-half-line at the latest when its first right half-line is written. The input is then in its
-horizontal blanking, which outlasts ``TX_HSTART``, and the crossing of the write row, the cut and the
-macro's read take about ten cycles. For a half-line of s rows and that latest begin, the margin at
-the last row at risk comes to 769 - 2.25 s cycles, plus the blanking past ``TX_HSTART``, less those ten cycles: 40 cycles or more
-at 3840 pixels, and too little above 4032 pixels (s over 336) unless the line ends a few cycles
-after its active cycles. With ``START_ROWS`` up to one right half-line the start rows come within
-that half-line, which gives the split-mode bound of 320 rows at 3840 pixels. A larger value makes
-the frame wait for the next line's right half-line, by which time the left writer has filled two
-half-lines, 640 rows. Narrower half-lines leave room for more. There the frame begins as soon as
-its start rows are there, and 512 minus one and a half half-lines stays safe at every width up to
-2450 pixels or so, where it falls below one half-line.
+Waiting for the next line boundary can add most of a line to that lead, which the ring cannot always
+absorb. In normal mode a 3840-pixel line fills 320 rows, so with ``START_ROWS`` of 192 the writer
+comes round to the frame's first row one line of writing after the start rows, and a frame that
+waits most of an output line for its boundary reads rows that the next line has already overwritten.
+We therefore let no frame wait once the left writer is within one line stride of coming round to the
+frame's first row, and cut the blanking line short for it. In normal and LVDS mode a ``START_ROWS``
+of 512 minus one line's rows reaches that point with the start rows, and the reader then has a whole
+input line period before the writer comes round, against ``TX_HSTART`` and the ten or so cycles of
+crossing and read that it needs, which gives the bound of 512 - 320 = 192 at 3840 pixels. Split mode
+is tighter. Each half-line of 3840 pixels fills 320 of its half's 512 rows in about half an input
+line, at 0.75 output cycles a row, and the reader takes 1.5 cycles a row. The next line's left
+half-line reaches a line's first left row 144 cycles (192 rows) after it starts, and row 127, the
+last one it overwrites, 239 cycles after it starts. A reader that starts that line at the same
+moment needs ``TX_HSTART`` + 190 cycles to read row 127, so it may start only a few tens of cycles
+late, and a frame that waits a line for its boundary loses rows whatever ``START_ROWS`` is. At 3840
+pixels the left writer is one left line stride from coming round from about a third of the input
+line on, before the right half has its start rows, so the frame begins as soon as its conditions do,
+and with ``START_ROWS`` of a whole half-line at the latest when its first right half-line is
+written. The input is then in its horizontal blanking, which outlasts ``TX_HSTART``, and the
+crossing of the write row, the cut and the macro's read take about ten cycles. For a half-line of s
+rows and that latest begin, the margin at the last row at risk comes to 769 - 2.25 s cycles, plus
+the blanking past ``TX_HSTART``, less those ten cycles: 40 cycles or more at 3840 pixels, and too
+little above 4032 pixels (s over 336) unless the line ends a few cycles after its active cycles.
+With ``START_ROWS`` up to one right half-line the start rows come within that half-line, which gives
+the split-mode bound of 320 rows at 3840 pixels. A larger value makes the frame wait for the next
+line's right half-line, by which time the left writer has filled two half-lines, 640 rows. Narrower
+half-lines leave room for more. There the frame begins as soon as its start rows are there, and 512
+minus one and a half half-lines stays safe at every width up to 2450 pixels or so, where it falls
+below one half-line.
 
 Clock steering
 ~~~~~~~~~~~~~~
