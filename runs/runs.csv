@@ -134,3 +134,4 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 141,0362191,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS, scan 32 chains of 15,837 flops, routed equivalence"
 142,0835c81,signoff,-0.194,-0.051,1.520,-5.692,0.022,1975,0,93092,1252000,56.3,"make signoff-base: every own check of the base passes; SIGNOFF OPEN with 28 groups passed, setup (-0.194 ns at 87 engine product ends, -0.051 ns at pll_freq_word[21]) and the record group open in signoff/pending; DRC clean after the routed repair rerouted the one net left on a hidden li1 port; link_clk 4.196 / 0.406 ns"
 143,0835c81,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS on the base and the third revision, scan 32 chains of 15,837 flops, routed equivalence"
+144,5717e68,bench,,,,,,,,,,,"early start in every mode with VACTIVE of 2 or more: normal_release_distance, normal_release_width and lvds_release_distance fail on 4471120 (962, 974 and 506 wrong words, UNDERFLOW set) and pass on the three revisions; 66 repair runs pass and the four bad targets fail as they must; the 12 sign-off runs pass, cta422 begins its frames 4.3 us earlier with the same words, so port traces differ from the reference in cta422 alone (10 of 11 identical, symbols identical with the marker mend taken out)"
