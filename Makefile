@@ -53,15 +53,18 @@ function:
 
 # Port traces against the reference RTL: the first revision of the current specification that passes
 # every bench run. The symbols run sends a marker group that mixes BS and SR, before which release 1.3
-# keeps the line that the reference cut short, and the cta422 run's frames begin before a line boundary in
-# normal mode, so each of these two runs is compared with that one mend taken out.
+# keeps the line that the reference cut short, the cta422 run's frames begin before a line boundary in
+# normal mode, and the ahb run's back-to-back writes are copied a cycle later through the stable word, so
+# each of these three runs is compared with that one mend taken out.
 TRACE_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 compare-traces:
-	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work --runs $(filter-out symbols cta422,$(TRACE_RUNS))
+	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work --runs $(filter-out symbols cta422 ahb,$(TRACE_RUNS))
 	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work --runs symbols \
 	  --patch tests/traces/without_marker_mend.patch
 	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work --runs cta422 \
 	  --patch tests/traces/without_normal_start.patch
+	$(PYTHON) scripts/compare_traces.py $$(cat tests/traces/reference.txt) work --runs ahb \
+	  --patch tests/traces/without_stable_word.patch
 
 # Early sign-off on the placed layout
 early: $(BUILD)/flow/5_placed.odb
