@@ -48,7 +48,15 @@ puts "routed eco: pix_clk trunk repeater ahead of [llength $loads] loads"
 
 # hold margin
 # Sign-off read functional hold at the fast corner 12 ps under the flow (+0.004 against +0.016 ns, run 050), so
-# the ends under a small margin get it here, in both modes.
+# the ends under a small margin get it here, in both modes. The repair reads the sign-off engine's wires at
+# both corners. Without parasitics the layout tool estimates them from the placement, and where setup then
+# seems to miss after the hold buffers it also repairs setup on those estimates and takes the wires off
+# every net that it touches.
+write_def $::env(OUTPUT).check.def
+exec env INPUT=$::env(OUTPUT).check $::env(OPENROAD) -no_init -no_splash -threads 1 -exit flow/extract.tcl \
+    > $::env(OUTPUT).check.rcx.log 2>@1
+read_spef -corner slow $::env(OUTPUT).check.slow.spef
+read_spef -corner fast $::env(OUTPUT).check.fast.spef
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # early port registers
@@ -217,5 +225,6 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     route_changes
 }
-file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef $::env(OUTPUT).round.drc
+file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef $::env(OUTPUT).check.fast.spef \
+    $::env(OUTPUT).round.drc
 
