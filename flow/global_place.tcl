@@ -109,4 +109,57 @@ foreach inst $reset_cells {
 }
 puts "global placement: link reset synchronizer and select moved beside link_rst_n"
 
+# output port registers beside their pins
+# The frequency word leaves 6.0 ns of its 12.5 ns cycle to the PLL, but the placer keeps its registers with the
+# clock steering beside the parser, 2.7 mm from their pins on the east edge, and the buffered way there took
+# 5.1 ns. Each register that drives a functional output, straight or through buffers and inverters, and stands
+# further than port_register_reach from its pin therefore moves just inside the core beside the pin, with those
+# cells between. Its own inputs then cross the die within a whole cycle. Only pins on the east and west edges
+# count, since the macro rows stand behind the north and south ones.
+proc driver_of {net} {
+    set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }]
+    if {[llength $drivers] != 1} { return "" }
+    return [[lindex $drivers 0] getInst]
+}
+
+set reach [expr {round($port_register_reach * [$block getDbUnitsPerMicron])}]
+set inset [expr {round(20 * [$block getDbUnitsPerMicron])}]
+set pulled 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set register [driver_of $net]
+    set chain {}
+    while {$register ne "" && ![[$register getMaster] isSequential]} {
+        lappend chain $register
+        set inputs [lmap iterm [$register getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} { set register ""; break }
+        set register [driver_of [[lindex $inputs 0] getNet]]
+    }
+    if {$register eq ""} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x > [$core xMin] && $pin_x < [$core xMax]} continue
+    lassign [$register getLocation] x y
+    if {abs($pin_x - $x) + abs($pin_y - $y) <= $reach} continue
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    if {$pin_x >= [$core xMax]} {
+        set x [expr {[$core xMax] - $inset}]
+        foreach inst [concat $chain [list $register]] {
+            set x [expr {$x - [[$inst getMaster] getWidth]}]
+            $inst setLocation $x $y
+        }
+    } else {
+        set x [expr {[$core xMin] + $inset}]
+        foreach inst [concat $chain [list $register]] {
+            $inst setLocation $x $y
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+    }
+    incr pulled
+}
+puts "global placement: $pulled output port registers moved beside their pins"
+
 write_db $::env(OUTPUT).odb

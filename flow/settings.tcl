@@ -62,6 +62,7 @@ set met4_straps_per_column 2
 
 # placement
 set place_density 0.62
+set port_register_reach 500.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 
