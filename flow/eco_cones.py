@@ -652,11 +652,16 @@ def main():
     def where(net):
         return ("new", net) if net in new_nets else ("base", net)
 
+    spares_reused = set(reused.values())
     with open(arguments.patch, "w") as output:
         output.write("# written by flow/eco_cones.py\n")
         for operation in operations:
             if operation[0] == "move":
                 _, original, moved, new = operation
+                # A dead gate that a new gate reuses takes the new gate's pins alone.
+                moved = [(name, pin) for name, pin in moved if name not in spares_reused]
+                if not moved:
+                    continue
                 loads = " ".join(f"{{{{{name}}} {pin}}}" for name, pin in moved)
                 output.write(f"move {{{original}}} {' '.join(where(new))} {{{loads}}}\n")
                 continue
