@@ -5,9 +5,10 @@ import argparse
 import re
 import sys
 
+# A net may be an escaped name or a bit of an escaped bus, such as "\u_packer.u_config_load.stable [17]".
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^(){},\s]+)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+ |\S+?)\s*;", re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ (?:\[\d+\])?|[^(){},\s]+)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+ (?:\[\d+\])?|\S+?)\s*;", re.M)
 REPORT = re.compile(r"scan stitch: chain\s+(\d+)\s+(\S+)\s+(\d+) flops")
 
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_", "sky130_fd_sc_hd__bufbuf_",
@@ -84,7 +85,7 @@ def trace(cells, drivers, assigns):
 # chain is one flop shorter.
 def swap(text, cells, first, second):
     for name, net in ((first, cells[second][1]["SCD"]), (second, cells[first][1]["SCD"])):
-        pattern = re.compile(r"(\s" + re.escape(name) + r"\s*\(.*?\.SCD\()\s*(\\\S+ |[^(){},\s]+)\s*\)", re.S)
+        pattern = re.compile(r"(\s" + re.escape(name) + r"\s*\(.*?\.SCD\()\s*(\\\S+ (?:\[\d+\])?|[^(){},\s]+)\s*\)", re.S)
         text, count = pattern.subn(lambda match: match.group(1) + net + (")" if not net.startswith("\\") else " )"),
                                    text, count=1)
         if count != 1:
