@@ -91,7 +91,8 @@ foreach line [split [read $file] \n] {
         cell - register {
             lassign $line kind name master connections clock
             if {$kind eq "register"} { set master [scan_master $master] }
-            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+            # A bracket in a new cell's name is escaped as in the base's names, or the DEF reads it as a bus bit.
+            set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
             if {$inst eq "NULL"} { error "eco patch: can't create $name of $master" }
             $group addInst $inst
             dict set insts $name $inst
