@@ -135,4 +135,16 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 142,0835c81,signoff,-0.194,-0.051,1.520,-5.692,0.022,1975,0,93092,1252000,56.3,"make signoff-base: every own check of the base passes; SIGNOFF OPEN with 28 groups passed, setup (-0.194 ns at 87 engine product ends, -0.051 ns at pll_freq_word[21]) and the record group open in signoff/pending; DRC clean after the routed repair rerouted the one net left on a hidden li1 port; link_clk 4.196 / 0.406 ns"
 143,0835c81,ci,-0.195,-0.051,1.520,-5.862,0.022,1975,0,93092,,,"make test from a clean clone with an empty HOME (.ci/run): both lanes exit 0, link_clk 4.196 / 0.406 ns, route checks PASS on the base and the third revision, scan 32 chains of 15,837 flops, routed equivalence"
 144,5717e68,bench,,,,,,,,,,,"early start in every mode with VACTIVE of 2 or more: normal_release_distance, normal_release_width and lvds_release_distance fail on 4471120 (962, 974 and 506 wrong words, UNDERFLOW set) and pass on the three revisions; 66 repair runs pass and the four bad targets fail as they must; the 12 sign-off runs pass, cta422 begins its frames 4.3 us earlier with the same words, so port traces differ from the reference in cta422 alone (10 of 11 identical, symbols identical with the marker mend taken out)"
+145,trial,routed,,,,,,11419,,,,,"run 144's RTL with the frequency word's 32 registers beside their pins: the routed stage's hold margin repair ran on placement estimates, saw setup missed by 2.241 ns and took the wires off 19,887 nets; stopped"
+146,9f17f29,routed,-0.145,0.412,0.555,-0.913,0.055,9612,0,93662,,57.4,"run 150's RTL with the frequency word's registers beside their pins: pix_clk met, link_clk -0.145 ns on the sign-off engine's wires, 106 limit violations on long spine nets that the limit round (state 2: 90, setup -1.096 ns) could not mend; link_clk 4.199 / 0.569 ns"
+147,547588d,routed,-28.251,,,-2309.5,,15775,,93662,,,"run 146 without the register move: -31.6 ns on the global routes, GRT-0232 in the routed stage's hold repair on estimates, and with the repair on extracted wires (7913083) 2,604 limit violations and -28.251 ns; stopped"
+148,fe52c07,routed,-0.146,0.349,0.549,-0.924,0.081,9612,0,93662,,57.4,"run 146 with the routed stage's hold repair on the sign-off engine's wires of both corners (703 buffers): route checks PASS with setup listed, 103 limit violations, link_clk 4.200 / 0.573 ns"
+149,fe52c07,ci,,,,,,,,,,57.4,"make test from a clean clone with an empty HOME (.ci/run): function lane exit 0 (mutants 28 of 30 and 18 of 20), layout lane failed at check-floorplan on 57.4% utilization, which f1bf3f3 lists"
 150,0d7d3b6,synthesis,0.010,,,,,,,93785,,,"config_load's stable word and handshake in every copying domain: make config-crossing 0 of 144,000 copies mixed (337 on 4471120 at 24.3 and 29.1 ns); 349 more flops (16,078 registers, 93,092 cells before); crossing check 22 of 22 on the floorplanned synthesized netlist, 23 of 23 for the second revision; bench, coverage, mutants, 57 repair runs and the own simulations pass; ahb's port traces two pixel cycles behind 4471120's from 9.3 to 29.2 us; no layout"
+151,trial,routed,,,,,,8198,,92888,,,"run 142's RTL with a copy of the offset values per matrix row (546 more flops, 2.4% more cell area): +0.336 ns placed, but the link_clk east arm spread from 3.537 to 4.661 ns on the routed wires and the parser's paths missed by 0.66 ns; stopped in the routed stage"
+152,17a26b6,routed,-0.146,,,,0.081,,0,96385,,57.4,"second revision on run 148's base: 75 cells added (3 flops) and 20 by repair, 21 removed; route checks PASS; frozen 7 of 7 with the renewed except list; scan 16,189 flops, traces 12 of 12, equivalence, pin order, packer testbench pass"
+153,a0a692c,routed,-0.146,,,,0.081,,0,95209,,57.4,"third revision on run 148's base: 18 spare gates and 3 spare flops wired, 34 nets rerouted, no cell changed; route checks, scan, traces 12 of 12, equivalence, pin order, masks (metal and via layers only), base-bad case and mutants pass"
+154,a0a692c,signoff,-0.145,,,-0.907,0.081,,0,93650,1325000,57.4,"make signoff-base on run 148's base: every own check passes but the listed utilization; SIGNOFF FAIL with 26 groups passed (drc and lvs among them), slack and electrical open, record failed on seven items, which are listed afterwards"
+155,5ceb8b6,ci,-0.146,0.349,0.549,-0.924,0.081,9612,0,93662,,57.4,"make test from a clean clone with an empty HOME (.ci/run) beside runs 152 to 154: both lanes exit 0, route checks PASS on the base with setup listed, scan shift, routed equivalence, third revision's route checks, config-crossing in the function lane"
+156,966c204,signoff,-0.145,,,-1.24,0.081,,0,96373,1325600,57.4,"second revision on run 148's base, in two runs of the sign-off command: 24 groups passed (frozen 7 of 7, parasitics, crossings 21 of 21, goals with 95 cells added), slack and electrical open, record failed on three unlisted items (now listed); rtl 7 of 7 in the second run, lvs 10 of 10 and drc 3 of 3"
+157,966c204,signoff,-0.145,,,-0.909,0.081,,0,95197,1325000,57.4,"third revision on run 148's base, whole run: 26 groups passed (drc, lvs, frozen 6 of 6), slack and electrical open (115 slew pins, worst 2.25 ns on a LOCKN filter net), rtl failed with 383 registers' next states differing and 1,695 unpaired on each side, record failed (now listed)"
