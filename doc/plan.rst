@@ -1331,6 +1331,19 @@ ports, hang on the early ``pix_clk`` subtree that serves the line buffer's read 
 ahead of the mean (run 073). The routed repair stage therefore gives every port register more than
 0.35 ns ahead of its mean a delay cell of its own on the clock pin, after its other repairs (run 074).
 
+The engines' colour products take their coefficients from the matrix registers of ``u_engine_regs``,
+one set for all seven engines. Those registers hang on another branch of the tree than the engines, so
+the 5% derate of the two branches costs the product paths 0.17 to 0.41 ns, and on release 1.3's base 15
+of them missed setup by up to 0.146 ns (run 158). The routed repair stage therefore gives each register
+that misses setup a small clock buffer on its clock pin, timed in place, where its own paths and its
+functional inputs' hold have room for it and its clock stays within the latest sink of its clock. A
+register whose scan input would then miss hold gets a delay cell in front of it.
+
+The same stage mends the nets over the slew limit. They are repeater stages that placement spaced for
+straight wires and that the crowded spine routed at up to twice their span. Each gets one buffer halfway
+between its driver and its slow loads. Buffering them afresh instead lengthened the half-cycle read
+paths from the macros by up to 1.3 ns (run 158).
+
 
 Verification
 ------------

@@ -186,6 +186,190 @@ if {[level_arms "routed eco"] > 0} {
     global_route -end_incremental
 }
 
+# late capture clocks
+# The engines' colour products start at the shared matrix registers, whose clock leaves the tree's trunk
+# apart from theirs, so the 5% derate of the two branches took 0.17 to 0.41 ns from the products that missed
+# (run 158). Each register that misses setup gets a pad cell on its clock pin that covers the miss, provided
+# that its own paths keep that much setup slack and its inputs that much hold at the fast corner, and that its
+# clock still arrives no later than the clock's latest sink, so that insertion and skew stay as they are.
+set capture_pad_margin 0.03
+set capture_pads 0
+set scan_hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+proc pad_late_captures {} {
+    set latest {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+    }
+    set cells [lsort -real -stride 2 -index 1 $::pad_delays]
+    set padded 0
+    foreach path [find_timing_paths -path_delay max -scene slow -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set register [get_cells -quiet -of_objects $end]
+        if {$register eq ""} continue
+        set name [get_full_name $register]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin eq "" || [get_pins -quiet $name/GCLK] ne ""} continue
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] != 1} continue
+        set need [expr {$::capture_pad_margin - [get_property $path slack]}]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set ceiling [dict get $latest [get_full_name [lindex $clocks 0]]]
+        set outgoing 1e9
+        foreach pin [get_pins -quiet $name/Q*] { set outgoing [expr {min($outgoing, [get_property $pin slack_max])}] }
+        set hold 1e9
+        foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] in {CLK SCD SCE}} continue
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF"} { set hold [expr {min($hold, $slack)}] }
+        }
+        set scan_pin [get_pins -quiet $name/SCD]
+        set scan_hold [expr {$scan_pin eq "" ? 1e9 : [get_property $scan_pin slack_min]}]
+        if {$scan_hold eq "INF"} { set scan_hold 1e9 }
+
+        set sink [$::block findInst $name]
+        if {$sink eq "NULL"} { set sink [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$sink eq "NULL"} continue
+        set clock_iterm [$sink findITerm CLK]
+        set clock_net [$clock_iterm getNet]
+        lassign [$sink getLocation] sink_x sink_y
+        set held [$sink isDoNotTouch]
+
+        # The table's delays are nominal, and behind a slow leaf a pad took up to 0.2 ns more (run 158), so
+        # each pad is timed in place: the smallest that covers the miss stays, and none that would bring the
+        # clock after the latest sink or take more than the register's own slack.
+        set kept ""
+        foreach {cell nominal} $cells {
+            set pad [odb::dbInst_create $::block [$::db findMaster $cell] capture_pad_$::capture_pads]
+            set pad_net [odb::dbNet_create $::block capture_pad_net_$::capture_pads]
+            incr ::capture_pads
+            $pad setLocation $sink_x $sink_y
+            $pad setPlacementStatus PLACED
+            $pad_net setSigType CLOCK
+            $sink setDoNotTouch 0
+            $clock_iterm disconnect
+            $clock_iterm connect $pad_net
+            [$pad findITerm A] connect $clock_net
+            [$pad findITerm X] connect $pad_net
+            set delay [expr {[get_property [get_pins -quiet $name/CLK] arrival_max_rise] - $arrival}]
+            set fits [expr {$arrival + $delay <= $ceiling && $outgoing >= $delay + $::capture_pad_margin && \
+                $hold >= 0.6 * $delay + $::capture_pad_margin}]
+            if {$fits && $delay >= $need} {
+                set kept $cell
+                $pad setDoNotTouch 1
+                $sink setDoNotTouch $held
+                break
+            }
+            $clock_iterm disconnect
+            $clock_iterm connect $clock_net
+            $sink setDoNotTouch $held
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            if {!$fits} break
+        }
+        if {$kept eq ""} continue
+
+        if {$scan_hold < 0.6 * $delay + $::capture_pad_margin} {
+            set scan_iterm [$sink findITerm SCD]
+            set scan_net [$scan_iterm getNet]
+            set hold_cell [odb::dbInst_create $::block [$::db findMaster $::scan_hold_cell] capture_scan_hold_$::capture_pads]
+            $hold_cell setLocation $sink_x $sink_y
+            $hold_cell setPlacementStatus PLACED
+            set hold_net [odb::dbNet_create $::block capture_scan_hold_net_$::capture_pads]
+            $sink setDoNotTouch 0
+            $scan_iterm disconnect
+            $scan_iterm connect $hold_net
+            $sink setDoNotTouch $held
+            [$hold_cell findITerm A] connect $scan_net
+            [$hold_cell findITerm X] connect $hold_net
+        }
+        puts [format "routed eco: %s misses setup by %.3f ns, %s on its clock adds %.3f ns" $name \
+            [expr {-[get_property $path slack]}] $kept $delay]
+        incr padded
+    }
+    global_connect
+    return $padded
+}
+
+# A padded register whose scan input would then miss hold gets a delay cell in front of it, since a hold repair
+# here resized and rerouted some 350 nets and lost more setup elsewhere than the pads won (run 158). Two passes
+# take the ends that the first one's routes leave short.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    signoff_wires
+    lassign [snapshot] pins_before cells_before
+    global_route -start_incremental
+    if {[pad_late_captures] == 0} {
+        global_route -end_incremental
+        break
+    }
+    route_changes
+}
+
+# repeaters on slow nets
+# The long nets over the slew limit are repeater stages that the placement's repairs spaced for straight wires,
+# and the crowded spine made them go round to twice their span. Resizing their drivers mended few of them, and
+# a repair that buffered them afresh lengthened the half-cycle read paths from the macros by up to 1.3 ns
+# (run 158). Each such net therefore gets one buffer halfway between its driver and its slow loads, or all its
+# loads where the driver's own edge is slow, and those loads take the buffer's output. A net whose loads lie on
+# both sides of its driver keeps its near loads. The late captures that this leaves get their clock pads again.
+set repeater_cell sky130_fd_sc_hd__buf_8
+set slow_repeaters 0
+proc split_slow_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name term]} continue
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        dict set nets [$net getName] net $net
+        if {[$iterm isInputSignal]} { dict lappend nets [$net getName] slow $iterm } else { dict set nets [$net getName] driver 1 }
+    }
+    set split 0
+    dict for {name entry} $nets {
+        set net [dict get $entry net]
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} continue
+        set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }]
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        if {![dict exists $entry driver] && [dict exists $entry slow]} { set loads [dict get $entry slow] }
+        if {[llength $drivers] != 1 || [llength $loads] == 0} continue
+        lassign [[lindex $drivers 0] getAvgXY] ok driver_x driver_y
+        set load_x 0
+        set load_y 0
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            incr load_x $x
+            incr load_y $y
+        }
+        set x [expr {($driver_x + $load_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $load_y / [llength $loads]) / 2}]
+        set repeater [odb::dbInst_create $::block [$::db findMaster $::repeater_cell] slow_repeater_$::slow_repeaters]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set far [odb::dbNet_create $::block slow_repeater_net_$::slow_repeaters]
+        foreach load $loads {
+            set cell [$load getInst]
+            set held [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            $load disconnect
+            $load connect $far
+            $cell setDoNotTouch $held
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $far
+        incr ::slow_repeaters
+        incr split
+    }
+    global_connect
+    return $split
+}
+
 # While limits are missed, a round repairs only those, so that it reroutes few nets.
 set kept ""
 for {set round 1} {$round <= 4} {incr round} {
@@ -208,7 +392,7 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign [snapshot] pins_before cells_before
     global_route -start_incremental
     if {$limits > 0} {
-        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        puts "routed eco: repair round $round, [split_slow_nets] slow nets split"
     } else {
         repair_timing -setup -setup_margin 0.0 -few_cells
         repair_timing -hold -hold_margin 0.0
@@ -224,6 +408,16 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
     route_changes
+    if {$limits > 0} {
+        signoff_wires
+        lassign [snapshot] pins_before cells_before
+        global_route -start_incremental
+        if {[pad_late_captures] > 0} {
+            route_changes
+        } else {
+            global_route -end_incremental
+        }
+    }
 }
 file delete $::env(OUTPUT).check.def $::env(OUTPUT).check.slow.spef $::env(OUTPUT).check.fast.spef \
     $::env(OUTPUT).round.drc
