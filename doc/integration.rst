@@ -447,6 +447,8 @@ the low net, RESET_B on the high net, its clock on a leaf of its region's clock 
 * take each base signal from the net of its repeater tree nearest the spare, with the same polarity,
   and a flop's reset from the nearest net of its domain's reset tree;
 * leave a used flop's clock, SCE, SCD and Q as they are, so that the tree and the chains stay whole;
+* rename a used flop's output net after the register that it holds in the patched RTL, with the
+  brackets escaped as in the base's names, because sign-off's RTL check pairs registers by name;
 * tie unused inputs of a used gate to the module's own low or high net;
 * route only the changed nets, with the router's antenna cure limited to metal bridges, and connect the
   module's diode where a bridge is not enough.

@@ -1758,11 +1758,15 @@ the southeast channel 110 um from the synchronizer, and module 52 at the east en
 third flop's output and input pass through a ``buf_4`` at each end. Repair has spread the synchronized
 input and the state bit over trees of buffers and inverters, so each gate input takes the net of its
 signal's tree nearest the gate with the same polarity, and each flop's reset takes the nearest net of
-the pixel reset tree. The loads of the input are found through its repeaters. On that base there are
-three: one gate of the state logic beside the synchronizer, and two of the LOCK_LOST logic 1.6 mm west,
-beside the register block. The near one takes the filtered net through the module's ``buf_8``, and the
-far ones a copy of it through three more ``buf_8``, a quarter, half and three quarters of the way, since
-trials with one and two stages read 0.81 and 0.91 ns of slew at their far ends (run 100).
+the pixel reset tree. A used flop keeps its spare name, so its output net is renamed after the count bit
+that it holds in the patched RTL (``u_training.lockn_high_count[0]`` to ``[2]``). Sign-off's RTL check
+pairs registers by their instance or output net names, and with the three bits unpaired its matching by
+behaviour also gave up on the engine products and the read scheduler's step queue, whose names synthesis
+changes. The loads of the input are found through its repeaters. On that base there are three: one gate
+of the state logic beside the synchronizer, and two of the LOCK_LOST logic 1.6 mm west, beside the
+register block. The near one takes the filtered net through the module's ``buf_8``, and the far ones a
+copy of it through three more ``buf_8``, a quarter, half and three quarters of the way, since trials
+with one and two stages read 0.81 and 0.91 ns of slew at their far ends (run 100).
 
 The stage checks, after the wiring and again after the route, that every cell keeps its name, master
 and place, takes the wires off each net whose pins changed, and routes those nets again on met1 to met4

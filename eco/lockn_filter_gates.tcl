@@ -35,11 +35,12 @@ set metal_gates {
     lockn_filtered_far   buf_8  {A lockn_filtered_hop2}                       X  {lockn_filtered lockn_filtered_far 0.75}
 }
 
-# flop  D
+# The patch names each flop's output net after its register in the patched RTL.
+# flop  D            register
 set metal_flops {
-    count0 count_next0
-    count1 count_next1
-    count2 count_next2
+    count0 count_next0 u_training.lockn_high_count[0]
+    count1 count_next1 u_training.lockn_high_count[1]
+    count2 count_next2 u_training.lockn_high_count[2]
 }
 
 # The logic loads of lockn move to the filtered net's buffered copy, and those more than 400 um from the patch

@@ -225,7 +225,7 @@ foreach iterm $loads {
 # gate whose output no kept gate, flop or moved load reads is left out, until none is.
 set read_targets [lsort -unique $targets]
 while {1} {
-    set read [concat $read_targets [lmap {flop data} $metal_flops { set data }]]
+    set read [concat $read_targets [lmap {flop data register} $metal_flops { set data }]]
     foreach {name kind inputs output place} $metal_gates { lappend read {*}[lmap {pin net} $inputs { set net }] }
     set kept {}
     foreach {name kind inputs output place} $metal_gates {
@@ -245,7 +245,10 @@ set used {}
 # flops
 # Each keeps its clock leaf, its scan enable and its place in the scan chain, and takes D and the reset. Its
 # output net, which the chain already uses, becomes the count bit, so the flops go in before the gates.
-foreach {name data} $metal_flops {
+# A spare flop keeps its own name, so its output net takes the name of the RTL's register. The RTL check pairs
+# registers by name first, and with the count bits unpaired its matching by behaviour gave up on every register
+# that synthesis had renamed. Brackets are escaped as in the base's names, or the DEF reads a bus bit.
+foreach {name data register} $metal_flops {
     set inst [take_spare flop {}]
     add_place $inst [list $name $data]
     attach $inst D [net_of $data]
@@ -253,9 +256,12 @@ foreach {name data} $metal_flops {
     set output [[$inst findITerm Q] getNet]
     if {$output eq "NULL"} {
         attach $inst Q [net_of $name]
-    } else {
-        dict set nets $name $output
+        set output [net_of $name]
     }
+    if {![$output rename [string map {[ \\[ ] \\]} $register]]} {
+        error "metal patch: can't rename [$output getName] to $register"
+    }
+    dict set nets $name $output
     lassign [center $inst] x y
     lappend used [format "metal patch: %-15s flop   on %s at (%.1f, %.1f) um" $name [$inst getName] \
         [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -333,7 +339,7 @@ global_route -end_incremental
 lappend route_args -bridge_antennas
 route_eco
 set count [same_cells "by the route"]
-puts "metal patch: [expr {[llength $metal_gates] / 5}] spare gates and [expr {[llength $metal_flops] / 2}] spare flops wired, $moved loads moved, $rerouted nets routed again, $count cells as in the base"
+puts "metal patch: [expr {[llength $metal_gates] / 5}] spare gates and [expr {[llength $metal_flops] / 3}] spare flops wired, $moved loads moved, $rerouted nets routed again, $count cells as in the base"
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
