@@ -125,8 +125,9 @@ foreach inst [$block getInsts] {
 }
 dict for {kind members} $spares { dict set spares $kind [lmap item [lsort -integer -index 1 $members] { lindex $item 0 }] }
 
-# A spare is taken by its kind (nand2) or its kind and size (buf_8). Flops go nearest the patch's anchor, and
-# each gate nearest the cells already on its nets, so that the new nets stay short.
+# A spare is taken by its kind (nand2) or its kind and size (buf_8). The first flop goes nearest the patch's
+# anchor and each later one nearest the flops before it, and each gate nearest the cells already on its nets,
+# so that the new nets stay short.
 proc take_spare {kind points} {
     if {![dict exists $::spares $kind] || [llength [dict get $::spares $kind]] == 0} {
         error "metal patch: no spare $kind left"
@@ -248,8 +249,12 @@ set used {}
 # A spare flop keeps its own name, so its output net takes the name of the RTL's register. The RTL check pairs
 # registers by name first, and with the count bits unpaired its matching by behaviour gave up on every register
 # that synthesis had renamed. Brackets are escaped as in the base's names, or the DEF reads a bus bit.
+# Taken by their distance from the anchor alone, the second flop went to the next module by 1 um, where its
+# nets have no buffer, so each flop after the first is taken nearest those before it.
+set flop_places {}
 foreach {name data register} $metal_flops {
-    set inst [take_spare flop {}]
+    set inst [take_spare flop $flop_places]
+    lappend flop_places [center $inst]
     add_place $inst [list $name $data]
     attach $inst D [net_of $data]
     attach $inst RESET_B [nearest_tap pix_reset $inst]
