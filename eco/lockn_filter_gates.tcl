@@ -10,10 +10,12 @@
 
 # gate  kind  inputs  output pin  place
 # Each gate stands in the module of the first two count flops. The third flop is in the next module, so its
-# output and input travel through that module's and this module's buf_4. Loads of the filtered net over 400 um
-# from the patch take its far copy, driven through four buf_8, beside the filter and a quarter, half and three
-# quarters of the way to them. With three, a 1.1 mm stage read 0.91 ns of slew against the limit of 0.75.
-# Where no load stands that far, the patch leaves the far copy and its hops out.
+# output and input travel through that module's and this module's buf_4. Loads of the filtered net over 500 um
+# from the patch take its far copy, driven through five buf_8, beside the filter and at each fifth of the way
+# to them. With three, a 1.1 mm stage read 0.91 ns of slew against the limit of 0.75. The reach was 400 um,
+# and a state gate 430 um from the synchronizer then shared the far copy with two gates 2.2 mm west of it, so
+# the last stage took 2.9 mm of wire and 2.10 ns of slew. Where no load stands that far, the patch leaves the
+# far copy and its hops out.
 set metal_gates {
     lockn_low            inv_1  {A lockn}                                     Y  count0
     count01_low          nand2  {A count0 B count1}                           Y  count0
@@ -30,9 +32,10 @@ set metal_gates {
     lost                 nor2   {A lockn_low B unsaturated}                   Y  count0
     lockn_filtered       mux2   {A0 lockn A1 lost S aligning}                 X  count0
     lockn_filtered_drive buf_8  {A lockn_filtered}                            X  lockn_filtered
-    lockn_filtered_hop1  buf_8  {A lockn_filtered_drive}                      X  {lockn_filtered lockn_filtered_far 0.25}
-    lockn_filtered_hop2  buf_8  {A lockn_filtered_hop1}                       X  {lockn_filtered lockn_filtered_far 0.5}
-    lockn_filtered_far   buf_8  {A lockn_filtered_hop2}                       X  {lockn_filtered lockn_filtered_far 0.75}
+    lockn_filtered_hop1  buf_8  {A lockn_filtered_drive}                      X  {lockn_filtered lockn_filtered_far 0.2}
+    lockn_filtered_hop2  buf_8  {A lockn_filtered_hop1}                       X  {lockn_filtered lockn_filtered_far 0.4}
+    lockn_filtered_hop3  buf_8  {A lockn_filtered_hop2}                       X  {lockn_filtered lockn_filtered_far 0.6}
+    lockn_filtered_far   buf_8  {A lockn_filtered_hop3}                       X  {lockn_filtered lockn_filtered_far 0.8}
 }
 
 # The patch names each flop's output net after its register in the patched RTL.
@@ -43,6 +46,6 @@ set metal_flops {
     count2 count_next2 u_training.lockn_high_count[2]
 }
 
-# The logic loads of lockn move to the filtered net's buffered copy, and those more than 400 um from the patch
+# The logic loads of lockn move to the filtered net's buffered copy, and those more than 500 um from the patch
 # to its far copy. The status synchronizer in the register block and the scan chain keep lockn.
-set metal_rewire {lockn lockn_filtered_drive lockn_filtered_far 400}
+set metal_rewire {lockn lockn_filtered_drive lockn_filtered_far 500}
