@@ -462,7 +462,7 @@ The third revision
 The third revision adds the LOCKN loss filter (the specification's section LOCKN loss filter) to the
 base of release 1.2 in metal alone. A high pulse on ``vbo_lockn`` shorter than eight ``pix_clk`` reads
 no longer takes the V-by-One link from ALN or data back to CDR training. There is no new register, and
-``LINK_STATE.LOCKN`` still shows the synchronized input. The change uses 18 spare gates and 3 spare
+``LINK_STATE.LOCKN`` still shows the synchronized input. The change uses 19 spare gates and 3 spare
 flops, most of them in the module in the southeast channel beside the LOCKN synchronizer, and a chain
 of ``buf_8`` along the spine to the LOCK_LOST logic beside the register block. Every cell of the base,
 filler cells included, stays where it was, and sign-off's frozen check keeps the base layers, the ports,

@@ -1752,10 +1752,12 @@ NAND2 pair and the ``inv_4`` the count's carry and its saturation at 7, the AOI2
 the two low bits, the XOR2 and a NOR2 their compare, the OAI21 pair the top bit, the other NOR2 ``lost``
 and the MUX2 the select.
 
-The stage takes the two ``pix_clk`` spare flops nearest the LOCKN synchronizer and a third from the next
-module, and puts every gate in the first two flops' module. On the base of run 098 that is module 12, in
-the southeast channel 110 um from the synchronizer, and module 52 at the east end of the spine. The
-third flop's output and input pass through a ``buf_4`` at each end. Repair has spread the synchronized
+The stage takes the ``pix_clk`` spare flop nearest the LOCKN synchronizer, the next one nearest that flop
+and a third from the next module, and puts every gate in the first two flops' module. On the base of
+run 098 that is module 12, in the southeast channel 110 um from the synchronizer, and module 52 at the
+east end of the spine. On run 172's base module 50's flop lies 1 um nearer the synchronizer than module
+52's second flop, which is why the second flop is chosen by its distance from the first. The third
+flop's output and input pass through a ``buf_4`` at each end. Repair has spread the synchronized
 input and the state bit over trees of buffers and inverters, so each gate input takes the net of its
 signal's tree nearest the gate with the same polarity, and each flop's reset takes the nearest net of
 the pixel reset tree. A used flop keeps its spare name, so its output net is renamed after the count bit
@@ -1766,11 +1768,16 @@ changes. The loads of the input are found through its repeaters. On that base th
 of the state logic beside the synchronizer, and two of the LOCK_LOST logic 1.6 mm west, beside the
 register block. The near one takes the filtered net through the module's ``buf_8``, and the far ones a
 copy of it through three more ``buf_8``, a quarter, half and three quarters of the way, since trials
-with one and two stages read 0.81 and 0.91 ns of slew at their far ends (run 100).
+with one and two stages read 0.81 and 0.91 ns of slew at their far ends (run 100). On run 172's base the
+state gate stands 428 um from the synchronizer and the other two 2.2 mm west of it. With the far
+copy taking loads beyond 400 um, all three shared its last stage of 2.9 mm, which read 2.10 ns. The near
+copy now takes loads up to 500 um away, and the far copy has four ``buf_8`` at each fifth of the way, whose
+longest stage (932 um) reads 0.57 ns.
 
 The stage checks, after the wiring and again after the route, that every cell keeps its name, master
 and place, takes the wires off each net whose pins changed, and routes those nets again on met1 to met4
 with the rest in place. The router's antenna cure may only bridge in metal there, since by default it
 puts a diode in for a filler cell. On the base of run 098, 18 spare gates and 3 spare flops are wired,
-3 loads move and 34 nets are routed again. The masks that change are those of mcon, met1, via, met2,
+3 loads move and 34 nets are routed again. On run 172's base, with the fifth ``buf_8``, 19 gates are
+wired and 36 nets routed again. The masks that change are those of mcon, met1, via, met2,
 via2, met3, via3 and met4. Diffusion, poly, the contacts under the cells and li1 stay as they were.
