@@ -148,3 +148,23 @@ run,commit,stage,wns_link_ns,wns_pix_ns,wns_hclk_ns,tns_ns,hold_ns,overflow,drc,
 155,5ceb8b6,ci,-0.146,0.349,0.549,-0.924,0.081,9612,0,93662,,57.4,"make test from a clean clone with an empty HOME (.ci/run) beside runs 152 to 154: both lanes exit 0, route checks PASS on the base with setup listed, scan shift, routed equivalence, third revision's route checks, config-crossing in the function lane"
 156,966c204,signoff,-0.145,,,-1.24,0.081,,0,96373,1325600,57.4,"second revision on run 148's base, in two runs of the sign-off command: 24 groups passed (frozen 7 of 7, parasitics, crossings 21 of 21, goals with 95 cells added), slack and electrical open, record failed on three unlisted items (now listed); rtl 7 of 7 in the second run, lvs 10 of 10 and drc 3 of 3"
 157,966c204,signoff,-0.145,,,-0.909,0.081,,0,95197,1325000,57.4,"third revision on run 148's base, whole run: 26 groups passed (drc, lvs, frozen 6 of 6), slack and electrical open (115 slew pins, worst 2.25 ns on a LOCKN filter net), rtl failed with 383 registers' next states differing and 1,695 unpaired on each side, record failed (now listed)"
+158,7d00b45,routed,-0.146,0.349,0.549,-0.924,0.081,9612,0,93662,,57.4,"release 1.3's base built again from an empty build folder: run 148 to the last figure; every setup miss runs from the matrix registers to the engines' products (skew -0.17 to -0.41 ns from the derate of two branches), and the 103 slew pins lie on 61 repeater stages routed at up to twice their span; the limit round's buffers took the macros' half-cycle read paths to -1.271 ns"
+159,trial,global route,,,,,,9612,,93662,,57.4,"global placement in its routability mode: the same placement to the bit"
+160,trial,global route,-1.212,,,,0.414,8394,,93662,,57.5,"area price of speed at half its default"
+161,trial,global route,-1.149,,,,0.377,10459,,93662,,57.8,"placement density 0.58 in place of 0.62"
+162,trial,global route,-4.729,,,,0.377,11545,,93662,,57.0,"spare slack given to area in every stage: a reset recovery path at -4.08 ns before the global route's repair"
+163,trial,global route,-12.471,,,,0.322,15655,,93662,,57.0,"spare slack given to area in placement only: 1,077 slew pins on the global routes"
+164,trial,placed,,,,,,,,93662,,59.9,"placement's repair buffers not kept (and those of the first pass only: 60.0%); stopped"
+165,trial,global route,-1.962,,,,0.387,4585,,93662,,57.5,"placement repair with wires of at most 500 um: 390 slew pins on the global routes; in the global route's repair too it buffered the clock nets, -47.6 ns"
+166,trial,global route,-1.481,,,,0.377,11249,,93662,,57.4,"960 bank registers beside their macro pins: 3,401 gcell edges over the reserve before the repair, 142 slew pins, the engines' products at -1.481 ns with wires up to 13 times their span"
+167,trial,routed,-0.784,,,,,9144,,93662,,57.2,"the 360 read data registers alone beside their macros: -0.851 ns and 76 slew pins on the global routes, -0.784 ns after the layout tool's routed repair; stopped"
+168,trial,routed,-0.132,0.349,0.549,-0.344,0.081,9612,0,93662,,57.4,"routed stage: clock pads on 12 late captures by the table's delays, none where a scan input would miss hold"
+169,trial,routed,-0.330,,,-0.773,,9612,0,93662,,57.4,"routed stage: 19 pads and the layout tool's hold repair, which rerouted 363 nets; the products' stage 3 then missed"
+170,trial,routed,0.010,,,0.000,,9612,0,93662,,57.4,"routed stage: pads with scan delay cells and a buffer halfway on each slow net: 1 slew pin left, link_clk skew 0.601 ns from pads that took 0.19 to 0.21 ns for 0.12 ns in the table"
+171,trial,routed,0.009,,,0.000,,9612,0,93662,,57.4,"routed stage: pads timed in place; 1 slew pin left on a net whose loads lay on both sides of its driver"
+172,966e5b5,routed,0.008,0.570,0.567,0.000,0.082,9612,0,93662,,57.4,"routed stage: slow loads alone move to the new buffer; 15 pads, 68 nets split in two rounds, no pin over a limit (a third round of setup repair lost 0.162 ns and was taken back); route checks PASS, link_clk 4.197 / 0.570 ns"
+173,966e5b5,signoff,0.008,0.570,0.567,0.000,0.082,9612,0,93650,1326100,57.4,"make signoff-base on run 172's base: every own check passes but the listed utilization; SIGNOFF FAIL with 26 groups passed (drc 3 of 3, lvs 10 of 10, crossings 20 of 20), slack, electrical and rtl failed only on pending rows with nothing under them, record on the moved figures (cell area, wire, timed and excepted endpoints, exceptions, max-delay total)"
+174,966e5b5,routed,0.008,0.554,0.540,0.000,0.082,,0,,,57.4,"second revision on run 172's base: route checks PASS; frozen 7 of 7 once rebuffer48720, which the patch no longer touches, left the except list; scan shift, traces 12 of 12, equivalence, pin order, packer testbench, extra runs and hand-off views pass; packer loop 3.680 ns over 19 cells on the base and 1.287 ns over 22 after the ECO"
+175,49fa65d,routed,0.007,0.570,0.567,,0.082,,0,,,57.4,"third revision on run 172's base: the count flops' output nets take the RTL's register names (sign-off's RTL check 7 of 7, was 383 registers differing), the second count flop shares its gates' module and the far LOCKN copy has a fifth buf_8 (12 slew pins to none, worst 2.10 to 0.57 ns); 19 spare gates and 3 flops, 36 nets rerouted; masks, scan shift, traces 12 of 12, equivalence, pin order pass; frozen 6 of 6"
+176,49fa65d,signoff,,,,,,,,,,,"whole sign-off of run 172's base with --record beside a partial run of the third revision and CI: the kernel's memory killer stopped the sign-off command after 10 groups (equiv passed), so the partial run and CI were stopped"
+177,49fa65d,signoff,0.009,,,0.000,0.082,,0,96373,1326700,57.4,"whole sign-off of the second revision on run 172's base with --record: SIGNOFF PASS, 30 groups (frozen 7 of 7 with 103 cells added and 21 removed, crossings 21 of 21, slack 48 of 48, electrical 19 of 19, rtl 7 of 7, lvs 10 of 10, drc 3 of 3); its figures renewed in runs/signoff.csv"

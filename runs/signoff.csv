@@ -14,19 +14,19 @@ dpb,synth_cells,92703
 dpb,timed_endpoints,76926
 dpb,wire_length_um,7.55252e+06
 dpb-eco,bench_pixel_rate_mpps,632.21
-dpb-eco,cell_area_um2,1.25991e+06
+dpb-eco,cell_area_um2,1.32673e+06
 dpb-eco,core_area_um2,5.7436e+06
 dpb-eco,die_area_um2,5.99963e+06
-dpb-eco,excepted_endpoints,3068
-dpb-eco,exceptions,24
-dpb-eco,hold_slack_ns,0.08617
-dpb-eco,max_delays_ns,156.518
+dpb-eco,excepted_endpoints,3168
+dpb-eco,exceptions,22
+dpb-eco,hold_slack_ns,0.081746
+dpb-eco,max_delays_ns,61.759
 dpb-eco,period_ns,9.259
-dpb-eco,power_mw,277.517
-dpb-eco,setup_slack_ns,0.146034
-dpb-eco,synth_cells,90191
-dpb-eco,timed_endpoints,76938
-dpb-eco,wire_length_um,7.56667e+06
+dpb-eco,power_mw,282.29
+dpb-eco,setup_slack_ns,0.008693
+dpb-eco,synth_cells,96373
+dpb-eco,timed_endpoints,81695
+dpb-eco,wire_length_um,7.74368e+06
 dpb-metal,bench_pixel_rate_mpps,632.21
 dpb-metal,cell_area_um2,1.25923e+06
 dpb-metal,core_area_um2,5.7436e+06
