@@ -109,7 +109,7 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.hash
 # fill, final database, DEF and netlist
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call hashed,$@,$(FLOW_DIR)/9_eco.odb $(ROUTE_SETTINGS) flow/finish.tcl)
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/final.hash
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.hash
 	$(call STAGE,9_eco,final,finish.tcl)
 
 # Parasitics at the slow and fast corners, timing on them in both modes, and the GDS (the DEF merged with the
