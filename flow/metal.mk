@@ -39,6 +39,7 @@ metal-route: $(METAL_FLOW)/final.gds $(METAL_REPORTS)/routed_timing_func.rpt $(M
 
 # the GDS layers whose shapes differ from the base's: the masks that the change needs
 metal-masks: $(METAL_FLOW)/final.gds $(FLOW_DIR)/final.gds scripts/gds_layers.py
+	@mkdir -p $(METAL_REPORTS)
 	@set -o pipefail; python3 scripts/gds_layers.py $(FLOW_DIR)/final.gds $(METAL_FLOW)/final.gds | tee $(METAL_REPORTS)/masks.txt
 
 # The comparison must reject a change that adds cells: the second revision against the base.
