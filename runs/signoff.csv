@@ -1,18 +1,18 @@
 name,figure,value
 dpb,bench_pixel_rate_mpps,632.21
-dpb,cell_area_um2,1.25923e+06
+dpb,cell_area_um2,1.3261e+06
 dpb,core_area_um2,5.7436e+06
 dpb,die_area_um2,5.99963e+06
-dpb,excepted_endpoints,3064
-dpb,exceptions,24
-dpb,hold_slack_ns,0.086239
-dpb,max_delays_ns,156.518
+dpb,excepted_endpoints,3164
+dpb,exceptions,22
+dpb,hold_slack_ns,0.08164
+dpb,max_delays_ns,61.759
 dpb,period_ns,9.259
-dpb,power_mw,277.487
-dpb,setup_slack_ns,0.147564
-dpb,synth_cells,92703
-dpb,timed_endpoints,76926
-dpb,wire_length_um,7.55252e+06
+dpb,power_mw,282.246
+dpb,setup_slack_ns,0.008648
+dpb,synth_cells,93650
+dpb,timed_endpoints,81677
+dpb,wire_length_um,7.72962e+06
 dpb-eco,bench_pixel_rate_mpps,632.21
 dpb-eco,cell_area_um2,1.32673e+06
 dpb-eco,core_area_um2,5.7436e+06
@@ -28,16 +28,16 @@ dpb-eco,synth_cells,96373
 dpb-eco,timed_endpoints,81695
 dpb-eco,wire_length_um,7.74368e+06
 dpb-metal,bench_pixel_rate_mpps,632.21
-dpb-metal,cell_area_um2,1.25923e+06
+dpb-metal,cell_area_um2,1.3261e+06
 dpb-metal,core_area_um2,5.7436e+06
 dpb-metal,die_area_um2,5.99963e+06
-dpb-metal,excepted_endpoints,3064
-dpb-metal,exceptions,24
-dpb-metal,hold_slack_ns,0.086305
-dpb-metal,max_delays_ns,156.518
+dpb-metal,excepted_endpoints,3164
+dpb-metal,exceptions,22
+dpb-metal,hold_slack_ns,0.081665
+dpb-metal,max_delays_ns,61.759
 dpb-metal,period_ns,9.259
-dpb-metal,power_mw,277.496
-dpb-metal,setup_slack_ns,0.147235
-dpb-metal,synth_cells,91320
-dpb-metal,timed_endpoints,76938
-dpb-metal,wire_length_um,7.5568e+06
+dpb-metal,power_mw,282.254
+dpb-metal,setup_slack_ns,0.008643
+dpb-metal,synth_cells,95197
+dpb-metal,timed_endpoints,81689
+dpb-metal,wire_length_um,7.73458e+06
