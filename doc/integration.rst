@@ -1,7 +1,7 @@
 Sweetflag-DPB integration notes
 ===============================
 
-Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 101) its core is
+Sweetflag-DPB is delivered as one hard block. As routed at seven engines (run 182) its core is
 2925 x 1964 um and its die 2945 x 2037 um, 6.00 mm2. It sits between the DisplayPort receive PHY on
 its west edge and the V-by-One or LVDS transmit PHY on its east edge, with the AHB fabric to the north.
 Its seven pixel engines carry up to 756 Mpixel/s, or 648 Mpixel/s in V-by-One split mode, which covers
@@ -10,10 +10,10 @@ registers are defined in the Sweetflag-DPB interface specification, and its floo
 derived in the Sweetflag-DPB implementation plan.
 
 The block comes in three revisions with the same ports, pins, clocks, constraints and budgets. The base
-is the routed layout of release 1.2, which adds a pool of spare cells to release 1.1 (see `Spare
-cells`_), and one ``make signoff`` built the three revisions in run 101. The base's outline, macros,
-pins and power grid are those of release 1.0, and its ``link_clk`` tree meets the specification's
-4.5 ns of insertion (4.234 ns at the latest late arrival). The second revision adds
+is the routed layout of release 1.3, with a pool of spare cells (see `Spare cells`_), and one ``make
+signoff`` built the three revisions in run 182. The base's outline, macros and power grid are those
+of release 1.0, and its ``link_clk`` tree meets the specification's 4.5 ns of insertion (4.197 ns at
+the latest late arrival). The second revision adds
 ``PACKER_CTRL.SPLIT_ANY`` by a functional ECO on the base's routed database (see `The second
 revision`_), and the third a LOCKN loss filter in metal alone (see `The third revision`_). These notes
 collect what the chip has to provide for any of them.
@@ -35,32 +35,32 @@ Clocks
      - west edge, at y = 39.78 um (southwest corner)
      - the receive PHY, the HBR2 symbol clock divided by five, the same clock that ``dp_symbols``
        is launched on
-     - 3.21 to 3.65 ns
+     - 3.30 to 3.84 ns
    * - ``pix_clk``
      - 19 to 80 MHz
      - east edge, at y = 805.46 um
      - the transmit PLL, whose frequency follows ``pll_freq_word``
-     - 3.47 to 4.45 ns
+     - 3.81 to 4.24 ns
    * - ``hclk``
      - 50 MHz
      - north edge, at x = 2403.27 um
      - the fabric
-     - 3.41 to 3.55 ns
+     - 3.66 to 3.91 ns
 
 The insertion column gives the earliest and the latest sink of each tree as the base's hand-off
-Liberty models them at the slow corner, for a 0.22 ns transition at the clock pin (``make handoff`` in
-run 083). The chip's clock trees must be balanced against these figures, and at the fast corner against
-the fast model's (1.16 to 1.33, 1.27 to 1.61 and 1.25 to 1.31 ns). Release 1.0's models read 4.04 to
-4.52 ns for ``link_clk`` at the slow corner and 1.41 to 1.62 ns at the fast one.
+Liberty models them at the slow corner, for a rising clock with a 0.22 ns transition at the clock pin
+(``make handoff`` in run 182). The chip's clock trees must be balanced against these figures, and at
+the fast corner against the fast model's (1.21 to 1.46, 1.41 to 1.55 and 1.38 to 1.45 ns, read
+between the table's points at 0.12 and 0.28 ns).
 
 The three clocks are asynchronous to each other, and each can stop while its domain is in reset.
 ``link_clk`` must come from the PHY itself, not from a faster clock divided in the chip, because the
 symbols are timed to it at the corner. The specification allows its tree 4.5 ns of insertion and 0.6 ns
 of skew, SRAM clock pins included, and the PHY's data window must allow for that insertion. On the
-routed base, with the extraction that sign-off uses, the 11,790 sinks' arrivals lie between 3.540 and
-4.001 ns at the late derate, which is how the specification reads its limits: 4.001 ns of insertion
-and 0.461 ns of skew (run 083). Midway between early and late arrival, which is how the port budgets
-count, the latest is 3.810 ns and the spread 0.439 ns.
+routed base, with the extraction that sign-off uses, the 12,241 sinks' arrivals lie between 3.627 and
+4.197 ns at the late derate, which is how the specification reads its limits: 4.197 ns of insertion
+and 0.570 ns of skew (run 182). Midway between early and late arrival, which is how the port budgets
+count, the latest is 3.997 ns and the spread 0.543 ns.
 
 ``pix_clk`` comes from a PLL that the block steers. After a pixel reset the frequency word is 80 MHz,
 so the PLL should start there. It moves to the stream's nominal rate when the first MSA arrives and,
@@ -167,8 +167,8 @@ input and output delays are 0 ns.
 
 The block's sign-off times its inputs as driven by a ``sky130_fd_sc_hd__buf_4``. The hand-off views
 leave that driver out, because the chip's top level gives the real one. On the routed base the worst
-setup slack at the slow corner is +0.189 ns in the functional mode and +13.115 ns in shift mode, and
-the worst hold slack at the fast corner is +0.048 ns (run 083).
+setup slack at the slow corner is +0.009 ns in the functional mode and +13.493 ns in shift mode, and
+the worst hold slack at the fast corner is +0.082 ns (run 182).
 
 Pin order
 ---------
@@ -199,8 +199,8 @@ is fed from both ends. met5 inside the block carries power only, and the abstrac
 over the die, so no chip wiring can cross the block.
 
 The block's grid is designed to drop at most 3% per rail from those pins, judged at the typical corner.
-The sign-off IR check of the routed base, with the workload run's activity and 5 mW for each macro,
-gives 273.8 mW and a drop of 0.169% on VDD (3.05 mV) and 0.186% on VSS (3.35 mV) (run 083). That 3% is the
+The sign-off IR check of the routed base, with the workload run's activity, gives 282.2 mW, 122.6 mW
+of it in the macros, and a drop of 0.176% on VDD (3.16 mV) and 0.208% on VSS (3.74 mV) (run 182). That 3% is the
 block's share. The drop of the chip's ring and of its supply to the ring adds to it, so the chip budget
 must leave room for both.
 
@@ -221,17 +221,17 @@ typical view and are estimates:
      - value
      - source
    * - worst slack of the block, paths through the macros included
-     - +0.189 ns setup at ss, +0.048 ns hold at ff
-     - run 083
+     - +0.009 ns setup at ss, +0.082 ns hold at ff
+     - run 182
    * - power of the block
-     - 273.8 mW, with 5 mW assumed for each macro
-     - run 083
+     - 282.2 mW, 122.6 mW of it in the macros
+     - run 182
    * - static IR drop
-     - 0.169% VDD, 0.186% VSS
-     - run 083
+     - 0.176% VDD, 0.208% VSS
+     - run 182
    * - ``link_clk`` arrival at the macros' clock pins, late-derated
-     - 3.752 to 3.940 ns
-     - run 083
+     - 3.668 to 4.093 ns
+     - run 182
    * - read data after the falling edge of ``clk1``
      - about 0.4 ns, against half a pixel period
      - implementation plan, section Memories
@@ -249,8 +249,8 @@ enable. The reset pins take 10 ns from the tester in shift mode.
 
 The 32 chains each hold the flops of one clock domain, so they need no lockup latches. The scan ports
 are timed on the clock of their chain in both modes, and in functional mode only their hold is checked.
-The routed base of release 1.2 has these chains, the spare flops included, and the scan shift
-simulation of its routed netlist passes through all of them (run 101):
+The routed base has these chains, the spare flops included, and the scan shift simulation of its
+routed netlist passes through all of them (run 182):
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +262,16 @@ simulation of its routed netlist passes through all of them (run 101):
      - flops
    * - 0 to 23
      - ``link_clk``
-     - 494 or 495
-     - 11,857
+     - 509 or 510
+     - 12,229
    * - 24 to 29
      - ``pix_clk``
-     - 426 or 427
-     - 2,557
+     - 438 or 439
+     - 2,631
    * - 30 and 31
      - ``hclk``
-     - 471 or 472
-     - 943
+     - 663
+     - 1,326
 
 Each chain's ``scan_in`` and ``scan_out`` are on the south edge in the channel under the middle of the
 chain's flops, and ``scan_en`` and ``test_mode`` in the middle channel.
@@ -328,15 +328,15 @@ same file names in all three:
    * - base
      - ``make handoff``, ``build/handoff/base/``
      - ``build/flow/final.*``
-     - run 101
+     - run 182
    * - second
      - ``make handoff-eco``, ``build/handoff/eco/``
      - ``build/eco/flow/final.*``, written by the ECO stage on the base's database
-     - run 101
+     - run 182
    * - third
      - ``make handoff-metal``, ``build/handoff/metal/``
      - ``build/metal/flow/final.*``, written by the metal patch on the base's database
-     - run 101
+     - run 182
 
 .. list-table::
    :header-rows: 1
@@ -417,19 +417,19 @@ under the pattern that already names the packer's split-mode copy as a crossing.
 ``PACKER_CTRL`` now carries bit 4 to ``ahb_rdata[4]``, so that arc of the timing model can differ, and
 the chip's timing must be run again with the second revision's views.
 
-The second revision of release 1.2 was built by ``make eco-route`` on the base with spare cells (runs
-099 and 101). The ECO added 84 cells and its repair 22, it reused 79 dead base gates in the packer
-region and removed 22, and 9 of the repair's buffers stand beside their base drivers outside the
-packer region, on fill cells taken out for them. It does not use the spare cells. The frozen check
+The second revision was built by ``make eco-route`` on the routed base (run 182). The patch added 75
+cells, 3 of them flops, reused 102 dead base gates in the packer region and removed 21, and its repair
+added 28 cells and resized others; 3 of the repair's buffers stand beside their base drivers outside
+the packer region, on fill cells taken out for them. It does not use the spare cells. The frozen check
 found the ports, pins, pin order, outline, clock tree and every other cell's place unchanged. Setup is
-+0.146 ns at ss and hold +0.086 ns at ff, and the packer loop keeps 2.443 ns at ss on the extracted
-wires. Its routed netlist gives the same port traces as its RTL over its twelve bench runs, and its pin
++0.009 ns at ss and hold +0.082 ns at ff, and the packer loop keeps 1.287 ns at ss on the extracted
+wires (``make eco-loop``, run 180). Its routed netlist gives the same port traces as its RTL over its twelve bench runs, and its pin
 order was checked equal to the base's. The timing models were not read back into a chip-level run.
 
 Spare cells
 -----------
 
-The base of release 1.2 carries 54 modules of spare cells for changes in metal alone, two in each
+The base carries 54 modules of spare cells for changes in metal alone, two in each
 channel and two rows of 13 along the spine (Sweetflag-DPB implementation plan, Spare cells). Each
 module holds an ``inv_1`` and an ``inv_4``, a ``buf_4`` and a ``buf_8``, two each of ``nand2_2``,
 ``nor2_2``, ``a21oi_2`` and ``o21ai_2``, an ``xor2_2``, a ``mux2_2``, a ``dlygate4sd3_1``, a
@@ -460,7 +460,7 @@ The third revision
 ------------------
 
 The third revision adds the LOCKN loss filter (the specification's section LOCKN loss filter) to the
-base of release 1.2 in metal alone. A high pulse on ``vbo_lockn`` shorter than eight ``pix_clk`` reads
+base in metal alone. A high pulse on ``vbo_lockn`` shorter than eight ``pix_clk`` reads
 no longer takes the V-by-One link from ALN or data back to CDR training. There is no new register, and
 ``LINK_STATE.LOCKN`` still shows the synchronized input. The change uses 19 spare gates and 3 spare
 flops, most of them in the module in the southeast channel beside the LOCKN synchronizer, and a chain
