@@ -253,4 +253,4 @@ The second revision's whole run with ``--record`` (run 177, commit 49fa65d) ende
 with 103 cells added (3 flops), 21 removed, setup +0.009 ns and hold +0.082 ns.
 
 The base's record and a whole run of the third revision were left to ``make signoff`` from a clean
-checkout, in the record of runs 178 to 183.
+checkout, in the record of runs 178 to 185.

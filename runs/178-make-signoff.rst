@@ -1,4 +1,4 @@
-178 to 183: make signoff of release 1.3 from a clean checkout
+178 to 185: make signoff of release 1.3 from a clean checkout
 ==============================================================
 
 Runs 178 and 179, CI from a clean clone of commit 49fa65d and the base's partial sign-off run with
@@ -125,8 +125,20 @@ sign-off runs, as in run 157; no better test has been written for it. The record
 ``runs/signoff.csv`` took the base's and the third revision's figures from this run; the second
 revision's came out as in run 177.
 
-The release bars (``signoff run --release``) were not run.
+Run 185: the release bars
+-------------------------
+
+``signoff run signoff/dpb.toml --release`` on run 182's base, in its folder, ended::
+
+    PASS  drc          3 of 3 items passed, 3953 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record group compared the base's figures with those that run 182 wrote. The second and third
+revisions' release bars were not run.
 
 Run 183: CI from a clean clone of commit 27a43d7 (``.ci/run`` with an empty HOME) ended with both
 lanes at exit 0 in 61 minutes beside run 182. The commits after 27a43d7 change only the record, the
-runs table and the documents, which CI does not read; CI was not run again on them.
+runs table and the documents, which CI does not read. Run 184, CI from a clean clone of commit
+e724b68 with those commits, ended with both lanes at exit 0 in 75 minutes beside run 185.
